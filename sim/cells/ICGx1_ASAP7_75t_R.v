@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.v
+// Behavioural clock gate cell for RTL simulation
+// ----------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latched;
+
+    // Latch open while the clock is low
+    always @(CLK or ENA or SE) begin
+        if (!CLK)
+            enable_latched = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
