@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# settings.tcl
+# Settings of the top flow by stage
+# ----------------------------------------------------------------------
+
+set threads                 4
+set site                    asap7sc7p5t
+set tap_cell                TAPCELL_ASAP7_75t_R
+set tap_distance            25
+
+# Routing layers
+set signal_layers           M2-M7
+set clock_layers            M4-M7
+set slice_top_layer         M6
+set top_layer               M7
+
+# Floorplan
+set slice_halo              1.08
+set sram_halo               2.16
+set pin_layer_horizontal    M4
+set pin_layer_vertical      M5
+
+# Power grid: rails, top-logic straps, straps over the slices, die mesh
+set pdn_rail_width          0.018
+set pdn_m5_width            0.12
+set pdn_m5_spacing          0.072
+set pdn_m5_pitch            5.4
+set pdn_m5_offset           0.3
+set pdn_m6_width            0.288
+set pdn_m6_spacing          0.096
+set pdn_m6_pitch            5.4
+set pdn_m6_offset           0.513
+set pdn_m7_width            0.544
+set pdn_m7_spacing          0.544
+set pdn_m7_pitch            10.8
+set pdn_m7_offset           2.0
+set pdn_m8_width            1.6
+set pdn_m8_spacing          1.6
+set pdn_m8_pitch            21.6
+set pdn_m8_offset           4.0
+set pdn_m9_width            1.6
+set pdn_m9_spacing          1.6
+set pdn_m9_pitch            21.6
+set pdn_m9_offset           4.0
+
+# Placement
+set place_density           0.60
+set setup_margin            0.05
+set hold_margin             0.01
