@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------
+# capture.sdc
+# Slice scan capture mode
+# ----------------------------------------------------------------------
+
+source constraints/bpa_slice/test_clock.sdc
+
+# Capture clocks the functional paths with the test clock.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/bpa_slice/derates.sdc
+source constraints/bpa_slice/interface.sdc

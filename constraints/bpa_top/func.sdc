@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# func.sdc
+# Top functional mode, A0 clock
+# ----------------------------------------------------------------------
+
+source constraints/bpa_top/func_clock.sdc
+
+# Functional mode: the mux passes clk, the synchronizer drives the reset,
+# and scan is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/bpa_top/derates.sdc
+
+set port_clock  clk
+set port_period $clock_period
+source constraints/bpa_top/interface.sdc
+source constraints/bpa_top/reset.sdc
