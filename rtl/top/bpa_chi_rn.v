@@ -287,6 +287,8 @@ module bpa_chi_rn (
     // Line requests from the slices
     // ------------------------------------------------------------------
 
+    genvar s;
+
     wire [3:0]  acq_head_valid;
     wire [27:0] acq_head;
     wire [3:0]  acq_take;
@@ -299,26 +301,59 @@ module bpa_chi_rn (
     reg  [4:0] token_line;
     reg  [2:0] snoop_state;
 
-    wire snoop_takes_token = (snoop_state == SNP_FORWARD) & ~token_busy;
-    wire wb_allowed        = ~token_busy & (snoop_state != SNP_CLASSIFY) & (snoop_state != SNP_FORWARD);
-    wire entry_free        = ~&txn_valid;
+    reg  [7:0] snoop_line;
+    reg  [3:0] snp_valid_q;
+    wire       snoop_takes_token = (snoop_state == SNP_FORWARD) & ~token_busy;
+    wire       entry_free        = ~&txn_valid;
 
-    genvar s;
+    // A slice takes no snoop of a pool whose writeback it offers. Such a
+    // writeback takes the token from the waiting snoop, which is withdrawn
+    // and then answered from the staging buffer.
+    wire       snoop_slice_waits = (snoop_state == SNP_ANSWER) & token_busy & ~token_wb &
+                                   snp_valid_q[token_slice] & ~snp_ready[token_slice];
+    wire [3:0] wb_allowed;
+    wire       snoop_withdrawn;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_wb_allowed
+            assign wb_allowed[s] = (~token_busy & (snoop_state != SNP_FORWARD)) |
+                                   (snoop_slice_waits & ({s[1:0], acq_head[7*s +: 6]} == snoop_line));
+        end
+    endgenerate
+
+    // The slice sends writeback beats right after its handshake, so the
+    // request is taken, and its token held, before acq_ready is raised.
+    // The registered valid stays high for two cycles after the decision.
+    reg  [3:0]  acq_valid_q;
+    reg  [27:0] acq_head_q;
+    reg  [3:0]  acq_ready_q;
+    reg  [3:0]  acq_done_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            acq_valid_q <= 4'd0;
+            acq_ready_q <= 4'd0;
+            acq_done_q  <= 4'd0;
+        end else begin
+            acq_valid_q <= acq_valid;
+            acq_ready_q <= acq_take;
+            acq_done_q  <= acq_ready_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        acq_head_q <= {acq_wb[3], acq_pool[23:18], acq_wb[2], acq_pool[17:12],
+                       acq_wb[1], acq_pool[11:6], acq_wb[0], acq_pool[5:0]};
+    end
+
+    assign acq_head_valid = acq_valid_q & ~acq_ready_q & ~acq_done_q;
+    assign acq_head       = acq_head_q;
+    assign acq_ready      = acq_ready_q;
+
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_acq
-            bpa_skid #(.WIDTH(7)) u_acq_in (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .in_valid  (acq_valid[s]),
-                .in_ready  (acq_ready[s]),
-                .in_data   ({acq_wb[s], acq_pool[6*s +: 6]}),
-                .out_valid (acq_head_valid[s]),
-                .out_ready (acq_take[s]),
-                .out_data  (acq_head[7*s +: 7])
-            );
-
             assign acq_request[s] = acq_head_valid[s] & entry_free &
-                                    (acq_head[7*s + 6] ? wb_allowed : (read_count != 2'd3));
+                                    (acq_head[7*s + 6] ? wb_allowed[s] : (read_count != 2'd3));
         end
     endgenerate
 
@@ -344,7 +379,8 @@ module bpa_chi_rn (
     wire       alloc_wb    = acq_sel[6];
     wire [3:0] alloc_index = lowest16(~txn_valid);
 
-    assign acq_take = alloc ? acq_grant : 4'd0;
+    assign acq_take        = alloc ? acq_grant : 4'd0;
+    assign snoop_withdrawn = alloc & alloc_wb & snoop_slice_waits;
 
     // ------------------------------------------------------------------
     // Request channel
@@ -556,11 +592,10 @@ module bpa_chi_rn (
     // Snoop in service
     reg  [7:0]  snoop_txnid;
     reg         snoop_in_window;
-    reg  [7:0]  snoop_line;
+    reg         snoop_asked;
     reg  [2:0]  snoop_resp;
     reg  [4:0]  snoop_data_line;
     reg  [15:0] snoop_match;
-    reg  [3:0]  snp_valid_q;
     reg  [5:0]  snp_pool_q;
     reg  [3:0]  snp_rsp_valid_q;
     reg  [7:0]  snp_rsp_state_q;
@@ -577,10 +612,13 @@ module bpa_chi_rn (
     wire       snoop_hit       = |snoop_match;
     wire       snoop_hit_wb    = txn_wb[snoop_hit_index];
     wire       snoop_hit_data  = txn_half0[snoop_hit_index] | txn_half1[snoop_hit_index];
-    wire       snoop_from_wb   = snoop_hit & snoop_hit_wb &
+    wire       snoop_from_wb   = snoop_hit & snoop_hit_wb & ~txn_snooped[snoop_hit_index] &
                                  txn_staged[snoop_hit_index] & ~txn_sending[snoop_hit_index];
+    wire       snoop_not_held  = ~snoop_in_window | (snoop_hit & snoop_hit_wb & txn_snooped[snoop_hit_index]) |
+                                 (snoop_hit & ~snoop_hit_wb & ~snoop_hit_data) | (~snoop_hit & snoop_asked);
+    wire       snoop_racing_wb = alloc & alloc_wb & (acq_line == snoop_line);
     wire       snoop_classify  = (snoop_state == SNP_CLASSIFY);
-    wire       snoop_mark_wb   = snoop_classify & snoop_in_window & snoop_from_wb;
+    wire       snoop_mark_wb   = snoop_classify & snoop_in_window & snoop_from_wb & ~snoop_racing_wb;
     wire [1:0] answer_state    = snp_rsp_state_q[2*token_slice +: 2];
     wire       answer_valid    = (snoop_state == SNP_ANSWER) & snp_rsp_valid_q[token_slice];
 
@@ -597,9 +635,11 @@ module bpa_chi_rn (
                 SNP_IDLE:
                     if (snoop_count != 3'd0)
                         snoop_state <= SNP_CLASSIFY;
+                // A writeback of the line taken in the same cycle is seen next cycle
                 SNP_CLASSIFY:
-                    // Outside the window, or only a ReadUnique without data yet: not held
-                    if (~snoop_in_window | (snoop_hit & ~snoop_hit_wb & ~snoop_hit_data))
+                    if (snoop_racing_wb)
+                        snoop_state <= SNP_CLASSIFY;
+                    else if (snoop_not_held)
                         snoop_state <= SNP_RSP_REQ;
                     else if (snoop_from_wb)
                         snoop_state <= SNP_DAT_REQ;
@@ -609,8 +649,10 @@ module bpa_chi_rn (
                     if (~token_busy)
                         snoop_state <= SNP_ANSWER;
                 SNP_ANSWER:
-                    if (answer_valid)
-                        snoop_state <= (answer_state == 2'd0) ? SNP_RSP_REQ : SNP_DATA;
+                    if (snoop_withdrawn)
+                        snoop_state <= SNP_CLASSIFY;
+                    else if (answer_valid)
+                        snoop_state <= (answer_state == 2'd0) ? SNP_CLASSIFY : SNP_DATA;
                 SNP_DATA:
                     if (stage_line_done)
                         snoop_state <= SNP_DAT_REQ;
@@ -629,6 +671,7 @@ module bpa_chi_rn (
 
     always @(posedge clk) begin
         if (snoop_state == SNP_IDLE) begin
+            snoop_asked     <= 1'b0;
             snoop_txnid     <= snoop_head[16:9];
             snoop_in_window <= snoop_head[8];
             snoop_line      <= snoop_head[7:0];
@@ -638,6 +681,7 @@ module bpa_chi_rn (
             snoop_data_line <= {1'b0, snoop_hit_index};
         end
         if (answer_valid) begin
+            snoop_asked     <= 1'b1;
             snoop_resp      <= (answer_state == 2'd2) ? RESP_I_PD : RESP_I;
             snoop_data_line <= SNOOP_LINE;
         end
@@ -652,7 +696,7 @@ module bpa_chi_rn (
             for (i = 0; i < 4; i = i + 1) begin
                 if (snoop_takes_token & (snoop_line[7:6] == i[1:0]))
                     snp_valid_q[i] <= 1'b1;
-                else if (snp_ready[i])
+                else if (snp_ready[i] | snoop_withdrawn)
                     snp_valid_q[i] <= 1'b0;
             end
             snp_rsp_valid_q <= snp_rsp_valid;
@@ -685,7 +729,7 @@ module bpa_chi_rn (
             token_slice <= acq_slice;
             token_wb    <= 1'b1;
             token_line  <= {1'b0, alloc_index};
-        end else if (stage_line_done | (answer_valid & (answer_state == 2'd0))) begin
+        end else if (stage_line_done | (answer_valid & (answer_state == 2'd0) & ~token_wb)) begin
             token_busy <= 1'b0;
         end
     end
