@@ -27,10 +27,16 @@ TRACK_SHARE = 0.70
 # Plan's first estimate, used until the slice is synthesized
 PLAN_SLICE_AREA = 16100.0
 
-# Grid of the outline: eight rows (0.27 um) are 45 M4 tracks, and 0.432 um
-# holds whole sites, M3 and M5 tracks
-GRID_Y = 2.16
-GRID_X = 0.432
+# Grid of the outline, in nm. The slice height holds whole rows and M4
+# tracks (8 rows are 45 tracks), and half the die height ends on a row. A
+# mirrored slice keeps its M5 pins on the top's tracks only when the slice
+# width and the channel both lie 24 nm off the 48 nm M5 pitch, and the width
+# then holds whole sites (0.216 um plus a multiple of 0.432 um).
+HEIGHT_STEP = 2160
+WIDTH_STEP = 432
+WIDTH_OFFSET = 216
+DIE_STEP = 1080
+M5_PITCH = 48
 
 # Slice SRAMs (plan section 3)
 SLICE_MACROS = {"fakeregfile_64x64": 8, "fakeram_256x64": 4}
@@ -103,16 +109,24 @@ def std_cell_areas():
 
 
 def slice_cell_area(netlist):
-    """Standard-cell area of the synthesized slice, or None before synthesis."""
+    """Standard-cell area of the synthesized slice, or None while the netlist
+    does not yet hold the slice's SRAMs (before the RTL is complete)."""
     if not os.path.exists(netlist):
         return None
     areas = std_cell_areas()
     total = 0.0
+    macros = 0
     with open(netlist) as source:
         for line in source:
-            match = re.match(r"\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", line)
-            if match and match.group(1) in areas:
+            match = re.match(r"\s*(\w+)\s+\S+\s*\(", line)
+            if not match:
+                continue
+            if match.group(1) in areas:
                 total += areas[match.group(1)]
+            elif match.group(1) in SLICE_MACROS:
+                macros += 1
+    if macros < sum(SLICE_MACROS.values()):
+        return None
     return total
 
 
@@ -120,28 +134,43 @@ def slice_cell_area(netlist):
 # Outline
 # ----------------------------------------------------------------------
 
-def snap(value, grid):
-    return round(round(value / grid) * grid, 4)
-
-
 def outline(slice_area, band):
     """Slice w x h and die W x H with 3w + 2c = W = 2H and H = 2h + 2b.
-    These give 4h^2 + (4b - 2c)h - 3A = 0 for a slice of area A. The height
-    is snapped to the grid, and the width to the narrowest that keeps the
-    channel within its limit, so the channel takes up the snapping."""
+    These give 4h^2 + (4b - 2c)h - 3A = 0 for a slice of area A. Of the
+    outlines on the grid near that solution, the one is taken whose band is
+    at least b and nearest it, then whose slice area is nearest A."""
     coefficient = 4 * band - 2 * CHANNEL_MAX
-    height = (-coefficient + math.sqrt(coefficient ** 2 + 48 * slice_area)) / 8
-    height = snap(height, GRID_Y)
-    width = math.ceil((4 * height + 4 * band - 2 * CHANNEL_MAX) / 3 / GRID_X - 1e-9) * GRID_X
-    width = round(width, 4)
-    die_height = round(2 * height + 2 * band, 4)
+    ideal = (-coefficient + math.sqrt(coefficient ** 2 + 48 * slice_area)) / 8
+    best = None
+    for height_steps in range(round(ideal * 1000 / HEIGHT_STEP) - 2, round(ideal * 1000 / HEIGHT_STEP) + 3):
+        height = height_steps * HEIGHT_STEP
+        ideal_width = slice_area * 1e6 / height
+        for width_steps in range(round(ideal_width / WIDTH_STEP) - 4, round(ideal_width / WIDTH_STEP) + 5):
+            width = width_steps * WIDTH_STEP + WIDTH_OFFSET
+            low = math.ceil((3 * width + 2 * 1000 * (CHANNEL_MAX - 1)) / DIE_STEP)
+            high = math.floor((3 * width + 2 * 1000 * CHANNEL_MAX) / DIE_STEP)
+            for die_steps in range(low, high + 1):
+                die_width = die_steps * DIE_STEP
+                channel = (die_width - 3 * width) // 2
+                band_nm = die_width // 4 - height
+                if (die_width - 3 * width) % 2 or channel % M5_PITCH != M5_PITCH // 2:
+                    continue
+                if channel > CHANNEL_MAX * 1000 or band_nm < band * 1000:
+                    continue
+                cost = (band_nm - band * 1000, abs(width * height / 1e6 - slice_area))
+                if best is None or cost < best[0]:
+                    best = (cost, height, width, channel, die_width)
+    _, height, width, channel, die_width = best
+    # The channel under u_slice3 keeps its M4 pins on the tracks
+    north_channel = channel - M5_PITCH // 2
     return {
-        "slice_width": width,
-        "slice_height": height,
-        "channel": round((2 * die_height - 3 * width) / 2, 4),
-        "band": band,
-        "die_width": round(2 * die_height, 4),
-        "die_height": die_height,
+        "slice_width": width / 1000,
+        "slice_height": height / 1000,
+        "channel": channel / 1000,
+        "north_channel": north_channel / 1000,
+        "band": (die_width // 4 - height) / 1000,
+        "die_width": die_width / 1000,
+        "die_height": die_width / 2000,
     }
 
 
@@ -201,14 +230,14 @@ def regions(shape, pins, split, chi_span):
          "span": (2 * w + c, 2 * w + 2 * c), "length": h, "over_slice": False,
          "wires": east, "demand": "west-facing pins of u_slice2"},
         {"name": "channel u_slice0/u_slice3", "direction": "horizontal",
-         "span": (h, h + c), "length": w, "over_slice": False,
+         "span": (h, h + shape["north_channel"]), "length": w, "over_slice": False,
          "wires": north, "demand": "north pins of u_slice0"},
         {"name": "band at the inner corner", "direction": "horizontal",
          "span": (h, h + b), "length": W - W / 2, "over_slice": False,
          "wires": pins["slice"] + chi_band + pins["dma"],
          "demand": "u_slice2, CHI pins east of the corner (%d), dma" % chi_band},
         {"name": "north strip", "direction": "horizontal",
-         "span": (2 * h + c, H), "length": w, "over_slice": False,
+         "span": (2 * h + shape["north_channel"], H), "length": w, "over_slice": False,
          "wires": north + pins["cfg"], "demand": "north pins of u_slice3, cfg"},
         {"name": "CHI over u_slice1 (M7)", "direction": "vertical",
          "span": (chi_west, chi_east), "length": h, "over_slice": True,
@@ -261,7 +290,8 @@ def print_text(shape, figures, table):
         shape["slice_width"], shape["slice_height"], figures["area"], 100 * figures["utilization"]))
     print("channel c             %10.3f um" % shape["channel"])
     print("band b                %10.3f um" % shape["band"])
-    print("north strip 2b - c    %10.3f um" % (2 * shape["band"] - shape["channel"]))
+    print("channel under u_slice3%10.3f um" % shape["north_channel"])
+    print("north strip 2b - c    %10.3f um" % (2 * shape["band"] - shape["north_channel"]))
     print("die W x H             %10.3f x %.3f um  (L of %.0f um2)" % (
         shape["die_width"], shape["die_height"], 0.75 * shape["die_width"] * shape["die_height"]))
     print("slice pins            %10d  north %d, east %d" % (
@@ -306,6 +336,7 @@ def write_tcl(path, shape, split, chi_span):
         ("slice_width", w),
         ("slice_height", h),
         ("channel", c),
+        ("north_channel", shape["north_channel"]),
         ("band", shape["band"]),
         ("slice_pin_north_share", split),
         ("chi_pin_span", chi_span),
@@ -321,7 +352,7 @@ def write_tcl(path, shape, split, chi_span):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--band", type=float, default=24.0, help="first band height (um)")
+    parser.add_argument("--band", type=float, default=24.0, help="least band height (um)")
     parser.add_argument("--split", type=float, default=0.70, help="share of slice pins on the north edge")
     parser.add_argument("--chi-span", type=float, default=150.0, help="CHI pin span below u_slice1 (um)")
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "bpa_slice", "synth.v"))

@@ -4,36 +4,35 @@
 # ----------------------------------------------------------------------
 
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/platform.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/outline.tcl
 
-set kit   $::env(FLOW_HOME)/platforms/asap7
-set build $::env(TOP_BUILD)
-set_thread_count $threads
+set build     $::env(BUILD_DIR)
+set slice_dir [file join [file dirname $build] bpa_slice]
+set slice_lef $build/bpa_slice.lef
+set_thread_count $::env(THREADS)
 
 proc read_physical {} {
-    global kit
-    read_lef $kit/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach sram {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64} {
-        read_lef $kit/lef/$sram.lef
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
     }
 }
 
-# Slow corner, every Vt, the SRAMs and the slice's view once it exists
+# The slice is timed by its own view once the slice flow has written it
 proc read_slow_corner {} {
-    global kit
-    foreach vt {RVT LVT SLVT} {
-        foreach library [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
-            read_liberty $library
-        }
+    global macro_libs slice_dir
+    foreach library [concat [cell_libraries slow] $macro_libs] {
+        read_liberty $library
     }
-    foreach sram {fakeram7_64x256 fakeram_256x64} {
-        read_liberty $kit/lib/NLDM/$sram.lib
+    if {[file exists $slice_dir/bpa_slice_slow.lib]} {
+        read_liberty $slice_dir/bpa_slice_slow.lib
     }
-    if {[info exists ::env(SLICE_LIB)] && [file exists $::env(SLICE_LIB)]} {
-        read_liberty $::env(SLICE_LIB)
-    }
+}
+
+proc save_stage {} {
+    write_db  $::env(STAGE_ODB)
+    write_def $::env(STAGE_DEF)
 }

@@ -3,7 +3,6 @@
 # Settings of the top flow by stage
 # ----------------------------------------------------------------------
 
-set threads                 4
 set site                    asap7sc7p5t
 set tap_cell                TAPCELL_ASAP7_75t_R
 set tap_distance            25
@@ -15,8 +14,7 @@ set slice_top_layer         M6
 set top_layer               M7
 
 # Floorplan
-set slice_halo              1.08
-set sram_halo               2.16
+set macro_halo              1.08
 set pin_layer_horizontal    M4
 set pin_layer_vertical      M5
 
@@ -42,6 +40,8 @@ set pdn_m9_width            1.6
 set pdn_m9_spacing          1.6
 set pdn_m9_pitch            21.6
 set pdn_m9_offset           4.0
+set pdn_cut_pitch_m6        0.078
+set pdn_cut_pitch_m8        0.114
 
 # Placement
 set place_density           0.60

@@ -6,34 +6,22 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # Placed slice
-if {[file exists $::env(SLICE_DB)]} {
-    read_db $::env(SLICE_DB)
-    write_abstract_lef -bloat_occupied_layers $::env(SLICE_LEF)
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+    read_db $::env(STAGE_INPUT)
+    write_abstract_lef -bloat_occupied_layers $slice_lef
+    save_stage
     exit
 }
 
-# Early outline from the slice ports
+# Early outline from the synthesized slice's ports
 read_physical
-set netlist $::env(SLICE_NETLIST)
-if {![file exists $netlist]} {
-    # The netlist reader takes no parameter list, so read the RTL's ports
-    # from a copy without it until the slice is synthesized.
-    set source [open $::env(SLICE_RTL)]
-    set text [read $source]
-    close $source
-    regsub {#\s*\([^;]*?\)\s*\(} $text "(" text
-    set netlist $build/bpa_slice_ports.v
-    set copy [open $netlist w]
-    puts $copy $text
-    close $copy
-}
-read_verilog $netlist
+read_verilog $::env(STAGE_INPUT)
 link_design bpa_slice
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $slice_width $slice_height] \
     -core_area [list 0 0 $slice_width $slice_height]
-source $kit/openRoad/make_tracks.tcl
+source $platform_dir/openRoad/make_tracks.tcl
 
 # Pins near the northeast corner: fills and refill requests east, the rest north
 set east_ports  [get_ports {fill_* refill_*}]
@@ -72,8 +60,6 @@ pdngen
 foreach layer {M1 M2 M3 M4 M5 M6} {
     create_obstruction -region [list 0 0 $slice_width $slice_height] -layer $layer
 }
-write_db $build/bpa_slice_early.odb
-
 # Supply pins on the M6 straps alone: the rails and M5 straps lie under the
 # obstructions, and the grid's own pins also cover the M1 and M2 rail ends
 set m6 [[ord::get_db_tech] findLayer M6]
@@ -93,4 +79,5 @@ foreach net_name {VDD VSS} {
     }
     $bpin setPlacementStatus FIRM
 }
-write_abstract_lef -bloat_occupied_layers $::env(SLICE_LEF)
+write_abstract_lef -bloat_occupied_layers $slice_lef
+save_stage

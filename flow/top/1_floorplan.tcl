@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------
+# 1_floorplan.tcl
+# L outline, slices, SRAMs, keep-outs and pins
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_physical
+read_lef $slice_lef
+read_slow_corner
+read_verilog $::env(STAGE_INPUT)
+link_design bpa_top
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# The northeast quarter of the 2:1 box belongs to the DMA engine
+set corner_x [expr {$die_width / 2.0}]
+set corner_y [expr {$die_height / 2.0}]
+set outline [list \
+    0             0 \
+    $die_width    0 \
+    $die_width    $corner_y \
+    $corner_x     $corner_y \
+    $corner_x     $die_height \
+    0             $die_height]
+# The rows under the notch stop one row short of it: the grid leaves out a
+# rail that lies on the notch edge, which cut the cells of the last row off
+foreach library [[ord::get_db] getLibs] {
+    set row_site [$library findSite $site]
+    if {$row_site ne "NULL"} {
+        set row_height [expr {double([$row_site getHeight]) / 1000}]
+    }
+}
+set core_outline [lreplace $outline 5 7 [expr {$corner_y - $row_height}] $corner_x [expr {$corner_y - $row_height}]]
+initialize_floorplan -site $site -die_area $outline -core_area $core_outline
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------
+
+# South row west to east, then u_slice3 above u_slice0. FN is MY in the
+# database; place_macro moves each copy onto the tracks of its pins.
+set slice_row_north [expr {$slice_height + $north_channel}]
+set slice_places [list \
+    u_slice0 0                                        0                R0 \
+    u_slice1 [expr {$slice_width + $channel}]         0                MY \
+    u_slice2 [expr {2 * ($slice_width + $channel)}]   0                MY \
+    u_slice3 0                                        $slice_row_north R0]
+foreach {name x y orientation} $slice_places {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# ----------------------------------------------------------------------
+# SRAMs at the inner corner
+# ----------------------------------------------------------------------
+
+# Both face their pins (west edge) to the top logic. The staging buffer
+# sits on the band at the corner, the descriptor table above it.
+set stage_ram [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
+set desc_ram  [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+proc master_size {cell} {
+    set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $micron}] [expr {double([$master getHeight]) / $micron}]]
+}
+lassign [master_size $stage_ram] stage_width stage_height
+lassign [master_size $desc_ram] desc_width desc_height
+set stage_x [expr {$corner_x - $macro_halo - $stage_width}]
+set desc_x  [expr {$corner_x - $macro_halo - $desc_width}]
+set stage_y [expr {$corner_y + $macro_halo}]
+set desc_y  [expr {$stage_y + $stage_height + 2 * $macro_halo}]
+place_macro -macro_name [get_full_name $stage_ram] -location [list $stage_x $stage_y] -orientation R0
+place_macro -macro_name [get_full_name $desc_ram]  -location [list $desc_x $desc_y] -orientation R0
+
+# ----------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------
+
+# No standard cell over a slice or an SRAM, nor within the halo around it
+set block [ord::get_db_block]
+set halo [expr {round($macro_halo * $micron)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set die [$block getDieArea]
+    odb::dbBlockage_create $block \
+        [expr {max([$die xMin], [$box xMin] - $halo)}] [expr {max([$die yMin], [$box yMin] - $halo)}] \
+        [expr {min([$die xMax], [$box xMax] + $halo)}] [expr {min([$die yMax], [$box yMax] + $halo)}]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+place_tapcells -master $tap_cell -distance $tap_distance
+
+# ----------------------------------------------------------------------
+# Pins by edge
+# ----------------------------------------------------------------------
+
+# Pins of a group go evenly along one stretch of an edge, inside the die
+# and touching the edge, each snapped to a free track of its layer. The
+# notch edges are placed the same way, since forcing a pin to the boundary
+# looks only at the outline's bounding box.
+set pin_length 0.4
+proc spread_pins {ports layer edge x0 y0 x1 y1} {
+    global pin_length
+    set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / 1000}]
+    set half [expr {$pin_length / 2}]
+    switch $edge {
+        south { set dx 0      ; set dy $half  ; set size [list $width $pin_length] }
+        north { set dx 0      ; set dy -$half ; set size [list $width $pin_length] }
+        west  { set dx $half  ; set dy 0      ; set size [list $pin_length $width] }
+        east  { set dx -$half ; set dy 0      ; set size [list $pin_length $width] }
+    }
+    set count [llength $ports]
+    set index 0
+    foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
+        set fraction [expr {($index + 0.5) / $count}]
+        set x [expr {$x0 + ($x1 - $x0) * $fraction + $dx}]
+        set y [expr {$y0 + ($y1 - $y0) * $fraction + $dy}]
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
+        incr index
+    }
+}
+
+# CHI below u_slice1, on M7 so that the wires cross the slice
+set chi_west [expr {$slice_width + $channel + ($slice_width - $chi_pin_span) / 2}]
+spread_pins [get_ports chi_*] M7 south $chi_west 0 [expr {$chi_west + $chi_pin_span}] 0
+
+# Recycle next to the inner corner, then the receive-queue clients, on the
+# notch's west edge
+set margin 2.0
+set rcy_ports [get_ports rcy_*]
+set rxq_ports [get_ports rxq_*]
+set notch_span [expr {$die_height - $corner_y - 2 * $margin}]
+set rcy_top [expr {$corner_y + $margin + $notch_span * [llength $rcy_ports] / ([llength $rcy_ports] + [llength $rxq_ports])}]
+spread_pins $rcy_ports $pin_layer_horizontal east $corner_x [expr {$corner_y + $margin}] $corner_x $rcy_top
+spread_pins $rxq_ports $pin_layer_horizontal east $corner_x $rcy_top $corner_x [expr {$die_height - $margin}]
+
+# DMA on the notch's south edge next to the inner corner
+set dma_east [expr {$corner_x + $margin + 0.5 * [llength [get_ports dma_*]]}]
+spread_pins [get_ports dma_*] $pin_layer_vertical north [expr {$corner_x + $margin}] $corner_y $dma_east $corner_y
+
+# Configuration on the west edge at the north strip
+set strip_south [expr {2 * $slice_height + $north_channel}]
+spread_pins [get_ports cfg_*] $pin_layer_horizontal west 0 [expr {$strip_south + $margin}] 0 [expr {$die_height - $margin}]
+
+# Clocks, reset, test control and scan on the north edge above the top region
+set north_ports [get_ports {clk scan_clk rst_n test_mode scan_en scan_in* scan_out*}]
+spread_pins $north_ports $pin_layer_vertical north [expr {$slice_width + $margin}] $die_height \
+    [expr {$corner_x - $margin}] $die_height
+
+save_stage
