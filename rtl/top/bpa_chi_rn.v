@@ -306,11 +306,11 @@ module bpa_chi_rn (
     wire       snoop_takes_token = (snoop_state == SNP_FORWARD) & ~token_busy;
     wire       entry_free        = ~&txn_valid;
 
-    // A slice takes no snoop of a pool whose writeback it offers. Such a
-    // writeback takes the token from the waiting snoop, which is withdrawn
-    // and then answered from the staging buffer.
+    // A slice takes no snoop of a pool whose writeback it offers, and keeps
+    // offering until acq_ready. Such a writeback takes the token from the
+    // waiting snoop, which is withdrawn and answered from the staging buffer.
     wire       snoop_slice_waits = (snoop_state == SNP_ANSWER) & token_busy & ~token_wb &
-                                   snp_valid_q[token_slice] & ~snp_ready[token_slice];
+                                   snp_valid_q[token_slice];
     wire [3:0] wb_allowed;
     wire       snoop_withdrawn;
 

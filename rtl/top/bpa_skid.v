@@ -46,7 +46,7 @@ module bpa_skid #(
     always @(posedge clk) begin
         if (main_load)
             main_data <= spare_valid ? spare_data : in_data;
-        if (take & ~main_load)
+        if (take)
             spare_data <= in_data;
     end
 
