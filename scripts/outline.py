@@ -103,7 +103,7 @@ def std_cell_areas():
         with open(os.path.join(KIT, "lef", name)) as lef:
             text = lef.read()
         for macro, width, height in re.findall(
-                r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+                r"^MACRO\s+(\S+)\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
             areas[macro] = float(width) * float(height)
     return areas
 

@@ -100,10 +100,10 @@ place_tapcells -master $tap_cell -distance $tap_distance
 # Pins by edge
 # ----------------------------------------------------------------------
 
-# Pins of a group go evenly along one stretch of an edge, inside the die
-# and touching the edge, each snapped to a free track of its layer. The
-# notch edges are placed the same way, since forcing a pin to the boundary
-# looks only at the outline's bounding box.
+# Pins of a group go evenly from end to end of one stretch of an edge,
+# inside the die and touching the edge, each snapped to a free track of its
+# layer. The notch edges are placed the same way, since forcing a pin to the
+# boundary looks only at the outline's bounding box.
 set pin_length 0.4
 proc spread_pins {ports layer edge x0 y0 x1 y1} {
     global pin_length
@@ -118,7 +118,7 @@ proc spread_pins {ports layer edge x0 y0 x1 y1} {
     set count [llength $ports]
     set index 0
     foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
-        set fraction [expr {($index + 0.5) / $count}]
+        set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 0.5}]
         set x [expr {$x0 + ($x1 - $x0) * $fraction + $dx}]
         set y [expr {$y0 + ($y1 - $y0) * $fraction + $dy}]
         place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
@@ -138,7 +138,7 @@ set rxq_ports [get_ports rxq_*]
 set notch_span [expr {$die_height - $corner_y - 2 * $margin}]
 set rcy_top [expr {$corner_y + $margin + $notch_span * [llength $rcy_ports] / ([llength $rcy_ports] + [llength $rxq_ports])}]
 spread_pins $rcy_ports $pin_layer_horizontal east $corner_x [expr {$corner_y + $margin}] $corner_x $rcy_top
-spread_pins $rxq_ports $pin_layer_horizontal east $corner_x $rcy_top $corner_x [expr {$die_height - $margin}]
+spread_pins $rxq_ports $pin_layer_horizontal east $corner_x [expr {$rcy_top + 1}] $corner_x [expr {$die_height - $margin}]
 
 # DMA on the notch's south edge next to the inner corner
 set dma_east [expr {$corner_x + $margin + 0.5 * [llength [get_ports dma_*]]}]
