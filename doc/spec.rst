@@ -1,0 +1,810 @@
+.. ======================================================================
+.. spec.rst
+.. Specification of the Paulownia-BPA buffer pool allocator
+.. ======================================================================
+
+============================
+Paulownia-BPA specification
+============================
+
+1. Function
+===========
+
+Paulownia-BPA hands 32-bit buffer handles to the receive path of a SmartNIC
+and takes them back. It keeps 256 free-buffer pools, each a stack of handles.
+The top 64-byte line of each stack is held coherently over an AMBA CHI
+request-node port, and host cores free buffers into that line while the NIC
+pops and pushes. Four identical slices own 64 pools each. The top holds
+the request crossbar for four receive-queue clients and the recycle port, the
+CHI port, the staging buffer, the descriptor table, the configuration decoder
+and the DMA refill port. Ports, transfers and registers are specified in
+"Paulownia-BPA interface", and its sections are cited here by number.
+
+The block is built in ASAP7 as two levels. ``bpa_slice`` is hardened once and
+placed four times in ``bpa_top`` as ``u_slice0`` to ``u_slice3``, and the top
+adds its own logic and two SRAMs. Revision A0 runs at 1.30 ns. Revision B0
+runs at 1.25 ns and is made only by timing ECO on the routed A0 databases
+(section 14).
+
+The units are listed below. All are built at full size from the first
+synthesis.
+
+======= ======================= ================================================
+Level   Module                  Function
+======= ======================= ================================================
+slice   bpa_slice_ingress       Input registers of the pop, push, snoop, fill and configuration ports
+slice   bpa_hdr_file            One header entry per pool, in flops (section 4.2)
+slice   bpa_cas_unit            Header stage, where all operations meet the header in one read-modify-write cycle
+slice   bpa_replay_queue        Operations parked until their line is held
+slice   bpa_line_store          Eight line SRAMs, one 512-bit read and one masked 512-bit write per cycle
+slice   bpa_handle_extract      Selection of one handle from the line read for the pop response
+slice   bpa_backing_stack       Four backing SRAMs as 256 rows of eight handles, link table, free list, refill and spill registers
+slice   bpa_snoop_responder     Snoop and writeback reads, snoop image, four data beats
+slice   bpa_acquire             Acquire and writeback requests, fill beats and their packing
+slice   bpa_slice_egress        Response queues, snoop answers and DMA refill requests
+top     bpa_req_xbar            Pop lanes 4 to 4, push lanes 5 to 4, response return
+top     bpa_chi_rn              CHI channels, credits, link activation, transaction table, fill buffer, snoop distribution
+top     bpa_stage_buf           Staging buffer for snoop and writeback data in front of TXDAT
+top     bpa_desc_table          Descriptor table, one word per pool
+top     bpa_cfg_decoder         Configuration packets in, responses out
+top     bpa_dma_refill          Refill requests from the slices to the DMA port
+======= ======================= ================================================
+
+Clock gates, the test clock mux, the reset synchronizer and all SRAMs sit
+behind the wrappers ``bpa_clock_gate``, ``bpa_clock_mux``, ``bpa_reset_sync``
+and ``bpa_ram_*`` in rtl/common, at both levels.
+
+2. Pools, slices and pool identifiers
+=====================================
+
+A pool is named by an 8-bit identifier {slice[1:0], local[5:0]}. The crossbar
+routes a request on the slice bits, and the slice sees only the local index,
+which also addresses the pool's header entry and its line in the line store.
+The descriptor table at the top is addressed by the full identifier.
+
+``POOLS_PER_SLICE`` is the only sizing parameter. It is planned at 64, and
+any value from 48 to 64 is accepted after trial synthesis. Throughput and
+latency do not depend on it. An operation whose local index is at or above it
+is answered DISABLED at slice ingress, and a POOLSTAT read of such a pool is
+answered with status 1.
+
+The queue sizes below are parameters of the RTL and of the pipeline model,
+with these values.
+
+=============================== ====== ==========================================
+Parameter                       Value  Meaning
+=============================== ====== ==========================================
+``POOLS_PER_SLICE``             64     Pools implemented in each slice
+Response queue                  16     Slots for each lane of a slice
+Replay queue                    8      Parked operations for each lane of a slice
+Spill register                  1      Row of eight handles waiting for the backing port
+Staging lines for snoop data    4      Of the 32 staging lines, one for each slice
+=============================== ====== ==========================================
+
+3. Line format and coherence
+============================
+
+3.1 Line and window
+-------------------
+
+A line holds 16 words of 32 bits. Words 0 to 14 hold handles, and word 15 is
+the control word {generation[27:0], count[3:0]} (interface section 8). The
+256 lines lie in one aligned 16 KiB window at ``WINDOW.base``, with the line
+of pool p at base + 64p. A snoop address therefore gives the slice in bits
+[13:12] and the local index in bits [11:6].
+
+While a slice holds a line (UC or UD), the count and the generation live in
+the header entry and the line store keeps words 0 to 14. The line store's
+copy of word 15 is not used. Words at and above the count may still hold
+handles that were popped, and they are not read as handles.
+
+3.2 Host frees
+--------------
+
+A host core frees a buffer with one compare-and-swap of an empty word among
+words 0 to 14, from 0 to the handle. It writes no other word, and in
+particular not word 15. A word that reads 0 in a line held by a host is free,
+because the slice returns all words at and above the count as 0 and handle 0
+is not stored. A host that finds no empty word returns the buffer through the
+recycle port. Because a host free does not depend on the control word, a host
+free and a NIC operation cannot overwrite each other's handle, in whatever
+order the home node grants them the line.
+
+3.3 Snoop image and fill packing
+--------------------------------
+
+The slice gives up a line as its snoop image. Words 0 to count-1 hold the
+pool's handles, words count to 14 are 0, and word 15 is {generation, count}
+from the header. A writeback carries the same image.
+
+A fill packs the line. Every non-zero word among words 0 to 14 is a handle.
+The fill writes these handles, in word order, into words 0 to n-1, where n is
+their number, sets the count to n and sets the generation to bits [31:4] of
+word 15. The count field of word 15 is ignored, because host frees do not
+update it. The packed line is written into the line store by one write after
+the fourth fill beat.
+
+3.4 Generation
+--------------
+
+The generation is incremented in each header cycle that changes the count
+while the slice holds the line. A joined pop and push leave it unchanged, and
+a refill or spill joined with a pop or push increments it once. It therefore
+advances at most once a cycle for each pool, and it wraps after no fewer than
+2^28 cycles, which is 0.349 s at 1.30 ns and 0.336 s at 1.25 ns. Software can
+compare two readings of word 15 taken closer together than that to see whether
+the pool changed between them. No host free relies on it.
+
+3.5 Line states
+---------------
+
+Each header entry holds one of the six states below (``POOLSTAT.state``,
+interface section 6.2).
+
+===== ====== ========= ===========================================================
+Code  Name   Line held Meaning
+===== ====== ========= ===========================================================
+0     I      no        Not held
+1     ACQ    no        Acquire requested, ReadUnique outstanding or fill in progress
+2     UC     yes       Held clean, count unchanged since the fill
+3     UD     yes       Held dirty, filled with UD_PD or count changed since the fill
+4     SNP    yes       Snoop taken, line not yet read for the answer
+5     WB     no        Line copied to the staging buffer, writeback pending
+===== ====== ========= ===========================================================
+
+The state changes as follows.
+
+====== ================================================================ ======
+From   Event                                                            To
+====== ================================================================ ======
+I      The pool is enabled and has a parked operation                   ACQ
+ACQ    Fill written, with ``fill_dirty`` 0 or 1                         UC, UD
+UC     Header cycle that changes the count                              UD
+UC, UD Snoop taken                                                      SNP
+SNP    Line read for the answer                                         I
+UC, UD Pool disabled and writeback request taken by the top             WB
+WB     ``fill_wbdone`` for the pool                                     I
+====== ================================================================ ======
+
+A snoop of a pool in I or ACQ is answered at once as not held and changes
+nothing. A snoop of a pool in WB does not reach the slice (section 3.7). UD
+is answered as dirty data and UC as clean data. A line filled with UD_PD is
+therefore returned with Resp I_PD even when its count has not changed.
+
+3.6 Acquire and fill
+--------------------
+
+The first operation parked on a pool in I raises an acquire (``acq_wb`` 0),
+for which the top issues ReadUnique. A pool in WB raises its acquire only when
+the writeback has ended. The top collects the two CompData beats in its fill
+buffer, sends the line to the slice as four fill beats in consecutive cycles,
+and sends CompAck after the fourth beat. The slice applies a fill before any
+snoop that it takes afterwards. A snoop that the home node sends after
+CompAck therefore finds the line held.
+
+3.7 Writeback and the writeback-pending state
+---------------------------------------------
+
+When a pool that holds its line is disabled, the slice offers a writeback on
+its acquire port (``acq_wb`` 1). The top takes it only with a staging line
+free, and then issues WriteBackFull. At that handshake the pool enters WB, and
+the slice reads the line as it would for a snoop (section 4.6) and sends the
+four beats with ``snp_dat_wb`` 1. The pool stays in WB until the top reports
+with ``fill_wbdone`` that CopyBackWrData has been sent.
+
+The top answers a snoop of a line in WB from the staging buffer with
+SnpRespData and Resp I_PD, and then sends the writeback data with Resp I
+(interface section 7.5). If the four beats from the slice have not yet
+arrived, the answer waits for them. A second snoop of the line in WB is
+answered SnpResp I, because the node no longer has the line. The top keeps the staging line
+until the writeback data has been sent.
+
+A snoop can arrive while the slice offers a writeback that the top has not yet
+taken. The slice takes no snoop of a pool whose writeback it offers. The top,
+seeing both, takes the writeback first, with the staging line reserved for the
+snoop if no other is free, and answers the snoop from the staging buffer as
+above. A reserved line used in this way returns to the reserve when the
+writeback ends. With the four reserved lines, a writeback waiting for its
+CompDBIDResp cannot hold back snoop data.
+
+4. Slice pipeline
+=================
+
+4.1 Stages and latency
+----------------------
+
+A pop passes through the registers below, one cycle each. Cycles are counted
+from the edge of its handshake at the client port (cycle 0).
+
+====== ==================== ======================================================
+Cycle  Stage                Work
+====== ==================== ======================================================
+1      Top ingress          Port registers at the notch edge
+2      Crossbar             Round-robin arbitration for each slice and lane, wire to the slice
+3      Slice ingress (I)    Slice input registers, response slot allocated
+4      Header (H)           Entry read, state and count checks, count and generation update, write enables, line SRAM address and data
+5      Memory (M)           Line SRAM read data (218 ps typical), 16-to-1 handle extract
+6      Slice egress (E)     Response written into its slot and sent to the top
+7      Response return      Response crossbar into the client's output register
+====== ==================== ======================================================
+
+An uncontended pop is answered 7 cycles after its handshake, and at most 9
+are allowed (interface section 3.2). The two spare cycles may be spent only on
+register stages in wires that placement shows to be too long, never on logic.
+A push follows the same path with the same latency. Line SRAM reads and writes
+take place at the edge that ends the header cycle.
+
+The header stage is a loop of one cycle by architecture. Its read mux has one
+input per pool, its result fans out to all entries, and an operation on a pool
+can follow one on the same pool in the next cycle without a stall. At most one
+pop and one push enter the header stage in a cycle, from the lanes or from the
+replay queue.
+
+4.2 Header entry
+----------------
+
+A header entry holds the fields below, 76 bits in flops.
+
+================ ===== ==========================================================
+Field            Bits  Use
+================ ===== ==========================================================
+state            3     Line state (section 3.5)
+count            4     Handles in the line, 0 to 15
+generation       28    Section 3.4
+head             8     First row of the backing chain
+depth            9     Rows in the backing chain
+quota            8     Largest depth allowed, from the descriptor
+refill_mark      12    DMA refill below this total, from the descriptor
+enable           1     Pool enabled
+refill_pending   1     DMA refill request outstanding
+refill_flight    1     Refill from the backing stack in flight
+spill_flight     1     Spill in flight
+================ ===== ==========================================================
+
+The backing chains are linked through a link table of 256 entries of 8 bits,
+and the rows in no chain form the free list. Both are in flops.
+
+4.3 Pops and pushes
+-------------------
+
+A pop or push in the header stage is resolved by the first of these rules that
+applies. The status codes are given in interface section 1.
+
+1. A push carries handle 0 and ``rcy_last``. It stores nothing and is
+   answered OK, whatever the state of the pool, without waiting for the line
+   (section 5).
+2. The pool is disabled or not implemented. The answer is DISABLED.
+3. A push carries handle 0 without ``rcy_last``. The answer is INVALID.
+4. A pop and a push are on the same pool. They are joined. The pop returns the
+   pushed handle, both are answered OK, and count, generation and line are
+   unchanged, with no SRAM access. This holds in all line states.
+5. The line is not held (I, ACQ, SNP or WB). The operation is parked
+   (section 4.6).
+6. A pop finds a count above 0. It returns word count-1 and lowers the count
+   by one. At count 0 it waits for a refill if the chain holds a row
+   (section 4.4), and is otherwise answered EMPTY.
+7. A push finds a count below 15. It writes word count and raises the count by
+   one, unless it is joined with a spill (section 4.4). At count 15 it is
+   joined with a spill if one can be decided, it is answered FULL if the depth
+   has reached the quota or the free list is empty, and otherwise it waits in
+   the header stage until the spill register is free.
+
+4.4 Refill and spill
+--------------------
+
+The backing stack of a slice holds 256 rows of eight handles, each row one
+64-bit word in each of the four backing SRAMs, 2,048 handles in all. Each
+pool chains its rows, newest first. A refill moves the head row of a pool into
+its line, and a spill moves eight handles into a new head row. Both are
+decided in the header stage from two fixed marks on the count, the low mark 4
+and the high mark 12.
+
+A refill is decided in a header cycle with an unjoined pop on the pool after
+which the count is 4 or less, when the chain holds a row and no refill or
+spill of the pool is in flight. A pop that waits at count 0 counts as such a
+pop. A spill is decided in a header cycle with an unjoined push on the pool
+after which the count, with the pushed handle, is 12 or more, when no refill or
+spill of the pool is in flight, the depth is below the quota, the free list
+holds a row and the spill register will be free at the next edge. A spill is
+therefore always joined with the push that causes it. Its row is the top seven
+stored words and the pushed handle, the push's own write is suppressed, and the
+count after the cycle is the count before it less seven. At most one
+refill and one spill are decided in a cycle.
+
+The table below gives what happens at the edge that ends each cycle, where D
+and S are the deciding header cycles and c is the count at the start of cycle
+D+2.
+
+====== ================================================== ==================================================
+Cycle  Refill                                             Spill
+====== ================================================== ==================================================
+D, S   Head row read from the backing SRAMs, or taken     Count lowered, new head row taken from the free
+       from the spill register, head and depth updated    list, depth raised, top seven stored words read
+D+1    Row loaded into the refill register                Seven words and the pushed handle loaded into the spill register
+D+2    Row written into words c to c+7 and count raised   Row written into the backing SRAMs unless a refill read takes the edge, otherwise at the first edge without one
+====== ================================================== ==================================================
+
+A refill is in flight during D+1 and D+2, and a spill during S+1. A row in the
+spill register already belongs to its pool's chain, and a refill that wants
+it takes it from the register at the edge that ends D. The register is then
+free, and no backing write is made.
+
+In cycle D+2 the refill write is joined with the operation on its pool. An
+unjoined pop takes the row's top handle, the other seven go to words c to
+c+6 and the count becomes c+7. An unjoined push goes to word c+8 in the same
+masked write, and the count becomes c+9. Otherwise the count becomes c+8.
+Pops and pushes on the pool go on during D+1 and S+1.
+
+A pop that finds the line empty while the chain holds a row waits in the
+header stage, and its lane stalls. The refill is then decided in the pop's own
+cycle or is already in flight, because a spill in flight leaves the count at 4
+or more. The pop is joined with the refill write, after a wait of at most two
+cycles.
+
+The marks follow from three conditions.
+
+- A refill must leave the host a free word. The count is at most 4 after D,
+  at most 5 after a push in D+1, and a push merged into the refill write adds
+  one handle above the row, so the line holds at most 5 + 8 + 1 = 14 handles.
+  A low mark of 5 could fill the line.
+- A pop stream must not find the line empty while its refill is on the way.
+  The row arrives two cycles after the decision, and a spill in flight can
+  delay the decision by one cycle. With the high mark eight above the low mark,
+  a spill leaves at least 4 handles, which cover the three pops before the
+  refill write, and a plain pop stream keeps at least 3.
+- A push stream must not find the line full while a spill is possible. A
+  push stream's spill is decided at the push that reaches 12. Only a busy spill
+  register can delay it, and the three words 12 to 14 take three pushes
+  meanwhile. A refill in flight cannot delay it, because it leaves at most 14
+  handles and the next push is joined with the spill.
+
+The low mark is the largest that meets the first condition, and the high mark
+is eight above it, so that a push stream's spill lands exactly on the low
+mark. A single pop stream then keeps the count between 3 and 10 with a refill
+every eight cycles, and a single push stream between 4 and 11 with a spill
+every eight cycles. A line given up to a snoop during either stream leaves the
+host at least four free words.
+
+4.5 Memory ports
+----------------
+
+Each line SRAM has one read port and one write port, and each backing SRAM has
+one port. Where several users want a port at one edge, the first in the list
+below wins and the others wait.
+
+=============== =================================================================
+Port            Order
+=============== =================================================================
+Line read       Spill read, snoop or writeback read, pop read
+Line write      Refill write, fill write, push write
+Backing         Refill read, spill write
+=============== =================================================================
+
+A refill write and a push on the same pool are merged into one masked write,
+and a spill and the push that causes it need no write (section 4.4). A pop
+that loses the read port, or a push that loses the write port, is held in the
+header stage for that cycle without changing the header, and its lane stalls.
+A fill waits in its register for an edge without a refill write, and a
+writeback or snoop read waits for an edge without a spill read.
+
+The line SRAMs are addressed by local pool index, and the rules above do not
+read and write the line of one pool at the same edge. A word written at one
+edge is therefore read back at the next with its new value, and a read and a
+write of one word do not meet at an edge.
+
+4.6 Parking, replay and snoops
+------------------------------
+
+An operation whose line is not held is parked in the replay queue of its lane,
+and the first one parked on a pool in I raises the acquire. When the replay
+queue is full, the next operation that must park is held in the header stage
+and its lane stalls, which back-pressures the crossbar.
+
+After a fill, the parked operations of the pool replay in order, ahead of new
+operations of their lanes. A snoop of that line is not taken until they have
+replayed. A snoop takes effect after the operations of its own header cycle.
+It moves the pool to SNP, in which later operations on the pool are parked. It
+then waits for the operation of the pool in M and for any refill or spill of
+the pool in flight, reads the line at one edge, and sends its answer on
+``snp_rsp`` followed by the four beats of the snoop image in consecutive
+cycles. The pool is in I from the read onward, and a parked operation then
+raises a new acquire.
+
+4.7 Response queues and credits
+-------------------------------
+
+Each lane of a slice has a response queue. A slot is allocated to each
+operation when slice ingress accepts it, in order, and is filled when the
+operation completes. Responses leave in slot order, which keeps the order of
+one lane at one slice (interface section 3.1), and each leaves only with a
+credit from the top. Slice ingress ready is low while all slots of its lane
+are allocated. No operation past ingress can then wait for a response slot,
+and the pipeline does not stall on responses.
+
+4.8 Throughput figures
+----------------------
+
+The sustained workload measures the figures below, each the smallest over the
+four slices, over at least 1,000 cycles in which every slice is offered work
+every cycle. The latency run measures the longest uncontended pop.
+
+============================== ============================================== =======
+Figure                         Traffic                                        Goal
+============================== ============================================== =======
+``slice_ops_per_cycle``        One pop and one push offered each cycle on     >= 2.0
+                               one pool, completed pops and pushes counted
+``slice_pops_per_cycle``       Pops from a pool deeper than its line, so      >= 1.0
+                               that refills run
+``slice_pushes_per_cycle``     Pushes into one pool, so that spills run       >= 1.0
+``pop_latency_cycles``         Longest uncontended pop, handshake to          <= 9
+                               response
+============================== ============================================== =======
+
+5. DMA refill
+=============
+
+The total of a pool is its count plus eight times its depth, where a row on
+its way from the backing stack to the line is counted in the depth. The total
+of a pool whose line is not held uses the count at which the line was last
+held. After each header cycle of an enabled pool with a refill mark above 0
+and no request outstanding, a total below the mark raises a DMA refill request
+and sets ``refill_pending``. The slice sends raised requests to the top one at
+a time, round-robin over its pools. The top adds the descriptor's
+``refill_source`` and ``refill_count`` and drives them on ``dma_req``,
+round-robin over the slices.
+
+The DMA engine returns handles on the recycle port and ends each request with a
+transfer that has ``rcy_last`` high, which may carry handle 0. That transfer
+clears ``refill_pending`` in its header cycle, whatever its status, and if the
+total is still below the mark a new request is raised at once. A disabled pool
+raises no request. A request that is outstanding when its pool is disabled
+stays outstanding until its ``rcy_last`` transfer, and its handles are answered
+DISABLED.
+
+6. Configuration
+================
+
+The decoder takes one command packet at a time and answers it before it takes
+the next (interface section 6). ``ID``, ``CTRL``, ``STATUS`` and ``WINDOW`` are
+registers of the top. A ``DESC`` write is written into the descriptor table and
+sent to the slice of the pool as a configuration write of enable, refill mark
+and quota, and it is answered after the slice has answered. A ``DESC`` read
+comes from the descriptor table, and a ``POOLSTAT`` read is a configuration
+read of the header entry.
+
+A configuration operation takes one header cycle of its slice, during which
+both lanes stall. It applies to all operations that reach the header after
+it, which include all requests accepted after its response. Enabling a pool
+leaves its line state unchanged. Disabling a pool answers later and parked
+operations DISABLED, and a pool that holds its line offers its writeback
+(section 3.7). A pool disabled while it waits for its fill offers the writeback
+after the fill. A quota below the depth stops spills until the depth falls
+below it and moves no row.
+
+The descriptor table is not reset. After a reset each pool is disabled in its
+header whatever its descriptor holds, and a descriptor must be written again to
+enable its pool.
+
+7. Memories
+===========
+
+The 50 SRAMs are macros of the kit, each behind its own wrapper in
+rtl/common, as listed below.
+
+=============== ================== ===== === ============ ==============================================
+Wrapper         Macro              Slice Top Size (um)    Use
+=============== ================== ===== === ============ ==============================================
+bpa_ram_line    fakeregfile_64x64  8         8.36 x 28.0  Line data, one 64-bit column of 64 lines
+bpa_ram_backing fakeram_256x64     4         16.72 x 42.0 Backing stack, one 64-bit column of 256 rows
+bpa_ram_stage   fakeram7_64x256          1   33.25 x 46.8 Staging buffer, 32 lines of two 256-bit words
+bpa_ram_desc    fakeram_256x64           1   16.72 x 42.0 Descriptor table, one word per pool
+=============== ================== ===== === ============ ==============================================
+
+The macros take 4,682 um² in each slice and 2,258 um² at the top. The line
+SRAMs have one read port and one write port with a bit mask, and the other
+macros have a single port that reads or writes at each enabled edge.
+
+The simulation models in sim/macros are the project's own, written from the
+pins of the Liberty files, because the models shipped with the kit for the
+regfile and for the 64x256 macro do not match their LEF. Each model holds its
+output between reads, and the regfile model returns unknown data for a read of
+a word written at the same edge.
+
+The kit gives the macros timing views at the typical corner only. Figures that
+depend on them, such as the line read of 218 ps, are estimates, and the timing
+budgets add 10% to them for the missing slow view.
+
+8. Clocks and modes
+===================
+
+The functional clock ``clk`` has a period of 1.30 ns in A0 and 1.25 ns in B0,
+and the test clock ``scan_clk`` has a period of 10 ns. A ``bpa_clock_mux`` at
+the top selects ``scan_clk`` when ``test_mode`` is 1. Its output clocks all
+registers of the top and the single clock port ``clk`` of each slice.
+``test_mode`` is static in each mode. The mux does not switch while registers
+are clocked, and no path crosses between the two clocks. The only
+asynchronous input is ``rst_n`` (section 9).
+
+Clock gates are the kit's integrated clock gates behind ``bpa_clock_gate``.
+Their test enable is ``scan_en``, which opens all gates during shift, and
+each functional enable includes the asserted reset, so that a gated register
+takes its reset value.
+
+The three modes below are the only ones. The constraints and the sign-off
+limits use their names, which must not change.
+
+========= ============= =========== ======================== ==============
+Mode      ``test_mode`` ``scan_en`` Clock at the registers   Period (ns)
+========= ============= =========== ======================== ==============
+func      0             0           ``clk``                  1.30, then 1.25
+shift     1             1           ``scan_clk``             10
+capture   1             0           ``scan_clk``             10
+========= ============= =========== ======================== ==============
+
+9. Resets
+=========
+
+9.1 What a reset does
+---------------------
+
+The block has one reset, ``rst_n``, for its one functional clock domain.
+``scan_clk`` clocks registers only in test mode and has no reset of its own.
+``rst_n`` enters through ``bpa_reset_sync``, whose output asserts at once and
+deasserts after two ``clk`` edges, and the top registers the synchronized
+reset once in front of each slice. The logic uses synchronous reset, because
+the kit's scan flops have no asynchronous reset. ``rst_n`` must therefore be
+held low for at least 4 ``clk`` edges, of which two clear the top and the
+slices and two are margin.
+
+All readies, valid outputs and credit returns are gated by the asserted
+reset, so that no port takes or gives a transfer while the logic behind it is
+in reset, the first edge of reset included. A reset clears all
+registers. The SRAMs keep their contents, which mean nothing after a reset
+except the descriptors (section 6). The state after a reset is given in
+interface section 4.
+
+9.2 End of reset
+----------------
+
+The top's logic leaves reset after the second ``clk`` edge following the rise
+of ``rst_n``, and the slices one edge later. A request presented in the first
+cycle after the top's reset ends is accepted at the first edge at which its
+ready is high. It reaches slice ingress two cycles later (section 4.1), when
+the slice is out of reset, and is served like any other request. The CHI link
+stays in STOP until software sets ``CTRL.link_enable``.
+
+9.3 Quiesced reset
+------------------
+
+In normal use software quiesces the block before a reset, by the steps of
+interface section 4. Once ``STATUS.idle`` is 1 and both link directions are in
+STOP, all lines are in the home node's memory and no transaction or credit is
+outstanding. The reset then loses only the handles in the backing chains and
+the record of outstanding DMA requests. Software that must keep the backing
+handles drains the pools first. Recycle transfers that arrive after the reset
+are answered DISABLED, and a transfer with ``rcy_last`` and handle 0 is
+answered OK. The DMA engine therefore need not be reset with the block.
+
+9.4 Raw reset
+-------------
+
+A reset without quiesce discards all state at once. Readies, valid outputs and
+credit returns fall with ``rst_n``, both CHI link directions drop to STOP, and
+requests and transactions in flight are lost without a response. Lines that
+the slices held are lost with their handles, and the home node's copy of them
+may be stale, so the home node must be reset together with the block. A reset
+of the home node alone while the link is in RUN is not supported. The client,
+recycle, DMA and configuration ports need no partner reset, but a client must
+not expect responses to requests accepted before the reset.
+
+9.5 Test mode
+-------------
+
+With ``test_mode`` 1 the synchronizer is bypassed, and ``rst_n`` drives the
+reset of the top directly and that of the slices through their registered
+copies. In shift and capture it acts as a synchronous input like any other.
+
+10. Scan
+========
+
+All flops except the two of the reset synchronizer are replaced by scan flops
+after the floorplan, and the chains are stitched by location after the first
+global placement. Each slice has eight chains and the top four of its own, 36
+in all, brought out as ``scan_in[35:0]`` and ``scan_out[35:0]``. Slice
+``u_slice<k>`` carries chains 8k to 8k+7 on its own ``scan_in[7:0]`` and
+``scan_out[7:0]``, and the top's chains are 32 to 35. The chains of one level
+are balanced in length. Shift runs on ``scan_clk`` with ``scan_en`` 1, and a
+simulation shifts a pattern through each chain.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is an L. Its bounding box is 2:1 (W = 2H), and the DMA engine
+takes its northeast quarter. The die is drawn as a polygon. The slices are
+identical rectangles of w by h. The south row holds ``u_slice0`` (N) at the
+west end, then ``u_slice1`` (FN) and ``u_slice2`` (FN), with plain channels of
+width c (at most 12 um) between them, so that 3w + 2c = W. ``u_slice3`` (N)
+sits above ``u_slice0`` across a plain channel of c.
+
+A band of height b runs above the south row from x = w to the east edge, under
+the top region and the notch, which makes H = 2h + 2b. A strip of height 2b - c
+remains along the north edge above ``u_slice3``. The top region is the rest of
+the north row, between ``u_slice3`` and the notch, and its southeast corner is
+the inner corner of the L. The band and the strip are top area, not channels
+between slices.
+
+11.2 Sizes
+----------
+
+The first estimate takes 26,000 cells and the slice's 4,682 um² of macros at
+53% utilization, which gives a slice of 16,100 um². With b = 24 um and
+c = 12 um, the relations W = 2H, H = 2h + 2b and 3w + 2c = W give
+3w = 4h + 4b - 2c, and with wh = 16,100 um² they give the sizes below.
+
+========================= ================ ============
+Size                      Relation         Estimate (um)
+========================= ================ ============
+Slice height              h                101.3
+Slice width               w                159.0
+Channel between slices    c                12
+Band height               b                24
+North strip height        2b - c           36
+Bounding box height       H = 2h + 2b      250.5
+Bounding box width        W = 3w + 2c      501.0
+Notch                     W/2 by H/2       250.5 by 125.3
+Top region                W/2 - w by H/2   91.5 by 125.3
+========================= ================ ============
+
+These are estimates. They are redone from the first synthesis in "Floorplan
+derivation", and the outline is frozen at RTL freeze.
+
+11.3 Inside a slice
+-------------------
+
+The line SRAMs form two groups of four, one on each side of the header file
+and the CAS unit, so that each 512-bit read crosses at most half the slice. A
+group is two facing pairs stacked two high (56 um), whose pins meet in a
+shared channel that opens toward the logic. The backing SRAMs stand two high
+(84 um) behind the line groups, on the edges away from the pin corner. Hold
+buffers on the 1,432 SRAM inputs (142 for each line SRAM and 74 for each
+backing SRAM) and the growth of the cells from scan to routing are part of the
+53% budget.
+
+11.4 Pins and routing
+---------------------
+
+The slice's 514 pins sit near the northeast corner of its own frame, about 70%
+on the north edge and 30% on the east edge, on M4 and M5. With the
+orientations above, ``u_slice1`` and ``u_slice2`` face the band, ``u_slice3``
+faces the top region and the north strip, and ``u_slice0`` reaches the top
+through its two channels.
+
+Over a slice the top routes only vertically, on M7, because the slice owns M1
+to M6 and M8 and M9 carry power. Horizontal top wiring runs in the channels,
+the band and the strip. The CHI pins are spread over at least 150 um of the
+south edge below ``u_slice1``, the CHI port registers sit in the band above
+them, and the wires between them cross the slice on M7. The band also carries
+the interface of ``u_slice2``. The port registers of the configuration decoder
+sit in the north strip near the west edge, and the descriptor table in the top
+region. The other ports lie on the edges given in interface section 2.
+
+Each channel, the band and the strip are held to 70% of their tracks, counted
+at the first floorplan, and b is set from that count.
+
+12. Power grid and IR drop
+==========================
+
+The slice grid has rails on M1 and M2 and straps on M5 and M6, with its supply
+pins on M6. The top grid adds M7 straps at a fixed pitch over the slices,
+which land on the slice's M6 pins, and M8 and M9 straps over the whole die.
+The top is fed on M9 over the footprint of each bump pad, with bumps at a
+50 um pitch for each rail.
+
+The static IR drop is limited to 3% per rail, counting 3 mW for each SRAM
+macro. Each level is checked on its own with the other taken as ideal, and the
+drops add, because the current of a slice cell flows first through the top
+grid from the bumps to the slice's pins and then through the slice grid to the
+cell. The limit is therefore shared out as 0.8% within a slice, from its pins
+to its cells, and 2.2% at the top, from the bumps to the slice pins. The
+slice's own check feeds it only at the points where the top's M7 straps land,
+so that it sees the feed it has in the die. The top takes the larger share
+because it carries the current of all four slices across the die.
+
+The 12 macros of a slice alone draw 36 mW over 16,100 um², which is
+2.24 W/mm², and the M8 and M9 straps over the slices are sized for 2.5 W/mm².
+
+13. Timing
+==========
+
+13.1 Budgets
+------------
+
+Setup is checked at SS, 0.63 V and 100 C, and hold at SS and FF, with
+extracted parasitics and 5% OCV. The setup uncertainty is 3% of the period
+(39 ps at A0 and 37.5 ps at B0), and the hold uncertainty is 8 ps. A port path
+has the period less the external delay and the setup uncertainty for its
+clock-to-output, wire and setup inside the block. For the CHI port this is
+1.300 - 0.680 - 0.039 = 0.581 ns at A0 and 1.250 - 0.680 - 0.0375 = 0.533 ns at
+B0. The table gives all ports.
+
+============================ ============= ======= =======
+Ports                        External (ns) A0 (ns) B0 (ns)
+============================ ============= ======= =======
+``chi_``                     0.680         0.581   0.533
+``rxq_``, ``rcy_``, ``dma_`` 0.500         0.761   0.713
+``cfg_``                     0.625         0.636   0.588
+============================ ============= ======= =======
+
+13.2 Risks
+----------
+
+- The header loop has 1.261 ns at A0 and 1.213 ns at B0. It is placed as one
+  compact group between the two line SRAM groups, its read mux is a balanced
+  tree, and its write enables are decoded from registered pool numbers where
+  the protocol allows. A spill decided for the push lane holds back a pop of
+  another pool in the same cycle (section 4.5), which adds one gate to the
+  pop's write enables.
+- The line read arrives 218 ps after the edge at typical, 240 ps with the
+  10% added. The handle extract and the snoop responder's capture therefore
+  sit between the two groups.
+- The CHI wires cross a slice unbuffered on M7, about 101 um, inside the port
+  budget of 0.581 ns at A0 and 0.533 ns at B0.
+- The pop has no slack beyond its two spare register stages. A long path is
+  fixed in the RTL by logic and placement, not by a new stage.
+
+13.3 Exceptions
+---------------
+
+Constraints are written for each level and mode and contain no blanket false
+path. Each timing exception carries its written reason beside it. An
+exception on a header path that cannot be sensitized also carries a proof that
+no input sensitizes it. One such proof is the SAT-based functional timing
+analysis of "Functional Timing Analysis Made Fast and General", section
+"Algorithms", which builds the timed characteristic function of the endpoint
+and shows with a SAT solver that no input assignment lets the endpoint settle
+later than the required time. The analysis takes the registers at the start of
+the path as free inputs, so a path that it shows false is false in every
+reachable state. The proof records the endpoint, the required time and the
+result.
+
+14. The 800 MHz revision
+========================
+
+B0 runs ``clk`` at 1.25 ns with the same limits as A0. The RTL, the netlist
+function, the floorplan, the macro placement, the power grid and the clock tree
+stay frozen. B0 is made by timing ECO rounds, scripts that act on the routed
+A0 database of each level and may resize cells, swap threshold voltage, insert
+buffers and clone drivers. Over all rounds, the instances added or moved stay
+within 4% of each level's instances, and the count is reported for each level
+with the resized and swapped instances beside it. Each round is proven
+equivalent to the A0 netlist and signed off again with
+``signoff/bpa_slice_b0.toml`` and ``signoff/bpa_top_b0.toml``, which carry a
+[frozen] table and a 1.25 ns clock entry. The top's rounds time against the
+abstract of the B0 slice.
+
+A0 leaves room for these rounds. Its repair aims at a setup margin of about
+50 ps, and its SLVT share stays near 20%, under the limit of 32% that holds at
+each level in both revisions.
+
+15. Models
+==========
+
+Two models are checked by ``make model`` before the RTL. The message-level
+model covers one slice, the home node and two host cores for two lines, with
+host frees by compare-and-swap of an empty word, fill packing, and snoops that
+meet an outstanding ReadUnique or a pending writeback. The pipeline model
+covers the header and memory stages of one slice, cycle by cycle, with the
+tables and only the stalls and bypasses of section 4. Both check ownership,
+data, order and deadlock, and each counterexample becomes a testbench run.
+
+16. Status
+==========
+
+The sizes, areas, power densities and timing figures of sections 7, 11, 12 and
+13 are the plan's first estimates, and those that depend on the macro timing
+views rest on typical-only data. They hold until the synthesis, floorplan,
+power grid and timing runs recorded in runs/ replace them. The models of
+section 15 have not yet been run against this text.
