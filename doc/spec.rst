@@ -68,17 +68,15 @@ latency do not depend on it. An operation whose local index is at or above it
 is answered DISABLED at slice ingress, and a POOLSTAT read of such a pool is
 answered with status 1.
 
-The queue sizes below are parameters of the RTL and of the pipeline model,
-with these values.
+The sizes below are fixed in the RTL.
 
 =============================== ====== ==========================================
 Parameter                       Value  Meaning
 =============================== ====== ==========================================
 ``POOLS_PER_SLICE``             64     Pools implemented in each slice
-Response queue                  16     Slots for each lane of a slice
-Replay queue                    8      Parked operations for each lane of a slice
 Spill register                  1      Row of eight handles waiting for the backing port
-Staging lines for snoop data    4      Of the 32 staging lines, one for each slice
+Staging lines for transactions  16     One for each TxnID, 0 to 15
+Staging lines for snoop data    1      Line 16, one snoop answered at a time
 =============================== ====== ==========================================
 
 3. Line format and coherence
@@ -186,26 +184,26 @@ CompAck therefore finds the line held.
 ---------------------------------------------
 
 When a pool that holds its line is disabled, the slice offers a writeback on
-its acquire port (``acq_wb`` 1). The top takes it only with a staging line
-free, and then issues WriteBackFull. At that handshake the pool enters WB, and
-the slice reads the line as it would for a snoop (section 4.6) and sends the
-four beats with ``snp_dat_wb`` 1. The pool stays in WB until the top reports
+its acquire port (``acq_wb`` 1). The top takes it only with a TxnID free,
+which brings the staging line of that TxnID. At that handshake the pool enters
+WB, and the slice reads the line as it would for a snoop (section 4.6) and
+sends the four beats with ``snp_dat_wb`` 1. The top issues WriteBackFull once
+the line is in the staging buffer. The pool stays in WB until the top reports
 with ``fill_wbdone`` that CopyBackWrData has been sent.
 
 The top answers a snoop of a line in WB from the staging buffer with
 SnpRespData and Resp I_PD, and then sends the writeback data with Resp I
 (interface section 7.5). If the four beats from the slice have not yet
 arrived, the answer waits for them. A second snoop of the line in WB is
-answered SnpResp I, because the node no longer has the line. The top keeps the staging line
-until the writeback data has been sent.
+answered SnpResp I, because the node no longer has the line. The top keeps the
+staging line until the writeback data has been sent.
 
 A snoop can arrive while the slice offers a writeback that the top has not yet
 taken. The slice takes no snoop of a pool whose writeback it offers. The top,
-seeing both, takes the writeback first, with the staging line reserved for the
-snoop if no other is free, and answers the snoop from the staging buffer as
-above. A reserved line used in this way returns to the reserve when the
-writeback ends. With the four reserved lines, a writeback waiting for its
-CompDBIDResp cannot hold back snoop data.
+seeing both, takes the writeback first, withdraws the snoop from the slice and
+answers it from the staging buffer as above. Because every transaction has a
+staging line of its own and snoop data has line 16, a writeback waiting for
+its CompDBIDResp cannot hold back snoop data.
 
 4. Slice pipeline
 =================
@@ -275,19 +273,19 @@ applies. The status codes are given in interface section 1.
    (section 5).
 2. The pool is disabled or not implemented. The answer is DISABLED.
 3. A push carries handle 0 without ``rcy_last``. The answer is INVALID.
-4. A pop and a push are on the same pool. They are joined. The pop returns the
-   pushed handle, both are answered OK, and count, generation and line are
-   unchanged, with no SRAM access. This holds in all line states.
-5. The line is not held (I, ACQ, SNP or WB). The operation is parked
+4. The line is not held (I, ACQ, SNP or WB). The operation is parked
    (section 4.6).
+5. A pop and a push are on the same pool. They are joined. The pop returns the
+   pushed handle, both are answered OK, and count, generation and line are
+   unchanged, with no SRAM access.
 6. A pop finds a count above 0. It returns word count-1 and lowers the count
-   by one. At count 0 it waits for a refill if the chain holds a row
-   (section 4.4), and is otherwise answered EMPTY.
+   by one. At count 0 it waits for a refill if the chain holds a row or a
+   refill is in flight (section 4.4), and is otherwise answered EMPTY.
 7. A push finds a count below 15. It writes word count and raises the count by
    one, unless it is joined with a spill (section 4.4). At count 15 it is
    joined with a spill if one can be decided, it is answered FULL if the depth
-   has reached the quota or the free list is empty, and otherwise it waits in
-   the header stage until the spill register is free.
+   has reached the quota or the free list is empty, and otherwise it waits
+   until the spill register is free.
 
 4.4 Refill and spill
 --------------------
@@ -296,31 +294,27 @@ The backing stack of a slice holds 256 rows of eight handles, each row one
 64-bit word in each of the four backing SRAMs, 2,048 handles in all. Each
 pool chains its rows, newest first. A refill moves the head row of a pool into
 its line, and a spill moves eight handles into a new head row. Both are
-decided in the header stage from two fixed marks on the count, the low mark 4
-and the high mark 12.
+decided from two fixed marks on the count, the low mark 4 and the high mark
+12, as the header stands at the start of a header cycle.
 
-A refill is decided in a header cycle with an unjoined pop on the pool after
-which the count is 4 or less, when the chain holds a row and no refill or
-spill of the pool is in flight. A pop that waits at count 0 counts as such a
-pop. A spill is decided in a header cycle with an unjoined push on the pool
-after which the count, with the pushed handle, is 12 or more, when no refill or
-spill of the pool is in flight, the depth is below the quota, the free list
-holds a row and the spill register will be free at the next edge. A spill is
-therefore always joined with the push that causes it. Its row is the top seven
-stored words and the pushed handle, the push's own write is suppressed, and the
-count after the cycle is the count before it less seven. At most one
-refill and one spill are decided in a cycle.
+A refill of a pool is decided when its line is held, its count is 4 or less,
+its chain holds a row and no refill or spill of the pool is in flight. The
+slice has one refill register, so no refill is decided while another refill
+of the slice is in flight. A spill of a pool is decided when its line is held,
+its count is 12 or more, its depth is below the quota, the free list holds a
+row, no refill or spill of the pool is in flight and the spill register will
+be free when the row arrives. At most one refill or spill is decided in a
+cycle, a refill first.
 
 The table below gives what happens at the edge that ends each cycle, where D
-and S are the deciding header cycles and c is the count at the start of cycle
-D+2.
+and S are the deciding cycles and c is the count at the start of cycle D+2.
 
 ====== ================================================== ==================================================
 Cycle  Refill                                             Spill
 ====== ================================================== ==================================================
-D, S   Head row read from the backing SRAMs, or taken     Count lowered, new head row taken from the free
-       from the spill register, head and depth updated    list, depth raised, top seven stored words read
-D+1    Row loaded into the refill register                Seven words and the pushed handle loaded into the spill register
+D, S   Head row read from the backing SRAMs, or taken     Count lowered by eight, new head row taken from
+       from the spill register, head and depth updated    the free list, depth raised, top eight words read
+D+1    Row loaded into the refill register                Row loaded into the spill register
 D+2    Row written into words c to c+7 and count raised   Row written into the backing SRAMs unless a refill read takes the edge, otherwise at the first edge without one
 ====== ================================================== ==================================================
 
@@ -329,76 +323,83 @@ spill register already belongs to its pool's chain, and a refill that wants
 it takes it from the register at the edge that ends D. The register is then
 free, and no backing write is made.
 
-In cycle D+2 the refill write is joined with the operation on its pool. An
-unjoined pop takes the row's top handle, the other seven go to words c to
-c+6 and the count becomes c+7. An unjoined push goes to word c+8 in the same
-masked write, and the count becomes c+9. Otherwise the count becomes c+8.
-Pops and pushes on the pool go on during D+1 and S+1.
+Pops and pushes on the pool go on during a refill. In cycle D+2 the refill
+write is joined with the operation on its pool. An unjoined pop takes the
+row's top handle, the other seven go to words c to c+6 and the count becomes
+c+7. An unjoined push goes to word c+8 in the same masked write, and the count
+becomes c+9. Otherwise the count becomes c+8.
 
-A pop that finds the line empty while the chain holds a row waits in the
-header stage, and its lane stalls. The refill is then decided in the pop's own
-cycle or is already in flight, because a spill in flight leaves the count at 4
-or more. The pop is joined with the refill write, after a wait of at most two
-cycles.
+A push on the pool in cycle S is joined with the spill. The row is then the
+top seven stored words and the pushed handle, the push's own write is
+suppressed, and the count after the cycle is the count before it less seven.
+A pop in cycle S waits one cycle, because the spill read takes the read port
+(section 4.5).
+
+A pop that finds the line empty while the chain holds a row, or while a refill
+of the pool is in flight, waits for the refill, held in the header stage or
+parked in the replay queue. It completes in the cycle of the refill write or
+when it replays after it.
 
 The marks follow from three conditions.
 
-- A refill must leave the host a free word. The count is at most 4 after D,
-  at most 5 after a push in D+1, and a push merged into the refill write adds
-  one handle above the row, so the line holds at most 5 + 8 + 1 = 14 handles.
-  A low mark of 5 could fill the line.
+- A refill must fit in the line. The count is at most 4 at the start of D,
+  pushes in D and D+1 raise it to at most 6, and the row and a push merged
+  into its write then fill the line up to word 14. A low mark of 5 could
+  overflow it.
 - A pop stream must not find the line empty while its refill is on the way.
-  The row arrives two cycles after the decision, and a spill in flight can
-  delay the decision by one cycle. With the high mark eight above the low mark,
-  a spill leaves at least 4 handles, which cover the three pops before the
-  refill write, and a plain pop stream keeps at least 3.
-- A push stream must not find the line full while a spill is possible. A
-  push stream's spill is decided at the push that reaches 12. Only a busy spill
-  register can delay it, and the three words 12 to 14 take three pushes
-  meanwhile. A refill in flight cannot delay it, because it leaves at most 14
-  handles and the next push is joined with the spill.
+  The count is 4 at the start of D, and the pops of D and D+1 leave 2 when the
+  row arrives. The two spare handles cover two cycles by which the decision
+  can be delayed, by another refill of the slice or by a spill of the pool in
+  flight. A spill leaves at least 4 handles, the same margin.
+- A push stream must not find the line full while a spill is possible. The
+  spill is decided in the cycle after the push that reaches 12 and is joined
+  with the push of that cycle. The free words 12 to 14 take the pushes of up
+  to three cycles by which a refill write, a fill, a snoop or a writeback of
+  the slice can delay it (section 4.5).
 
 The low mark is the largest that meets the first condition, and the high mark
-is eight above it, so that a push stream's spill lands exactly on the low
-mark. A single pop stream then keeps the count between 3 and 10 with a refill
-every eight cycles, and a single push stream between 4 and 11 with a spill
-every eight cycles. A line given up to a snoop during either stream leaves the
-host at least four free words.
+is eight above it. A single pop stream then keeps the count between 2 and 9,
+with one refill every eight pops, and a single push stream keeps it between 5
+and 12, with one spill every eight pushes, so that neither stream starts the
+other operation. A line given up to a snoop during either stream leaves the
+host at least three free words.
 
 4.5 Memory ports
 ----------------
 
 Each line SRAM has one read port and one write port, and each backing SRAM has
-one port. Where several users want a port at one edge, the first in the list
-below wins and the others wait.
+one port. Besides the pop and the push of the lanes, the header stage serves
+at most one side operation on the line SRAMs in a cycle. The side operations
+are listed below, highest priority first.
 
-=============== =================================================================
-Port            Order
-=============== =================================================================
-Line read       Spill read, snoop or writeback read, pop read
-Line write      Refill write, fill write, push write
-Backing         Refill read, spill write
-=============== =================================================================
+======================== ========== ==============================================
+Side operation           Line port  Waits for
+======================== ========== ==============================================
+Refill write             Write      Never, it is written two cycles after its decision
+Fill write               Write      An edge without a refill write
+Snoop read               Read       A cycle with neither of the above
+Writeback read           Read       A cycle with none of the above
+Spill                    Read       A cycle with none of the above, else it is not decided
+======================== ========== ==============================================
 
-A refill write and a push on the same pool are merged into one masked write,
-and a spill and the push that causes it need no write (section 4.4). A pop
-that loses the read port, or a push that loses the write port, is held in the
-header stage for that cycle without changing the header, and its lane stalls.
-A fill waits in its register for an edge without a refill write, and a
-writeback or snoop read waits for an edge without a spill read.
+A side read takes the read port from the pop, and a side write takes the write
+port from the push. The displaced operation waits one cycle without changing
+the header, except that the operation on the refilled pool is joined with the
+refill write and a push on the spilled pool is joined with the spill. On the
+backing SRAMs a refill read goes ahead of a spill write.
 
-The line SRAMs are addressed by local pool index, and the rules above do not
-read and write the line of one pool at the same edge. A word written at one
-edge is therefore read back at the next with its new value, and a read and a
-write of one word do not meet at an edge.
+The line SRAMs are addressed by local pool index, and these rules do not read
+and write the line of one pool at the same edge. A word written at one edge is
+therefore read back at the next with its new value, and a read and a write of
+one word do not meet at an edge.
 
 4.6 Parking, replay and snoops
 ------------------------------
 
 An operation whose line is not held is parked in the replay queue of its lane,
-and the first one parked on a pool in I raises the acquire. When the replay
-queue is full, the next operation that must park is held in the header stage
-and its lane stalls, which back-pressures the crossbar.
+and the first one parked on a pool in I raises the acquire. A lane whose
+replay queue is full takes no new operation into the header stage, which
+back-pressures the crossbar.
 
 After a fill, the parked operations of the pool replay in order, ahead of new
 operations of their lanes. A snoop of that line is not taken until they have
@@ -413,13 +414,13 @@ raises a new acquire.
 4.7 Response queues and credits
 -------------------------------
 
-Each lane of a slice has a response queue. A slot is allocated to each
-operation when slice ingress accepts it, in order, and is filled when the
-operation completes. Responses leave in slot order, which keeps the order of
-one lane at one slice (interface section 3.1), and each leaves only with a
-credit from the top. Slice ingress ready is low while all slots of its lane
-are allocated. No operation past ingress can then wait for a response slot,
-and the pipeline does not stall on responses.
+Each lane of a slice has a response queue, and a response leaves it only with
+a credit from the top. Responses of one lane leave the slice in the order in
+which slice ingress accepted the operations, parked operations included
+(interface section 3.1). A lane takes a new operation only while its queue
+can hold a response for every operation past ingress, so that no operation
+past ingress waits for a response slot and the pipeline does not stall on
+responses.
 
 4.8 Throughput figures
 ----------------------
@@ -744,9 +745,9 @@ Ports                        External (ns) A0 (ns) B0 (ns)
 - The header loop has 1.261 ns at A0 and 1.213 ns at B0. It is placed as one
   compact group between the two line SRAM groups, its read mux is a balanced
   tree, and its write enables are decoded from registered pool numbers where
-  the protocol allows. A spill decided for the push lane holds back a pop of
-  another pool in the same cycle (section 4.5), which adds one gate to the
-  pop's write enables.
+  the protocol allows. The side operation of a cycle (section 4.5) is chosen
+  from the header as it stands at the start of the cycle, so that its choice
+  stays out of the loop.
 - The line read arrives 218 ps after the edge at typical, 240 ps with the
   10% added. The handle extract and the snoop responder's capture therefore
   sit between the two groups.
