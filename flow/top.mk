@@ -39,5 +39,6 @@ pdn-top:       $(TOP_DIR)/2_pdn.odb
 place-top:     $(TOP_DIR)/3_place.odb
 picture-top:   $(TOP_DIR)/3_place.png
 
+# Before the chains are stitched, CHECK_ARGS=--no-scan skips the chain count
 check-top: $(TOP_DIR)/3_place.def
-	$(PYTHON) scripts/check_floorplan --level top --def $<
+	$(PYTHON) scripts/check_floorplan --level top --def $< $(CHECK_ARGS)
