@@ -640,10 +640,11 @@ between slices.
 11.2 Sizes
 ----------
 
-The first estimate takes 26,000 cells and the slice's 4,682 um² of macros at
-53% utilization, which gives a slice of 16,100 um². With b = 24 um and
-c = 12 um, the relations W = 2H, H = 2h + 2b and 3w + 2c = W give
-3w = 4h + 4b - 2c, and with wh = 16,100 um² they give the sizes below.
+The first estimate gives a slice of 16,100 um² for 26,000 cells and its
+4,682 um² of macros, with the cells at 53% of the area that the macros leave.
+With b = 24 um and c = 12 um, the relations W = 2H, H = 2h + 2b and
+3w + 2c = W give 3w = 4h + 4b - 2c, and with wh = 16,100 um² they give the
+sizes below.
 
 ========================= ================ ============
 Size                      Relation         Estimate (um)
@@ -659,8 +660,9 @@ Notch                     W/2 by H/2       250.5 by 125.3
 Top region                W/2 - w by H/2   91.5 by 125.3
 ========================= ================ ============
 
-These are estimates. They are redone from the first synthesis in "Floorplan
-derivation", and the outline is frozen at RTL freeze.
+These are estimates. They are redone from the first synthesis and moved onto
+the placement grid in "Paulownia-BPA floorplan", section 2, and the outline is
+frozen at RTL freeze.
 
 11.3 Inside a slice
 -------------------
@@ -671,8 +673,8 @@ group is two facing pairs stacked two high (56 um), whose pins meet in a
 shared channel that opens toward the logic. The backing SRAMs stand two high
 (84 um) behind the line groups, on the edges away from the pin corner. Hold
 buffers on the 1,432 SRAM inputs (142 for each line SRAM and 74 for each
-backing SRAM) and the growth of the cells from scan to routing are part of the
-53% budget.
+backing SRAM) and the growth of the cells from scan to routing are counted
+within the 53%.
 
 11.4 Pins and routing
 ---------------------
