@@ -1,0 +1,193 @@
+.. ======================================================================
+.. design_review.rst
+.. Failing cases found in the plan and their fixes
+.. ======================================================================
+
+============================
+Paulownia-BPA design review
+============================
+
+Two reviews of the plan before design work found the failing cases below,
+DR-1 to DR-14 in the first and SR-1 to SR-5 in the second. Each fix names its
+section of "Paulownia-BPA specification", and "planned" marks a covering run
+that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A pop at count 0 started a two-cycle refill while pushes to the same
+       pool went on, so refilled and pushed handles overwrote each other, and a
+       snoop in that window read a half-written line.
+     - serious
+     - Refills and spills move eight handles, a refill write is joined with
+       the pop or push of its cycle on the pool, a spill lowers the count in its
+       deciding cycle, and a snoop waits for a refill or spill in flight (4.4,
+       4.6).
+     - test=refill_spill, test=random, pipeline model (make model, planned)
+   * - DR-2
+     - A pop that waited for its refill took 10 to 11 cycles, and a pop-only
+       stream ran at 0.79 per cycle, which the joined pop and push figure could
+       not show.
+     - serious
+     - Refills start at the low mark while the line still holds handles, and
+       the workload measures pop-only and push-only streams as well (4.4,
+       4.8).
+     - test=workload (slice_pops_per_cycle, slice_pushes_per_cycle),
+       test=latency (pop_latency_cycles)
+   * - DR-3
+     - A host freeing into a line at count 15 wrote its handle into word 15,
+       so the next fill read a handle as count and generation. A refill to 15
+       also left hosts no free word.
+     - serious
+     - Hosts never write word 15 and free by compare-and-swap of an empty word
+       (SR-1), a host that finds no empty word uses the recycle port, and a
+       refill always fits in words 0 to 14 (3.2, 4.4).
+     - test=host_free, message-level model (make model)
+   * - DR-4
+     - After a snoop delayed one pop, two slices answered one client in the
+       same cycle. The slice that lost could not hold its response, and the
+       client could not tell the responses apart.
+     - serious
+     - Each slice lane has a response queue with credits from the top, its
+       ingress ready falls before an operation past ingress could lack a slot,
+       and every response carries its tag (4.7).
+     - test=fanin
+   * - DR-5
+     - A raw reset dropped a snoop that had arrived on a credit granted before
+       it, so the home node waited forever, and fresh credits after the reset
+       overran its count. Readies from synchronously reset flops stayed high
+       through the first edge of reset.
+     - serious
+     - A normal reset follows a quiesce, a raw reset drops the link and needs
+       the home node reset with the block, and all readies, valid outputs and
+       credit returns are gated by the asserted reset (9).
+     - test=reset_quiesced, test=reset_raw, each with an access in the first
+       cycle after reset
+   * - DR-6
+     - Four line SRAMs of 28.0 um in one column needed 112 um in a slice
+       107 um high.
+     - serious
+     - Each group of four is two facing pairs stacked two high (56 um), and
+       the backing SRAMs stand two high (84 um) (11.3).
+     - Floorplan check script
+   * - DR-7
+     - About 820 wires of ``u_slice2`` and of the recycle and DMA ports had to
+       run 87 um west through a 12 um channel with 770 horizontal tracks.
+     - serious
+     - Fill and snoop data move 128 bits a beat, the area under the notch is a
+       band of the top of height b (from 24 um), the recycle port moves to the
+       notch's west edge and the DMA port next to the inner corner (11).
+     - Track count held to 70% (floorplan check script), global-route overflow
+       in runs/ (planned)
+   * - DR-8
+     - Three slice pin corners and the CHI port met at one crossing below the
+       top region, about 2,000 wires against 1,540 tracks.
+     - serious
+     - Slice pins are split about 70% north and 30% east, ``u_slice3`` reaches
+       the top through the north strip, the CHI pins lie below ``u_slice1``
+       over at least 150 um with their registers in the band, and slice data
+       beats are 128 bits (11.4).
+     - Track count (floorplan check script), global-route congestion in runs/
+       (planned)
+   * - DR-9
+     - Scaling a top-grid drop of 2.7% at 1.6 W/mm² to the 2.23 W/mm² that
+       the slice SRAMs alone draw gave 3.8% from the bumps to the slice pins,
+       more than the whole budget.
+     - serious
+     - Each bump feeds M9 over its pad footprint, M8 and M9 are sized for
+       2.5 W/mm² over the slices, a slice is fed only where the top's M7
+       straps land, and the budget is split 0.8% in the slice and 2.2% at the
+       top (12).
+     - Signoff's ir check at both levels (planned), first grid run in runs/
+       (planned)
+   * - DR-10
+     - A 16-bit generation wrapped after 85 us, so a host swap delayed past
+       65,536 count changes could succeed on a stale line and hand out a buffer
+       twice.
+     - serious
+     - The generation has 28 bits and wraps after at least 0.336 s (3.4).
+       Since SR-1 no host free depends on it.
+     - Message-level model (make model)
+   * - DR-11
+     - Writebacks waiting for their DBID could hold every staging line while
+       snoop data waited, which CHI does not allow.
+     - lesser
+     - Each TxnID has its own staging line, and snoop data has a line that no
+       writeback uses (3.7).
+     - test=disable_snoop
+   * - DR-12
+     - A register behind a closed clock gate kept its old state through a
+       synchronous reset.
+     - lesser
+     - Every clock gate's enable includes the asserted reset (8).
+     - Four-state reset simulation (planned)
+   * - DR-13
+     - One pool could take every backing row, and backing slots of 15 handles
+       held 1,920 handles instead of 2,048.
+     - lesser
+     - Backing rows of eight handles, 2,048 in all, and a quota for each pool
+       from its descriptor (4.4).
+     - test=quota
+   * - DR-14
+     - The CHI port budget was given as 620 ps, but the period less the
+       external delay and the uncertainty leaves 581 ps at A0 and 533 ps at
+       B0. The 53% utilization left out hold buffers on the SRAM inputs and
+       cell growth up to routing.
+     - lesser
+     - Budgets corrected (13.1), and hold buffers and growth counted within
+       the 53% (11.3).
+     - Placed and routed timing at both clocks (planned), utilization in the
+       floorplan check script
+   * - SR-1
+     - A host stored its handle into word count with a plain store before it
+       swapped the control word. If the slice had pushed into that word in the
+       meantime, the store overwrote a live handle, and the swap failed only
+       after the handle was lost.
+     - serious
+     - A host frees by one compare-and-swap of an empty word from 0 to the
+       handle and writes nothing else, a snoop returns the words at and above
+       the count as 0, and a fill packs the non-zero words and recomputes the
+       count (3.2, 3.3).
+     - test=host_free, message-level model (make model)
+   * - SR-2
+     - A spill decided during a push stream had to write the pushed handle and
+       read the same SRAM word for the spill at one edge.
+     - serious
+     - A push on the pool in the spill's deciding cycle is joined with it. The
+       row is the top seven stored words and the pushed handle, the push's
+       write is suppressed, and the count falls by seven (4.4).
+     - test=refill_spill, test=workload (slice_pushes_per_cycle), pipeline
+       model (make model, planned)
+   * - SR-3
+     - A snoop that met an outstanding writeback was answered as not held, so
+       the home node either lost the line or later wrote the stale writeback
+       data over a newer owner's copy.
+     - serious
+     - The pool stays in the writeback-pending state until the writeback
+       completes, a snoop in that state is answered from the staging buffer
+       with Resp I_PD, the later CopyBackWrData carries Resp I, and a new
+       acquire waits (3.7).
+     - test=disable_snoop, message-level model (make model)
+   * - SR-4
+     - A refill read and a spill write met on the single-port backing SRAMs at
+       one edge.
+     - serious
+     - Refill reads go first, the spilled row waits in a register while
+       further spills wait, and a refill of the row in the register is served
+       from it (4.4).
+     - test=refill_spill, pipeline model (make model, planned)
+   * - SR-5
+     - Nothing ended a DMA refill request, so a pool could stay empty with its
+       one request outstanding for ever.
+     - serious
+     - The DMA engine ends each request with a recycle transfer with
+       ``rcy_last``, which may carry handle 0, and the slice requests again if
+       the total is still below the mark (5).
+     - test=dma_refill
