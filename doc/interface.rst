@@ -184,10 +184,9 @@ chi_rxsactive            in    1      Transactions outstanding at the home node
 
 A pop takes one handle from its pool. A push stores one handle. Each accepted
 request gets exactly one response on its lane's response channel, with the
-request's tag. Responses of one client's lane come back in the order of the
-slices' service, so requests to different slices may be answered out of
-order. The tag tells them apart. Requests of one lane to one slice are
-answered in their order.
+request's tag. The order of responses on a lane is free, because requests
+to different slices, and requests parked while a line is acquired, may finish
+out of order. The tag tells them apart.
 
 Every handle pushed with status OK is returned by exactly one later pop, or
 stays in the pool. The order in which a pool returns its handles is free.
@@ -197,8 +196,9 @@ push returns FULL only if the pool's line held 15 handles and its backing
 chain could take no row, because the quota or the slice's free rows were
 exhausted, at some edge in the same window.
 
-A pop and a push that reach one pool's header in the same cycle are joined.
-The pushed handle is the pop's result, and both answer OK. Which pop and push
+A pop and a push that reach one pool's header in the same cycle, while the
+slice holds the pool's line, are joined. The pushed handle is the pop's
+result, and both answer OK. Which pop and push
 meet is decided inside the slice and is not visible at the ports.
 
 3.2 Throughput and latency
@@ -220,7 +220,7 @@ The outcome of requests that meet on one pool, line or port is given below.
 ================================================= =============================================================
 Case                                              Outcome
 ================================================= =============================================================
-Pop and push, same pool, same header cycle        Joined: the pop returns the pushed handle; no SRAM access
+Pop and push, same pool, same header cycle        Joined while the line is held: the pop returns the pushed handle
 Two clients, same slice, same lane, same cycle    Round-robin between the requesters; order free
 Push from a client and from the recycle port      Round-robin among the five requesters; order free
 Pop on a line that the slice does not own         Parked, the line is acquired, then the pop completes
@@ -438,8 +438,8 @@ one line. The home node sends no RetryAck.
 
 Every snoop opcode is answered as SnpUnique and leaves the line invalid at the
 node. When a slice holds the line, the answer is two SnpRespData beats with
-the snoop's TxnID, Resp I_PD if the line was changed since it was acquired,
-otherwise I. When the line is not held, including while its ReadUnique is
+the snoop's TxnID, Resp I_PD if the line is dirty (acquired with UD_PD, or
+changed since it was acquired), otherwise I. When the line is not held, including while its ReadUnique is
 outstanding, the answer is SnpResp with Resp I. A snoop outside the window is
 answered SnpResp I.
 
