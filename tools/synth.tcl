@@ -57,6 +57,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Register arrays such as the header file are built from flops.
+set_memory_limit 16384
+
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------

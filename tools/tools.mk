@@ -50,7 +50,7 @@ $(BUILD)/%/rtl.f: FORCE
 # A level names LEVEL_TOP, LEVEL_SDC, LEVEL_BLACKBOXES and either
 # LEVEL_DESIGN_JSON or LEVEL_RTL.
 $(BUILD)/%/synth.sum: $(BUILD)/%/rtl.f FORCE
-	@$(call stamp,tools/synth.tcl $(FLOW_COMMON) $< $$(cat $<) $(wildcard constraints/$*/*.sdc),$($*_TOP) $($*_SDC) $($*_BLACKBOXES))
+	@$(call stamp,tools/synth.tcl flow/common/platform.tcl $< $$(cat $<) $(wildcard constraints/$*/*.sdc),$($*_TOP) $($*_SDC) $($*_BLACKBOXES))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	@mkdir -p $(BUILD)/$*/logs
@@ -82,4 +82,72 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; rm -f $$@; exit 1; }
 
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
+endef
+
+# $(call layout_check,LEVEL,NAME,SCRIPT,INPUT)
+# Runs the checks of SCRIPT on the database INPUT. It fails when a check
+# fails, or when the constraints name an object that the design lacks,
+# which the timer only warns of.
+define layout_check
+$(BUILD)/$(1)/reports/$(2).ok: $(4) $(3) $$(FLOW_COMMON) $$(wildcard constraints/$(1)/*.sdc)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(2) of $(1)"
+	@rm -f $$@
+	@LEVEL=$(1) STAGE=$(2) STAGE_INPUT=$(4) BUILD_DIR=$(BUILD)/$(1) \
+	 REPORT_DIR=$(BUILD)/$(1)/reports THREADS=$$(THREADS) \
+	 $$(LAYPNR) -exit $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	 || { grep -E "CHECK|Error" $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@if grep -E "^\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(BUILD)/$(1)/logs/$(2).log; then \
+	    echo "$(2) of $(1): the constraints name objects that the design lacks"; exit 1; fi
+	@grep "CHECKS PASSED" $(BUILD)/$(1)/logs/$(2).log
+	@touch $$@
+endef
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+EQCHECK_LIBS = $(shell echo 'source flow/common/platform.tcl; puts [cell_libraries slow]' | tclsh)
+MACRO_NAMES  = $(shell echo 'source flow/common/platform.tcl; puts $$macro_names' | tclsh)
+MACRO_MODELS = $(wildcard sim/macros/*.v)
+
+# $(call equivalence,LEVEL,NETLIST,REMOVED_PORTS,CONSTANTS)
+# Proves NETLIST equal to the level's RTL. REMOVED_PORTS (the scan
+# outputs) leave the reference and a copy of the netlist, and CONSTANTS
+# ({scan_en: 0}) hold inputs. The SRAMs are boxes, compared at their
+# pins, with the ports of their simulation models. eqcheck takes no path through a link and no
+# input in its own folder, so it runs in the real build folder with its
+# inputs one folder below, and reads the libraries unpacked. Only exit 0
+# passes.
+define equivalence
+$(BUILD)/$(1)/eqcheck/pass: $(2) $(BUILD)/$(1)/synth.v tools/drop_ports.py
+	@echo "equivalence of $(1)"
+	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
+	@$(GATESYN) ref --top $(1) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) $(foreach name,$(MACRO_NAMES),--blackbox $(name)) \
+	    $(foreach port,$(3),--remove-port $(port)) --findings $(BUILD)/$(1)/eqcheck/in/findings.txt \
+	    -o $(BUILD)/$(1)/eqcheck/in/ref.v $$$$(cat $(BUILD)/$(1)/rtl.f) $(MACRO_MODELS) > $(BUILD)/$(1)/eqcheck/ref.log 2>&1 \
+	 || { tail -20 $(BUILD)/$(1)/eqcheck/ref.log; exit 1; }
+	@$(PYTHON) tools/drop_ports.py $(2) $(BUILD)/$(1)/eqcheck/in/net.v $(3)
+	@mkdir -p $(BUILD)/$(1)/eqcheck/lib
+	@for lib in $(EQCHECK_LIBS); do zcat -f $$$$lib > $(BUILD)/$(1)/eqcheck/lib/$$$$(basename $$$$lib .gz); done
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$$$$(cd $(BUILD)/$(1)/eqcheck && ls lib/*.lib | paste -sd, | sed 's/,/, /g')]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [clk]"; \
+	   echo "constants: $(4)"; \
+	   echo "hints: ['$$$$(realpath $(BUILD)/$(1)/stages)']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "report_json: report.json"; \
+	 } > $(BUILD)/$(1)/eqcheck/job.yaml
+	@cd $$$$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	 || { tail -30 eqcheck.log; exit 1; }
+	@tail -3 $(BUILD)/$(1)/eqcheck/eqcheck.log
+	@touch $$@
 endef
