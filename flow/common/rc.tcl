@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# rc.tcl
+# Wire resistance and capacitance for estimates
+# ----------------------------------------------------------------------
+
+# The kit's layer values, read in place
+source $platform_dir/setRC.tcl
+
+# The kit estimates clock wires at 51 ohm/um, where the tree runs on M5
+# with 19, so clock wires take M5's own values.
+set_wire_rc -clock -layer M5
+
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
