@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# bench.mk
+# Testbench runs in both simulators and the four-state check
+# ----------------------------------------------------------------------
+
+BENCH_RTL     ?= $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v)
+BENCH_MODELS  ?= $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v
+BENCH_SOURCES := model/bpa_ref.sv tb/bpa_tb_pkg.sv tb/bpa_tb_home.sv tb/bpa_tb.sv
+BENCH_DIR     ?= $(BUILD)/bench
+BENCH_PERIOD  ?= 1.30
+BENCH_THREADS ?= 4
+BENCH_SEED    ?= 1
+BENCH_RUNS    ?= workload latency refill_spill host_free fanin reset_quiesced reset_raw \
+                 disable_snoop quota dma_refill config random
+VERILATOR     ?= verilator
+POPPY         ?= poppy
+
+.PHONY: bench bench-poppy xcheck bench-build
+
+# ----------------------------------------------------------------------
+# Source list
+# ----------------------------------------------------------------------
+
+$(BENCH_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# ----------------------------------------------------------------------
+# Two-state runs
+# ----------------------------------------------------------------------
+
+$(BENCH_DIR)/verilator/Vbpa_tb: $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_SOURCES) tb/bpa_tb_tests.svh
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+	    --top-module bpa_tb -Itb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator -o Vbpa_tb \
+	    -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench-build: $(BENCH_DIR)/verilator/Vbpa_tb
+
+bench: $(BENCH_DIR)/verilator/Vbpa_tb
+	tb/run_bench.sh $(BENCH_DIR)/verilator "$(BENCH_DIR)/verilator/Vbpa_tb" "+period_ns=$(BENCH_PERIOD)" \
+	    $(BENCH_RUNS)
+
+# ----------------------------------------------------------------------
+# Four-state runs
+# ----------------------------------------------------------------------
+
+bench-poppy: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/poppy
+	tb/run_bench.sh $(BENCH_DIR)/poppy \
+	    "$(POPPY) sim -f $(BENCH_DIR)/files.f -Itb --top bpa_tb --seed $(BENCH_SEED) --threads 1" \
+	    "+period_ns=$(BENCH_PERIOD)" $(BENCH_RUNS)
+
+xcheck: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/xcheck
+	tb/run_bench.sh $(BENCH_DIR)/xcheck \
+	    "$(POPPY) sim -f $(BENCH_DIR)/files.f -Itb --top bpa_tb --seed $(BENCH_SEED) --threads 1" \
+	    "+period_ns=$(BENCH_PERIOD)" xcheck
