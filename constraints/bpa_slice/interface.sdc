@@ -25,9 +25,9 @@ set outside_min 0
 # Drive and load
 # ----------------------------------------------------------------------
 
-# A top buffer drives each slice input and a top register input loads each
-# output through the wire to it.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# A top buffer drives each slice input, the clock too, and a top register
+# input loads each output through the wire to it.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -40,10 +40,8 @@ set outside [at_mean_arrival $port_clock]
 set_input_delay  {*}$outside -max $outside_max [get_ports rst_n]
 set_input_delay  {*}$outside -min $outside_min [get_ports rst_n]
 
-# scan_en comes from the top's pin with no register, and the slice builds
-# its tree, so the slice takes the whole period for it.
-set_input_delay  {*}$outside -max 0 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0 [get_ports scan_en]
+set_input_delay  {*}$outside -max $outside_max [get_ports scan_en]
+set_input_delay  {*}$outside -min $outside_min [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Scan chains
