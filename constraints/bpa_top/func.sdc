@@ -10,9 +10,9 @@ source constraints/bpa_top/func_clock.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-source constraints/bpa_top/derates.sdc
+# The tester holds scan_clk low in functional mode.
+set_case_analysis 0 [get_ports scan_clk]
 
-set port_clock  clk
-set port_period $clock_period
+source constraints/bpa_top/derates.sdc
 source constraints/bpa_top/interface.sdc
 source constraints/bpa_top/reset.sdc

@@ -3,15 +3,11 @@
 # Top port environment and budgets by interface
 # ----------------------------------------------------------------------
 
-# The caller sets port_clock (clk in func, scan_clk in test) and the
-# period of that clock. The interface budgets are the same times in every
-# mode, and the test ports take a fifth of the period of their clock.
-
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival $port_clock]
+set outside [at_mean_arrival clk]
 
 # ----------------------------------------------------------------------
 # CHI request node, the mesh stop is far
@@ -62,7 +58,8 @@ set_output_delay {*}$outside -min 0   [get_ports cfg_* -filter "direction == out
 # Scan chains and scan enable
 # ----------------------------------------------------------------------
 
-set test_port_delay [expr {0.2 * $port_period}]
+# The tester's ports take a fifth of the period in every mode.
+set test_port_delay [expr {0.2 * $clock_period}]
 
 set_input_delay  {*}$outside -max $test_port_delay [get_ports {scan_in* scan_en}]
 set_input_delay  {*}$outside -min 0                [get_ports {scan_in* scan_en}]
