@@ -13,6 +13,20 @@ proc report_placed_timing {prefix} {
     report_checks -path_delay max -scenes slow -group_path_count $::report_paths \
         -fields {fanout capacitance slew} -digits 1 > $prefix.setup.rpt
     report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $prefix.hold.rpt
+
+    # The same worst paths split into register, input and output paths
+    set registers [all_registers -clock_pins]
+    set captures  [all_registers -data_pins]
+    report_checks -path_delay max -scenes slow -from $registers -to $captures \
+        -group_path_count $::report_paths -fields {fanout} -digits 1 > $prefix.setup_internal.rpt
+    report_checks -path_delay max -scenes slow -from [all_inputs] \
+        -group_path_count $::report_paths -fields {fanout} -digits 1 > $prefix.setup_inputs.rpt
+    report_checks -path_delay max -scenes slow -to [all_outputs] \
+        -group_path_count $::report_paths -fields {fanout} -digits 1 > $prefix.setup_outputs.rpt
+    with_output_to_variable internal {
+        report_checks -path_delay max -scenes slow -from $registers -to $captures -format slack_only -digits 1
+    }
+    set internal_wns [lindex [regexp -all -inline -- {-?\d+\.\d+} $internal] end]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
     check_setup -verbose > $prefix.check_setup.rpt
     report_failing_paths -slack_max 0 -max_count 200 -file $prefix.failing.txt
@@ -51,6 +65,7 @@ proc report_placed_timing {prefix} {
     set lines [list \
         [format "setup_wns_ps     %.1f" $setup_wns] \
         [format "setup_tns_ps     %.1f" $setup_tns] \
+        [format "internal_wns_ps  %s" $internal_wns] \
         [format "hold_wns_ps      %.1f" $hold_wns] \
         [format "hold_tns_ps      %.1f" $hold_tns] \
         [format "cell_area_um2    %.1f" $cell_area] \
