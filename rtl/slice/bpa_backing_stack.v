@@ -150,13 +150,7 @@ module bpa_backing_stack (
     // ==================================================================
 
     wire [8*256-1:0] link_all;
-    reg              reset_settle;
-
-    always @(posedge clk)
-        reset_settle <= ~rst_n;
-
-    // Cleared one cycle past the release, as in the header file
-    wire [7:0]       link_bus = (~rst_n | reset_settle) ? 8'd0 : spill_next;
+    wire [7:0]       link_bus = rst_n ? spill_next : 8'd0;
 
     genvar r;
     generate

@@ -274,8 +274,12 @@ module bpa_cas_unit (
         end
     end
 
-    wire next_read  = (next_kind == SIDE_SPILL) | (next_kind == SIDE_SNOOP) | (next_kind == SIDE_WBACK);
-    wire next_write = (next_kind == SIDE_REFILL) | (next_kind == SIDE_FILL);
+    // A spill stalls the pop lane whatever its pool, so the stall does not
+    // wait for the spill pool's encoder; a pop on the spill pool loses a cycle.
+    wire       next_line_read = ~slot_taken_early & (snoop_request | writeback_request);
+    wire [5:0] line_read_pool = snoop_request ? snoop_pool : writeback_pool;
+    wire       next_write     = slot_taken_early;
+    wire [5:0] write_pool     = refill_reserve ? refill_reserve_pool : fill_pool;
 
     // ==================================================================
     // Issue stage: lanes
@@ -285,14 +289,14 @@ module bpa_cas_unit (
     wire        pop_use_replay = rp_pop_valid;
     wire [5:0]  pop_pool_next  = pop_use_replay ? rp_pop_pool : in_pop_pool;
     wire        pop_cand       = pop_use_replay | (in_pop_valid & pop_space & rp_pop_room);
-    wire        pop_stall      = next_read & (next_pool != pop_pool_next);
+    wire        pop_stall      = spill_decide | (next_line_read & (line_read_pool != pop_pool_next));
     wire        pop_issue      = pop_cand & ~pop_stall;
 
     wire        push_use_replay = rp_push_valid;
     wire [5:0]  push_pool_next  = push_use_replay ? rp_push_pool : in_push_pool;
     wire [31:0] push_handle_next = push_use_replay ? rp_push_handle : in_push_handle;
     wire        push_cand       = push_use_replay | (in_push_valid & push_space & rp_push_room);
-    wire        push_stall      = next_write & (next_pool != push_pool_next);
+    wire        push_stall      = next_write & (write_pool != push_pool_next);
     wire        push_issue      = push_cand & ~push_stall;
 
     assign rp_pop_take  = pop_issue & pop_use_replay;

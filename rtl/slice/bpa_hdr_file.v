@@ -87,15 +87,8 @@ module bpa_hdr_file #(
     wire [63:0]      depth_nz_all;
     wire [63:0]      room_all;
 
-    // Shared write buses, cleared in reset. The clear is held one cycle past
-    // the release so that gated entries load zero at the releasing edge even
-    // when a simulator updates rst_n ahead of the gated clock.
-    reg  reset_settle;
-
-    always @(posedge clk)
-        reset_settle <= ~rst_n;
-
-    wire        clear          = ~rst_n | reset_settle;
+    // Shared write buses, cleared in reset
+    wire        clear          = ~rst_n;
     wire [3:0]  side_count_bus = clear ? 4'd0 : side_count_new;
     wire [27:0] fill_gen_bus   = clear ? 28'd0 : fill_gen;
     wire [20:0] cfg_bus        = clear ? 21'd0 : cfg_value;

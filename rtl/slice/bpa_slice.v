@@ -269,6 +269,22 @@ module bpa_slice #(
     wire          snp_dat_valid_raw;
     wire          refill_valid_raw;
     wire          cfg_rsp_valid_raw;
+    wire          pop_rsp_valid_raw;
+    wire          push_rsp_valid_raw;
+
+    // ==================================================================
+    // Reset
+    // ==================================================================
+
+    // The logic takes its reset from a register, which gives the wide reset
+    // fan-out a full cycle. Readies and valids are gated by both the port and
+    // the register, so nothing is accepted or sent while either is asserted.
+    reg  logic_rst_n;
+
+    always @(posedge clk)
+        logic_rst_n <= rst_n;
+
+    wire port_enable = rst_n & logic_rst_n;
 
     // ==================================================================
     // Units
@@ -276,7 +292,8 @@ module bpa_slice #(
 
     bpa_slice_ingress u_ingress (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (logic_rst_n),
+        .port_enable       (port_enable),
         .pop_valid         (pop_valid),
         .pop_ready         (pop_ready),
         .pop_pool          (pop_pool),
@@ -337,7 +354,7 @@ module bpa_slice #(
         .POOLS (POOLS)
     ) u_hdr (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (logic_rst_n),
         .scan_en            (scan_en),
         .pop_sel            (pop_sel),
         .push_sel           (push_sel),
@@ -393,7 +410,7 @@ module bpa_slice #(
 
     bpa_cas_unit u_cas (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (logic_rst_n),
         .in_pop_valid      (in_pop_valid),
         .in_pop_pool       (in_pop_pool),
         .in_pop_tag        (in_pop_tag),
@@ -514,7 +531,7 @@ module bpa_slice #(
 
     bpa_replay_queue u_replay (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (logic_rst_n),
         .owned_vec       (owned_vec),
         .enable_vec      (enable_vec),
         .pop_park        (rq_pop_park),
@@ -579,7 +596,7 @@ module bpa_slice #(
 
     bpa_backing_stack u_backing (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (logic_rst_n),
         .scan_en        (scan_en),
         .refill_decide  (refill_decide),
         .spill_decide   (spill_decide),
@@ -602,7 +619,7 @@ module bpa_slice #(
 
     bpa_snoop_responder u_snoop (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (logic_rst_n),
         .scan_en           (scan_en),
         .snoop_valid       (snoop_valid),
         .snoop_pool        (snoop_pool),
@@ -642,7 +659,7 @@ module bpa_slice #(
 
     bpa_acquire u_acquire (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (logic_rst_n),
         .scan_en      (scan_en),
         .acq_valid    (acq_valid_raw),
         .acq_ready    (acq_ready),
@@ -676,7 +693,7 @@ module bpa_slice #(
         .POOLS (POOLS)
     ) u_egress (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (logic_rst_n),
         .m_pop_valid     (m_pop_valid),
         .m_pop_tag       (m_pop_tag),
         .m_pop_handle    (m_pop_handle),
@@ -688,12 +705,12 @@ module bpa_slice #(
         .push_issue      (in_push_take),
         .pop_space       (pop_space),
         .push_space      (push_space),
-        .pop_rsp_valid   (pop_rsp_valid),
+        .pop_rsp_valid   (pop_rsp_valid_raw),
         .pop_rsp_tag     (pop_rsp_tag),
         .pop_rsp_handle  (pop_rsp_handle),
         .pop_rsp_status  (pop_rsp_status),
         .pop_credit      (pop_credit),
-        .push_rsp_valid  (push_rsp_valid),
+        .push_rsp_valid  (push_rsp_valid_raw),
         .push_rsp_tag    (push_rsp_tag),
         .push_rsp_status (push_rsp_status),
         .push_credit     (push_credit),
@@ -725,11 +742,13 @@ module bpa_slice #(
     // Port gating and scan
     // ==================================================================
 
-    assign acq_valid     = rst_n & acq_valid_raw;
-    assign snp_rsp_valid = rst_n & snp_rsp_valid_raw;
-    assign snp_dat_valid = rst_n & snp_dat_valid_raw;
-    assign refill_valid  = rst_n & refill_valid_raw;
-    assign cfg_rsp_valid = rst_n & cfg_rsp_valid_raw;
+    assign acq_valid      = port_enable & acq_valid_raw;
+    assign snp_rsp_valid  = port_enable & snp_rsp_valid_raw;
+    assign snp_dat_valid  = port_enable & snp_dat_valid_raw;
+    assign refill_valid   = port_enable & refill_valid_raw;
+    assign cfg_rsp_valid  = port_enable & cfg_rsp_valid_raw;
+    assign pop_rsp_valid  = port_enable & pop_rsp_valid_raw;
+    assign push_rsp_valid = port_enable & push_rsp_valid_raw;
 
     // Chains are stitched after placement
     assign scan_out = 8'd0;

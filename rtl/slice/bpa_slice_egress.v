@@ -80,6 +80,10 @@ module bpa_slice_egress #(
 
     wire pop_send = (pop_used != 3'd0) & (pop_credits != 4'd0);
 
+    // The issue decision arrives late, so both next values are ready for it
+    wire [4:0] pop_deficit_hold = pop_deficit - {4'd0, pop_credit};
+    wire [4:0] pop_deficit_up   = pop_deficit_hold + 5'd1;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             pop_wr      <= 2'd0;
@@ -94,7 +98,7 @@ module bpa_slice_egress #(
                 pop_rd <= pop_rd + 2'd1;
             pop_used    <= pop_used + {2'd0, m_pop_valid} - {2'd0, pop_send};
             pop_credits <= pop_credits + {3'd0, pop_credit} - {3'd0, pop_send};
-            pop_deficit <= pop_deficit + {4'd0, pop_issue} - {4'd0, pop_credit};
+            pop_deficit <= pop_issue ? pop_deficit_up : pop_deficit_hold;
         end
     end
 
@@ -122,6 +126,9 @@ module bpa_slice_egress #(
 
     wire push_send = (push_used != 3'd0) & (push_credits != 4'd0);
 
+    wire [4:0] push_deficit_hold = push_deficit - {4'd0, push_credit};
+    wire [4:0] push_deficit_up   = push_deficit_hold + 5'd1;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             push_wr      <= 2'd0;
@@ -136,7 +143,7 @@ module bpa_slice_egress #(
                 push_rd <= push_rd + 2'd1;
             push_used    <= push_used + {2'd0, m_push_valid} - {2'd0, push_send};
             push_credits <= push_credits + {3'd0, push_credit} - {3'd0, push_send};
-            push_deficit <= push_deficit + {4'd0, push_issue} - {4'd0, push_credit};
+            push_deficit <= push_issue ? push_deficit_up : push_deficit_hold;
         end
     end
 
@@ -199,7 +206,8 @@ module bpa_slice_egress #(
     reg  [63:0] scan_sel;
     reg         eval_valid;
     reg  [5:0]  eval_pool;
-    reg  [12:0] eval_total;
+    reg  [8:0]  eval_depth;
+    reg  [3:0]  eval_count;
     reg  [11:0] eval_mark;
     reg         eval_enable;
     reg         eval_pending;
@@ -226,12 +234,14 @@ module bpa_slice_egress #(
 
     always @(posedge clk) begin
         eval_pool    <= scan_ptr;
-        eval_total   <= {1'b0, slow_depth, 3'b000} + {9'd0, slow_count};
+        eval_depth   <= slow_depth;
+        eval_count   <= slow_count;
         eval_mark    <= slow_mark;
         eval_enable  <= slow_enable;
         eval_pending <= slow_pending;
     end
 
+    wire [12:0] eval_total = {1'b0, eval_depth, 3'b000} + {9'd0, eval_count};
     wire eval_hit = eval_valid & eval_enable & ~eval_pending & (eval_mark != 12'd0) &
                     (eval_total < {1'b0, eval_mark});
     wire refill_handshake = refill_valid & refill_ready;

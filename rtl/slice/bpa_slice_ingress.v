@@ -6,6 +6,7 @@
 module bpa_slice_ingress (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          port_enable,
 
     // Pop lane
     input  wire          pop_valid,
@@ -104,7 +105,7 @@ module bpa_slice_ingress (
             pop_entry[pop_wr] <= {pop_tag, pop_pool};
     end
 
-    assign pop_ready      = rst_n & (pop_used != 2'd2);
+    assign pop_ready      = port_enable & (pop_used != 2'd2);
     assign head_pop_valid = pop_used != 2'd0;
     assign head_pop_pool  = pop_entry[pop_rd][5:0];
     assign head_pop_tag   = pop_entry[pop_rd][15:6];
@@ -139,7 +140,7 @@ module bpa_slice_ingress (
             push_entry[push_wr] <= {push_last, push_tag, push_handle, push_pool};
     end
 
-    assign push_ready       = rst_n & (push_used != 2'd2);
+    assign push_ready       = port_enable & (push_used != 2'd2);
     assign head_push_valid  = push_used != 2'd0;
     assign head_push_pool   = push_entry[push_rd][5:0];
     assign head_push_handle = push_entry[push_rd][37:6];
@@ -176,8 +177,8 @@ module bpa_slice_ingress (
         end
     end
 
-    assign snp_ready = rst_n & ~snoop_valid;
-    assign cfg_ready = rst_n & ~setting_valid;
+    assign snp_ready = port_enable & ~snoop_valid;
+    assign cfg_ready = port_enable & ~setting_valid;
 
     // ==================================================================
     // Fill beats, writeback completions and credits
