@@ -10,6 +10,11 @@
 set site                 asap7sc7p5t
 set utilization          0.53
 
+# Cell area from synthesis to placement: scan flops, the scan enable tree,
+# repair buffers and sizing. Measured on the first full-size slice (5883 to
+# 6898 um2).
+set placement_growth     1.17
+
 # Terms of the top's L outline that fix the slice's aspect: band b and
 # plain channel c between slices
 set band_height          24.0
@@ -21,11 +26,14 @@ set channel_width        12.0
 set height_step          2.16
 set width_step           0.432
 set width_offset         0.216
+set die_step_nm          1080
+set m5_pitch_nm          48
 
 # SRAM arrangement
 set macro_halo           1.08
 set line_pair_channel    8.64
 set backing_channel      4.32
+set east_pin_corridor    4.32
 
 # Taps
 set tap_cell             TAPCELL_ASAP7_75t_L
