@@ -15,11 +15,19 @@
 # setup uncertainty (1300 - 39 = 1261 ps) is split evenly between the two
 # sides, so every slice input and output carries 650 ps outside the slice,
 # and 611 ps remain inside. The top checks its own side against the same
-# split with the slice's timing views. No slice port path may run from an
-# input to an output without a register.
+# split with the slice's timing views.
+#
+# rst_n is the exception. The slice gates every ready and valid output
+# with it, so it reaches eleven outputs with no register between, and the
+# even split leaves such a path less than nothing. The top registers each
+# slice's reset once (plan section 6), and that register stands at the
+# slice's pin corner, so the top's share of rst_n is its clock-to-output
+# and some 50 um of wire, taken as 250 ps. That leaves 361 ps for the gate
+# between rst_n and an output, and 1011 ps for the reset's own tree.
 
 set outside_max 650
 set outside_min 0
+set reset_max   250
 
 # ----------------------------------------------------------------------
 # Drive and load
@@ -37,7 +45,7 @@ set outside [at_mean_arrival $port_clock]
 # Reset and test control
 # ----------------------------------------------------------------------
 
-set_input_delay  {*}$outside -max $outside_max [get_ports rst_n]
+set_input_delay  {*}$outside -max $reset_max   [get_ports rst_n]
 set_input_delay  {*}$outside -min $outside_min [get_ports rst_n]
 
 set_input_delay  {*}$outside -max $outside_max [get_ports scan_en]
