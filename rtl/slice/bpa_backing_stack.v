@@ -150,7 +150,6 @@ module bpa_backing_stack (
     // ==================================================================
 
     wire [8*256-1:0] link_all;
-    wire [7:0]       link_bus = rst_n ? spill_next : 8'd0;
 
     genvar r;
     generate
@@ -165,8 +164,12 @@ module bpa_backing_stack (
                 .gated_clk   (link_clk)
             );
 
-            always @(posedge link_clk)
-                link <= link_bus;
+            always @(posedge link_clk) begin
+                if (!rst_n)
+                    link <= 8'd0;
+                else
+                    link <= spill_next;
+            end
 
             assign link_all[8*r +: 8] = link;
         end

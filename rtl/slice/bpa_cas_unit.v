@@ -52,6 +52,7 @@ module bpa_cas_unit (
     input  wire          writeback_request,
     input  wire [5:0]    writeback_pool,
     output wire          writeback_grant,
+    input  wire [63:0]   line_hold_sel,
 
     // Backing stack decisions
     input  wire [63:0]   low_vec,
@@ -100,12 +101,14 @@ module bpa_cas_unit (
 
     // Replay queue updates
     output wire          rq_pop_park,
+    output wire          rq_pop_wait,
     output wire          rq_pop_retire,
     output wire          rq_pop_replay,
     output wire [1:0]    rq_pop_index,
     output wire [5:0]    rq_pop_pool,
     output wire [9:0]    rq_pop_tag,
     output wire          rq_push_park,
+    output wire          rq_push_wait,
     output wire          rq_push_retire,
     output wire          rq_push_replay,
     output wire [1:0]    rq_push_index,
@@ -206,17 +209,20 @@ module bpa_cas_unit (
     wire h_line_read_side = (hs_kind == SIDE_SNOOP) | (hs_kind == SIDE_WBACK);
     wire [63:0] side_block = h_line_read_side ? hs_sel : 64'd0;
 
-    wire [63:0] refill_cands = low_vec & ~side_block;
+    // A pool with a snoop waiting gets no new refill, so the refill decision
+    // does not wait for the snoop request.
+    wire [63:0] refill_cands = low_vec & ~side_block & ~line_hold_sel;
     wire [63:0] spill_cands  = high_vec & ~side_block &
                                ~((refill_busy | refill_reserve) ? (64'd1 << refill_pool) : 64'd0);
 
     wire any_refill = |refill_cands;
     wire any_spill  = |spill_cands;
 
-    assign refill_decide = any_refill & ~refill_busy & ~refill_reserve & ~fill_hold &
-                           ~snoop_request & ~writeback_request;
-    assign spill_decide  = any_spill & ~spill_busy & free_any & ~slot_taken_early &
-                           ~snoop_request & ~writeback_request & ~refill_decide;
+    assign refill_decide = any_refill & ~refill_busy & ~refill_reserve & ~fill_hold;
+
+    wire   spill_ready   = any_spill & ~spill_busy & free_any;
+    assign spill_decide  = spill_ready & ~slot_taken_early & ~snoop_request & ~writeback_request &
+                           ~refill_decide;
 
     // Lowest candidate by log-depth prefix OR
     function [63:0] first_set;
@@ -274,8 +280,9 @@ module bpa_cas_unit (
         end
     end
 
-    // A spill stalls the pop lane whatever its pool, so the stall does not
-    // wait for the spill pool's encoder; a pop on the spill pool loses a cycle.
+    // A spill that is ready stalls the pop lane whatever its pool and whether
+    // or not it is taken this cycle, so the stall waits neither for the spill
+    // pool's encoder nor for the slot priority.
     wire       next_line_read = ~slot_taken_early & (snoop_request | writeback_request);
     wire [5:0] line_read_pool = snoop_request ? snoop_pool : writeback_pool;
     wire       next_write     = slot_taken_early;
@@ -289,7 +296,7 @@ module bpa_cas_unit (
     wire        pop_use_replay = rp_pop_valid;
     wire [5:0]  pop_pool_next  = pop_use_replay ? rp_pop_pool : in_pop_pool;
     wire        pop_cand       = pop_use_replay | (in_pop_valid & pop_space & rp_pop_room);
-    wire        pop_stall      = spill_decide | (next_line_read & (line_read_pool != pop_pool_next));
+    wire        pop_stall      = spill_ready | (next_line_read & (line_read_pool != pop_pool_next));
     wire        pop_issue      = pop_cand & ~pop_stall;
 
     wire        push_use_replay = rp_push_valid;
@@ -472,12 +479,14 @@ module bpa_cas_unit (
     // ==================================================================
 
     assign rq_pop_park    = p_park;
+    assign rq_pop_wait    = p_park_wait;
     assign rq_pop_retire  = hp_valid & hp_replay & ~p_park;
     assign rq_pop_replay  = hp_replay;
     assign rq_pop_index   = hp_index;
     assign rq_pop_pool    = hp_pool;
     assign rq_pop_tag     = hp_tag;
     assign rq_push_park   = q_park;
+    assign rq_push_wait   = q_park_wait;
     assign rq_push_retire = hq_valid & hq_replay & ~q_park;
     assign rq_push_replay = hq_replay;
     assign rq_push_index  = hq_index;

@@ -87,13 +87,6 @@ module bpa_hdr_file #(
     wire [63:0]      depth_nz_all;
     wire [63:0]      room_all;
 
-    // Shared write buses, cleared in reset
-    wire        clear          = ~rst_n;
-    wire [3:0]  side_count_bus = clear ? 4'd0 : side_count_new;
-    wire [27:0] fill_gen_bus   = clear ? 28'd0 : fill_gen;
-    wire [20:0] cfg_bus        = clear ? 21'd0 : cfg_value;
-    wire [7:0]  head_bus       = clear ? 8'd0 : backing_head;
-    wire [8:0]  depth_bus      = clear ? 9'd0 : backing_depth;
 
     genvar e;
     generate
@@ -113,7 +106,7 @@ module bpa_hdr_file #(
                 wire count_change = (pop_sel[e] & pop_change) | (push_sel[e] & push_change) |
                                     (side_sel[e] & side_change);
                 wire count_update = count_change | (side_sel[e] & side_fill);
-                wire fill_load    = (side_sel[e] & side_fill) | clear;
+                wire fill_load    = side_sel[e] & side_fill;
                 wire hot_clk;
                 wire cfg_clk;
                 wire backing_clk;
@@ -127,16 +120,24 @@ module bpa_hdr_file #(
                 );
 
                 always @(posedge hot_clk) begin
-                    if (pop_sel[e])
-                        count <= pop_count_new;
-                    else if (push_sel[e])
-                        count <= push_count_new;
-                    else
-                        count <= side_count_bus;
-                    if (fill_load)
-                        gen <= fill_gen_bus;
-                    else
-                        gen <= gen + 28'd1;
+                    if (!rst_n) begin
+                        count <= 4'd0;
+                        gen   <= 28'd0;
+                    end else begin
+                        // Lanes on a pool being filled park, so the fill count goes first
+                        if (fill_load)
+                            count <= side_count_new;
+                        else if (pop_sel[e])
+                            count <= pop_count_new;
+                        else if (push_sel[e])
+                            count <= push_count_new;
+                        else
+                            count <= side_count_new;
+                        if (fill_load)
+                            gen <= fill_gen;
+                        else
+                            gen <= gen + 28'd1;
+                    end
                 end
 
                 // Settings from configuration
@@ -148,9 +149,15 @@ module bpa_hdr_file #(
                 );
 
                 always @(posedge cfg_clk) begin
-                    quota  <= cfg_bus[20:13];
-                    mark   <= cfg_bus[12:1];
-                    enable <= cfg_bus[0];
+                    if (!rst_n) begin
+                        quota  <= 8'd0;
+                        mark   <= 12'd0;
+                        enable <= 1'b0;
+                    end else begin
+                        quota  <= cfg_value[20:13];
+                        mark   <= cfg_value[12:1];
+                        enable <= cfg_value[0];
+                    end
                 end
 
                 // Backing chain head and depth
@@ -162,8 +169,13 @@ module bpa_hdr_file #(
                 );
 
                 always @(posedge backing_clk) begin
-                    head  <= head_bus;
-                    depth <= depth_bus;
+                    if (!rst_n) begin
+                        head  <= 8'd0;
+                        depth <= 9'd0;
+                    end else begin
+                        head  <= backing_head;
+                        depth <= backing_depth;
+                    end
                 end
 
                 // Line state; a count change marks an owned line dirty

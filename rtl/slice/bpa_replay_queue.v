@@ -13,12 +13,14 @@ module bpa_replay_queue (
 
     // Parking and retiring from the header stage
     input  wire          pop_park,
+    input  wire          pop_wait,
     input  wire          pop_retire,
     input  wire          pop_replay,
     input  wire [1:0]    pop_index,
     input  wire [5:0]    pop_pool,
     input  wire [9:0]    pop_tag,
     input  wire          push_park,
+    input  wire          push_wait,
     input  wire          push_retire,
     input  wire          push_replay,
     input  wire [1:0]    push_index,
@@ -43,12 +45,16 @@ module bpa_replay_queue (
     output wire          push_room,
     input  wire          push_take,
 
-    // Snoop query: parked work on this pool that will run first
+    // Snoop query: operations parked for the line that will run first
     input  wire [5:0]    query_pool,
     output wire          query_hit
 );
 
+    // Registered per entry, so an entry becomes runnable one cycle after its
+    // pool is filled or disabled; the snoop responder covers that cycle.
     wire [63:0] runnable_vec = owned_vec | ~enable_vec;
+    reg  [3:0]  pop_runnable;
+    reg  [3:0]  push_runnable;
 
     // ==================================================================
     // Pop entries
@@ -56,6 +62,7 @@ module bpa_replay_queue (
 
     reg  [3:0]  pv;
     reg  [3:0]  pf;
+    reg  [3:0]  pw;
     reg  [5:0]  ppool [0:3];
     reg  [9:0]  ptag  [0:3];
 
@@ -64,8 +71,11 @@ module bpa_replay_queue (
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_pop
-            assign pop_ready_vec[k] = pv[k] & ~pf[k] & runnable_vec[ppool[k]];
-            assign pop_hit_vec[k]   = pv[k] & (pf[k] | runnable_vec[ppool[k]]) & (ppool[k] == query_pool);
+            assign pop_ready_vec[k] = pv[k] & ~pf[k] & pop_runnable[k];
+            assign pop_hit_vec[k]   = pv[k] & ~pw[k] & (pf[k] | pop_runnable[k]) & (ppool[k] == query_pool);
+
+            always @(posedge clk)
+                pop_runnable[k] <= runnable_vec[ppool[k]];
         end
     endgenerate
 
@@ -102,12 +112,15 @@ module bpa_replay_queue (
         end
     end
 
+    // Waiting for a refill rather than for the line; a snoop does not wait for these
     always @(posedge clk) begin
         for (i = 0; i < 4; i = i + 1) begin
             if (pop_alloc && pop_free == i[1:0]) begin
                 ppool[i] <= pop_pool;
                 ptag[i]  <= pop_tag;
             end
+            if ((pop_alloc && pop_free == i[1:0]) || (pop_park && pop_replay && pop_index == i[1:0]))
+                pw[i] <= pop_wait;
         end
     end
 
@@ -117,6 +130,7 @@ module bpa_replay_queue (
 
     reg  [3:0]  qv;
     reg  [3:0]  qf;
+    reg  [3:0]  qw;
     reg  [5:0]  qpool   [0:3];
     reg  [31:0] qhandle [0:3];
     reg  [10:0] qtag    [0:3];
@@ -126,8 +140,11 @@ module bpa_replay_queue (
     wire [3:0]  push_hit_vec;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_push
-            assign push_ready_vec[k] = qv[k] & ~qf[k] & runnable_vec[qpool[k]];
-            assign push_hit_vec[k]   = qv[k] & (qf[k] | runnable_vec[qpool[k]]) & (qpool[k] == query_pool);
+            assign push_ready_vec[k] = qv[k] & ~qf[k] & push_runnable[k];
+            assign push_hit_vec[k]   = qv[k] & ~qw[k] & (qf[k] | push_runnable[k]) & (qpool[k] == query_pool);
+
+            always @(posedge clk)
+                push_runnable[k] <= runnable_vec[qpool[k]];
         end
     endgenerate
 
@@ -172,6 +189,8 @@ module bpa_replay_queue (
                 qtag[i]    <= push_tag;
                 qlast[i]   <= push_last;
             end
+            if ((push_alloc && push_free == i[1:0]) || (push_park && push_replay && push_index == i[1:0]))
+                qw[i] <= push_wait;
         end
     end
 

@@ -131,12 +131,14 @@ module bpa_slice #(
     wire          rp_push_room;
     wire          rp_push_take;
     wire          rq_pop_park;
+    wire          rq_pop_wait;
     wire          rq_pop_retire;
     wire          rq_pop_replay;
     wire [1:0]    rq_pop_index;
     wire [5:0]    rq_pop_pool;
     wire [9:0]    rq_pop_tag;
     wire          rq_push_park;
+    wire          rq_push_wait;
     wire          rq_push_retire;
     wire          rq_push_replay;
     wire [1:0]    rq_push_index;
@@ -220,6 +222,7 @@ module bpa_slice #(
     wire          wb_request;
     wire [5:0]    wb_pool;
     wire          wb_taken;
+    wire [63:0]   line_hold_sel;
 
     // Backing stack
     wire          refill_decide;
@@ -449,6 +452,7 @@ module bpa_slice #(
         .writeback_request (writeback_request),
         .writeback_pool    (writeback_pool),
         .writeback_grant   (writeback_grant),
+        .line_hold_sel     (line_hold_sel),
         .low_vec           (low_vec),
         .high_vec          (high_vec),
         .refill_busy       (refill_busy),
@@ -489,12 +493,14 @@ module bpa_slice #(
         .side_fill_active  (side_fill_active),
         .side_pool_now     (side_pool_now),
         .rq_pop_park       (rq_pop_park),
+        .rq_pop_wait       (rq_pop_wait),
         .rq_pop_retire     (rq_pop_retire),
         .rq_pop_replay     (rq_pop_replay),
         .rq_pop_index      (rq_pop_index),
         .rq_pop_pool       (rq_pop_pool),
         .rq_pop_tag        (rq_pop_tag),
         .rq_push_park      (rq_push_park),
+        .rq_push_wait      (rq_push_wait),
         .rq_push_retire    (rq_push_retire),
         .rq_push_replay    (rq_push_replay),
         .rq_push_index     (rq_push_index),
@@ -535,12 +541,14 @@ module bpa_slice #(
         .owned_vec       (owned_vec),
         .enable_vec      (enable_vec),
         .pop_park        (rq_pop_park),
+        .pop_wait        (rq_pop_wait),
         .pop_retire      (rq_pop_retire),
         .pop_replay      (rq_pop_replay),
         .pop_index       (rq_pop_index),
         .pop_pool        (rq_pop_pool),
         .pop_tag         (rq_pop_tag),
         .push_park       (rq_push_park),
+        .push_wait       (rq_push_wait),
         .push_retire     (rq_push_retire),
         .push_replay     (rq_push_replay),
         .push_index      (rq_push_index),
@@ -638,6 +646,7 @@ module bpa_slice #(
         .writeback_request (writeback_request),
         .writeback_pool    (writeback_pool),
         .writeback_grant   (writeback_grant),
+        .line_hold_sel     (line_hold_sel),
         .m_line_valid      (m_line_valid),
         .m_line_dirty      (m_line_dirty),
         .line              (line_rd_data[479:0]),

@@ -30,6 +30,7 @@ module bpa_snoop_responder (
     output wire          writeback_request,
     output wire [5:0]    writeback_pool,
     input  wire          writeback_grant,
+    output wire [63:0]   line_hold_sel,
 
     // Memory stage line read
     input  wire          m_line_valid,
@@ -70,9 +71,23 @@ module bpa_snoop_responder (
     // Snoop evaluation
     // ==================================================================
 
+    // A fill is waited for until the cycle after its header write, when the
+    // operations parked for it are seen as runnable
+    reg        fill_recent;
+    reg  [5:0] fill_recent_pool;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            fill_recent <= 1'b0;
+        else
+            fill_recent <= side_fill_active;
+        fill_recent_pool <= side_pool_now;
+    end
+
     wire held        = owned_vec[snoop_pool];
     wire fill_wait   = (pack_busy & (pack_pool == snoop_pool)) |
-                       (side_fill_active & (side_pool_now == snoop_pool));
+                       (side_fill_active & (side_pool_now == snoop_pool)) |
+                       (fill_recent & (fill_recent_pool == snoop_pool));
     wire wb_wait     = line_busy & line_wb & (line_pool == snoop_pool);
     wire refill_wait = refill_busy & (refill_pool == snoop_pool);
 
@@ -126,6 +141,9 @@ module bpa_snoop_responder (
     assign writeback_request = wb_cand_valid & ~snoop_valid & ~line_busy &
                                ~(refill_busy & (refill_pool == wb_cand_pool));
     assign writeback_pool    = wb_cand_pool;
+
+    // Disabled pools get no refills anyway, so only the snoop's pool is held
+    assign line_hold_sel = snoop_valid ? (64'd1 << snoop_pool) : 64'd0;
 
     // ==================================================================
     // Line unit
