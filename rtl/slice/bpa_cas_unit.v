@@ -256,27 +256,35 @@ module bpa_cas_unit (
     assign decide_sel  = refill_decide ? refill_first : spill_first;
     assign decide_pool = encode(decide_sel);
 
-    reg  [2:0] next_kind;
-    reg  [5:0] next_pool;
+    reg  [2:0]  next_kind;
+    reg  [5:0]  next_pool;
+    reg  [63:0] next_sel;
 
+    // The spill takes its one-hot straight from the candidate search
     always @(*) begin
         next_kind = SIDE_NONE;
         next_pool = 6'd0;
+        next_sel  = 64'd0;
         if (refill_reserve) begin
             next_kind = SIDE_REFILL;
             next_pool = refill_reserve_pool;
+            next_sel  = 64'd1 << refill_reserve_pool;
         end else if (fill_request) begin
             next_kind = SIDE_FILL;
             next_pool = fill_pool;
+            next_sel  = 64'd1 << fill_pool;
         end else if (snoop_request) begin
             next_kind = SIDE_SNOOP;
             next_pool = snoop_pool;
+            next_sel  = 64'd1 << snoop_pool;
         end else if (writeback_request) begin
             next_kind = SIDE_WBACK;
             next_pool = writeback_pool;
+            next_sel  = 64'd1 << writeback_pool;
         end else if (spill_decide) begin
             next_kind = SIDE_SPILL;
             next_pool = decide_pool;
+            next_sel  = spill_first;
         end
     end
 
@@ -329,7 +337,7 @@ module bpa_cas_unit (
             hq_valid       <= push_issue;
             hq_sel         <= push_issue ? (64'd1 << push_pool_next) : 64'd0;
             hs_kind        <= next_kind;
-            hs_sel         <= (next_kind != SIDE_NONE) ? (64'd1 << next_pool) : 64'd0;
+            hs_sel         <= next_sel;
             same_pq        <= pop_issue & push_issue & (pop_pool_next == push_pool_next);
             same_ps        <= pop_issue & (next_kind != SIDE_NONE) & (pop_pool_next == next_pool);
             same_qs        <= push_issue & (next_kind != SIDE_NONE) & (push_pool_next == next_pool);
