@@ -56,6 +56,10 @@ module bpa_replay_queue (
     reg  [3:0]  pop_runnable;
     reg  [3:0]  push_runnable;
 
+    // A new operation takes a free entry; a replayed one keeps its own
+    wire        pop_alloc  = pop_park & ~pop_replay;
+    wire        push_alloc = push_park & ~push_replay;
+
     // ==================================================================
     // Pop entries
     // ==================================================================
@@ -66,22 +70,24 @@ module bpa_replay_queue (
     reg  [5:0]  ppool [0:3];
     reg  [9:0]  ptag  [0:3];
 
+    wire [1:0]  pop_free  = ~pv[0] ? 2'd0 : ~pv[1] ? 2'd1 : ~pv[2] ? 2'd2 : 2'd3;
     wire [3:0]  pop_ready_vec;
     wire [3:0]  pop_hit_vec;
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_pop
+            localparam [1:0] SLOT = k;
+
             assign pop_ready_vec[k] = pv[k] & ~pf[k] & pop_runnable[k];
             assign pop_hit_vec[k]   = pv[k] & ~pw[k] & (pf[k] | pop_runnable[k]) & (ppool[k] == query_pool);
 
             always @(posedge clk)
-                pop_runnable[k] <= runnable_vec[ppool[k]];
+                pop_runnable[k] <= runnable_vec[(pop_alloc && pop_free == SLOT) ? pop_pool : ppool[k]];
         end
     endgenerate
 
     wire [1:0] pop_pick = pop_ready_vec[0] ? 2'd0 : pop_ready_vec[1] ? 2'd1 :
                           pop_ready_vec[2] ? 2'd2 : 2'd3;
-    wire [1:0] pop_free = ~pv[0] ? 2'd0 : ~pv[1] ? 2'd1 : ~pv[2] ? 2'd2 : 2'd3;
     wire [2:0] pop_used = {2'b00, pv[0]} + {2'b00, pv[1]} + {2'b00, pv[2]} + {2'b00, pv[3]};
 
     assign pop_valid     = |pop_ready_vec;
@@ -90,8 +96,6 @@ module bpa_replay_queue (
     assign pop_sel_tag   = ptag[pop_pick];
     assign pop_room      = pop_used <= 3'd2;
 
-    // A new operation takes a free entry; a replayed one keeps its own
-    wire       pop_alloc = pop_park & ~pop_replay;
     integer    i;
 
     always @(posedge clk) begin
@@ -136,21 +140,23 @@ module bpa_replay_queue (
     reg  [10:0] qtag    [0:3];
     reg  [3:0]  qlast;
 
+    wire [1:0]  push_free = ~qv[0] ? 2'd0 : ~qv[1] ? 2'd1 : ~qv[2] ? 2'd2 : 2'd3;
     wire [3:0]  push_ready_vec;
     wire [3:0]  push_hit_vec;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_push
+            localparam [1:0] SLOT = k;
+
             assign push_ready_vec[k] = qv[k] & ~qf[k] & push_runnable[k];
             assign push_hit_vec[k]   = qv[k] & ~qw[k] & (qf[k] | push_runnable[k]) & (qpool[k] == query_pool);
 
             always @(posedge clk)
-                push_runnable[k] <= runnable_vec[qpool[k]];
+                push_runnable[k] <= runnable_vec[(push_alloc && push_free == SLOT) ? push_pool : qpool[k]];
         end
     endgenerate
 
     wire [1:0] push_pick = push_ready_vec[0] ? 2'd0 : push_ready_vec[1] ? 2'd1 :
                            push_ready_vec[2] ? 2'd2 : 2'd3;
-    wire [1:0] push_free = ~qv[0] ? 2'd0 : ~qv[1] ? 2'd1 : ~qv[2] ? 2'd2 : 2'd3;
     wire [2:0] push_used = {2'b00, qv[0]} + {2'b00, qv[1]} + {2'b00, qv[2]} + {2'b00, qv[3]};
 
     assign push_valid      = |push_ready_vec;
@@ -161,7 +167,6 @@ module bpa_replay_queue (
     assign push_sel_last   = qlast[push_pick];
     assign push_room       = push_used <= 3'd2;
 
-    wire       push_alloc = push_park & ~push_replay;
 
     always @(posedge clk) begin
         if (!rst_n) begin
