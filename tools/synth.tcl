@@ -2,14 +2,6 @@
 # synth.tcl
 # gatesyn script: one level to a scan-ready netlist
 # ----------------------------------------------------------------------
-#
-# Run from the repository root as `gatesyn tools/synth.tcl`; tools.mk sets
-#   DESIGN_TOP    top module of the level
-#   RTL_LIST      file list, one source a line
-#   SYNTH_SDC     constraints of the flow
-#   BLACKBOXES    modules kept as instances without a body (may be empty)
-#   SYNTH_DIR     output folder: synth.v, stages/, reports
-#   THREADS       threads
 
 source flow/common/platform.tcl
 
