@@ -51,7 +51,8 @@ module bpa_replay_queue (
 );
 
     // Registered per entry, so an entry becomes runnable one cycle after its
-    // pool is filled or disabled; the snoop responder covers that cycle.
+    // pool is filled or disabled; the snoop responder covers that cycle. A new
+    // entry starts not runnable and reads its own pool from the next cycle.
     wire [63:0] runnable_vec = owned_vec | ~enable_vec;
     reg  [3:0]  pop_runnable;
     reg  [3:0]  push_runnable;
@@ -82,7 +83,7 @@ module bpa_replay_queue (
             assign pop_hit_vec[k]   = pv[k] & ~pw[k] & (pf[k] | pop_runnable[k]) & (ppool[k] == query_pool);
 
             always @(posedge clk)
-                pop_runnable[k] <= runnable_vec[(pop_alloc && pop_free == SLOT) ? pop_pool : ppool[k]];
+                pop_runnable[k] <= ~(pop_alloc && pop_free == SLOT) & runnable_vec[ppool[k]];
         end
     endgenerate
 
@@ -151,7 +152,7 @@ module bpa_replay_queue (
             assign push_hit_vec[k]   = qv[k] & ~qw[k] & (qf[k] | push_runnable[k]) & (qpool[k] == query_pool);
 
             always @(posedge clk)
-                push_runnable[k] <= runnable_vec[(push_alloc && push_free == SLOT) ? push_pool : qpool[k]];
+                push_runnable[k] <= ~(push_alloc && push_free == SLOT) & runnable_vec[qpool[k]];
         end
     endgenerate
 
