@@ -3,9 +3,10 @@
 # Testbench runs in both simulators and the four-state check
 # ----------------------------------------------------------------------
 
-BENCH_RTL     ?= $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v)
+BENCH_RTL     ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 BENCH_MODELS  ?= $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v
 BENCH_SOURCES := model/bpa_ref.sv tb/bpa_tb_pkg.sv tb/bpa_tb_home.sv tb/bpa_tb.sv
+BENCH_HEADERS := tb/bpa_tb_node.svh tb/bpa_tb_tests.svh
 BENCH_DIR     ?= $(BUILD)/bench
 BENCH_PERIOD  ?= 1.30
 BENCH_THREADS ?= 4
@@ -30,7 +31,7 @@ $(BENCH_DIR)/files.f: FORCE
 # Two-state runs
 # ----------------------------------------------------------------------
 
-$(BENCH_DIR)/verilator/Vbpa_tb: $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_SOURCES) tb/bpa_tb_tests.svh
+$(BENCH_DIR)/verilator/Vbpa_tb: $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_HEADERS)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
 	    --top-module bpa_tb -Itb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator -o Vbpa_tb \
 	    -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
