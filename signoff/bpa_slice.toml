@@ -11,6 +11,20 @@ synth = "build/bpa_slice/synth.v"
 def   = "build/bpa_slice/6_final.def"
 gds   = "build/bpa_slice/6_final.gds"
 
+# Slice port budgets, derived from the top's registers on every slice port
+# (constraints/bpa_slice/interface.sdc); rst_n comes from a top register at
+# the slice's pin corner
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
 # Modes
 [[mode]]
 name = "func"

@@ -11,6 +11,19 @@ synth = "build/bpa_top/synth.v"
 def   = "build/bpa_top/6_final.def"
 gds   = "build/bpa_top/6_final.gds"
 
+# Tester ports, a fifth of the test clock's period
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 20]
+output_pct = [0, 20]
+
+# Every port in the test modes, driven and sampled by the tester
+[[timing.port]]
+name       = "*"
+modes      = ["shift", "capture"]
+input_pct  = [0, 20]
+output_pct = [0, 20]
+
 # Modes
 [[mode]]
 name = "func"
