@@ -19,13 +19,13 @@ for run in "$@"; do
     fi
     log="$folder/run.$run.log"
     start=$(date +%s.%N)
-    $command $plusargs $period > "$log" 2>&1
+    $command $plusargs $period > "$log" 2> "$log.err"
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
     # The simulator's own closing lines follow the verdict
     last=$(grep -v -E '^- |^FIGURE |^\s*$' "$log" | tail -1)
-    if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+    if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log" "$log.err"; then
         verdict=pass
     else
         verdict=FAIL
@@ -34,7 +34,7 @@ for run in "$@"; do
     figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
     printf '%-16s %-5s %6.1f s  exit %d  %s\n' "$run" "$verdict" "$seconds" "$code" "$figures"
     if [ "$verdict" = FAIL ]; then
-        grep -m 3 -E 'BENCH FAIL|%Error|error' "$log" | sed 's/^/    /'
+        grep -h -m 3 -E 'BENCH FAIL|%Error|error' "$log" "$log.err" | sed 's/^/    /'
     fi
 done
 exit $((failed > 0))
