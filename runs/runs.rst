@@ -1,0 +1,44 @@
+.. ======================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ======================================================================
+
+==================
+Paulownia-BPA runs
+==================
+
+1. Conditions
+=============
+
+Every run below is at revision A0 (1.30 ns on ``clk``). Setup is timed at the
+slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with 5% OCV
+derates on cells and nets, 10% on the SRAMs, 39 ps setup and 8 ps hold
+uncertainty. Until the clock tree is built, clocks are ideal and parasitics are
+placement estimates. The SRAM views are typical only, so every figure that
+passes through an SRAM is an estimate. Hold before the clock tree is before
+any hold repair.
+
+2. Table
+========
+
+The table lists every run that decided something, with its record.
+
+===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
+Run   Level      RTL commit  Stage        WNS (ps)  TNS (ps)  Hold (ps)   Overflow   DRC   Cells / area  Record
+===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
+S1    bpa_slice  bb3c24d     3_place      -123.4    -1199.5   -6.4 (FF)   none (GR   n/a   39,963 /      slice_place_first.rst
+                                                                          not run)         7,000 um2
+S2    bpa_slice  a24a167     3_place      -124.1    -1066.9   -6.5        not run    n/a   40,048 /      slice_place_first.rst
+                                                                                           7,019 um2
+S3    bpa_slice  a24a167     3_place      +128.9    0         -7.1        not run    n/a   39,931 /      slice_place_first.rst
+                                                                                           7,019 um2
+S4    bpa_slice  f5695f7     3_place      +119.5    0         -6.5        0 (trial   n/a   40,127 /      slice_place_first.rst
+                                                                          GR)              7,037 um2
+T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
+T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
+                                                                                           4,186 um2
+===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
+
+Cell counts are placed standard cells without taps. Overflow is global-route
+overflow; "trial GR" is a global route run outside the flow to judge
+congestion before the clock tree.
