@@ -306,18 +306,18 @@ module bpa_chi_rn (
     wire       snoop_takes_token = (snoop_state == SNP_FORWARD) & ~token_busy;
     wire       entry_free        = ~&txn_valid;
 
-    // A slice takes no snoop of a pool whose writeback it offers, and keeps
-    // offering until acq_ready. Such a writeback takes the token from the
-    // waiting snoop, which is withdrawn and answered from the staging buffer.
-    wire       snoop_slice_waits = (snoop_state == SNP_ANSWER) & token_busy & ~token_wb &
-                                   snp_valid_q[token_slice];
+    // The slice holding a snoop may have a writeback line, read before the
+    // snoop came, to send first. While the snoop waits for its answer, that
+    // slice's writeback borrows the token, which returns to the snoop when
+    // the writeback line is staged.
+    wire       token_lendable;
     wire [3:0] wb_allowed;
-    wire       snoop_withdrawn;
+    reg        token_lent;
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_wb_allowed
             assign wb_allowed[s] = (~token_busy & (snoop_state != SNP_FORWARD)) |
-                                   (snoop_slice_waits & ({s[1:0], acq_head[7*s +: 6]} == snoop_line));
+                                   (token_lendable & (token_slice == s));
         end
     endgenerate
 
@@ -379,8 +379,7 @@ module bpa_chi_rn (
     wire       alloc_wb    = acq_sel[6];
     wire [3:0] alloc_index = lowest16(~txn_valid);
 
-    assign acq_take        = alloc ? acq_grant : 4'd0;
-    assign snoop_withdrawn = alloc & alloc_wb & snoop_slice_waits;
+    assign acq_take = alloc ? acq_grant : 4'd0;
 
     // ------------------------------------------------------------------
     // Request channel
@@ -649,9 +648,7 @@ module bpa_chi_rn (
                     if (~token_busy)
                         snoop_state <= SNP_ANSWER;
                 SNP_ANSWER:
-                    if (snoop_withdrawn)
-                        snoop_state <= SNP_CLASSIFY;
-                    else if (answer_valid)
+                    if (answer_valid)
                         snoop_state <= (answer_state == 2'd0) ? SNP_CLASSIFY : SNP_DATA;
                 SNP_DATA:
                     if (stage_line_done)
@@ -696,7 +693,7 @@ module bpa_chi_rn (
             for (i = 0; i < 4; i = i + 1) begin
                 if (snoop_takes_token & (snoop_line[7:6] == i[1:0]))
                     snp_valid_q[i] <= 1'b1;
-                else if (snp_ready[i] | snoop_withdrawn)
+                else if (snp_ready[i])
                     snp_valid_q[i] <= 1'b0;
             end
             snp_rsp_valid_q <= snp_rsp_valid;
@@ -716,21 +713,35 @@ module bpa_chi_rn (
     // Line transfer token: one slice sends line data at a time
     // ------------------------------------------------------------------
 
+    wire snoop_no_data = answer_valid & (answer_state == 2'd0);
+
+    assign token_lendable = (snoop_state == SNP_ANSWER) & token_busy & ~token_wb & ~answer_valid;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             token_busy <= 1'b0;
+            token_lent <= 1'b0;
         end else if (snoop_takes_token) begin
             token_busy  <= 1'b1;
             token_slice <= snoop_line[7:6];
             token_wb    <= 1'b0;
             token_line  <= SNOOP_LINE;
+            token_lent  <= 1'b0;
         end else if (alloc & alloc_wb) begin
             token_busy  <= 1'b1;
             token_slice <= acq_slice;
             token_wb    <= 1'b1;
             token_line  <= {1'b0, alloc_index};
-        end else if (stage_line_done | (answer_valid & (answer_state == 2'd0) & ~token_wb)) begin
+            token_lent  <= token_busy;
+        end else if (stage_line_done & token_lent & ~snoop_no_data) begin
+            token_wb    <= 1'b0;
+            token_line  <= SNOOP_LINE;
+            token_lent  <= 1'b0;
+        end else if (stage_line_done | (snoop_no_data & ~token_wb)) begin
             token_busy <= 1'b0;
+            token_lent <= 1'b0;
+        end else if (snoop_no_data) begin
+            token_lent <= 1'b0;
         end
     end
 
@@ -783,9 +794,11 @@ module bpa_chi_rn (
     reg  [3:0] dat_opcode;
     reg  [2:0] dat_resp;
 
-    // A writeback whose line is being classified for a snoop waits one cycle
+    // A writeback of the line in service for a snoop waits until the snoop
+    // is answered, so a snoop that met the writeback is answered from staging
+    wire        snoop_open   = snoop_classify | (snoop_state == SNP_FORWARD) | (snoop_state == SNP_ANSWER);
     wire [15:0] wb_candidate = txn_valid & txn_wb & txn_staged & txn_dbid_valid & ~txn_sending &
-                               ~(snoop_classify ? snoop_match : 16'd0);
+                               ~(snoop_open ? snoop_match : 16'd0);
     wire [3:0]  wb_index     = lowest16(wb_candidate);
     wire        snoop_dat_req = (snoop_state == SNP_DAT_REQ);
 
