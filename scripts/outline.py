@@ -3,11 +3,13 @@
 # outline.py
 # Die outline and track count of the top
 # ----------------------------------------------------------------------
-"""Derive the L outline from the slice area and count the tracks that the
-channels, the band, the strip and the crossing over u_slice1 offer against
-the wires that must pass them.
+"""Derive the L outline around the slice frame and count the tracks that
+the channels, the band, the strip and the crossing over u_slice1 offer
+against the wires that must pass them. The frame is the slice's own
+floorplan once the slice flow has made one, else it is sized from the
+slice area.
 
-    scripts/outline.py [--tcl FILE] [--rst] [--split 0.70] [--band 24]
+    scripts/outline.py [--tcl FILE] [--rst] [--split 0.70] [--band 24] [--slice FILE]
 """
 
 import argparse
@@ -26,6 +28,10 @@ TRACK_SHARE = 0.70
 
 # Plan's first estimate, used until the slice is synthesized
 PLAN_SLICE_AREA = 16100.0
+
+# The slice flow's floorplan, then its abstract, fix the frame once made
+SLICE_FLOORPLAN = os.path.join(ROOT, "build", "bpa_slice", "1_floorplan.def")
+SLICE_LEF = os.path.join(ROOT, "build", "bpa_slice", "bpa_slice.lef")
 
 # Grid of the outline, in nm. The slice height holds whole rows and M4
 # tracks (8 rows are 45 tracks), and half the die height ends on a row. A
@@ -134,33 +140,28 @@ def slice_cell_area(netlist):
 # Outline
 # ----------------------------------------------------------------------
 
-def outline(slice_area, band):
-    """Slice w x h and die W x H with 3w + 2c = W = 2H and H = 2h + 2b.
-    These give 4h^2 + (4b - 2c)h - 3A = 0 for a slice of area A. Of the
-    outlines on the grid near that solution, the one is taken whose band is
-    at least b and nearest it, then whose slice area is nearest A."""
-    coefficient = 4 * band - 2 * CHANNEL_MAX
-    ideal = (-coefficient + math.sqrt(coefficient ** 2 + 48 * slice_area)) / 8
+def frame(width, height, band):
+    """Die width W = 3w + 2c around slices of w x h nm: on the die grid, with
+    c at most CHANNEL_MAX, 24 nm off the M5 pitch, and b = W/4 - h at least
+    band. Returns (band excess, channel, die width) of the W with the least
+    band, or None."""
     best = None
-    for height_steps in range(round(ideal * 1000 / HEIGHT_STEP) - 2, round(ideal * 1000 / HEIGHT_STEP) + 3):
-        height = height_steps * HEIGHT_STEP
-        ideal_width = slice_area * 1e6 / height
-        for width_steps in range(round(ideal_width / WIDTH_STEP) - 4, round(ideal_width / WIDTH_STEP) + 5):
-            width = width_steps * WIDTH_STEP + WIDTH_OFFSET
-            low = math.ceil((3 * width + 2 * 1000 * (CHANNEL_MAX - 1)) / DIE_STEP)
-            high = math.floor((3 * width + 2 * 1000 * CHANNEL_MAX) / DIE_STEP)
-            for die_steps in range(low, high + 1):
-                die_width = die_steps * DIE_STEP
-                channel = (die_width - 3 * width) // 2
-                band_nm = die_width // 4 - height
-                if (die_width - 3 * width) % 2 or channel % M5_PITCH != M5_PITCH // 2:
-                    continue
-                if channel > CHANNEL_MAX * 1000 or band_nm < band * 1000:
-                    continue
-                cost = (band_nm - band * 1000, abs(width * height / 1e6 - slice_area))
-                if best is None or cost < best[0]:
-                    best = (cost, height, width, channel, die_width)
-    _, height, width, channel, die_width = best
+    low = math.ceil((3 * width + 2 * 1000 * (CHANNEL_MAX - 1)) / DIE_STEP)
+    high = math.floor((3 * width + 2 * 1000 * CHANNEL_MAX) / DIE_STEP)
+    for die_steps in range(low, high + 1):
+        die_width = die_steps * DIE_STEP
+        channel = (die_width - 3 * width) // 2
+        band_nm = die_width // 4 - height
+        if (die_width - 3 * width) % 2 or channel % M5_PITCH != M5_PITCH // 2:
+            continue
+        if channel > CHANNEL_MAX * 1000 or band_nm < band * 1000:
+            continue
+        if best is None or band_nm - band * 1000 < best[0]:
+            best = (band_nm - band * 1000, channel, die_width)
+    return best
+
+
+def shape_of(width, height, channel, die_width):
     # The channel under u_slice3 keeps its M4 pins on the tracks
     north_channel = channel - M5_PITCH // 2
     return {
@@ -174,9 +175,77 @@ def outline(slice_area, band):
     }
 
 
+def outline(slice_area, band):
+    """Slice w x h and die W x H with 3w + 2c = W = 2H and H = 2h + 2b.
+    These give 4h^2 + (4b - 2c)h - 3A = 0 for a slice of area A. Of the
+    outlines on the grid near that solution, the one is taken whose band is
+    at least b and nearest it, then whose slice area is nearest A."""
+    coefficient = 4 * band - 2 * CHANNEL_MAX
+    ideal = (-coefficient + math.sqrt(coefficient ** 2 + 48 * slice_area)) / 8
+    best = None
+    for height_steps in range(round(ideal * 1000 / HEIGHT_STEP) - 2, round(ideal * 1000 / HEIGHT_STEP) + 3):
+        height = height_steps * HEIGHT_STEP
+        ideal_width = slice_area * 1e6 / height
+        for width_steps in range(round(ideal_width / WIDTH_STEP) - 4, round(ideal_width / WIDTH_STEP) + 5):
+            width = width_steps * WIDTH_STEP + WIDTH_OFFSET
+            found = frame(width, height, band)
+            if found is None:
+                continue
+            cost = (found[0], abs(width * height / 1e6 - slice_area))
+            if best is None or cost < best[0]:
+                best = (cost, height, width, found[1], found[2])
+    _, height, width, channel, die_width = best
+    return shape_of(width, height, channel, die_width)
+
+
+def outline_around(width_um, height_um, band):
+    """Outline around a slice frame that the slice flow has fixed."""
+    width = round(width_um * 1000)
+    height = round(height_um * 1000)
+    if height % HEIGHT_STEP or (width - WIDTH_OFFSET) % WIDTH_STEP:
+        raise ValueError("slice frame %.3f x %.3f um is off the outline grid" % (width_um, height_um))
+    found = frame(width, height, band)
+    if found is None:
+        raise ValueError("no die around a %.3f x %.3f um slice has channels of at most %.0f um "
+                         "and a band of at least %.2f um" % (width_um, height_um, CHANNEL_MAX, band))
+    return shape_of(width, height, found[1], found[2])
+
+
+def slice_frame(paths):
+    """Width and height of the slice from the first of its floorplan DEF or
+    its LEF that exists, with the file it came from."""
+    for path in paths:
+        if not path or not os.path.exists(path):
+            continue
+        with open(path) as source:
+            text = source.read()
+        if path.endswith(".def"):
+            scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+            points = [(int(x), int(y)) for x, y in re.findall(
+                r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA(.*?);", text, re.S).group(1))]
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            return (max(xs) - min(xs)) / scale, (max(ys) - min(ys)) / scale, path
+        match = re.search(r"^MACRO\s+bpa_slice\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M)
+        if match:
+            return float(match.group(1)), float(match.group(2)), path
+    return None
+
+
 # ----------------------------------------------------------------------
 # Power grid of the top, from the flow's settings
 # ----------------------------------------------------------------------
+
+def read_setting(path, name):
+    if not os.path.exists(path):
+        return None
+    with open(path) as settings:
+        for line in settings:
+            match = re.match(r"\s*set\s+%s\s+(\S+)" % name, line)
+            if match:
+                return match.group(1)
+    return None
+
 
 def pdn_settings(path):
     values = {}
@@ -285,9 +354,12 @@ def count_tracks(shape, pins, split, chi_span, pitch, pdn):
 def print_text(shape, figures, table):
     print("slice std-cell area   %10.1f um2  (%s)" % (figures["cells"], figures["source"]))
     print("slice macro area      %10.1f um2" % figures["macros"])
-    print("slice area target     %10.1f um2  at %.0f%%" % (figures["target"], 100 * UTILIZATION))
-    print("slice w x h           %10.3f x %.3f um  (%.1f um2, %.1f%%)" % (
-        shape["slice_width"], shape["slice_height"], figures["area"], 100 * figures["utilization"]))
+    print("slice area target     %10.1f um2  at %.0f%%, growth %.2f" % (
+        figures["target"], 100 * UTILIZATION, figures["growth"]))
+    print("slice w x h           %10.3f x %.3f um  (%.1f um2, %s)" % (
+        shape["slice_width"], shape["slice_height"], figures["area"], figures["frame"]))
+    print("slice utilization     %10.1f %%  at synthesis, %.1f %% with growth" % (
+        100 * figures["utilization"], 100 * figures["utilization"] * figures["growth"]))
     print("channel c             %10.3f um" % shape["channel"])
     print("band b                %10.3f um" % shape["band"])
     print("channel under u_slice3%10.3f um" % shape["north_channel"])
@@ -357,6 +429,9 @@ def main():
     parser.add_argument("--chi-span", type=float, default=150.0, help="CHI pin span below u_slice1 (um)")
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "bpa_slice", "synth.v"))
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "top", "settings.tcl"))
+    parser.add_argument("--slice-settings", default=os.path.join(ROOT, "flow", "slice", "settings.tcl"))
+    parser.add_argument("--slice", help="slice floorplan DEF or LEF that fixes the frame")
+    parser.add_argument("--plan", action="store_true", help="size the frame from the slice area alone")
     parser.add_argument("--tcl", help="write the outline as Tcl settings")
     parser.add_argument("--rst", action="store_true", help="print the track table as reStructuredText")
     args = parser.parse_args()
@@ -367,7 +442,8 @@ def main():
     if cells is None:
         cells = (PLAN_SLICE_AREA - macros) * UTILIZATION
         source = "plan estimate of 16,100 um2"
-    target = macros + cells / UTILIZATION
+    growth = float(read_setting(args.slice_settings, "placement_growth") or 1.0)
+    target = macros + cells * growth / UTILIZATION
 
     slice_ports = port_bits(os.path.join(ROOT, "rtl", "slice", "bpa_slice.v"))
     top_ports = port_bits(os.path.join(ROOT, "rtl", "top", "bpa_top.v"))
@@ -380,18 +456,37 @@ def main():
     pitch = track_pitches()
     pdn = pdn_settings(args.settings) if os.path.exists(args.settings) else {}
 
-    # Raise the band by four rows until every region is within its share
-    band = args.band
-    while True:
-        shape = outline(target, band)
+    # The slice flow fixes the frame once it has floorplanned the slice, and
+    # the die is then only fitted around it. The band cannot be raised
+    # without changing the slice's aspect, so the track count is a check.
+    candidates = [args.slice] if args.slice else [SLICE_FLOORPLAN, SLICE_LEF]
+    found = None if args.plan else slice_frame(candidates)
+    if found:
+        width, height, frame_source = found
+        shape = outline_around(width, height, args.band)
         table = count_tracks(shape, pins, args.split, args.chi_span, pitch, pdn)
-        if all(row["share"] <= TRACK_SHARE for row in table) or band > 60:
-            break
-        band += 1.08
+        for other in (SLICE_FLOORPLAN, SLICE_LEF):
+            known = slice_frame([other]) if other != frame_source else None
+            if known and (abs(known[0] - width) > 0.0005 or abs(known[1] - height) > 0.0005):
+                print("warning: %s gives %.3f x %.3f um, %s gives %.3f x %.3f um" % (
+                    os.path.relpath(other, ROOT), known[0], known[1],
+                    os.path.relpath(frame_source, ROOT), width, height), file=sys.stderr)
+        frame_source = "frame of " + os.path.relpath(frame_source, ROOT)
+    else:
+        # Raise the band by four rows until every region is within its share
+        band = args.band
+        while True:
+            shape = outline(target, band)
+            table = count_tracks(shape, pins, args.split, args.chi_span, pitch, pdn)
+            if all(row["share"] <= TRACK_SHARE for row in table) or band > 60:
+                break
+            band += 1.08
+        frame_source = "sized from the slice area"
 
     area = shape["slice_width"] * shape["slice_height"]
     figures = {
         "cells": cells, "source": source, "macros": macros, "target": target,
+        "growth": growth, "frame": frame_source,
         "area": area, "utilization": cells / (area - macros),
         "pins": pins["slice"], "north": round(pins["slice"] * args.split),
         "east": pins["slice"] - round(pins["slice"] * args.split),
