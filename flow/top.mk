@@ -5,8 +5,13 @@
 
 TOP_DIR := $(BUILD)/bpa_top
 
-# The abstract of the placed slice replaces the early one once it exists
+# The abstract of the placed slice replaces the early one once it exists,
+# and the slice flow's own abstract and timing views replace both.
 SLICE_ABSTRACT_FROM := $(if $(wildcard $(SLICE_DIR)/3_place.odb),$(SLICE_DIR)/3_place.odb,$(SLICE_DIR)/synth.v)
+SLICE_LEF           := $(if $(wildcard $(SLICE_DIR)/bpa_slice.lef),$(SLICE_DIR)/bpa_slice.lef,$(TOP_DIR)/bpa_slice.lef)
+SLICE_VIEW_DIR      := $(if $(wildcard $(SLICE_DIR)/bpa_slice_slow.lib),$(SLICE_DIR),$(TOP_DIR)/slice_views)
+SLICE_CORNERS       := slow typical fast
+SLICE_VIEWS         := $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEW_DIR)/bpa_slice_$(corner).lib)
 TOP_SETTINGS        := flow/top/load.tcl flow/top/settings.tcl flow/top/outline.tcl
 
 # ----------------------------------------------------------------------
@@ -16,24 +21,81 @@ TOP_SETTINGS        := flow/top/load.tcl flow/top/settings.tcl flow/top/outline.
 $(eval $(call layout_stage,bpa_top,slice_abstract,flow/top/slice_abstract.tcl,$(SLICE_ABSTRACT_FROM),$(TOP_SETTINGS)))
 $(TOP_DIR)/bpa_slice.lef: $(TOP_DIR)/slice_abstract.odb ;
 
-$(eval $(call layout_stage,bpa_top,1_floorplan,flow/top/1_floorplan.tcl,$(TOP_DIR)/synth.v,$(TOP_SETTINGS) $(TOP_DIR)/bpa_slice.lef))
-$(TOP_DIR)/1_floorplan.sum: $(TOP_DIR)/bpa_slice.lef
+$(eval $(call layout_stage,bpa_top,1_floorplan,flow/top/1_floorplan.tcl,$(TOP_DIR)/synth.v,$(TOP_SETTINGS) $(SLICE_LEF)))
+$(TOP_DIR)/1_floorplan.sum: $(SLICE_LEF)
 $(eval $(call layout_stage,bpa_top,2_pdn,flow/top/2_pdn.tcl,$(TOP_DIR)/1_floorplan.odb,$(TOP_SETTINGS)))
-$(eval $(call layout_stage,bpa_top,3_place,flow/top/3_place.tcl,$(TOP_DIR)/2_pdn.odb,$(TOP_SETTINGS)))
+$(eval $(call layout_stage,bpa_top,3_place,flow/top/3_place.tcl,$(TOP_DIR)/2_pdn.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
+$(TOP_DIR)/3_place.sum: $(SLICE_VIEWS)
+
+# ----------------------------------------------------------------------
+# Early slice views
+# ----------------------------------------------------------------------
+
+# Timing views of the placed slice, one session a corner, with its
+# placement parasitics and netlist for flat timing. They serve until the
+# slice flow writes its own.
+EARLY_VIEW_DIR := $(TOP_DIR)/slice_views
+
+$(EARLY_VIEW_DIR)/views.sum: $(SLICE_DIR)/3_place.odb FORCE
+	@$(call stamp,$< flow/top/slice_views.tcl flow/top/load.tcl $(FLOW_COMMON) $(wildcard constraints/bpa_slice/*.sdc),$(SLICE_CORNERS))
+
+$(EARLY_VIEW_DIR)/bpa_slice_%.lib: $(EARLY_VIEW_DIR)/views.sum
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "slice view $*"
+	@VIEW_CORNER=$* VIEW_DIR=$(EARLY_VIEW_DIR) STAGE_INPUT=$(SLICE_DIR)/3_place.odb \
+	 BUILD_DIR=$(TOP_DIR) THREADS=1 \
+	 $(LAYPNR) -exit flow/top/slice_views.tcl > $(TOP_DIR)/logs/slice_view_$*.log 2>&1 \
+	 || { tail -20 $(TOP_DIR)/logs/slice_view_$*.log; rm -f $@; exit 1; }
+
+$(EARLY_VIEW_DIR)/bpa_slice.spef $(EARLY_VIEW_DIR)/bpa_slice.v: $(EARLY_VIEW_DIR)/bpa_slice_slow.lib ;
+
+# ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+
+# Both netlists linked flat, each copy of the slice with its parasitics,
+# beside the top timed by the slice's views and the slice alone. The
+# placed levels and their estimated parasitics serve until the routed
+# netlists and SPEF files exist; give FLAT_* on the command line to time
+# others (SPEF: one file, or a slow and a fast one).
+FLAT_DIR           := $(TOP_DIR)/flat_timing
+FLAT_TOP_NETLIST   ?= $(TOP_DIR)/3_place.v
+FLAT_TOP_SPEF      ?= $(TOP_DIR)/3_place.spef
+FLAT_SLICE_NETLIST ?= $(EARLY_VIEW_DIR)/bpa_slice.v
+FLAT_SLICE_SPEF    ?= $(EARLY_VIEW_DIR)/bpa_slice.spef
+FLAT_PROPAGATED    ?= 0
+FLAT_SETUP_LIMIT   ?= -65
+FLAT_TABLES        := $(foreach view,flat top slice,$(foreach mode,func shift capture,$(FLAT_DIR)/$(view)_$(mode).tsv))
+
+$(FLAT_DIR)/%.tsv: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
+                   $(SLICE_VIEWS) scripts/flat_timing.tcl $(wildcard constraints/*/*.sdc)
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing $*"
+	@VIEW=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) OUT_DIR=$(FLAT_DIR) \
+	 TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF='$(FLAT_TOP_SPEF)' \
+	 SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF='$(FLAT_SLICE_SPEF)' \
+	 SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) PROPAGATED=$(FLAT_PROPAGATED) THREADS=$(THREADS) \
+	 $(LAYPNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	 || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_TABLES)
+	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --setup-limit $(FLAT_SETUP_LIMIT) $(FLAT_ARGS)
 
 # ----------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SLICE_LEF=$(TOP_DIR)/bpa_slice.lef \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SLICE_LEF=$(SLICE_LEF) \
 	  openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
-.PHONY: outline-top floorplan-top pdn-top place-top picture-top check-top
+.PHONY: outline-top slice-views-top floorplan-top pdn-top place-top picture-top check-top
 
 outline-top:
 	$(PYTHON) scripts/outline.py
 
+slice-views-top: $(SLICE_VIEWS)
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 pdn-top:       $(TOP_DIR)/2_pdn.odb
 place-top:     $(TOP_DIR)/3_place.odb

@@ -153,4 +153,12 @@ set north_ports [get_ports {clk scan_clk rst_n test_mode scan_en scan_in* scan_o
 spread_pins $north_ports $pin_layer_vertical north [expr {$slice_width + $margin}] $die_height \
     [expr {$corner_x - $margin}] $die_height
 
+# ----------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------
+
+# The reset synchronizer's flops have an asynchronous reset and stay plain.
+source $flow_dir/../common/scan_swap.tcl
+swap_scan_flops scan_en
+
 save_stage

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/../common/scan_stitch.tcl
 
 read_db $::env(STAGE_INPUT)
 read_slow_corner
@@ -25,21 +26,99 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 global_placement -timing_driven -density $place_density
 
+# ----------------------------------------------------------------------
+# Scan chains of the top's own flops
+# ----------------------------------------------------------------------
+
+# The top's chains are scan_in[35:32] and scan_out[35:32], while the
+# stitcher numbers its chains from 0. It stitches to four temporary ports,
+# whose nets then move to the real ones. The synthesized netlist ties
+# scan_out[35:32] low through buffers, which go with the tie.
+set first_chain 32
+set top_chains  4
+set block [ord::get_db_block]
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+    foreach side {in out} {
+        set name "stitch_$side\[$chain\]"
+        odb::dbBTerm_create [odb::dbNet_create $block $name] $name
+    }
+}
+set synchronizer [lmap inst [get_cells u_reset_sync.*] {get_full_name $inst}]
+stitch_scan_chains $top_chains stitch_in stitch_out $synchronizer
+
+proc move_port {from to} {
+    set block [ord::get_db_block]
+    set source [$block findBTerm $from]
+    set target [$block findBTerm $to]
+    set net [$source getNet]
+    set old [$target getNet]
+    if {$old ne "NULL"} {
+        $target disconnect
+        set drivers [lmap iterm [$old getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            $iterm getInst
+        }]
+        if {[llength [$old getITerms]] == [llength $drivers]} {
+            foreach inst $drivers {
+                set input [[$inst findITerm A] getNet]
+                odb::dbInst_destroy $inst
+                if {$input ne "NULL"} {
+                    remove_tie_net $input
+                }
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+    odb::dbBTerm_destroy $source
+    $target connect $net
+    $net rename $to
+}
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+    set port [expr {$first_chain + $chain}]
+    move_port "stitch_in\[$chain\]"  "scan_in\[$port\]"
+    move_port "stitch_out\[$chain\]" "scan_out\[$port\]"
+}
+global_placement -incremental -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
-# Timing at the slow corner before the clock tree
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# Timing at the slow corner before the clock tree, with the paths into
+# and out of the slices apart
 set report_dir $::env(REPORT_DIR)
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
     > $report_dir/3_place_setup.rpt
+set slice_pins [get_pins u_slice*/*]
+report_checks -path_delay max -to $slice_pins -group_path_count 10 -fields {fanout} \
+    > $report_dir/3_place_to_slices.rpt
+report_checks -path_delay max -through $slice_pins -group_path_count 10 -fields {fanout} \
+    > $report_dir/3_place_from_slices.rpt
 report_worst_slack -max > $report_dir/3_place_summary.rpt
 report_tns >> $report_dir/3_place_summary.rpt
 report_design_area >> $report_dir/3_place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/3_place_electrical.rpt
+check_setup -verbose > $report_dir/3_place_check_setup.rpt
+
+# Netlist and placement parasitics for flat timing
+estimate_parasitics -placement -spef_file $build/3_place.spef
+set taps [lsort -unique [lmap inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![string match TAPCELL* $master]} continue
+    set master
+}]]
+write_verilog -remove_cells $taps $build/3_place.v
 
 save_stage
