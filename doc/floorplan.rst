@@ -22,20 +22,21 @@ of the north row, between ``u_slice3`` and the notch, and its southeast corner
 is the inner corner of the L. The band, the strip and the top region are top
 area, not channels between slices.
 
-The outline below is the one in force. It rests on the slice area estimate of
-section 2, so it is redone from the first synthesis of the complete slice and
-frozen at RTL freeze.
+The slice flow sizes the slice from its own synthesis (section 2), and the top
+takes the slice frame from the slice's floorplan and fits the die around it.
+The outline below is the one in force, around the slice at 64 pools. It is
+redone whenever the slice frame changes, and frozen at RTL freeze.
 
 ========================= ================== =====================================
 Quantity                  Value (um)         Relation
 ========================= ================== =====================================
-Die W x H                 502.200 x 251.100  W = 2H, L area 94,577 um\ :sup:`2`
-Slice w x h               160.056 x 101.520  16,249 um\ :sup:`2`
+Die W x H                 521.640 x 260.820  W = 2H, L area 102,041 um\ :sup:`2`
+Slice w x h               166.536 x 105.840  17,626 um\ :sup:`2`
 Channels c (south row)    11.016             3w + 2c = W, at most 12
 Channel under u_slice3    10.992             c less 24 nm, at most 12
-Band b                    24.030             H = 2h + 2b
-North strip               37.068             2b - c
-Inner corner              (251.100, 125.550) (W/2, H/2)
+Band b                    24.570             H = 2h + 2b
+North strip               38.148             2b - c
+Inner corner              (260.820, 130.410) (W/2, H/2)
 ========================= ================== =====================================
 
 2. Derivation
@@ -51,10 +52,19 @@ where utilization is the cell area over the slice area that the SRAMs leave.
 Hold buffers on the SRAM inputs and the growth from scan to routing lie inside
 the remaining 47%.
 
-Until the slice is synthesized with its SRAMs, the cell area is taken from the
-plan's first estimate of 16,100 um\ :sup:`2` per slice, which gives
-6,051.8 um\ :sup:`2` of cells. The outline script switches to the synthesized
-netlist by itself once that netlist instantiates all twelve SRAMs.
+The slice flow takes the cell area of the synthesized slice, multiplies it by
+a growth factor of 1.17 for scan flops, the scan enable tree, repair buffers
+and sizing (measured from synthesis to placement on the first full-size
+slice), and sizes the slice for 53% of the remaining area. At 64 pools the
+slice has 5,905.7 um\ :sup:`2` of cells at synthesis, so the target is
+17,719 um\ :sup:`2`, and the frame on the grid below is
+166.536 x 105.840 um. The cells fill 45.6% of the free area at synthesis and
+53.4% with the growth factor.
+
+The top reads that frame from the slice's floorplan DEF, or from the slice's
+abstract when no floorplan exists, so the top's frame always equals the real
+slice. Only before the slice has a floorplan is the frame sized from the
+area, by the same rule.
 
 2.2 Equations
 -------------
@@ -66,9 +76,12 @@ H = 2h + 2b give
 
    4h^2 + (4b - 2c)\,h - 3A = 0
 
-At A = 16,100 um\ :sup:`2`, b = 24 um and c = 12 um this gives h = 101.2 um
-and w = 159.1 um. The outline is then moved onto the grid below, and the
-channel takes up the difference, so b stays at its chosen value.
+The slice flow solves this for h, and both levels move the result onto the
+grid below. With w and h fixed by the slice, the top chooses the die width W
+on its grid for which c is at most 12 um, lies on the M5 half pitch, and b is
+at least 24 um and as small as possible. For the slice at 64 pools,
+3w = 499.608 um, and the first W on the 1.08 um grid that gives a channel of
+at least 11 um is 521.640 um, so c = 11.016 um and b = 24.570 um.
 
 2.3 Grid
 --------
@@ -126,7 +139,7 @@ corner.
 3.2 Result
 ----------
 
-The table gives the count at b = 24.03 um with the power grid of section 6.
+The table gives the count at b = 24.57 um with the power grid of section 6.
 
 ========================= ======== ====================== ====== ===== ======
 Region                    Cut (um) Layers and tracks      Tracks Wires Share
@@ -134,14 +147,15 @@ Region                    Cut (um) Layers and tracks      Tracks Wires Share
 Channel u_slice0/u_slice1 11.02    M3 305, M5 217, M7 154 676    308   45.6 %
 Channel u_slice1/u_slice2 11.02    M3 305, M5 217, M7 154 676    154   22.8 %
 Channel u_slice0/u_slice3 10.99    M2 244, M4 229, M6 151 624    360   57.7 %
-Band at the inner corner  24.03    M2 534, M4 500, M6 325 1359   926   68.1 %
-North strip               37.07    M2 824, M4 772, M6 509 2105   494   23.5 %
+Band at the inner corner  24.57    M2 546, M4 511, M6 338 1395   925   66.3 %
+North strip               38.15    M2 848, M4 794, M6 526 2168   494   22.8 %
 CHI over u_slice1 (M7)    150.00   M7 2100                2100   746   35.5 %
 ========================= ======== ====================== ====== ===== ======
 
-The band is the fullest region, and it sets b. The script raises b by four rows
-at a time until every region is within 70%, and 24.03 um (the first value on
-the grid at or above 24 um) already holds. The band's load does not depend on
+The band is the fullest region. With the slice frame fixed, b follows from
+the die width and cannot be raised alone, so the count is a check: a band over
+70% must be cured by a flatter slice (the slice flow's band term). At 64
+pools the band holds 925 wires on 1,395 tracks. The band's load does not depend on
 the pin split, since the whole of ``u_slice2``'s interface crosses it. The
 split moves load between the two channels at ``u_slice0``: at 60% north the
 channel u_slice0/u_slice1 reaches 56%, and at 80% north the channel under
@@ -152,7 +166,10 @@ channel u_slice0/u_slice1 reaches 56%, and at 80% north the channel under
 
 ``scripts/outline.py`` prints the outline and the table, ``--rst`` prints the
 table as above, and ``--tcl flow/top/outline.tcl`` writes the outline that the
-flow reads. It exits with 1 if a region is over 70%. ``scripts/check_floorplan``
+flow reads. It reads the slice frame from ``build/bpa_slice/1_floorplan.def``,
+else from ``build/bpa_slice/bpa_slice.lef`` (``--slice`` names another file,
+``--plan`` sizes the frame from the area), and warns when the two disagree.
+It exits with 1 if a region is over 70%. ``scripts/check_floorplan``
 repeats the count on the geometry of a placed DEF.
 
 4. Macros and keep-outs
@@ -164,11 +181,11 @@ The macros are placed as follows. FN is written MY in the layout database.
 Instance                      Master           Origin (um)        Orientation
 ============================= ================ ================== ============
 u_slice0                      bpa_slice        (0, 0)             N
-u_slice1                      bpa_slice        (171.072, 0)       FN
-u_slice2                      bpa_slice        (342.144, 0)       FN
-u_slice3                      bpa_slice        (0, 112.512)       N
-u_stage_buf.u_ram.u_macro     fakeram7_64x256  (216.770, 126.672) N
-u_desc_table.u_ram.u_macro    fakeram_256x64   (233.300, 175.632) N
+u_slice1                      bpa_slice        (177.552, 0)       FN
+u_slice2                      bpa_slice        (355.104, 0)       FN
+u_slice3                      bpa_slice        (0, 116.832)       N
+u_stage_buf.u_ram.u_macro     fakeram7_64x256  (226.490, 131.520) N
+u_desc_table.u_ram.u_macro    fakeram_256x64   (243.020, 180.480) N
 ============================= ================ ================== ============
 
 The staging buffer sits on the band at the inner corner and the descriptor
@@ -189,12 +206,12 @@ Each interface has its pins spread evenly along one stretch of its edge.
 =============================== =========== ====== ==========================================
 Ports                           Edge        Layer  Stretch (um)
 =============================== =========== ====== ==========================================
-``chi_*``                       South       M7     x 176.1 to 326.1, below ``u_slice1``
-``rcy_*``                       Notch west  M4     y 127.6 to 141.2, next to the inner corner
-``rxq_*``                       Notch west  M4     y 142.2 to 249.1
-``dma_*``                       Notch south M5     x 253.1 to 272.1, next to the inner corner
-``cfg_*``                       West        M4     y 216.0 to 249.1, at the north strip
-Clocks, reset, test and scan    North       M5     x 162.1 to 249.1, above the top region
+``chi_*``                       South       M7     x 185.8 to 335.8, below ``u_slice1``
+``rcy_*``                       Notch west  M4     y 132.4 to 146.7, next to the inner corner
+``rxq_*``                       Notch west  M4     y 147.7 to 258.8
+``dma_*``                       Notch south M5     x 262.8 to 281.8, next to the inner corner
+``cfg_*``                       West        M4     y 224.7 to 258.8, at the north strip
+Clocks, reset, test and scan    North       M5     x 168.5 to 258.8, above the top region
 =============================== =========== ====== ==========================================
 
 The CHI pins lie on M7 because their wires cross ``u_slice1`` on that layer
@@ -224,7 +241,9 @@ above M6. The SRAMs' M4 supply pins meet the M5 straps.
 7. Status
 =========
 
-The outline rests on the plan's area estimate, because the synthesized slice
-does not yet contain its SRAMs and logic. The top is placed with an early
-abstract of the slice, made from the slice's outline and pin plan, until the
-placed slice exists. Figures that depend on either are estimates.
+The outline rests on the placed slice at 64 pools. A change of the pool count
+changes the slice frame, and the outline, this document's figures and the top
+floorplan are then redone from the slice's new floorplan. The top is placed
+with an abstract and timing views that it makes itself from the placed
+slice, with an early clock tree, until the slice flow writes its own views.
+Figures that depend on them are estimates.
