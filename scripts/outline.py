@@ -348,6 +348,71 @@ def count_tracks(shape, pins, split, chi_span, pitch, pdn):
 
 
 # ----------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------
+
+# Each rail has bumps on a 50 um grid, VSS offset from VDD by half a pitch
+# in both directions. A bump's pad of 25 um feeds the M9 straps of its net
+# that run under it, at points 2.5 um apart along each strap.
+BUMP_PITCH = 50.0
+BUMP_PAD = 25.0
+BUMP_STEP = 2.5
+BUMP_ORIGIN = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+
+
+def supply_straps(path, layer):
+    """Straps of each supply net on a layer of a DEF: (net, x, y0, y1)."""
+    with open(path) as source:
+        text = source.read()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    special = text[text.index("SPECIALNETS"):]
+    straps = []
+    for net in ("VDD", "VSS"):
+        start = special.index("- %s " % net)
+        body = special[start:special.index(";", start)]
+        for x, y0, y1 in re.findall(
+                r"%s \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (?:\*|\d+) (\d+) \)" % layer, body):
+            straps.append((net, int(x) / scale, int(y0) / scale, int(y1) / scale))
+    return straps
+
+
+def inside_l(shape, x0, y0, x1, y1):
+    width, height = shape["die_width"], shape["die_height"]
+    if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
+        return False
+    return not (x1 > width / 2 and y1 > height / 2)
+
+
+def bump_sources(shape, straps):
+    sources = {"VDD": [], "VSS": []}
+    half = BUMP_PAD / 2
+    for net, (origin_x, origin_y) in BUMP_ORIGIN.items():
+        x = origin_x
+        while x + half <= shape["die_width"]:
+            y = origin_y
+            while y + half <= shape["die_height"]:
+                if inside_l(shape, x - half, y - half, x + half, y + half):
+                    for strap_net, strap_x, low, high in straps:
+                        if strap_net != net or abs(strap_x - x) > half:
+                            continue
+                        point = max(low, y - half)
+                        while point <= min(high, y + half) + 1e-6:
+                            sources[net].append((strap_x, point))
+                            point += BUMP_STEP
+                y += BUMP_PITCH
+            x += BUMP_PITCH
+    return sources
+
+
+def print_sources(sources):
+    for net, points in sources.items():
+        print("sources.%s = [" % net)
+        for x, y in points:
+            print('    ["M9", %.3f, %.3f],' % (x, y))
+        print("]")
+
+
+# ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
 
@@ -434,6 +499,7 @@ def main():
     parser.add_argument("--plan", action="store_true", help="size the frame from the slice area alone")
     parser.add_argument("--tcl", help="write the outline as Tcl settings")
     parser.add_argument("--rst", action="store_true", help="print the track table as reStructuredText")
+    parser.add_argument("--bumps", metavar="DEF", help="print the bump feed points on the M9 straps of this DEF")
     args = parser.parse_args()
 
     macros = sum(count * math.prod(macro_size(name)) for name, count in SLICE_MACROS.items())
@@ -491,6 +557,9 @@ def main():
         "pins": pins["slice"], "north": round(pins["slice"] * args.split),
         "east": pins["slice"] - round(pins["slice"] * args.split),
     }
+    if args.bumps:
+        print_sources(bump_sources(shape, supply_straps(args.bumps, "M9")))
+        return 0
     if args.rst:
         print_rst(table)
     else:
