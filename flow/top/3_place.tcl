@@ -114,11 +114,6 @@ check_setup -verbose > $report_dir/3_place_check_setup.rpt
 
 # Netlist and placement parasitics for flat timing
 estimate_parasitics -placement -spef_file $build/3_place.spef
-set taps [lsort -unique [lmap inst [get_cells *] {
-    set master [get_property $inst ref_name]
-    if {![string match TAPCELL* $master]} continue
-    set master
-}]]
-write_verilog -remove_cells $taps $build/3_place.v
+write_timing_netlist $build/3_place
 
 save_stage

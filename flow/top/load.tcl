@@ -41,6 +41,49 @@ proc read_slow_corner {} {
     }
 }
 
+# Setup at the slow corner and hold at the fast one, from the clock tree on
+proc read_corners {} {
+    global macro_libs slice_view_dir
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach library [concat [cell_libraries $corner] $macro_libs] {
+            read_liberty -corner $corner $library
+        }
+        read_liberty -corner $corner $slice_view_dir/bpa_slice_$corner.lib
+    }
+}
+
+# Worst setup and hold slack at each corner, total negative slack and area
+proc write_stage_summary {path} {
+    set summary [open $path w]
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set worst ""
+            foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            puts $summary [format "%-5s %-4s worst slack %s" $corner $delay $worst]
+        }
+    }
+    puts $summary [format "total negative setup slack %s" [sta::total_negative_slack -max]]
+    puts $summary [format "total negative hold slack  %s" [sta::total_negative_slack -min]]
+    close $summary
+    report_design_area
+}
+
+# Netlist without taps, for flat timing
+proc write_timing_netlist {stem} {
+    set taps [lsort -unique [lmap inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        if {![string match TAPCELL* $master]} continue
+        set master
+    }]]
+    write_verilog -remove_cells $taps $stem.v
+}
+
 proc save_stage {} {
     write_db  $::env(STAGE_ODB)
     write_def $::env(STAGE_DEF)

@@ -43,7 +43,25 @@ set pdn_m9_offset           4.0
 set pdn_cut_pitch_m6        0.078
 set pdn_cut_pitch_m8        0.114
 
-# Placement
+# Placement and repair, in the constraints' ps
 set place_density           0.60
-set setup_margin            0.05
-set hold_margin             0.01
+set setup_margin            20
+set hold_margin             10
+
+# Clock tree in LVT, like the flops
+set cts_root_buffer         BUFx16f_ASAP7_75t_L
+set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size        24
+set cts_cluster_diameter    40
+set cts_max_skew            30
+
+# Early tree of the placed slice, for its timing views only
+set early_tree_root         $cts_root_buffer
+set early_tree_buffers      $cts_buffers
+set early_tree_cluster      24
+set early_tree_diameter     40
+set early_tree_max_skew     30
+
+# Routing and fill
+set route_setup_margin      10
+set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -14,7 +14,17 @@ file mkdir $view_dir
 foreach library [concat [cell_libraries $corner] $macro_libs] {
     read_liberty $library
 }
-read_db $::env(STAGE_INPUT)
+
+# The placed slice has no clock tree, so its clock pin would carry the
+# whole clock net (2.5 pF, a 3 ns pulse width limit) and no insertion
+# delay. The slow session gives it an early tree of its own, which the
+# other corners read back, so that every view has the same tree.
+set tree_db $view_dir/bpa_slice_tree.odb
+if {$corner eq "slow"} {
+    read_db $::env(STAGE_INPUT)
+} else {
+    read_db $tree_db
+}
 
 # ----------------------------------------------------------------------
 # Constraints without the driving cell
@@ -43,6 +53,18 @@ puts $file [inline_sdc constraints/bpa_slice/flow.sdc]
 close $file
 read_sdc $view_sdc
 source $flow_dir/../common/rc.tcl
+set_dont_use $dont_use_cells
+
+if {$corner eq "slow"} {
+    clock_tree_synthesis \
+        -root_buf                     $early_tree_root \
+        -buf_list                     $early_tree_buffers \
+        -sink_clustering_size         $early_tree_cluster \
+        -sink_clustering_max_diameter $early_tree_diameter \
+        -max_skew                     $early_tree_max_skew
+    write_db $tree_db
+}
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------
 # View and parasitics

@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------
+# 4_cts.tcl
+# Top clock tree, SRAM clocks, setup and hold repair
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $::env(STAGE_INPUT)
+read_corners
+set sdc [file join $flow_dir .. .. constraints bpa_top flow.sdc]
+read_sdc $sdc
+source $flow_dir/../common/rc.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------
+
+# The tree builder would clock the two SRAMs from a tree of their own,
+# well ahead of the flops around them. Their clock pins leave the net while
+# the tree is built and join the leaf net of the nearest flop afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match fakeram* $master]} continue
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $inst [$iterm getNet]
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+
+# The slices' clock pins are sinks whose insertion delay comes from their
+# timing views, so the tree reaches them that much ahead of the top's flops.
+clock_tree_synthesis \
+    -root_buf                     $cts_root_buffer \
+    -buf_list                     $cts_buffers \
+    -sink_clustering_size         $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_skew                     $cts_max_skew
+
+# ----------------------------------------------------------------------
+# SRAMs onto the register tree
+# ----------------------------------------------------------------------
+
+foreach {sram old_net} $sram_clocks {
+    set box [$sram getBBox]
+    set sram_x [$box xMin]
+    set sram_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $inst
+            set best $distance
+        }
+    }
+    set leaf_net [[$nearest findITerm CLK] getNet]
+    [$sram findITerm clk] connect $leaf_net
+    puts "clock tree: [$sram getName] clocked from [$leaf_net getName], beside [$nearest getName]"
+}
+
+# ----------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers once the tree
+# exists, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+set report_dir $::env(REPORT_DIR)
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} \
+    > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $report_dir/4_cts_hold.rpt
+set slice_pins [get_pins u_slice*/*]
+report_checks -path_delay max -corner slow -through $slice_pins -group_path_count 10 \
+    > $report_dir/4_cts_slices_setup.rpt
+report_checks -path_delay min -corner fast -through $slice_pins -group_path_count 10 \
+    > $report_dir/4_cts_slices_hold.rpt
+report_clock_skew > $report_dir/4_cts_skew.rpt
+report_clock_latency -include_internal_latency > $report_dir/4_cts_latency.rpt
+write_stage_summary $report_dir/4_cts_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/4_cts_electrical.rpt
+
+# Netlist and placement parasitics for flat timing
+estimate_parasitics -placement -spef_file $build/4_cts.spef
+write_timing_netlist $build/4_cts
+
+save_stage
