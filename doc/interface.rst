@@ -542,10 +542,29 @@ cfg_rsp_data            out   18     Pool status (section 6.2); 0 for a write
 
 The slice and the top keep these rules between them.
 
-- The top sends a snoop to a slice only with a staging line reserved for its
-  data, and takes ``acq_wb`` only with a staging line free, so snoop and
-  writeback beats are never held back. The four beats of one line follow in
-  consecutive cycles.
+- The top sends a snoop to a slice only with the staging line for snoop data
+  reserved, and holds ``snp_valid`` until ``snp_ready``. The slice takes a snoop
+  whenever it holds none, whatever its pool.
+- The slice answers a snoop of a pool that it does not hold (I, acquiring,
+  writeback pending) with state 0 at once, with two exceptions. While a fill of
+  the pool is being received or written, it answers after the fill, as held.
+  While a writeback line of the pool that it has read is not yet fully sent, it
+  answers state 0 after the last beat. A held pool is answered after its parked
+  operations, any refill or spill in flight, and any line that the slice is
+  sending.
+- The slice starts no writeback while it holds a snoop. A writeback that it
+  read before the snoop came stays offered until ``acq_ready``, and its four
+  beats go before any snoop data.
+- The top takes ``acq_wb`` only with a TxnID free and no other line expected,
+  with one exception: the writeback of the slice that holds an unanswered
+  snoop is taken while that snoop waits, and the snoop's reservation resumes
+  after the writeback line. Snoop and writeback beats are therefore never held
+  back, and the four beats of one line follow in consecutive cycles.
+- A snoop answered with state 0 is classified again at the top. If a
+  writeback of the line has been taken, the top answers SnpRespData I_PD from
+  the staging buffer and later sends CopyBackWrData with Resp I. Otherwise it
+  answers SnpResp I. A line's CopyBackWrData waits while a snoop of that line
+  is in service.
 - A slice sends at most one snoop answer and at most one line at a time.
 - Fill beats of one line come in four consecutive cycles.
 - The top returns one ``pop_rsp_credit`` or ``push_rsp_credit`` for each
