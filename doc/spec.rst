@@ -160,12 +160,13 @@ ACQ    Fill written, with ``fill_dirty`` 0 or 1                         UC, UD
 UC     Header cycle that changes the count                              UD
 UC, UD Snoop taken                                                      SNP
 SNP    Line read for the answer                                         I
-UC, UD Pool disabled and writeback request taken by the top             WB
+UC, UD Pool disabled and line read for the writeback                    WB
 WB     ``fill_wbdone`` for the pool                                     I
 ====== ================================================================ ======
 
 A snoop of a pool in I or ACQ is answered at once as not held and changes
-nothing. A snoop of a pool in WB does not reach the slice (section 3.7). UD
+nothing. A snoop of a pool in WB is answered as not held, after the last beat
+of its writeback line if that is still being sent (section 3.7). UD
 is answered as dirty data and UC as clean data. A line filled with UD_PD is
 therefore returned with Resp I_PD even when its count has not changed.
 
@@ -183,11 +184,11 @@ CompAck therefore finds the line held.
 3.7 Writeback and the writeback-pending state
 ---------------------------------------------
 
-When a pool that holds its line is disabled, the slice offers a writeback on
-its acquire port (``acq_wb`` 1). The top takes it only with a TxnID free,
-which brings the staging line of that TxnID. At that handshake the pool enters
-WB, and the slice reads the line as it would for a snoop (section 4.6) and
-sends the four beats with ``snp_dat_wb`` 1. The top issues WriteBackFull once
+When a pool that holds its line is disabled, the slice reads the line as it
+would for a snoop (section 4.6), and the pool enters WB at that read. The slice
+then offers a writeback on its acquire port (``acq_wb`` 1) and sends the four
+beats with ``snp_dat_wb`` 1 right after the handshake. The top takes the offer
+only with a TxnID free, which brings the staging line of that TxnID. The top issues WriteBackFull once
 the line is in the staging buffer. The pool stays in WB until the top reports
 with ``fill_wbdone`` that CopyBackWrData has been sent.
 
@@ -198,10 +199,14 @@ arrived, the answer waits for them. A second snoop of the line in WB is
 answered SnpResp I, because the node no longer has the line. The top keeps the
 staging line until the writeback data has been sent.
 
-A snoop can arrive while the slice offers a writeback that the top has not yet
-taken. The slice takes no snoop of a pool whose writeback it offers. The top,
-seeing both, takes the writeback first, withdraws the snoop from the slice and
-answers it from the staging buffer as above. Because every transaction has a
+A snoop can meet a writeback that the slice has read but the top has not yet
+taken. The slice takes the snoop, starts no further writeback while it holds
+it, and keeps offering the writeback. The top takes that slice's writeback
+while the snoop waits, keeping line 16 reserved for the snoop. The slice
+answers after the last writeback beat, as not held if the snoop is of the
+written-back pool and otherwise as usual. A snoop answered as not held is
+classified again at the top, so one that met the writeback is answered from
+the staging buffer as above. Because every transaction has a
 staging line of its own and snoop data has line 16, a writeback waiting for
 its CompDBIDResp cannot hold back snoop data.
 
@@ -219,16 +224,20 @@ Cycle  Stage                Work
 ====== ==================== ======================================================
 1      Top ingress          Port registers at the notch edge
 2      Crossbar             Round-robin arbitration for each slice and lane, wire to the slice
-3      Slice ingress (I)    Slice input registers, response slot allocated
-4      Header (H)           Entry read, state and count checks, count and generation update, write enables, line SRAM address and data
-5      Memory (M)           Line SRAM read data (218 ps typical), 16-to-1 handle extract
-6      Slice egress (E)     Response written into its slot and sent to the top
-7      Response return      Response crossbar into the client's output register
+3      Slice ingress        Two-entry input queue of each lane, ready from a register
+4      Issue (I)            Replay or new operation chosen, pool number decoded to a registered one-hot select
+5      Header (H)           Entry read, state and count checks, count and generation update, write enables, line SRAM address and data
+6      Memory (M)           Line SRAM read data (218 ps typical), 16-to-1 handle extract
+7      Slice egress (E)     Response written into its slot and sent to the top
+8      Response return      Response crossbar into the client's output register
 ====== ==================== ======================================================
 
-An uncontended pop is answered 7 cycles after its handshake, and at most 9
-are allowed (interface section 3.2). The two spare cycles may be spent only on
-register stages in wires that placement shows to be too long, never on logic.
+An uncontended pop is answered 8 cycles after its handshake, and at most 9
+are allowed (interface section 3.2). The issue cycle takes one of the plan's
+two spare cycles. It registers the decoded pool select, so that the header
+loop starts from a one-hot select rather than from a 6-bit decode (section
+13.2). The last spare cycle may be spent only on a register stage in a wire
+that placement shows to be too long, never on logic.
 A push follows the same path with the same latency. Line SRAM reads and writes
 take place at the edge that ends the header cycle.
 
