@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module bpa_slice #(
-    parameter POOLS_PER_SLICE = 64
+    parameter POOLS_PER_SLICE = 48
 ) (
     input  wire         clk,
     input  wire         rst_n,
