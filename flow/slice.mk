@@ -1,9 +1,13 @@
 # ----------------------------------------------------------------------
 # slice.mk
-# Slice stages: synthesis, floorplan, power grid, placement
+# Slice stages from synthesis to GDS, views and checks
 # ----------------------------------------------------------------------
 
 SLICE_DIR := $(BUILD)/bpa_slice
+
+# Every slice step runs on six threads.
+SLICE_THREADS ?= 6
+$(SLICE_DIR)/%: THREADS = $(SLICE_THREADS)
 
 bpa_slice_TOP         = bpa_slice
 bpa_slice_DESIGN_JSON = designs/bpa_slice.json
@@ -18,17 +22,25 @@ bpa_slice_BLACKBOXES  =
 $(eval $(call layout_stage,bpa_slice,1_floorplan,flow/slice/floorplan.tcl,$(SLICE_DIR)/synth.v,flow/slice/settings.tcl))
 $(eval $(call layout_stage,bpa_slice,2_pdn,flow/slice/pdn.tcl,$(SLICE_DIR)/1_floorplan.odb,flow/slice/settings.tcl))
 $(eval $(call layout_stage,bpa_slice,3_place,flow/slice/place.tcl,$(SLICE_DIR)/2_pdn.odb,flow/slice/settings.tcl))
+$(eval $(call layout_stage,bpa_slice,4_cts,flow/slice/cts.tcl,$(SLICE_DIR)/3_place.odb,flow/slice/settings.tcl))
+$(eval $(call layout_stage,bpa_slice,5_route,flow/slice/route.tcl,$(SLICE_DIR)/4_cts.odb,flow/slice/settings.tcl))
+$(eval $(call layout_stage,bpa_slice,6_final,flow/slice/final.tcl,$(SLICE_DIR)/5_route.odb,flow/slice/settings.tcl))
+
+$(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.sdc: $(SLICE_DIR)/6_final.odb ;
 
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: synth-slice floorplan-slice pdn-slice place-slice
+.PHONY: synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice final-slice
 
 synth-slice:     $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/1_floorplan.odb
 pdn-slice:       $(SLICE_DIR)/2_pdn.odb
 place-slice:     $(SLICE_DIR)/3_place.odb
+cts-slice:       $(SLICE_DIR)/4_cts.odb
+route-slice:     $(SLICE_DIR)/5_route.odb
+final-slice:     $(SLICE_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------
 # Checks and picture

@@ -36,9 +36,20 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
     link_design $level
 }
 
-read_sdc constraints/$level/flow.sdc
 source flow/common/rc.tcl
 set_dont_use $dont_use_cells
+
+# Behind the clock tree the clocks are propagated and the port budgets
+# count from the mean clock arrival at the registers, so a stage reads the
+# constraints again once its parasitics are estimated.
+proc read_constraints {} {
+    read_sdc constraints/$::level/flow.sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+read_constraints
 
 # ----------------------------------------------------------------------
 # Saving a stage

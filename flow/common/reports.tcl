@@ -5,7 +5,9 @@
 
 # Setup at the slow corner and hold at the fast corner, both with the
 # derates and uncertainty of the constraints, then area, utilization and
-# the share of each threshold flavour. The summary goes to PREFIX.summary.
+# the share of each threshold flavour. Fill is left out, and free_area_pct
+# is the cells without taps over the area that the SRAMs leave. The
+# summary goes to PREFIX.summary.
 proc report_placed_timing {prefix} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -39,6 +41,7 @@ proc report_placed_timing {prefix} {
     # Cells by kind and flavour
     set cell_area 0.0
     set macro_area 0.0
+    set tap_area 0.0
     set counts [dict create logic 0 taps 0 macros 0 L 0 R 0 SL 0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -48,9 +51,11 @@ proc report_placed_timing {prefix} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
         set cell_area [expr {$cell_area + $area}]
         if {[string match TAPCELL* [$master getName]]} {
             dict incr counts taps
+            set tap_area [expr {$tap_area + $area}]
             continue
         }
         dict incr counts logic
@@ -72,6 +77,7 @@ proc report_placed_timing {prefix} {
         [format "macro_area_um2   %.1f" $macro_area] \
         [format "core_area_um2    %.1f" $core_area] \
         [format "utilization_pct  %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
+        [format "free_area_pct    %.1f" [expr {100 * ($cell_area - $tap_area) / ($core_area - $macro_area)}]] \
         [format "logic_cells      %d" [dict get $counts logic]] \
         [format "tap_cells        %d" [dict get $counts taps]] \
         [format "macros           %d" [dict get $counts macros]] \

@@ -130,7 +130,7 @@ set backing_height [expr {double([$backing_master getHeight]) / $dbu}]
 set row_step   [expr {8 * 0.27}]
 set site_width 0.054
 set group_y    [expr {ceil(($backing_height + $macro_halo) / $row_step) * $row_step}]
-set group_top  [expr {$group_y + 2 * $line_height}]
+set group_top  [expr {$group_y + 2 * $line_height + $sram_stack_gap}]
 if {$group_top > $slice_height} {
     error [format "the line groups need %.2f um of height above the backing SRAMs, the slice has %.2f" \
         $group_top $slice_height]
@@ -151,12 +151,12 @@ foreach {index x orientation} [list \
         4 $east_inner_x MY   5 $east_outer_x R0] {
     foreach row {0 1} {
         set inst [lindex $line_macros [expr {$index + 2 * $row}]]
-        put_macro $inst $x [expr {$group_y + $row * $line_height}] $orientation
+        put_macro $inst $x [expr {$group_y + $row * ($line_height + $sram_stack_gap)}] $orientation
     }
 }
 
 put_macro [lindex $backing_macros 0] $west_backing_x  0               MY
-put_macro [lindex $backing_macros 1] $west_backing_x  $backing_height MY
+put_macro [lindex $backing_macros 1] $west_backing_x  [expr {$backing_height + $sram_stack_gap}] MY
 put_macro [lindex $backing_macros 2] $south_backing_x 0               MY
 put_macro [lindex $backing_macros 3] $east_backing_x  0               R0
 
@@ -171,7 +171,7 @@ foreach inst [concat $line_macros $backing_macros] {
 foreach x [list [expr {$west_outer_x + $line_width}] [expr {$east_inner_x + $line_width}]] {
     create_blockage -soft -region [list $x $group_y [expr {$x + $line_pair_channel}] $group_top]
 }
-create_blockage -soft -region [list $backing_width 0 $west_outer_x [expr {2 * $backing_height}]]
+create_blockage -soft -region [list $backing_width 0 $west_outer_x [expr {2 * $backing_height + $sram_stack_gap}]]
 create_blockage -soft -region [list [expr {$south_backing_x + $backing_width}] 0 $east_backing_x $backing_height]
 
 # ----------------------------------------------------------------------
@@ -194,10 +194,21 @@ set north_to   [format %.3f [expr {$slice_width - $pin_corner_gap}]]
 set east_from  [format %.3f [expr {$group_y + $macro_halo}]]
 set east_to    [format %.3f [expr {$slice_height - $pin_corner_gap}]]
 
+# The grid's M5 straps run to the north edge, so the north pins keep off
+# the tracks beside each pair of straps.
+set strap_exclusions {}
+set pair_width [expr {2 * $m5_width + $m5_spacing}]
+for {set x $m5_offset} {$x < $slice_width} {set x [expr {$x + $m5_pitch}]} {
+    set from [expr {max(0.0, $x - $m5_width - $pin_strap_clearance)}]
+    set to   [expr {min($slice_width, $x + $pair_width + $pin_strap_clearance)}]
+    lappend strap_exclusions -exclude [format "top:%.3f-%.3f" $from $to]
+}
+
 set_io_pin_constraint -pin_names $north_list -region top:$north_from-$north_to
 set_io_pin_constraint -pin_names $east_list  -region right:$east_from-$east_to
 place_pins -hor_layers $pin_layer_east -ver_layers $pin_layer_north \
-    -corner_avoidance $pin_corner_gap -min_distance 1 -min_distance_in_tracks
+    -corner_avoidance $pin_corner_gap -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    {*}$strap_exclusions
 
 # ----------------------------------------------------------------------
 # Taps

@@ -35,6 +35,11 @@ set line_pair_channel    8.64
 set backing_channel      4.32
 set east_pin_corridor    4.32
 
+# Stacked SRAMs keep a gap of two M4 tracks, as their M4 shapes reach the
+# shared edge and break spacing where they abut; the upper one's pins stay
+# on the M4 tracks.
+set sram_stack_gap       0.096
+
 # Taps
 set tap_cell             TAPCELL_ASAP7_75t_L
 set tap_distance         25
@@ -45,6 +50,11 @@ set pin_layer_east       M4
 set pin_north_start      0.45
 set pin_corner_gap       2.0
 set east_ports           {fill_* refill_*}
+
+# Pins on neighbouring tracks put their vias on neighbouring tracks too,
+# which breaks cut spacing where the router climbs to M6 at the edge.
+set pin_spacing_tracks   2
+set pin_strap_clearance  0.2
 
 # ----------------------------------------------------------------------
 # Scan
@@ -75,3 +85,53 @@ set clock_layers         M4-M6
 set place_density        0.62
 set setup_margin         50
 set report_paths         20
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# LVT buffers throughout, like the flops. The root drives the long trunk
+# from the pin corner across the slice.
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size     24
+set cts_cluster_diameter 40
+set cts_max_skew         30
+set cts_max_slew         50
+set cts_sram_buffer      BUFx4_ASAP7_75t_L
+set cts_sram_advance     {fakeregfile_64x64 2 fakeram_256x64 0}
+
+# Timing repair after the tree, at both corners
+set hold_margin          10
+set hold_delay_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Signal wires on M2 to M6 with M1 for pin access; M7 and above belong to
+# the top. Over the SRAMs, whose obstructions cover M1 to M4, M6 is the
+# only horizontal layer, and the fill data from the east pins crosses the
+# east line group on it. There are no pins to reach over an SRAM and the
+# straps already take their own tracks, so M6 keeps no reserve.
+set route_adjustments    {M2-M5 0.25 M6 0.00}
+set route_bottom_layer   M2
+set route_top_layer      M6
+set route_slack_limit    20
+
+# The congestion report counts gcell edges over the reserve above; a few
+# such edges, each with free tracks left, are left to the detailed router.
+set route_overflow_limit 20
+set route_time_limit     3600
+
+# ----------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------
+
+# Plain fillers alone, of each flavour so that every gap keeps its
+# neighbours' implant: the decap cells carry M1 shapes that could touch the
+# routed wires in the gaps.
+set fill_cells           {}
+foreach vt $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------
+# route.tcl
+# Slice global route, repair, detailed route on M1 to M6
+# ----------------------------------------------------------------------
+
+set clock_tree_built 1
+source flow/common/open.tcl
+source flow/slice/settings.tcl
+source flow/common/reports.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+global_route -congestion_report_file $::env(REPORT_DIR)/5_route.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_route.congestion.rpt
+
+# The kit's LEF has no antenna rules, so this finds nothing today; it
+# stays for a rule set that has them.
+if {[check_antennas -report_file $::env(REPORT_DIR)/5_route.antenna.rpt] > 0} {
+    repair_antennas -jumper_only
+}
+
+estimate_parasitics -global_routing
+report_placed_timing $::env(REPORT_DIR)/5_route.grt
+
+# Detailed routing starts only on a global route without overflow whose
+# setup and hold are nearly met, as it takes most of the run. The router
+# keeps a route that overflows its reserve, and lists each gcell edge over
+# the reserve in the congestion report.
+set report [open $::env(REPORT_DIR)/5_route.congestion.rpt]
+set overflow [regexp -all {violation type:} [read $report]]
+close $report
+set setup_wns [sta::worst_slack -max]
+set hold_wns  [sta::worst_slack -min]
+puts [format "global route: %d gcell edges over capacity, setup %.1f ps, hold %.1f ps" \
+    $overflow $setup_wns $hold_wns]
+if {$overflow > $route_overflow_limit || $setup_wns < -$route_slack_limit || $hold_wns < -$route_slack_limit} {
+    error "global route: not routed in detail"
+}
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer    $route_top_layer \
+    -output_drc           $::env(REPORT_DIR)/5_route.drc.rpt \
+    -droute_time_limit    $route_time_limit \
+    -verbose 1
+
+save_stage
