@@ -10,10 +10,10 @@ Paulownia-BPA interface
 1. Conventions
 ==============
 
-Paulownia-BPA is the receive buffer pool allocator of a SmartNIC. It holds
-256 pools of 32-bit buffer handles. This document gives what is seen at the
-ports of ``bpa_top`` and of the hardened slice ``bpa_slice``, fully enough to
-verify the block from its ports.
+Paulownia-BPA is the receive buffer pool allocator of a SmartNIC. It holds 192
+pools of 32-bit buffer handles, 48 in each of its four slices. This document
+gives what is seen at the ports of ``bpa_top`` and of the hardened slice
+``bpa_slice``, fully enough to verify the block from its ports.
 
 Every port is sampled and driven on the rising edge of ``clk``. A valid/ready
 channel transfers one item at an edge where both ``valid`` and ``ready`` are
@@ -23,8 +23,10 @@ channel. Vectors that carry one field per client are packed with client 0 in
 the low bits.
 
 A pool is named by an 8-bit identifier. Bits [7:6] give the slice and bits
-[5:0] the local index within it. A handle of value 0 is reserved and never
-stored.
+[5:0] the local index within it. Local indices 0 to 47 are implemented, and
+48 to 63 are not. A pop or push that names a local index of 48 or more is
+answered DISABLED, except a transfer with ``rcy_last`` and handle 0, which is
+answered OK (section 2.3). A handle of value 0 is reserved and never stored.
 
 The status codes below are used by every response.
 
@@ -326,7 +328,11 @@ Address        Name      Access Fields
 is in use and no pool owns its line.
 
 The descriptor holds these fields. It is kept in an SRAM and is not reset, so
-it must be written before its pool is enabled.
+it must be written before its pool is enabled. The table has a word for each
+of the 256 identifiers. The descriptor of a local index of 48 or more is
+written and read like any other, but it never enables a pool or raises a
+refill request. A POOLSTAT read of such an index is answered with status 1 and
+reads 0.
 
 ====== =============== ========================================================
 Bits   Field           Meaning
@@ -475,9 +481,11 @@ from word 15.
 ==============
 
 ``bpa_slice`` is hardened once and placed four times. Its ports use local pool
-indices. The top registers every slice input and output once on its side.
-Pins sit near the northeast corner of the slice, about 70% on the north edge
-and 30% on the east edge, on M4 and M5.
+indices, of which 0 to 47 have a header entry. The slice answers a pop or push
+of index 48 to 63 like one of a disabled pool, a snoop of it with state 0 and
+a configuration read of it with 0. The top registers every slice input and
+output once on its side. Pins sit near the northeast corner of the slice,
+about 70% on the north edge and 30% on the east edge, on M4 and M5.
 
 ======================= ===== ====== ================================================
 Port                    Dir   Width  Function

@@ -11,10 +11,10 @@ Paulownia-BPA specification
 ===========
 
 Paulownia-BPA hands 32-bit buffer handles to the receive path of a SmartNIC
-and takes them back. It keeps 256 free-buffer pools, each a stack of handles.
+and takes them back. It keeps 192 free-buffer pools, each a stack of handles.
 The top 64-byte line of each stack is held coherently over an AMBA CHI
 request-node port, and host cores free buffers into that line while the NIC
-pops and pushes. Four identical slices own 64 pools each. The top holds
+pops and pushes. Four identical slices own 48 pools each. The top holds
 the request crossbar for four receive-queue clients and the recycle port, the
 CHI port, the staging buffer, the descriptor table, the configuration decoder
 and the DMA refill port. Ports, transfers and registers are specified in
@@ -45,7 +45,7 @@ slice   bpa_slice_egress        Response queues, snoop answers and DMA refill re
 top     bpa_req_xbar            Pop lanes 4 to 4, push lanes 5 to 4, response return
 top     bpa_chi_rn              CHI channels, credits, link activation, transaction table, fill buffer, snoop distribution
 top     bpa_stage_buf           Staging buffer for snoop and writeback data in front of TXDAT
-top     bpa_desc_table          Descriptor table, one word per pool
+top     bpa_desc_table          Descriptor table, one word per pool identifier
 top     bpa_cfg_decoder         Configuration packets in, responses out
 top     bpa_dma_refill          Refill requests from the slices to the DMA port
 ======= ======================= ================================================
@@ -62,18 +62,23 @@ routes a request on the slice bits, and the slice sees only the local index,
 which also addresses the pool's header entry and its line in the line store.
 The descriptor table at the top is addressed by the full identifier.
 
-``POOLS_PER_SLICE`` is the only sizing parameter. It is planned at 64, and
-any value from 48 to 64 is accepted after trial synthesis. Throughput and
-latency do not depend on it. An operation whose local index is at or above it
-is answered DISABLED at slice ingress, and a POOLSTAT read of such a pool is
-answered with status 1.
+``POOLS_PER_SLICE`` is the only sizing parameter, and it is 48, so the block
+has 192 pools. Trial synthesis gave 36,838 cells per slice at 64 pools and
+32,007 at 48, and 48 was chosen because it is the accepted value (48 to 64)
+nearest the estimate of 26,000 cells. Throughput and latency do not depend on
+it.
+
+Local indices 48 to 63 are not implemented and have no header entry. A pop or
+push on such a pool is answered DISABLED (section 4.3, rule 2), except a last
+recycle transfer of handle 0, which rule 1 answers OK. Its descriptor word
+and its POOLSTAT address behave as interface section 6.2 gives.
 
 The sizes below are fixed in the RTL.
 
 =============================== ====== ==========================================
 Parameter                       Value  Meaning
 =============================== ====== ==========================================
-``POOLS_PER_SLICE``             64     Pools implemented in each slice
+``POOLS_PER_SLICE``             48     Pools implemented in each slice
 Spill register                  1      Row of eight handles waiting for the backing port
 Staging lines for transactions  16     One for each TxnID, 0 to 15
 Staging lines for snoop data    1      Line 16, one snoop answered at a time
@@ -87,9 +92,11 @@ Staging lines for snoop data    1      Line 16, one snoop answered at a time
 
 A line holds 16 words of 32 bits. Words 0 to 14 hold handles, and word 15 is
 the control word {generation[27:0], count[3:0]} (interface section 8). The
-256 lines lie in one aligned 16 KiB window at ``WINDOW.base``, with the line
-of pool p at base + 64p. A snoop address therefore gives the slice in bits
-[13:12] and the local index in bits [11:6].
+256 lines of the pool identifiers lie in one aligned 16 KiB window at
+``WINDOW.base``, with the line of pool p at base + 64p. A snoop address
+therefore gives the slice in bits [13:12] and the local index in bits [11:6].
+The lines of the 64 identifiers that are not implemented are never acquired,
+and a snoop of one is answered SnpResp I.
 
 While a slice holds a line (UC or UD), the count and the generation live in
 the header entry and the line store keeps words 0 to 14. The line store's
@@ -504,10 +511,10 @@ rtl/common, as listed below.
 =============== ================== ===== === ============ ==============================================
 Wrapper         Macro              Slice Top Size (um)    Use
 =============== ================== ===== === ============ ==============================================
-bpa_ram_line    fakeregfile_64x64  8         8.36 x 28.0  Line data, one 64-bit column of 64 lines
+bpa_ram_line    fakeregfile_64x64  8         8.36 x 28.0  Line data, one 64-bit column of 48 lines, words 48 to 63 unused
 bpa_ram_backing fakeram_256x64     4         16.72 x 42.0 Backing stack, one 64-bit column of 256 rows
 bpa_ram_stage   fakeram7_64x256          1   33.25 x 46.8 Staging buffer, 32 lines of two 256-bit words
-bpa_ram_desc    fakeram_256x64           1   16.72 x 42.0 Descriptor table, one word per pool
+bpa_ram_desc    fakeram_256x64           1   16.72 x 42.0 Descriptor table, one word per pool identifier
 =============== ================== ===== === ============ ==============================================
 
 The macros take 4,682 um² in each slice and 2,258 um² at the top. The line
