@@ -331,8 +331,8 @@ The descriptor holds these fields. It is kept in an SRAM and is not reset, so
 it must be written before its pool is enabled. The table has a word for each
 of the 256 identifiers. The descriptor of a local index of 48 or more is
 written and read like any other, but it never enables a pool or raises a
-refill request. A POOLSTAT read of such an index is answered with status 1 and
-reads 0.
+refill request. A POOLSTAT read of such an index is answered with status 0 and
+reads 0, as for a disabled pool in state I.
 
 ====== =============== ========================================================
 Bits   Field           Meaning

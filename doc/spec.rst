@@ -69,8 +69,8 @@ nearest the estimate of 26,000 cells. Throughput and latency do not depend on
 it.
 
 Local indices 48 to 63 are not implemented and have no header entry. A pop or
-push on such a pool is answered DISABLED (section 4.3, rule 2), except a last
-recycle transfer of handle 0, which rule 1 answers OK. Its descriptor word
+push on such a pool is answered DISABLED (section 4.3, rule 3), except a push
+of handle 0, which rules 1 and 2 answer OK or INVALID. Its descriptor word
 and its POOLSTAT address behave as interface section 6.2 gives.
 
 The sizes below are fixed in the RTL.
@@ -287,8 +287,9 @@ applies. The status codes are given in interface section 1.
 1. A push carries handle 0 and ``rcy_last``. It stores nothing and is
    answered OK, whatever the state of the pool, without waiting for the line
    (section 5).
-2. The pool is disabled or not implemented. The answer is DISABLED.
-3. A push carries handle 0 without ``rcy_last``. The answer is INVALID.
+2. A push carries handle 0 without ``rcy_last``. The answer is INVALID,
+   whatever the state of the pool.
+3. The pool is disabled or not implemented. The answer is DISABLED.
 4. The line is not held (I, ACQ, SNP or WB). The operation is parked
    (section 4.6).
 5. A pop and a push are on the same pool. They are joined. The pop returns the
