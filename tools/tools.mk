@@ -151,3 +151,12 @@ $(BUILD)/$(1)/eqcheck/pass: $(2) $(BUILD)/$(1)/synth.v tools/drop_ports.py
 	@tail -3 $(BUILD)/$(1)/eqcheck/eqcheck.log
 	@touch $$@
 endef
+
+# ----------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------
+
+# $(call four_state_sim,FILELIST,TOP,SEED) is the command of one bench run;
+# the run's plusargs follow it.
+POPPY          ?= poppy
+four_state_sim  = $(POPPY) sim -f $(1) -Itb --top $(2) --seed $(3) --threads 1
