@@ -14,9 +14,8 @@ BENCH_SEED    ?= 1
 BENCH_RUNS    ?= workload latency refill_spill host_free fanin reset_quiesced reset_raw \
                  disable_snoop quota dma_refill config random
 VERILATOR     ?= verilator
-POPPY         ?= poppy
 
-.PHONY: bench bench-poppy xcheck bench-build
+.PHONY: bench bench-four-state xcheck bench-build
 
 # ----------------------------------------------------------------------
 # Source list
@@ -46,14 +45,14 @@ bench: $(BENCH_DIR)/verilator/Vbpa_tb
 # Four-state runs
 # ----------------------------------------------------------------------
 
-bench-poppy: $(BENCH_DIR)/files.f
-	@mkdir -p $(BENCH_DIR)/poppy
-	tb/run_bench.sh $(BENCH_DIR)/poppy \
-	    "$(POPPY) sim -f $(BENCH_DIR)/files.f -Itb --top bpa_tb --seed $(BENCH_SEED) --threads 1" \
+bench-four-state: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/four_state
+	tb/run_bench.sh $(BENCH_DIR)/four_state \
+	    "$(call four_state_sim,$(BENCH_DIR)/files.f,bpa_tb,$(BENCH_SEED))" \
 	    "+period_ns=$(BENCH_PERIOD)" $(BENCH_RUNS)
 
 xcheck: $(BENCH_DIR)/files.f
 	@mkdir -p $(BENCH_DIR)/xcheck
 	tb/run_bench.sh $(BENCH_DIR)/xcheck \
-	    "$(POPPY) sim -f $(BENCH_DIR)/files.f -Itb --top bpa_tb --seed $(BENCH_SEED) --threads 1" \
+	    "$(call four_state_sim,$(BENCH_DIR)/files.f,bpa_tb,$(BENCH_SEED))" \
 	    "+period_ns=$(BENCH_PERIOD)" xcheck
