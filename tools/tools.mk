@@ -84,6 +84,12 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
 endef
 
+# $(call layout_script,LEVEL,SCRIPT,INPUT,LOG) is a recipe line that runs
+# SCRIPT on the database INPUT, for views and reports that write no stage.
+# Variables set in front of the call reach the script.
+layout_script = LEVEL=$(1) STAGE_INPUT=$(3) BUILD_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports \
+    THREADS=$(THREADS) $(LAYPNR) -exit $(2) > $(4) 2>&1
+
 # $(call layout_check,LEVEL,NAME,SCRIPT,INPUT)
 # Runs the checks of SCRIPT on the database INPUT. It fails when a check
 # fails, or when the constraints name an object that the design lacks,
