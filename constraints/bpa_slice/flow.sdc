@@ -7,4 +7,5 @@
 # on the shift paths against the functional clock.
 source constraints/bpa_slice/func_clock.sdc
 source constraints/bpa_slice/derates.sdc
+source constraints/bpa_slice/drive.sdc
 source constraints/bpa_slice/interface.sdc

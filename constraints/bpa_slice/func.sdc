@@ -9,4 +9,5 @@ source constraints/bpa_slice/func_clock.sdc
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/bpa_slice/derates.sdc
+source constraints/bpa_slice/drive.sdc
 source constraints/bpa_slice/interface.sdc

@@ -30,12 +30,12 @@ set outside_min 0
 set reset_max   250
 
 # ----------------------------------------------------------------------
-# Drive and load
+# Load
 # ----------------------------------------------------------------------
 
-# A top buffer drives each slice input, the clock too, and a top register
-# input loads each output through the wire to it.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A top register input loads each output through the wire to it. The
+# drive of the inputs stands in drive.sdc, which the timing views leave
+# out.
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
