@@ -43,6 +43,54 @@ route-slice:     $(SLICE_DIR)/5_route.odb
 final-slice:     $(SLICE_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# The final DEF with the kit's cell layouts, each cell kept as an instance.
+# The kit's SRAMs have no layout and stay empty cells.
+GDS_VIEWS = $(shell echo 'source flow/common/platform.tcl; \
+    foreach f [concat [list $$tech_lef] $$cell_lefs $$macro_lefs] { puts "--lef $$f" }; \
+    foreach f $$cell_gds { puts "--gds $$f" }; puts "--lyt $$klayout_tech"' | tclsh)
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/common/merge_gds.py flow/common/platform.tcl
+	@echo "GDS of bpa_slice"
+	@$(PYTHON) flow/common/merge_gds.py --def $< --out $@ --allow-empty 'fake.*' $(GDS_VIEWS) \
+	    > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+.PHONY: gds-slice
+gds-slice: $(SLICE_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------
+
+# Each timing view is written in a session of its own corner, from
+# constraints without the drive of the inputs.
+SLICE_VIEW_INPUTS := $(SLICE_DIR)/6_final.odb flow/slice/views.tcl $(FLOW_COMMON) \
+    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_slice/*.sdc))
+
+$(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_typical.spef $(SLICE_DIR)/6_final_fast.spef: $(SLICE_DIR)/6_final.odb ;
+
+$(SLICE_DIR)/bpa_slice.lef: $(SLICE_VIEW_INPUTS)
+	@echo "abstract of bpa_slice"
+	@VIEW=abstract STAGE_CORNERS=slow STAGE_SDC=constraints/bpa_slice/views.sdc \
+	 $(call layout_script,bpa_slice,flow/slice/views.tcl,$(SLICE_DIR)/6_final.odb,$(SLICE_DIR)/logs/view_abstract.log) \
+	 || { tail -20 $(SLICE_DIR)/logs/view_abstract.log; rm -f $@; exit 1; }
+
+$(SLICE_DIR)/bpa_slice_%.lib: $(SLICE_VIEW_INPUTS) $(SLICE_DIR)/6_final_%.spef
+	@echo "$* timing view of bpa_slice"
+	@VIEW=$* STAGE_CORNERS=$* STAGE_SDC=constraints/bpa_slice/views.sdc \
+	 $(call layout_script,bpa_slice,flow/slice/views.tcl,$(SLICE_DIR)/6_final.odb,$(SLICE_DIR)/logs/view_$*.log) \
+	 || { tail -20 $(SLICE_DIR)/logs/view_$*.log; rm -f $@; exit 1; }
+
+SLICE_VIEWS := $(SLICE_DIR)/bpa_slice.lef \
+    $(foreach corner,slow typical fast,$(SLICE_DIR)/bpa_slice_$(corner).lib $(SLICE_DIR)/6_final_$(corner).spef) \
+    $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.sdc
+
+.PHONY: views-slice
+views-slice: $(SLICE_VIEWS)
+
+# ----------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------
 

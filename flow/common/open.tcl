@@ -17,9 +17,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 
-# Setup at the slow corner, hold at both
-define_corners slow fast
-foreach corner {slow fast} {
+# Setup at the slow corner, hold at both; a view of one corner is written
+# in a session with that corner alone.
+set stage_corners {slow fast}
+if {[info exists ::env(STAGE_CORNERS)]} {
+    set stage_corners $::env(STAGE_CORNERS)
+}
+define_corners {*}$stage_corners
+foreach corner $stage_corners {
     foreach library [concat [cell_libraries $corner] $macro_libs] {
         read_liberty -corner $corner $library
     }
@@ -42,8 +47,13 @@ set_dont_use $dont_use_cells
 # Behind the clock tree the clocks are propagated and the port budgets
 # count from the mean clock arrival at the registers, so a stage reads the
 # constraints again once its parasitics are estimated.
+set stage_sdc constraints/$level/flow.sdc
+if {[info exists ::env(STAGE_SDC)]} {
+    set stage_sdc $::env(STAGE_SDC)
+}
+
 proc read_constraints {} {
-    read_sdc constraints/$::level/flow.sdc
+    read_sdc $::stage_sdc
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }

@@ -25,6 +25,10 @@ set cell_lefs  [lmap vt $vt_flavours { file join $lef_dir asap7sc7p5t_28_${vt}_1
 set macro_names {fakeregfile_64x64 fakeram_256x64 fakeram7_64x256}
 set macro_lefs  [lmap name $macro_names { file join $lef_dir $name.lef }]
 
+# Cell layouts and the layer map for the GDS. The kit's SRAMs have none.
+set cell_gds     [lmap vt $vt_flavours { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+
 # ----------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------
