@@ -26,6 +26,12 @@ $(TOP_DIR)/1_floorplan.sum: $(SLICE_LEF)
 $(eval $(call layout_stage,bpa_top,2_pdn,flow/top/2_pdn.tcl,$(TOP_DIR)/1_floorplan.odb,$(TOP_SETTINGS)))
 $(eval $(call layout_stage,bpa_top,3_place,flow/top/3_place.tcl,$(TOP_DIR)/2_pdn.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
 $(TOP_DIR)/3_place.sum: $(SLICE_VIEWS)
+$(eval $(call layout_stage,bpa_top,4_cts,flow/top/4_cts.tcl,$(TOP_DIR)/3_place.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
+$(eval $(call layout_stage,bpa_top,5_route,flow/top/5_route.tcl,$(TOP_DIR)/4_cts.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
+$(eval $(call layout_stage,bpa_top,6_final,flow/top/6_final.tcl,$(TOP_DIR)/5_route.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
+$(TOP_DIR)/3_place.v $(TOP_DIR)/3_place.spef: $(TOP_DIR)/3_place.odb ;
+$(TOP_DIR)/4_cts.v $(TOP_DIR)/4_cts_slow.spef $(TOP_DIR)/4_cts_fast.spef: $(TOP_DIR)/4_cts.odb ;
+$(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb ;
 
 # ----------------------------------------------------------------------
 # Early slice views
@@ -37,7 +43,7 @@ $(TOP_DIR)/3_place.sum: $(SLICE_VIEWS)
 EARLY_VIEW_DIR := $(TOP_DIR)/slice_views
 
 $(EARLY_VIEW_DIR)/views.sum: $(SLICE_DIR)/3_place.odb FORCE
-	@$(call stamp,$< flow/top/slice_views.tcl flow/top/load.tcl $(FLOW_COMMON) $(wildcard constraints/bpa_slice/*.sdc),$(SLICE_CORNERS))
+	@$(call stamp,$< flow/top/slice_views.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(wildcard constraints/bpa_slice/*.sdc),$(SLICE_CORNERS))
 
 $(EARLY_VIEW_DIR)/bpa_slice_%.lib: $(EARLY_VIEW_DIR)/views.sum
 	@mkdir -p $(TOP_DIR)/logs
@@ -47,6 +53,8 @@ $(EARLY_VIEW_DIR)/bpa_slice_%.lib: $(EARLY_VIEW_DIR)/views.sum
 	 $(LAYPNR) -exit flow/top/slice_views.tcl > $(TOP_DIR)/logs/slice_view_$*.log 2>&1 \
 	 || { tail -20 $(TOP_DIR)/logs/slice_view_$*.log; rm -f $@; exit 1; }
 
+# The slow session builds the early tree that the others read
+$(EARLY_VIEW_DIR)/bpa_slice_typical.lib $(EARLY_VIEW_DIR)/bpa_slice_fast.lib: $(EARLY_VIEW_DIR)/bpa_slice_slow.lib
 $(EARLY_VIEW_DIR)/bpa_slice.spef $(EARLY_VIEW_DIR)/bpa_slice.v: $(EARLY_VIEW_DIR)/bpa_slice_slow.lib ;
 
 # ----------------------------------------------------------------------
@@ -54,16 +62,19 @@ $(EARLY_VIEW_DIR)/bpa_slice.spef $(EARLY_VIEW_DIR)/bpa_slice.v: $(EARLY_VIEW_DIR
 # ----------------------------------------------------------------------
 
 # Both netlists linked flat, each copy of the slice with its parasitics,
-# beside the top timed by the slice's views and the slice alone. The
-# placed levels and their estimated parasitics serve until the routed
-# netlists and SPEF files exist; give FLAT_* on the command line to time
-# others (SPEF: one file, or a slow and a fast one).
-FLAT_DIR           := $(TOP_DIR)/flat_timing
-FLAT_TOP_NETLIST   ?= $(TOP_DIR)/3_place.v
-FLAT_TOP_SPEF      ?= $(TOP_DIR)/3_place.spef
-FLAT_SLICE_NETLIST ?= $(EARLY_VIEW_DIR)/bpa_slice.v
-FLAT_SLICE_SPEF    ?= $(EARLY_VIEW_DIR)/bpa_slice.spef
-FLAT_PROPAGATED    ?= 0
+# beside the top timed by the slice's views and the slice alone. FLAT_STAGE
+# names the top's stage (3_place, 4_cts or 6_final), whose netlist and
+# parasitics (one SPEF, or one a corner) are read. The slice is the one of
+# its early views until the slice flow has written its routed netlist and
+# SPEF files; FLAT_SLICE_NETLIST and FLAT_SLICE_SPEF name others.
+FLAT_STAGE         ?= 3_place
+FLAT_DIR           := $(TOP_DIR)/flat_timing/$(FLAT_STAGE)
+FLAT_TOP_NETLIST   ?= $(TOP_DIR)/$(FLAT_STAGE).v
+FLAT_TOP_SPEF      ?= $(or $(wildcard $(TOP_DIR)/$(FLAT_STAGE).spef),$(TOP_DIR)/$(FLAT_STAGE)_slow.spef $(TOP_DIR)/$(FLAT_STAGE)_fast.spef)
+SLICE_ROUTED       := $(wildcard $(SLICE_DIR)/6_final.v)
+FLAT_SLICE_NETLIST ?= $(if $(SLICE_ROUTED),$(SLICE_DIR)/6_final.v,$(EARLY_VIEW_DIR)/bpa_slice.v)
+FLAT_SLICE_SPEF    ?= $(if $(SLICE_ROUTED),$(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_fast.spef,$(EARLY_VIEW_DIR)/bpa_slice.spef)
+FLAT_PROPAGATED    ?= $(if $(filter 3_place,$(FLAT_STAGE)),0,1)
 FLAT_SETUP_LIMIT   ?= -65
 FLAT_TABLES        := $(foreach view,flat top slice,$(foreach mode,func shift capture,$(FLAT_DIR)/$(view)_$(mode).tsv))
 
@@ -90,7 +101,7 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SLICE_LEF=$(SLICE_LEF) \
 	  openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
-.PHONY: outline-top slice-views-top floorplan-top pdn-top place-top picture-top check-top
+.PHONY: outline-top slice-views-top floorplan-top pdn-top place-top cts-top route-top final-top picture-top check-top
 
 outline-top:
 	$(PYTHON) scripts/outline.py
@@ -99,6 +110,9 @@ slice-views-top: $(SLICE_VIEWS)
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 pdn-top:       $(TOP_DIR)/2_pdn.odb
 place-top:     $(TOP_DIR)/3_place.odb
+cts-top:       $(TOP_DIR)/4_cts.odb
+route-top:     $(TOP_DIR)/5_route.odb
+final-top:     $(TOP_DIR)/6_final.odb
 picture-top:   $(TOP_DIR)/3_place.png
 
 # Before the chains are stitched, CHECK_ARGS=--no-scan skips the chain count

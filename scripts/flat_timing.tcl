@@ -44,6 +44,11 @@ proc spef_for {files corner} {
     return [lindex $files [lsearch -exact {slow fast} $corner]]
 }
 
+# Behind the clock trees, port budgets count from the registers' mean
+# clock arrival, which the constraints find only when told so
+set propagated [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
+set ::clock_tree_built $propagated
+
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 if {$view eq "slice"} {
     read_verilog $::env(SLICE_NETLIST)
@@ -76,7 +81,7 @@ if {$view eq "slice"} {
 }
 
 # Ideal clocks until the levels have their trees
-if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+if {$propagated} {
     set_propagated_clock [all_clocks]
 }
 

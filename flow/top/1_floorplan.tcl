@@ -93,18 +93,88 @@ foreach inst [$block getInsts] {
         [expr {max([$die xMin], [$box xMin] - $halo)}] [expr {max([$die yMin], [$box yMin] - $halo)}] \
         [expr {min([$die xMax], [$box xMax] + $halo)}] [expr {min([$die yMax], [$box yMax] + $halo)}]
 }
+
+# The plain channels between slices carry the slices' wires and hold no
+# logic, so their rows are cut with those under the macros. Left open,
+# they drew the CHI logic toward its pins below u_slice1 (2,375 cells),
+# and its wires then overflowed the channels.
+set east_row_x [expr {2 * $slice_width + $channel}]
+set channels {}
+foreach {x0 y0 x1 y1} [list \
+        $slice_width 0 [expr {$slice_width + $channel}] $slice_height \
+        $east_row_x  0 [expr {$east_row_x + $channel}]  $slice_height \
+        0 $slice_height $slice_width [expr {$slice_height + $north_channel}]] {
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $micron)}}]
+    odb::dbBlockage_create $block {*}$box
+    lappend channels $box
+}
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 place_tapcells -master $tap_cell -distance $tap_distance
+
+# Rows across a channel are not cut where no macro lies, so their taps go
+foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach box $channels {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
 
 # ----------------------------------------------------------------------
 # Pins by edge
 # ----------------------------------------------------------------------
 
 # Pins of a group go evenly from end to end of one stretch of an edge,
-# inside the die and touching the edge, each snapped to a free track of its
-# layer. The notch edges are placed the same way, since forcing a pin to the
-# boundary looks only at the outline's bounding box.
-set pin_length 0.4
+# inside the die and touching the edge, each on a track of its layer. The notch edges are placed the same way, since forcing a pin to the
+# boundary looks only at the outline's bounding box. Pins keep clear of the
+# power straps of their layer, which the grid draws to the die edge: a CHI
+# pin under an M7 strap could only be left sideways, and no layer runs
+# sideways below a slice.
+set pin_length    0.4
+set pin_clearance 0.1
+proc strap_zones {layer low high} {
+    global pin_clearance
+    set key pdn_[string tolower $layer]
+    if {![info exists ::${key}_pitch]} {
+        return {}
+    }
+    set width   [set ::${key}_width]
+    set spacing [set ::${key}_spacing]
+    set pitch   [set ::${key}_pitch]
+    set offset  [set ::${key}_offset]
+    # The grid puts the centre of each pair's first strap at the offset
+    set first [expr {$offset - $width / 2}]
+    set zones {}
+    for {set start [expr {$first + floor(($low - $first) / $pitch) * $pitch}]} {$start < $high} \
+            {set start [expr {$start + $pitch}]} {
+        lappend zones [expr {$start - $pin_clearance}] \
+            [expr {$start + 2 * $width + $spacing + $pin_clearance}]
+    }
+    return $zones
+}
+
+# Free stretches of [low, high] outside the zones
+proc free_stretches {low high zones} {
+    set stretches {}
+    set from $low
+    foreach {zone_low zone_high} $zones {
+        if {$zone_high <= $from || $zone_low >= $high} continue
+        if {$zone_low > $from} {
+            lappend stretches $from $zone_low
+        }
+        set from [expr {max($from, $zone_high)}]
+    }
+    if {$from < $high} {
+        lappend stretches $from $high
+    }
+    return $stretches
+}
+
 proc spread_pins {ports layer edge x0 y0 x1 y1} {
     global pin_length
     set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / 1000}]
@@ -115,20 +185,47 @@ proc spread_pins {ports layer edge x0 y0 x1 y1} {
         west  { set dx $half  ; set dy 0      ; set size [list $pin_length $width] }
         east  { set dx -$half ; set dy 0      ; set size [list $pin_length $width] }
     }
+    set along_x [expr {$edge in {south north}}]
+    set low  [expr {$along_x ? min($x0, $x1) : min($y0, $y1)}]
+    set high [expr {$along_x ? max($x0, $x1) : max($y0, $y1)}]
+    set stretches [free_stretches $low $high [strap_zones $layer $low $high]]
+    set free 0.0
+    foreach {from to} $stretches {
+        set free [expr {$free + $to - $from}]
+    }
+
+    set layer_object [[ord::get_db_tech] findLayer $layer]
+    set grid [[ord::get_db_block] findTrackGrid $layer_object]
+    set tracks [expr {$along_x ? [$grid getGridX] : [$grid getGridY]}]
+    set origin [expr {[lindex $tracks 0] / 1000.0}]
+    set step   [expr {([lindex $tracks 1] - [lindex $tracks 0]) / 1000.0}]
+
     set count [llength $ports]
     set index 0
     foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
         set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 0.5}]
-        set x [expr {$x0 + ($x1 - $x0) * $fraction + $dx}]
-        set y [expr {$y0 + ($y1 - $y0) * $fraction + $dy}]
-        place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
+        set distance [expr {$free * $fraction}]
+        foreach {from to} $stretches {
+            set place [expr {min($to, $from + $distance)}]
+            set distance [expr {$distance - ($to - $from)}]
+            if {$distance <= 0} break
+        }
+        set place [expr {$origin + round(($place - $origin) / $step) * $step}]
+        set x [expr {$along_x ? $place : $x0}]
+        set y [expr {$along_x ? $y0 : $place}]
+        place_pin -pin_name $port -layer $layer -location [list [expr {$x + $dx}] [expr {$y + $dy}]] \
+            -pin_size $size
         incr index
     }
 }
 
 # CHI below u_slice1, on M7 so that the wires cross the slice
-set chi_west [expr {$slice_width + $channel + ($slice_width - $chi_pin_span) / 2}]
-spread_pins [get_ports chi_*] M7 south $chi_west 0 [expr {$chi_west + $chi_pin_span}] 0
+# The stretch is one strap pair wider at each end, so that the pins still
+# span chi_pin_span when an end falls on a strap.
+set strap_pair [expr {2 * $pdn_m7_width + $pdn_m7_spacing + 2 * $pin_clearance}]
+set chi_west [expr {$slice_width + $channel + ($slice_width - $chi_pin_span) / 2 - $strap_pair}]
+set chi_east [expr {$chi_west + $chi_pin_span + 2 * $strap_pair}]
+spread_pins [get_ports chi_*] M7 south $chi_west 0 $chi_east 0
 
 # Recycle next to the inner corner, then the receive-queue clients, on the
 # notch's west edge

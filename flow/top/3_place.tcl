@@ -24,7 +24,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-global_placement -timing_driven -density $place_density
+# Every wire between the west of the die and u_slice2 or the band above it
+# passes the band east of u_slice1, whose tracks global routing found too
+# few once top logic spread over the band above u_slice2. Global placement
+# keeps the density low there, so that this part of the band holds mainly
+# the cells at u_slice2's pins. The limit is lifted before legalization,
+# which would take it for a blockage over the taps there.
+set east_slice_x [expr {2 * ($slice_width + $channel)}]
+set band_cap [create_blockage -max_density $band_density -region [list \
+    $east_slice_x $slice_height $die_width [expr {$die_height / 2}]]]
+
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------
 # Scan chains of the top's own flops
@@ -79,6 +89,7 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
     move_port "stitch_out\[$chain\]" "scan_out\[$port\]"
 }
 global_placement -incremental -timing_driven -density $place_density
+odb::dbBlockage_destroy $band_cap
 
 # ----------------------------------------------------------------------
 # Repair
