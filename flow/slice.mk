@@ -91,6 +91,28 @@ SLICE_VIEWS := $(SLICE_DIR)/bpa_slice.lef \
 views-slice: $(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------
+# Project checks of the routed slice
+# ----------------------------------------------------------------------
+
+# A pattern through every scan chain of the final netlist, the SLVT share
+# of the slice's cells, and the floorplan targets, utilization among them,
+# on the final layout
+$(eval $(call scan_shift,bpa_slice,$(SLICE_DIR)/6_final.v))
+
+$(SLICE_DIR)/reports/slvt_share.ok: $(SLICE_DIR)/6_final.def scripts/slvt_share
+	@rm -f $@
+	@$(PYTHON) scripts/slvt_share --def $< | tee $(SLICE_DIR)/reports/slvt_share.txt
+	@grep -q "^PASS" $(SLICE_DIR)/reports/slvt_share.txt && touch $@
+
+$(SLICE_DIR)/reports/floorplan_final.ok: $(SLICE_DIR)/6_final.def scripts/check_floorplan
+	@rm -f $@
+	@$(PYTHON) scripts/check_floorplan --level slice --def $< | tee $(SLICE_DIR)/reports/floorplan_final.txt
+	@grep -q " 0 failed" $(SLICE_DIR)/reports/floorplan_final.txt && touch $@
+
+.PHONY: checks-slice
+checks-slice: $(SLICE_DIR)/scan_shift/pass $(SLICE_DIR)/reports/slvt_share.ok $(SLICE_DIR)/reports/floorplan_final.ok
+
+# ----------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------
 
