@@ -6,6 +6,7 @@
 source flow/common/open.tcl
 source flow/slice/settings.tcl
 source flow/common/reports.tcl
+source flow/common/repair.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -169,17 +170,7 @@ report_clock_skew -scenes fast -digits 1 >> $::env(REPORT_DIR)/4_cts.skew.rpt
 # Repair
 # ----------------------------------------------------------------------
 
-# Setup keeps a margin for the 1.25 ns revision; hold is repaired at both
-# corners with a margin for the top's flat timing. The delay cells are
-# freed for hold alone: one gives the delay of two or three small buffers
-# in less area. The second setup pass wins back what hold buffers on
-# shared paths cost.
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
-repair_timing -setup -setup_margin $setup_margin
+repair_round $setup_margin $hold_margin $hold_delay_cells
 detailed_placement
 check_placement
 

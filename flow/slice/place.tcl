@@ -25,6 +25,10 @@ global_placement -incremental -timing_driven -density $place_density
 # Repair and detailed placement
 # ----------------------------------------------------------------------
 
+# Every port gets a buffer of its own, so that no port meets logic
+# directly and the timing views see one cell at each pin.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

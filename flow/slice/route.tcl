@@ -7,6 +7,7 @@ set clock_tree_built 1
 source flow/common/open.tcl
 source flow/slice/settings.tcl
 source flow/common/reports.tcl
+source flow/common/repair.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -17,7 +18,10 @@ foreach {layer adjustment} $route_adjustments {
 # Global route
 # ----------------------------------------------------------------------
 
-global_route -congestion_report_file $::env(REPORT_DIR)/5_route.congestion.rpt -verbose
+# The router writes the congestion report only where it finds overflow.
+set congestion_report $::env(REPORT_DIR)/5_route.congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
 
 estimate_parasitics -global_routing
 read_constraints
@@ -27,15 +31,18 @@ estimate_parasitics -global_routing
 # Repair on global routes
 # ----------------------------------------------------------------------
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_route.congestion.rpt
+# A second round mends what the first one's cells and reroutes broke,
+# such as a delay cell that drives a long wire.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_round $setup_margin $route_hold_margin $hold_delay_cells
+    detailed_placement
+    file delete -force $congestion_report
+    global_route -end_incremental -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+    puts [format "route repair round %d: setup %.1f ps, hold %.1f ps" \
+        $round [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 
 # The kit's LEF has no antenna rules, so this finds nothing today; it
 # stays for a rule set that has them.
@@ -43,16 +50,18 @@ if {[check_antennas -report_file $::env(REPORT_DIR)/5_route.antenna.rpt] > 0} {
     repair_antennas -jumper_only
 }
 
-estimate_parasitics -global_routing
 report_placed_timing $::env(REPORT_DIR)/5_route.grt
 
 # Detailed routing starts only on a global route without overflow whose
 # setup and hold are nearly met, as it takes most of the run. The router
 # keeps a route that overflows its reserve, and lists each gcell edge over
 # the reserve in the congestion report.
-set report [open $::env(REPORT_DIR)/5_route.congestion.rpt]
-set overflow [regexp -all {violation type:} [read $report]]
-close $report
+set overflow 0
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set overflow [regexp -all {violation type:} [read $report]]
+    close $report
+}
 set setup_wns [sta::worst_slack -max]
 set hold_wns  [sta::worst_slack -min]
 puts [format "global route: %d gcell edges over capacity, setup %.1f ps, hold %.1f ps" \

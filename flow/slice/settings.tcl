@@ -75,6 +75,8 @@ set m6_width             0.288
 set m6_spacing           0.096
 set m6_pitch             5.400
 set m6_offset            0.513
+set sram_m5_pitch        1.080
+set sram_m5_offset       0.540
 
 # ----------------------------------------------------------------------
 # Placement
@@ -118,6 +120,12 @@ set route_adjustments    {M2-M5 0.25 M6 0.00}
 set route_bottom_layer   M2
 set route_top_layer      M6
 set route_slack_limit    20
+set route_repair_rounds  2
+
+# On global routes hold keeps the 4 to 6 ps that the top's flat timing
+# loses inside a block; the larger margin of the tree stage is not padded
+# again at every end that drifts under it.
+set route_hold_margin    6
 
 # The congestion report counts gcell edges over the reserve above; a few
 # such edges, each with free tracks left, are left to the detailed router.
