@@ -8,7 +8,8 @@ TOP_DIR := $(BUILD)/bpa_top
 # The abstract of the placed slice replaces the early one once it exists,
 # and the slice flow's own abstract and timing views replace both.
 SLICE_ABSTRACT_FROM := $(if $(wildcard $(SLICE_DIR)/3_place.odb),$(SLICE_DIR)/3_place.odb,$(SLICE_DIR)/synth.v)
-SLICE_LEF           := $(if $(wildcard $(SLICE_DIR)/bpa_slice.lef),$(SLICE_DIR)/bpa_slice.lef,$(TOP_DIR)/bpa_slice.lef)
+SLICE_LEF_SOURCE    := $(if $(wildcard $(SLICE_DIR)/bpa_slice.lef),$(SLICE_DIR)/bpa_slice.lef,$(TOP_DIR)/bpa_slice.lef)
+SLICE_LEF           := $(TOP_DIR)/bpa_slice_top.lef
 SLICE_VIEW_DIR      := $(if $(wildcard $(SLICE_DIR)/bpa_slice_slow.lib),$(SLICE_DIR),$(TOP_DIR)/slice_views)
 SLICE_CORNERS       := slow typical fast
 SLICE_VIEWS         := $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEW_DIR)/bpa_slice_$(corner).lib)
@@ -20,6 +21,10 @@ TOP_SETTINGS        := flow/top/load.tcl flow/top/settings.tcl flow/top/outline.
 
 $(eval $(call layout_stage,bpa_top,slice_abstract,flow/top/slice_abstract.tcl,$(SLICE_ABSTRACT_FROM),$(TOP_SETTINGS)))
 $(TOP_DIR)/bpa_slice.lef: $(TOP_DIR)/slice_abstract.odb ;
+
+# The top reads the abstract with its obstructions clipped to the outline
+$(SLICE_LEF): $(SLICE_LEF_SOURCE) scripts/clip_abstract.py
+	$(PYTHON) scripts/clip_abstract.py $< $@
 
 $(eval $(call layout_stage,bpa_top,1_floorplan,flow/top/1_floorplan.tcl,$(TOP_DIR)/synth.v,$(TOP_SETTINGS) $(SLICE_LEF)))
 $(TOP_DIR)/1_floorplan.sum: $(SLICE_LEF)
@@ -94,6 +99,18 @@ flat-timing: $(FLAT_TABLES)
 	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --setup-limit $(FLAT_SETUP_LIMIT) $(FLAT_ARGS)
 
 # ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+# The kit's cells and the routed slice's own layout; the kit's SRAMs have
+# none and stay empty cells.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SLICE_LEF) flow/common/merge_gds.py
+	@echo "GDS of bpa_top"
+	@$(PYTHON) flow/common/merge_gds.py --def $< --out $@ --allow-empty 'fake.*' $(GDS_VIEWS) \
+	    --lef $(SLICE_LEF) --gds $(SLICE_DIR)/6_final.gds \
+	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------
 
@@ -101,7 +118,7 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SLICE_LEF=$(SLICE_LEF) \
 	  openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
-.PHONY: outline-top slice-views-top floorplan-top pdn-top place-top cts-top route-top final-top picture-top check-top
+.PHONY: outline-top slice-views-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top picture-top check-top
 
 outline-top:
 	$(PYTHON) scripts/outline.py
@@ -113,8 +130,9 @@ place-top:     $(TOP_DIR)/3_place.odb
 cts-top:       $(TOP_DIR)/4_cts.odb
 route-top:     $(TOP_DIR)/5_route.odb
 final-top:     $(TOP_DIR)/6_final.odb
+gds-top:       $(TOP_DIR)/6_final.gds
 picture-top:   $(TOP_DIR)/3_place.png
 
 # Before the chains are stitched, CHECK_ARGS=--no-scan skips the chain count
 check-top: $(TOP_DIR)/3_place.def
-	$(PYTHON) scripts/check_floorplan --level top --def $< $(CHECK_ARGS)
+	$(PYTHON) scripts/check_floorplan --level top --def $< --slice-lef $(SLICE_LEF) $(CHECK_ARGS)

@@ -94,16 +94,19 @@ foreach inst [$block getInsts] {
         [expr {min([$die xMax], [$box xMax] + $halo)}] [expr {min([$die yMax], [$box yMax] + $halo)}]
 }
 
-# The plain channels between slices carry the slices' wires and hold no
-# logic, so their rows are cut with those under the macros. Left open,
-# they drew the CHI logic toward its pins below u_slice1 (2,375 cells),
-# and its wires then overflowed the channels.
+# The channels of the south row carry the slices' wires and hold no logic,
+# so their rows are cut with those under the macros. Left open, they drew
+# the CHI logic toward its pins below u_slice1 (2,375 cells), and its wires
+# then overflowed the channels. The channel east of u_slice0 reaches up to
+# the channel under u_slice3, where both meet the band: repair buffers
+# crowded that crossing, and the wires of three slices ran short. The
+# channel under u_slice3 stays open, since the buffers of u_slice0's north
+# pins stand there; closed, those pins drove 90 um of wire (600 ps slew).
 set east_row_x [expr {2 * $slice_width + $channel}]
 set channels {}
 foreach {x0 y0 x1 y1} [list \
-        $slice_width 0 [expr {$slice_width + $channel}] $slice_height \
-        $east_row_x  0 [expr {$east_row_x + $channel}]  $slice_height \
-        0 $slice_height $slice_width [expr {$slice_height + $north_channel}]] {
+        $slice_width 0 [expr {$slice_width + $channel}] [expr {$slice_height + $north_channel}] \
+        $east_row_x  0 [expr {$east_row_x + $channel}]  $slice_height] {
     set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $micron)}}]
     odb::dbBlockage_create $block {*}$box
     lappend channels $box
@@ -234,12 +237,16 @@ set rcy_ports [get_ports rcy_*]
 set rxq_ports [get_ports rxq_*]
 set notch_span [expr {$die_height - $corner_y - 2 * $margin}]
 set rcy_top [expr {$corner_y + $margin + $notch_span * [llength $rcy_ports] / ([llength $rcy_ports] + [llength $rxq_ports])}]
-spread_pins $rcy_ports $pin_layer_horizontal east $corner_x [expr {$corner_y + $margin}] $corner_x $rcy_top
-spread_pins $rxq_ports $pin_layer_horizontal east $corner_x [expr {$rcy_top + 1}] $corner_x [expr {$die_height - $margin}]
+# The router takes the notch for an obstruction, and a pin end that abuts
+# it breaks the end-of-line rule, so pins on the notch edges stand back.
+set notch_x [expr {$corner_x - $notch_pin_inset}]
+set notch_y [expr {$corner_y + $notch_pin_inset}]
+spread_pins $rcy_ports $pin_layer_horizontal east $notch_x [expr {$corner_y + $margin}] $notch_x $rcy_top
+spread_pins $rxq_ports $pin_layer_horizontal east $notch_x [expr {$rcy_top + 1}] $notch_x [expr {$die_height - $margin}]
 
 # DMA on the notch's south edge next to the inner corner
 set dma_east [expr {$corner_x + $margin + 0.5 * [llength [get_ports dma_*]]}]
-spread_pins [get_ports dma_*] $pin_layer_vertical north [expr {$corner_x + $margin}] $corner_y $dma_east $corner_y
+spread_pins [get_ports dma_*] $pin_layer_vertical north [expr {$corner_x + $margin}] $notch_y $dma_east $notch_y
 
 # Configuration on the west edge at the north strip
 set strip_south [expr {2 * $slice_height + $north_channel}]

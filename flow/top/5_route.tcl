@@ -19,13 +19,17 @@ set report_dir $::env(REPORT_DIR)
 # Global route and repair
 # ----------------------------------------------------------------------
 
-global_route -congestion_report_file $report_dir/5_route_congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $report_dir/5_route_congestion.rpt
+# No repair_design here: on global routes it buffers every net into or
+# over a slice against neighbours switching, which no limit asks for, and
+# its 18,335 buffers overflowed the band and the channels.
 estimate_parasitics -global_routing
-repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -congestion_report_file $report_dir/5_route_congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $report_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
 write_stage_summary $report_dir/5_route_global.rpt
 

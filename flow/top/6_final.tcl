@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # 6_final.tcl
-# Extraction, final timing, netlist, parasitics and layout
+# Extraction, final timing, netlist and parasitics
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -38,16 +38,3 @@ report_checks -path_delay min -corner fast -through $slice_pins -group_path_coun
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/6_final_electrical.rpt
 
-# ----------------------------------------------------------------------
-# Layout
-# ----------------------------------------------------------------------
-
-# The kit's cells and the slice's own layout; the kit's SRAMs are drawn by
-# their abstracts only. Without the routed slice no layout is written.
-set slice_gds $slice_dir/6_final.gds
-if {[file exists $slice_gds]} {
-    write_gds -tech $platform_dir/KLayout/asap7.lyt \
-        -cells [concat [glob $platform_dir/gds/*.gds] [list $slice_gds]] $build/6_final.gds
-} else {
-    puts "6_final: no slice layout at $slice_gds, no GDS written"
-}

@@ -14,10 +14,8 @@ set_thread_count $::env(THREADS)
 
 # The slice flow's own views win; until it writes them, the top uses the
 # abstract and timing views that it makes itself from the placed slice.
-set slice_lef $build/bpa_slice.lef
-if {[file exists $slice_dir/bpa_slice.lef]} {
-    set slice_lef $slice_dir/bpa_slice.lef
-}
+# Either abstract is read with its obstructions clipped to the outline.
+set slice_lef $build/bpa_slice_top.lef
 set slice_view_dir $build/slice_views
 if {[file exists $slice_dir/bpa_slice_slow.lib]} {
     set slice_view_dir $slice_dir

@@ -17,13 +17,16 @@ set top_layer               M7
 set macro_halo              1.08
 set pin_layer_horizontal    M4
 set pin_layer_vertical      M5
+set notch_pin_inset         0.1
 
 # Power grid: rails, top-logic straps, straps over the slices, die mesh
 set pdn_rail_width          0.018
+# The first M5 pair stands 1.5 um in, so that its via pads clear the ends
+# of the configuration pins on the west edge.
 set pdn_m5_width            0.12
 set pdn_m5_spacing          0.072
 set pdn_m5_pitch            5.4
-set pdn_m5_offset           0.3
+set pdn_m5_offset           1.5
 set pdn_m6_width            0.288
 set pdn_m6_spacing          0.096
 set pdn_m6_pitch            5.4
@@ -65,4 +68,5 @@ set early_tree_max_skew     30
 
 # Routing and fill
 set route_setup_margin      10
+set route_congestion_iterations 100
 set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
