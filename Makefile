@@ -22,17 +22,19 @@ include tools/tools.mk
 # Continuous integration
 # ----------------------------------------------------------------------
 
-SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_OUT   ?= $(BUILD)/signoff
+SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-function ci-flow ci-early
 
 ci: ci-function ci-flow ci-early
 	@echo "CI: function, flow and early sign-off checks passed"
 
-# Lock, design and bench at both levels, each run in its own folder
+# Lock, design, bench, coverage and mutants at both levels, each run in its
+# own folder
 ci-function:
-	signoff run signoff/bpa_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bpa_slice
-	signoff run signoff/bpa_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bpa_top
+	signoff run signoff/bpa_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bpa_slice
+	signoff run signoff/bpa_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bpa_top
 
 # The slice through placement with its checks and equivalence, then the
 # floorplan and scan targets
