@@ -1,0 +1,407 @@
+.. ======================================================================
+.. models.rst
+.. Murphi models of the line protocol and slice pipeline
+.. ======================================================================
+
+==============================
+Paulownia-BPA models
+==============================
+
+1. Models and runs
+==================
+
+Two Murphi models are checked before the RTL. ``formal/bpa_chi.m`` holds the
+messages between the slice, the CHI home node and two host cores for the pool
+lines. ``formal/bpa_pipe.m`` holds one slice cycle by cycle, with its header,
+line words, backing rows, spill register, replay queue and response credits.
+Both are explicit-state models for the rumur checker.
+
+``make model`` installs rumur from the distribution if it is missing,
+generates each verifier, compiles it with ``cc -O2 -mcx16`` and runs it with
+two threads in /var/cache/bpa/formal (``MODEL_DIR``, ``MODEL_THREADS``).
+A run that takes more than 300 s fails (``MODEL_LIMIT``). Each adopted rule of
+section 4 is a constant of its model, and a variant run sets it false and
+passes only if the checker reports the counterexample again, so every check
+that led to a rule is seen to fail. The target runs outside CI.
+
+The runs below were measured with ``make model`` on the shared build machine,
+two threads each. The state counts of the variant runs depend on thread
+timing, because the checker stops at the first error.
+
+===================== ============== ================== =========== ======== =====================================
+Run                   Model          Setting            States      Time (s) Outcome
+===================== ============== ================== =========== ======== =====================================
+chi                   bpa_chi.m      two lines          3,870,313   167      No error
+chi_settle            bpa_chi.m      one line, settling 2,940       < 1      No error
+chi_mask_above_count  bpa_chi.m      one line           115         < 1      Counterexample M1, as expected
+chi_wb_second_snoop   bpa_chi.m      one line           2,276       < 1      Counterexample M2, as expected
+chi_wb_copyback       bpa_chi.m      one line           3,512       < 1      Counterexample M3, as expected
+chi_dirty_from_state  bpa_chi.m      one line           686         < 1      Counterexample M4, as expected
+chi_fill_repack       bpa_chi.m      one line           683         < 1      Counterexample M5, as expected
+pipe                  bpa_pipe.m     two pools          8,513,886   143      No error
+pipe_snoop_fill       bpa_pipe.m     two pools          16,366      < 1      Counterexample P1, as expected
+pipe_fill_high        bpa_pipe.m     two pools          17,608      < 1      Counterexample P2, as expected
+pipe_spill_retry      bpa_pipe.m     two pools          7,406,215   116      Counterexample P3, as expected
+===================== ============== ================== =========== ======== =====================================
+
+The whole target took 9 minutes. Both models also carry cover statements for
+the cases they must reach, and a cover that is not reached fails the run.
+
+2. Message-level model
+======================
+
+2.1 Agents and messages
+-----------------------
+
+The model holds the slice as one request node owning both pool lines, two host
+cores as request nodes, and a home node with memory for each line. A line has
+2 handle words (15 in the design) and the model tracks 3 distinct handles,
+which start with software. The messages are ReadUnique, WriteBackFull,
+CompData, CompAck, CompDBIDResp, CopyBackWrData (Resp UD_PD or I), SnpUnique,
+SnpResp I and SnpRespData (Resp I or I_PD). Each line has one slot per node in
+each channel (REQ, SNP, and RSP with DAT in each direction), and slots are
+taken in any order, so a message can overtake any message of another channel.
+A second message into an occupied slot is an error, which also checks that a
+node has one request per line.
+
+The slice acquires a line with ReadUnique, pops and pushes while it holds the
+line in UC or UD, and disables the pool at any time, which copies the line to
+the staging buffer and sends WriteBackFull. A core gains a line with
+ReadUnique and then frees a handle by compare-and-swap of any empty word from
+0 to the handle, as often as it likes while it holds the line. A fill packs
+the non-zero words of the received line into words 0 to n-1 and sets count to
+n. A snoop of a held line returns the words below count and zeros above it.
+
+The home runs one transaction per line. For a ReadUnique it snoops every other
+node, collects the answers, and grants the line with CompData, either writing
+dirty snoop data to memory and granting UC or passing it on as UD_PD with
+memory left stale. It sends no snoop of the line between CompData and the
+CompAck. For a WriteBackFull it answers CompDBIDResp and writes the
+CopyBackWrData to memory only if its Resp is UD_PD.
+
+2.2 Checks
+----------
+
+The checks below hold in every reachable state or at every step.
+
+==================================== ===============================================================
+Check                                Kind
+==================================== ===============================================================
+One writer per line                  Invariant: the slice in UC or UD excludes every core in UC or UD, and two cores exclude each other
+Owner holds the latest line          Invariant: every holder and an unsnooped staging copy equal the last value written
+Every handle in exactly one place    Invariant: each handle is with software or in exactly one word of the latest lines
+Fill data is the latest line         Assertion at every CompData
+Clean snoop data equals memory       Assertion at every SnpRespData with Resp I
+No handle popped twice               Assertion at every slice pop
+Unexpected message                   Error for every message that a state does not expect
+Deadlock                             No state without an enabled rule
+Settling                             From every state, traffic can come to rest with the slice holding every line
+==================================== ===============================================================
+
+Settling is a liveness property, which the checker proves too slowly on two
+lines, so it is checked in a run with one line. The lines share no home
+entry and no channel slot, so one line cannot wait on the other.
+
+2.3 Left out
+------------
+
+- CompData, snoop data and CopyBackWrData are one message each, not two beats.
+  TxnID and DBID are not modeled, because a node has one request per line.
+- The control word. Under the adopted host rule no agent reads the count in
+  word 15, a fill counts the handles itself, and no agent compares the
+  generation, so neither is modeled.
+- Link activation, link credits, RetryAck and reset.
+- Core evictions. A core keeps a line until it is snooped.
+- The backing stack. A push finds at most the 2 words of the line.
+- Memory while a node holds the line dirty. The model forgets the stale
+  memory copy then, because that node returns the line before the home next
+  grants it, and a clean answer compared with a forgotten copy fails.
+
+2.4 Decisions
+-------------
+
+- The home snoops every other node, as a home without a precise snoop filter
+  may. This is what lets a snoop meet the slice while its ReadUnique is
+  outstanding.
+- The home may either write dirty snoop data or pass it on as UD_PD, so the
+  slice is checked against both homes.
+- A writeback of a pool in UC is sent as UD_PD, which writes memory once more
+  and is allowed, so the slice needs no clean writeback.
+- A handle that a core cannot place in a full line stays with software, which
+  stands for the recycle port.
+
+3. Pipeline model
+=================
+
+3.1 Scale
+---------
+
+The model holds one slice with two pools. The line is scaled down as below.
+The scaled marks keep three words above the high mark, keep the high mark
+minus the row equal to the low mark, and keep one word spare after a refill
+joined with a push at the highest count it can meet. A row stays longer than
+the three cycles for which one spill can hold the spill path, so a push stream
+can outrun the spills only through a fault, as in the design.
+
+============================ ====== =======
+Quantity                     Design Model
+============================ ====== =======
+Pools of a slice             64     2
+Line capacity (handles)      15     8
+Row (handles)                8      4
+Low mark                     4      1
+High mark                    12     5
+Backing rows of the slice    256    2
+Quota of a pool (rows)       any    2
+Replay queue entries         any    2
+Pop response credits         8      2
+============================ ====== =======
+
+The low mark is what the scaling gives up. At 1 rather than 4, a refill held
+back by another refill makes a pop wait, where the design has handles to
+spare, so the pop waits measured here are an upper bound. A first scaling
+with rows of 2 let a single push stream outrun the spills, because two handles
+leave the line in each spill path occupancy of two or three cycles. That run
+was a fault of the scaling, not of the design, and the row was raised to 4.
+
+3.2 Cycle
+---------
+
+One rule is one clock cycle. Requests, snoops, fills and credits arrive
+between cycles in any combination. A pop and a push in the ingress registers
+are resolved in the header cycle, and their SRAM access is made at the edge
+that ends it. The cycle resolves, in order: a refill row due for writing, the
+lane selection with replays first, a joined pop and push, the push lane with
+a refill merge or a joined spill, the fill, a plain push write, the snoop, the
+pop lane, a refill written alone, the mark decisions, and the backing port.
+
+The ports and their users are listed below, highest priority first.
+
+===================== ================================================================
+Port                  Users
+===================== ================================================================
+Line read (one line)  Spill joined with a push, snoop read, pop (a spill of the pop's own pool shares its read)
+Line write (one line) Refill row, fill, push (a push on the refilled pool is merged into the refill write)
+Backing SRAM          Refill read, spilled row from the register or straight from the line read
+===================== ================================================================
+
+A refill is decided at the edge that ends its header cycle, its row is read
+then, held one cycle, and written into the line two cycles after the
+decision. A spilled row is read from the line at the edge of its decision and
+reaches the backing port at the next edge, or waits in the spill register if
+a refill read takes that edge.
+
+3.3 Checks
+----------
+
+Handles are not named in this model. The slice never looks at a handle's
+value, so every move reads a defined place, leaves it undefined and writes an
+undefined one, and the checker stops at any read of an undefined place. A pop
+that reads a word above the count, or a refill row read twice, is found that
+way. The checks below hold in every reachable state or at every step.
+
+=============================================== ==============================================================
+Check                                           Kind
+=============================================== ==============================================================
+Handles stored match the lanes' accounts        Invariant: line words, chain rows, refill row and fill equal pushes, fills, pops and snoops
+Words below count hold handles, above are free  Invariant on every held line
+Chain rows below depth hold handles             Invariant on every chain
+A line is held in one place                     Invariant: home copy valid exactly when the slice holds no copy
+Spilled rows belong to their chain              Invariant
+No write over a stored handle                   Assertion at every line write
+No line word read and written at one edge       Assertion at every edge
+No line overflow                                Assertion at every refill and merged write
+No refill row for a line not held               Assertion
+No FULL while the chain could take a row        Assertion at every push at count 8
+A pop waits at most 3 cycles for a refill       Assertion, per operation
+A lane loses its port at most 2 cycles in a row Assertion
+A snoop stays pending at most 12 cycles         Assertion, which also shows that a snoop is always answered
+Response queue never overflows                  Assertion at egress
+Replay queue never overflows                    Assertion
+No refill wants the row in the spill register   Assertion (section 5)
+=============================================== ==============================================================
+
+The bounds are the smallest that pass. Runs with a pop wait of 2, a lane loss
+of 1 and a snoop pending time of 11 each report a counterexample.
+
+3.4 Left out
+------------
+
+- DMA refill requests, ``rcy_last``, configuration, disable and the WB state
+  (the message model covers the writeback), pushes of handle 0, and the
+  generation.
+- Order of responses. Tags are not modeled, so the rule of the specification
+  that a lane answers in acceptance order, parked operations included, is not
+  checked.
+- Push responses leave the slice without credits. The pop lane carries the
+  credit rule, and the push lane uses the same one.
+- Fill and snoop beats. A fill is assembled and written in one cycle, and a
+  snoop read takes one cycle.
+- SRAM macros. Reads and writes are checked per word. A macro word holds two
+  handles, and a check per macro word was not made.
+- The crossbar, the top, and reset.
+
+3.5 Decisions
+-------------
+
+- The marks are decided on the count after the header cycle's operation, as in
+  the slice marks adopted before the RTL. A refill needs no spill or refill of
+  its pool in flight and no other refill in flight in the slice, and at most
+  one refill is decided in a cycle, the pop lane's pool first. A spill needs
+  no spill in flight, an empty spill register, no refill of its pool in flight
+  or due, and a free row within the quota.
+- A pop that finds its line empty while the chain holds a row decides the
+  refill in that cycle and waits in its lane. It completes in the cycle of the
+  refill write, joined with it.
+- A spill is never decided for a pool whose line a refill or a fill writes at
+  the same edge.
+- One replay queue serves both lanes. Replays of pools whose line is held take
+  their lane ahead of the ingress register, oldest first, so a lane never
+  passes a parked operation of the same pool.
+- A snoop of a held pool with parked operations waits until they have
+  replayed, then moves the pool to SNP after the operations of its cycle. A
+  snoop that completes while operations of its pool are parked raises a new
+  acquire.
+- A lane takes a request only when its response queue, its operation in M and
+  its parked operations leave a response slot for it.
+
+4. Counterexamples
+==================
+
+Each counterexample below was reported by the checker when the rule named in
+its variant constant was absent. The fix is the rule that the model now
+holds.
+
+==== ====================== ==========================================================================
+Id   Variant constant       Fix adopted
+==== ====================== ==========================================================================
+M1   MASK_ABOVE_COUNT       Snoop and writeback data carry zeros at and above count
+M2   WB_SECOND_SNOOP_I      A snoop after the staged answer gets SnpResp I
+M3   WB_COPYBACK_I          CopyBackWrData carries Resp I after a staged snoop
+M4   DIRTY_FROM_STATE       Resp I_PD whenever the header state is UD
+M5   FILL_REPACK_DIRTY      A fill that moves a word or changes word 15 enters UD
+P1   SNOOP_WAITS_FOR_FILL   A snoop of a pool whose fill is taken waits for its write
+P2   FILL_SPILLS_HIGH_LINE  A fill at or above the high mark spills its top row from the fill buffer
+P3   SPILL_RETRY            A line at or above the high mark spills in the first cycle the path is free
+==== ====================== ==========================================================================
+
+The testbench runs below repeat each failing case at the ports.
+
+==== ==========================================================================================
+Id   Testbench run
+==== ==========================================================================================
+M1   Pop at count 2, disable the pool, snoop it from the home, check the words at and above count
+M2   Disable a pool and send two snoops before CompDBIDResp
+M3   Disable a pool, snoop it, then answer the WriteBackFull, check Resp I
+M4   Fill with CompData UD_PD, snoop with no traffic, check I_PD
+M5   Fill a line with a handle in word 1 only, snoop with no traffic, check I_PD
+P1   Snoop the pool in each cycle from fill_last to the fill write
+P2   Fill 15 handles while another pool spills, then push the filled pool
+P3   Push two pools to the high mark in turn, rest one, then push it again
+==== ==========================================================================================
+
+M1. A slice pops a handle at count 2, leaving it in word 1 of the line SRAM,
+and disables the pool. Without masking, the staging copy holds the popped
+handle, and the next owner would see it twice. The same rule already applies
+to snoop data and is extended here to writeback data.
+
+M2. The slice disables a pool and a core's ReadUnique snoops it before the
+WriteBackFull is served. The staged line is returned with SnpRespData I_PD. A
+home that snoops again before the writeback is served gets the staged line a
+second time, and two nodes return the line. After the staged answer, the line
+is invalid at the node.
+
+M3. After a staged answer, the core that gains the line frees a handle into
+it, and another core takes it over with memory written. The home then serves
+the old WriteBackFull. With Resp UD_PD the stale staged line overwrites
+memory, and the freed handle is lost at the next grant from memory. The model
+finds it when the clean answer of the last core differs from memory.
+
+M4. The home passes dirty data to the slice with CompData UD_PD and leaves
+memory stale. The slice changes nothing and is snooped. Interface section 7.4
+gives Resp I for a line not changed since it was acquired, so the home drops
+the data and memory stays stale. The answer follows the header state: UD
+after a UD_PD fill or any change.
+
+M5. A core frees a handle into word 1 of an empty line. The slice acquires it
+with CompData UC and packs the handle into word 0. A snoop finds the line
+unchanged by pops and pushes and answers clean, although it differs from
+memory. In the design the control word differs as well, because host frees
+do not update the count in word 15. A fill that moves a word or changes the
+control word leaves the pool in UD.
+
+P1. A fill is taken into the slice but waits one or more cycles for its write,
+for the spill path (P2) or for the write port. A snoop of the pool arrives,
+finds it in the acquiring state and is answered as not held, so the home and
+the slice both hold the line. The top may send CompAck as soon as the last
+CompData beat arrives, after which the home may snoop, so the slice treats a
+taken fill as held.
+
+P2. Pool A spills, which holds the spill path for a cycle. In the next cycle
+pool B is filled with a full line, and its parked push replays at once. The
+push cannot be joined with a spill, the chain could take a row, and the plan
+has no stall for it, so it has no legal answer. The fill now waits for the
+spill path and moves its top row straight to the backing stack, so the line is
+never full after a fill while a row is free.
+
+P3. Pool B reaches a full line through pushes that each found the spill path
+busy with pool A, and then has no operation for some cycles. A later push
+finds the path busy again. Because a spill was decided only in a header cycle
+of its pool, nothing spilled B meanwhile. With the retry, every held pool at
+or above the high mark spills in the first cycle the path and the read port
+allow, with or without an operation of its own.
+
+One more counterexample was found on the way and is not a variant. Before the
+retry of P3, a fill spill could take the spill path in the cycle in which a
+push on a full line of another pool needed it. The push lane was given the
+path first. With the retry both orders pass, and the push lane keeps it.
+
+5. Other findings
+=================
+
+- Spill register. With one refill in flight in the slice, a refill read is
+  followed by at least one edge without one, so a spilled row waits in the
+  register for one cycle at most. No refill can be decided in that cycle, so
+  the path by which a refill takes its row from the spill register is never
+  used, and the model asserts that. The bound does not depend on the number
+  of pools.
+- One refill register is enough. A run with two refills in flight passed
+  the same checks, so a second register would serve no function.
+- Pop wait. The longest wait of a pop for a refill is 3 cycles in the model,
+  with a low mark of 1, and a run with a bound of 2 fails. A pop waits only
+  in its lane, so the pops of other pools queue behind it and cannot add
+  refills ahead of it.
+- Port loss. A push loses the write port at most two cycles in a row, to a
+  fill and then a refill row. A pop loses the read port at most one cycle in
+  a row.
+- Snoop drain. A snoop stays pending at most 12 cycles with two replay
+  entries. The wait grows with the replay queue depth, because a snoop waits
+  for the pool's parked operations, each of which can wait for a refill.
+- Ownership at the host. With the adopted host free, a core writes only while
+  it holds the line uniquely, so the generation protects no host swap. The
+  message model keeps every handle without it.
+
+6. Differences from the specification text
+==========================================
+
+The specification's rules for refill, spill, ports and replay were written
+beside these models, and the following points differ from what the models
+hold. They must be brought into one text before the RTL.
+
+==================================================== =====================================================================
+Specification                                        Models
+==================================================== =====================================================================
+Marks decided on the count at the start of a cycle   Marks decided on the count after the cycle's operation
+At most one refill or spill decided in a cycle       One refill and one spill of another pool may be decided together
+Refill takes its row from the spill register         Never happens with one refill in flight (section 5)
+A push at count 15 waits for the spill register      No push waits. P2 and P3 remove the cases, and a push at 15 with a free row is an error
+Snoop read ahead of a spill                          A push's joined spill ahead of a snoop read, which waits a cycle
+A pop in the spill cycle of its own pool waits       The pop shares the line read with the spill of its own pool
+One replay queue per lane                            One replay queue for both lanes
+Snoop of a pool whose fill is taken                  Not stated. The snoop waits for the fill write (P1)
+Fill of a line at or above the high mark             Not stated. The fill spills its top row (P2)
+==================================================== =====================================================================
+
+The push wait of the specification at count 15 is a stall that the plan does
+not list. The models do not check it. If it is kept instead of P2 and P3, its
+bound must be checked with the same variant runs.
