@@ -27,8 +27,9 @@ router violations.
 ## Status
 
 The design is **not signed off**. The slice is routed to GDS and its whole
-sign-off run ends SIGNOFF FAIL on three items (IR drop, mutants, run record),
-all listed in `signoff/pending`. The top is routed with 113 router violations,
+sign-off run ends SIGNOFF FAIL on IR drop, mutants and the run record; the
+bench has since been sharpened past the mutant bars, and the rest are listed
+in `signoff/pending`. The top is routed with 113 router violations,
 so it has no extraction, GDS or sign-off run yet. Revision B0 has not been
 started. The RTL is not frozen.
 
@@ -56,8 +57,8 @@ figures are from the CI run of commit 121b912.
 | Push stream with spills | at least 1.0 | 1.000 | bench, test=workload |
 | Uncontended pop latency | at most 9 cycles | 8 | bench, test=latency |
 | Coverage, lines and branches | 90% | pass at both levels | CI, 121b912 |
-| Mutants, slice | 26 of 30, 14 of 20 control | 25 of 30 (open) | Sign-off S2 |
-| Mutants, top | 26 of 30, 14 of 20 control | 13 of 20 control at 64 pools (open) | sign-off mutants run, 06:40 RTL |
+| Mutants, slice | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | mutant runs on a4595fe's bench |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | mutant runs on a4595fe's bench |
 | Revision B0, 1.25 ns | sign-off after ECO | not started | |
 
 ## Building and testing
