@@ -34,10 +34,9 @@ S3    bpa_slice  a24a167     3_place      +128.9    0         -7.1        not ru
                                                                                            7,019 um2
 S4    bpa_slice  f5695f7     3_place      +119.5    0         -6.5        0 (trial   n/a   40,127 /      slice_place_first.rst
                                                                           GR)              7,037 um2
-S5    bpa_slice  7a34a03     sign-off     +106.9    0         +9.6 (FF)   4 edges    0     31,995 synth  slice_signoff.rst
-                                                                          over                     (48 pools)
-T3    bpa_top    efd11ce     5_route      -40.1     n/a       -93 test    0          113   n/a           top_route_first.rst
-                             (after CTS)                      mode
+S5    bpa_slice  7a34a03     sign-off     +106.9    0         +9.6 (FF)   4 edges    0     31,995        slice_signoff.rst
+                                                                          over             (synthesis)
+T3    bpa_top    efd11ce     5_route      -40.1     n/a       -93 (test)  0          113   n/a           top_route_first.rst
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

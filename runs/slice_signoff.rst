@@ -25,13 +25,13 @@ routing, equivalence and gate simulation. It failed the items below.
    fail mutants all: 25 of 30 caught
    error record: runs/signoff.csv has no row for bpa_slice
 
-========= ============ ============
-Item      First run    Second run
-========= ============ ============
-IR VDD    2.40%        0.86%
-IR VSS    2.41%        0.92%
-Ports     96 unbuffered  0
-========= ============ ============
+=============== ============== ============
+Item            First run      Second run
+=============== ============== ============
+IR VDD          2.40%          0.86%
+IR VSS          2.41%          0.92%
+Unbuffered      96 ports       0
+=============== ============== ============
 
 The bench was sharpened after this run and reached 28 of 30 mutants at the
 slice in a mutant run of its own; the whole run was not repeated. The routed
