@@ -90,6 +90,11 @@ endef
 layout_script = LEVEL=$(1) STAGE_INPUT=$(3) BUILD_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports \
     THREADS=$(THREADS) $(LAYPNR) -exit $(2) > $(4) 2>&1
 
+# $(call layout_tcl,SCRIPT) is a recipe command that runs SCRIPT alone,
+# for sessions that read their files themselves (early views, flat
+# timing); the caller redirects its output.
+layout_tcl = $(LAYPNR) -exit $(1)
+
 # $(call layout_check,LEVEL,NAME,SCRIPT,INPUT)
 # Runs the checks of SCRIPT on the database INPUT. It fails when a check
 # fails, or when the constraints name an object that the design lacks,
@@ -121,10 +126,12 @@ MACRO_MODELS = $(wildcard sim/macros/*.v)
 # Proves NETLIST equal to the level's RTL. REMOVED_PORTS (the scan
 # outputs) leave the reference and a copy of the netlist, and CONSTANTS
 # ({scan_en: 0}) hold inputs. The SRAMs are boxes, compared at their
-# pins, with the ports of their simulation models. eqcheck takes no path through a link and no
-# input in its own folder, so it runs in the real build folder with its
+# pins, with the ports of their simulation models. eqcheck takes no path
+# through a link and no input in its own folder, so it runs in the real build folder with its
 # inputs one folder below, and reads the libraries unpacked. Only exit 0
 # passes.
+equivalence_pass = $(BUILD)/$(1)/eqcheck/pass
+
 define equivalence
 $(BUILD)/$(1)/eqcheck/pass: $(2) $(BUILD)/$(1)/synth.v tools/drop_ports.py
 	@echo "equivalence of $(1)"
