@@ -39,7 +39,7 @@ ci-function:
 # The slice through placement with its checks and equivalence, then the
 # floorplan and scan targets
 ci-flow: ci-slice
-	$(PYTHON) scripts/check_floorplan --level slice --def $(BUILD)/bpa_slice/3_place.def
+	$(PYTHON) scripts/check_floorplan --level slice --stage place --def $(BUILD)/bpa_slice/3_place.def
 
 # Constraints and taps of every level before routing
 ci-early: place-slice synth-top

@@ -71,11 +71,17 @@ SLICE_VIEW_INPUTS := $(SLICE_DIR)/6_final.odb flow/slice/views.tcl $(FLOW_COMMON
 
 $(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_typical.spef $(SLICE_DIR)/6_final_fast.spef: $(SLICE_DIR)/6_final.odb ;
 
-$(SLICE_DIR)/bpa_slice.lef: $(SLICE_VIEW_INPUTS)
+# The abstract writer bloats the obstructions past the outline over the
+# edge pins, where the top's router then cannot reach them: the view is
+# clipped to the outline.
+$(SLICE_DIR)/bpa_slice_bloated.lef: $(SLICE_VIEW_INPUTS)
 	@echo "abstract of bpa_slice"
 	@VIEW=abstract STAGE_CORNERS=slow STAGE_SDC=constraints/bpa_slice/views.sdc \
 	 $(call layout_script,bpa_slice,flow/slice/views.tcl,$(SLICE_DIR)/6_final.odb,$(SLICE_DIR)/logs/view_abstract.log) \
 	 || { tail -20 $(SLICE_DIR)/logs/view_abstract.log; rm -f $@; exit 1; }
+
+$(SLICE_DIR)/bpa_slice.lef: $(SLICE_DIR)/bpa_slice_bloated.lef scripts/clip_abstract.py
+	$(PYTHON) scripts/clip_abstract.py $< $@
 
 $(SLICE_DIR)/bpa_slice_%.lib: $(SLICE_VIEW_INPUTS) $(SLICE_DIR)/6_final_%.spef
 	@echo "$* timing view of bpa_slice"
@@ -106,7 +112,7 @@ $(SLICE_DIR)/reports/slvt_share.ok: $(SLICE_DIR)/6_final.def scripts/slvt_share
 
 $(SLICE_DIR)/reports/floorplan_final.ok: $(SLICE_DIR)/6_final.def scripts/check_floorplan
 	@rm -f $@
-	@$(PYTHON) scripts/check_floorplan --level slice --def $< | tee $(SLICE_DIR)/reports/floorplan_final.txt
+	@$(PYTHON) scripts/check_floorplan --level slice --stage final --def $< | tee $(SLICE_DIR)/reports/floorplan_final.txt
 	@grep -q " 0 failed" $(SLICE_DIR)/reports/floorplan_final.txt && touch $@
 
 .PHONY: checks-slice
@@ -118,7 +124,7 @@ checks-slice: $(SLICE_DIR)/scan_shift/pass $(SLICE_DIR)/reports/slvt_share.ok $(
 
 $(eval $(call layout_check,bpa_slice,check_place,flow/slice/check.tcl,$(SLICE_DIR)/3_place.odb))
 
-# The router's databases are laypnr's own, so the picture is drawn from DEF.
+# The picture is drawn from the DEF, which any viewer reads.
 $(SLICE_DIR)/bpa_slice.png: $(SLICE_DIR)/3_place.def flow/slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    openroad -exit flow/slice/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
@@ -129,7 +135,7 @@ picture-slice: $(SLICE_DIR)/bpa_slice.png
 
 # Continuous integration: the slice through placement, its checks, and
 # equivalence of the placed netlist with the RTL
-ci-slice: check-slice eqcheck-slice
+ci-slice: check-slice equiv-slice
 
 # ----------------------------------------------------------------------
 # Equivalence of the placed netlist
@@ -138,5 +144,5 @@ ci-slice: check-slice eqcheck-slice
 $(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb ;
 $(eval $(call equivalence,bpa_slice,$(SLICE_DIR)/3_place.v,scan_out,{scan_en: 0}))
 
-.PHONY: eqcheck-slice
-eqcheck-slice: $(SLICE_DIR)/eqcheck/pass
+.PHONY: equiv-slice
+equiv-slice: $(call equivalence_pass,bpa_slice)

@@ -5,13 +5,16 @@
 
 TOP_DIR := $(BUILD)/bpa_top
 
-# The abstract of the placed slice replaces the early one once it exists,
-# and the slice flow's own abstract and timing views replace both.
+# The top reads the routed slice's own abstract and timing views, which
+# make builds first. SLICE_VIEWS_FROM=early starts the top on an abstract
+# and views of the placed slice (or of its netlist) instead.
+SLICE_VIEWS_FROM    ?= final
 SLICE_ABSTRACT_FROM := $(if $(wildcard $(SLICE_DIR)/3_place.odb),$(SLICE_DIR)/3_place.odb,$(SLICE_DIR)/synth.v)
-SLICE_LEF_SOURCE    := $(if $(wildcard $(SLICE_DIR)/bpa_slice.lef),$(SLICE_DIR)/bpa_slice.lef,$(TOP_DIR)/bpa_slice.lef)
+SLICE_LEF_SOURCE    := $(if $(filter early,$(SLICE_VIEWS_FROM)),$(TOP_DIR)/bpa_slice.lef,$(SLICE_DIR)/bpa_slice.lef)
 SLICE_LEF           := $(TOP_DIR)/bpa_slice_top.lef
-SLICE_VIEW_DIR      := $(if $(wildcard $(SLICE_DIR)/bpa_slice_slow.lib),$(SLICE_DIR),$(TOP_DIR)/slice_views)
+SLICE_VIEW_DIR      := $(if $(filter early,$(SLICE_VIEWS_FROM)),$(TOP_DIR)/slice_views,$(SLICE_DIR))
 SLICE_CORNERS       := slow typical fast
+export SLICE_VIEW_DIR
 SLICE_VIEWS         := $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEW_DIR)/bpa_slice_$(corner).lib)
 TOP_SETTINGS        := flow/top/load.tcl flow/top/settings.tcl flow/top/outline.tcl
 
@@ -55,7 +58,7 @@ $(EARLY_VIEW_DIR)/bpa_slice_%.lib: $(EARLY_VIEW_DIR)/views.sum
 	@echo "slice view $*"
 	@VIEW_CORNER=$* VIEW_DIR=$(EARLY_VIEW_DIR) STAGE_INPUT=$(SLICE_DIR)/3_place.odb \
 	 BUILD_DIR=$(TOP_DIR) THREADS=1 \
-	 $(LAYPNR) -exit flow/top/slice_views.tcl > $(TOP_DIR)/logs/slice_view_$*.log 2>&1 \
+	 $(call layout_tcl,flow/top/slice_views.tcl) > $(TOP_DIR)/logs/slice_view_$*.log 2>&1 \
 	 || { tail -20 $(TOP_DIR)/logs/slice_view_$*.log; rm -f $@; exit 1; }
 
 # The slow session builds the early tree that the others read
@@ -91,7 +94,7 @@ $(FLAT_DIR)/%.tsv: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(
 	 TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF='$(FLAT_TOP_SPEF)' \
 	 SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF='$(FLAT_SLICE_SPEF)' \
 	 SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) PROPAGATED=$(FLAT_PROPAGATED) THREADS=$(THREADS) \
-	 $(LAYPNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	 $(call layout_tcl,scripts/flat_timing.tcl) > $(FLAT_DIR)/$*.log 2>&1 \
 	 || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
 
 .PHONY: flat-timing

@@ -37,7 +37,7 @@ if {$::env(VIEW) eq "abstract"} {
             $bpin setPlacementStatus FIRM
         }
     }
-    write_abstract_lef -bloat_occupied_layers $build_dir/bpa_slice.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/bpa_slice_bloated.lef
     exit
 }
 

@@ -12,13 +12,13 @@ set build     $::env(BUILD_DIR)
 set slice_dir [file join [file dirname $build] bpa_slice]
 set_thread_count $::env(THREADS)
 
-# The slice flow's own views win; until it writes them, the top uses the
-# abstract and timing views that it makes itself from the placed slice.
-# Either abstract is read with its obstructions clipped to the outline.
+# The routed slice's own views, or the early views of the placed slice
+# that make names instead. Either abstract is read with its obstructions
+# clipped to the outline.
 set slice_lef $build/bpa_slice_top.lef
-set slice_view_dir $build/slice_views
-if {[file exists $slice_dir/bpa_slice_slow.lib]} {
-    set slice_view_dir $slice_dir
+set slice_view_dir $slice_dir
+if {[info exists ::env(SLICE_VIEW_DIR)]} {
+    set slice_view_dir $::env(SLICE_VIEW_DIR)
 }
 
 proc read_physical {} {
