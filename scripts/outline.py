@@ -8,8 +8,6 @@ the channels, the band, the strip and the crossing over u_slice1 offer
 against the wires that must pass them. The frame is the slice's own
 floorplan once the slice flow has made one, else it is sized from the
 slice area.
-
-    scripts/outline.py [--tcl FILE] [--rst] [--split 0.70] [--band 24] [--slice FILE]
 """
 
 import argparse
@@ -404,14 +402,6 @@ def bump_sources(shape, straps):
     return sources
 
 
-def print_sources(sources):
-    for net, points in sources.items():
-        print("sources.%s = [" % net)
-        for x, y in points:
-            print('    ["M9", %.3f, %.3f],' % (x, y))
-        print("]")
-
-
 # ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
@@ -499,7 +489,6 @@ def main():
     parser.add_argument("--plan", action="store_true", help="size the frame from the slice area alone")
     parser.add_argument("--tcl", help="write the outline as Tcl settings")
     parser.add_argument("--rst", action="store_true", help="print the track table as reStructuredText")
-    parser.add_argument("--bumps", metavar="DEF", help="print the bump feed points on the M9 straps of this DEF")
     args = parser.parse_args()
 
     macros = sum(count * math.prod(macro_size(name)) for name, count in SLICE_MACROS.items())
@@ -508,7 +497,7 @@ def main():
     if cells is None:
         cells = (PLAN_SLICE_AREA - macros) * UTILIZATION
         source = "plan estimate of 16,100 um2"
-    growth = float(read_setting(args.slice_settings, "placement_growth") or 1.0)
+    growth = float(read_setting(args.slice_settings, "routed_growth") or 1.0)
     target = macros + cells * growth / UTILIZATION
 
     slice_ports = port_bits(os.path.join(ROOT, "rtl", "slice", "bpa_slice.v"))
@@ -557,9 +546,6 @@ def main():
         "pins": pins["slice"], "north": round(pins["slice"] * args.split),
         "east": pins["slice"] - round(pins["slice"] * args.split),
     }
-    if args.bumps:
-        print_sources(bump_sources(shape, supply_straps(args.bumps, "M9")))
-        return 0
     if args.rst:
         print_rst(table)
     else:

@@ -33,9 +33,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The placed cells, scan flops and repair included, fill 53% of the area
-# that the SRAMs leave.
-set slice_area [expr {$cell_area * $placement_growth / $utilization + $macro_area}]
+# The routed cells, scan flops, clock tree, repair and hold buffers
+# included, fill 53% of the area that the SRAMs leave.
+set slice_area [expr {$cell_area * $routed_growth / $utilization + $macro_area}]
 
 # The top's L gives W = 2H = 3w + 2c and H = 2h + 2b, so a slice of area A
 # has 4h^2 + (4b - 2c)h - 3A = 0. Of the outlines on the grid near that

@@ -10,10 +10,14 @@
 set site                 asap7sc7p5t
 set utilization          0.53
 
-# Cell area from synthesis to placement: scan flops, the scan enable tree,
-# repair buffers and sizing. Measured on the first full-size slice (5883 to
-# 6898 um2).
-set placement_growth     1.17
+# Cell area from synthesis to placement (scan flops, the scan enable tree,
+# port and repair buffers, sizing) and from synthesis to the routed slice
+# (the clock tree and the hold buffers on top). Run S5 placed at 54.4% and
+# routed at 58.8% in an outline sized for 53% at a growth of 1.17. The 53%
+# of the specification counts the hold buffers and the growth to routing,
+# so the outline is sized with the growth to routing.
+set placement_growth     1.20
+set routed_growth        1.30
 
 # Terms of the top's L outline that fix the slice's aspect: band b and
 # plain channel c between slices
@@ -76,6 +80,7 @@ set m6_spacing           0.096
 set m6_pitch             5.400
 set m6_offset            0.513
 set sram_m5_pitch        1.080
+set sram_m5_width        0.216
 set sram_m5_offset       0.540
 
 # ----------------------------------------------------------------------
