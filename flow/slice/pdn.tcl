@@ -43,9 +43,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pair every 5.4 um, met a line SRAM once or twice, and the vias there
 # dropped 2.4% of the supply at 3 mW. Each SRAM therefore gets M5 straps of
 # its own at a finer pitch, joined to its M4 pins and to the M6 straps.
+# At 1.08 um and the core's width of 0.12 um the drop was still 0.9%, most
+# of it in the single cut of each M4 to M5 crossing; straps twice as wide
+# take two cuts at every crossing.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
     -cells {fakeregfile_64x64 fakeram_256x64} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing \
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing $m5_spacing \
     -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
