@@ -25,57 +25,116 @@ output_ns = [0.0, 0.650]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
-# Supply feed points: only where the top's M7 straps (10.8 um pitch, VSS
-# centred at 2.0 um and VDD at 3.088 um from the top's origin,
-# flow/top/2_pdn.tcl) land on the slice's M6 supply pins (VSS at 0.513 um
-# and VDD at 0.897 um, every 5.4 um). The points are those of u_slice2,
-# mirrored (FN) at x = 342.144 um in the top: local x = 342.144 + w - X
-# with w = 160.056 um. Of the four copies it leaves the widest strip
-# without a strap, 6.5 um at its east edge (u_slice0 and u_slice3 leave
-# 5.8 um, u_slice1 4.8 um). The points move with the outline and the
-# channel, and are written again when either changes.
+# Supply feed points, only where the top's M7 straps land on the slice's
+# M6 supply pins. Written by scripts/feed_points.py --write from the power
+# grids of both levels, and written again when the outline changes.
 [power]
+# Points of u_slice1 (FN at x = 176.256 um), which leaves the widest strip
+# without an M7 strap at its edges, 9.344 um; the other copies leave
+# 2.000, 6.632, 2.000 um.
 sources.VDD = [
-    ["M6", 2.312, 0.897], ["M6", 13.112, 0.897], ["M6", 23.912, 0.897], ["M6", 34.712, 0.897], ["M6", 45.512, 0.897], ["M6", 56.312, 0.897], ["M6", 67.112, 0.897], ["M6", 77.912, 0.897], ["M6", 88.712, 0.897], ["M6", 99.512, 0.897], ["M6", 110.312, 0.897], ["M6", 121.112, 0.897], ["M6", 131.912, 0.897], ["M6", 142.712, 0.897], ["M6", 153.512, 0.897],
-    ["M6", 2.312, 6.297], ["M6", 13.112, 6.297], ["M6", 23.912, 6.297], ["M6", 34.712, 6.297], ["M6", 45.512, 6.297], ["M6", 56.312, 6.297], ["M6", 67.112, 6.297], ["M6", 77.912, 6.297], ["M6", 88.712, 6.297], ["M6", 99.512, 6.297], ["M6", 110.312, 6.297], ["M6", 121.112, 6.297], ["M6", 131.912, 6.297], ["M6", 142.712, 6.297], ["M6", 153.512, 6.297],
-    ["M6", 2.312, 11.697], ["M6", 13.112, 11.697], ["M6", 23.912, 11.697], ["M6", 34.712, 11.697], ["M6", 45.512, 11.697], ["M6", 56.312, 11.697], ["M6", 67.112, 11.697], ["M6", 77.912, 11.697], ["M6", 88.712, 11.697], ["M6", 99.512, 11.697], ["M6", 110.312, 11.697], ["M6", 121.112, 11.697], ["M6", 131.912, 11.697], ["M6", 142.712, 11.697], ["M6", 153.512, 11.697],
-    ["M6", 2.312, 17.097], ["M6", 13.112, 17.097], ["M6", 23.912, 17.097], ["M6", 34.712, 17.097], ["M6", 45.512, 17.097], ["M6", 56.312, 17.097], ["M6", 67.112, 17.097], ["M6", 77.912, 17.097], ["M6", 88.712, 17.097], ["M6", 99.512, 17.097], ["M6", 110.312, 17.097], ["M6", 121.112, 17.097], ["M6", 131.912, 17.097], ["M6", 142.712, 17.097], ["M6", 153.512, 17.097],
-    ["M6", 2.312, 22.497], ["M6", 13.112, 22.497], ["M6", 23.912, 22.497], ["M6", 34.712, 22.497], ["M6", 45.512, 22.497], ["M6", 56.312, 22.497], ["M6", 67.112, 22.497], ["M6", 77.912, 22.497], ["M6", 88.712, 22.497], ["M6", 99.512, 22.497], ["M6", 110.312, 22.497], ["M6", 121.112, 22.497], ["M6", 131.912, 22.497], ["M6", 142.712, 22.497], ["M6", 153.512, 22.497],
-    ["M6", 2.312, 27.897], ["M6", 13.112, 27.897], ["M6", 23.912, 27.897], ["M6", 34.712, 27.897], ["M6", 45.512, 27.897], ["M6", 56.312, 27.897], ["M6", 67.112, 27.897], ["M6", 77.912, 27.897], ["M6", 88.712, 27.897], ["M6", 99.512, 27.897], ["M6", 110.312, 27.897], ["M6", 121.112, 27.897], ["M6", 131.912, 27.897], ["M6", 142.712, 27.897], ["M6", 153.512, 27.897],
-    ["M6", 2.312, 33.297], ["M6", 13.112, 33.297], ["M6", 23.912, 33.297], ["M6", 34.712, 33.297], ["M6", 45.512, 33.297], ["M6", 56.312, 33.297], ["M6", 67.112, 33.297], ["M6", 77.912, 33.297], ["M6", 88.712, 33.297], ["M6", 99.512, 33.297], ["M6", 110.312, 33.297], ["M6", 121.112, 33.297], ["M6", 131.912, 33.297], ["M6", 142.712, 33.297], ["M6", 153.512, 33.297],
-    ["M6", 2.312, 38.697], ["M6", 13.112, 38.697], ["M6", 23.912, 38.697], ["M6", 34.712, 38.697], ["M6", 45.512, 38.697], ["M6", 56.312, 38.697], ["M6", 67.112, 38.697], ["M6", 77.912, 38.697], ["M6", 88.712, 38.697], ["M6", 99.512, 38.697], ["M6", 110.312, 38.697], ["M6", 121.112, 38.697], ["M6", 131.912, 38.697], ["M6", 142.712, 38.697], ["M6", 153.512, 38.697],
-    ["M6", 2.312, 44.097], ["M6", 13.112, 44.097], ["M6", 23.912, 44.097], ["M6", 34.712, 44.097], ["M6", 45.512, 44.097], ["M6", 56.312, 44.097], ["M6", 67.112, 44.097], ["M6", 77.912, 44.097], ["M6", 88.712, 44.097], ["M6", 99.512, 44.097], ["M6", 110.312, 44.097], ["M6", 121.112, 44.097], ["M6", 131.912, 44.097], ["M6", 142.712, 44.097], ["M6", 153.512, 44.097],
-    ["M6", 2.312, 49.497], ["M6", 13.112, 49.497], ["M6", 23.912, 49.497], ["M6", 34.712, 49.497], ["M6", 45.512, 49.497], ["M6", 56.312, 49.497], ["M6", 67.112, 49.497], ["M6", 77.912, 49.497], ["M6", 88.712, 49.497], ["M6", 99.512, 49.497], ["M6", 110.312, 49.497], ["M6", 121.112, 49.497], ["M6", 131.912, 49.497], ["M6", 142.712, 49.497], ["M6", 153.512, 49.497],
-    ["M6", 2.312, 54.897], ["M6", 13.112, 54.897], ["M6", 23.912, 54.897], ["M6", 34.712, 54.897], ["M6", 45.512, 54.897], ["M6", 56.312, 54.897], ["M6", 67.112, 54.897], ["M6", 77.912, 54.897], ["M6", 88.712, 54.897], ["M6", 99.512, 54.897], ["M6", 110.312, 54.897], ["M6", 121.112, 54.897], ["M6", 131.912, 54.897], ["M6", 142.712, 54.897], ["M6", 153.512, 54.897],
-    ["M6", 2.312, 60.297], ["M6", 13.112, 60.297], ["M6", 23.912, 60.297], ["M6", 34.712, 60.297], ["M6", 45.512, 60.297], ["M6", 56.312, 60.297], ["M6", 67.112, 60.297], ["M6", 77.912, 60.297], ["M6", 88.712, 60.297], ["M6", 99.512, 60.297], ["M6", 110.312, 60.297], ["M6", 121.112, 60.297], ["M6", 131.912, 60.297], ["M6", 142.712, 60.297], ["M6", 153.512, 60.297],
-    ["M6", 2.312, 65.697], ["M6", 13.112, 65.697], ["M6", 23.912, 65.697], ["M6", 34.712, 65.697], ["M6", 45.512, 65.697], ["M6", 56.312, 65.697], ["M6", 67.112, 65.697], ["M6", 77.912, 65.697], ["M6", 88.712, 65.697], ["M6", 99.512, 65.697], ["M6", 110.312, 65.697], ["M6", 121.112, 65.697], ["M6", 131.912, 65.697], ["M6", 142.712, 65.697], ["M6", 153.512, 65.697],
-    ["M6", 2.312, 71.097], ["M6", 13.112, 71.097], ["M6", 23.912, 71.097], ["M6", 34.712, 71.097], ["M6", 45.512, 71.097], ["M6", 56.312, 71.097], ["M6", 67.112, 71.097], ["M6", 77.912, 71.097], ["M6", 88.712, 71.097], ["M6", 99.512, 71.097], ["M6", 110.312, 71.097], ["M6", 121.112, 71.097], ["M6", 131.912, 71.097], ["M6", 142.712, 71.097], ["M6", 153.512, 71.097],
-    ["M6", 2.312, 76.497], ["M6", 13.112, 76.497], ["M6", 23.912, 76.497], ["M6", 34.712, 76.497], ["M6", 45.512, 76.497], ["M6", 56.312, 76.497], ["M6", 67.112, 76.497], ["M6", 77.912, 76.497], ["M6", 88.712, 76.497], ["M6", 99.512, 76.497], ["M6", 110.312, 76.497], ["M6", 121.112, 76.497], ["M6", 131.912, 76.497], ["M6", 142.712, 76.497], ["M6", 153.512, 76.497],
-    ["M6", 2.312, 81.897], ["M6", 13.112, 81.897], ["M6", 23.912, 81.897], ["M6", 34.712, 81.897], ["M6", 45.512, 81.897], ["M6", 56.312, 81.897], ["M6", 67.112, 81.897], ["M6", 77.912, 81.897], ["M6", 88.712, 81.897], ["M6", 99.512, 81.897], ["M6", 110.312, 81.897], ["M6", 121.112, 81.897], ["M6", 131.912, 81.897], ["M6", 142.712, 81.897], ["M6", 153.512, 81.897],
-    ["M6", 2.312, 87.297], ["M6", 13.112, 87.297], ["M6", 23.912, 87.297], ["M6", 34.712, 87.297], ["M6", 45.512, 87.297], ["M6", 56.312, 87.297], ["M6", 67.112, 87.297], ["M6", 77.912, 87.297], ["M6", 88.712, 87.297], ["M6", 99.512, 87.297], ["M6", 110.312, 87.297], ["M6", 121.112, 87.297], ["M6", 131.912, 87.297], ["M6", 142.712, 87.297], ["M6", 153.512, 87.297],
-    ["M6", 2.312, 92.697], ["M6", 13.112, 92.697], ["M6", 23.912, 92.697], ["M6", 34.712, 92.697], ["M6", 45.512, 92.697], ["M6", 56.312, 92.697], ["M6", 67.112, 92.697], ["M6", 77.912, 92.697], ["M6", 88.712, 92.697], ["M6", 99.512, 92.697], ["M6", 110.312, 92.697], ["M6", 121.112, 92.697], ["M6", 131.912, 92.697], ["M6", 142.712, 92.697], ["M6", 153.512, 92.697],
-    ["M6", 2.312, 98.097], ["M6", 13.112, 98.097], ["M6", 23.912, 98.097], ["M6", 34.712, 98.097], ["M6", 45.512, 98.097], ["M6", 56.312, 98.097], ["M6", 67.112, 98.097], ["M6", 77.912, 98.097], ["M6", 88.712, 98.097], ["M6", 99.512, 98.097], ["M6", 110.312, 98.097], ["M6", 121.112, 98.097], ["M6", 131.912, 98.097], ["M6", 142.712, 98.097], ["M6", 153.512, 98.097],
+    ["M6", 3.176, 0.897], ["M6", 13.976, 0.897], ["M6", 24.776, 0.897], ["M6", 35.576, 0.897], ["M6", 46.376, 0.897], ["M6", 57.176, 0.897],
+    ["M6", 67.976, 0.897], ["M6", 78.776, 0.897], ["M6", 89.576, 0.897], ["M6", 100.376, 0.897], ["M6", 111.176, 0.897], ["M6", 121.976, 0.897],
+    ["M6", 132.776, 0.897], ["M6", 143.576, 0.897], ["M6", 154.376, 0.897], ["M6", 3.176, 6.297], ["M6", 13.976, 6.297], ["M6", 24.776, 6.297],
+    ["M6", 35.576, 6.297], ["M6", 46.376, 6.297], ["M6", 57.176, 6.297], ["M6", 67.976, 6.297], ["M6", 78.776, 6.297], ["M6", 89.576, 6.297],
+    ["M6", 100.376, 6.297], ["M6", 111.176, 6.297], ["M6", 121.976, 6.297], ["M6", 132.776, 6.297], ["M6", 143.576, 6.297], ["M6", 154.376, 6.297],
+    ["M6", 3.176, 11.697], ["M6", 13.976, 11.697], ["M6", 24.776, 11.697], ["M6", 35.576, 11.697], ["M6", 46.376, 11.697], ["M6", 57.176, 11.697],
+    ["M6", 67.976, 11.697], ["M6", 78.776, 11.697], ["M6", 89.576, 11.697], ["M6", 100.376, 11.697], ["M6", 111.176, 11.697], ["M6", 121.976, 11.697],
+    ["M6", 132.776, 11.697], ["M6", 143.576, 11.697], ["M6", 154.376, 11.697], ["M6", 3.176, 17.097], ["M6", 13.976, 17.097], ["M6", 24.776, 17.097],
+    ["M6", 35.576, 17.097], ["M6", 46.376, 17.097], ["M6", 57.176, 17.097], ["M6", 67.976, 17.097], ["M6", 78.776, 17.097], ["M6", 89.576, 17.097],
+    ["M6", 100.376, 17.097], ["M6", 111.176, 17.097], ["M6", 121.976, 17.097], ["M6", 132.776, 17.097], ["M6", 143.576, 17.097], ["M6", 154.376, 17.097],
+    ["M6", 3.176, 22.497], ["M6", 13.976, 22.497], ["M6", 24.776, 22.497], ["M6", 35.576, 22.497], ["M6", 46.376, 22.497], ["M6", 57.176, 22.497],
+    ["M6", 67.976, 22.497], ["M6", 78.776, 22.497], ["M6", 89.576, 22.497], ["M6", 100.376, 22.497], ["M6", 111.176, 22.497], ["M6", 121.976, 22.497],
+    ["M6", 132.776, 22.497], ["M6", 143.576, 22.497], ["M6", 154.376, 22.497], ["M6", 3.176, 27.897], ["M6", 13.976, 27.897], ["M6", 24.776, 27.897],
+    ["M6", 35.576, 27.897], ["M6", 46.376, 27.897], ["M6", 57.176, 27.897], ["M6", 67.976, 27.897], ["M6", 78.776, 27.897], ["M6", 89.576, 27.897],
+    ["M6", 100.376, 27.897], ["M6", 111.176, 27.897], ["M6", 121.976, 27.897], ["M6", 132.776, 27.897], ["M6", 143.576, 27.897], ["M6", 154.376, 27.897],
+    ["M6", 3.176, 33.297], ["M6", 13.976, 33.297], ["M6", 24.776, 33.297], ["M6", 35.576, 33.297], ["M6", 46.376, 33.297], ["M6", 57.176, 33.297],
+    ["M6", 67.976, 33.297], ["M6", 78.776, 33.297], ["M6", 89.576, 33.297], ["M6", 100.376, 33.297], ["M6", 111.176, 33.297], ["M6", 121.976, 33.297],
+    ["M6", 132.776, 33.297], ["M6", 143.576, 33.297], ["M6", 154.376, 33.297], ["M6", 3.176, 38.697], ["M6", 13.976, 38.697], ["M6", 24.776, 38.697],
+    ["M6", 35.576, 38.697], ["M6", 46.376, 38.697], ["M6", 57.176, 38.697], ["M6", 67.976, 38.697], ["M6", 78.776, 38.697], ["M6", 89.576, 38.697],
+    ["M6", 100.376, 38.697], ["M6", 111.176, 38.697], ["M6", 121.976, 38.697], ["M6", 132.776, 38.697], ["M6", 143.576, 38.697], ["M6", 154.376, 38.697],
+    ["M6", 3.176, 44.097], ["M6", 13.976, 44.097], ["M6", 24.776, 44.097], ["M6", 35.576, 44.097], ["M6", 46.376, 44.097], ["M6", 57.176, 44.097],
+    ["M6", 67.976, 44.097], ["M6", 78.776, 44.097], ["M6", 89.576, 44.097], ["M6", 100.376, 44.097], ["M6", 111.176, 44.097], ["M6", 121.976, 44.097],
+    ["M6", 132.776, 44.097], ["M6", 143.576, 44.097], ["M6", 154.376, 44.097], ["M6", 3.176, 49.497], ["M6", 13.976, 49.497], ["M6", 24.776, 49.497],
+    ["M6", 35.576, 49.497], ["M6", 46.376, 49.497], ["M6", 57.176, 49.497], ["M6", 67.976, 49.497], ["M6", 78.776, 49.497], ["M6", 89.576, 49.497],
+    ["M6", 100.376, 49.497], ["M6", 111.176, 49.497], ["M6", 121.976, 49.497], ["M6", 132.776, 49.497], ["M6", 143.576, 49.497], ["M6", 154.376, 49.497],
+    ["M6", 3.176, 54.897], ["M6", 13.976, 54.897], ["M6", 24.776, 54.897], ["M6", 35.576, 54.897], ["M6", 46.376, 54.897], ["M6", 57.176, 54.897],
+    ["M6", 67.976, 54.897], ["M6", 78.776, 54.897], ["M6", 89.576, 54.897], ["M6", 100.376, 54.897], ["M6", 111.176, 54.897], ["M6", 121.976, 54.897],
+    ["M6", 132.776, 54.897], ["M6", 143.576, 54.897], ["M6", 154.376, 54.897], ["M6", 3.176, 60.297], ["M6", 13.976, 60.297], ["M6", 24.776, 60.297],
+    ["M6", 35.576, 60.297], ["M6", 46.376, 60.297], ["M6", 57.176, 60.297], ["M6", 67.976, 60.297], ["M6", 78.776, 60.297], ["M6", 89.576, 60.297],
+    ["M6", 100.376, 60.297], ["M6", 111.176, 60.297], ["M6", 121.976, 60.297], ["M6", 132.776, 60.297], ["M6", 143.576, 60.297], ["M6", 154.376, 60.297],
+    ["M6", 3.176, 65.697], ["M6", 13.976, 65.697], ["M6", 24.776, 65.697], ["M6", 35.576, 65.697], ["M6", 46.376, 65.697], ["M6", 57.176, 65.697],
+    ["M6", 67.976, 65.697], ["M6", 78.776, 65.697], ["M6", 89.576, 65.697], ["M6", 100.376, 65.697], ["M6", 111.176, 65.697], ["M6", 121.976, 65.697],
+    ["M6", 132.776, 65.697], ["M6", 143.576, 65.697], ["M6", 154.376, 65.697], ["M6", 3.176, 71.097], ["M6", 13.976, 71.097], ["M6", 24.776, 71.097],
+    ["M6", 35.576, 71.097], ["M6", 46.376, 71.097], ["M6", 57.176, 71.097], ["M6", 67.976, 71.097], ["M6", 78.776, 71.097], ["M6", 89.576, 71.097],
+    ["M6", 100.376, 71.097], ["M6", 111.176, 71.097], ["M6", 121.976, 71.097], ["M6", 132.776, 71.097], ["M6", 143.576, 71.097], ["M6", 154.376, 71.097],
+    ["M6", 3.176, 76.497], ["M6", 13.976, 76.497], ["M6", 24.776, 76.497], ["M6", 35.576, 76.497], ["M6", 46.376, 76.497], ["M6", 57.176, 76.497],
+    ["M6", 67.976, 76.497], ["M6", 78.776, 76.497], ["M6", 89.576, 76.497], ["M6", 100.376, 76.497], ["M6", 111.176, 76.497], ["M6", 121.976, 76.497],
+    ["M6", 132.776, 76.497], ["M6", 143.576, 76.497], ["M6", 154.376, 76.497], ["M6", 3.176, 81.897], ["M6", 13.976, 81.897], ["M6", 24.776, 81.897],
+    ["M6", 35.576, 81.897], ["M6", 46.376, 81.897], ["M6", 57.176, 81.897], ["M6", 67.976, 81.897], ["M6", 78.776, 81.897], ["M6", 89.576, 81.897],
+    ["M6", 100.376, 81.897], ["M6", 111.176, 81.897], ["M6", 121.976, 81.897], ["M6", 132.776, 81.897], ["M6", 143.576, 81.897], ["M6", 154.376, 81.897],
+    ["M6", 3.176, 87.297], ["M6", 13.976, 87.297], ["M6", 24.776, 87.297], ["M6", 35.576, 87.297], ["M6", 46.376, 87.297], ["M6", 57.176, 87.297],
+    ["M6", 67.976, 87.297], ["M6", 78.776, 87.297], ["M6", 89.576, 87.297], ["M6", 100.376, 87.297], ["M6", 111.176, 87.297], ["M6", 121.976, 87.297],
+    ["M6", 132.776, 87.297], ["M6", 143.576, 87.297], ["M6", 154.376, 87.297], ["M6", 3.176, 92.697], ["M6", 13.976, 92.697], ["M6", 24.776, 92.697],
+    ["M6", 35.576, 92.697], ["M6", 46.376, 92.697], ["M6", 57.176, 92.697], ["M6", 67.976, 92.697], ["M6", 78.776, 92.697], ["M6", 89.576, 92.697],
+    ["M6", 100.376, 92.697], ["M6", 111.176, 92.697], ["M6", 121.976, 92.697], ["M6", 132.776, 92.697], ["M6", 143.576, 92.697], ["M6", 154.376, 92.697],
+    ["M6", 3.176, 98.097], ["M6", 13.976, 98.097], ["M6", 24.776, 98.097], ["M6", 35.576, 98.097], ["M6", 46.376, 98.097], ["M6", 57.176, 98.097],
+    ["M6", 67.976, 98.097], ["M6", 78.776, 98.097], ["M6", 89.576, 98.097], ["M6", 100.376, 98.097], ["M6", 111.176, 98.097], ["M6", 121.976, 98.097],
+    ["M6", 132.776, 98.097], ["M6", 143.576, 98.097], ["M6", 154.376, 98.097], ["M6", 3.176, 103.497], ["M6", 13.976, 103.497], ["M6", 24.776, 103.497],
+    ["M6", 35.576, 103.497], ["M6", 46.376, 103.497], ["M6", 57.176, 103.497], ["M6", 67.976, 103.497], ["M6", 78.776, 103.497], ["M6", 89.576, 103.497],
+    ["M6", 100.376, 103.497], ["M6", 111.176, 103.497], ["M6", 121.976, 103.497], ["M6", 132.776, 103.497], ["M6", 143.576, 103.497], ["M6", 154.376, 103.497],
 ]
 sources.VSS = [
-    ["M6", 3.400, 0.513], ["M6", 14.200, 0.513], ["M6", 25.000, 0.513], ["M6", 35.800, 0.513], ["M6", 46.600, 0.513], ["M6", 57.400, 0.513], ["M6", 68.200, 0.513], ["M6", 79.000, 0.513], ["M6", 89.800, 0.513], ["M6", 100.600, 0.513], ["M6", 111.400, 0.513], ["M6", 122.200, 0.513], ["M6", 133.000, 0.513], ["M6", 143.800, 0.513], ["M6", 154.600, 0.513],
-    ["M6", 3.400, 5.913], ["M6", 14.200, 5.913], ["M6", 25.000, 5.913], ["M6", 35.800, 5.913], ["M6", 46.600, 5.913], ["M6", 57.400, 5.913], ["M6", 68.200, 5.913], ["M6", 79.000, 5.913], ["M6", 89.800, 5.913], ["M6", 100.600, 5.913], ["M6", 111.400, 5.913], ["M6", 122.200, 5.913], ["M6", 133.000, 5.913], ["M6", 143.800, 5.913], ["M6", 154.600, 5.913],
-    ["M6", 3.400, 11.313], ["M6", 14.200, 11.313], ["M6", 25.000, 11.313], ["M6", 35.800, 11.313], ["M6", 46.600, 11.313], ["M6", 57.400, 11.313], ["M6", 68.200, 11.313], ["M6", 79.000, 11.313], ["M6", 89.800, 11.313], ["M6", 100.600, 11.313], ["M6", 111.400, 11.313], ["M6", 122.200, 11.313], ["M6", 133.000, 11.313], ["M6", 143.800, 11.313], ["M6", 154.600, 11.313],
-    ["M6", 3.400, 16.713], ["M6", 14.200, 16.713], ["M6", 25.000, 16.713], ["M6", 35.800, 16.713], ["M6", 46.600, 16.713], ["M6", 57.400, 16.713], ["M6", 68.200, 16.713], ["M6", 79.000, 16.713], ["M6", 89.800, 16.713], ["M6", 100.600, 16.713], ["M6", 111.400, 16.713], ["M6", 122.200, 16.713], ["M6", 133.000, 16.713], ["M6", 143.800, 16.713], ["M6", 154.600, 16.713],
-    ["M6", 3.400, 22.113], ["M6", 14.200, 22.113], ["M6", 25.000, 22.113], ["M6", 35.800, 22.113], ["M6", 46.600, 22.113], ["M6", 57.400, 22.113], ["M6", 68.200, 22.113], ["M6", 79.000, 22.113], ["M6", 89.800, 22.113], ["M6", 100.600, 22.113], ["M6", 111.400, 22.113], ["M6", 122.200, 22.113], ["M6", 133.000, 22.113], ["M6", 143.800, 22.113], ["M6", 154.600, 22.113],
-    ["M6", 3.400, 27.513], ["M6", 14.200, 27.513], ["M6", 25.000, 27.513], ["M6", 35.800, 27.513], ["M6", 46.600, 27.513], ["M6", 57.400, 27.513], ["M6", 68.200, 27.513], ["M6", 79.000, 27.513], ["M6", 89.800, 27.513], ["M6", 100.600, 27.513], ["M6", 111.400, 27.513], ["M6", 122.200, 27.513], ["M6", 133.000, 27.513], ["M6", 143.800, 27.513], ["M6", 154.600, 27.513],
-    ["M6", 3.400, 32.913], ["M6", 14.200, 32.913], ["M6", 25.000, 32.913], ["M6", 35.800, 32.913], ["M6", 46.600, 32.913], ["M6", 57.400, 32.913], ["M6", 68.200, 32.913], ["M6", 79.000, 32.913], ["M6", 89.800, 32.913], ["M6", 100.600, 32.913], ["M6", 111.400, 32.913], ["M6", 122.200, 32.913], ["M6", 133.000, 32.913], ["M6", 143.800, 32.913], ["M6", 154.600, 32.913],
-    ["M6", 3.400, 38.313], ["M6", 14.200, 38.313], ["M6", 25.000, 38.313], ["M6", 35.800, 38.313], ["M6", 46.600, 38.313], ["M6", 57.400, 38.313], ["M6", 68.200, 38.313], ["M6", 79.000, 38.313], ["M6", 89.800, 38.313], ["M6", 100.600, 38.313], ["M6", 111.400, 38.313], ["M6", 122.200, 38.313], ["M6", 133.000, 38.313], ["M6", 143.800, 38.313], ["M6", 154.600, 38.313],
-    ["M6", 3.400, 43.713], ["M6", 14.200, 43.713], ["M6", 25.000, 43.713], ["M6", 35.800, 43.713], ["M6", 46.600, 43.713], ["M6", 57.400, 43.713], ["M6", 68.200, 43.713], ["M6", 79.000, 43.713], ["M6", 89.800, 43.713], ["M6", 100.600, 43.713], ["M6", 111.400, 43.713], ["M6", 122.200, 43.713], ["M6", 133.000, 43.713], ["M6", 143.800, 43.713], ["M6", 154.600, 43.713],
-    ["M6", 3.400, 49.113], ["M6", 14.200, 49.113], ["M6", 25.000, 49.113], ["M6", 35.800, 49.113], ["M6", 46.600, 49.113], ["M6", 57.400, 49.113], ["M6", 68.200, 49.113], ["M6", 79.000, 49.113], ["M6", 89.800, 49.113], ["M6", 100.600, 49.113], ["M6", 111.400, 49.113], ["M6", 122.200, 49.113], ["M6", 133.000, 49.113], ["M6", 143.800, 49.113], ["M6", 154.600, 49.113],
-    ["M6", 3.400, 54.513], ["M6", 14.200, 54.513], ["M6", 25.000, 54.513], ["M6", 35.800, 54.513], ["M6", 46.600, 54.513], ["M6", 57.400, 54.513], ["M6", 68.200, 54.513], ["M6", 79.000, 54.513], ["M6", 89.800, 54.513], ["M6", 100.600, 54.513], ["M6", 111.400, 54.513], ["M6", 122.200, 54.513], ["M6", 133.000, 54.513], ["M6", 143.800, 54.513], ["M6", 154.600, 54.513],
-    ["M6", 3.400, 59.913], ["M6", 14.200, 59.913], ["M6", 25.000, 59.913], ["M6", 35.800, 59.913], ["M6", 46.600, 59.913], ["M6", 57.400, 59.913], ["M6", 68.200, 59.913], ["M6", 79.000, 59.913], ["M6", 89.800, 59.913], ["M6", 100.600, 59.913], ["M6", 111.400, 59.913], ["M6", 122.200, 59.913], ["M6", 133.000, 59.913], ["M6", 143.800, 59.913], ["M6", 154.600, 59.913],
-    ["M6", 3.400, 65.313], ["M6", 14.200, 65.313], ["M6", 25.000, 65.313], ["M6", 35.800, 65.313], ["M6", 46.600, 65.313], ["M6", 57.400, 65.313], ["M6", 68.200, 65.313], ["M6", 79.000, 65.313], ["M6", 89.800, 65.313], ["M6", 100.600, 65.313], ["M6", 111.400, 65.313], ["M6", 122.200, 65.313], ["M6", 133.000, 65.313], ["M6", 143.800, 65.313], ["M6", 154.600, 65.313],
-    ["M6", 3.400, 70.713], ["M6", 14.200, 70.713], ["M6", 25.000, 70.713], ["M6", 35.800, 70.713], ["M6", 46.600, 70.713], ["M6", 57.400, 70.713], ["M6", 68.200, 70.713], ["M6", 79.000, 70.713], ["M6", 89.800, 70.713], ["M6", 100.600, 70.713], ["M6", 111.400, 70.713], ["M6", 122.200, 70.713], ["M6", 133.000, 70.713], ["M6", 143.800, 70.713], ["M6", 154.600, 70.713],
-    ["M6", 3.400, 76.113], ["M6", 14.200, 76.113], ["M6", 25.000, 76.113], ["M6", 35.800, 76.113], ["M6", 46.600, 76.113], ["M6", 57.400, 76.113], ["M6", 68.200, 76.113], ["M6", 79.000, 76.113], ["M6", 89.800, 76.113], ["M6", 100.600, 76.113], ["M6", 111.400, 76.113], ["M6", 122.200, 76.113], ["M6", 133.000, 76.113], ["M6", 143.800, 76.113], ["M6", 154.600, 76.113],
-    ["M6", 3.400, 81.513], ["M6", 14.200, 81.513], ["M6", 25.000, 81.513], ["M6", 35.800, 81.513], ["M6", 46.600, 81.513], ["M6", 57.400, 81.513], ["M6", 68.200, 81.513], ["M6", 79.000, 81.513], ["M6", 89.800, 81.513], ["M6", 100.600, 81.513], ["M6", 111.400, 81.513], ["M6", 122.200, 81.513], ["M6", 133.000, 81.513], ["M6", 143.800, 81.513], ["M6", 154.600, 81.513],
-    ["M6", 3.400, 86.913], ["M6", 14.200, 86.913], ["M6", 25.000, 86.913], ["M6", 35.800, 86.913], ["M6", 46.600, 86.913], ["M6", 57.400, 86.913], ["M6", 68.200, 86.913], ["M6", 79.000, 86.913], ["M6", 89.800, 86.913], ["M6", 100.600, 86.913], ["M6", 111.400, 86.913], ["M6", 122.200, 86.913], ["M6", 133.000, 86.913], ["M6", 143.800, 86.913], ["M6", 154.600, 86.913],
-    ["M6", 3.400, 92.313], ["M6", 14.200, 92.313], ["M6", 25.000, 92.313], ["M6", 35.800, 92.313], ["M6", 46.600, 92.313], ["M6", 57.400, 92.313], ["M6", 68.200, 92.313], ["M6", 79.000, 92.313], ["M6", 89.800, 92.313], ["M6", 100.600, 92.313], ["M6", 111.400, 92.313], ["M6", 122.200, 92.313], ["M6", 133.000, 92.313], ["M6", 143.800, 92.313], ["M6", 154.600, 92.313],
-    ["M6", 3.400, 97.713], ["M6", 14.200, 97.713], ["M6", 25.000, 97.713], ["M6", 35.800, 97.713], ["M6", 46.600, 97.713], ["M6", 57.400, 97.713], ["M6", 68.200, 97.713], ["M6", 79.000, 97.713], ["M6", 89.800, 97.713], ["M6", 100.600, 97.713], ["M6", 111.400, 97.713], ["M6", 122.200, 97.713], ["M6", 133.000, 97.713], ["M6", 143.800, 97.713], ["M6", 154.600, 97.713],
+    ["M6", 4.264, 0.513], ["M6", 15.064, 0.513], ["M6", 25.864, 0.513], ["M6", 36.664, 0.513], ["M6", 47.464, 0.513], ["M6", 58.264, 0.513],
+    ["M6", 69.064, 0.513], ["M6", 79.864, 0.513], ["M6", 90.664, 0.513], ["M6", 101.464, 0.513], ["M6", 112.264, 0.513], ["M6", 123.064, 0.513],
+    ["M6", 133.864, 0.513], ["M6", 144.664, 0.513], ["M6", 155.464, 0.513], ["M6", 4.264, 5.913], ["M6", 15.064, 5.913], ["M6", 25.864, 5.913],
+    ["M6", 36.664, 5.913], ["M6", 47.464, 5.913], ["M6", 58.264, 5.913], ["M6", 69.064, 5.913], ["M6", 79.864, 5.913], ["M6", 90.664, 5.913],
+    ["M6", 101.464, 5.913], ["M6", 112.264, 5.913], ["M6", 123.064, 5.913], ["M6", 133.864, 5.913], ["M6", 144.664, 5.913], ["M6", 155.464, 5.913],
+    ["M6", 4.264, 11.313], ["M6", 15.064, 11.313], ["M6", 25.864, 11.313], ["M6", 36.664, 11.313], ["M6", 47.464, 11.313], ["M6", 58.264, 11.313],
+    ["M6", 69.064, 11.313], ["M6", 79.864, 11.313], ["M6", 90.664, 11.313], ["M6", 101.464, 11.313], ["M6", 112.264, 11.313], ["M6", 123.064, 11.313],
+    ["M6", 133.864, 11.313], ["M6", 144.664, 11.313], ["M6", 155.464, 11.313], ["M6", 4.264, 16.713], ["M6", 15.064, 16.713], ["M6", 25.864, 16.713],
+    ["M6", 36.664, 16.713], ["M6", 47.464, 16.713], ["M6", 58.264, 16.713], ["M6", 69.064, 16.713], ["M6", 79.864, 16.713], ["M6", 90.664, 16.713],
+    ["M6", 101.464, 16.713], ["M6", 112.264, 16.713], ["M6", 123.064, 16.713], ["M6", 133.864, 16.713], ["M6", 144.664, 16.713], ["M6", 155.464, 16.713],
+    ["M6", 4.264, 22.113], ["M6", 15.064, 22.113], ["M6", 25.864, 22.113], ["M6", 36.664, 22.113], ["M6", 47.464, 22.113], ["M6", 58.264, 22.113],
+    ["M6", 69.064, 22.113], ["M6", 79.864, 22.113], ["M6", 90.664, 22.113], ["M6", 101.464, 22.113], ["M6", 112.264, 22.113], ["M6", 123.064, 22.113],
+    ["M6", 133.864, 22.113], ["M6", 144.664, 22.113], ["M6", 155.464, 22.113], ["M6", 4.264, 27.513], ["M6", 15.064, 27.513], ["M6", 25.864, 27.513],
+    ["M6", 36.664, 27.513], ["M6", 47.464, 27.513], ["M6", 58.264, 27.513], ["M6", 69.064, 27.513], ["M6", 79.864, 27.513], ["M6", 90.664, 27.513],
+    ["M6", 101.464, 27.513], ["M6", 112.264, 27.513], ["M6", 123.064, 27.513], ["M6", 133.864, 27.513], ["M6", 144.664, 27.513], ["M6", 155.464, 27.513],
+    ["M6", 4.264, 32.913], ["M6", 15.064, 32.913], ["M6", 25.864, 32.913], ["M6", 36.664, 32.913], ["M6", 47.464, 32.913], ["M6", 58.264, 32.913],
+    ["M6", 69.064, 32.913], ["M6", 79.864, 32.913], ["M6", 90.664, 32.913], ["M6", 101.464, 32.913], ["M6", 112.264, 32.913], ["M6", 123.064, 32.913],
+    ["M6", 133.864, 32.913], ["M6", 144.664, 32.913], ["M6", 155.464, 32.913], ["M6", 4.264, 38.313], ["M6", 15.064, 38.313], ["M6", 25.864, 38.313],
+    ["M6", 36.664, 38.313], ["M6", 47.464, 38.313], ["M6", 58.264, 38.313], ["M6", 69.064, 38.313], ["M6", 79.864, 38.313], ["M6", 90.664, 38.313],
+    ["M6", 101.464, 38.313], ["M6", 112.264, 38.313], ["M6", 123.064, 38.313], ["M6", 133.864, 38.313], ["M6", 144.664, 38.313], ["M6", 155.464, 38.313],
+    ["M6", 4.264, 43.713], ["M6", 15.064, 43.713], ["M6", 25.864, 43.713], ["M6", 36.664, 43.713], ["M6", 47.464, 43.713], ["M6", 58.264, 43.713],
+    ["M6", 69.064, 43.713], ["M6", 79.864, 43.713], ["M6", 90.664, 43.713], ["M6", 101.464, 43.713], ["M6", 112.264, 43.713], ["M6", 123.064, 43.713],
+    ["M6", 133.864, 43.713], ["M6", 144.664, 43.713], ["M6", 155.464, 43.713], ["M6", 4.264, 49.113], ["M6", 15.064, 49.113], ["M6", 25.864, 49.113],
+    ["M6", 36.664, 49.113], ["M6", 47.464, 49.113], ["M6", 58.264, 49.113], ["M6", 69.064, 49.113], ["M6", 79.864, 49.113], ["M6", 90.664, 49.113],
+    ["M6", 101.464, 49.113], ["M6", 112.264, 49.113], ["M6", 123.064, 49.113], ["M6", 133.864, 49.113], ["M6", 144.664, 49.113], ["M6", 155.464, 49.113],
+    ["M6", 4.264, 54.513], ["M6", 15.064, 54.513], ["M6", 25.864, 54.513], ["M6", 36.664, 54.513], ["M6", 47.464, 54.513], ["M6", 58.264, 54.513],
+    ["M6", 69.064, 54.513], ["M6", 79.864, 54.513], ["M6", 90.664, 54.513], ["M6", 101.464, 54.513], ["M6", 112.264, 54.513], ["M6", 123.064, 54.513],
+    ["M6", 133.864, 54.513], ["M6", 144.664, 54.513], ["M6", 155.464, 54.513], ["M6", 4.264, 59.913], ["M6", 15.064, 59.913], ["M6", 25.864, 59.913],
+    ["M6", 36.664, 59.913], ["M6", 47.464, 59.913], ["M6", 58.264, 59.913], ["M6", 69.064, 59.913], ["M6", 79.864, 59.913], ["M6", 90.664, 59.913],
+    ["M6", 101.464, 59.913], ["M6", 112.264, 59.913], ["M6", 123.064, 59.913], ["M6", 133.864, 59.913], ["M6", 144.664, 59.913], ["M6", 155.464, 59.913],
+    ["M6", 4.264, 65.313], ["M6", 15.064, 65.313], ["M6", 25.864, 65.313], ["M6", 36.664, 65.313], ["M6", 47.464, 65.313], ["M6", 58.264, 65.313],
+    ["M6", 69.064, 65.313], ["M6", 79.864, 65.313], ["M6", 90.664, 65.313], ["M6", 101.464, 65.313], ["M6", 112.264, 65.313], ["M6", 123.064, 65.313],
+    ["M6", 133.864, 65.313], ["M6", 144.664, 65.313], ["M6", 155.464, 65.313], ["M6", 4.264, 70.713], ["M6", 15.064, 70.713], ["M6", 25.864, 70.713],
+    ["M6", 36.664, 70.713], ["M6", 47.464, 70.713], ["M6", 58.264, 70.713], ["M6", 69.064, 70.713], ["M6", 79.864, 70.713], ["M6", 90.664, 70.713],
+    ["M6", 101.464, 70.713], ["M6", 112.264, 70.713], ["M6", 123.064, 70.713], ["M6", 133.864, 70.713], ["M6", 144.664, 70.713], ["M6", 155.464, 70.713],
+    ["M6", 4.264, 76.113], ["M6", 15.064, 76.113], ["M6", 25.864, 76.113], ["M6", 36.664, 76.113], ["M6", 47.464, 76.113], ["M6", 58.264, 76.113],
+    ["M6", 69.064, 76.113], ["M6", 79.864, 76.113], ["M6", 90.664, 76.113], ["M6", 101.464, 76.113], ["M6", 112.264, 76.113], ["M6", 123.064, 76.113],
+    ["M6", 133.864, 76.113], ["M6", 144.664, 76.113], ["M6", 155.464, 76.113], ["M6", 4.264, 81.513], ["M6", 15.064, 81.513], ["M6", 25.864, 81.513],
+    ["M6", 36.664, 81.513], ["M6", 47.464, 81.513], ["M6", 58.264, 81.513], ["M6", 69.064, 81.513], ["M6", 79.864, 81.513], ["M6", 90.664, 81.513],
+    ["M6", 101.464, 81.513], ["M6", 112.264, 81.513], ["M6", 123.064, 81.513], ["M6", 133.864, 81.513], ["M6", 144.664, 81.513], ["M6", 155.464, 81.513],
+    ["M6", 4.264, 86.913], ["M6", 15.064, 86.913], ["M6", 25.864, 86.913], ["M6", 36.664, 86.913], ["M6", 47.464, 86.913], ["M6", 58.264, 86.913],
+    ["M6", 69.064, 86.913], ["M6", 79.864, 86.913], ["M6", 90.664, 86.913], ["M6", 101.464, 86.913], ["M6", 112.264, 86.913], ["M6", 123.064, 86.913],
+    ["M6", 133.864, 86.913], ["M6", 144.664, 86.913], ["M6", 155.464, 86.913], ["M6", 4.264, 92.313], ["M6", 15.064, 92.313], ["M6", 25.864, 92.313],
+    ["M6", 36.664, 92.313], ["M6", 47.464, 92.313], ["M6", 58.264, 92.313], ["M6", 69.064, 92.313], ["M6", 79.864, 92.313], ["M6", 90.664, 92.313],
+    ["M6", 101.464, 92.313], ["M6", 112.264, 92.313], ["M6", 123.064, 92.313], ["M6", 133.864, 92.313], ["M6", 144.664, 92.313], ["M6", 155.464, 92.313],
+    ["M6", 4.264, 97.713], ["M6", 15.064, 97.713], ["M6", 25.864, 97.713], ["M6", 36.664, 97.713], ["M6", 47.464, 97.713], ["M6", 58.264, 97.713],
+    ["M6", 69.064, 97.713], ["M6", 79.864, 97.713], ["M6", 90.664, 97.713], ["M6", 101.464, 97.713], ["M6", 112.264, 97.713], ["M6", 123.064, 97.713],
+    ["M6", 133.864, 97.713], ["M6", 144.664, 97.713], ["M6", 155.464, 97.713], ["M6", 4.264, 103.113], ["M6", 15.064, 103.113], ["M6", 25.864, 103.113],
+    ["M6", 36.664, 103.113], ["M6", 47.464, 103.113], ["M6", 58.264, 103.113], ["M6", 69.064, 103.113], ["M6", 79.864, 103.113], ["M6", 90.664, 103.113],
+    ["M6", 101.464, 103.113], ["M6", 112.264, 103.113], ["M6", 123.064, 103.113], ["M6", 133.864, 103.113], ["M6", 144.664, 103.113], ["M6", 155.464, 103.113],
 ]
 
 # Modes
