@@ -1,16 +1,20 @@
 // ----------------------------------------------------------------------
 // scan_shift_tb.sv
-// Scan shift through every chain of a slice netlist
+// Scan shift through every chain of a level's netlist
 // ----------------------------------------------------------------------
 
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
+`ifdef SCAN_SHIFT_TOP
+    localparam int CHAINS    = 36;
+`else
     localparam int CHAINS    = 8;
+`endif
     localparam int PERIOD_NS = 10;
 
-    // Scan flops in the netlist, from +flops=N
+    // Scan flops under the level, slices included, from +flops=N
     int flops;
 
     logic              clk     = 1'b0;
@@ -21,6 +25,19 @@ module scan_shift_tb;
 
     // Functional inputs stay open: with scan_en high every scan flop takes
     // its scan input and every clock gate passes the clock.
+`ifdef SCAN_SHIFT_TOP
+    // Test mode selects scan_clk, with the functional clock held low as in
+    // the shift constraints
+    bpa_top dut (
+        .clk       (1'b0),
+        .scan_clk  (clk),
+        .test_mode (1'b1),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+`else
     bpa_slice dut (
         .clk      (clk),
         .rst_n    (rst_n),
@@ -28,6 +45,7 @@ module scan_shift_tb;
         .scan_in  (scan_in),
         .scan_out (scan_out)
     );
+`endif
 
     always #(PERIOD_NS / 2) clk = ~clk;
 
@@ -42,12 +60,15 @@ module scan_shift_tb;
     logic [CHAINS-1:0] parity;
     logic [CHAINS-1:0] pattern [];
     int                length  [CHAINS];
+    int                longest;
+    int                found;
     int                errors;
+    int                compared;
     int                total;
 
     initial begin
         if (!$value$plusargs("flops=%d", flops) || flops < CHAINS) begin
-            $fatal(1, "SCAN SHIFT FAIL: give the netlist's scan flop count as +flops=N");
+            $fatal(1, "SCAN SHIFT FAIL: give the level's scan flop count as +flops=N");
         end
 
         // Flush: zeros through the longest possible chain. Each flop has only
@@ -64,17 +85,32 @@ module scan_shift_tb;
         pattern[0] = '1;
         for (int t = 1; t < pattern.size(); t++) pattern[t] = CHAINS'($urandom);
         foreach (length[i]) length[i] = -1;
-        errors = 0;
+        longest  = 0;
+        found    = 0;
+        errors   = 0;
+        compared = 0;
         for (int t = 0; t < pattern.size(); t++) begin
             shift(pattern[t], seen);
             for (int i = 0; i < CHAINS; i++) begin
                 if (length[i] < 0) begin
-                    if (seen[i] !== parity[i]) length[i] = t;
-                end else if (seen[i] !== (pattern[t - length[i]][i] ^ parity[i])) begin
-                    if (errors < 10) $display("chain %0d: bit %0d out as %b", i, t - length[i], seen[i]);
-                    errors++;
+                    if (seen[i] !== parity[i]) begin
+                        length[i] = t;
+                        longest   = (t > longest) ? t : longest;
+                        found++;
+                    end
+                end else begin
+                    compared++;
+                    if (seen[i] !== (pattern[t - length[i]][i] ^ parity[i])) begin
+                        if (errors < 10) $display("chain %0d: bit %0d out as %b", i, t - length[i], seen[i]);
+                        errors++;
+                    end
                 end
             end
+
+            // Stop once every chain has compared twice the longest length in
+            // bits. The pattern is sized for all flops in one chain, which at
+            // the top is over twenty times the longest.
+            if (found == CHAINS && t >= 3 * longest) break;
         end
 
         // Every chain found, of the parity its length gives, and all of
@@ -97,7 +133,7 @@ module scan_shift_tb;
         end
 
         if (errors) $fatal(1, "SCAN SHIFT FAIL: %0d errors", errors);
-        $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d bits compared", CHAINS, total, pattern.size() * CHAINS);
+        $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d bits compared", CHAINS, total, compared);
         $finish;
     end
 
