@@ -102,6 +102,19 @@ flat-timing: $(FLAT_TABLES)
 	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --setup-limit $(FLAT_SETUP_LIMIT) $(FLAT_ARGS)
 
 # ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+# A pattern through all 36 chains of the top's netlist, each slice read
+# from the routed slice's netlist. SCAN_TOP_NETLIST names an earlier
+# stage's netlist (4_cts.v) while the top is not yet routed.
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+$(eval $(call scan_shift,bpa_top,$(SCAN_TOP_NETLIST),$(SLICE_DIR)/6_final.v))
+
+.PHONY: scan-shift-top
+scan-shift-top: $(TOP_DIR)/scan_shift/pass
+
+# ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
 
