@@ -133,8 +133,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 
 # Pins of a group go evenly from end to end of one stretch of an edge,
-# inside the die and touching the edge, each on a track of its layer. The notch edges are placed the same way, since forcing a pin to the
-# boundary looks only at the outline's bounding box. Pins keep clear of the
+# inside the die and touching the edge, each on a track of its layer. The
+# notch edges are placed the same way, since forcing a pin to the boundary
+# looks only at the outline's bounding box. Pins keep clear of the
 # power straps of their layer, which the grid draws to the die edge: a CHI
 # pin under an M7 strap could only be left sideways, and no layer runs
 # sideways below a slice.
@@ -213,7 +214,12 @@ proc spread_pins {ports layer edge x0 y0 x1 y1} {
             set distance [expr {$distance - ($to - $from)}]
             if {$distance <= 0} break
         }
+        # The nearest track may lie in a strap's clearance, so the pin keeps
+        # to the tracks inside its stretch.
+        set lowest  [expr {$origin + ceil(($from + $width / 2 - $origin) / $step - 1e-6) * $step}]
+        set highest [expr {$origin + floor(($to - $width / 2 - $origin) / $step + 1e-6) * $step}]
         set place [expr {$origin + round(($place - $origin) / $step) * $step}]
+        set place [expr {min(max($place, $lowest), $highest)}]
         set x [expr {$along_x ? $place : $x0}]
         set y [expr {$along_x ? $y0 : $place}]
         place_pin -pin_name $port -layer $layer -location [list [expr {$x + $dx}] [expr {$y + $dy}]] \
@@ -240,7 +246,7 @@ set rcy_top [expr {$corner_y + $margin + $notch_span * [llength $rcy_ports] / ([
 # The router takes the notch for an obstruction, and a pin end that abuts
 # it breaks the end-of-line rule, so pins on the notch edges stand back.
 set notch_x [expr {$corner_x - $notch_pin_inset}]
-set notch_y [expr {$corner_y + $notch_pin_inset}]
+set notch_y [expr {$corner_y - $notch_pin_inset}]
 spread_pins $rcy_ports $pin_layer_horizontal east $notch_x [expr {$corner_y + $margin}] $notch_x $rcy_top
 spread_pins $rxq_ports $pin_layer_horizontal east $notch_x [expr {$rcy_top + 1}] $notch_x [expr {$die_height - $margin}]
 
