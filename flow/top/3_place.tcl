@@ -34,6 +34,14 @@ set east_slice_x [expr {2 * ($slice_width + $channel)}]
 set band_cap [create_blockage -max_density $band_density -region [list \
     $east_slice_x $slice_height $die_width [expr {$die_height / 2}]]]
 
+# The channel under u_slice3 carries u_slice0's north pins east into the
+# band, and global routing overflowed where it opens into the band, with
+# 780 cells in its last 25 um, top flops and their buffers among them. The
+# channel keeps a low density too, which leaves it mainly to the buffers at
+# those pins.
+set channel_cap [create_blockage -max_density $channel_density -region [list \
+    0 $slice_height $slice_width [expr {$slice_height + $north_channel}]]]
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------
@@ -90,6 +98,7 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
 }
 global_placement -incremental -timing_driven -density $place_density
 odb::dbBlockage_destroy $band_cap
+odb::dbBlockage_destroy $channel_cap
 
 # ----------------------------------------------------------------------
 # Repair

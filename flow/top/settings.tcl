@@ -49,6 +49,7 @@ set pdn_cut_pitch_m8        0.114
 # Placement and repair, in the constraints' ps
 set place_density           0.60
 set band_density            15
+set channel_density         20
 set setup_margin            20
 set hold_margin             10
 
