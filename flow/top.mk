@@ -39,7 +39,7 @@ $(eval $(call layout_stage,bpa_top,5_route,flow/top/5_route.tcl,$(TOP_DIR)/4_cts
 $(eval $(call layout_stage,bpa_top,6_final,flow/top/6_final.tcl,$(TOP_DIR)/5_route.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
 $(TOP_DIR)/3_place.v $(TOP_DIR)/3_place.spef: $(TOP_DIR)/3_place.odb ;
 $(TOP_DIR)/4_cts.v $(TOP_DIR)/4_cts_slow.spef $(TOP_DIR)/4_cts_fast.spef: $(TOP_DIR)/4_cts.odb ;
-$(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb ;
+$(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.sdc: $(TOP_DIR)/6_final.odb ;
 
 # ----------------------------------------------------------------------
 # Early slice views
@@ -125,6 +125,55 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SLICE_
 	@$(PYTHON) flow/common/merge_gds.py --def $< --out $@ --allow-empty 'fake.*' $(GDS_VIEWS) \
 	    --lef $(SLICE_LEF) --gds $(SLICE_DIR)/6_final.gds \
 	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The abstract clipped to the outline, and a timing view of each corner
+# written in a session of its own from constraints without input drive
+TOP_VIEW_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef flow/top/views.tcl $(TOP_SETTINGS) \
+    $(FLOW_COMMON) $(SLICE_VIEWS) $(filter-out %/drive.sdc,$(wildcard constraints/bpa_top/*.sdc))
+
+$(TOP_DIR)/bpa_top_bloated.lef: $(TOP_VIEW_INPUTS)
+	@echo "abstract of bpa_top"
+	@VIEW=abstract $(call layout_script,bpa_top,flow/top/views.tcl,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/logs/view_abstract.log) \
+	 || { tail -20 $(TOP_DIR)/logs/view_abstract.log; rm -f $@; exit 1; }
+
+$(TOP_DIR)/bpa_top.lef: $(TOP_DIR)/bpa_top_bloated.lef scripts/clip_abstract.py
+	$(PYTHON) scripts/clip_abstract.py $< $@
+
+$(TOP_DIR)/bpa_top_%.lib: $(TOP_VIEW_INPUTS)
+	@echo "$* timing view of bpa_top"
+	@VIEW=$* $(call layout_script,bpa_top,flow/top/views.tcl,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/logs/view_$*.log) \
+	 || { tail -20 $(TOP_DIR)/logs/view_$*.log; rm -f $@; exit 1; }
+
+TOP_HANDOFF := $(TOP_DIR)/bpa_top.lef $(foreach corner,slow typical fast,$(TOP_DIR)/bpa_top_$(corner).lib) \
+    $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.sdc
+
+.PHONY: views-top
+views-top: $(TOP_HANDOFF)
+
+# ----------------------------------------------------------------------
+# Project checks of the routed top
+# ----------------------------------------------------------------------
+
+# The SLVT share of the top's own cells, and the floorplan targets
+# (channels, band, pins by edge, macro orientation, chains, layers) on
+# the final layout
+$(TOP_DIR)/reports/slvt_share.ok: $(TOP_DIR)/6_final.def scripts/slvt_share
+	@rm -f $@
+	@$(PYTHON) scripts/slvt_share --def $< | tee $(TOP_DIR)/reports/slvt_share.txt
+	@grep -q "^PASS" $(TOP_DIR)/reports/slvt_share.txt && touch $@
+
+$(TOP_DIR)/reports/floorplan_final.ok: $(TOP_DIR)/6_final.def $(SLICE_LEF) scripts/check_floorplan
+	@rm -f $@
+	@$(PYTHON) scripts/check_floorplan --level top --def $< --slice-lef $(SLICE_LEF) \
+	    | tee $(TOP_DIR)/reports/floorplan_final.txt
+	@grep -q " 0 failed" $(TOP_DIR)/reports/floorplan_final.txt && touch $@
+
+.PHONY: checks-top
+checks-top: $(TOP_DIR)/scan_shift/pass $(TOP_DIR)/reports/slvt_share.ok $(TOP_DIR)/reports/floorplan_final.ok
 
 # ----------------------------------------------------------------------
 # Picture and checks

@@ -17,6 +17,7 @@ set report_dir $::env(REPORT_DIR)
 # router's patches.
 save_stage
 write_timing_netlist $build/6_final
+write_sdc $build/6_final.sdc
 
 # ----------------------------------------------------------------------
 # Extraction and timing
