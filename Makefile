@@ -11,7 +11,7 @@ THREADS      ?= 8
 all: help
 
 help:
-	@echo "Targets: bench model synth place signoff views clean"
+	@echo "Targets: bench model synth place signoff clean"
 
 include tools/tools.mk
 -include tb/bench.mk
@@ -45,6 +45,36 @@ ci-flow: ci-slice
 ci-early: place-slice synth-top
 	signoff run signoff/bpa_slice.toml --early $(BUILD)/bpa_slice/3_place.def --out $(SIGNOFF_OUT)/early_bpa_slice
 	signoff run signoff/bpa_top.toml --early $(BUILD)/bpa_top/synth.v --out $(SIGNOFF_OUT)/early_bpa_top
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Both levels from synthesis to GDS and their hand-off views, then the
+# project's own checks and the sign-off command on each level. A failing
+# check does not stop the others, and make fails at the end if any did.
+SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-flat signoff-xcheck \
+    signoff-run-slice signoff-run-top
+
+.PHONY: signoff signoff-build $(SIGNOFF_JOBS)
+signoff: signoff-build
+	@failed=""; \
+	for job in $(SIGNOFF_JOBS); do \
+	    $(MAKE) --no-print-directory $$job || failed="$$failed $$job"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off: failed:$$failed"; exit 1; fi; \
+	echo "sign-off: every level and check passed"
+
+signoff-build:
+	$(MAKE) --no-print-directory views-slice
+	$(MAKE) --no-print-directory views-top
+
+signoff-checks-slice: ; $(MAKE) --no-print-directory checks-slice
+signoff-checks-top:   ; $(MAKE) --no-print-directory checks-top
+signoff-flat:         ; $(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final
+signoff-xcheck:       ; $(MAKE) --no-print-directory xcheck
+signoff-run-slice:    ; signoff run signoff/bpa_slice.toml -j $(SIGNOFF_CORES)
+signoff-run-top:      ; signoff run signoff/bpa_top.toml -j $(SIGNOFF_CORES)
 
 .PHONY: clean
 clean:
