@@ -226,8 +226,8 @@ Pop and push, same pool, same header cycle        Joined while the line is held:
 Two clients, same slice, same lane, same cycle    Round-robin between the requesters; order free
 Push from a client and from the recycle port      Round-robin among the five requesters; order free
 Pop on a line that the slice does not own         Parked, the line is acquired, then the pop completes
-Snoop of a line with parked operations            Parked operations complete first, then the snoop is answered
-Snoop of a line with a refill or spill in flight  The snoop waits for the refill or spill
+Snoop of a line with parked operations            Operations parked for the line complete first, then the snoop is answered
+Snoop of a line with a refill or spill in flight  The snoop waits for the refill, and a spill already decided reads the line first
 Snoop of a line with a writeback pending          Answered from the staging buffer (section 7.5)
 Host free into a line and a NIC pop or push       Ordered by the home node; every handle is kept (section 8)
 Configuration write and traffic to one pool       Applies to requests accepted after the write's response
@@ -557,9 +557,9 @@ The slice and the top keep these rules between them.
   writeback pending) with state 0 at once, with two exceptions. While a fill of
   the pool is being received or written, it answers after the fill, as held.
   While a writeback line of the pool that it has read is not yet fully sent, it
-  answers state 0 after the last beat. A held pool is answered after its parked
-  operations, any refill or spill in flight, and any line that the slice is
-  sending.
+  answers state 0 after the last beat. A held pool is answered after the
+  operations parked for its line, any refill of the pool in flight, and any
+  line that the slice is sending.
 - The slice starts no writeback while it holds a snoop. A writeback that it
   read before the snoop came stays offered until ``acq_ready``, and its four
   beats go before any snoop data.

@@ -230,9 +230,8 @@ of 1 and a snoop pending time of 11 each report a counterexample.
 - DMA refill requests, ``rcy_last``, configuration, disable and the WB state
   (the message model covers the writeback), pushes of handle 0, and the
   generation.
-- Order of responses. Tags are not modeled, so the rule of the specification
-  that a lane answers in acceptance order, parked operations included, is not
-  checked.
+- Order of responses. Tags are not modeled. The specification leaves the
+  order of a lane's responses free, so there is no order to check.
 - Push responses leave the slice without credits. The pop lane carries the
   credit rule, and the push lane uses the same one.
 - Fill and snoop beats. A fill is assembled and written in one cycle, and a
@@ -381,27 +380,73 @@ path first. With the retry both orders pass, and the push lane keeps it.
   it holds the line uniquely, so the generation protects no host swap. The
   message model keeps every handle without it.
 
-6. Differences from the specification text
-==========================================
+6. Differences from the specification and the RTL
+==================================================
 
-The specification's rules for refill, spill, ports and replay were written
-beside these models, and the following points differ from what the models
-hold. They must be brought into one text before the RTL.
+The specification's rules for the pipeline, refill, spill, ports and replay
+have been brought into one text with the RTL of the slice. Section 4 of the
+specification states what the RTL does, and states each rule once. Where the
+RTL and these models agreed, the rule is written as the models hold it. That
+is the case for a snoop of a pool whose fill is taken, which waits for the
+fill write (P1), and for a held pool at or above the high mark, which spills
+in the first cycle the spill path allows, with or without an operation of its
+own (P3). The message-level model holds no rule that differs from the RTL.
 
-==================================================== =====================================================================
-Specification                                        Models
-==================================================== =====================================================================
-Marks decided on the count at the start of a cycle   Marks decided on the count after the cycle's operation
-At most one refill or spill decided in a cycle       One refill and one spill of another pool may be decided together
-Refill takes its row from the spill register         Never happens with one refill in flight (section 5)
-A push at count 15 waits for the spill register      No push waits. P2 and P3 remove the cases, and a push at 15 with a free row is an error
-Snoop read ahead of a spill                          A push's joined spill ahead of a snoop read, which waits a cycle
-A pop in the spill cycle of its own pool waits       The pop shares the line read with the spill of its own pool
-One replay queue per lane                            One replay queue for both lanes
-Snoop of a pool whose fill is taken                  Not stated. The snoop waits for the fill write (P1)
-Fill of a line at or above the high mark             Not stated. The fill spills its top row (P2)
-==================================================== =====================================================================
+In the rules below the RTL differs from the pipeline model. The specification
+follows the RTL, and the model was left as it is. The table gives each
+difference.
 
-The push wait of the specification at count 15 is a stall that the plan does
-not list. The models do not check it. If it is kept instead of P2 and P3, its
-bound must be checked with the same variant runs.
+==== ============================================================ ============================================================
+Id   Specification and RTL                                        Pipeline model
+==== ============================================================ ============================================================
+D1   Refills and spills are decided in the issue stage, from the  Marks are decided on the count after the cycle's operation,
+     header before that cycle's operations, for any pool that     a refill only for a pool with an operation in the cycle,
+     meets the marks, the lowest local index first. A spill is    the pop lane's pool first. A spill is carried out in the
+     carried out in the next header cycle.                        cycle of its decision.
+D2   At most one refill or spill is decided in a cycle, a refill  A refill and a spill of another pool may be decided
+     first.                                                       together.
+D3   A refill does not wait for a spill of its pool. A spill that A refill waits for a spill of its pool, and the model
+     leaves 4 handles or fewer is followed by a refill that takes asserts that no refill wants the row in the spill register
+     the row from the spill register, and a pool that rests at a  (section 5).
+     count of 4 or 12 moves one row out and back every five
+     cycles.
+D4   A fill writes the whole line, whatever its count. A push at  A fill at or above the high mark spills its top row (P2),
+     count 15 that is not joined with a spill, while its chain    and a push at count 15 while a row is free is an error.
+     could take a row, is parked and replays until a spill makes
+     room.
+D5   A snoop or writeback read goes ahead of a spill, and no      A spill joined with a push goes ahead of a snoop read,
+     spill is decided in a cycle with a snoop or writeback        which waits a cycle.
+     request.
+D6   The pop lane holds its next operation in every cycle in      A pop shares the line read with a spill of its own pool,
+     which a spill is ready, whatever its pool, so it can lose    and a spill decided from the marks waits for the pop's
+     the read port for several cycles in a row.                   read.
+D7   Each lane has a replay queue of four entries. Entries        One replay queue of two entries serves both lanes, oldest
+     replay lowest entry first, and a new operation can pass      first, and no operation passes a parked one of its pool. A
+     parked ones of its pool. A pop that waits for a refill and   pop that waits for a refill waits in its lane.
+     a push that waits for room are parked, and a snoop does not
+     wait for them.
+==== ============================================================ ============================================================
+
+Each difference is an open item of the pipeline model. To check the RTL's
+rule, the model needs the change below. Until then, the bounds of section 5
+hold for the model and not for the RTL.
+
+==== ==========================================================================================================
+Id   The pipeline model needs
+==== ==========================================================================================================
+D1   An issue stage that decides refills and spills for every held pool from the header before the cycle's
+     operations, the lowest pool first, and carries a spill out in the next cycle. The pop wait bound must then
+     be measured again.
+D2   One refill or spill decided in a cycle, a refill first.
+D3   The path from the spill register to the refill register in place of the assertion. With D1 and this path,
+     a resting pool that moves a row out and back is neither a deadlock nor a lost handle to the model, so no
+     check reports it. Whether the RTL should keep this exchange, which costs the other pools of the slice
+     lane cycles, is open, and closing it needs a check that a resting pool stops moving rows.
+D4   FILL_SPILLS_HIGH_LINE set false, and the push wait in place of the assertion that no push finds the line
+     full while the chain could take a row. The bound on that wait must be found with variant runs, as for the
+     other bounds of section 3.3.
+D5   Spills decided only in a cycle without a snoop or writeback request.
+D6   The pop lane held in every cycle in which a spill is ready, and the port loss bound measured again.
+D7   A queue of four entries for each lane, replay by entry number, pops and pushes parked to wait, and the
+     snoop drain and response slot bounds measured again.
+==== ==========================================================================================================

@@ -153,7 +153,7 @@ Code  Name   Line held Meaning
 1     ACQ    no        Acquire requested, ReadUnique outstanding or fill in progress
 2     UC     yes       Held clean, count unchanged since the fill
 3     UD     yes       Held dirty, filled with UD_PD or count changed since the fill
-4     SNP    yes       Snoop taken, line not yet read for the answer
+4     SNP    yes       Line read for a snoop, answer not yet fully sent
 5     WB     no        Line copied to the staging buffer, writeback pending
 ===== ====== ========= ===========================================================
 
@@ -165,17 +165,20 @@ From   Event                                                            To
 I      The pool is enabled and has a parked operation                   ACQ
 ACQ    Fill written, with ``fill_dirty`` 0 or 1                         UC, UD
 UC     Header cycle that changes the count                              UD
-UC, UD Snoop taken                                                      SNP
-SNP    Line read for the answer                                         I
+UC, UD Header cycle of a snoop, in which the line is read               SNP
+SNP    Last beat of the snoop data sent                                 I
 UC, UD Pool disabled and line read for the writeback                    WB
 WB     ``fill_wbdone`` for the pool                                     I
 ====== ================================================================ ======
 
-A snoop of a pool in I or ACQ is answered at once as not held and changes
-nothing. A snoop of a pool in WB is answered as not held, after the last beat
-of its writeback line if that is still being sent (section 3.7). UD
-is answered as dirty data and UC as clean data. A line filled with UD_PD is
-therefore returned with Resp I_PD even when its count has not changed.
+A snoop of a pool in I, or in ACQ before the first beat of its fill has
+reached the slice, is answered at once as not held and changes nothing. A
+snoop that meets the fill of its pool waits for the fill write and is then
+served as a snoop of a held pool (section 4.6). A snoop of a pool in WB is
+answered as not held, after the last beat of its writeback line if that is
+still being sent (section 3.7). UD is answered as dirty data and UC as clean
+data. A line filled with UD_PD is therefore returned with Resp I_PD even when
+its count has not changed.
 
 3.6 Acquire and fill
 --------------------
@@ -232,32 +235,33 @@ Cycle  Stage                Work
 1      Top ingress          Port registers at the notch edge
 2      Crossbar             Round-robin arbitration for each slice and lane, wire to the slice
 3      Slice ingress        Two-entry input queue of each lane, ready from a register
-4      Issue (I)            Replay or new operation chosen, pool number decoded to a registered one-hot select
+4      Issue (I)            Replay or new operation chosen, side operation chosen, refill or spill decided, pool number decoded to a registered one-hot select
 5      Header (H)           Entry read, state and count checks, count and generation update, write enables, line SRAM address and data
 6      Memory (M)           Line SRAM read data (218 ps typical), 16-to-1 handle extract
 7      Slice egress (E)     Response written into its slot and sent to the top
 8      Response return      Response crossbar into the client's output register
 ====== ==================== ======================================================
 
-An uncontended pop is answered 8 cycles after its handshake, and at most 9
-are allowed (interface section 3.2). The issue cycle takes one of the plan's
-two spare cycles. It registers the decoded pool select, so that the header
-loop starts from a one-hot select rather than from a 6-bit decode (section
-13.2). The last spare cycle may be spent only on a register stage in a wire
-that placement shows to be too long, never on logic.
-A push follows the same path with the same latency. Line SRAM reads and writes
-take place at the edge that ends the header cycle.
+An uncontended pop is answered 8 cycles after its handshake, and at most 9 are
+allowed (interface section 3.2). The issue cycle takes one of the plan's two
+spare cycles. It registers the decoded pool select, so that the header loop
+starts from a one-hot select rather than from a 6-bit decode (section 13.2).
+The same cycle chooses the side operation of the next header cycle and decides
+refills and spills (sections 4.4 and 4.5). The last spare cycle may be spent
+only on a register stage in a wire that placement shows to be too long, never
+on logic. A push follows the same path with the same latency. Line SRAM reads
+and writes take place at the edge that ends the header cycle.
 
 The header stage is a loop of one cycle by architecture. Its read mux has one
 input per pool, its result fans out to all entries, and an operation on a pool
 can follow one on the same pool in the next cycle without a stall. At most one
-pop and one push enter the header stage in a cycle, from the lanes or from the
-replay queue.
+pop and one push enter the header stage in a cycle, each from its lane's
+ingress queue or replay queue.
 
 4.2 Header entry
 ----------------
 
-A header entry holds the fields below, 76 bits in flops.
+A header entry holds the fields below, 75 bits in flops.
 
 ================ ===== ==========================================================
 Field            Bits  Use
@@ -271,12 +275,14 @@ quota            8     Largest depth allowed, from the descriptor
 refill_mark      12    DMA refill below this total, from the descriptor
 enable           1     Pool enabled
 refill_pending   1     DMA refill request outstanding
-refill_flight    1     Refill from the backing stack in flight
-spill_flight     1     Spill in flight
+need             1     An operation is parked for the line, so an acquire is wanted
 ================ ===== ==========================================================
 
 The backing chains are linked through a link table of 256 entries of 8 bits,
-and the rows in no chain form the free list. Both are in flops.
+and the rows in no chain form the free list. Both are in flops. The refill and
+spill in flight are not kept in the entries. The slice has one refill register
+and one spill register, which hold the pool of the row that they carry
+(section 4.4).
 
 4.3 Pops and pushes
 -------------------
@@ -296,13 +302,15 @@ applies. The status codes are given in interface section 1.
    pushed handle, both are answered OK, and count, generation and line are
    unchanged, with no SRAM access.
 6. A pop finds a count above 0. It returns word count-1 and lowers the count
-   by one. At count 0 it waits for a refill if the chain holds a row or a
-   refill is in flight (section 4.4), and is otherwise answered EMPTY.
+   by one, unless it is joined with a refill (section 4.4). At count 0 it
+   waits for a refill in the replay queue if the chain holds a row or a refill
+   of the pool is in flight, and is otherwise answered EMPTY.
 7. A push finds a count below 15. It writes word count and raises the count by
-   one, unless it is joined with a spill (section 4.4). At count 15 it is
-   joined with a spill if one can be decided, it is answered FULL if the depth
-   has reached the quota or the free list is empty, and otherwise it waits
-   until the spill register is free.
+   one, unless it is joined with a refill or a spill (section 4.4). At count
+   15 it is stored only when it is joined with a spill of its pool. Otherwise
+   it is answered FULL if the depth has reached the quota or the free list is
+   empty, and waits for a spill in the replay queue if the chain could take a
+   row (section 4.6).
 
 4.4 Refill and spill
 --------------------
@@ -311,34 +319,44 @@ The backing stack of a slice holds 256 rows of eight handles, each row one
 64-bit word in each of the four backing SRAMs, 2,048 handles in all. Each
 pool chains its rows, newest first. A refill moves the head row of a pool into
 its line, and a spill moves eight handles into a new head row. Both are
-decided from two fixed marks on the count, the low mark 4 and the high mark
-12, as the header stands at the start of a header cycle.
+decided in the issue stage from two fixed marks on the count, the low mark 4
+and the high mark 12. The decision reads the header as it stands at the start
+of the cycle, before the operations in the header stage in that cycle take
+effect, so that it stays out of the header loop (section 13.2). Any pool that
+meets the conditions below is a candidate, with or without an operation of
+its own, and the candidate with the lowest local index is taken first.
 
-A refill of a pool is decided when its line is held, its count is 4 or less,
-its chain holds a row and no refill or spill of the pool is in flight. The
-slice has one refill register, so no refill is decided while another refill
-of the slice is in flight. A spill of a pool is decided when its line is held,
-its count is 12 or more, its depth is below the quota, the free list holds a
-row, no refill or spill of the pool is in flight and the spill register will
-be free when the row arrives. At most one refill or spill is decided in a
+A refill of a pool is decided when the pool is enabled and holds its line, its
+count is 4 or less, its chain holds a row, and no snoop of the pool is waiting
+or in the header stage. The slice has one refill register, so no refill is
+decided while another refill of the slice is in flight. No refill is decided
+in the cycle of the third beat of a fill either, so that a refill write never
+meets a fill write. A spill of a pool is decided when the pool is enabled and
+holds its line, its count is 12 or more, its depth is below the quota, the
+free list holds a row, no snoop or writeback of the pool is in the header
+stage and no refill of the pool is in flight. The slice has one spill
+register, so no spill is decided while another spill of the slice is in
+flight. A spill also takes the side slot of the next header cycle (section
+4.5), so it is not decided in a cycle with a refill write, a fill, a snoop
+request or a writeback request. At most one refill or spill is decided in a
 cycle, a refill first.
 
 The table below gives what happens at the edge that ends each cycle, where D
 and S are the deciding cycles and c is the count at the start of cycle D+2.
 
-====== ================================================== ==================================================
-Cycle  Refill                                             Spill
-====== ================================================== ==================================================
-D, S   Head row read from the backing SRAMs, or taken     Count lowered by eight, new head row taken from
-       from the spill register, head and depth updated    the free list, depth raised, top eight words read
-D+1    Row loaded into the refill register                Row loaded into the spill register
-D+2    Row written into words c to c+7 and count raised   Row written into the backing SRAMs unless a refill read takes the edge, otherwise at the first edge without one
-====== ================================================== ==================================================
+======== ================================================== ==================================================
+Cycle    Refill                                             Spill
+======== ================================================== ==================================================
+D, S     Head row read from the backing SRAMs               New head row taken from the free list
+D+1, S+1 Row loaded into the refill register, head and      Header cycle of the spill. Count lowered by eight,
+         depth updated, row returned to the free list       top eight words read, head and depth updated
+D+2, S+2 Header cycle of the refill. Row written into       Row loaded into the spill register
+         words c to c+7 and count raised by eight
+S+3                                                         Row written into the backing SRAMs unless a refill read takes the edge, otherwise at the next edge
+======== ================================================== ==================================================
 
-A refill is in flight during D+1 and D+2, and a spill during S+1. A row in the
-spill register already belongs to its pool's chain, and a refill that wants
-it takes it from the register at the edge that ends D. The register is then
-free, and no backing write is made.
+A refill is in flight during D+1 and D+2. A spill is in flight from S+1 until
+its row has been written into the backing SRAMs or taken by a refill.
 
 Pops and pushes on the pool go on during a refill. In cycle D+2 the refill
 write is joined with the operation on its pool. An unjoined pop takes the
@@ -346,16 +364,30 @@ row's top handle, the other seven go to words c to c+6 and the count becomes
 c+7. An unjoined push goes to word c+8 in the same masked write, and the count
 becomes c+9. Otherwise the count becomes c+8.
 
-A push on the pool in cycle S is joined with the spill. The row is then the
+A push on the pool in cycle S+1 is joined with the spill. The row is then the
 top seven stored words and the pushed handle, the push's own write is
 suppressed, and the count after the cycle is the count before it less seven.
-A pop in cycle S waits one cycle, because the spill read takes the read port
-(section 4.5).
+No pop meets a spill in the header stage, because the pop lane holds its next
+operation in every cycle in which a spill is ready to be decided (section
+4.5).
 
 A pop that finds the line empty while the chain holds a row, or while a refill
-of the pool is in flight, waits for the refill, held in the header stage or
-parked in the replay queue. It completes in the cycle of the refill write or
-when it replays after it.
+of the pool is in flight, is parked in the replay queue to wait for the refill
+(section 4.6). It replays until it finds a handle, or until it meets the
+refill write and is joined with it.
+
+A spill leaves at least 3 handles in the line, because a pop in the header
+stage in cycle S can lower the count once more after the decision. A spill
+that leaves 4 handles or fewer is followed by a refill of the same pool, whose
+head row is the row just spilled. If that refill is decided before the row has
+been written into the backing SRAMs, it takes the row from the spill register
+at the edge that ends D+1, and the spill register is free from that edge. The
+backing write made at the same edge is not used, because the refill returns
+the row to the free list. A pool that rests at a count of 4 with a row in its
+chain, or at 12 with room in its chain, therefore moves one row into the
+backing stack and back every five cycles until an operation changes its count.
+While it does, the lanes of the slice give way to its spills and refill writes
+(section 4.5).
 
 The marks follow from three conditions.
 
@@ -363,23 +395,25 @@ The marks follow from three conditions.
   pushes in D and D+1 raise it to at most 6, and the row and a push merged
   into its write then fill the line up to word 14. A low mark of 5 could
   overflow it.
-- A pop stream must not find the line empty while its refill is on the way.
-  The count is 4 at the start of D, and the pops of D and D+1 leave 2 when the
-  row arrives. The two spare handles cover two cycles by which the decision
-  can be delayed, by another refill of the slice or by a spill of the pool in
-  flight. A spill leaves at least 4 handles, the same margin.
-- A push stream must not find the line full while a spill is possible. The
-  spill is decided in the cycle after the push that reaches 12 and is joined
-  with the push of that cycle. The free words 12 to 14 take the pushes of up
-  to three cycles by which a refill write, a fill, a snoop or a writeback of
-  the slice can delay it (section 4.5).
+- A pop stream should not find the line empty while its refill is on the
+  way. The count is 4 at the start of D, and the pops of D and D+1 leave 2
+  when the row arrives. The two spare handles cover two cycles by which
+  another refill of the slice can delay the decision. A pop that finds the
+  line empty all the same waits in the replay queue.
+- A push stream should not find the line full while a spill is possible. The
+  spill is decided in the cycle after the push that reaches 12, and its header
+  cycle follows one cycle later, joined with the push of that cycle. The free
+  words 12 to 14 take the push of the deciding cycle and the pushes of up to
+  two more cycles by which a refill write, a fill, a snoop, a writeback or
+  another spill of the slice can delay the decision. A push that finds the
+  line full all the same waits in the replay queue (section 4.3).
 
 The low mark is the largest that meets the first condition, and the high mark
 is eight above it. A single pop stream then keeps the count between 2 and 9,
-with one refill every eight pops, and a single push stream keeps it between 5
-and 12, with one spill every eight pushes, so that neither stream starts the
+with one refill every eight pops, and a single push stream keeps it between 6
+and 13, with one spill every eight pushes, so that neither stream starts the
 other operation. A line given up to a snoop during either stream leaves the
-host at least three free words.
+host at least two free words.
 
 4.5 Memory ports
 ----------------
@@ -393,17 +427,26 @@ are listed below, highest priority first.
 Side operation           Line port  Waits for
 ======================== ========== ==============================================
 Refill write             Write      Never, it is written two cycles after its decision
-Fill write               Write      An edge without a refill write
+Fill write               Write      Never, because no refill is decided where the two would meet
 Snoop read               Read       A cycle with neither of the above
-Writeback read           Read       A cycle with none of the above
+Writeback read           Read       A cycle with none of the above, no snoop held and no refill of the pool in flight
 Spill                    Read       A cycle with none of the above, else it is not decided
 ======================== ========== ==============================================
 
-A side read takes the read port from the pop, and a side write takes the write
-port from the push. The displaced operation waits one cycle without changing
-the header, except that the operation on the refilled pool is joined with the
-refill write and a push on the spilled pool is joined with the spill. On the
-backing SRAMs a refill read goes ahead of a spill write.
+The side operation of each header cycle is chosen in the issue cycle before
+it, and the lanes give way to it there. A spill is ready when some pool meets
+the conditions of section 4.4 for a spill, apart from the side slot and a
+refill decided in the same cycle. The pop lane holds its next operation in a
+cycle in which a snoop or writeback read of another pool is chosen, and in
+every cycle in which a spill is ready, whatever its pool and whether or not
+the spill gets the side slot. The push lane holds its next operation in a
+cycle in which a refill or fill write of another pool is chosen. A held
+operation waits in its lane without changing the header, for as many cycles
+in a row as these conditions last. A pop or push on the pool of a snoop,
+writeback or fill in the same header cycle is parked (section 4.6), the
+operation on the refilled pool is joined with the refill write, and a push on
+the spilled pool is joined with the spill. On the backing SRAMs a refill read
+goes ahead of a spill write.
 
 The line SRAMs are addressed by local pool index, and these rules do not read
 and write the line of one pool at the same edge. A word written at one edge is
@@ -413,31 +456,53 @@ one word do not meet at an edge.
 4.6 Parking, replay and snoops
 ------------------------------
 
-An operation whose line is not held is parked in the replay queue of its lane,
-and the first one parked on a pool in I raises the acquire. A lane whose
-replay queue is full takes no new operation into the header stage, which
+Each lane has a replay queue of four entries. An operation whose line is not
+held is parked in the queue of its lane and marks its pool as needing the
+line, and a marked pool in I raises the acquire (section 3.6). A pop that
+waits for a refill and a push that waits for room at count 15 are parked in
+the same way, marked as waiting. A replayed operation that still cannot
+complete is parked again in its own entry. A lane takes a new operation from
+its ingress queue only while at least two entries of its replay queue are
+free, one for the operation in the header stage and one for the new one, which
 back-pressures the crossbar.
 
-After a fill, the parked operations of the pool replay in order, ahead of new
-operations of their lanes. A snoop of that line is not taken until they have
-replayed. A snoop takes effect after the operations of its own header cycle.
-It moves the pool to SNP, in which later operations on the pool are parked. It
-then waits for the operation of the pool in M and for any refill or spill of
-the pool in flight, reads the line at one edge, and sends its answer on
-``snp_rsp`` followed by the four beats of the snoop image in consecutive
-cycles. The pool is in I from the read onward, and a parked operation then
-raises a new acquire.
+An entry can replay from the second cycle after its pool's fill is written or
+its pool is disabled, and an entry that waits for a refill or for room can
+replay while its pool holds its line. Entries that can replay go ahead of new
+operations of their lane, one in a cycle and the lowest-numbered entry first.
+Entries therefore do not always replay in the order in which they were
+parked, and a new operation on a pool that reaches the header stage in the two
+cycles after the pool's fill write completes before the operations parked for
+that fill.
+
+A snoop of a held pool waits until no operation parked for its line is left in
+the queues, no refill of the pool is in flight and the slice is sending no
+other line. It then takes the side slot of the next header cycle (section 4.5).
+In that header cycle the line is read at one edge and the pool moves to SNP,
+and operations on the pool in that cycle and later are parked. The answer
+follows on ``snp_rsp``, then the four beats of the snoop image in consecutive
+cycles, and the pool moves to I after the last beat. A parked operation then
+raises a new acquire. A snoop does not wait for operations parked to wait for a
+refill or for room, which are parked again for the line when they replay. A
+spill of the pool decided before the snoop's header cycle has already read the
+line, so the snoop does not wait for its row to reach the backing stack.
+
+A snoop of a pool in ACQ whose fill beats have begun to reach the slice waits
+for the fill write, and is then served as a snoop of a held pool, after the
+operations parked for the fill have replayed. The top sends CompAck after the
+fourth fill beat, and the home node may snoop the line after it, so the slice
+treats a fill that it has begun to receive as held.
 
 4.7 Response queues and credits
 -------------------------------
 
 Each lane of a slice has a response queue, and a response leaves it only with
 a credit from the top. Responses of one lane leave the slice in the order in
-which slice ingress accepted the operations, parked operations included
-(interface section 3.1). A lane takes a new operation only while its queue
-can hold a response for every operation past ingress, so that no operation
-past ingress waits for a response slot and the pipeline does not stall on
-responses.
+which their operations leave the header stage, so a parked operation is
+answered after operations that were accepted after it (interface section
+3.1). A lane takes a new operation only while its queue can hold a response
+for every operation past ingress, so that no operation past ingress waits for
+a response slot and the pipeline does not stall on responses.
 
 4.8 Throughput figures
 ----------------------
@@ -490,9 +555,11 @@ and quota, and it is answered after the slice has answered. A ``DESC`` read
 comes from the descriptor table, and a ``POOLSTAT`` read is a configuration
 read of the header entry.
 
-A configuration operation takes one header cycle of its slice, during which
-both lanes stall. It applies to all operations that reach the header after
-it, which include all requests accepted after its response. Enabling a pool
+A configuration write sets the enable, refill mark and quota of the header
+entry at one edge, and a read takes the entry through the header's status
+port in a cycle in which the snoop responder does not use it. Neither stalls
+the lanes. A write applies to all operations that reach the header after it,
+which include all requests accepted after its response. Enabling a pool
 leaves its line state unchanged. Disabling a pool answers later and parked
 operations DISABLED, and a pool that holds its line offers its writeback
 (section 3.7). A pool disabled while it waits for its fill offers the writeback
@@ -764,9 +831,10 @@ Ports                        External (ns) A0 (ns) B0 (ns)
 - The header loop has 1.261 ns at A0 and 1.213 ns at B0. It is placed as one
   compact group between the two line SRAM groups, its read mux is a balanced
   tree, and its write enables are decoded from registered pool numbers where
-  the protocol allows. The side operation of a cycle (section 4.5) is chosen
-  from the header as it stands at the start of the cycle, so that its choice
-  stays out of the loop.
+  the protocol allows. The side operation of a header cycle and the refill
+  and spill decisions (sections 4.4 and 4.5) are made in the issue cycle
+  before it, from the header as it stands at the start of that cycle, so that
+  they stay out of the loop.
 - The line read arrives 218 ps after the edge at typical, 240 ps with the
   10% added. The handle extract and the snoop responder's capture therefore
   sit between the two groups.
@@ -816,9 +884,11 @@ Two models are checked by ``make model`` before the RTL. The message-level
 model covers one slice, the home node and two host cores for two lines, with
 host frees by compare-and-swap of an empty word, fill packing, and snoops that
 meet an outstanding ReadUnique or a pending writeback. The pipeline model
-covers the header and memory stages of one slice, cycle by cycle, with the
-tables and only the stalls and bypasses of section 4. Both check ownership,
-data, order and deadlock, and each counterexample becomes a testbench run.
+covers the header and memory stages of one slice, cycle by cycle, with its
+tables, stalls and bypasses. Section 4 states what the RTL does, and the rules
+in which the pipeline model still differs from it are listed in
+"Paulownia-BPA models", section 6. Both models check ownership, data, order
+and deadlock, and each counterexample becomes a testbench run.
 
 16. Status
 ==========
@@ -827,4 +897,5 @@ The sizes, areas, power densities and timing figures of sections 7, 11, 12 and
 13 are the plan's first estimates, and those that depend on the macro timing
 views rest on typical-only data. They hold until the synthesis, floorplan,
 power grid and timing runs recorded in runs/ replace them. The models of
-section 15 have not yet been run against this text.
+section 15 have been run, and section 4 has been brought into line with the
+RTL. The pipeline model does not yet hold all of its rules (section 15).
