@@ -284,20 +284,21 @@ P2   FILL_SPILLS_HIGH_LINE  A fill at or above the high mark spills its top row 
 P3   SPILL_RETRY            A line at or above the high mark spills in the first cycle the path is free
 ==== ====================== ==========================================================================
 
-The testbench runs below repeat each failing case at the ports.
+Each case is repeated at the ports by a directed sequence in the bench run
+named below, which prints ``CASE`` and the Id when the sequence has run.
 
-==== ==========================================================================================
-Id   Testbench run
-==== ==========================================================================================
-M1   Pop at count 2, disable the pool, snoop it from the home, check the words at and above count
-M2   Disable a pool and send two snoops before CompDBIDResp
-M3   Disable a pool, snoop it, then answer the WriteBackFull, check Resp I
-M4   Fill with CompData UD_PD, snoop with no traffic, check I_PD
-M5   Fill a line with a handle in word 1 only, snoop with no traffic, check I_PD
-P1   Snoop the pool in each cycle from fill_last to the fill write
-P2   Fill 15 handles while another pool spills, then push the filled pool
-P3   Push two pools to the high mark in turn, rest one, then push it again
-==== ==========================================================================================
+==== ===================================================================================================== =============
+Id   Directed sequence                                                                                     Run
+==== ===================================================================================================== =============
+M1   Pop at count 2, disable the pool with and without a snoop of its writeback, check words from count up disable_snoop
+M2   Disable a pool and snoop it twice before CompDBIDResp, check SnpResp I for the second                 disable_snoop
+M3   Free a handle into the line between the snoops of M2, check CopyBackWrData Resp I and memory          disable_snoop
+M4   Fill with CompData UD_PD, join a pop and a push on the fill, snoop, check UD and I_PD                 disable_snoop
+M5   Fill a line with a handle in word 1 only, join a pop and a push on it, snoop, check UC and Resp I     disable_snoop
+P1   Snoop 0 to 7 cycles after the CompAck of the fill, check the answer as held after the parked pop      disable_snoop
+P2   Fill eight pools with 15 handles while another spills, push each once, check no FULL and a spill      refill_spill
+P3   Push two pools to the high mark in turn, raise the quota of one at 15 while it rests, check its spill quota
+==== ===================================================================================================== =============
 
 M1. A slice pops a handle at count 2, leaving it in word 1 of the line SRAM,
 and disables the pool. Without masking, the staging copy holds the popped
