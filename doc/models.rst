@@ -391,7 +391,8 @@ RTL and these models agreed, the rule is written as the models hold it. That
 is the case for a snoop of a pool whose fill is taken, which waits for the
 fill write (P1), and for a held pool at or above the high mark, which spills
 in the first cycle the spill path allows, with or without an operation of its
-own (P3). The message-level model holds no rule that differs from the RTL.
+own (P3). The message-level model differs from the RTL in one rule, given
+in section 6.1 below.
 
 In the rules below the RTL differs from the pipeline model. The specification
 follows the RTL, and the model was left as it is. The table gives each
@@ -451,3 +452,17 @@ D6   The pop lane held in every cycle in which a spill is ready, and the port lo
 D7   A queue of four entries for each lane, replay by entry number, pops and pushes parked to wait, and the
      snoop drain and response slot bounds measured again.
 ==== ==========================================================================================================
+
+6.1 Dirty state after a repacking fill
+--------------------------------------
+
+The message-level model adopted M5: a fill that moves a handle or changes
+word 15 puts the line in UD, so that a later snoop returns I_PD with the
+packed words. The specification (section 3.5) and the RTL take the dirty
+state from the Resp of CompData alone. A line granted UC and repacked by its
+fill is therefore answered with Resp I, and its data differs from memory. The
+directed case of M5 in test=disable_snoop checks the RTL's rule, under which
+the home keeps its own copy and the next fill packs it again, so no handle is
+lost or given twice in that run. Either the RTL takes the model's rule or the
+model is run again with the RTL's rule, and the choice is open.
+
