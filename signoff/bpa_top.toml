@@ -207,3 +207,44 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own scan flops are swapped after the floorplan and stitched after the first global placement"
+
+# Reset
+# In the functional mode rst_n asserts the synchronizer at once and is
+# released through its two stages. The registers that take the
+# synchronizer's output see the assertion a cycle later through the
+# stages' clear, which is asynchronous at their data input; the release
+# reaches them only from the last stage.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage_first", "u_reset_sync.stage_last"]
+modes  = ["func"]
+reason = "reset synchronizer, asynchronous assertion and release through two stages"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["core_rst_n", "slice_rst_n"]
+modes  = ["func"]
+reason = "assertion through the synchronizer's clear, held for many cycles; release from its last stage only"
+
+# CHI fields the node never needs
+[[allow]]
+what   = "unread_input"
+names  = ["chi_rxsnp_flit[8]", "chi_rxsnp_flit[9]", "chi_rxsnp_flit[10]", "chi_rxsnp_flit[11]", "chi_rxsnp_flit[12]"]
+reason = "every snoop opcode is answered as SnpUnique, so the opcode is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["chi_rxrsp_flit[13]", "chi_rxrsp_flit[14]", "chi_rxrsp_flit[15]"]
+reason = "the only response received is CompDBIDResp, whose Resp field carries nothing for a WriteBackFull"
+
+[[allow]]
+what   = "unread_input"
+names  = ["chi_rxdat_flit[23]"]
+reason = "DataID is 0 or 2 for 256-bit data beats, so its low bit is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["chi_rxsactive"]
+reason = "the home node's activity hint is not needed, since the node keeps its own link up while it has work"
