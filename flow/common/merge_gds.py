@@ -62,9 +62,66 @@ def main():
         print("merge_gds: no layout for %s" % ", ".join(sorted(missing)))
         return 1
 
+    # The DEF reader places a mirrored block at its DEF point as if the block
+    # had no extent, so it lands beside its place. Each block copy is moved
+    # back onto the lower-left corner that the DEF gives it.
+    blocks = block_sizes(args.lef)
+    places = def_places(args.def_file, blocks, layout.dbu)
+    scale = 1 / layout.dbu
+    moved = 0
+    for inst in list(top.each_inst()):
+        name = inst.cell.name
+        if name not in blocks or name not in library:
+            continue
+        width, height = (round(value * scale) for value in blocks[name])
+        trans = inst.trans
+        shift = {"r0": (0, 0), "m90": (width, 0), "m0": (0, height), "r180": (width, height)}
+        key = str(trans).split()[0]
+        if key not in shift:
+            print("merge_gds: %s is placed with a rotation the DEF does not use" % name)
+            return 1
+        corner = (trans.disp.x - (width if key in ("m90", "r180") else 0),
+                  trans.disp.y - (height if key in ("m0", "r180") else 0))
+        if corner not in places[name]:
+            dx, dy = shift[key]
+            inst.transform(db.Trans(dx, dy))
+            moved += 1
+            corner = (trans.disp.x, trans.disp.y)
+        if corner not in places[name]:
+            print("merge_gds: a copy of %s at %s matches no DEF place" % (name, inst.bbox()))
+            return 1
+    if moved:
+        print("merge_gds: %d mirrored block copies moved onto their DEF places" % moved)
+
     layout.write(args.out)
     print("merge_gds: %s written, %d cells from the kit's layouts" % (args.out, replaced))
     return 0
+
+
+def block_sizes(paths):
+    """SIZE of every CLASS BLOCK macro of the LEF files, in um."""
+    sizes = {}
+    for path in paths:
+        with open(path) as lef:
+            text = lef.read()
+        for name, body in re.findall(r"MACRO (\S+)(.*?)END \1", text, re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if re.search(r"CLASS BLOCK", body) and size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def def_places(path, blocks, dbu):
+    """Lower-left corners of each block's copies in the DEF, in the
+    layout's database units."""
+    with open(path) as source:
+        text = source.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = {name: set() for name in blocks}
+    for master, x, y in re.findall(r"- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text):
+        if master in places:
+            places[master].add((round(int(x) / units / dbu), round(int(y) / units / dbu)))
+    return places
 
 
 if __name__ == "__main__":
