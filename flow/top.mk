@@ -5,6 +5,10 @@
 
 TOP_DIR := $(BUILD)/bpa_top
 
+# The placer and router give the same result only at the same thread count
+TOP_THREADS ?= 4
+$(TOP_DIR)/%: THREADS = $(TOP_THREADS)
+
 # The top reads the routed slice's own abstract and timing views, which
 # make builds first. SLICE_VIEWS_FROM=early starts the top on an abstract
 # and views of the placed slice (or of its netlist) instead.
