@@ -113,9 +113,24 @@ foreach {x0 y0 x1 y1} [list \
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows are cut only at macros, so slivers of row stay in the channels
+# between the slices' halos, and later took fillers with no tap. Rows that
+# lie within a channel's width go.
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach box $channels {
+        lassign $box x0 y0 x1 y1
+        if {[$row_box xMin] >= $x0 && [$row_box xMax] <= $x1} {
+            odb::dbRow_destroy $row
+            break
+        }
+    }
+}
+
 place_tapcells -master $tap_cell -distance $tap_distance
 
-# Rows across a channel are not cut where no macro lies, so their taps go
+# Rows that cross a channel keep their taps only outside it
 foreach inst [$block getInsts] {
     if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
@@ -238,21 +253,25 @@ spread_pins [get_ports chi_*] M7 south $chi_west 0 $chi_east 0
 
 # Recycle next to the inner corner, then the receive-queue clients, on the
 # notch's west edge
+# Both notch groups keep clear of the inner corner itself, where the wires
+# of the recycle and DMA pins met the band's own and global routing
+# overflowed (175% at the corner).
 set margin 2.0
+set corner_margin 8.0
 set rcy_ports [get_ports rcy_*]
 set rxq_ports [get_ports rxq_*]
-set notch_span [expr {$die_height - $corner_y - 2 * $margin}]
-set rcy_top [expr {$corner_y + $margin + $notch_span * [llength $rcy_ports] / ([llength $rcy_ports] + [llength $rxq_ports])}]
+set notch_span [expr {$die_height - $corner_y - $corner_margin - $margin}]
+set rcy_top [expr {$corner_y + $corner_margin + $notch_span * [llength $rcy_ports] / ([llength $rcy_ports] + [llength $rxq_ports])}]
 # The router takes the notch for an obstruction, and a pin end that abuts
 # it breaks the end-of-line rule, so pins on the notch edges stand back.
 set notch_x [expr {$corner_x - $notch_pin_inset}]
 set notch_y [expr {$corner_y - $notch_pin_inset}]
-spread_pins $rcy_ports $pin_layer_horizontal east $notch_x [expr {$corner_y + $margin}] $notch_x $rcy_top
+spread_pins $rcy_ports $pin_layer_horizontal east $notch_x [expr {$corner_y + $corner_margin}] $notch_x $rcy_top
 spread_pins $rxq_ports $pin_layer_horizontal east $notch_x [expr {$rcy_top + 1}] $notch_x [expr {$die_height - $margin}]
 
 # DMA on the notch's south edge next to the inner corner
-set dma_east [expr {$corner_x + $margin + 0.5 * [llength [get_ports dma_*]]}]
-spread_pins [get_ports dma_*] $pin_layer_vertical north [expr {$corner_x + $margin}] $notch_y $dma_east $notch_y
+set dma_east [expr {$corner_x + $corner_margin + 0.5 * [llength [get_ports dma_*]]}]
+spread_pins [get_ports dma_*] $pin_layer_vertical north [expr {$corner_x + $corner_margin}] $notch_y $dma_east $notch_y
 
 # Configuration on the west edge at the north strip
 set strip_south [expr {2 * $slice_height + $north_channel}]

@@ -29,10 +29,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # few once top logic spread over the band above u_slice2. Global placement
 # keeps the density low there, so that this part of the band holds mainly
 # the cells at u_slice2's pins. The limit is lifted before legalization,
-# which would take it for a blockage over the taps there.
-set east_slice_x [expr {2 * ($slice_width + $channel)}]
+# which would take it for a blockage over the taps there. The same band
+# overflowed west of the inner corner too (150% at x = 257 um), where it
+# meets the top region, so the limit starts band_cap_reach west of it.
 set band_cap [create_blockage -max_density $band_density -region [list \
-    $east_slice_x $slice_height $die_width [expr {$die_height / 2}]]]
+    [expr {$die_width / 2 - $band_cap_reach}] $slice_height $die_width [expr {$die_height / 2}]]]
 
 # The channel under u_slice3 carries u_slice0's north pins east into the
 # band, and global routing overflowed where it opens into the band, with
@@ -103,6 +104,8 @@ odb::dbBlockage_destroy $channel_cap
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
+
+buffer_ports
 
 estimate_parasitics -placement
 repair_design

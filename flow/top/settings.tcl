@@ -35,13 +35,13 @@ set pdn_m7_width            0.544
 set pdn_m7_spacing          0.544
 set pdn_m7_pitch            10.8
 set pdn_m7_offset           2.0
-set pdn_m8_width            1.6
-set pdn_m8_spacing          1.6
-set pdn_m8_pitch            21.6
+set pdn_m8_width            2.0
+set pdn_m8_spacing          1.0
+set pdn_m8_pitch            6.0
 set pdn_m8_offset           4.0
-set pdn_m9_width            1.6
-set pdn_m9_spacing          1.6
-set pdn_m9_pitch            21.6
+set pdn_m9_width            2.0
+set pdn_m9_spacing          1.0
+set pdn_m9_pitch            6.0
 set pdn_m9_offset           4.0
 set pdn_cut_pitch_m6        0.078
 set pdn_cut_pitch_m8        0.114
@@ -49,9 +49,12 @@ set pdn_cut_pitch_m8        0.114
 # Placement and repair, in the constraints' ps
 set place_density           0.60
 set band_density            15
+set band_cap_reach          30.0
 set channel_density         20
 set setup_margin            20
 set hold_margin             10
+set reset_delay_cell        HB4xp67_ASAP7_75t_R
+set reset_delay_stages      3
 
 # Clock tree in LVT, like the flops
 set cts_root_buffer         BUFx16f_ASAP7_75t_L
@@ -59,6 +62,7 @@ set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 set cts_cluster_size        24
 set cts_cluster_diameter    40
 set cts_max_skew            30
+set cts_max_slew            50
 
 # Early tree of the placed slice, for its timing views only
 set early_tree_root         $cts_root_buffer
