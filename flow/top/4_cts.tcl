@@ -42,13 +42,30 @@ clock_tree_synthesis \
     -buf_list                     $cts_buffers \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew                     $cts_max_skew
+    -max_skew                     $cts_max_skew \
+    -max_slew                     $cts_max_slew
 
 # ----------------------------------------------------------------------
 # SRAMs onto the register tree
 # ----------------------------------------------------------------------
 
+# Only flops on the same clock as the SRAM qualify: the nets that the
+# tree's buffers drive from the SRAM's old net, and no gated branch.
+set tree_masters [concat $cts_root_buffer $cts_buffers]
 foreach {sram old_net} $sram_clocks {
+    set tree_nets [list $old_net]
+    for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+        foreach iterm [[lindex $tree_nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $tree_masters} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend tree_nets [$output getNet]
+                }
+            }
+        }
+    }
+
     set box [$sram getBBox]
     set sram_x [$box xMin]
     set sram_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -56,12 +73,16 @@ foreach {sram old_net} $sram_clocks {
     set best 0
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm CLK] getNet] ni $tree_nets} continue
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
         if {$nearest eq "" || $distance < $best} {
             set nearest $inst
             set best $distance
         }
+    }
+    if {$nearest eq ""} {
+        error "clock tree: no flop shares the clock of [$sram getName]"
     }
     set leaf_net [[$nearest findITerm CLK] getNet]
     [$sram findITerm clk] connect $leaf_net
@@ -86,6 +107,39 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# In the test modes the tester drives rst_n against scan_clk, and its release
+# reached the synchronizer's reset pins 89 ps inside their removal window,
+# whose clock comes through the tree. The flow times rst_n as asynchronous
+# and cannot see it, so a chain of delay cells feeds those two pins alone.
+set block [ord::get_db_block]
+set reset_loads {}
+foreach inst [$block getInsts] {
+    set reset_pin [$inst findITerm RESETN]
+    if {[string match {u_reset_sync.stage_*} [$inst getName]] && $reset_pin ne "NULL"} {
+        lappend reset_loads $reset_pin
+    }
+}
+set reset_net [[lindex $reset_loads 0] getNet]
+lassign [[[lindex $reset_loads 0] getInst] getLocation] reset_x reset_y
+set delay_master [[ord::get_db] findMaster $reset_delay_cell]
+for {set stage 0} {$stage < $reset_delay_stages} {incr stage} {
+    set delay [odb::dbInst_create $block $delay_master reset_delay_$stage]
+    [$delay findITerm A] connect $reset_net
+    set reset_net [odb::dbNet_create $block reset_delay_net_$stage]
+    [$delay findITerm Y] connect $reset_net
+    $delay setLocation $reset_x $reset_y
+    $delay setPlacementStatus PLACED
+}
+foreach load $reset_loads {
+    $load disconnect
+    $load connect $reset_net
+}
+if {[llength $reset_loads] != 2} {
+    error "reset synchronizer: [llength $reset_loads] reset pins found, 2 expected"
+}
+puts "reset synchronizer: [llength $reset_loads] reset pins behind $reset_delay_stages x $reset_delay_cell"
+
 detailed_placement
 check_placement -verbose
 
