@@ -31,9 +31,9 @@ set pdn_m6_width            0.288
 set pdn_m6_spacing          0.096
 set pdn_m6_pitch            5.4
 set pdn_m6_offset           0.513
-set pdn_m7_width            0.544
-set pdn_m7_spacing          0.544
-set pdn_m7_pitch            10.8
+set pdn_m7_width            0.288
+set pdn_m7_spacing          0.288
+set pdn_m7_pitch            5.4
 set pdn_m7_offset           2.0
 set pdn_m8_width            2.0
 set pdn_m8_spacing          1.0
