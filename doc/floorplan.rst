@@ -24,19 +24,19 @@ area, not channels between slices.
 
 The slice flow sizes the slice from its own synthesis (section 2), and the top
 takes the slice frame from the slice's floorplan and fits the die around it.
-The outline below is the one in force, around the slice at 48 pools. It is
-redone whenever the slice frame changes, and frozen at RTL freeze.
+The outline below is the one in force, around the slice at 48 pools, and it
+was frozen with the RTL of revision A0.
 
 ========================= ================== =====================================
 Quantity                  Value (um)         Relation
 ========================= ================== =====================================
-Die W x H                 502.200 x 251.100  W = 2H, L area 94,577 um\ :sup:`2`
-Slice w x h               160.056 x 99.360   15,903 um\ :sup:`2`
-Channels c (south row)    11.016             3w + 2c = W, at most 12
-Channel under u_slice3    10.992             c less 24 nm, at most 12
-Band b                    26.190             H = 2h + 2b
-North strip               41.388             2b - c
-Inner corner              (251.100, 125.550) (W/2, H/2)
+Die W x H                 517.320 x 258.660  W = 2H, L area 100,357 um\ :sup:`2`
+Slice w x h               164.808 x 103.680  17,087 um\ :sup:`2`
+Channels c (south row)    11.448             3w + 2c = W, at most 12
+Channel under u_slice3    11.424             c less 24 nm, at most 12
+Band b                    25.650             H = 2h + 2b
+North strip               39.876             2b - c
+Inner corner              (258.660, 129.330) (W/2, H/2)
 ========================= ================== =====================================
 
 2. Derivation
@@ -53,13 +53,13 @@ Hold buffers on the SRAM inputs and the growth from scan to routing lie inside
 the remaining 47%.
 
 The slice flow takes the cell area of the synthesized slice, multiplies it by
-a growth factor of 1.17 for scan flops, the scan enable tree, repair buffers
-and sizing (measured from synthesis to placement on the first full-size
-slice), and sizes the slice for 53% of the remaining area. At 48 pools the
+a growth factor of 1.30 for scan flops, the scan enable tree, repair and hold
+buffers, the clock tree and sizing (measured from synthesis to routing in
+run S5), and sizes the slice for 53% of the remaining area. At 48 pools the
 slice has 5,127.8 um\ :sup:`2` of cells at synthesis, so the target is
-16,001 um\ :sup:`2`, and the frame on the grid below is
-160.056 x 99.360 um. The cells fill 45.7% of the free area at synthesis and
-53.5% with the growth factor.
+17,259 um\ :sup:`2`, and the frame on the grid below is
+164.808 x 103.680 um. The cells fill 41.3% of the free area at synthesis,
+49.2% placed and 53.1% routed (run S6).
 
 The top reads that frame from the slice's floorplan DEF, or from the slice's
 abstract when no floorplan exists, so the top's frame always equals the real
@@ -80,8 +80,8 @@ The slice flow solves this for h, and both levels move the result onto the
 grid below. With w and h fixed by the slice, the top chooses the die width W
 on its grid for which c is at most 12 um, lies on the M5 half pitch, and b is
 at least 24 um and as small as possible. For the slice at 48 pools,
-3w = 480.168 um, and the first W on the 1.08 um grid that gives a channel of
-at least 11 um is 502.200 um, so c = 11.016 um and b = 26.190 um.
+3w = 494.424 um, and the first W on the 1.08 um grid that gives a channel of
+at least 11 um is 517.320 um, so c = 11.448 um and b = 25.650 um.
 
 2.3 Grid
 --------
@@ -139,30 +139,35 @@ corner.
 3.2 Result
 ----------
 
-The table gives the count at b = 26.19 um with the power grid of section 6.
+The table gives the count at b = 25.65 um with the power grid of section 6.
 
 ========================= ======== ====================== ====== ===== ======
 Region                    Cut (um) Layers and tracks      Tracks Wires Share
 ========================= ======== ====================== ====== ===== ======
-Channel u_slice0/u_slice1 11.02    M3 305, M5 217, M7 154 676    308   45.6 %
-Channel u_slice1/u_slice2 11.02    M3 305, M5 217, M7 154 676    154   22.8 %
-Channel u_slice0/u_slice3 10.99    M2 244, M4 229, M6 151 624    360   57.7 %
-Band at the inner corner  26.19    M2 582, M4 545, M6 359 1486   926   62.3 %
-North strip               41.39    M2 920, M4 862, M6 566 2348   494   21.0 %
-CHI over u_slice1 (M7)    150.00   M7 2100                2100   746   35.5 %
+Channel u_slice0/u_slice1 11.45    M3 318, M5 226, M7 133 677    308   45.5 %
+Channel u_slice1/u_slice2 11.45    M3 318, M5 223, M7 142 683    154   22.5 %
+Channel u_slice0/u_slice3 11.42    M2 254, M4 238, M6 158 650    360   55.4 %
+Band at the inner corner  25.65    M2 570, M4 534, M6 360 1464   925   63.2 %
+North strip               39.88    M2 886, M4 830, M6 553 2269   494   21.8 %
+CHI over u_slice1 (M7)    150.00   M7 2063                2063   746   36.2 %
 ========================= ======== ====================== ====== ===== ======
 
 The band is the fullest region. With the slice frame fixed, b follows from
 the die width and cannot be raised alone, so the count is a check: a band over
 70% must be cured by a flatter slice (the slice flow's band term). At 48
-pools the band holds 926 wires on 1,486 tracks.
+pools the band holds 925 wires on 1,464 tracks.
 
 The count takes only the wires that the interfaces force through a region.
 Global routing showed that the top logic adds to them as it spreads: with
 top cells over the band above ``u_slice2``, 1,696 nets crossed the band east
 of ``u_slice1``, against 1,684 tracks. Placement therefore holds the band
 above ``u_slice2`` to 15% density, which leaves it mainly to the cells at
-``u_slice2``'s pins, and the route then closed without overflow. The band's load does not depend on
+``u_slice2``'s pins, and the route then closed without overflow. On the
+frozen outline the band also overflowed just west of the inner corner (up to
+179% in one global-routing pass), so the limit now starts 30 um west of the
+corner, and the recycle and DMA pins stand 8 um clear of it (run T5). The
+channel under ``u_slice3`` is held to 20% for the same reason at its mouth
+into the band (run T4). The band's load does not depend on
 the pin split, since the whole of ``u_slice2``'s interface crosses it. The
 split moves load between the two channels at ``u_slice0``: at 60% north the
 channel u_slice0/u_slice1 reaches 56%, and at 80% north the channel under
@@ -188,11 +193,11 @@ The macros are placed as follows. FN is written MY in the layout database.
 Instance                      Master           Origin (um)        Orientation
 ============================= ================ ================== ============
 u_slice0                      bpa_slice        (0, 0)             N
-u_slice1                      bpa_slice        (171.072, 0)       FN
-u_slice2                      bpa_slice        (342.144, 0)       FN
-u_slice3                      bpa_slice        (0, 110.352)       N
-u_stage_buf.u_ram.u_macro     fakeram7_64x256  (216.770, 126.672) N
-u_desc_table.u_ram.u_macro    fakeram_256x64   (233.300, 175.632) N
+u_slice1                      bpa_slice        (176.256, 0)       FN
+u_slice2                      bpa_slice        (352.512, 0)       FN
+u_slice3                      bpa_slice        (0, 115.104)       N
+u_stage_buf.u_ram.u_macro     fakeram7_64x256  (224.330, 130.416) N
+u_desc_table.u_ram.u_macro    fakeram_256x64   (240.860, 179.376) N
 ============================= ================ ================== ============
 
 The staging buffer sits on the band at the inner corner and the descriptor
@@ -203,7 +208,7 @@ so the ``rxq_`` and ``rcy_`` wires from the notch edge pass over them on M6.
 Every macro has a placement blockage over it and a 1.08 um halo around it, and
 the rows under it and its halo are cut, so no standard cell lands over a
 slice. The three plain channels between slices carry wires only and are
-blocked for placement too, with their taps removed. Left open, they drew
+blocked for placement too, with their taps and row slivers removed. Left open, they drew
 2,375 CHI cells toward the pins below ``u_slice1``, and 1,132 nets then had
 to cross the channel between ``u_slice1`` and ``u_slice2`` on 666 tracks. Rows under the notch stop one row short of the notch edge, because the
 power grid leaves out a rail that lies on that edge.
@@ -216,12 +221,12 @@ Each interface has its pins spread evenly along one stretch of its edge.
 =============================== =========== ====== ==========================================
 Ports                           Edge        Layer  Stretch (um)
 =============================== =========== ====== ==========================================
-``chi_*``                       South       M7     x 174.3 to 328.0, below ``u_slice1``
-``rcy_*``                       Notch west  M4     y 127.5 to 141.2, next to the inner corner
-``rxq_*``                       Notch west  M4     y 142.2 to 249.1
-``dma_*``                       Notch south M5     x 253.1 to 272.1, next to the inner corner
-``cfg_*``                       West        M4     y 211.7 to 249.1, at the north strip
-Clocks, reset, test and scan    North       M5     x 162.1 to 247.5, above the top region
+``chi_*``                       South       M7     x 182.7 to 334.7, below ``u_slice1``
+``rcy_*``                       Notch west  M4     y 137.4 to 150.7, next to the inner corner
+``rxq_*``                       Notch west  M4     y 151.8 to 256.6
+``dma_*``                       Notch south M5     x 266.7 to 285.6, next to the inner corner
+``cfg_*``                       West        M4     y 220.8 to 256.6, at the north strip
+Clocks, reset, test and scan    North       M5     x 166.9 to 256.6, above the top region
 =============================== =========== ====== ==========================================
 
 The CHI pins lie on M7 because their wires cross ``u_slice1`` on that layer
@@ -242,9 +247,9 @@ Layer  Width (um) Pitch (um) Direction Extent
 M1, M2 0.018      0.54       H         Rails of the top rows
 M5     0.12       5.4        V         Top area, stops at the slices
 M6     0.288      5.4        H         Top area, stops at the slices
-M7     0.544      10.8       V         Whole die, lands on the slices' M6 supply pins
-M8     1.6        21.6       H         Whole die
-M9     1.6        21.6       V         Whole die
+M7     0.288      5.4        V         Whole die, lands on the slices' M6 supply pins
+M8     2.0        6.0        H         Whole die
+M9     2.0        6.0        V         Whole die
 ====== ========== ========== ========= ===============================================
 
 The vias from M6 to M7 and from M8 to M9 are held to cut pitches of 0.078 um
@@ -254,9 +259,8 @@ above M6. The SRAMs' M4 supply pins meet the M5 straps.
 7. Status
 =========
 
-The outline rests on the slice at 48 pools. A change of the pool count
-changes the slice frame, and the outline, this document's figures and the top
-floorplan are then redone from the slice's new floorplan. The top is built
+The outline rests on the slice at 48 pools and is frozen with the RTL of
+revision A0. The top is built
 with the routed slice's own abstract and timing views. Before they exist,
 it makes its own from the placed slice, with an early clock tree, and the
 figures that depend on them are estimates.

@@ -745,8 +745,22 @@ Top region                W/2 - w by H/2   91.5 by 125.3
 ========================= ================ ============
 
 These are estimates. They are redone from the first synthesis and moved onto
-the placement grid in "Paulownia-BPA floorplan", section 2, and the outline is
-frozen at RTL freeze.
+the placement grid in "Paulownia-BPA floorplan", section 2.
+
+The outline was frozen with the RTL at revision A0. The frozen sizes are
+given below. The slice is sized so that its routed cells, clock tree and hold
+buffers included, fill 53% of the area that its macros leave.
+
+========================= ===================== ==========================
+Size                      Frozen value          Note
+========================= ===================== ==========================
+Die bounding box          517.320 x 258.660 um  L of 100,357 um²
+Slice                     164.808 x 103.680 um  17,087 um², 4,682 um² macros
+Channel between slices    11.448 um             11.424 um under ``u_slice3``
+Band height               25.650 um
+North strip height        39.876 um
+Slice utilization         53.1% routed          49.2% placed
+========================= ===================== ==========================
 
 11.3 Inside a slice
 -------------------
@@ -801,7 +815,11 @@ so that it sees the feed it has in the die. The top takes the larger share
 because it carries the current of all four slices across the die.
 
 The 12 macros of a slice alone draw 36 mW over 16,100 um², which is
-2.24 W/mm², and the M8 and M9 straps over the slices are sized for 2.5 W/mm².
+2.24 W/mm², and the M8 and M9 straps over the slices were first sized for
+2.5 W/mm². The routed slice draws 85 mW in the sustained workload, about
+5 W/mm², so the top's M8 and M9 straps are 2.0 um wide every 6.0 um, and its
+M7 straps stand every 5.4 um so that each slice is fed at twice as many
+points.
 
 13. Timing
 ==========
@@ -893,9 +911,17 @@ and deadlock, and each counterexample becomes a testbench run.
 16. Status
 ==========
 
-The sizes, areas, power densities and timing figures of sections 7, 11, 12 and
-13 are the plan's first estimates, and those that depend on the macro timing
-views rest on typical-only data. They hold until the synthesis, floorplan,
-power grid and timing runs recorded in runs/ replace them. The models of
-section 15 have been run, and section 4 has been brought into line with the
-RTL. The pipeline model does not yet hold all of its rules (section 15).
+The RTL and the outline of revision A0 are frozen at commit b44e211 of the
+RTL, with the sizes of section 11.2. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. Two
+findings stand open for such a decision. The message-level model puts a line
+repacked by its fill in UD, where section 3.5 and the RTL keep UC ("Paulownia-BPA
+models", section 6.1), and a pool resting at a count of 4 or 12 moves a row
+out and back every five cycles (section 4.4), which slows the other pools of
+its slice.
+
+The first estimates of sections 7, 11, 12 and 13 are replaced by the runs in
+runs/, and figures that rest on the typical-only macro views are estimates.
+The models of section 15 have been run, and section 4 has been brought into
+line with the RTL. The pipeline model does not yet hold all of its rules
+(section 15).
