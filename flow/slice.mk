@@ -125,7 +125,7 @@ checks-slice: $(SLICE_DIR)/scan_shift/pass $(SLICE_DIR)/reports/slvt_share.ok $(
 $(eval $(call layout_check,bpa_slice,check_place,flow/slice/check.tcl,$(SLICE_DIR)/3_place.odb))
 
 # The picture is drawn from the DEF, which any viewer reads.
-$(SLICE_DIR)/bpa_slice.png: $(SLICE_DIR)/3_place.def flow/slice/picture.tcl
+$(SLICE_DIR)/bpa_slice.png: $(SLICE_DIR)/6_final.def flow/slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    openroad -exit flow/slice/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
 

@@ -183,7 +183,7 @@ checks-top: $(TOP_DIR)/scan_shift/pass $(TOP_DIR)/reports/slvt_share.ok $(TOP_DI
 # Picture and checks
 # ----------------------------------------------------------------------
 
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
+$(TOP_DIR)/bpa_top.png: $(TOP_DIR)/6_final.def flow/top/picture.tcl $(SLICE_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SLICE_LEF=$(SLICE_LEF) \
 	  openroad -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
@@ -200,7 +200,7 @@ cts-top:       $(TOP_DIR)/4_cts.odb
 route-top:     $(TOP_DIR)/5_route.odb
 final-top:     $(TOP_DIR)/6_final.odb
 gds-top:       $(TOP_DIR)/6_final.gds
-picture-top:   $(TOP_DIR)/3_place.png
+picture-top:   $(TOP_DIR)/bpa_top.png
 
 # Before the chains are stitched, CHECK_ARGS=--no-scan skips the chain count
 check-top: $(TOP_DIR)/3_place.def

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # picture.tcl
-# Picture of a placed slice from its DEF
+# Picture of the slice from its DEF
 # ----------------------------------------------------------------------
 
 source flow/common/platform.tcl
@@ -12,7 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(PICTURE_DEF)
 
 # Cells, SRAMs and pins; the supply straps would hide the placement.
-save_image -resolution 0.1 \
+save_image -resolution 0.2 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
