@@ -9,8 +9,8 @@ Paulownia-BPA design review
 
 Two reviews of the plan before design work found the failing cases below,
 DR-1 to DR-14 in the first and SR-1 to SR-5 in the second. Each fix names its
-section of "Paulownia-BPA specification", and "planned" marks a covering run
-that does not exist yet.
+section of "Paulownia-BPA specification". The runs named in the last column
+are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ that does not exist yet.
        the pop or push of its cycle on the pool, a spill lowers the count in its
        deciding cycle, and a snoop waits for a refill or spill in flight (4.4,
        4.6).
-     - test=refill_spill, test=random, pipeline model (make model, planned)
+     - test=refill_spill, test=random, pipeline model (make model)
    * - DR-2
      - A pop that waited for its refill took 10 to 11 cycles, and a pop-only
        stream ran at 0.79 per cycle, which the joined pop and push figure could
@@ -76,7 +76,8 @@ that does not exist yet.
      - serious
      - Each group of four is two facing pairs stacked two high (56 um), and
        the backing SRAMs stand two high (84 um) (11.3).
-     - Floorplan check script
+     - Floorplan check script on the placed slice in CI and on the routed
+       slice (runs S5, S6)
    * - DR-7
      - About 820 wires of ``u_slice2`` and of the recycle and DMA ports had to
        run 87 um west through a 12 um channel with 770 horizontal tracks.
@@ -84,8 +85,8 @@ that does not exist yet.
      - Fill and snoop data move 128 bits a beat, the area under the notch is a
        band of the top of height b (from 24 um), the recycle port moves to the
        notch's west edge and the DMA port next to the inner corner (11).
-     - Track count held to 70% (floorplan check script), global-route overflow
-       in runs/ (planned)
+     - Track count held to 70% (floorplan check script), global routing with
+       no overflow and detailed routing with no violation (runs T4, T5)
    * - DR-8
      - Three slice pin corners and the CHI port met at one crossing below the
        top region, about 2,000 wires against 1,540 tracks.
@@ -94,8 +95,8 @@ that does not exist yet.
        the top through the north strip, the CHI pins lie below ``u_slice1``
        over at least 150 um with their registers in the band, and slice data
        beats are 128 bits (11.4).
-     - Track count (floorplan check script), global-route congestion in runs/
-       (planned)
+     - Track count (floorplan check script), global-route congestion at the
+       band and the inner corner (runs T4, T5)
    * - DR-9
      - Scaling a top-grid drop of 2.7% at 1.6 W/mm² to the 2.23 W/mm² that
        the slice SRAMs alone draw gave 3.8% from the bumps to the slice pins,
@@ -105,8 +106,9 @@ that does not exist yet.
        2.5 W/mm² over the slices, a slice is fed only where the top's M7
        straps land, and the budget is split 0.8% in the slice and 2.2% at the
        top (12).
-     - Signoff's ir check at both levels (planned), first grid run in runs/
-       (planned)
+     - Sign-off's ir check at both levels: slice 0.83% fed every 10.8 um
+       (run S6) and 0.67% fed every 5.4 um (run S7), top 5.05% on the first
+       grid (run T4) and 1.51% on the stronger grid (run T5)
    * - DR-10
      - A 16-bit generation wrapped after 85 us, so a host swap delayed past
        65,536 count changes could succeed on a stale line and hand out a buffer
@@ -127,7 +129,7 @@ that does not exist yet.
        synchronous reset.
      - lesser
      - Every clock gate's enable includes the asserted reset (8).
-     - Four-state reset simulation (planned)
+     - Four-state reset simulation (make xcheck), and test=reset_quiesced
    * - DR-13
      - One pool could take every backing row, and backing slots of 15 handles
        held 1,920 handles instead of 2,048.
@@ -143,8 +145,9 @@ that does not exist yet.
      - lesser
      - Budgets corrected (13.1), and hold buffers and growth counted within
        the 53% (11.3).
-     - Placed and routed timing at both clocks (planned), utilization in the
-       floorplan check script
+     - Placed and routed timing at 1.30 ns (runs S1 to S6, T2 to T5; the
+       1.25 ns clock waits for revision B0), utilization in the floorplan
+       check script (53.1% routed, run S6)
    * - SR-1
      - A host stored its handle into word count with a plain store before it
        swapped the control word. If the slice had pushed into that word in the
@@ -164,7 +167,7 @@ that does not exist yet.
        row is the top seven stored words and the pushed handle, the push's
        write is suppressed, and the count falls by seven (4.4).
      - test=refill_spill, test=workload (slice_pushes_per_cycle), pipeline
-       model (make model, planned)
+       model (make model)
    * - SR-3
      - A snoop that met an outstanding writeback was answered as not held, so
        the home node either lost the line or later wrote the stale writeback
@@ -182,7 +185,7 @@ that does not exist yet.
      - Refill reads go first, the spilled row waits in a register while
        further spills wait, and a refill of the row in the register is served
        from it (4.4).
-     - test=refill_spill, pipeline model (make model, planned)
+     - test=refill_spill, pipeline model (make model)
    * - SR-5
      - Nothing ended a DMA refill request, so a pool could stay empty with its
        one request outstanding for ever.

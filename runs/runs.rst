@@ -36,7 +36,16 @@ S4    bpa_slice  f5695f7     3_place      +119.5    0         -6.5        0 (tri
                                                                           GR)              7,037 um2
 S5    bpa_slice  7a34a03     sign-off     +106.9    0         +9.6 (FF)   4 edges    0     31,995        slice_signoff.rst
                                                                           over             (synthesis)
+S6    bpa_slice  b44e211     sign-off     +127.5    0         +9.9 (FF)   0          0     40,692 /      slice_resize.rst
+                                                                                           6,690 um2
 T3    bpa_top    efd11ce     5_route      -40.1     n/a       -93 (test)  0          113   n/a           top_route_first.rst
+T4    bpa_top    b44e211     sign-off     +64.5     0         +12.3 (FF), 0          0     n/a           top_signoff_first.rst
+                             (stopped)                        -88.6 test
+                                                              removal
+S7    bpa_slice  b44e211     sign-off     +127.4    0         +9.9 (FF)   0          0     40,692 /      signoff_a0.rst
+                             PASS                                                          6,690 um2
+T5    bpa_top    b44e211     sign-off     +70.4     0         +12.6 (FF)  0          0     42,639        signoff_a0.rst
+                             (no DRC)
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2
