@@ -77,8 +77,11 @@ LVS                             cells misplaced  wells
 The clock slew miss sits on one leaf along the notch edge, where the
 receive-queue input registers follow the long line of their pins; the tree's
 slew target is met in the tree builder's estimate but not after routing. A
-trial with a leaf diameter of 20 um instead of 40 um was built but not yet
-judged. The well failure has no cause yet: the slice's own GDS passes the
+trial with a leaf diameter of 20 um instead of 40 um, judged by the clocks
+check alone, still read 93.1 ps on 38 pins of another leaf
+(``u_xbar.g_slice_lane[2].u_pop_out``), so the leaf's length is not the
+cause. The worst leaf of T5 is a BUFx4 driving 20 flops; stronger leaf
+buffers or a repair of the clock nets after routing are the next trials. The well failure has no cause yet: the slice's own GDS passes the
 same check and the top's rows are filled. DRC of the T5 layout has not run.
 
 3. Flat timing
