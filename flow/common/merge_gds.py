@@ -67,29 +67,26 @@ def main():
     # back onto the lower-left corner that the DEF gives it.
     blocks = block_sizes(args.lef)
     places = def_places(args.def_file, blocks, layout.dbu)
-    scale = 1 / layout.dbu
     moved = 0
     for inst in list(top.each_inst()):
         name = inst.cell.name
         if name not in blocks or name not in library:
             continue
-        width, height = (round(value * scale) for value in blocks[name])
-        trans = inst.trans
-        shift = {"r0": (0, 0), "m90": (width, 0), "m0": (0, height), "r180": (width, height)}
-        key = str(trans).split()[0]
-        if key not in shift:
+        width, height = (round(value / layout.dbu) for value in blocks[name])
+        orient = str(inst.trans).split()[0]
+        extent = {"r0": (0, 0), "m90": (width, 0), "m0": (0, height), "r180": (width, height)}
+        if orient not in extent:
             print("merge_gds: %s is placed with a rotation the DEF does not use" % name)
             return 1
-        corner = (trans.disp.x - (width if key in ("m90", "r180") else 0),
-                  trans.disp.y - (height if key in ("m0", "r180") else 0))
-        if corner not in places[name]:
-            dx, dy = shift[key]
-            inst.transform(db.Trans(dx, dy))
-            moved += 1
-            corner = (trans.disp.x, trans.disp.y)
-        if corner not in places[name]:
+        dx, dy = extent[orient]
+        point = (inst.trans.disp.x, inst.trans.disp.y)
+        if (point[0] - dx, point[1] - dy) in places[name]:
+            continue
+        if point not in places[name]:
             print("merge_gds: a copy of %s at %s matches no DEF place" % (name, inst.bbox()))
             return 1
+        inst.transform(db.Trans(dx, dy))
+        moved += 1
     if moved:
         print("merge_gds: %d mirrored block copies moved onto their DEF places" % moved)
 

@@ -252,10 +252,9 @@ set chi_east [expr {$chi_west + $chi_pin_span + 2 * $strap_pair}]
 spread_pins [get_ports chi_*] M7 south $chi_west 0 $chi_east 0
 
 # Recycle next to the inner corner, then the receive-queue clients, on the
-# notch's west edge
-# Both notch groups keep clear of the inner corner itself, where the wires
-# of the recycle and DMA pins met the band's own and global routing
-# overflowed (175% at the corner).
+# notch's west edge. Both notch groups keep clear of the corner itself,
+# where the wires of the recycle and DMA pins met the band's own and global
+# routing overflowed (175% at the corner).
 set margin 2.0
 set corner_margin 8.0
 set rcy_ports [get_ports rcy_*]

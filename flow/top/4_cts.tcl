@@ -112,13 +112,15 @@ repair_timing -hold -hold_margin $hold_margin
 # reached the synchronizer's reset pins 89 ps inside their removal window,
 # whose clock comes through the tree. The flow times rst_n as asynchronous
 # and cannot see it, so a chain of delay cells feeds those two pins alone.
-set block [ord::get_db_block]
 set reset_loads {}
 foreach inst [$block getInsts] {
     set reset_pin [$inst findITerm RESETN]
     if {[string match {u_reset_sync.stage_*} [$inst getName]] && $reset_pin ne "NULL"} {
         lappend reset_loads $reset_pin
     }
+}
+if {[llength $reset_loads] != 2} {
+    error "reset synchronizer: [llength $reset_loads] reset pins found, 2 expected"
 }
 set reset_net [[lindex $reset_loads 0] getNet]
 lassign [[[lindex $reset_loads 0] getInst] getLocation] reset_x reset_y
@@ -134,9 +136,6 @@ for {set stage 0} {$stage < $reset_delay_stages} {incr stage} {
 foreach load $reset_loads {
     $load disconnect
     $load connect $reset_net
-}
-if {[llength $reset_loads] != 2} {
-    error "reset synchronizer: [llength $reset_loads] reset pins found, 2 expected"
 }
 puts "reset synchronizer: [llength $reset_loads] reset pins behind $reset_delay_stages x $reset_delay_cell"
 
