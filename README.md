@@ -44,10 +44,13 @@ not signed off.**
   resting at a count of 4 or 12 (doc/spec.rst, section 4.4).
 - Revision B0 has not been started.
 
-Targets against measured results are given below. S7 is the whole slice
-sign-off run; "T5 sign-off" is the top's sign-off run without DRC on the T5
-layout; flat timing is `make flat-timing FLAT_STAGE=6_final` on the T5 top and
-the S6 slice. Bench figures are from the S7 run's bench check.
+Targets against measured results are given below, all on RTL b44e211. S6 is
+the slice layout of flow commit 49a117b and S7 its whole sign-off run at
+commit 8a187b1; T5 is the top layout of flow commit d5b5fa6, and "T5
+sign-off" its sign-off run without DRC at that commit; flat timing is
+`make flat-timing FLAT_STAGE=6_final` on the T5 top and the S6 slice. Bench
+figures are from the S7 run's bench check. Closed items read "pass" or a
+figure within its limit; the rows marked open stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
