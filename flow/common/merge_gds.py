@@ -90,9 +90,57 @@ def main():
     if moved:
         print("merge_gds: %d mirrored block copies moved onto their DEF places" % moved)
 
+    # A block's tree comes in with its own copies of the kit's cells (and of
+    # the empty SRAM cells), which the copy renames NAME$1 since the top
+    # already has a NAME. Each such
+    # copy must equal the top's cell; the block's instances are then turned
+    # onto the top's cell and the copy is deleted, so that every kit cell
+    # has one definition under its own name.
+    kit_cells = set()
+    for path in args.gds:
+        source = db.Layout()
+        source.read(path)
+        names = {cell.name for cell in source.each_cell()}
+        if not names & set(blocks):
+            kit_cells |= names
+    shared = 0
+    for cell in list(layout.each_cell()):
+        match = re.fullmatch(r"(.+)\$\d+", cell.name)
+        if not match:
+            continue
+        empty_view = allowed_empty and allowed_empty.fullmatch(match.group(1))
+        if match.group(1) not in kit_cells and not empty_view:
+            continue
+        original = layout.cell(match.group(1))
+        if original is None:
+            continue
+        if not same_layout(layout, original, cell):
+            print("merge_gds: the block's %s differs from the kit's %s" % (cell.name, original.name))
+            return 1
+        for parent in list(cell.each_parent_inst()):
+            parent.child_inst().cell_index = original.cell_index()
+        if cell.parent_cells():
+            print("merge_gds: %s is still placed after the swap" % cell.name)
+            return 1
+        layout.delete_cell(cell.cell_index())
+        shared += 1
+    if shared:
+        print("merge_gds: %d block copies of kit cells replaced by the kit's cells" % shared)
+
     layout.write(args.out)
     print("merge_gds: %s written, %d cells from the kit's layouts" % (args.out, replaced))
     return 0
+
+
+def same_layout(layout, first, second):
+    """True when the two cells hold the same shapes on every layer and
+    the same child instances."""
+    for index in layout.layer_indexes():
+        one = db.Region(first.begin_shapes_rec(index))
+        other = db.Region(second.begin_shapes_rec(index))
+        if not (one ^ other).is_empty():
+            return False
+    return first.child_instances() == second.child_instances()
 
 
 def block_sizes(paths):
