@@ -49,9 +49,15 @@ clock_tree_synthesis \
 # SRAMs onto the register tree
 # ----------------------------------------------------------------------
 
-# Only flops on the same clock as the SRAM qualify: the nets that the
+# Each SRAM gets a leaf buffer of its own, a sibling of the leaf buffers
+# that clock its flops: it is driven from the same branch net as the
+# flops' leaf buffer nearest to the SRAM's clock pin, and stands beside
+# that pin. Hung on a flop's leaf net instead, the SRAM's pin and the
+# wire to it had slowed that leaf's edge to 94 ps at the typical corner.
+# Only the tree of the SRAM's own clock qualifies: the nets that the
 # tree's buffers drive from the SRAM's old net, and no gated branch.
 set tree_masters [concat $cts_root_buffer $cts_buffers]
+set sram_buffer_master [[ord::get_db] findMaster $cts_sram_buffer]
 foreach {sram old_net} $sram_clocks {
     set tree_nets [list $old_net]
     for {set index 0} {$index < [llength $tree_nets]} {incr index} {
@@ -66,27 +72,50 @@ foreach {sram old_net} $sram_clocks {
         }
     }
 
-    set box [$sram getBBox]
-    set sram_x [$box xMin]
-    set sram_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # The leaf buffers of that tree: tree buffers that drive a flop
+    set clock_pin [$sram findITerm clk]
+    set pin_box [$clock_pin getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set nearest ""
     set best 0
-    foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        if {[[$inst findITerm CLK] getNet] ni $tree_nets} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    foreach net $tree_nets {
+        set driver ""
+        set drives_flop 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] && [$master getName] in $tree_masters} {
+                set driver [$iterm getInst]
+            } elseif {[string match SDFH* [$master getName]]} {
+                set drives_flop 1
+            }
+        }
+        if {$driver eq "" || !$drives_flop} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $best} {
-            set nearest $inst
+            set nearest $driver
             set best $distance
         }
     }
     if {$nearest eq ""} {
-        error "clock tree: no flop shares the clock of [$sram getName]"
+        error "clock tree: no leaf buffer on the clock of [$sram getName]"
     }
-    set leaf_net [[$nearest findITerm CLK] getNet]
-    [$sram findITerm clk] connect $leaf_net
-    puts "clock tree: [$sram getName] clocked from [$leaf_net getName], beside [$nearest getName]"
+    set branch_net [[$nearest findITerm A] getNet]
+
+    set name [string map {. _} [$sram getName]]
+    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
+    set leaf_net [odb::dbNet_create $block clknet_sram_$name]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $leaf_net
+    $clock_pin connect $leaf_net
+    # Left of the pin, which is on the SRAM's west edge; detailed
+    # placement moves it onto a free site outside the halo.
+    set width [$sram_buffer_master getWidth]
+    $buffer setLocation [expr {$pin_x - $width - 2000}] [expr {$pin_y - $pin_y % 270}]
+    $buffer setPlacementStatus PLACED
+    puts "clock tree: [$sram getName] clocked by [$buffer getName] from [$branch_net getName], the branch of [$nearest getName]"
 }
 
 # ----------------------------------------------------------------------

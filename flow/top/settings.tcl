@@ -63,6 +63,8 @@ set cts_cluster_size        24
 set cts_cluster_diameter    40
 set cts_max_skew            30
 set cts_max_slew            50
+# Leaf buffer of each SRAM's clock pin, beside the pin
+set cts_sram_buffer         BUFx8_ASAP7_75t_L
 
 # Early tree of the placed slice, for its timing views only
 set early_tree_root         $cts_root_buffer
