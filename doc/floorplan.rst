@@ -256,7 +256,47 @@ The vias from M6 to M7 and from M8 to M9 are held to cut pitches of 0.078 um
 and 0.114 um, because the kit's default arrays break the cut spacing rules
 above M6. The SRAMs' M4 supply pins meet the M5 straps.
 
-7. Status
+7. Clock trees
+===============
+
+Both trees are built from LVT buffers, like the flops they clock, with a
+BUFx16f at the root and BUFx4, BUFx8 and BUFx12f below it. Leaf clusters hold
+at most 24 sinks within 40 um, with a target skew of 30 ps and a target slew
+of 50 ps. Clock wires are estimated with the resistance and capacitance of
+M5, where the trunks run, since the kit's default clock estimate is 51 ohm/um
+against 19 on M5.
+
+The slice's tree starts at its ``clk`` pin in the pin corner and is routed on
+M4 to M6. The SRAM clock pins are taken off the net while the tree is built,
+because the builder would otherwise give them a tree of their own, well ahead
+of the flops. Each SRAM then gets a BUFx4 just outside its keep-out, level
+with its clock pin, fed from the branch net of the leaf buffer nearest to the
+pin. The line regfiles' buffers are fed two levels further up the tree. Their
+inputs need 50 ps of hold and their read data has time to spare, so an early
+clock there saves hold buffers.
+
+The top's tree starts at the output of ``bpa_clock_mux`` and is routed on M4
+to M7. Its sinks are the top's flops and the four slices' ``clk`` pins, whose
+insertion delay the tree builder takes from the slices' timing views, so the
+slices' flops are balanced against the top's. The top's two SRAMs are
+treated as in the slice, each with a BUFx8 beside its clock pin. When the
+SRAMs were hung directly on the leaf net of a nearby flop instead, the SRAM's
+pin and the wire to it slowed that leaf's edge to 94.5 ps at the typical
+corner.
+
+The table below gives the trees' figures from the sign-off runs of the slice
+(S7) and the top (T6).
+
+======================= ============ ============
+Figure                  Slice (S7)   Top (T6)
+======================= ============ ============
+Mean latency, SS        293 ps       536 ps
+Skew at the registers   40.1 ps      15.7 ps
+Port register skew, SS  19.4 ps      5.8 ps
+Clock-pin slew, TT      33.2 ps      32.2 ps
+======================= ============ ============
+
+8. Status
 =========
 
 The outline rests on the slice at 48 pools and is frozen with the RTL of
