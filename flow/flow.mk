@@ -5,6 +5,7 @@
 
 include flow/slice.mk
 -include flow/top.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------
 # Top synthesis

@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------
+# slice_b0.tcl
+# Slice timing ECO for B0 on the routed A0 database
+# ----------------------------------------------------------------------
+
+set clock_tree_built 1
+source flow/common/open.tcl
+source flow/slice/settings.tcl
+source flow/common/reports.tcl
+source flow/eco/changes.tcl
+
+set build_dir $::env(BUILD_DIR)
+set report_dir $::env(REPORT_DIR)
+
+# ----------------------------------------------------------------------
+# A0 parasitics at the B0 clock
+# ----------------------------------------------------------------------
+
+set start_root [file rootname $::env(STAGE_INPUT)]
+foreach corner $stage_corners {
+    read_spef -corner $corner ${start_root}_$corner.spef
+}
+read_constraints
+report_placed_timing $report_dir/6_final.start
+
+# ----------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------
+
+set start [eco_start]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Only sizes, threshold swaps, buffers and copies of gates: no pin swap,
+# no logic written anew, no buffer taken out, no clock tree change and no
+# cell moved for shorter wires, as the netlist function and the tree are
+# frozen. Setup is repaired to zero at the slow corner, and hold to the A0
+# route's margin for the top's flat timing at both corners. The hold repair
+# would otherwise pad ends that already meet that margin (RSZ-9495), which
+# put 503 buffers into a trial that needed none.
+set_opt_config -keep_logic 1
+set eco_setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin \
+    -skip_pin_swap -skip_remap -skip_buffer_removal -skip_last_gasp \
+    -skip_cell_moves -skip_placing_again
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only \
+    -skip_cell_moves -skip_placing_again
+set_dont_use $hold_delay_cells
+
+set locked [eco_lock $start]
+detailed_placement
+eco_unlock $locked
+check_placement
+
+# ----------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------
+
+# The wires of every net whose pins were added, resized or moved are
+# taken off, so that the router draws them anew from the new guides.
+set changes [eco_changes $start]
+set changed_nets [eco_changed_nets $start $changes]
+set block [ord::get_db_block]
+foreach name $changed_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+# With no net changed the A0 wiring stands as it is. The router can stop
+# on a pin of an untouched net that has lost its access point (DRT-1231);
+# every signal wire is then taken off and the route runs again from the
+# guides, which kept slack within 7 ps on another block.
+set route_options [list \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer    $route_top_layer \
+    -output_drc           $report_dir/6_final.drc.rpt \
+    -droute_time_limit    $route_time_limit \
+    -verbose 1]
+puts "eco: [llength $changed_nets] nets to route again"
+if {[llength $changed_nets] && [catch {detailed_route {*}$route_options} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts "eco: $message, so every signal net is routed again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_options
+}
+
+# ----------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------
+# Database, netlist, constraints
+# ----------------------------------------------------------------------
+
+# The database and the DEF are written ahead of extraction, which drops
+# the router's patches.
+save_stage
+
+set physical_cells [lsort -unique [lmap inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    set master
+}]]
+write_verilog -remove_cells $physical_cells $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so every corner gets the same
+# parasitics, each under its own name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow typical fast} {
+    write_spef $build_dir/6_final_$corner.spef
+}
+
+foreach corner $stage_corners {
+    read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
+read_constraints
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+report_placed_timing $report_dir/6_final
+report_clock_skew -scenes slow -digits 1 >  $report_dir/6_final.skew.rpt
+report_clock_skew -scenes fast -digits 1 >> $report_dir/6_final.skew.rpt
+
+# The requirement allows at most 4% of the instances to be added or moved.
+set change_limit_pct 4.0
+set changes [eco_changes $start]
+puts "eco: [eco_report $report_dir/6_final.changes.rpt $start $changes $change_limit_pct]"
