@@ -55,6 +55,9 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+source flow/common/via_pads.tcl
+odd_height_via_pads
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
