@@ -94,6 +94,28 @@ foreach inst [$block getInsts] {
         [expr {min([$die xMax], [$box xMax] + $halo)}] [expr {min([$die yMax], [$box yMax] + $halo)}]
 }
 
+# The slices' grid vias on the rails of their first and last rows reach
+# up to 0.023 um past the north and south edges, outside the abstract. A
+# top wire passed one of them on M3 closer than the corner spacing
+# (M3.S.6), so M1 to M4 are blocked in a strip along those edges.
+set edge_strip [expr {round($slice_edge_clearance * $micron)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bpa_slice"} continue
+    set box [$inst getBBox]
+    set die [$block getDieArea]
+    foreach layer_name {M1 M2 M3 M4} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {[$box yMin] > [$die yMin]} {
+            odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $edge_strip}] \
+                [$box xMax] [$box yMin]
+        }
+        if {[$box yMax] < [$die yMax]} {
+            odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] \
+                [$box xMax] [expr {[$box yMax] + $edge_strip}]
+        }
+    }
+}
+
 # The channels of the south row carry the slices' wires and hold no logic,
 # so their rows are cut with those under the macros. Left open, they drew
 # the CHI logic toward its pins below u_slice1 (2,375 cells), and its wires

@@ -58,4 +58,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+source $flow_dir/../common/via_pads.tcl
+odd_height_via_pads
+
 save_stage

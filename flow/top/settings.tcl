@@ -15,6 +15,7 @@ set top_layer               M7
 
 # Floorplan
 set macro_halo              1.08
+set slice_edge_clearance    0.048
 set pin_layer_horizontal    M4
 set pin_layer_vertical      M5
 set notch_pin_inset         0.1
