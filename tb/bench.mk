@@ -15,7 +15,11 @@ BENCH_RUNS    ?= workload latency refill_spill host_free fanin reset_quiesced re
                  disable_snoop quota dma_refill config random
 VERILATOR     ?= verilator
 
-.PHONY: bench bench-four-state xcheck bench-build
+SLICE_BENCH_RTL  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/bpa_slice.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
+SLICE_BENCH_DIR  ?= $(BUILD)/bench_slice
+SLICE_BENCH_RUNS ?= reset_ports
+
+.PHONY: bench bench-four-state xcheck bench-build bench-slice
 
 # ----------------------------------------------------------------------
 # Source list
@@ -40,6 +44,25 @@ bench-build: $(BENCH_DIR)/verilator/Vbpa_tb
 bench: $(BENCH_DIR)/verilator/Vbpa_tb
 	tb/run_bench.sh $(BENCH_DIR)/verilator "$(BENCH_DIR)/verilator/Vbpa_tb" "+period_ns=$(BENCH_PERIOD)" \
 	    $(BENCH_RUNS)
+
+# ----------------------------------------------------------------------
+# Slice bench
+# ----------------------------------------------------------------------
+
+$(SLICE_BENCH_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' sim/macros/fakeregfile_64x64.v sim/macros/fakeram_256x64.v sim/cells/ICGx1_ASAP7_75t_R.v \
+	    $(SLICE_BENCH_RTL) tb/bpa_slice_tb.sv > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SLICE_BENCH_DIR)/verilator/Vbpa_slice_tb: $(SLICE_BENCH_DIR)/files.f $(SLICE_BENCH_RTL) tb/bpa_slice_tb.sv
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+	    --top-module bpa_slice_tb -j $(BENCH_THREADS) --Mdir $(SLICE_BENCH_DIR)/verilator -o Vbpa_slice_tb \
+	    -f $(SLICE_BENCH_DIR)/files.f > $(SLICE_BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(SLICE_BENCH_DIR)/verilator.log; exit 1; }
+
+bench-slice: $(SLICE_BENCH_DIR)/verilator/Vbpa_slice_tb
+	tb/run_bench.sh $(SLICE_BENCH_DIR)/verilator "$(SLICE_BENCH_DIR)/verilator/Vbpa_slice_tb" "+period_ns=$(BENCH_PERIOD)" \
+	    $(SLICE_BENCH_RUNS)
 
 # ----------------------------------------------------------------------
 # Four-state runs
