@@ -24,8 +24,8 @@ $(eval $(call layout_stage,bpa_slice_b0,6_final,flow/eco/slice_b0.tcl,$(SLICE_DI
 $(SLICE_B0_DIR)/6_final.v $(SLICE_B0_DIR)/6_final.sdc $(SLICE_B0_DIR)/reports/6_final.changes.rpt: $(SLICE_B0_DIR)/6_final.odb ;
 $(SLICE_B0_DIR)/6_final_slow.spef $(SLICE_B0_DIR)/6_final_typical.spef $(SLICE_B0_DIR)/6_final_fast.spef: $(SLICE_B0_DIR)/6_final.odb ;
 
-# The requirement allows the ECO to add or move at most 4% of the
-# instances; the stage's change report ends with its verdict.
+# The ECO may add or move at most 4% of the instances, and its change
+# report ends with the verdict.
 $(SLICE_B0_DIR)/reports/changes.ok: $(SLICE_B0_DIR)/reports/6_final.changes.rpt
 	@rm -f $@
 	@tail -1 $<

@@ -73,7 +73,7 @@ proc eco_start {} {
 
 # Instances that were there at the start with the same master and still
 # PLACED are LOCKED, so that detailed placement moves only new and resized
-# cells; the list goes back to eco_unlock afterwards.
+# cells. The list goes back to eco_unlock afterwards.
 proc eco_lock {start} {
     set instances [dict get $start instances]
     set locked {}
@@ -121,7 +121,7 @@ proc eco_changes {start} {
 }
 
 # Nets that are new, lost or joined otherwise, and the nets of every
-# instance that was added, resized or moved: their wires no longer fit.
+# instance that was added, resized or moved, whose wires no longer fit
 proc eco_changed_nets {start changes} {
     set block [ord::get_db_block]
     set was_all [dict get $start connections]
@@ -151,10 +151,10 @@ proc eco_missing {items others} {
     lmap item $items { if {[dict exists $known $item]} continue; set item }
 }
 
-# The change report: counts, the share of the start's instances that
-# changed in any way, the macros, supply shapes, pins and outline that
-# must not change, and a last line PASS or FAIL against the limit in
-# percent, which is also returned.
+# The change report gives the counts and the share of the start's
+# instances that changed in any way. It also compares the macros, supply
+# shapes, pins and outline, which must not change, and ends with a line
+# PASS or FAIL against the limit in percent, which is returned too.
 proc eco_report {file start changes limit_pct} {
     set block   [ord::get_db_block]
     set was_all [dict get $start instances]

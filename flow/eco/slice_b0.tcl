@@ -41,13 +41,14 @@ global_route -start_incremental
 # Repair
 # ----------------------------------------------------------------------
 
-# Only sizes, threshold swaps, buffers and copies of gates: no pin swap,
-# no logic written anew, no buffer taken out, no clock tree change and no
-# cell moved for shorter wires, as the netlist function and the tree are
-# frozen. Setup is repaired to zero at the slow corner, and hold to the A0
-# route's margin for the top's flat timing at both corners. The hold repair
-# would otherwise pad ends that already meet that margin (RSZ-9495), which
-# put 503 buffers into a trial that needed none.
+# Only sizes, threshold swaps, buffers and copies of gates are allowed,
+# as the netlist function and the clock tree are frozen. No pin is
+# swapped, no logic written anew, no buffer taken out, no tree buffer
+# changed and no cell moved for shorter wires. Setup is repaired to zero
+# at the slow corner, and hold to the A0 route's margin for the top's flat
+# timing at both corners. The hold repair would otherwise pad ends that
+# already meet that margin (RSZ-9495), which put 503 buffers into a trial
+# that needed none.
 set_opt_config -keep_logic 1
 set eco_setup_margin 0
 repair_timing -setup -setup_margin $eco_setup_margin \
@@ -81,8 +82,8 @@ foreach name $changed_nets {
 global_route -end_incremental
 
 # With no net changed the A0 wiring stands as it is. The router can stop
-# on a pin of an untouched net that has lost its access point (DRT-1231);
-# every signal wire is then taken off and the route runs again from the
+# on a pin of an untouched net that has lost its access point (DRT-1231).
+# Every signal wire is then taken off and the route runs again from the
 # guides, which kept slack within 7 ps on another block.
 set route_options [list \
     -bottom_routing_layer $route_bottom_layer \
@@ -153,7 +154,7 @@ report_placed_timing $report_dir/6_final
 report_clock_skew -scenes slow -digits 1 >  $report_dir/6_final.skew.rpt
 report_clock_skew -scenes fast -digits 1 >> $report_dir/6_final.skew.rpt
 
-# The requirement allows at most 4% of the instances to be added or moved.
+# At most 4% of the instances may be added or moved.
 set change_limit_pct 4.0
 set changes [eco_changes $start]
 puts "eco: [eco_report $report_dir/6_final.changes.rpt $start $changes $change_limit_pct]"
