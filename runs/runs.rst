@@ -46,6 +46,10 @@ S7    bpa_slice  b44e211     sign-off     +127.4    0         +9.9 (FF)   0     
                              PASS                                                          6,690 um2
 T5    bpa_top    b44e211     sign-off     +70.4     0         +12.6 (FF)  0          0     42,639        signoff_a0.rst
                              (no DRC)
+S8    bpa_slice  b44e211     B0 ECO at    +77.4     0         +9.9 (FF)   n/a (no    n/a   40,692 /      slice_b0.rst
+                             1.25 ns,                                     reroute)         6,690 um2
+                             sign-off
+                             (partial)
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

@@ -48,6 +48,9 @@ load_ff   = 4
 # M6 supply pins. Written by scripts/feed_points.py --write from the power
 # grids of both levels, and written again when the outline changes.
 [power]
+# Workload at the B0 period
+workload = "test=workload +period_ns=1.25"
+
 # Points of u_slice1 (FN at x = 176.256 um), which leaves the widest strip
 # without an M7 strap at its edges, 3.944 um; the other copies leave
 # 2.000, 1.744, 2.000 um.
