@@ -167,26 +167,28 @@ endef
 
 MACRO_LIBS = $(shell echo 'source flow/common/platform.tcl; puts $$macro_libs' | tclsh)
 
-# $(call netlist_equivalence,FOLDER,GOLDEN,CANDIDATE,TOP)
+# $(call netlist_equivalence,FOLDER,GOLDEN,CANDIDATE,TOP[,BLOCK_LIBS[,CLOCKS]])
 # Proves the netlist CANDIDATE equal to GOLDEN register by register, for a
 # timing ECO that keeps the netlist function. Both carry the same scan
 # chains, so nothing is held or removed and every mode is compared. The
-# SRAMs are boxes from their Liberty views, compared at their pins. As for
-# equivalence, eqcheck runs in the real FOLDER with its inputs one folder
-# below, and only exit 0 passes.
+# SRAMs, and the hardened blocks of BLOCK_LIBS, are boxes from their
+# Liberty views, compared at their pins. CLOCKS lists the clock inputs
+# apart by spaces, clk alone by default. As for equivalence, eqcheck runs
+# in the real FOLDER with its inputs one folder below, and only exit 0
+# passes.
 define netlist_equivalence
-$(1)/pass: $(2) $(3)
+$(1)/pass: $(2) $(3) $(5)
 	@echo "equivalence of $(3) with $(2)"
 	@rm -rf $(1) && mkdir -p $(1)/in $(1)/lib
 	@cp $(2) $(1)/in/golden.v
 	@cp $(3) $(1)/in/candidate.v
-	@for lib in $(EQCHECK_LIBS) $(MACRO_LIBS); do zcat -f $$$$lib > $(1)/lib/$$$$(basename $$$$lib .gz); done
+	@for lib in $(EQCHECK_LIBS) $(MACRO_LIBS) $(5); do zcat -f $$$$lib > $(1)/lib/$$$$(basename $$$$lib .gz); done
 	@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
 	   echo "verilog_design1_top: '$(4)'"; \
 	   echo "verilog_design2_top: '$(4)'"; \
 	   echo "liberty_files: [$$$$(cd $(1) && ls lib/*.lib | paste -sd, | sed 's/,/, /g')]"; \
 	   echo "registers: paired"; \
-	   echo "clock: [clk]"; \
+	   echo "clock: [$$$$(echo $(or $(6),clk) | sed 's/ /, /g')]"; \
 	   echo "threads: $$(THREADS)"; \
 	   echo "budget_wall_s: 1800"; \
 	   echo "report_json: report.json"; \
