@@ -50,6 +50,13 @@ S8    bpa_slice  b44e211     B0 ECO at    +77.4     0         +9.9 (FF)   n/a (n
                              1.25 ns,                                     reroute)         6,690 um2
                              sign-off
                              (partial)
+T6    bpa_top    b44e211     sign-off     +122.6    0         +17.3 (FF)  0          6,593 41,867        top_signoff_whole.rst
+                             FAIL (DRC)
+S9    bpa_slice  b44e211     sign-off     +127.4    0         +9.9 (FF)   0          0     40,692 /      top_signoff_whole.rst
+                             PASS                                                          6,690 um2
+T7    bpa_top    b44e211     sign-off     +109.3    0         +16.7 (FF)  0          0     40,428        top_signoff_whole.rst
+                             OPEN (LVS
+                             wells, tool)
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

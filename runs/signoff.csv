@@ -15,3 +15,20 @@ bpa_slice,setup_slack_ns,0.127446
 bpa_slice,synth_cells,31995
 bpa_slice,timed_endpoints,60765
 bpa_slice,wire_length_um,409466
+bpa_top,bench_pop_latency_cycles,8
+bpa_top,bench_slice_ops_per_cycle,2
+bpa_top,bench_slice_pops_per_cycle,1
+bpa_top,bench_slice_pushes_per_cycle,1
+bpa_top,cell_area_um2,5813.21
+bpa_top,core_area_um2,79615.5
+bpa_top,die_area_um2,133810
+bpa_top,excepted_endpoints,74
+bpa_top,exceptions,11
+bpa_top,hold_slack_ns,0.016719
+bpa_top,max_delays_ns,1.3
+bpa_top,period_ns,1.3
+bpa_top,power_mw,359.375
+bpa_top,setup_slack_ns,0.109333
+bpa_top,synth_cells,25585
+bpa_top,timed_endpoints,52750
+bpa_top,wire_length_um,667277

@@ -20,64 +20,74 @@ timing ECO on the routed A0 databases.
 |---|---|
 | ![slice](doc/img/bpa_slice.png) | ![top](doc/img/bpa_top.png) |
 
-Both pictures are drawn from the final layouts of runs S6 (slice) and T5 (top),
-built from commit d5b5fa6's flow; the top picture leaves out the M8/M9 mesh.
+Both pictures are drawn from the final layouts of runs S9 (slice) and T7 (top),
+built from commit c38cb03's flow; the top picture leaves out the M8/M9 mesh.
 
 ## Status
 
-**The slice is signed off at A0; the top is not, and the design as a whole is
+**The slice is signed off at A0. The top's whole sign-off run ends SIGNOFF
+OPEN on one item that is a fault of the sign-off command, so the design is
 not signed off.**
 
-- `bpa_slice`: the whole `signoff run signoff/bpa_slice.toml` of run S7 ends
+- `bpa_slice`: the whole `signoff run signoff/bpa_slice.toml` of run S9 ends
   **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and
-  record not applicable), on the flow of commit 8a187b1 and RTL b44e211. Its
-  figures are in `runs/signoff.csv`.
-- `bpa_top`: routed to GDS with no router violation (run T5). A sign-off run
-  of every check except DRC (`--only`, so no verdict) fails clock slew at the
-  typical corner on one group of leaf pins and the LVS well check; both are in
-  `signoff/pending` with their figures. DRC has not been run on this layout.
-  The first whole run of the top (T4) was stopped in DRC after two hours.
+  record not applicable), on the layout of flow commit 7d0ec91 and RTL
+  b44e211. Its figures are in `runs/signoff.csv`.
+- `bpa_top`: the whole `signoff run signoff/bpa_top.toml` of run T7 (flow
+  commit c38cb03) ends **SIGNOFF OPEN**: 28 checks pass, DRC and every slack
+  item among them, and the LVS well check stays open. That check reports
+  1,940 n-wells inside the slices without a tap, although it says it does not
+  check inside the slice, and the slice's own run passes the same check on the
+  same cell. The row in `signoff/pending` gives the reason as a fault of the
+  command. `scripts/well_taps.py`, run by `make checks-top`, stands in for it:
+  it merges the n-wells of the flattened top GDS and finds none of 3,102
+  without a tap cell.
 - RTL and outline are frozen at RTL commit b44e211 (doc/spec.rst, sections
   11.2 and 16). Two findings stand open for a post-freeze decision: the dirty
   state of a line repacked by its fill (the message model's M5 rule differs
   from the RTL) and the row moved out and back every five cycles by a pool
   resting at a count of 4 or 12 (doc/spec.rst, section 4.4).
-- Revision B0 has not been started.
+- Revision B0 (1.25 ns): the slice's timing ECO runs by make and needed no
+  change (run S8, on the layout before the via pad fix), with setup +77.4 ps
+  and hold +9.9 ps in sign-off checks run one group at a time. No whole B0
+  run has been made, and the top's B0 is in progress.
+- `make signoff` has not yet been run end to end from a clean checkout. Each
+  of its steps has run on its own.
 
-Targets against measured results are given below, all on RTL b44e211. S6 is
-the slice layout of flow commit 49a117b and S7 its whole sign-off run at
-commit 8a187b1; T5 is the top layout of flow commit d5b5fa6, and "T5
-sign-off" its sign-off run without DRC at that commit; flat timing is
-`make flat-timing FLAT_STAGE=6_final` on the T5 top and the S6 slice. Bench
-figures are from the S7 run's bench check. Closed items read "pass" or a
-figure within its limit; the rows marked open stand in `signoff/pending`.
+Targets against measured results are given below, all on RTL b44e211 at A0.
+S9 is the slice's layout and whole sign-off run at commit 7d0ec91, and T7 the
+top's at commit c38cb03. Flat timing is `make flat-timing FLAT_STAGE=6_final`
+on the T7 top and the S9 slice. Bench figures are from the S9 run's bench
+check. Closed items read "pass" or a figure within its limit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slice cells, synthesis | about 26,000 planned; at most 78,000 | 31,995 at 48 pools (36,838 at 64) | S7; runs/slice_place_first.rst |
-| Top's own cells, routed | about 16,000 planned at synthesis | 25,591 at synthesis, 42,639 routed | T5 |
-| Slice setup, 1.30 ns, SS, extracted | slack >= 0 | +127.4 ps | S7 |
-| Slice hold, FF, extracted | slack >= 0 | +9.9 ps | S7 |
-| Top setup and hold, every mode and corner | slack >= 0 | pass (69 of 69 items) | T5 sign-off |
-| Flat setup across levels, SS | slack >= 0 | +74.2 ps (func) | flat timing, T5 |
-| Flat hold across levels, FF | slack >= 0 | +9.6 ps func, +8.6 ps shift and capture | flat timing, T5 |
-| Slice utilization (routed) | 53% | 53.1% (49.2% placed) | S6, floorplan check |
+| Slice cells, synthesis | about 26,000 planned; at most 78,000 | 31,995 at 48 pools (36,838 at 64) | S9; runs/slice_place_first.rst |
+| Top's own cells, routed | about 16,000 planned at synthesis | 25,585 at synthesis, 40,428 routed | T7 |
+| Placed cells, all levels (sign-off figure all_levels_cells) | about 120,000 | 153,471 | T7 |
+| Slice setup, 1.30 ns, SS, extracted | slack >= 0 | +127.4 ps | S9 |
+| Slice hold, FF, extracted | slack >= 0 | +9.9 ps | S9 |
+| Top setup, every mode, SS | slack >= 0 | +109.3 ps (func) | T7 |
+| Top hold, every mode, FF | slack >= 0 | +16.7 ps | T7 |
+| Flat setup across levels, SS | slack >= 0 | +109.7 ps (func) | flat timing, T7 |
+| Flat hold across levels, FF | slack >= 0 | +9.6 ps in every mode | flat timing, T7 |
+| Slice utilization (routed) | 53% | 53.1% (49.2% placed) | S9, floorplan check |
 | Channels between slices | at most 12 um | 11.448 um (11.424 under `u_slice3`) | doc/floorplan.rst |
-| SLVT share | at most 32% | slice 1.1%, top 0.4% | S6 flow; slvt_share on T5 |
-| Slice IR drop | at most 0.8% | VDD 0.67%, VSS 0.72% | S7 |
-| Top IR drop, bumps to slice pins | at most 2.2% | pass | T5 sign-off |
-| Slice DRC, LVS, routing, antenna | clean | pass (antenna: no rules in the kit) | S7 |
-| Top DRC | clean | not run on T5 | |
-| Top LVS | clean | fails the well check (open) | T5 sign-off |
-| Top clock slew, TT | at most 60 ps | 94.5 ps on 35 of 7,722 pins (open) | T5 sign-off |
-| Scan shift, 36 chains | every bit | pass, 44,156 flops | `make checks-top` on T5 |
-| Pops and pushes per slice per cycle | at least 2.0 | 2.000 | S7 bench |
-| Pop stream with refills | at least 1.0 | 1.000 | S7 bench |
-| Push stream with spills | at least 1.0 | 1.000 | S7 bench |
-| Uncontended pop latency | at most 9 cycles | 8 | S7 bench |
-| Coverage, lines and branches | 90% | pass at both levels | S7; T5 sign-off |
-| Mutants | the locked bars | pass at both levels | S7; T5 sign-off |
-| Revision B0, 1.25 ns | sign-off after ECO | not started | |
+| SLVT share | at most 32% | slice 1.1%, top 0.6% | S9 flow; slvt_share on T7 |
+| Slice IR drop | at most 0.8% | VDD 0.67%, VSS 0.72% | S9 |
+| Top IR drop, bumps to slice pins | at most 2.2% | VDD 1.51%, VSS 1.66% | T7 |
+| Clock-pin slew, TT | at most 60 ps | slice 33.2 ps, top 33.4 ps | S9, T7 |
+| Port register skew | at most 65 ps | slice 19.4 ps, top 7.1 ps | S9, T7 |
+| DRC, routing, electrical | clean | pass at both levels (antenna: no rules in the kit) | S9, T7 |
+| LVS | clean | slice pass; top open on the well check (fault of the command), own well check pass | S9, T7 |
+| Scan shift, 36 chains | every bit | pass, 44,156 flops | `make checks-top` on T7 |
+| Pops and pushes per slice per cycle | at least 2.0 | 2.000 | S9 bench |
+| Pop stream with refills | at least 1.0 | 1.000 | S9 bench |
+| Push stream with spills | at least 1.0 | 1.000 | S9 bench |
+| Uncontended pop latency | at most 9 cycles | 8 | S9 bench |
+| Coverage, lines and branches | 90% | slice 100% and 99.5%, top 99.8% and 99.4% | S9, T7 |
+| Mutants | the locked bars | 93.3% and 85.0% at both levels | S9, T7 |
+| Revision B0, 1.25 ns | sign-off after ECO | slice ECO: no change needed, +77.4 ps; not signed off | S8 |
 
 ## Building and testing
 
