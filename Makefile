@@ -24,17 +24,23 @@ include tools/tools.mk
 
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
+CI_CORES      ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early
 
 ci: ci-function ci-flow ci-early
 	@echo "CI: function, flow and early sign-off checks passed"
 
 # Lock, design, bench, coverage and mutants at both levels, each run in its
-# own folder
-ci-function:
-	signoff run signoff/bpa_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bpa_slice
-	signoff run signoff/bpa_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bpa_top
+# own folder. The two levels have nothing in common, so under make -j they
+# run side by side with the flow.
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice:
+	signoff run signoff/bpa_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_bpa_slice
+
+ci-function-top:
+	signoff run signoff/bpa_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_bpa_top
 
 # The slice through placement with its checks and equivalence, then the
 # floorplan and scan targets

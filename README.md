@@ -96,11 +96,12 @@ the synthesis, layout, simulation and equivalence tools listed with their
 versions in `tools/README.rst`, together with Verilator, OpenROAD, KLayout and
 Debian's `rumur` for the protocol models.
 
-The test command is `make ci`, which `.ci/run` calls. It runs the lock, design,
-bench, coverage and mutant checks of both levels, takes the slice through
-placement with its checks and the equivalence proof, holds the placed slice
-to the floorplan and scan targets, and runs the early sign-off check of each
-level. Other targets are listed below.
+The test command is `make -j3 ci`, which `.ci/run` calls. It runs the lock,
+design, bench, coverage and mutant checks of both levels side by side, each
+on half the machine's cores, takes the slice through placement with its
+checks and the equivalence proof, holds the placed slice to the floorplan and
+scan targets, and runs the early sign-off check of each level. Other targets
+are listed below.
 
 | Target | What it does |
 |---|---|
