@@ -892,8 +892,8 @@ equivalent to the A0 netlist and signed off again with
 abstract of the B0 slice.
 
 A0 leaves room for these rounds. Its repair aims at a setup margin of about
-50 ps, and its SLVT share stays near 20%, under the limit of 32% that holds at
-each level in both revisions.
+50 ps, and its SLVT share is 1.1% in the slice and 0.6% at the top, under the
+limit of 32% that holds at each level in both revisions.
 
 15. Models
 ==========
@@ -919,6 +919,28 @@ repacked by its fill in UD, where section 3.5 and the RTL keep UC ("Paulownia-BP
 models", section 6.1), and a pool resting at a count of 4 or 12 moves a row
 out and back every five cycles (section 4.4), which slows the other pools of
 its slice.
+
+Two more differences between this specification and the RTL were found by the
+slice's own bench after the freeze and stand open in the same way. A snoop
+that reaches a slice during a fill, or up to two cycles after its last beat,
+is answered with the filled line before the pops parked for that fill have
+replayed, where section 4.6 has them replay first. At the top the snoop
+reaches the slice later than that, so the order holds there. An uncontended
+push is answered after 7 cycles, one cycle sooner than a pop, where section
+4.1 gives both the same latency.
+
+Five mutants of the sign-off draw survive the bench, and each is listed here
+with its cause. The slice's port gating of ``acq_valid`` (slice.v line 754)
+cannot be seen at the top, because the slice's reset is the top's own reset
+register. The code of entry 3's ``owned`` (hdr_file.v line 212) is equivalent,
+since the state register holds only the codes 0 to 5. A stuck write enable
+of backing link 46 (backing_stack.v line 162) only rewrites the value that is
+already there. A push in entry 3 that may replay one cycle early (replay_queue.v
+line 155), and a newly parked pop whose waiting mark is not written
+(replay_queue.v line 127), change only the timing of answers and snoops in
+cases that the bench does not time. The
+slice bench in tb/bpa_slice_tb.sv catches the two port gating mutants of the
+slice level.
 
 The first estimates of sections 7, 11, 12 and 13 are replaced by the runs in
 runs/, and figures that rest on the typical-only macro views are estimates.
