@@ -43,10 +43,14 @@ not signed off.**
   it merges the n-wells of the flattened top GDS and finds none of 3,102
   without a tap cell.
 - RTL and outline are frozen at RTL commit b44e211 (doc/spec.rst, sections
-  11.2 and 16). Two findings stand open for a post-freeze decision: the dirty
-  state of a line repacked by its fill (the message model's M5 rule differs
-  from the RTL) and the row moved out and back every five cycles by a pool
-  resting at a count of 4 or 12 (doc/spec.rst, section 4.4).
+  11.2 and 16). Four findings stand open for a post-freeze decision: the
+  dirty state of a line repacked by its fill (the message model's M5 rule
+  differs from the RTL), the row moved out and back every five cycles by a
+  pool resting at a count of 4 or 12 (doc/spec.rst, section 4.4), a snoop
+  during a fill answered before the pops parked for it, which only the slice
+  bench can provoke, and a push answered one cycle sooner than a pop. Five
+  mutants survive the bench, each listed with its cause in doc/spec.rst,
+  section 16.
 - Revision B0 (1.25 ns): the slice's timing ECO runs by make and needed no
   change (run S8, on the layout before the via pad fix), with setup +77.4 ps
   and hold +9.9 ps in sign-off checks run one group at a time. No whole B0
