@@ -162,3 +162,14 @@ DRC ran on a fifth of the die's windows at each level, as the command
 samples them. The via pad rule was checked over the whole die of both
 levels with a short script outside the project, which found no M4 edge of
 an even multiple of the width left.
+
+4. Rebuild from a clean checkout
+================================
+
+The build and project-check steps of ``make signoff`` (``signoff-build``,
+both levels' checks, flat timing and the four-state reset check) were run on
+a fresh clone of commit 7f48184 with an empty build folder. They ended
+without a failure in 17 minutes. The final DEF, netlist, SPEF, abstract and
+Liberty files of both levels equal those of runs S9 and T7 byte for byte, so
+the whole sign-off runs S9 and T7 stand for that rebuild. The sign-off runs
+of ``make signoff`` itself were not repeated on the clone.

@@ -55,8 +55,10 @@ not signed off.**
   change (run S8, on the layout before the via pad fix), with setup +77.4 ps
   and hold +9.9 ps in sign-off checks run one group at a time. No whole B0
   run has been made, and the top's B0 is in progress.
-- `make signoff` has not yet been run end to end from a clean checkout. Each
-  of its steps has run on its own.
+- `make signoff` has not been run end to end as one command. Its build and
+  project-check steps, run from a clean checkout of commit 7f48184, rebuilt
+  the S9 and T7 layouts byte for byte in 17 minutes, and its sign-off runs
+  were made on those layouts as S9 and T7.
 
 Targets against measured results are given below, all on RTL b44e211 at A0.
 S9 is the slice's layout and whole sign-off run at commit 7d0ec91, and T7 the
