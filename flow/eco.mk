@@ -24,9 +24,9 @@ $(eval $(call layout_stage,bpa_slice_b0,6_final,flow/eco/slice_b0.tcl,$(SLICE_DI
 $(SLICE_B0_DIR)/6_final.v $(SLICE_B0_DIR)/6_final.sdc $(SLICE_B0_DIR)/reports/6_final.changes.rpt: $(SLICE_B0_DIR)/6_final.odb ;
 $(SLICE_B0_DIR)/6_final_slow.spef $(SLICE_B0_DIR)/6_final_typical.spef $(SLICE_B0_DIR)/6_final_fast.spef: $(SLICE_B0_DIR)/6_final.odb ;
 
-# The ECO may add or move at most 4% of the instances, and its change
+# An ECO may add or move at most 4% of the instances, and its change
 # report ends with the verdict.
-$(SLICE_B0_DIR)/reports/changes.ok: $(SLICE_B0_DIR)/reports/6_final.changes.rpt
+$(BUILD)/%_b0/reports/changes.ok: $(BUILD)/%_b0/reports/6_final.changes.rpt
 	@rm -f $@
 	@tail -1 $<
 	@tail -1 $< | grep -q "^PASS" && touch $@
@@ -74,3 +74,80 @@ SLICE_B0_VIEWS := $(SLICE_B0_DIR)/bpa_slice.lef \
 .PHONY: gds-slice-b0 views-slice-b0
 gds-slice-b0:   $(SLICE_B0_DIR)/6_final.gds
 views-slice-b0: $(SLICE_B0_VIEWS) $(SLICE_B0_DIR)/reports/changes.ok $(SLICE_B0_DIR)/eqcheck/pass
+
+# ----------------------------------------------------------------------
+# Top ECO
+# ----------------------------------------------------------------------
+
+TOP_B0_DIR := $(BUILD)/bpa_top_b0
+$(TOP_B0_DIR)/%: THREADS = $(ECO_THREADS)
+
+SLICE_B0_LIBS := $(foreach corner,slow typical fast,$(SLICE_B0_DIR)/bpa_slice_$(corner).lib)
+
+# The A0 top database holds the slice's abstract, which the ECO keeps. The
+# B0 slice's abstract, clipped as the top clips it, must therefore equal
+# the one that the A0 top read. The A0 file is read here and not made a
+# prerequisite, so that nothing of A0 is built again.
+$(TOP_B0_DIR)/bpa_slice_top.lef: $(SLICE_B0_DIR)/bpa_slice.lef scripts/clip_abstract.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/clip_abstract.py $< $@.new
+	@cmp $@.new $(TOP_DIR)/bpa_slice_top.lef \
+	 || { echo "the B0 slice's abstract differs from the one in the A0 top"; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+
+# The level bpa_top_b0 takes its constraints from constraints/bpa_top_b0
+# and the slice's B0 timing views, and starts from the routed A0 top with
+# its parasitics.
+TOP_B0_INPUTS := flow/eco/changes.tcl $(TOP_SETTINGS) $(wildcard constraints/bpa_top/*.sdc) \
+    $(TOP_DIR)/6_final.spef $(SLICE_B0_LIBS) $(TOP_B0_DIR)/bpa_slice_top.lef
+
+$(eval $(call layout_stage,bpa_top_b0,6_final,flow/eco/top_b0.tcl,$(TOP_DIR)/6_final.odb,$(TOP_B0_INPUTS)))
+$(TOP_B0_DIR)/6_final.sum: $(SLICE_B0_LIBS) $(TOP_B0_DIR)/bpa_slice_top.lef
+
+$(TOP_B0_DIR)/6_final.v $(TOP_B0_DIR)/6_final.sdc $(TOP_B0_DIR)/6_final.spef: $(TOP_B0_DIR)/6_final.odb ;
+$(TOP_B0_DIR)/6_start_logic.v $(TOP_B0_DIR)/6_final_logic.v $(TOP_B0_DIR)/reports/6_final.changes.rpt: $(TOP_B0_DIR)/6_final.odb ;
+
+# The routed netlist against the A0 one as the ECO read it, both without
+# taps and fill, with the slices as boxes and both clocks
+$(eval $(call netlist_equivalence,$(TOP_B0_DIR)/eqcheck,$(TOP_B0_DIR)/6_start_logic.v,$(TOP_B0_DIR)/6_final_logic.v,bpa_top,$(SLICE_B0_DIR)/bpa_slice_slow.lib,clk scan_clk))
+
+.PHONY: final-top-b0 equiv-top-b0
+final-top-b0: $(TOP_B0_DIR)/6_final.odb $(TOP_B0_DIR)/reports/changes.ok
+equiv-top-b0: $(TOP_B0_DIR)/eqcheck/pass
+
+# ----------------------------------------------------------------------
+# Top B0 GDS and views
+# ----------------------------------------------------------------------
+
+$(TOP_B0_DIR)/6_final.gds: $(TOP_B0_DIR)/6_final.def $(TOP_B0_DIR)/reports/changes.ok $(SLICE_B0_DIR)/6_final.gds \
+    $(TOP_B0_DIR)/bpa_slice_top.lef flow/common/merge_gds.py
+	@echo "GDS of bpa_top_b0"
+	@$(PYTHON) flow/common/merge_gds.py --def $< --out $@ --allow-empty 'fake.*' $(GDS_VIEWS) \
+	    --lef $(TOP_B0_DIR)/bpa_slice_top.lef --gds $(SLICE_B0_DIR)/6_final.gds \
+	    > $(TOP_B0_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_B0_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+TOP_B0_VIEW_INPUTS := $(TOP_B0_DIR)/6_final.odb $(TOP_B0_DIR)/reports/changes.ok flow/eco/top_b0_views.tcl \
+    $(TOP_SETTINGS) $(FLOW_COMMON) $(SLICE_B0_LIBS) \
+    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_top/*.sdc constraints/bpa_top_b0/*.sdc))
+
+$(TOP_B0_DIR)/bpa_top_bloated.lef: $(TOP_B0_VIEW_INPUTS)
+	@echo "abstract of bpa_top_b0"
+	@VIEW=abstract $(call layout_script,bpa_top_b0,flow/eco/top_b0_views.tcl,$(TOP_B0_DIR)/6_final.odb,$(TOP_B0_DIR)/logs/view_abstract.log) \
+	 || { tail -20 $(TOP_B0_DIR)/logs/view_abstract.log; rm -f $@; exit 1; }
+
+$(TOP_B0_DIR)/bpa_top.lef: $(TOP_B0_DIR)/bpa_top_bloated.lef scripts/clip_abstract.py
+	$(PYTHON) scripts/clip_abstract.py $< $@
+
+$(TOP_B0_DIR)/bpa_top_%.lib: $(TOP_B0_VIEW_INPUTS) $(TOP_B0_DIR)/6_final.spef
+	@echo "$* timing view of bpa_top_b0"
+	@VIEW=$* $(call layout_script,bpa_top_b0,flow/eco/top_b0_views.tcl,$(TOP_B0_DIR)/6_final.odb,$(TOP_B0_DIR)/logs/view_$*.log) \
+	 || { tail -20 $(TOP_B0_DIR)/logs/view_$*.log; rm -f $@; exit 1; }
+
+TOP_B0_VIEWS := $(TOP_B0_DIR)/bpa_top.lef $(foreach corner,slow typical fast,$(TOP_B0_DIR)/bpa_top_$(corner).lib) \
+    $(TOP_B0_DIR)/6_final.gds $(TOP_B0_DIR)/6_final.def $(TOP_B0_DIR)/6_final.v $(TOP_B0_DIR)/6_final.spef \
+    $(TOP_B0_DIR)/6_final.sdc
+
+.PHONY: gds-top-b0 views-top-b0
+gds-top-b0:   $(TOP_B0_DIR)/6_final.gds
+views-top-b0: $(TOP_B0_VIEWS) $(TOP_B0_DIR)/reports/changes.ok $(TOP_B0_DIR)/eqcheck/pass
+

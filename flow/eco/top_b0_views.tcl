@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------
+# top_b0_views.tcl
+# B0 top abstract and timing view of one corner
+# ----------------------------------------------------------------------
+
+source flow/top/load.tcl
+
+set slice_view_dir [file join [file dirname $build] bpa_slice_b0]
+set view $::env(VIEW)
+
+# ----------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------
+
+if {$view eq "abstract"} {
+    read_db $::env(STAGE_INPUT)
+    write_abstract_lef -bloat_occupied_layers $build/bpa_top_bloated.lef
+    exit
+}
+
+# ----------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------
+
+# As the A0 views: one corner in the session, the functional constraints
+# without the drive of the inputs, here at the B0 clock.
+define_corners $view
+foreach library [concat [cell_libraries $view] $macro_libs [list $slice_view_dir/bpa_slice_$view.lib]] {
+    read_liberty -corner $view $library
+}
+read_db $::env(STAGE_INPUT)
+read_sdc constraints/bpa_top_b0/views.sdc
+set_propagated_clock [all_clocks]
+source flow/common/rc.tcl
+read_spef -corner $view $build/6_final.spef
+write_timing_model -corner $view -library_name bpa_top_$view $build/bpa_top_$view.lib
