@@ -15,6 +15,22 @@ bpa_slice,setup_slack_ns,0.127446
 bpa_slice,synth_cells,31995
 bpa_slice,timed_endpoints,60765
 bpa_slice,wire_length_um,409466
+bpa_slice_b0,bench_pop_latency_cycles,8
+bpa_slice_b0,bench_slice_ops_per_cycle,2
+bpa_slice_b0,bench_slice_pops_per_cycle,1
+bpa_slice_b0,bench_slice_pushes_per_cycle,1
+bpa_slice_b0,cell_area_um2,6588.76
+bpa_slice_b0,core_area_um2,17087.3
+bpa_slice_b0,die_area_um2,17087.3
+bpa_slice_b0,excepted_endpoints,0
+bpa_slice_b0,exceptions,3
+bpa_slice_b0,hold_slack_ns,0.009887
+bpa_slice_b0,period_ns,1.25
+bpa_slice_b0,power_mw,86.7111
+bpa_slice_b0,setup_slack_ns,0.077446
+bpa_slice_b0,synth_cells,31995
+bpa_slice_b0,timed_endpoints,60765
+bpa_slice_b0,wire_length_um,409466
 bpa_top,bench_pop_latency_cycles,8
 bpa_top,bench_slice_ops_per_cycle,2
 bpa_top,bench_slice_pops_per_cycle,1

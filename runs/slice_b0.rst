@@ -107,14 +107,28 @@ IR drop VDD / VSS               0.67% / 0.72%  0.70% / 0.75%
 Instances changed               n/a            0 of 44,189
 =============================== ============== ==============
 
-4. Open items
-=============
+4. Run S10: whole B0 sign-off
+=============================
 
-A whole run of ``signoff/bpa_slice_b0.toml`` has not been made. It adds
-lock, design, bench, coverage, mutants, gatesim, size, rtl, structure,
-crossings, placement, macros, grid, antenna, drc, lvs, corners, parasitics,
-constrained, exceptions and record. Of these, constrained and exceptions
-read the B0 constraints, and the others judge the RTL, the bench, or a
-layout and netlist that equal those of run S7. The first whole run writes
-the B0 rows of ``runs/signoff.csv`` for its record check. The VSS drop
-keeps 0.047 points to its limit, against 0.076 at A0.
+After the via pad fix of run S9 the ECO was run again on the new A0
+database, and again changed nothing. The whole run of
+``signoff/bpa_slice_b0.toml`` (commit 7f48184, 10 cores, 48 minutes) passed,
+with the frozen check among its items:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.696 % (at most 0.8), 4.87 mV at clkbuf_sram_2 (150.363, 68.85)
+         drop/VSS 0.75329 % (at most 0.8), 5.27 mV at clkbuf_sram_2 (150.363, 69.12)
+   SIGNOFF PASS bpa_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +77.4 ps at SS and hold +9.9 ps at FF, as in S8, and the workload
+takes 86.7 mW. Its figures are in ``runs/signoff.csv`` under
+``bpa_slice_b0``. That configuration did not yet count the slice bench, so
+the slice's two port gating mutants survived in this run. The VSS drop keeps
+0.047 points to its limit.
