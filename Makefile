@@ -56,11 +56,12 @@ ci-early: place-slice synth-top
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Both levels from synthesis to GDS and their hand-off views, then the
-# project's own checks and the sign-off command on each level. A failing
+# Both levels from synthesis to GDS and their hand-off views, the B0 timing
+# ECO of each level on those databases, then the project's own checks and
+# the sign-off command on each level and revision. A failing
 # check does not stop the others, and make fails at the end if any did.
 SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-flat signoff-xcheck \
-    signoff-run-slice signoff-run-top
+    signoff-run-slice signoff-run-top signoff-run-slice-b0 signoff-run-top-b0
 
 .PHONY: signoff signoff-build $(SIGNOFF_JOBS)
 signoff: signoff-build
@@ -74,6 +75,8 @@ signoff: signoff-build
 signoff-build:
 	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory views-top
+	$(MAKE) --no-print-directory views-slice-b0
+	$(MAKE) --no-print-directory views-top-b0
 
 signoff-checks-slice: ; $(MAKE) --no-print-directory checks-slice
 signoff-checks-top:   ; $(MAKE) --no-print-directory checks-top
@@ -81,6 +84,8 @@ signoff-flat:         ; $(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_fi
 signoff-xcheck:       ; $(MAKE) --no-print-directory xcheck
 signoff-run-slice:    ; signoff run signoff/bpa_slice.toml -j $(SIGNOFF_CORES)
 signoff-run-top:      ; signoff run signoff/bpa_top.toml -j $(SIGNOFF_CORES)
+signoff-run-slice-b0: ; signoff run signoff/bpa_slice_b0.toml -j $(SIGNOFF_CORES)
+signoff-run-top-b0:   ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORES)
 
 .PHONY: clean
 clean:

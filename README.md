@@ -25,9 +25,9 @@ built from commit c38cb03's flow; the top picture leaves out the M8/M9 mesh.
 
 ## Status
 
-**The slice is signed off at A0. The top's whole sign-off run ends SIGNOFF
-OPEN on one item that is a fault of the sign-off command, so the design is
-not signed off.**
+**The slice is signed off at A0 and B0. The top's whole A0 sign-off run ends
+SIGNOFF OPEN on one item that is a fault of the sign-off command, and the top
+has no whole B0 run yet, so the design is not signed off.**
 
 - `bpa_slice`: the whole `signoff run signoff/bpa_slice.toml` of run S9 ends
   **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and
@@ -51,10 +51,12 @@ not signed off.**
   bench can provoke, and a push answered one cycle sooner than a pop. Five
   mutants survive the bench, each listed with its cause in doc/spec.rst,
   section 16.
-- Revision B0 (1.25 ns): the slice's timing ECO runs by make and needed no
-  change (run S8, on the layout before the via pad fix), with setup +77.4 ps
-  and hold +9.9 ps in sign-off checks run one group at a time. No whole B0
-  run has been made, and the top's B0 is in progress.
+- Revision B0 (1.25 ns): the timing ECO of each level runs by make on the
+  routed A0 database. On the slice it needed no change, and the whole
+  `signoff run signoff/bpa_slice_b0.toml` of run S10 ends **SIGNOFF PASS**
+  (setup +77.4 ps, hold +9.9 ps). The top's B0 configuration and ECO are in
+  place and judged one check group at a time, but no whole
+  run of `signoff/bpa_top_b0.toml` has been made.
 - `make signoff` has not been run end to end as one command. Its build and
   project-check steps, run from a clean checkout of commit 7f48184, rebuilt
   the S9 and T7 layouts byte for byte in 17 minutes, and its sign-off runs
@@ -93,7 +95,7 @@ check. Closed items read "pass" or a figure within its limit.
 | Uncontended pop latency | at most 9 cycles | 8 | S9 bench |
 | Coverage, lines and branches | 90% | slice 100% and 99.5%, top 99.8% and 99.4% | S9, T7 |
 | Mutants | the locked bars | 93.3% and 85.0% at both levels | S9, T7 |
-| Revision B0, 1.25 ns | sign-off after ECO | slice ECO: no change needed, +77.4 ps; not signed off | S8 |
+| Revision B0, 1.25 ns | sign-off after ECO | slice signed off with no cell changed (+77.4 ps, +9.9 ps); top not yet run whole | S10 |
 
 ## Building and testing
 
