@@ -113,7 +113,7 @@ are listed below.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Both levels from synthesis to GDS with their hand-off views, the project's checks, flat timing and the sign-off command on each level |
+| `make signoff` | Both levels from synthesis to GDS with their hand-off views, the B0 ECO of each, the project's checks, flat timing and the sign-off command on each level and revision |
 | `make bench` | All twelve bench runs in Verilator |
 | `make bench-four-state`, `make xcheck` | The bench and the reset check in four-state simulation |
 | `make model` | The message-level and pipeline protocol models |
