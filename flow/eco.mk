@@ -151,3 +151,30 @@ TOP_B0_VIEWS := $(TOP_B0_DIR)/bpa_top.lef $(foreach corner,slow typical fast,$(T
 gds-top-b0:   $(TOP_B0_DIR)/6_final.gds
 views-top-b0: $(TOP_B0_VIEWS) $(TOP_B0_DIR)/reports/changes.ok $(TOP_B0_DIR)/eqcheck/pass
 
+# ----------------------------------------------------------------------
+# B0 flat timing
+# ----------------------------------------------------------------------
+
+# As the A0 flat timing of the routed levels, from the B0 netlists,
+# parasitics, slice views and constraints. Setup and hold are judged at
+# zero.
+FLAT_B0_DIR    := $(TOP_B0_DIR)/flat_timing
+FLAT_B0_TABLES := $(foreach view,flat top slice,$(foreach mode,func shift capture,$(FLAT_B0_DIR)/$(view)_$(mode).tsv))
+
+$(FLAT_B0_DIR)/%.tsv: $(TOP_B0_DIR)/6_final.v $(TOP_B0_DIR)/6_final.spef $(SLICE_B0_DIR)/6_final.v \
+    $(SLICE_B0_DIR)/6_final_slow.spef $(SLICE_B0_DIR)/6_final_fast.spef $(SLICE_B0_LIBS) \
+    scripts/flat_timing.tcl $(wildcard constraints/*/*.sdc)
+	@mkdir -p $(FLAT_B0_DIR)
+	@echo "flat timing $* of B0"
+	@VIEW=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) OUT_DIR=$(FLAT_B0_DIR) \
+	 TOP_NETLIST=$(TOP_B0_DIR)/6_final.v TOP_SPEF=$(TOP_B0_DIR)/6_final.spef \
+	 SLICE_NETLIST=$(SLICE_B0_DIR)/6_final.v \
+	 SLICE_SPEF='$(SLICE_B0_DIR)/6_final_slow.spef $(SLICE_B0_DIR)/6_final_fast.spef' \
+	 SLICE_VIEW_DIR=$(SLICE_B0_DIR) TOP_CONSTRAINTS=constraints/bpa_top_b0 \
+	 SLICE_CONSTRAINTS=constraints/bpa_slice_b0 PROPAGATED=1 THREADS=$(THREADS) \
+	 $(call layout_tcl,scripts/flat_timing.tcl) > $(FLAT_B0_DIR)/$*.log 2>&1 \
+	 || { tail -20 $(FLAT_B0_DIR)/$*.log; exit 1; }
+
+.PHONY: flat-timing-b0
+flat-timing-b0: $(FLAT_B0_TABLES)
+	$(PYTHON) scripts/flat_timing.py $(FLAT_B0_DIR) --setup-limit 0 --hold

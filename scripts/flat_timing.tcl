@@ -7,6 +7,8 @@
 # its timing views) or slice (the slice alone). MODE is func, shift or
 # capture. Slow and fast corners are timed in one session, each with its
 # own libraries and parasitics. Results go to OUT_DIR/VIEW_MODE.tsv.
+# TOP_CONSTRAINTS and SLICE_CONSTRAINTS name other folders of mode
+# constraints than the A0 ones.
 
 source flow/common/platform.tcl
 
@@ -50,10 +52,21 @@ set propagated [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
 set ::clock_tree_built $propagated
 
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# The A0 constraints unless others are named
+set top_constraints   constraints/bpa_top
+set slice_constraints constraints/bpa_slice
+if {[info exists ::env(TOP_CONSTRAINTS)]} {
+    set top_constraints $::env(TOP_CONSTRAINTS)
+}
+if {[info exists ::env(SLICE_CONSTRAINTS)]} {
+    set slice_constraints $::env(SLICE_CONSTRAINTS)
+}
+
 if {$view eq "slice"} {
     read_verilog $::env(SLICE_NETLIST)
     link_design bpa_slice
-    read_sdc constraints/bpa_slice/$mode.sdc
+    read_sdc $slice_constraints/$mode.sdc
     foreach corner $corners {
         read_spef -corner $corner [spef_for $::env(SLICE_SPEF) $corner]
     }
@@ -63,7 +76,7 @@ if {$view eq "slice"} {
         read_verilog $::env(SLICE_NETLIST)
     }
     link_design bpa_top
-    read_sdc constraints/bpa_top/$mode.sdc
+    read_sdc $top_constraints/$mode.sdc
     # The top's constraints derate only the SRAMs that it holds itself.
     # Flat, the slices' line SRAMs need their own 10%, which the slice's
     # derates give, together with the same 5% on everything else.
