@@ -60,7 +60,7 @@ ci-early: place-slice synth-top
 # ECO of each level on those databases, then the project's own checks and
 # the sign-off command on each level and revision. A failing
 # check does not stop the others, and make fails at the end if any did.
-SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-flat signoff-xcheck \
+SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-flat signoff-flat-b0 signoff-xcheck \
     signoff-run-slice signoff-run-top signoff-run-slice-b0 signoff-run-top-b0
 
 .PHONY: signoff signoff-build $(SIGNOFF_JOBS)
@@ -84,6 +84,7 @@ signoff-flat:         ; $(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_fi
 signoff-xcheck:       ; $(MAKE) --no-print-directory xcheck
 signoff-run-slice:    ; signoff run signoff/bpa_slice.toml -j $(SIGNOFF_CORES)
 signoff-run-top:      ; signoff run signoff/bpa_top.toml -j $(SIGNOFF_CORES)
+signoff-flat-b0:      ; $(MAKE) --no-print-directory flat-timing-b0
 signoff-run-slice-b0: ; signoff run signoff/bpa_slice_b0.toml -j $(SIGNOFF_CORES)
 signoff-run-top-b0:   ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORES)
 
