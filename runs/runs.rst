@@ -60,6 +60,10 @@ T7    bpa_top    b44e211     sign-off     +109.3    0         +16.7 (FF)  0     
 S10   bpa_slice  b44e211     B0 sign-off  +77.4     0         +9.9 (FF)   0          0     40,692 /      slice_b0.rst
                              PASS, no                                                      6,690 um2
                              cell changed
+T8    bpa_top    b44e211     B0 ECO at    +59.3     0         +16.7 (FF)  n/a (no    n/a   40,428        top_b0.rst
+                             1.25 ns,                                     reroute)
+                             sign-off
+                             (partial)
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2
