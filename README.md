@@ -55,7 +55,8 @@ has no whole B0 run yet, so the design is not signed off.**
   routed A0 database. On the slice it needed no change, and the whole
   `signoff run signoff/bpa_slice_b0.toml` of run S10 ends **SIGNOFF PASS**
   (setup +77.4 ps, hold +9.9 ps). The top's B0 configuration and ECO are in
-  place and judged one check group at a time, but no whole
+  place; the ECO changed no cell and eight check groups pass (run T8,
+  setup +59.3 ps, hold +16.7 ps), but no whole
   run of `signoff/bpa_top_b0.toml` has been made.
 - `make signoff` has not been run end to end as one command. Its build and
   project-check steps, run from a clean checkout of commit 7f48184, rebuilt
