@@ -142,6 +142,38 @@ proc eco_changed_nets {start changes} {
     return [lsort -unique $nets]
 }
 
+# The wires of every net whose pins were added, resized or moved are
+# taken off, so that the router draws them anew from the new guides. With
+# no net changed the start's wiring stands as it is. The router can stop
+# on a pin of an untouched net that has lost its access point (DRT-1231);
+# every signal wire is then taken off and the route runs again from the
+# guides, which kept slack within 7 ps on another block.
+proc eco_route {start route_options} {
+    set block [ord::get_db_block]
+    set changed_nets [eco_changed_nets $start [eco_changes $start]]
+    foreach name $changed_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+
+    puts "eco: [llength $changed_nets] nets to route again"
+    if {[llength $changed_nets] && [catch {detailed_route {*}$route_options} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        puts "eco: $message, so every signal net is routed again"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route {*}$route_options
+    }
+}
+
 # Items of the first list that the second lacks
 proc eco_missing {items others} {
     set known [dict create]

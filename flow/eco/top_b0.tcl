@@ -72,41 +72,12 @@ check_placement
 # Incremental route
 # ----------------------------------------------------------------------
 
-# The wires of every net whose pins were added, resized or moved are
-# taken off, so that the router draws them anew from the new guides.
-set changes [eco_changes $start]
-set changed_nets [eco_changed_nets $start $changes]
-set block [ord::get_db_block]
-foreach name $changed_nets {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-
-# With no net changed the A0 wiring stands as it is. Should the router
-# stop on a pin of an untouched net that has lost its access point
-# (DRT-1231), every signal wire is taken off and routed again, as in the
-# slice's ECO.
 set route_options [list \
     -bottom_routing_layer M2 \
     -top_routing_layer    $top_layer \
     -output_drc           $report_dir/6_final.drc.rpt \
     -verbose 1]
-puts "eco: [llength $changed_nets] nets to route again"
-if {[llength $changed_nets] && [catch {detailed_route {*}$route_options} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    puts "eco: $message, so every signal net is routed again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route {*}$route_options
-}
+eco_route $start $route_options
 
 # ----------------------------------------------------------------------
 # Fill and supplies
