@@ -5,6 +5,9 @@
 
 source flow/top/load.tcl
 
+# The A0 views script names the A0 constraints. It stays as it is, since
+# it belongs to the frozen A0 build, so this copy differs from it only in
+# the constraints and the slice's views.
 set slice_view_dir [file join [file dirname $build] bpa_slice_b0]
 set view $::env(VIEW)
 
