@@ -828,25 +828,26 @@ points.
 ------------
 
 Setup is checked at SS, 0.63 V and 100 C, and hold at SS and FF, with
-extracted parasitics and 5% OCV. The setup uncertainty is 3% of the period
-(39 ps at A0 and 37.5 ps at B0), and the hold uncertainty is 8 ps. A port path
+extracted parasitics and 5% OCV. The setup uncertainty is 39 ps in both
+revisions, 3% of the A0 period and the least that the limits allow at B0,
+and the hold uncertainty is 8 ps. A port path
 has the period less the external delay and the setup uncertainty for its
 clock-to-output, wire and setup inside the block. For the CHI port this is
-1.300 - 0.680 - 0.039 = 0.581 ns at A0 and 1.250 - 0.680 - 0.0375 = 0.533 ns at
+1.300 - 0.680 - 0.039 = 0.581 ns at A0 and 1.250 - 0.680 - 0.039 = 0.531 ns at
 B0. The table gives all ports.
 
 ============================ ============= ======= =======
 Ports                        External (ns) A0 (ns) B0 (ns)
 ============================ ============= ======= =======
-``chi_``                     0.680         0.581   0.533
-``rxq_``, ``rcy_``, ``dma_`` 0.500         0.761   0.713
-``cfg_``                     0.625         0.636   0.588
+``chi_``                     0.680         0.581   0.531
+``rxq_``, ``rcy_``, ``dma_`` 0.500         0.761   0.711
+``cfg_``                     0.625         0.636   0.586
 ============================ ============= ======= =======
 
 13.2 Risks
 ----------
 
-- The header loop has 1.261 ns at A0 and 1.213 ns at B0. It is placed as one
+- The header loop has 1.261 ns at A0 and 1.211 ns at B0. It is placed as one
   compact group between the two line SRAM groups, its read mux is a balanced
   tree, and its write enables are decoded from registered pool numbers where
   the protocol allows. The side operation of a header cycle and the refill
@@ -857,7 +858,7 @@ Ports                        External (ns) A0 (ns) B0 (ns)
   10% added. The handle extract and the snoop responder's capture therefore
   sit between the two groups.
 - The CHI wires cross a slice unbuffered on M7, about 101 um, inside the port
-  budget of 0.581 ns at A0 and 0.533 ns at B0.
+  budget of 0.581 ns at A0 and 0.531 ns at B0.
 - The pop has no slack beyond its two spare register stages. A long path is
   fixed in the RTL by logic and placement, not by a new stage.
 
