@@ -63,11 +63,14 @@ has no whole B0 run yet, so the design is not signed off.**
   the S9 and T7 layouts byte for byte in 17 minutes, and its sign-off runs
   were made on those layouts as S9 and T7.
 
-Targets against measured results are given below, all on RTL b44e211 at A0.
-S9 is the slice's layout and whole sign-off run at commit 7d0ec91, and T7 the
-top's at commit c38cb03. Flat timing is `make flat-timing FLAT_STAGE=6_final`
-on the T7 top and the S9 slice. Bench figures are from the S9 run's bench
-check. Closed items read "pass" or a figure within its limit.
+Targets against measured results are given below, all on RTL b44e211, at A0
+unless the row says B0. S9 is the slice's layout and whole sign-off run at
+commit 7d0ec91, and T7 the top's at commit c38cb03. S10 is the whole sign-off
+run of the B0 slice at commit 7f48184, and T8 the B0 top's ECO (flow 059e44b)
+judged one check group at a time. Flat timing is `make flat-timing
+FLAT_STAGE=6_final` on the T7 top and the S9 slice. Bench figures are from
+the S9 run's bench check. Closed items read "pass" or a figure within its
+limit; the rows that say "open" or "not" are open.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -96,7 +99,7 @@ check. Closed items read "pass" or a figure within its limit.
 | Uncontended pop latency | at most 9 cycles | 8 | S9 bench |
 | Coverage, lines and branches | 90% | slice 100% and 99.5%, top 99.8% and 99.4% | S9, T7 |
 | Mutants | the locked bars | 93.3% and 85.0% at both levels | S9, T7 |
-| Revision B0, 1.25 ns | sign-off after ECO | slice signed off with no cell changed (+77.4 ps, +9.9 ps); top not yet run whole | S10 |
+| Revision B0, 1.25 ns | sign-off after ECO | slice signed off with no cell changed (+77.4 ps, +9.9 ps); top: no cell changed, +59.3 ps and +16.7 ps in its check groups, not yet run whole (open) | S10, T8 |
 
 ## Building and testing
 
