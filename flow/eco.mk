@@ -32,11 +32,11 @@ $(BUILD)/%_b0/reports/changes.ok: $(BUILD)/%_b0/reports/6_final.changes.rpt
 	@tail -1 $< | grep -q "^PASS" && touch $@
 
 # The routed netlist against the A0 one, register by register
-$(eval $(call netlist_equivalence,$(SLICE_B0_DIR)/eqcheck,$(SLICE_DIR)/6_final.v,$(SLICE_B0_DIR)/6_final.v,bpa_slice))
+$(eval $(call netlist_equivalence,$(SLICE_B0_DIR)/equiv,$(SLICE_DIR)/6_final.v,$(SLICE_B0_DIR)/6_final.v,bpa_slice))
 
 .PHONY: final-slice-b0 equiv-slice-b0
 final-slice-b0: $(SLICE_B0_DIR)/6_final.odb $(SLICE_B0_DIR)/reports/changes.ok
-equiv-slice-b0: $(SLICE_B0_DIR)/eqcheck/pass
+equiv-slice-b0: $(SLICE_B0_DIR)/equiv/pass
 
 # ----------------------------------------------------------------------
 # Slice B0 GDS and views
@@ -73,7 +73,7 @@ SLICE_B0_VIEWS := $(SLICE_B0_DIR)/bpa_slice.lef \
 
 .PHONY: gds-slice-b0 views-slice-b0
 gds-slice-b0:   $(SLICE_B0_DIR)/6_final.gds
-views-slice-b0: $(SLICE_B0_VIEWS) $(SLICE_B0_DIR)/reports/changes.ok $(SLICE_B0_DIR)/eqcheck/pass
+views-slice-b0: $(SLICE_B0_VIEWS) $(SLICE_B0_DIR)/reports/changes.ok $(SLICE_B0_DIR)/equiv/pass
 
 # ----------------------------------------------------------------------
 # Top ECO
@@ -109,11 +109,11 @@ $(TOP_B0_DIR)/6_start_logic.v $(TOP_B0_DIR)/6_final_logic.v $(TOP_B0_DIR)/report
 
 # The routed netlist against the A0 one as the ECO read it, both without
 # taps and fill, with the slices as boxes and both clocks
-$(eval $(call netlist_equivalence,$(TOP_B0_DIR)/eqcheck,$(TOP_B0_DIR)/6_start_logic.v,$(TOP_B0_DIR)/6_final_logic.v,bpa_top,$(SLICE_B0_DIR)/bpa_slice_slow.lib,clk scan_clk))
+$(eval $(call netlist_equivalence,$(TOP_B0_DIR)/equiv,$(TOP_B0_DIR)/6_start_logic.v,$(TOP_B0_DIR)/6_final_logic.v,bpa_top,$(SLICE_B0_DIR)/bpa_slice_slow.lib,clk scan_clk))
 
 .PHONY: final-top-b0 equiv-top-b0
 final-top-b0: $(TOP_B0_DIR)/6_final.odb $(TOP_B0_DIR)/reports/changes.ok
-equiv-top-b0: $(TOP_B0_DIR)/eqcheck/pass
+equiv-top-b0: $(TOP_B0_DIR)/equiv/pass
 
 # ----------------------------------------------------------------------
 # Top B0 GDS and views
@@ -149,7 +149,7 @@ TOP_B0_VIEWS := $(TOP_B0_DIR)/bpa_top.lef $(foreach corner,slow typical fast,$(T
 
 .PHONY: gds-top-b0 views-top-b0
 gds-top-b0:   $(TOP_B0_DIR)/6_final.gds
-views-top-b0: $(TOP_B0_VIEWS) $(TOP_B0_DIR)/reports/changes.ok $(TOP_B0_DIR)/eqcheck/pass
+views-top-b0: $(TOP_B0_VIEWS) $(TOP_B0_DIR)/reports/changes.ok $(TOP_B0_DIR)/equiv/pass
 
 # ----------------------------------------------------------------------
 # B0 flat timing
