@@ -24,6 +24,7 @@ include tools/tools.mk
 
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 CI_CORES      ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
 
 .PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early
@@ -60,6 +61,8 @@ ci-early: place-slice synth-top
 # ECO of each level on those databases, then the project's own checks and
 # the sign-off command on each level and revision. A failing
 # check does not stop the others, and make fails at the end if any did.
+# SIGNOFF_FLAGS="--release --record" makes the four runs release runs that
+# write their figures to runs/signoff.csv.
 SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-flat signoff-flat-b0 signoff-xcheck \
     signoff-run-slice signoff-run-top signoff-run-slice-b0 signoff-run-top-b0
 
@@ -82,11 +85,11 @@ signoff-checks-slice: ; $(MAKE) --no-print-directory checks-slice
 signoff-checks-top:   ; $(MAKE) --no-print-directory checks-top
 signoff-flat:         ; $(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final
 signoff-xcheck:       ; $(MAKE) --no-print-directory xcheck
-signoff-run-slice:    ; signoff run signoff/bpa_slice.toml -j $(SIGNOFF_CORES)
-signoff-run-top:      ; signoff run signoff/bpa_top.toml -j $(SIGNOFF_CORES)
+signoff-run-slice:    ; signoff run signoff/bpa_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-run-top:      ; signoff run signoff/bpa_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-flat-b0:      ; $(MAKE) --no-print-directory flat-timing-b0
-signoff-run-slice-b0: ; signoff run signoff/bpa_slice_b0.toml -j $(SIGNOFF_CORES)
-signoff-run-top-b0:   ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORES)
+signoff-run-slice-b0: ; signoff run signoff/bpa_slice_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-run-top-b0:   ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: clean
 clean:
