@@ -17,6 +17,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include formal/model.mk
 -include flow/flow.mk
+include flow/size.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
