@@ -26,7 +26,7 @@ FORCE:
 stamp = mkdir -p $(@D) && { md5sum $(1) && echo '$(2)'; } > $@.new && \
         if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/layout_procs.tcl
 
 # ----------------------------------------------------------------------
 # Source list of a level
