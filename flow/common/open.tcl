@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common/platform.tcl
+source tools/layout_procs.tcl
 
 set level $::env(LEVEL)
 set_thread_count $::env(THREADS)

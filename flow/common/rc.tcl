@@ -10,4 +10,4 @@ source $platform_dir/setRC.tcl
 # with 19, so clock wires take M5's own values.
 set_wire_rc -clock -layer M5
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+read_extraction_rules $platform_dir/rcx_patterns.rules

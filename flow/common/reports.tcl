@@ -31,7 +31,7 @@ proc report_placed_timing {prefix} {
     set internal_wns [lindex [regexp -all -inline -- {-?\d+\.\d+} $internal] end]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
     check_setup -verbose > $prefix.check_setup.rpt
-    report_failing_paths -slack_max 0 -max_count 200 -file $prefix.failing.txt
+    report_failing_paths_file $prefix.failing.txt
 
     set setup_wns [sta::worst_slack -max]
     set setup_tns [sta::total_negative_slack -max]

@@ -49,14 +49,11 @@ global_route -start_incremental
 # timing at both corners. The hold repair would otherwise pad ends that
 # already meet that margin (RSZ-9495), which put 503 buffers into a trial
 # that needed none.
-set_opt_config -keep_logic 1
+keep_logic_in_repair
 set eco_setup_margin 0
-repair_timing -setup -setup_margin $eco_setup_margin \
-    -skip_pin_swap -skip_remap -skip_buffer_removal -skip_last_gasp \
-    -skip_cell_moves -skip_placing_again
+repair_setup_in_place $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_last_gasp
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only \
-    -skip_cell_moves -skip_placing_again
+repair_hold_misses $route_hold_margin
 set_dont_use $hold_delay_cells
 
 set locked [eco_lock $start]
@@ -72,8 +69,8 @@ set route_options [list \
     -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer    $route_top_layer \
     -output_drc           $report_dir/6_final.drc.rpt \
-    -droute_time_limit    $route_time_limit \
-    -verbose 1]
+    -verbose 1 \
+    {*}[route_time_limit $route_time_limit]]
 eco_route $start $route_options
 
 # ----------------------------------------------------------------------

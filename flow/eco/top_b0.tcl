@@ -55,13 +55,10 @@ global_route -start_incremental
 # Only sizes, threshold swaps, buffers and copies of gates are allowed,
 # as in the slice's ECO. Setup is repaired to zero at the slow corner and
 # hold to the A0 top's margin, only at ends that miss it.
-set_opt_config -keep_logic 1
+keep_logic_in_repair
 set eco_setup_margin 0
-repair_timing -setup -setup_margin $eco_setup_margin \
-    -skip_pin_swap -skip_remap -skip_buffer_removal -skip_last_gasp \
-    -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only \
-    -skip_cell_moves -skip_placing_again
+repair_setup_in_place $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+repair_hold_misses $hold_margin
 
 set locked [eco_lock $start]
 detailed_placement

@@ -36,4 +36,4 @@ read_sdc constraints/bpa_top_b0/views.sdc
 set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 read_spef -corner $view $build/6_final.spef
-write_timing_model -corner $view -library_name bpa_top_$view $build/bpa_top_$view.lib
+write_corner_timing_model $view bpa_top_$view $build/bpa_top_$view.lib

@@ -78,7 +78,7 @@ detailed_route \
     -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer    $route_top_layer \
     -output_drc           $::env(REPORT_DIR)/5_route.drc.rpt \
-    -droute_time_limit    $route_time_limit \
-    -verbose 1
+    -verbose 1 \
+    {*}[route_time_limit $route_time_limit]
 
 save_stage

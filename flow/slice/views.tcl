@@ -48,4 +48,4 @@ if {$::env(VIEW) eq "abstract"} {
 set corner [lindex $stage_corners 0]
 read_spef $build_dir/6_final_$corner.spef
 read_constraints
-write_timing_model -corner $corner -library_name bpa_slice_$corner $build_dir/bpa_slice_$corner.lib
+write_corner_timing_model $corner bpa_slice_$corner $build_dir/bpa_slice_$corner.lib

@@ -42,8 +42,7 @@ clock_tree_synthesis \
     -buf_list                     $cts_buffers \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew                     $cts_max_skew \
-    -max_slew                     $cts_max_slew
+    {*}[clock_tree_limits $cts_max_skew $cts_max_slew]
 
 # ----------------------------------------------------------------------
 # SRAMs onto the register tree

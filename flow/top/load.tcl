@@ -5,6 +5,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/platform.tcl
+source $flow_dir/../../tools/layout_procs.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/outline.tcl
 

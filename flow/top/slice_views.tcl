@@ -61,7 +61,7 @@ if {$corner eq "slow"} {
         -buf_list                     $early_tree_buffers \
         -sink_clustering_size         $early_tree_cluster \
         -sink_clustering_max_diameter $early_tree_diameter \
-        -max_skew                     $early_tree_max_skew
+        {*}[clock_tree_limits $early_tree_max_skew]
     write_db $tree_db
 }
 set_propagated_clock [all_clocks]
