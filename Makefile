@@ -28,10 +28,15 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 CI_CORES      ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
 
-.PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early
+.PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early check-syntax
 
-ci: ci-function ci-flow ci-early
-	@echo "CI: function, flow and early sign-off checks passed"
+ci: check-syntax ci-function ci-flow ci-early
+	@echo "CI: syntax, function, flow and early sign-off checks passed"
+
+# Commands and options of the layout scripts and constraints that OpenROAD
+# lacks
+check-syntax:
+	$(PYTHON) scripts/openroad_syntax.py
 
 # Lock, design, bench, coverage and mutants at both levels, each run in its
 # own folder. The two levels have nothing in common, so under make -j they
