@@ -63,3 +63,9 @@ proc repair_hold_misses {margin args} {
     repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args \
         -skip_cell_moves -skip_placing_again
 }
+
+# True when the router stopped on a pin of an untouched net that lost its
+# access point (DRT-1231)
+proc route_lost_pin_access {message} {
+    string match *DRT-1231* $message
+}
