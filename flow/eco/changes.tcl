@@ -145,8 +145,8 @@ proc eco_changed_nets {start changes} {
 # The wires of every net whose pins were added, resized or moved are
 # taken off, so that the router draws them anew from the new guides. With
 # no net changed the start's wiring stands as it is. The router can stop
-# on a pin of an untouched net that has lost its access point (DRT-1231);
-# every signal wire is then taken off and the route runs again from the
+# on a pin of an untouched net that has lost its access point; every
+# signal wire is then taken off and the route runs again from the
 # guides, which kept slack within 7 ps on another block.
 proc eco_route {start route_options} {
     set block [ord::get_db_block]
@@ -161,7 +161,7 @@ proc eco_route {start route_options} {
 
     puts "eco: [llength $changed_nets] nets to route again"
     if {[llength $changed_nets] && [catch {detailed_route {*}$route_options} message]} {
-        if {![string match *DRT-1231* $message]} {
+        if {![route_lost_pin_access $message]} {
             error $message
         }
         puts "eco: $message, so every signal net is routed again"

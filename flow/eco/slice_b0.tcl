@@ -47,7 +47,7 @@ global_route -start_incremental
 # changed and no cell moved for shorter wires. Setup is repaired to zero
 # at the slow corner, and hold to the A0 route's margin for the top's flat
 # timing at both corners. The hold repair would otherwise pad ends that
-# already meet that margin (RSZ-9495), which put 503 buffers into a trial
+# already meet that margin, which put 503 buffers into a trial
 # that needed none.
 keep_logic_in_repair
 set eco_setup_margin 0
