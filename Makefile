@@ -11,12 +11,13 @@ THREADS      ?= 8
 all: help
 
 help:
-	@echo "Targets: bench model synth place signoff clean"
+	@echo "Targets: bench model synth place signoff handoff eco-report clean"
 
 include tools/tools.mk
 -include tb/bench.mk
 -include formal/model.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 include flow/size.mk
 
 # ----------------------------------------------------------------------
