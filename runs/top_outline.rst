@@ -48,10 +48,10 @@ the channel under u_slice3 at 60%.
 
 Three faults of the first floorplans were found and fixed.
 
-- MPL-0034, u_slice2 outside the core: the core snaps to whole sites, so the
+- u_slice2 placed outside the core: the core snaps to whole sites, so the
   die width is now a multiple of 1.08 um.
-- PPL-0070, notch pins forced to the bounding box's east edge: placing a pin
+- Notch pins forced to the bounding box's east edge: placing a pin
   against the boundary looks at the bounding box, not the polygon, so the
   notch pins are placed inside the die against the notch edge.
-- PSM-9098, ten taps under the notch cut off VDD: the grid leaves out the rail
+- Ten taps under the notch cut off from VDD: the grid leaves out the rail
   on the notch's south edge, so the rows under the notch stop one row short.

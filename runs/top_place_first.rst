@@ -16,7 +16,7 @@ cells (27,731 RVT, 692 LVT, 278 SLVT) and 1,694 taps.
    worst slack max 58.85   (rst_n -> chi_rxrsp_lcrdv, under a set_max_delay)
    clk group worst 96.01   (u_chi_rn.rxsnp_lcrdv_q -> chi_rxsnp_lcrdv)
    tns max 0.00
-   RSZ-9430: slew limit not met at 169 drivers (slice outputs, no Liberty)
+   slew limit not met at 169 drivers (slice outputs, no Liberty)
 
 The worst path is the reset gating of the CHI credit outputs. The reset enters
 on the north edge and reaches the CHI pins on the south edge, 250 um away,
