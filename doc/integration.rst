@@ -1,0 +1,344 @@
+.. ======================================================================
+.. integration.rst
+.. Notes for placing the block in the chip
+.. ======================================================================
+
+===============================
+Paulownia-BPA integration notes
+===============================
+
+1. Scope
+========
+
+These notes are for the engineer who places ``bpa_top`` in the chip. The
+block holds four copies of the hardened slice ``bpa_slice``, and both are
+delivered in two revisions. A0 runs ``clk`` at 1.30 ns, and B0 runs it at
+1.25 ns after timing ECO rounds on the routed A0 databases ("Paulownia-BPA
+specification", section 14).
+
+Figures come from the files and runs named beside them. The deciding runs
+are S9 (slice, A0), T7 (top, A0), S10 (slice, B0) and T8 (top, B0), recorded
+in ``runs/``. Figures marked **(refresh)** come from a run that is not the
+final one, and the lead replaces them from the final run.
+
+2. Deliverables
+===============
+
+``make handoff`` writes one folder for each level and revision under
+``build/handoff``, named ``bpa_slice_a0``, ``bpa_slice_b0``, ``bpa_top_a0``
+and ``bpa_top_b0``. Every folder ends in ``manifest.csv``, which gives each
+file's sha256, size, the make target that made it, its source and the
+commit of the tree, marked ``-dirty`` when the tree had changes. The files
+of a folder are listed below, with ``<block>`` for ``bpa_slice`` or
+``bpa_top``.
+
+================================== =====================================================================
+File                               Content
+================================== =====================================================================
+``<block>.odb``, ``<block>.def``   Routed database and its DEF
+``<block>.gds``                    Layout, with the kit's cells as instances and the SRAMs as empty cells
+``<block>.lef``                    Abstract, with its obstructions clipped to the outline
+``<block>_<corner>.lib``           Timing view of the slow, typical and fast corner
+``<block>.v``                      Netlist without taps and fill
+``<block>_physical.v``             Netlist with taps, fill and supply pins
+``bpa_slice_<corner>.spef``        Slice parasitics of the slow, typical and fast corner
+``bpa_top.spef``                   Top parasitics, one file for both timed corners
+``sdc/<mode>.sdc``                 Constraints of each mode, resolved on the routed database
+``eco/``                           In B0 only, the ECO scripts, each round's change report, the netlist proof
+``manifest.csv``                   Hash, size, make target, source and commit of every file
+================================== =====================================================================
+
+The kit has one set of extraction rules, so the slice's three SPEF files are
+the same parasitics under three names. The top writes one SPEF, which serves
+the slow and the fast corner, and no typical one. The slice's abstract goes
+out only if it equals, byte for byte, the copy that the top read.
+
+The timing views carry the functional mode alone, without the drive of the
+inputs (``constraints/bpa_top/views.sdc``), so the chip times its own drivers
+into them. The test modes are timed with the mode constraints.
+
+3. Outline, orientation and pins
+================================
+
+The block is an L in a 517.320 x 258.660 um bounding box. The DMA engine
+takes the notch, the northeast quarter from (258.660, 129.330) to
+(517.320, 258.660) um. The DEF draws the die as a six-vertex polygon
+("Paulownia-BPA floorplan", section 1). The block is delivered in
+orientation N with the notch to the northeast, and its abstract names no
+symmetry.
+
+Each interface has its pins spread along one stretch of one edge. The table
+gives the stretches from ``build/bpa_top_b0/bpa_top.lef`` (the T7 layout);
+the pins on the notch edges stand 0.1 um inside them.
+
+==================================== ============ ===== ==== ==========================================
+Ports                                Edge         Layer Pins Stretch (um)
+==================================== ============ ===== ==== ==========================================
+``chi_*``                            South        M7    746  x 182.656 to 334.688, below ``u_slice1``
+``rcy_*``                            Notch, west  M4    63   y 137.376 to 150.744
+``rxq_*``                            Notch, west  M4    496  y 151.824 to 256.632
+``dma_*``                            Notch, south M5    38   x 266.688 to 285.624
+``cfg_*``                            West         M4    134  y 220.800 to 256.632
+``clk``, ``rst_n``, ``scan_clk``     North        M5    3    x 166.848 to 169.464
+``scan_en``, ``scan_in``             North        M5    37   x 170.496 to 213.048
+``scan_out``                         North        M5    36   x 214.128 to 255.096
+``test_mode``                        North        M5    1    x 256.608
+==================================== ============ ===== ==== ==========================================
+
+The slice's 514 signal pins stand near its northeast corner, 362 on M5 along
+its north edge and 152 on M4 along its east edge
+(``build/bpa_slice_b0/bpa_slice.lef``). The top places ``u_slice0`` and
+``u_slice3`` in N and ``u_slice1`` and ``u_slice2`` in FN.
+
+4. Layers and blockages
+=======================
+
+The slices use M1 to M6. The top routes signals on M2 to M7 and clocks on M4
+to M7 (``flow/top/settings.tcl``), and over a slice only on M7. M8 and M9
+carry the supply mesh and no signal. The CHI wires cross ``u_slice1`` on M7
+from the south edge to their port registers in the band.
+
+The top's supply straps are given below, from ``flow/top/settings.tcl``.
+Each pitch holds one VDD and one VSS strap.
+
+====== ========== ============ ========== ========= =========================
+Layer  Width (um) Spacing (um) Pitch (um) Direction Extent
+====== ========== ============ ========== ========= =========================
+M5     0.12       0.072        5.4        V         Top area, not the slices
+M6     0.288      0.096        5.4        H         Top area, not the slices
+M7     0.288      0.288        5.4        V         Whole L
+M8     2.0        1.0          6.0        H         Whole L
+M9     2.0        1.0          6.0        V         Whole L
+====== ========== ============ ========== ========= =========================
+
+Between the 2.0 um straps of M8 and M9 the layout leaves gaps of 1.0 um. In
+the DEF the straps stop at the notch edges, so the notch holds no supply
+metal of the block. The abstract ``bpa_top.lef``, however, is the
+517.320 x 258.660 um rectangle with one obstruction over all of it on every
+layer from the wells to Pad, M8, M9 and the notch included. A chip that
+reads this abstract can therefore neither route on M8 or M9 above the block
+nor place the DMA engine in the notch. An abstract cut to the L is open
+(section 11).
+
+Inside the block, placement is blocked over the slices, the two top SRAMs
+with a 1.08 um halo, and the three channels between slices. M1 to M4 are
+blocked in a 0.048 um strip along the slices' north and south edges
+(``build/bpa_top_b0/6_final.def``).
+
+5. Supply and IR drop
+=====================
+
+The block is fed on its M9 straps under the bump pads. Each rail has bumps
+on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um and VSS half a pitch off at
+(50 + 50i, 50 + 50j) um, and each 25 um pad feeds the M9 straps of its net
+under it (``scripts/outline.py``). The feed points, 1,694 for VDD and 1,320
+for VSS, are listed in ``signoff/bpa_top.toml``. The top's M7 straps land on
+the slices' M6 supply pins.
+
+The static drop is limited to 3% per rail from the bumps to the cells, and
+the levels share it ("Paulownia-BPA specification", section 12). Each level
+is checked with the other taken as ideal, and the drops add. The table gives
+each share and the measured drop.
+
+================================= ====== ============== ==============
+Path                              Share  A0 VDD / VSS   B0 VDD / VSS
+================================= ====== ============== ==============
+Slice, its pins to its cells      0.8%   0.67% / 0.72%  0.70% / 0.75%
+Top, bumps to the slice pins      2.2%   1.51% / 1.66%  1.54% / 1.70%
+Sum                               3.0%   2.18% / 2.39%  2.24% / 2.45%
+================================= ====== ============== ==============
+
+The A0 figures are from runs S9 and T7 (``runs/top_signoff_whole.rst``), and
+the B0 figures from runs S10 and T8 (``runs/slice_b0.rst``,
+``runs/top_b0.rst``). The top's figures **(refresh)** come from the T7
+layout. Each SRAM macro is counted at 3 mW. The top's worst
+point lies in ``u_slice1`` at (258.66, 52.2) um. The power check of T7
+gives 359.4 mW in the sustained workload at A0
+(``build/signoff/bpa_top/report.json``) **(refresh)**.
+
+6. Clocks
+=========
+
+The block has two clocks, ``clk`` (1.30 ns at A0, 1.25 ns at B0) and
+``scan_clk`` (10 ns). The test clock mux ``u_clock_mux`` (``bpa_clock_mux``)
+selects ``scan_clk`` when ``test_mode`` is 1, and its output clocks every
+register of the top and the ``clk`` pin of each slice. ``test_mode`` is
+static in every mode and changes only with the clocks stopped, so the two
+clocks never meet (``constraints/bpa_top/flow.sdc``). The tester holds
+``scan_clk`` low in the functional mode and ``clk`` low in the test modes.
+
+The three modes below are the only ones ("Paulownia-BPA specification",
+section 8).
+
+========= ============= =========== ================= ==============
+Mode      ``test_mode`` ``scan_en`` Register clock    Period (ns)
+========= ============= =========== ================= ==============
+func      0             0           ``clk``           1.30 or 1.25
+shift     1             1           ``scan_clk``      10
+capture   1             0           ``scan_clk``      10
+========= ============= =========== ================= ==============
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the ``clk`` pin (``constraints/bpa_top/interface.sdc``). The
+insertion delay below is that mean, and the port register skew is the
+largest distance of a port register's clock from it. Both come from the
+clocks check of the sign-off runs, in ``build/signoff/bpa_top/report.json``
+(T7) and ``build/signoff/bpa_slice/report.json`` (S9).
+
+=============================== ========================= =========================
+Figure                          Top (T7) **(refresh)**    Slice (S9)
+=============================== ========================= =========================
+Insertion delay, ``clk``, SS    534.7 ps                  293.0 ps
+Insertion delay, ``clk``, TT    398.2 ps                  212.4 ps
+Insertion delay, ``clk``, FF    321.1 ps                  167.6 ps
+Insertion delay, ``scan_clk``   509.8, 379.5, 306.0 ps    293.0, 212.4, 167.6 ps
+Port register skew, SS          6.4 ps                    19.4 ps
+Port register skew, TT          7.1 ps                    14.4 ps
+Port register skew, FF          6.8 ps                    12.2 ps
+Port registers, func            1,868                     1,003
+Skew at the registers           15.8 ps                   40.1 ps
+Clock-pin slew, TT              33.4 ps                   33.2 ps
+=============================== ========================= =========================
+
+The port register skew is held to 65 ps at A0 and 62.5 ps at B0. The B0
+runs give the same clock figures, since the ECO changed no cell (S10 in
+``build/signoff/bpa_slice_b0/report.json``, T8 in
+``build/signoff/b0_top_a/report.json``).
+
+7. Reset
+========
+
+``rst_n`` is active low and asserts at once. It enters the two-stage
+synchronizer ``u_reset_sync`` in ``clk``, whose output the top registers
+once for its own logic and once for each slice. The internal reset ends at
+most 5 ``clk`` edges after ``rst_n`` rises, and ``rst_n`` must be held low
+for at least 4 ``clk`` edges ("Paulownia-BPA interface", section 4, and
+the specification, section 9.1). While reset is asserted every ready, valid
+and link credit output is low, and so are the CHI link activation outputs.
+
+The path from ``rst_n`` to the synchronizer is bounded by one period and has
+no hold check (``constraints/bpa_top/reset.sdc``). In test mode the
+synchronizer is bypassed, and ``rst_n`` is a synchronous input timed like
+the other ports.
+
+A reset must follow a quiesce in normal use. Software disables every
+enabled pool, which writes its line back, waits until ``STATUS.idle`` is 1,
+and clears ``CTRL.link_enable``, which takes both link directions to STOP.
+The reset then loses only the handles in the backing chains and the record
+of outstanding DMA requests, and the DMA engine need not be reset with the
+block. A reset without quiesce loses the lines that the slices held, so the
+CHI home node must be reset together with the block (specification,
+sections 9.3 and 9.4).
+
+8. Test
+=======
+
+All flops except the two of the reset synchronizer are scan flops, in 36
+chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Slice ``u_slice<k>``
+carries chains 8k to 8k+7, and the top carries chains 32 to 35. Shift runs on
+``scan_clk`` with ``scan_en`` at 1, and ``scan_en`` is also the test enable
+of every clock gate, which opens them all during shift.
+
+The chain lengths below are from the scan shift bench on the T7 netlist
+(``build/bpa_top/scan_shift/sim.log``) **(refresh)**, which shifted a
+pattern through all 36 chains, 44,156 flops in all. An inverting chain returns the complement of
+what it was given.
+
+=================================== ========== ==========
+Chains                              Flops      Inverting
+=================================== ========== ==========
+8k, 8k+2 and 8k+5 in ``u_slice<k>`` 1,138      no
+8k+1, 8k+3, 8k+4, 8k+6 and 8k+7     1,139      yes
+32 to 35 in the top                 1,930      no
+=================================== ========== ==========
+
+In the shift and capture modes the tester drives and samples every port a
+fifth of the ``scan_clk`` period, 2.0 ns, outside the block, with 300 ps of
+setup uncertainty (``constraints/bpa_top/test_interface.sdc``). Run T7 left
++5.19 ns of setup at SS and +16.7 ps of hold at FF in those modes. The layout
+timed ``scan_en`` as a free input on ``clk``, with a fifth of the period
+outside, 260 ps at A0 and 250 ps at B0 (``constraints/bpa_top/flow.sdc``).
+The sign-off modes hold ``scan_en`` constant, 0 in ``func`` and ``capture``
+and 1 in ``shift``, so no mode times its change between shift and capture.
+It reaches the slices and the top's flops without a register.
+
+9. Port budgets
+===============
+
+Each port is given a time outside the block, and the block keeps the period
+less that time and the 39 ps setup uncertainty. B0 keeps the A0 times
+outside the block for the functional interfaces, so their paths inside the
+top lose the 50 ps that the period loses. In the mode constraints every
+output is loaded with 4 fF, every input is driven by a
+``BUFx2_ASAP7_75t_R``, and every minimum delay is 0. The table gives the
+top's budgets from ``constraints/bpa_top/interface.sdc`` and
+``constraints/bpa_top_b0/interface.sdc``.
+
+============================================= ============== ============== ============== ==============
+Ports                                         Outside, A0    Inside, A0     Outside, B0    Inside, B0
+============================================= ============== ============== ============== ==============
+``chi_*``                                     680 ps         581 ps         680 ps         531 ps
+``rxq_*``, ``rcy_*``, ``dma_*``               500 ps         761 ps         500 ps         711 ps
+``cfg_*``                                     625 ps         636 ps         625 ps         586 ps
+``scan_in``, ``scan_en``, ``scan_out``, func  260 ps         1,001 ps       250 ps         961 ps
+Every port, shift and capture                 2,000 ps       7,700 ps       2,000 ps       7,700 ps
+``rst_n`` to the synchronizer, func           none           1,300 ps       none           1,250 ps
+============================================= ============== ============== ============== ==============
+
+The slice's ports follow the same rule against the top's port registers, as
+given in ``constraints/bpa_slice/interface.sdc`` and
+``constraints/bpa_slice_b0/interface.sdc``.
+
+============================ ============== ================ ============== ================
+Slice ports                  Outside, A0    Inside, A0       Outside, B0    Inside, B0
+============================ ============== ================ ============== ================
+Every port but ``rst_n``     650 ps         611 ps           625 ps         586 ps
+``rst_n`` to the outputs     250 ps         361 ps           250 ps         336 ps
+``rst_n`` to the registers   250 ps         1,011 ps         250 ps         961 ps
+============================ ============== ================ ============== ================
+
+The slice gates every ready and valid output with ``rst_n``, so its path to
+an output has no register, and the top registers each slice's reset at the
+slice's pin corner.
+
+10. Typical-only SRAM views
+===========================
+
+The kit gives its SRAM macros a timing view at the typical corner only, and
+every corner reads it with 10% more delay late and 10% less early
+(``constraints/bpa_top/derates.sdc``, ``constraints/bpa_slice/derates.sdc``).
+The following rest on those views and are estimates.
+
+- Every path into or out of the 48 line and backing SRAMs of the slices and
+  the staging and descriptor SRAMs of the top, at every corner. The line
+  read takes 218 ps at typical and 240 ps with the derate.
+- The hold at the inputs of the line SRAMs, which need 50 ps.
+- The workload power, of which the macros take 80.7 mW of the slice's
+  86.7 mW at B0 (S10), and the IR drop, which counts each macro at 3 mW.
+
+The SRAMs have no layout in the kit, and they stand as empty cells in the
+GDS. Their simulation models in ``sim/macros`` are the project's own,
+written from the pins of the Liberty files.
+
+11. Open items
+==============
+
+The items below are open at this writing.
+
+- The top's abstract blocks the notch and M8 and M9 over the whole
+  bounding box, and its notch pins lie under that obstruction. Its supply
+  pins are only stubs where the M1 and M2 rails and the M6 and M8 straps
+  meet the west and east edges, with no M9 shape where the bumps feed the
+  block. An abstract
+  cut to the L, with M9 supply pins, has not been made.
+- The chip's share of the supply drop ahead of the bumps is not set. The 3%
+  of section 5 is spent from the bumps to the cells.
+- The top's whole A0 run T7 ends OPEN on the LVS well check, which is listed
+  as a fault of the sign-off command in ``signoff/pending``, and no whole run
+  of ``signoff/bpa_top_b0.toml`` has been made. The slice is signed off at
+  A0 (S9) and B0 (S10).
+- The top's clock, power and scan figures are those of T7 and are to be
+  refreshed from the final run.
+- No mode times a change of ``scan_en`` (section 8).
+- Four findings on the RTL stand open for a decision after the freeze
+  (``README.md``, Status).
