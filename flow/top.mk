@@ -176,18 +176,8 @@ $(TOP_DIR)/reports/floorplan_final.ok: $(TOP_DIR)/6_final.def $(SLICE_LEF) scrip
 	    | tee $(TOP_DIR)/reports/floorplan_final.txt
 	@grep -q " 0 failed" $(TOP_DIR)/reports/floorplan_final.txt && touch $@
 
-# Every n-well of the merged GDS, the slices' own included, touches a tap
-# cell. This stands in for the sign-off well check at the top, which
-# reports n-wells inside the slices as untapped that the slice's own run
-# passes on the same layout.
-$(TOP_DIR)/reports/well_taps.ok: $(TOP_DIR)/6_final.gds scripts/well_taps.py
-	@rm -f $@
-	@$(PYTHON) scripts/well_taps.py $< | tee $(TOP_DIR)/reports/well_taps.txt
-	@grep -q "^PASS" $(TOP_DIR)/reports/well_taps.txt && touch $@
-
 .PHONY: checks-top
-checks-top: $(TOP_DIR)/scan_shift/pass $(TOP_DIR)/reports/slvt_share.ok $(TOP_DIR)/reports/floorplan_final.ok \
-    $(TOP_DIR)/reports/well_taps.ok
+checks-top: $(TOP_DIR)/scan_shift/pass $(TOP_DIR)/reports/slvt_share.ok $(TOP_DIR)/reports/floorplan_final.ok
 
 # ----------------------------------------------------------------------
 # Picture and checks

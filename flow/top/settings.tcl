@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 set site                    asap7sc7p5t
-set tap_cell                TAPCELL_ASAP7_75t_R
+set tap_cell                TAPCELL_ASAP7_75t_L
 set tap_distance            25
 
 # Routing layers
