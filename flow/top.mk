@@ -144,8 +144,8 @@ $(TOP_DIR)/bpa_top_bloated.lef: $(TOP_VIEW_INPUTS)
 	@VIEW=abstract $(call layout_script,bpa_top,flow/top/views.tcl,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/logs/view_abstract.log) \
 	 || { tail -20 $(TOP_DIR)/logs/view_abstract.log; rm -f $@; exit 1; }
 
-$(TOP_DIR)/bpa_top.lef: $(TOP_DIR)/bpa_top_bloated.lef scripts/clip_abstract.py
-	$(PYTHON) scripts/clip_abstract.py $< $@
+$(TOP_DIR)/bpa_top.lef: $(TOP_DIR)/bpa_top_bloated.lef $(TOP_DIR)/6_final.def scripts/clip_abstract.py
+	$(PYTHON) scripts/clip_abstract.py $< $@ $(TOP_DIR)/6_final.def
 
 $(TOP_DIR)/bpa_top_%.lib: $(TOP_VIEW_INPUTS)
 	@echo "$* timing view of bpa_top"

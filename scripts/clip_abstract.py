@@ -6,16 +6,67 @@
 """Copy a LEF abstract with every obstruction rectangle clipped to the
 macro's SIZE. The abstract writer bloats the obstructions 23 nm past the
 outline, over the pins at the edge, so the router can reach a pin neither
-along its layer nor by a via, and drops vias onto it that short.
+along its layer nor by a via, and drops vias onto it that short. With a
+DEF whose DIEAREA is a rectilinear polygon, the parts of the bounding box
+outside it (the top's notch) are also cut out of every obstruction, so
+that the chip can place another block there.
 
-    scripts/clip_abstract.py IN.lef OUT.lef
+    scripts/clip_abstract.py IN.lef OUT.lef [OUTLINE.def]
 """
 
 import re
 import sys
 
 
-def clip(text):
+def outline_holes(def_text):
+    """Rectangles of the bounding box that lie outside the DIEAREA polygon."""
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text)
+    area = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", def_text)
+    if not units or not area:
+        raise ValueError("no UNITS or DIEAREA in the outline DEF")
+    scale = float(units.group(1))
+    points = [(int(x) / scale, int(y) / scale)
+              for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area.group(1))]
+    if len(points) <= 2:
+        return []
+    xs = sorted({x for x, _ in points})
+    ys = sorted({y for _, y in points})
+    holes = []
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if not inside(points, (x0 + x1) / 2, (y0 + y1) / 2):
+                holes.append((x0, y0, x1, y1))
+    return holes
+
+
+def inside(points, x, y):
+    crossings = 0
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def subtract(rect, hole):
+    """Pieces of rect outside hole, as up to four rectangles."""
+    x0, y0, x1, y1 = rect
+    h0, k0, h1, k1 = hole
+    if h0 >= x1 or h1 <= x0 or k0 >= y1 or k1 <= y0:
+        return [rect]
+    pieces = []
+    if k0 > y0:
+        pieces.append((x0, y0, x1, k0))
+    if k1 < y1:
+        pieces.append((x0, k1, x1, y1))
+    low, high = max(y0, k0), min(y1, k1)
+    if h0 > x0:
+        pieces.append((x0, low, h0, high))
+    if h1 < x1:
+        pieces.append((h1, low, x1, high))
+    return pieces
+
+
+def clip(text, holes=()):
     size = None
     in_obs = False
     lines = []
@@ -34,17 +85,29 @@ def clip(text):
             y0, y1 = max(0.0, y0), min(size[1], y1)
             if x1 <= x0 or y1 <= y0:
                 continue
-            line = "%s%g %g %g %g%s" % (rect.group(1), x0, y0, x1, y1, rect.group(6))
+            pieces = [(x0, y0, x1, y1)]
+            for hole in holes:
+                pieces = [piece for part in pieces for piece in subtract(part, hole)]
+            for piece in pieces:
+                lines.append("%s%g %g %g %g%s" % (rect.group(1), *piece, rect.group(6)))
+            continue
         lines.append(line)
     return "".join(lines)
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         print(__doc__.strip().splitlines()[-1].strip(), file=sys.stderr)
         return 2
+    holes = []
+    if len(sys.argv) == 4:
+        with open(sys.argv[3]) as outline:
+            holes = outline_holes(outline.read())
+        if not holes:
+            print("clip_abstract: the outline DEF has a rectangular DIEAREA", file=sys.stderr)
+            return 1
     with open(sys.argv[1]) as source:
-        text = clip(source.read())
+        text = clip(source.read(), holes)
     with open(sys.argv[2], "w") as target:
         target.write(text)
     return 0
