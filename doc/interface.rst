@@ -444,10 +444,11 @@ one line. The home node sends no RetryAck.
 
 Every snoop opcode is answered as SnpUnique and leaves the line invalid at the
 node. When a slice holds the line, the answer is two SnpRespData beats with
-the snoop's TxnID, Resp I_PD if the line is dirty (acquired with UD_PD, or
-changed since it was acquired), otherwise I. When the line is not held, including while its ReadUnique is
-outstanding, the answer is SnpResp with Resp I. A snoop outside the window is
-answered SnpResp I.
+the snoop's TxnID, Resp I_PD if the line is dirty (acquired with UD_PD,
+repacked when it was acquired as section 8 gives, or changed since it was
+acquired), otherwise I. When the line is not held, including while its
+ReadUnique is outstanding, the answer is SnpResp with Resp I. A snoop outside
+the window is answered SnpResp I.
 
 7.5 Snoop against a pending writeback
 -------------------------------------
@@ -475,7 +476,10 @@ compare-and-swapping any empty word among words 0 to 14 from 0 to the handle.
 It writes no other word. When no word is empty, it uses the recycle port. When
 a line is acquired, the node takes every non-zero word among words 0 to 14 as
 a handle, in word order, sets count to their number and takes the generation
-from word 15.
+from word 15. If a handle moves to a lower word in this way, or the count
+field of word 15 differs from the number of handles, the node's line differs
+from the home node's copy. The node then holds it dirty, whatever the Resp of
+CompData, and answers a later snoop with Resp I_PD.
 
 9. Slice ports
 ==============

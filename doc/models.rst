@@ -287,18 +287,19 @@ P3   SPILL_RETRY            A line at or above the high mark spills in the first
 Each case is repeated at the ports by a directed sequence in the bench run
 named below, which prints ``CASE`` and the Id when the sequence has run.
 
-==== ===================================================================================================== =============
+==== ===================================================================================================== =====================
 Id   Directed sequence                                                                                     Run
-==== ===================================================================================================== =============
+==== ===================================================================================================== =====================
 M1   Pop at count 2, disable the pool with and without a snoop of its writeback, check words from count up disable_snoop
 M2   Disable a pool and snoop it twice before CompDBIDResp, check SnpResp I for the second                 disable_snoop
 M3   Free a handle into the line between the snoops of M2, check CopyBackWrData Resp I and memory          disable_snoop
 M4   Fill with CompData UD_PD, join a pop and a push on the fill, snoop, check UD and I_PD                 disable_snoop
-M5   Fill a line with a handle in word 1 only, join a pop and a push on it, snoop, check UC and Resp I     disable_snoop
+M5   Fill a line granted UC with a handle in word 1 only, join a pop and a push on it, snoop, check UD     repack, disable_snoop
+     and Resp I_PD with the packed line
 P1   Snoop 0 to 7 cycles after the CompAck of the fill, check the answer as held after the parked pop      disable_snoop
 P2   Fill eight pools with 15 handles while another spills, push each once, check no FULL and a spill      refill_spill
 P3   Push two pools to the high mark in turn, raise the quota of one at 15 while it rests, check its spill quota
-==== ===================================================================================================== =============
+==== ===================================================================================================== =====================
 
 M1. A slice pops a handle at count 2, leaving it in word 1 of the line SRAM,
 and disables the pool. Without masking, the staging copy holds the popped
@@ -391,8 +392,8 @@ RTL and these models agreed, the rule is written as the models hold it. That
 is the case for a snoop of a pool whose fill is taken, which waits for the
 fill write (P1), and for a held pool at or above the high mark, which spills
 in the first cycle the spill path allows, with or without an operation of its
-own (P3). The message-level model differs from the RTL in one rule, given
-in section 6.1 below.
+own (P3). The RTL now also takes the message-level model's rule for the
+dirty state after a repacking fill (M5), as section 6.1 gives.
 
 In the rules below the RTL differs from the pipeline model. The specification
 follows the RTL, and the model was left as it is. The table gives each
@@ -456,13 +457,15 @@ D7   A queue of four entries for each lane, replay by entry number, pops and pus
 6.1 Dirty state after a repacking fill
 --------------------------------------
 
-The message-level model adopted M5: a fill that moves a handle or changes
-word 15 puts the line in UD, so that a later snoop returns I_PD with the
-packed words. The specification (section 3.5) and the RTL take the dirty
-state from the Resp of CompData alone. A line granted UC and repacked by its
-fill is therefore answered with Resp I, and its data differs from memory. The
-directed case of M5 in test=disable_snoop checks the RTL's rule, under which
-the home keeps its own copy and the next fill packs it again, so no handle is
-lost or given twice in that run. Either the RTL takes the model's rule or the
-model is run again with the RTL's rule, and the choice is open.
+The message-level model adopted M5, so a fill that moves a handle puts the
+line in UD and a later snoop returns I_PD with the packed words. The RTL
+first took the dirty state from the Resp of CompData alone, and answered a
+line granted UC and repacked by its fill with Resp I, although its data
+differed from memory. The RTL now takes the model's rule. A fill that moves a
+handle to a lower word, or whose count field in word 15 differs from the
+packed count, leaves the pool in UD whatever the Resp of CompData
+(specification, sections 3.3 and 3.5). The model has no control word
+(section 2.3), so the count field is the RTL's own addition, needed because
+host frees leave it stale. The model holds the rule as it stands, and
+test=repack and the M5 case of test=disable_snoop check it at the ports.
 

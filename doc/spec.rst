@@ -125,9 +125,12 @@ from the header. A writeback carries the same image.
 A fill packs the line. Every non-zero word among words 0 to 14 is a handle.
 The fill writes these handles, in word order, into words 0 to n-1, where n is
 their number, sets the count to n and sets the generation to bits [31:4] of
-word 15. The count field of word 15 is ignored, because host frees do not
-update it. The packed line is written into the line store by one write after
-the fourth fill beat.
+word 15. The count field of word 15 is not used as the count, because host
+frees do not update it. The packed line is written into the line store by one
+write after the fourth fill beat. The fill repacks the line when it moves a
+handle to a lower word, or when the count field differs from the packed
+count. A repacked line differs from the home node's copy, so the pool is then
+held dirty (section 3.5).
 
 3.4 Generation
 --------------
@@ -146,16 +149,16 @@ the pool changed between them. No host free relies on it.
 Each header entry holds one of the six states below (``POOLSTAT.state``,
 interface section 6.2).
 
-===== ====== ========= ===========================================================
+===== ====== ========= ==================================================================
 Code  Name   Line held Meaning
-===== ====== ========= ===========================================================
+===== ====== ========= ==================================================================
 0     I      no        Not held
 1     ACQ    no        Acquire requested, ReadUnique outstanding or fill in progress
-2     UC     yes       Held clean, count unchanged since the fill
-3     UD     yes       Held dirty, filled with UD_PD or count changed since the fill
+2     UC     yes       Held clean, filled with UC and not repacked, count unchanged since
+3     UD     yes       Held dirty, filled with UD_PD or repacked, or count changed since
 4     SNP    yes       Line read for a snoop, answer not yet fully sent
 5     WB     no        Line copied to the staging buffer, writeback pending
-===== ====== ========= ===========================================================
+===== ====== ========= ==================================================================
 
 The state changes as follows.
 
@@ -163,7 +166,8 @@ The state changes as follows.
 From   Event                                                            To
 ====== ================================================================ ======
 I      The pool is enabled and has a parked operation                   ACQ
-ACQ    Fill written, with ``fill_dirty`` 0 or 1                         UC, UD
+ACQ    Fill written, ``fill_dirty`` 0 and the line not repacked         UC
+ACQ    Fill written, ``fill_dirty`` 1 or the line repacked              UD
 UC     Header cycle that changes the count                              UD
 UC, UD Header cycle of a snoop, in which the line is read               SNP
 SNP    Last beat of the snoop data sent                                 I
@@ -177,8 +181,9 @@ snoop that meets the fill of its pool waits for the fill write and is then
 served as a snoop of a held pool (section 4.6). A snoop of a pool in WB is
 answered as not held, after the last beat of its writeback line if that is
 still being sent (section 3.7). UD is answered as dirty data and UC as clean
-data. A line filled with UD_PD is therefore returned with Resp I_PD even when
-its count has not changed.
+data. A line filled with UD_PD, or granted UC and repacked by its fill
+(section 3.3), is therefore returned with Resp I_PD even when its count has
+not changed.
 
 3.6 Acquire and fill
 --------------------
