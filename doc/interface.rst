@@ -564,6 +564,13 @@ The slice and the top keep these rules between them.
   answers state 0 after the last beat. A held pool is answered after the
   operations parked for its line, any refill of the pool in flight, and any
   line that the slice is sending.
+- A snoop that the slice takes while a fill of its pool is being received, or
+  up to two cycles after the fill's last beat, is answered before the
+  operations parked for that fill. Those operations are parked again for the
+  line, raise a new acquire and complete after the next fill. A snoop taken
+  later is answered after them. The top forwards a snoop of a line only after
+  the CompAck of its fill, which comes later than that, so at the top's ports
+  the parked operations complete first (section 3.3).
 - The slice starts no writeback while it holds a snoop. A writeback that it
   read before the snoop came stays offered until ``acq_ready``, and its four
   beats go before any snoop data.

@@ -493,10 +493,26 @@ spill of the pool decided before the snoop's header cycle has already read the
 line, so the snoop does not wait for its row to reach the backing stack.
 
 A snoop of a pool in ACQ whose fill beats have begun to reach the slice waits
-for the fill write, and is then served as a snoop of a held pool, after the
-operations parked for the fill have replayed. The top sends CompAck after the
-fourth fill beat, and the home node may snoop the line after it, so the slice
-treats a fill that it has begun to receive as held.
+for the fill write, and is then served as a snoop of a held pool. The
+operations parked for the fill can replay only from the second cycle after
+the fill write, so the slice's own ports allow two orders.
+
+- A snoop that the slice takes during the fill, or up to two cycles after its
+  last beat, is requested in the cycle after the fill write, before those
+  operations can replay, and is served first. The operations then find the
+  pool in SNP and are parked again for the line. They raise a new acquire
+  and complete after the next fill.
+- A snoop that the slice takes later waits for the operations parked for the
+  fill, as for any held pool, and is served after them.
+
+The top sends CompAck after the fourth fill beat. The home node sends no
+snoop of the line between CompData and CompAck, and a snoop that the top
+holds once CompData has arrived waits until CompAck has been sent, so the top
+forwards a snoop of the line to the slice only after CompAck. Such a snoop
+reaches the slice later than the window above, and at the top the parked
+operations therefore complete before the snoop is answered. The slice still
+treats a fill that it has begun to receive as held, because the home node
+may snoop the line as soon as it has CompAck.
 
 4.7 Response queues and credits
 -------------------------------
