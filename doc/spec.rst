@@ -232,29 +232,33 @@ its CompDBIDResp cannot hold back snoop data.
 ----------------------
 
 A pop passes through the registers below, one cycle each. Cycles are counted
-from the edge of its handshake at the client port (cycle 0).
+from the edge of its handshake at the client port (cycle 0), and each row
+gives the register that holds the operation in that cycle and the work done
+from it.
 
-====== ==================== ======================================================
-Cycle  Stage                Work
-====== ==================== ======================================================
-1      Top ingress          Port registers at the notch edge
-2      Crossbar             Round-robin arbitration for each slice and lane, wire to the slice
-3      Slice ingress        Two-entry input queue of each lane, ready from a register
-4      Issue (I)            Replay or new operation chosen, side operation chosen, refill or spill decided, pool number decoded to a registered one-hot select
-5      Header (H)           Entry read, state and count checks, count and generation update, write enables, line SRAM address and data
-6      Memory (M)           Line SRAM read data (218 ps typical), 16-to-1 handle extract
-7      Slice egress (E)     Response written into its slot and sent to the top
-8      Response return      Response crossbar into the client's output register
-====== ==================== ======================================================
+====== ====================== ======================================================
+Cycle  Register               Work
+====== ====================== ======================================================
+1      Top ingress            Port register at the notch edge, round-robin arbitration for each slice and lane
+2      Crossbar               Lane register of the slice, wire to the slice
+3      Ingress and issue (I)  Two-entry input queue of each lane, ready from a register. Issue from its head, where the replay or new operation and the side operation are chosen, refills and spills are decided and the pool number is decoded to a registered one-hot select
+4      Header (H)             Entry read, state and count checks, count and generation update, write enables, line SRAM address and data
+5      Memory (M)             Line SRAM read data (218 ps typical), 16-to-1 handle extract, response written into its slot
+6      Slice egress (E)       Response sent to the top, through the top's response queue and the response crossbar into the client's output register
+7      Response               Client's output register, taken at the edge that ends the cycle
+====== ====================== ======================================================
 
-An uncontended pop is answered 8 cycles after its handshake, and at most 9 are
-allowed (interface section 3.2). The issue cycle takes one of the plan's two
-spare cycles. It registers the decoded pool select, so that the header loop
-starts from a one-hot select rather than from a 6-bit decode (section 13.2).
-The same cycle chooses the side operation of the next header cycle and decides
-refills and spills (sections 4.4 and 4.5). The last spare cycle may be spent
-only on a register stage in a wire that placement shows to be too long, never
-on logic. A push follows the same path with the same latency. Line SRAM reads
+An uncontended pop or push is answered 7 cycles after its handshake, and at
+most 9 are allowed (interface section 3.2). A push needs no line read, but
+its response is written into its slot at the same edge as a pop's, at the end
+of the memory cycle, so both leave the slice in cycle 6. The issue logic
+works from the head of the slice's input queue in the cycle after the slice
+takes the operation, so it adds no cycle of its own. It registers the decoded
+pool select, so that the header loop starts from a one-hot select rather than
+from a 6-bit decode (section 13.2). The same cycle chooses the side operation
+of the next header cycle and decides refills and spills (sections 4.4 and
+4.5). The two cycles below the limit may be spent only on register stages in
+wires that placement shows to be too long, never on logic. Line SRAM reads
 and writes take place at the edge that ends the header cycle.
 
 The header stage is a loop of one cycle by architecture. Its read mux has one
