@@ -266,10 +266,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
 
-# The slice on its own, reset while answers and requests are due. Inside
-# the top, the slice's reset is the top's own reset register, so the
-# slice's port gating under reset is seen only here.
+# The slice on its own, reset while answers and requests are due, and
+# snooped during a fill and up to two cycles after it. Inside the top, the
+# slice's reset is the top's own reset register and a snoop reaches the
+# slice later than that, so both are seen only here.
 [[extra_bench]]
 top      = "bpa_slice_tb"
 files    = ["tb/bpa_slice_tb.sv"]
-plusargs = ["+test=reset_ports"]
+plusargs = ["+test=reset_ports", "+test=snoop_fill_order"]

@@ -17,7 +17,7 @@ VERILATOR     ?= verilator
 
 SLICE_BENCH_RTL  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/bpa_slice.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 SLICE_BENCH_DIR  ?= $(BUILD)/bench_slice
-SLICE_BENCH_RUNS ?= reset_ports
+SLICE_BENCH_RUNS ?= reset_ports snoop_fill_order
 
 .PHONY: bench bench-four-state xcheck bench-build bench-slice
 
