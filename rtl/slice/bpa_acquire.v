@@ -124,6 +124,20 @@ module bpa_acquire (
     assign position[3] = position[2] + {3'd0, present[2]};
     wire [3:0] count_next = position[3] + {3'd0, present[3]};
 
+    // A handle moved to a lower word, or a count field that host frees left
+    // stale, makes the packed line differ from memory's copy, so it is held
+    // dirty whatever the fill's response.
+    reg        moved;
+    wire [3:0] moved_now;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_moved
+            localparam [1:0] SLOT = i;
+            assign moved_now[i] = present[i] & (position[i] != {beat, SLOT});
+        end
+    endgenerate
+    wire control_stale = beat_last & (beat_data[99:96] != count_next);
+    wire repacked      = moved | (|moved_now) | control_stale;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             beat <= 2'd0;
@@ -135,12 +149,13 @@ module bpa_acquire (
     always @(posedge clk) begin
         if (beat_valid) begin
             packed_count <= count_next;
+            moved        <= ~beat_last & ((beat != 2'd0 & moved) | (|moved_now));
             if (beat == 2'd0)
                 fill_pool <= beat_pool;
             if (beat_last) begin
                 fill_count <= count_next;
                 fill_gen   <= beat_data[127:100];
-                fill_dirty <= beat_dirty;
+                fill_dirty <= beat_dirty | repacked;
             end
         end
     end

@@ -222,8 +222,8 @@ module bpa_hdr_file #(
                 assign room_all[e]           = depth < {1'b0, quota};
                 assign owned_vec[e]          = owned;
                 assign enable_vec[e]         = enable;
-                assign low_vec[e]            = owned & enable & (count <= 4'd4) & (|depth);
-                assign high_vec[e]           = owned & enable & (count >= 4'd12) & room_all[e];
+                assign low_vec[e]            = owned & enable & (count <= 4'd3) & (|depth);
+                assign high_vec[e]           = owned & enable & (count >= 4'd13) & room_all[e];
                 assign acquire_vec[e]        = need & enable & (state == ST_I);
                 assign writeback_vec[e]      = owned & ~enable;
             end else begin : g_absent
