@@ -8,7 +8,9 @@ Paulownia-BPA design review
 ============================
 
 Two reviews of the plan before design work found the failing cases below,
-DR-1 to DR-14 in the first and SR-1 to SR-5 in the second. Each fix names its
+DR-1 to DR-14 in the first and SR-1 to SR-5 in the second. RF-1 to RF-4 were
+found after RTL freeze, by the models and by the slice's own testbench, and
+each is settled by the directed test named with it. Each fix names its
 section of "Paulownia-BPA specification". The runs named in the last column
 are recorded in runs/.
 
@@ -194,3 +196,43 @@ are recorded in runs/.
        ``rcy_last``, which may carry handle 0, and the slice requests again if
        the total is still below the mark (5).
      - test=dma_refill
+   * - RF-1
+     - With the low mark at 4, the high mark at 12 and rows of eight, a refill
+       from 4 landed at 12 and a spill from 12 at 4, so a pool resting at
+       either count moved a row out and back every five cycles. The other
+       pools of its slice gave up lane cycles to each move.
+     - serious
+     - The marks are 3 and 13. A refill leaves at most 12 and a spill at least
+       4, so a pool that has just moved a row is never a candidate for the
+       opposite move (4.4). RTL change after freeze.
+     - test=idle_churn, test=workload, pipeline model (make model, variant
+       with the old marks)
+   * - RF-2
+     - A line whose fill moved a handle to a lower word, or found a stale
+       count field, was kept UC although its words differ from memory's. A
+       host could drop it silently or answer a snoop without data, and the
+       home then served memory's stale copy.
+     - serious
+     - Such a fill leaves the line UD whatever the response of CompData, and
+       a snoop of it returns the data as dirty (3.5). RTL change after
+       freeze.
+     - test=repack, test=disable_snoop (case M5), message-level model
+       (make model)
+   * - RF-3
+     - A snoop that reaches a slice during a fill, or up to two cycles after
+       its last beat, was answered before the pops parked for that fill, where
+       the plan had them replay first.
+     - minor
+     - The order at the slice's ports is specified as the RTL has it: the
+       snoop is served first and the parked operations wait for the next
+       fill. The top forwards a snoop only after CompAck, so there the parked
+       operations complete first (4.6).
+     - test=snoop_fill_order of the slice testbench
+   * - RF-4
+     - An uncontended pop was measured at 8 cycles and a push at 7, where the
+       plan gives both one latency.
+     - minor
+     - Both are answered 7 cycles after the handshake. The pop of 8 cycles was
+       held by a resting pool's refills and spills (RF-1), and with the new
+       marks every uncontended pop takes 7 (4.1).
+     - test=latency
