@@ -74,11 +74,12 @@ for {set rows [expr {$middle - 2}]} {$rows <= $middle + 2} {incr rows} {
     }
 }
 lassign $best cost width height
-set slice_width  [expr {$width / 1000.0}]
-set slice_height [expr {$height / 1000.0}]
+puts [format "slice cells %.1f um2, macros %.1f um2, derived outline %.3f x %.3f um" \
+    $cell_area $macro_area [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
 
-puts [format "slice cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, %.1f%% of the free area at synthesis" \
-    $cell_area $macro_area $slice_width $slice_height \
+lassign $frozen_outline slice_width slice_height
+puts [format "frozen outline %.3f x %.3f um, %.1f%% of the free area at synthesis" \
+    $slice_width $slice_height \
     [expr {100 * $cell_area / ($slice_width * $slice_height - $macro_area)}]]
 
 initialize_floorplan -site $site \

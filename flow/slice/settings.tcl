@@ -19,6 +19,10 @@ set utilization          0.53
 set placement_growth     1.20
 set routed_growth        1.30
 
+# The outline was frozen with the RTL. Later RTL changes keep it, and the
+# outline derived from the netlist is only reported beside it.
+set frozen_outline       {164.808 103.68}
+
 # Terms of the top's L outline that fix the slice's aspect: band b and
 # plain channel c between slices
 set band_height          24.0
