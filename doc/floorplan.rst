@@ -66,6 +66,12 @@ abstract when no floorplan exists, so the top's frame always equals the real
 slice. Only before the slice has a floorplan is the frame sized from the
 area, by the same rule.
 
+The routed slice of run S9 is shown below, drawn from its final layout
+without the supply straps.
+
+.. image:: img/bpa_slice.png
+   :alt: Routed bpa_slice layout
+
 2.2 Equations
 -------------
 

@@ -16,12 +16,9 @@ node, the staging and descriptor SRAMs, the configuration decoder and the DMA
 refill port. Revision A0 runs at 1.30 ns; revision B0 (1.25 ns) follows by
 timing ECO on the routed A0 databases.
 
-| Routed slice (`bpa_slice`) | Routed top with four slices (`bpa_top`) |
-|---|---|
-| ![slice](doc/img/bpa_slice.png) | ![top](doc/img/bpa_top.png) |
+![Routed bpa_top with its four slices](doc/img/bpa_top.png)
 
-Both pictures are drawn from the final layouts of runs S9 (slice) and T7 (top),
-built from commit c38cb03's flow; the top picture leaves out the M8/M9 mesh.
+Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the routed top layout of commit 0101dc7.
 
 ## Status
 
