@@ -18,33 +18,35 @@ Both are explicit-state models for the rumur checker.
 
 ``make model`` installs rumur from the distribution if it is missing,
 generates each verifier, compiles it with ``cc -O2 -mcx16`` and runs it with
-two threads in /var/cache/bpa/formal (``MODEL_DIR``, ``MODEL_THREADS``).
+four threads in /var/cache/bpa/formal (``MODEL_DIR``, ``MODEL_THREADS``).
 A run that takes more than 300 s fails (``MODEL_LIMIT``). Each adopted rule of
-section 4 is a constant of its model, and a variant run sets it false and
-passes only if the checker reports the counterexample again, so every check
-that led to a rule is seen to fail. The target runs outside CI.
+section 4 is a constant of its model, and a variant run sets it false, or for
+the marks sets the old line and high mark, and passes only if the checker
+reports the counterexample again, so every check that led to a rule is seen
+to fail. The target runs outside CI.
 
 The runs below were measured with ``make model`` on the shared build machine,
-two threads each. The state counts of the variant runs depend on thread
+four threads each, while layout runs used the other cores. The state counts of the variant runs depend on thread
 timing, because the checker stops at the first error.
 
 ===================== ============== ================== =========== ======== =====================================
 Run                   Model          Setting            States      Time (s) Outcome
 ===================== ============== ================== =========== ======== =====================================
-chi                   bpa_chi.m      two lines          3,870,313   167      No error
+chi                   bpa_chi.m      two lines          3,870,313   157      No error
 chi_settle            bpa_chi.m      one line, settling 2,940       < 1      No error
-chi_mask_above_count  bpa_chi.m      one line           115         < 1      Counterexample M1, as expected
-chi_wb_second_snoop   bpa_chi.m      one line           2,276       < 1      Counterexample M2, as expected
-chi_wb_copyback       bpa_chi.m      one line           3,512       < 1      Counterexample M3, as expected
-chi_dirty_from_state  bpa_chi.m      one line           686         < 1      Counterexample M4, as expected
-chi_fill_repack       bpa_chi.m      one line           683         < 1      Counterexample M5, as expected
-pipe                  bpa_pipe.m     two pools          8,513,886   143      No error
-pipe_snoop_fill       bpa_pipe.m     two pools          16,366      < 1      Counterexample P1, as expected
-pipe_fill_high        bpa_pipe.m     two pools          17,608      < 1      Counterexample P2, as expected
-pipe_spill_retry      bpa_pipe.m     two pools          7,406,215   116      Counterexample P3, as expected
+chi_mask_above_count  bpa_chi.m      one line           287         < 1      Counterexample M1, as expected
+chi_wb_second_snoop   bpa_chi.m      one line           2,169       < 1      Counterexample M2, as expected
+chi_wb_copyback       bpa_chi.m      one line           3,004       < 1      Counterexample M3, as expected
+chi_dirty_from_state  bpa_chi.m      one line           1,269       < 1      Counterexample M4, as expected
+chi_fill_repack       bpa_chi.m      one line           962         < 1      Counterexample M5, as expected
+pipe                  bpa_pipe.m     two pools          14,261,715  228      No error
+pipe_snoop_fill       bpa_pipe.m     two pools          29,217      < 1      Counterexample P1, as expected
+pipe_fill_high        bpa_pipe.m     two pools          8,810       < 1      Counterexample P2, as expected
+pipe_spill_retry      bpa_pipe.m     two pools          11,636,931  132      Counterexample P3, as expected
+pipe_old_marks        bpa_pipe.m     line 8, marks 1, 5 212         < 1      Counterexample P4, as expected
 ===================== ============== ================== =========== ======== =====================================
 
-The whole target took 9 minutes. Both models also carry cover statements for
+The whole target took about 15 minutes. Both models also carry cover statements for
 the cases they must reach, and a cover that is not reached fails the run.
 
 2. Message-level model
@@ -137,32 +139,43 @@ entry and no channel slot, so one line cannot wait on the other.
 ---------
 
 The model holds one slice with two pools. The line is scaled down as below.
-The scaled marks keep three words above the high mark, keep the high mark
-minus the row equal to the low mark, and keep one word spare after a refill
-joined with a push at the highest count it can meet. A row stays longer than
-the three cycles for which one spill can hold the spill path, so a push stream
-can outrun the spills only through a fault, as in the design.
+The scaled marks keep three words above the high mark, keep the high mark at
+least the low mark plus a row plus two, as in the design, and keep three
+words spare after a refill joined with a push at the highest count it can
+meet. A row stays longer than the three cycles for which one spill can hold
+the spill path, so a push stream can outrun the spills only through a fault,
+as in the design.
 
 ============================ ====== =======
 Quantity                     Design Model
 ============================ ====== =======
 Pools of a slice             64     2
-Line capacity (handles)      15     8
+Line capacity (handles)      15     10
 Row (handles)                8      4
-Low mark                     4      1
-High mark                    12     5
+Low mark                     3      1
+High mark                    13     7
 Backing rows of the slice    256    2
 Quota of a pool (rows)       any    2
 Replay queue entries         any    2
 Pop response credits         8      2
 ============================ ====== =======
 
-The low mark is what the scaling gives up. At 1 rather than 4, a refill held
-back by another refill makes a pop wait, where the design has handles to
-spare, so the pop waits measured here are an upper bound. A first scaling
-with rows of 2 let a single push stream outrun the spills, because two handles
-leave the line in each spill path occupancy of two or three cycles. That run
-was a fault of the scaling, not of the design, and the row was raised to 4.
+The low mark is what the scaling gives up. At 1 rather than 3, a refill held
+back by another refill makes a pop wait, where the design has a handle to
+spare, so the pop waits measured here are an upper bound. The high mark
+follows from the low mark as in the design. In the model a refill with no
+other operation on its pool leaves at most the low mark plus the row plus
+one, and a spill, decided after the operation of its cycle, leaves at least
+the high mark less the row.
+
+A first scaling with rows of 2 let a single push stream outrun the spills,
+because two handles leave the line in each spill path occupancy of two or
+three cycles. That run was a fault of the scaling, not of the design, and the
+row was raised to 4. The next scaling, a line of 8 with marks 1 and 5, kept
+the high mark less the row equal to the low mark, as the design's marks 4
+and 12 did. A pool that had just refilled then met the high mark, and one
+that had just spilled met the low mark (P4), so the line was raised to 10
+and the high mark to 7.
 
 3.2 Cycle
 ---------
@@ -219,6 +232,7 @@ A snoop stays pending at most 12 cycles         Assertion, which also shows that
 Response queue never overflows                  Assertion at egress
 Replay queue never overflows                    Assertion
 No refill wants the row in the spill register   Assertion (section 5)
+No opposite move right after a move             Invariant: a pool that has just refilled is below the high mark and one that has just spilled above the low mark, until an operation other than the one joined with the move changes its count
 =============================================== ==============================================================
 
 The bounds are the smallest that pass. Runs with a pop wait of 2, a lane loss
@@ -282,10 +296,12 @@ M5   FILL_REPACK_DIRTY      A fill that moves a word or changes word 15 enters U
 P1   SNOOP_WAITS_FOR_FILL   A snoop of a pool whose fill is taken waits for its write
 P2   FILL_SPILLS_HIGH_LINE  A fill at or above the high mark spills its top row from the fill buffer
 P3   SPILL_RETRY            A line at or above the high mark spills in the first cycle the path is free
+P4   CAPACITY, HIGH         The high mark is at least the low mark plus a row plus two
 ==== ====================== ==========================================================================
 
-Each case is repeated at the ports by a directed sequence in the bench run
-named below, which prints ``CASE`` and the Id when the sequence has run.
+Each of the cases M1 to P3 is repeated at the ports by a directed sequence in
+the bench run named below, which prints ``CASE`` and the Id when the sequence
+has run. P4 is checked at the ports by test=idle_churn.
 
 ==== ===================================================================================================== =====================
 Id   Directed sequence                                                                                     Run
@@ -352,6 +368,16 @@ of its pool, nothing spilled B meanwhile. With the retry, every held pool at
 or above the high mark spills in the first cycle the path and the read port
 allow, with or without an operation of its own.
 
+P4. With a line of 8, rows of 4 and marks 1 and 5, the high mark less the
+row equals the low mark, as in the design's marks 4 and 12 before the
+change. A pool at count 1 with a row in its chain refills to 5 with no other
+operation and meets the high mark, and a fill of 5 handles spills its top row
+and leaves 1, at the low mark. In the design this let a pool at rest move a
+row out and back every few cycles, and the lanes of its slice gave way to
+each move. The variant run sets the old line and marks and reports the
+invariant of section 3.3 that a pool which has just moved a row meets no
+opposite mark.
+
 One more counterexample was found on the way and is not a variant. Before the
 retry of P3, a fill spill could take the spill path in the cycle in which a
 push on a full line of another pool needed it. The push lane was given the
@@ -408,11 +434,9 @@ D1   Refills and spills are decided in the issue stage, from the  Marks are deci
      carried out in the next header cycle.                        cycle of its decision.
 D2   At most one refill or spill is decided in a cycle, a refill  A refill and a spill of another pool may be decided
      first.                                                       together.
-D3   A refill does not wait for a spill of its pool. A spill that A refill waits for a spill of its pool, and the model
-     leaves 4 handles or fewer is followed by a refill that takes asserts that no refill wants the row in the spill register
-     the row from the spill register, and a pool that rests at a  (section 5).
-     count of 4 or 12 moves one row out and back every five
-     cycles.
+D3   A refill does not wait for a spill of its pool. A refill     A refill waits for a spill of its pool, and the model
+     decided before the pool's spilled row has been written takes asserts that no refill wants the row in the spill register
+     the row from the spill register.                             (section 5).
 D4   A fill writes the whole line, whatever its count. A push at  A fill at or above the high mark spills its top row (P2),
      count 15 that is not joined with a spill, while its chain    and a push at count 15 while a row is free is an error.
      could take a row, is parked and replays until a spill makes
@@ -441,10 +465,8 @@ D1   An issue stage that decides refills and spills for every held pool from the
      operations, the lowest pool first, and carries a spill out in the next cycle. The pop wait bound must then
      be measured again.
 D2   One refill or spill decided in a cycle, a refill first.
-D3   The path from the spill register to the refill register in place of the assertion. With D1 and this path,
-     a resting pool that moves a row out and back is neither a deadlock nor a lost handle to the model, so no
-     check reports it. Whether the RTL should keep this exchange, which costs the other pools of the slice
-     lane cycles, is open, and closing it needs a check that a resting pool stops moving rows.
+D3   The path from the spill register to the refill register in place of the assertion. The invariant that a
+     pool that has just moved a row meets no opposite mark (section 3.3) then also covers refills of that path.
 D4   FILL_SPILLS_HIGH_LINE set false, and the push wait in place of the assertion that no push finds the line
      full while the chain could take a row. The bound on that wait must be found with variant runs, as for the
      other bounds of section 3.3.

@@ -328,20 +328,20 @@ The backing stack of a slice holds 256 rows of eight handles, each row one
 64-bit word in each of the four backing SRAMs, 2,048 handles in all. Each
 pool chains its rows, newest first. A refill moves the head row of a pool into
 its line, and a spill moves eight handles into a new head row. Both are
-decided in the issue stage from two fixed marks on the count, the low mark 4
-and the high mark 12. The decision reads the header as it stands at the start
+decided in the issue stage from two fixed marks on the count, the low mark 3
+and the high mark 13. The decision reads the header as it stands at the start
 of the cycle, before the operations in the header stage in that cycle take
 effect, so that it stays out of the header loop (section 13.2). Any pool that
 meets the conditions below is a candidate, with or without an operation of
 its own, and the candidate with the lowest local index is taken first.
 
 A refill of a pool is decided when the pool is enabled and holds its line, its
-count is 4 or less, its chain holds a row, and no snoop of the pool is waiting
+count is 3 or less, its chain holds a row, and no snoop of the pool is waiting
 or in the header stage. The slice has one refill register, so no refill is
 decided while another refill of the slice is in flight. No refill is decided
 in the cycle of the third beat of a fill either, so that a refill write never
 meets a fill write. A spill of a pool is decided when the pool is enabled and
-holds its line, its count is 12 or more, its depth is below the quota, the
+holds its line, its count is 13 or more, its depth is below the quota, the
 free list holds a row, no snoop or writeback of the pool is in the header
 stage and no refill of the pool is in flight. The slice has one spill
 register, so no spill is decided while another spill of the slice is in
@@ -385,44 +385,53 @@ of the pool is in flight, is parked in the replay queue to wait for the refill
 (section 4.6). It replays until it finds a handle, or until it meets the
 refill write and is joined with it.
 
-A spill leaves at least 3 handles in the line, because a pop in the header
-stage in cycle S can lower the count once more after the decision. A spill
-that leaves 4 handles or fewer is followed by a refill of the same pool, whose
-head row is the row just spilled. If that refill is decided before the row has
-been written into the backing SRAMs, it takes the row from the spill register
-at the edge that ends D+1, and the spill register is free from that edge. The
-backing write made at the same edge is not used, because the refill returns
-the row to the free list. A pool that rests at a count of 4 with a row in its
-chain, or at 12 with room in its chain, therefore moves one row into the
-backing stack and back every five cycles until an operation changes its count.
-While it does, the lanes of the slice give way to its spills and refill writes
-(section 4.5).
+A spill leaves at least 4 handles in the line, because a pop in the header
+stage in cycle S can lower the count once more after the decision. A refill
+leaves at most 12 when no other operation meets the pool, the row and a push
+joined with its write included. A pool that has just refilled or spilled is
+therefore never a candidate for the opposite move, and a pool at rest moves
+at most one row after its last operation.
 
-The marks follow from three conditions.
+Pops can still bring a pool to the low mark before the row that it has just
+spilled is written into the backing SRAMs. The refill that follows then takes
+its head row, the row just spilled, from the spill register at the edge that
+ends D+1, and the spill register is free from that edge. The backing write
+made at the same edge is not used, because the refill returns the row to the
+free list.
 
-- A refill must fit in the line. The count is at most 4 at the start of D,
-  pushes in D and D+1 raise it to at most 6, and the row and a push merged
-  into its write then fill the line up to word 14. A low mark of 5 could
-  overflow it.
+The marks follow from the four conditions below, for a low mark L and a high
+mark H.
+
+- A refill must fit in the line. The count is at most L at the start of D,
+  pushes in D and D+1 raise it to at most L+2, and the row and a push merged
+  into its write then fill the line up to word L+10, which must be at most
+  word 14. L may therefore be 4 at most.
+- A pool that has just moved a row must not be a candidate for the opposite
+  move. With no other operation on the pool, a refill leaves at most L+9
+  handles, counting a push joined with its write, and a spill leaves at least
+  H-9, counting the one pop that can meet the header in its deciding cycle.
+  H must therefore be at least L+10, the low mark plus the row plus two.
 - A pop stream should not find the line empty while its refill is on the
-  way. The count is 4 at the start of D, and the pops of D and D+1 leave 2
-  when the row arrives. The two spare handles cover two cycles by which
-  another refill of the slice can delay the decision. A pop that finds the
-  line empty all the same waits in the replay queue.
+  way. The count is L at the start of D, and the pops of D and D+1 leave L-2
+  when the row arrives. At L = 3 the one spare handle covers one cycle by
+  which another refill of the slice can delay the decision. A pop that finds
+  the line empty all the same waits in the replay queue.
 - A push stream should not find the line full while a spill is possible. The
-  spill is decided in the cycle after the push that reaches 12, and its header
-  cycle follows one cycle later, joined with the push of that cycle. The free
-  words 12 to 14 take the push of the deciding cycle and the pushes of up to
-  two more cycles by which a refill write, a fill, a snoop, a writeback or
-  another spill of the slice can delay the decision. A push that finds the
-  line full all the same waits in the replay queue (section 4.3).
+  spill is decided in the cycle after the push that reaches H, and its header
+  cycle follows one cycle later, joined with the push of that cycle. At
+  H = 13 the free words 13 and 14 take the push of the deciding cycle and the
+  push of one more cycle by which a refill write, a fill, a snoop, a
+  writeback or another spill of the slice can delay the decision. A push that
+  finds the line full all the same waits in the replay queue (section 4.3).
 
-The low mark is the largest that meets the first condition, and the high mark
-is eight above it. A single pop stream then keeps the count between 2 and 9,
-with one refill every eight pops, and a single push stream keeps it between 6
-and 13, with one spill every eight pushes, so that neither stream starts the
-other operation. A line given up to a snoop during either stream leaves the
-host at least two free words.
+The marks 3 and 13 meet all four conditions and leave each stream one cycle
+of delay. Marks of 2 and 12 would leave a pop stream none, and marks of 4 and
+14 a push stream none. A single pop stream keeps the count between 1 and 8,
+with one refill every eight pops, and a single push stream keeps it between 7
+and 14, with one spill every eight pushes, so that neither stream starts the
+other operation. Each stream still completes one operation a cycle (section
+4.8), and the marks leave the latency of section 4.1 unchanged. A line given
+up to a snoop during either stream leaves the host at least one free word.
 
 4.5 Memory ports
 ----------------
@@ -964,23 +973,18 @@ and deadlock, and each counterexample becomes a testbench run.
 16. Status
 ==========
 
-The RTL and the outline of revision A0 are frozen at commit b44e211 of the
+The RTL and the outline of revision A0 were frozen at commit b44e211 of the
 RTL, with the sizes of section 11.2. After the freeze an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. Two
-findings stand open for such a decision. The message-level model puts a line
-repacked by its fill in UD, where section 3.5 and the RTL keep UC ("Paulownia-BPA
-models", section 6.1), and a pool resting at a count of 4 or 12 moves a row
-out and back every five cycles (section 4.4), which slows the other pools of
-its slice.
-
-Two more differences between this specification and the RTL were found by the
-slice's own bench after the freeze and stand open in the same way. A snoop
-that reaches a slice during a fill, or up to two cycles after its last beat,
-is answered with the filled line before the pops parked for that fill have
-replayed, where section 4.6 has them replay first. At the top the snoop
-reaches the slice later than that, so the order holds there. An uncontended
-push is answered after 7 cycles, one cycle sooner than a pop, where section
-4.1 gives both the same latency.
+reason from a report, a review or a failing test, named in its commit. Four
+findings were settled after the freeze, each by a directed test, and are
+listed as RF-1 to RF-4 in "Paulownia-BPA design review". Two of them changed
+the RTL at commit d1fe650, with the outline unchanged. The marks moved from 4
+and 12 to 3 and 13, so that a resting pool no longer moves a row out and back
+(section 4.4), and a line repacked by its fill is held in UD (section 3.5), as
+the message-level model's rule M5 puts it. The other two changed this
+specification to match the RTL. A snoop that reaches a slice during a fill is
+served before the operations parked for that fill (section 4.6), and an
+uncontended pop, like a push, is answered after 7 cycles (section 4.1).
 
 Five mutants of the sign-off draw survive the bench, and each is listed here
 with its cause. The slice's port gating of ``acq_valid`` (slice.v line 754)

@@ -7,21 +7,22 @@
 -- Sizes and rules
 -- ======================================================================
 
--- The line is scaled from 15 handles, rows of 8 and marks 4 and 12 to 8,
--- 4, 1 and 5. The scaled marks keep three words above the high mark,
--- keep high minus row equal to low, and keep one word spare after a
--- refill joined with a push at the highest count it can meet. A row
--- stays longer than the three cycles that one spill can hold the spill
--- path, as in the design, so a push stream can outrun the spills only
--- through a fault. The low mark is what the scaling gives up: at 1
--- rather than 4, a refill held back by another pool's refill makes a pop
--- wait, where the design has handles to spare.
+-- The line is scaled from 15 handles, rows of 8 and marks 3 and 13 to
+-- 10, 4, 1 and 7. The scaled marks keep three words above the high mark,
+-- keep the high mark at least the low mark plus a row plus two, so that a
+-- pool that has just refilled or spilled never meets the opposite mark,
+-- and keep three words spare after a refill joined with a push at the
+-- highest count it can meet. A row stays longer than the three cycles
+-- that one spill can hold the spill path, as in the design, so a push
+-- stream can outrun the spills only through a fault. The low mark is what
+-- the scaling gives up: at 1 rather than 3, a refill held back by another
+-- pool's refill makes a pop wait, where the design has a handle to spare.
 const
   POOLS:     2;
-  CAPACITY:  8;
+  CAPACITY:  10;
   ROW:       4;
   LOW:       1;
-  HIGH:      5;
+  HIGH:      7;
   ROWS:      2;    -- backing rows of the slice
   QUOTA:     2;    -- backing rows one pool may hold
   PARK:      2;    -- replay queue entries
@@ -57,6 +58,10 @@ type
 
   PoolState: enum { PoolI, PoolAcq, PoolOwn, PoolSnp };
 
+  -- Last change of a pool's count: a refill or spill, each with at most
+  -- the operation joined with it, or any other operation
+  Move: enum { Operated, Refilled, Spilled };
+
   Header: record
     state: PoolState;
     count: Count;
@@ -90,11 +95,13 @@ type
     handle: Handle;      -- undefined for EMPTY
   end;
 
+  -- quiet is false once an operation has changed the count after the decision
   Refill: record
     valid: boolean;
     pool:  Pool;
     age:   1..2;
     row:   Row;
+    quiet: boolean;
   end;
 
   Snoop: record
@@ -127,6 +134,7 @@ var
   snoop:      Snoop;
   fill:       Fill;
   at_home:    array[Pool] of boolean;   -- the home holds the valid line
+  last_move:  array[Pool] of Move;
   inside:     0..40;                    -- handles stored, by the lanes' accounts
 
 -- ======================================================================
@@ -264,6 +272,15 @@ begin
   line[p][w] := Stored;
 end;
 
+-- a pop or push that changes the count and is joined with no move
+procedure operated(p: Pool);
+begin
+  last_move[p] := Operated;
+  if refill_for(p) then
+    refill.quiet := false;
+  end;
+end;
+
 -- ======================================================================
 -- Start: every pool without its line, backing chains empty
 -- ======================================================================
@@ -277,6 +294,7 @@ begin
     undefine line[p];
     undefine chain[p];
     at_home[p] := true;
+    last_move[p] := Operated;
   end;
   undefine pop_in;
   pop_in.valid := false;
@@ -381,6 +399,7 @@ var
   due:            boolean;      -- refill row written this cycle
   due_pool:       Pool;
   due_row:        Row;
+  due_quiet:      boolean;
   due_used:       boolean;      -- joined with a pop or push
 
   take_fill:      boolean;
@@ -449,6 +468,7 @@ begin
     due := true;
     due_pool := refill.pool;
     due_row := refill.row;
+    due_quiet := refill.quiet;
   end;
   if due then
     write_busy := true;
@@ -553,6 +573,7 @@ begin
       chain[push_pool][header[push_pool].depth] := row;
       header[push_pool].depth := header[push_pool].depth + 1;
       header[push_pool].count := c + 1 - ROW;
+      last_move[push_pool] := Spilled;
       inside := inside + 1;
       spill_now := true;
       spill_pool := push_pool;
@@ -604,6 +625,11 @@ begin
     end;
     header[fill.pool].count := c;
     header[fill.pool].state := PoolOwn;
+    if fill_spill then
+      last_move[fill.pool] := Spilled;
+    else
+      last_move[fill.pool] := Operated;
+    end;
     undefine fill;
     fill.valid := false;
   end;
@@ -623,6 +649,7 @@ begin
         writes[push_pool][c] := true;
         write_busy := true;
         header[push_pool].count := c + 1;
+        operated(push_pool);
         inside := inside + 1;
         new_push := true;
         push_done := true;
@@ -678,6 +705,7 @@ begin
         at_home[snoop.pool] := true;
         undefine line[snoop.pool];
         undefine header[snoop.pool].count;
+        last_move[snoop.pool] := Operated;
         if parked_for(snoop.pool) then
           header[snoop.pool].state := PoolAcq;
         else
@@ -726,6 +754,7 @@ begin
         new_pop.handle := line[pop_pool][c - 1];
         undefine line[pop_pool][c - 1];
         header[pop_pool].count := c - 1;
+        operated(pop_pool);
         pop_done := true;
         touched[pop_pool] := true;
       end;
@@ -767,6 +796,11 @@ begin
     header[due_pool].count := c + ROW;
   end;
   if due then
+    if due_quiet then
+      last_move[due_pool] := Refilled;
+    else
+      last_move[due_pool] := Operated;
+    end;
     undefine refill;
     refill.valid := false;
   end;
@@ -798,6 +832,7 @@ begin
         chain[p][header[p].depth] := row;
         header[p].depth := header[p].depth + 1;
         header[p].count := c - ROW;
+        last_move[p] := Spilled;
         spill_now := true;
         spill_pool := p;
       end;
@@ -830,6 +865,7 @@ begin
     refill.valid := true;
     refill.pool := refill_pool;
     refill.age := 1;
+    refill.quiet := true;
     refill.row := chain[refill_pool][header[refill_pool].depth];
     undefine chain[refill_pool][header[refill_pool].depth];
     -- A spilled row waits in the register for one cycle at most, because
@@ -972,6 +1008,15 @@ invariant "a line is held in one place"
     at_home[p] =
       !(header[p].state = PoolOwn | header[p].state = PoolSnp |
         (fill.valid & fill.pool = p))
+  end;
+
+-- A pool that has just refilled or spilled, with no operation since other
+-- than the one joined with the move, meets neither mark of the opposite move
+invariant "no opposite move after a move"
+  forall p: Pool do
+    header[p].state = PoolOwn ->
+      (last_move[p] = Refilled -> header[p].count < HIGH) &
+      (last_move[p] = Spilled -> header[p].count > LOW)
   end;
 
 invariant "spilled rows belong to their pool's chain"

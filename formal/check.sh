@@ -15,7 +15,7 @@ expect=$3
 shift 3
 
 dir=${MODEL_DIR:-/var/cache/bpa/formal}
-threads=${MODEL_THREADS:-2}
+threads=${MODEL_THREADS:-4}
 limit=${MODEL_LIMIT:-300}
 mkdir -p "$dir"
 

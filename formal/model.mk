@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 MODEL_DIR     ?= /var/cache/bpa/formal
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_LIMIT   ?= 300
 
 export MODEL_DIR MODEL_THREADS MODEL_LIMIT
@@ -32,4 +32,5 @@ model:
 	$(CHECK_MODEL) pipe_snoop_fill       $(PIPE_MODEL) 'a line is held in one place' SNOOP_WAITS_FOR_FILL=false || failed=1; \
 	$(CHECK_MODEL) pipe_fill_high        $(PIPE_MODEL) 'push finds the line full' FILL_SPILLS_HIGH_LINE=false || failed=1; \
 	$(CHECK_MODEL) pipe_spill_retry      $(PIPE_MODEL) 'push finds the line full' SPILL_RETRY=false || failed=1; \
+	$(CHECK_MODEL) pipe_old_marks        $(PIPE_MODEL) 'no opposite move' CAPACITY=8 HIGH=5 || failed=1; \
 	exit $$failed
