@@ -5,7 +5,7 @@
 
 BENCH_RTL     ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 BENCH_MODELS  ?= $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v
-BENCH_SOURCES := model/bpa_ref.sv tb/bpa_tb_pkg.sv tb/bpa_tb_home.sv tb/bpa_tb.sv
+BENCH_SOURCES := model/bpa_ref.sv tb/bpa_tb_pkg.sv tb/bpa_tb_home.sv tb/bpa_tb.sv tb/bpa_tb_states.sv
 BENCH_HEADERS := tb/bpa_tb_node.svh tb/bpa_tb_tests.svh tb/bpa_tb_cycles.svh
 BENCH_DIR     ?= $(BUILD)/bench
 BENCH_PERIOD  ?= 1.30
