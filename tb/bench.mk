@@ -12,7 +12,8 @@ BENCH_PERIOD  ?= 1.30
 BENCH_THREADS ?= 4
 BENCH_SEED    ?= 1
 BENCH_RUNS    ?= workload latency refill_spill host_free fanin reset_quiesced reset_raw \
-                 disable_snoop quota dma_refill config random idle_churn repack replay_timing
+                 disable_snoop quota dma_refill config random idle_churn repack replay_timing \
+                 backing_links
 VERILATOR     ?= verilator
 
 SLICE_BENCH_RTL  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/bpa_slice.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
