@@ -982,18 +982,45 @@ reaches the slice later than that, so the order holds there. An uncontended
 push is answered after 7 cycles, one cycle sooner than a pop, where section
 4.1 gives both the same latency.
 
-Five mutants of the sign-off draw survive the bench, and each is listed here
-with its cause. The slice's port gating of ``acq_valid`` (slice.v line 754)
-cannot be seen at the top, because the slice's reset is the top's own reset
-register. The code of entry 3's ``owned`` (hdr_file.v line 212) is equivalent,
-since the state register holds only the codes 0 to 5. A stuck write enable
-of backing link 46 (backing_stack.v line 162) only rewrites the value that is
-already there. A push in entry 3 that may replay one cycle early (replay_queue.v
-line 155), and a newly parked pop whose waiting mark is not written
-(replay_queue.v line 127), change only the timing of answers and snoops in
-cases that the bench does not time. The
-slice bench in tb/bpa_slice_tb.sv catches the two port gating mutants of the
-slice level.
+Five mutants of the sign-off draw survived the bench at the freeze, and each
+is listed here with what now settles it. The slice's port gating of
+``acq_valid`` (slice.v line 754) cannot be seen at the top, because the
+slice's reset is the top's own reset register. The slice bench in
+tb/bpa_slice_tb.sv catches it, with the other port gating mutant of the slice
+level.
+
+The code of entry 3's ``owned`` (hdr_file.v line 212) differs from the RTL
+only for the state codes 6 and 7. The project's bench runs check in every
+cycle after reset that every header entry of every slice holds a code from 0
+to 5 (tb/bpa_tb_states.sv), so the mutant is equivalent for all that the
+bench drives. The check is bound into the design, which the sign-off bench
+may not do, so it stands in ``make bench`` alone, and no proof covers other
+inputs.
+
+A stuck write enable of backing link 46 (backing_stack.v line 162) does not
+only rewrite the value that is already there. It copies the link of the
+latest spill of the slice into row 46 at every edge, which breaks the chain
+once another spill follows. Rows are taken lowest first, so row 46 is used
+only while 47 rows of a slice are in use. Test backing_links chains every
+backing row but the last of each slice into one pool and pops it back, so a
+stuck enable of any of links 1 to 253 breaks a chain that is read back, and
+with link 46 the pops return handles twice. Link 0 ends the chain and is
+never followed.
+
+A push in entry 3 that may replay one cycle early (replay_queue.v line 155)
+is answered before the entries parked for the same fill. Test replay_timing
+holds uncontended pops and pushes to 7 cycles, and the answers of operations
+parked for a fill and of new ones around it to the replay rules of section
+4.6. The fill write is not seen at the ports, so its edge is taken as the one
+that fits the pops' answers, and the pushes are held to it. Which entry a
+parked operation takes is left open here, so only the set of answer cycles
+of each lane is checked.
+
+A newly parked pop whose waiting mark is not written (replay_queue.v line
+127) is not settled. It changes only whether a snoop waits for that pop.
+That needs a pop parked to wait for a refill, then a pop parked for the line
+in the same entry, and a snoop of the held line before the second pop
+replays, and no test at the top reaches that sequence.
 
 The first estimates of sections 7, 11, 12 and 13 are replaced by the runs in
 runs/, and figures that rest on the typical-only macro views are estimates.
