@@ -24,7 +24,7 @@ $(HANDOFF_DIR)/$(1)/$(2): $(3) $(5)
 	@mkdir -p $$(@D)
 	cp -f $$< $$@
 $(1)_FILES   += $(2)
-$(1)_ENTRIES += $(2)=$(4)=$(3)
+$(1)_ENTRIES += $(2)=$(strip $(4))=$(3)
 endef
 
 # $(call handoff_abstract,FOLDER,SOURCE,TARGET,AS_READ)
