@@ -24,13 +24,18 @@ include flow/size.mk
 # Continuous integration
 # ----------------------------------------------------------------------
 
-SIGNOFF_OUT   ?= $(BUILD)/signoff
-SIGNOFF_CORES ?= 12
-SIGNOFF_FLAGS ?=
-CI_CORES      ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
+SIGNOFF_OUT    ?= $(BUILD)/signoff
+SIGNOFF_CORES  ?= 12
+SIGNOFF_FLAGS  ?=
+CI_SLICE_CORES := 10
+CI_TOP_CORES   := 10
+CI_EARLY_CORES := 4
 
-.PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early check-syntax
+.PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early ci-early-slice ci-early-top check-syntax
 
+# Under make -j3 the two function runs take two job slots from the start,
+# and the third slot runs the syntax check, the flow and the early runs in
+# the order given here.
 ci: check-syntax ci-function ci-flow ci-early
 	@echo "CI: syntax, function, flow and early sign-off checks passed"
 
@@ -40,25 +45,33 @@ check-syntax:
 	$(PYTHON) scripts/openroad_syntax.py
 
 # Lock, design, bench, coverage and mutants at both levels, each run in its
-# own folder. The two levels have nothing in common, so under make -j they
-# run side by side with the flow.
+# own folder. The sign-off command books four cores for each bench compile,
+# which then spends most of its time in one compiler process, and starts no
+# compile while its booked cores are gone. Ten cores a level let the bench,
+# coverage and mutant compiles of a level start together rather than one
+# after another.
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
-	signoff run signoff/bpa_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_bpa_slice
+	signoff run signoff/bpa_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_SLICE_CORES) --out $(SIGNOFF_OUT)/ci_bpa_slice
 
 ci-function-top:
-	signoff run signoff/bpa_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_bpa_top
+	signoff run signoff/bpa_top.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out $(SIGNOFF_OUT)/ci_bpa_top
 
 # The slice through placement with its checks and equivalence, then the
 # floorplan and scan targets
 ci-flow: ci-slice
 	$(PYTHON) scripts/check_floorplan --level slice --stage place --def $(BUILD)/bpa_slice/3_place.def
 
-# Constraints and taps of every level before routing
-ci-early: place-slice synth-top
-	signoff run signoff/bpa_slice.toml --early $(BUILD)/bpa_slice/3_place.def --out $(SIGNOFF_OUT)/early_bpa_slice
-	signoff run signoff/bpa_top.toml --early $(BUILD)/bpa_top/synth.v --out $(SIGNOFF_OUT)/early_bpa_top
+# Constraints and taps of every level before routing, each level as soon
+# as its netlist or placement is there
+ci-early: ci-early-slice ci-early-top
+
+ci-early-slice: place-slice
+	signoff run signoff/bpa_slice.toml --early $(BUILD)/bpa_slice/3_place.def -j $(CI_EARLY_CORES) --out $(SIGNOFF_OUT)/early_bpa_slice
+
+ci-early-top: synth-top
+	signoff run signoff/bpa_top.toml --early $(BUILD)/bpa_top/synth.v -j $(CI_EARLY_CORES) --out $(SIGNOFF_OUT)/early_bpa_top
 
 # ----------------------------------------------------------------------
 # Sign-off
