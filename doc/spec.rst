@@ -1021,10 +1021,18 @@ parked operation takes is left open here, so only the set of answer cycles
 of each lane is checked.
 
 A newly parked pop whose waiting mark is not written (replay_queue.v line
-127) is not settled. It changes only whether a snoop waits for that pop.
-That needs a pop parked to wait for a refill, then a pop parked for the line
-in the same entry, and a snoop of the held line before the second pop
-replays, and no test at the top reaches that sequence.
+127) changes only whether a snoop waits for that pop. At the top the pops
+parked for a fill replay before a snoop sent after CompAck reaches the slice,
+and no sequence was found that holds them back for longer, so test
+snoop_fill_order of the slice bench settles it. A writeback held on the line
+request port keeps a snoop of one pool waiting, which holds back that pool's
+refill, and the pops that empty the pool wait in replay entries 0 and 1 until
+pushes feed them. Two pops then park in the same entries for the line of
+another pool, whose fill comes with a snoop taken three or four cycles after
+the last beat. The snoop must wait for both pops (section 4.6), and the test
+checks that they take the top two handles before the snoop returns the line
+with the rest. With the mutant the snoop is served first and the pops are
+parked again.
 
 The first estimates of sections 7, 11, 12 and 13 are replaced by the runs in
 runs/, and figures that rest on the typical-only macro views are estimates.
