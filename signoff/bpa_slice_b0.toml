@@ -296,3 +296,16 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 top      = "bpa_slice_tb"
 files    = ["tb/bpa_slice_tb.sv"]
 plusargs = ["+test=reset_ports", "+test=snoop_fill_order"]
+
+# The top's bench runs beyond the design's twelve, on the answer cycles of
+# operations parked for a fill and on every backing link written and read
+# back, both of which judge the slice's own logic
+[[extra_bench]]
+top      = "bpa_tb"
+files    = ["rtl/top/bpa_cfg_decoder.v", "rtl/top/bpa_chi_rn.v", "rtl/top/bpa_desc_table.v",
+            "rtl/top/bpa_dma_refill.v", "rtl/top/bpa_req_xbar.v", "rtl/top/bpa_rr_arbiter.v",
+            "rtl/top/bpa_rsp_fifo.v", "rtl/top/bpa_skid.v", "rtl/top/bpa_stage_buf.v", "rtl/top/bpa_top.v",
+            "sim/macros/fakeram7_64x256.v", "sim/macros/fakeram_256x64.v", "sim/macros/fakeregfile_64x64.v",
+            "model/bpa_ref.sv", "tb/bpa_tb_pkg.sv", "tb/bpa_tb_home.sv", "tb/bpa_tb.sv"]
+inc      = ["tb"]
+plusargs = ["+test=replay_timing", "+test=backing_links"]
