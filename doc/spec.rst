@@ -797,31 +797,43 @@ Slice utilization         53.1% routed          49.2% placed
 ========================= ===================== ==========================
 
 The first estimate of the cell counts was low at both levels. The measured
-counts on the frozen RTL are given below, where a cell is any standard cell
-other than a tap or fill cell.
+counts of the release RTL are given below, where a cell is any standard cell
+other than a tap or fill cell. The RTL changes after the freeze (section 16)
+added 46 cells to the synthesized slice.
 
 ========================= ============ ============ ============
 Level                     Estimate     Synthesis    Routed
 ========================= ============ ============ ============
-Slice, 48 pools           26,000       31,995       40,692
-Top, own cells            16,000       25,585       40,428
+Slice, 48 pools           26,000       32,041       40,752
+Top, own cells            16,000       25,585       42,807
 ========================= ============ ============ ============
 
-The slice holds 9,109 flops at synthesis. The 48 header entries of 75 bits
+The slice holds 9,110 flops at synthesis. The 48 header entries of 75 bits
 take 3,600 of them and the link table of 256 entries of 8 bits takes 2,048.
-The other cells are 22,468 gates and 418 clock gates. From synthesis to
-routing the slice gains 3,704 hold buffers, 2,808 repair buffers, 1,625 gates
-rebuilt by timing repair, 1,307 clock tree buffers, 502 port buffers and 64
-tie cells, while repair takes out 1,313 synthesized cells. Four in five of
-the hold buffers delay scan shift paths.
+The other cells are 22,513 gates and 418 clock gates. The table below gives
+the cells added after synthesis at each level, by kind, as ``make
+cell-kinds`` counts them on the routed databases. At the slice, repair takes
+out 1,569 synthesized cells, and at the top 449.
+
+========================= ============ ============
+Kind                      Slice        Top
+========================= ============ ============
+Hold buffers              4,073        9,640
+Repair buffers            2,685        5,771
+Gates rebuilt by repair   1,551        667
+Clock tree buffers        1,396        453
+Port buffers              511          1,128
+Tie cells                 64           9
+========================= ============ ============
 
 The top's own logic holds 7,722 flops at synthesis. The response registers
 of the slices take 1,912 of them, the CHI node and its transaction slots
-2,625 and the staging buffer's beats 512. From synthesis to routing the top
-gains 7,172 hold buffers, 6,040 repair buffers, 1,127 port buffers and 488
-clock tree buffers. Over half of the repair buffers lie on the nets to and
-from the slice pins, and most hold buffers delay input ports and scan shift
-paths.
+2,625 and the staging buffer's beats 512. Of the top's hold buffers,
+6,239 delay the inputs of the CHI node's and the crossbar's registers, whose
+clock arrives about 50 ps after the reference latency of the port budgets at
+the fast corner. A hold repair limited to the ends that miss the margin
+halved the hold buffers at both levels but left the top 1.8 ps of hold slack
+in the flow, and was not taken (runs/hold_repair.rst).
 
 11.3 Inside a slice
 -------------------
