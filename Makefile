@@ -81,8 +81,9 @@ ci-early-top: synth-top
 # ECO of each level on those databases, then the project's own checks and
 # the sign-off command on each level and revision. A failing
 # check does not stop the others, and make fails at the end if any did.
-# SIGNOFF_FLAGS="--release --record" makes the four runs release runs that
-# write their figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--release makes the four runs release runs, which compare
+# their main figures with runs/signoff.csv. A release can't write that
+# record, so make signoff-record writes it beforehand, on the same build.
 SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-flat signoff-flat-b0 signoff-xcheck \
     signoff-run-slice signoff-run-top signoff-run-slice-b0 signoff-run-top-b0
 
@@ -110,6 +111,18 @@ signoff-run-top:      ; signoff run signoff/bpa_top.toml -j $(SIGNOFF_CORES) $(S
 signoff-flat-b0:      ; $(MAKE) --no-print-directory flat-timing-b0
 signoff-run-slice-b0: ; signoff run signoff/bpa_slice_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-run-top-b0:   ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The checks that give the main figures, renewed in runs/signoff.csv one
+# configuration after another
+SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,slack,power,constrained,exceptions
+SIGNOFF_LEVELS        := bpa_slice bpa_top bpa_slice_b0 bpa_top_b0
+
+.PHONY: signoff-record
+signoff-record: signoff-build
+	for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml --record --only $(SIGNOFF_RECORD_CHECKS) -j $(SIGNOFF_CORES) \
+	        --out $(SIGNOFF_OUT)/record_$$level || exit 1; \
+	done
 
 .PHONY: clean
 clean:

@@ -64,6 +64,9 @@ T8    bpa_top    b44e211     B0 ECO at    +59.3     0         +16.7 (FF)  n/a (n
                              1.25 ns,                                     reroute)
                              sign-off
                              (partial)
+H1    both       d1fe650     hold repair  slice     0         slice +5.6  not read   n/a   38,655 /      hold_repair.rst
+                 (flow       trial to     +64.2,              top +1.8                     38,167
+                 aa30cf5)    GDS          top +32.8           (flow)
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2
