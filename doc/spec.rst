@@ -1034,6 +1034,11 @@ checks that they take the top two handles before the snoop returns the line
 with the rest. With the mutant the snoop is served first and the pops are
 parked again.
 
+The inverted hit term in the clock gate enable of packed word 13
+(acquire.v line 177), a survivor of the top's draw at the release run, is now
+caught by test refill_spill, which in every slice fills a line of 15 handles
+and one of 14 that packing moves down past a free word, and pops every handle.
+
 The first estimates of sections 7, 11, 12 and 13 are replaced by the runs in
 runs/, and figures that rest on the typical-only macro views are estimates.
 The models of section 15 have been run, and section 4 has been brought into
