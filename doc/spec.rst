@@ -966,7 +966,7 @@ equivalent to the A0 netlist and signed off again with
 abstract of the B0 slice.
 
 A0 leaves room for these rounds. Its repair aims at a setup margin of about
-50 ps, and its SLVT share is 1.1% in the slice and 0.6% at the top, under the
+50 ps, and its SLVT share is 0.2% in the slice and 0.1% at the top, under the
 limit of 32% that holds at each level in both revisions.
 
 15. Models
@@ -1047,7 +1047,7 @@ with the rest. With the mutant the snoop is served first and the pops are
 parked again.
 
 The inverted hit term in the clock gate enable of packed word 13
-(acquire.v line 177), a survivor of the top's draw at the release run, is now
+(acquire.v line 177), a survivor of the top's draw on the release RTL, is now
 caught by test refill_spill, which in every slice fills a line of 15 handles
 and one of 14 that packing moves down past a free word, and pops every handle.
 
