@@ -85,9 +85,15 @@ ci-early-top: synth-top
 # their main figures with runs/signoff.csv. A release can't write that
 # record, so make signoff-record writes it beforehand, on the same build.
 SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-flat signoff-flat-b0 signoff-xcheck \
-    signoff-run-slice signoff-run-top signoff-run-slice-b0 signoff-run-top-b0
+    signoff-runs-slice signoff-runs-top
 
-.PHONY: signoff signoff-build $(SIGNOFF_JOBS)
+# The two revisions of a level are judged side by side, each on half the
+# cores. Most of a run's time goes to timing audits of one thread each, so
+# one run alone leaves most cores idle. The slices come first, because the
+# top's run checks that its slice has passed.
+SIGNOFF_PAIR_CORES ?= 7
+
+.PHONY: signoff signoff-build signoff-runs-slice signoff-runs-top $(SIGNOFF_JOBS)
 signoff: signoff-build
 	@failed=""; \
 	for job in $(SIGNOFF_JOBS); do \
@@ -95,6 +101,12 @@ signoff: signoff-build
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off: failed:$$failed"; exit 1; fi; \
 	echo "sign-off: every level and check passed"
+
+signoff-runs-slice:
+	$(MAKE) --no-print-directory -j2 -O -k signoff-run-slice signoff-run-slice-b0 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES)
+
+signoff-runs-top:
+	$(MAKE) --no-print-directory -j2 -O -k signoff-run-top signoff-run-top-b0 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES)
 
 signoff-build:
 	$(MAKE) --no-print-directory views-slice
