@@ -17,9 +17,8 @@ delivered in two revisions. A0 runs ``clk`` at 1.30 ns, and B0 runs it at
 specification", section 14).
 
 Figures come from the files and runs named beside them. The deciding runs
-are S9 (slice, A0), T7 (top, A0), S10 (slice, B0) and T8 (top, B0), recorded
-in ``runs/``. Figures marked **(refresh)** come from a run that is not the
-final one, and the lead replaces them from the final run.
+are the release runs S11 (slice, A0), T9 (top, A0), S12 (slice, B0) and T10
+(top, B0), recorded in ``runs/release_1_0.rst``.
 
 2. Deliverables
 ===============
@@ -68,7 +67,7 @@ orientation N with the notch to the northeast, and its abstract names no
 symmetry.
 
 Each interface has its pins spread along one stretch of one edge. The table
-gives the stretches from ``build/bpa_top_b0/bpa_top.lef`` (the T7 layout);
+gives the stretches from ``build/bpa_top_b0/bpa_top.lef`` (the release layout);
 the pins on the notch edges stand 0.1 um inside them.
 
 ==================================== ============ ===== ==== ==========================================
@@ -113,12 +112,11 @@ M9     2.0        1.0          6.0        V         Whole L
 
 Between the 2.0 um straps of M8 and M9 the layout leaves gaps of 1.0 um. In
 the DEF the straps stop at the notch edges, so the notch holds no supply
-metal of the block. The abstract ``bpa_top.lef``, however, is the
-517.320 x 258.660 um rectangle with one obstruction over all of it on every
-layer from the wells to Pad, M8, M9 and the notch included. A chip that
-reads this abstract can therefore neither route on M8 or M9 above the block
-nor place the DMA engine in the notch. An abstract cut to the L is open
-(section 11).
+metal of the block. The abstract ``bpa_top.lef`` is the 517.320 x 258.660 um
+box with its obstructions cut to the L, two rectangles on every layer from
+the wells to Pad, so that the notch is free for the DMA engine. M8 and M9 are
+obstructed over the whole L, because the block's straps fill them, and the
+supply pins are the M9 straps themselves, where the bumps land.
 
 Inside the block, placement is blocked over the slices, the two top SRAMs
 with a 1.08 um halo, and the three channels between slices. M1 to M4 are
@@ -143,18 +141,17 @@ each share and the measured drop.
 ================================= ====== ============== ==============
 Path                              Share  A0 VDD / VSS   B0 VDD / VSS
 ================================= ====== ============== ==============
-Slice, its pins to its cells      0.8%   0.67% / 0.72%  0.70% / 0.75%
-Top, bumps to the slice pins      2.2%   1.51% / 1.66%  1.54% / 1.70%
-Sum                               3.0%   2.18% / 2.39%  2.24% / 2.45%
+Slice, its pins to its cells      0.8%   0.69% / 0.75%  0.72% / 0.78%
+Top, bumps to the slice pins      2.2%   open           open
 ================================= ====== ============== ==============
 
-The A0 figures are from runs S9 and T7 (``runs/top_signoff_whole.rst``), and
-the B0 figures from runs S10 and T8 (``runs/slice_b0.rst``,
-``runs/top_b0.rst``). The top's figures **(refresh)** come from the T7
-layout. Each SRAM macro is counted at 3 mW. The top's worst
-point lies in ``u_slice1`` at (258.66, 52.2) um. The power check of T7
-gives 359.4 mW in the sustained workload at A0
-(``build/signoff/bpa_top/report.json``) **(refresh)**.
+The slice figures are from the release runs S11 and S12
+(``runs/release_1_0.rst``). The top's figures come from its release runs
+T9 and T10, which had not finished at this writing. Each SRAM macro is
+counted at 3 mW. The power check gives 85.1 mW for the slice at A0 and
+87.0 mW at B0 in the sustained workload, and 19.3 mW and 19.8 mW for the
+top's own cells, with the slices not counted (record runs of commit
+ac602bf).
 
 6. Clocks
 =========
@@ -183,27 +180,28 @@ not from the ``clk`` pin (``constraints/bpa_top/interface.sdc``). The
 insertion delay below is that mean, and the port register skew is the
 largest distance of a port register's clock from it. Both come from the
 clocks check of the sign-off runs, in ``build/signoff/bpa_top/report.json``
-(T7) and ``build/signoff/bpa_slice/report.json`` (S9).
+(T9) and ``build/signoff/bpa_slice/report.json`` (S11).
 
 =============================== ========================= =========================
-Figure                          Top (T7) **(refresh)**    Slice (S9)
+Figure                          Top (T9)                  Slice (S11)
 =============================== ========================= =========================
-Insertion delay, ``clk``, SS    534.7 ps                  293.0 ps
-Insertion delay, ``clk``, TT    398.2 ps                  212.4 ps
-Insertion delay, ``clk``, FF    321.1 ps                  167.6 ps
-Insertion delay, ``scan_clk``   509.8, 379.5, 306.0 ps    293.0, 212.4, 167.6 ps
-Port register skew, SS          6.4 ps                    19.4 ps
-Port register skew, TT          7.1 ps                    14.4 ps
-Port register skew, FF          6.8 ps                    12.2 ps
-Port registers, func            1,868                     1,003
-Skew at the registers           15.8 ps                   40.1 ps
-Clock-pin slew, TT              33.4 ps                   33.2 ps
+Insertion delay, ``clk``, SS    514.8 ps                  267.0 ps
+Insertion delay, ``clk``, TT    382.9 ps                  198.4 ps
+Insertion delay, ``clk``, FF    308.5 ps                  160.2 ps
+Insertion delay, ``scan_clk``   490.7, 364.9, 294.1 ps    267.0, 198.4, 160.2 ps
+Port register skew, SS          8.4 ps                    17.1 ps
+Port register skew, TT          10.0 ps                   14.9 ps
+Port register skew, FF          11.5 ps                   12.6 ps
+Port registers, func            1,868                     1,001
+Skew at the registers           20.3 ps                   34.1 ps
+Clock-pin slew, TT              33.1 ps                   35.9 ps
 =============================== ========================= =========================
 
 The port register skew is held to 65 ps at A0 and 62.5 ps at B0. The B0
-runs give the same clock figures, since the ECO changed no cell (S10 in
-``build/signoff/bpa_slice_b0/report.json``, T8 in
-``build/signoff/b0_top_a/report.json``).
+ECO changed no cell of the slice and added two hold buffers off the clock
+tree at the top, so the B0 runs (S12 and T10, in
+``build/signoff/bpa_slice_b0/report.json`` and
+``build/signoff/bpa_top_b0/report.json``) give the same clock figures.
 
 7. Reset
 ========
@@ -239,23 +237,23 @@ carries chains 8k to 8k+7, and the top carries chains 32 to 35. Shift runs on
 ``scan_clk`` with ``scan_en`` at 1, and ``scan_en`` is also the test enable
 of every clock gate, which opens them all during shift.
 
-The chain lengths below are from the scan shift bench on the T7 netlist
-(``build/bpa_top/scan_shift/sim.log``) **(refresh)**, which shifted a
-pattern through all 36 chains, 44,156 flops in all. An inverting chain returns the complement of
-what it was given.
+The chain lengths below are from the scan shift bench of ``make
+checks-top`` on the release netlist (``build/bpa_top/scan_shift/sim.log``),
+which shifted a pattern through all 36 chains, 44,160 flops in all. An
+inverting chain returns the complement of what it was given.
 
 =================================== ========== ==========
 Chains                              Flops      Inverting
 =================================== ========== ==========
-8k, 8k+2 and 8k+5 in ``u_slice<k>`` 1,138      no
-8k+1, 8k+3, 8k+4, 8k+6 and 8k+7     1,139      yes
+8k and 8k+4 in ``u_slice<k>``       1,138      no
+8k+1 to 8k+3 and 8k+5 to 8k+7       1,139      yes
 32 to 35 in the top                 1,930      no
 =================================== ========== ==========
 
 In the shift and capture modes the tester drives and samples every port a
 fifth of the ``scan_clk`` period, 2.0 ns, outside the block, with 300 ps of
-setup uncertainty (``constraints/bpa_top/test_interface.sdc``). Run T7 left
-+5.19 ns of setup at SS and +16.7 ps of hold at FF in those modes. The layout
+setup uncertainty (``constraints/bpa_top/test_interface.sdc``). The release
+layout leaves +5.22 ns of setup and +17.5 ps of hold in those modes. The layout
 timed ``scan_en`` as a free input on ``clk``, with a fifth of the period
 outside, 260 ps at A0 and 250 ps at B0 (``constraints/bpa_top/flow.sdc``).
 The sign-off modes hold ``scan_en`` constant, 0 in ``func`` and ``capture``
@@ -313,8 +311,8 @@ The following rest on those views and are estimates.
   the staging and descriptor SRAMs of the top, at every corner. The line
   read takes 218 ps at typical and 240 ps with the derate.
 - The hold at the inputs of the line SRAMs, which need 50 ps.
-- The workload power, of which the macros take 80.7 mW of the slice's
-  86.7 mW at B0 (S10), and the IR drop, which counts each macro at 3 mW.
+- The workload power, 85.1 mW of the slice at A0 and 87.0 mW at B0, most
+  of it in the macros, and the IR drop, which counts each macro at 3 mW.
 
 The SRAMs have no layout in the kit, and they stand as empty cells in the
 GDS. Their simulation models in ``sim/macros`` are the project's own,
@@ -325,20 +323,11 @@ written from the pins of the Liberty files.
 
 The items below are open at this writing.
 
-- The top's abstract blocks the notch and M8 and M9 over the whole
-  bounding box, and its notch pins lie under that obstruction. Its supply
-  pins are only stubs where the M1 and M2 rails and the M6 and M8 straps
-  meet the west and east edges, with no M9 shape where the bumps feed the
-  block. An abstract
-  cut to the L, with M9 supply pins, has not been made.
 - The chip's share of the supply drop ahead of the bumps is not set. The 3%
   of section 5 is spent from the bumps to the cells.
-- The top's whole A0 run T7 ends OPEN on the LVS well check, which is listed
-  as a fault of the sign-off command in ``signoff/pending``, and no whole run
-  of ``signoff/bpa_top_b0.toml`` has been made. The slice is signed off at
-  A0 (S9) and B0 (S10).
-- The top's clock, power and scan figures are those of T7 and are to be
-  refreshed from the final run.
+- The top's release runs T9 and T10 had not finished at this writing
+  (``README.md``, Release 1.0). The slice is signed off at A0 (S11) and B0
+  (S12).
 - No mode times a change of ``scan_en`` (section 8).
-- Four findings on the RTL stand open for a decision after the freeze
-  (``README.md``, Status).
+- Hold buffers take 22.5% of the top's cells, most of them at the CHI and
+  crossbar port registers (``runs/hold_repair.rst``).

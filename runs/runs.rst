@@ -67,6 +67,15 @@ T8    bpa_top    b44e211     B0 ECO at    +59.3     0         +16.7 (FF)  n/a (n
 H1    both       d1fe650     hold repair  slice     0         slice +5.6  not read   n/a   38,655 /      hold_repair.rst
                  (flow       trial to     +64.2,              top +1.8                     38,167
                  aa30cf5)    GDS          top +32.8           (flow)
+S11   bpa_slice  d1fe650     release      +77.9     0         +10.7 (FF)  not read   0     40,752 /      release_1_0.rst
+                             PASS                                                          6,617 um2
+S12   bpa_slice  d1fe650     B0 release   +27.9     0         +10.7 (FF)  not read   0     40,752 /      release_1_0.rst
+                             PASS, no                                                      6,617 um2
+                             cell changed
+T9    bpa_top    d1fe650     release      +72.9     0         +12.7 (FF)  not read   0     42,807        release_1_0.rst
+                             (running)
+T10   bpa_top    d1fe650     B0 release   +22.9     0         +13.0 (FF)  not read   n/a   42,809        release_1_0.rst
+                             (running)
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

@@ -22,81 +22,93 @@ Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the rou
 
 ## Status
 
-**The slice is signed off at A0 and B0. The top's whole A0 sign-off run ends
-SIGNOFF OPEN on one item that is a fault of the sign-off command, and the top
-has no whole B0 run yet, so the design is not signed off.**
+**The slice is signed off at A0 and B0 by release runs (SIGNOFF PASS). The
+top's release runs of both revisions were still running when this was
+written, so the design is not yet signed off.** Figures are from commit
+5965adc (flow and RTL of ac602bf, RTL change d1fe650) and its release runs,
+recorded in runs/release_1_0.rst.
 
-- `bpa_slice`: the whole `signoff run signoff/bpa_slice.toml` of run S9 ends
-  **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and
-  record not applicable), on the layout of flow commit 7d0ec91 and RTL
-  b44e211. Its figures are in `runs/signoff.csv`.
-- `bpa_top`: the whole `signoff run signoff/bpa_top.toml` of run T7 (flow
-  commit c38cb03) ends **SIGNOFF OPEN**: 28 checks pass, DRC and every slack
-  item among them, and the LVS well check stays open. That check reports
-  1,940 n-wells inside the slices without a tap, although it says it does not
-  check inside the slice, and the slice's own run passes the same check on the
-  same cell. The row in `signoff/pending` gives the reason as a fault of the
-  command. `scripts/well_taps.py`, run by `make checks-top`, stands in for it:
-  it merges the n-wells of the flattened top GDS and finds none of 3,102
-  without a tap cell.
-- RTL and outline are frozen at RTL commit b44e211 (doc/spec.rst, sections
-  11.2 and 16). Four findings stand open for a post-freeze decision: the
-  dirty state of a line repacked by its fill (the message model's M5 rule
-  differs from the RTL), the row moved out and back every five cycles by a
-  pool resting at a count of 4 or 12 (doc/spec.rst, section 4.4), a snoop
-  during a fill answered before the pops parked for it, which only the slice
-  bench can provoke, and a push answered one cycle sooner than a pop. Five
-  mutants survive the bench, each listed with its cause in doc/spec.rst,
-  section 16.
-- Revision B0 (1.25 ns): the timing ECO of each level runs by make on the
-  routed A0 database. On the slice it needed no change, and the whole
-  `signoff run signoff/bpa_slice_b0.toml` of run S10 ends **SIGNOFF PASS**
-  (setup +77.4 ps, hold +9.9 ps). The top's B0 configuration and ECO are in
-  place; the ECO changed no cell and eight check groups pass (run T8,
-  setup +59.3 ps, hold +16.7 ps), but no whole
-  run of `signoff/bpa_top_b0.toml` has been made.
-- `make signoff` has not been run end to end as one command. Its build and
-  project-check steps, run from a clean checkout of commit 7f48184, rebuilt
-  the S9 and T7 layouts byte for byte in 17 minutes, and its sign-off runs
-  were made on those layouts as S9 and T7.
+- RTL: the RTL frozen at commit b44e211 changed once after the freeze, at
+  commit d1fe650, for two findings that each failed a directed bench run
+  (doc/design_review.rst, RF-1 and RF-2). The refill and spill marks moved
+  from 4 and 12 to 3 and 13, so that a pool at rest no longer moves a row
+  out and back, and a line repacked by its fill is held dirty. The outline
+  stayed as frozen. The other two findings after the freeze (RF-3, RF-4)
+  changed the specification, and each of the four has its directed test.
+- Mutants: each survivor of the earlier draws now fails a test, or is shown
+  equivalent for all that the bench drives by a bench check that the header
+  state never holds 6 or 7 (doc/spec.rst, section 16). Four of these tests
+  are extra benches, which a release does not count. Without them the
+  release RTL still meets the bars, with 28 of 30 and 18 of 20 caught at the
+  slice and 29 of 30 and 17 of 20 at the top (runs/release_1_0.rst).
+- Hold buffers are 10% of the slice's cells and 22.5% of the top's. Most of
+  the top's guard the CHI and crossbar port registers, whose clock arrives
+  about 50 ps after the port budgets' reference latency. A repair limited to
+  missed ends halved them but left 1.8 ps of hold at the top and was not
+  taken (runs/hold_repair.rst). A tree that clocks those registers nearer
+  that latency was not tried.
+- CI: `make -j3 ci` took 1,993 s in its last measured run, on a machine
+  loaded by other jobs, against the aim of about 1,200 s. The core counts of
+  its sign-off runs are now pinned, and a measurement on a quiet machine is
+  still open (runs/ci_time.rst).
 
-Targets against measured results are given below, all on RTL b44e211, at A0
-unless the row says B0. S9 is the slice's layout and whole sign-off run at
-commit 7d0ec91, and T7 the top's at commit c38cb03. S10 is the whole sign-off
-run of the B0 slice at commit 7f48184, and T8 the B0 top's ECO (flow 059e44b)
-judged one check group at a time. Flat timing is `make flat-timing
-FLAT_STAGE=6_final` on the T7 top and the S9 slice. Bench figures are from
-the S9 run's bench check. Closed items read "pass" or a figure within its
-limit; the rows that say "open" or "not" are open.
+## Release 1.0
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Slice cells, synthesis | about 26,000 planned; at most 78,000 | 31,995 at 48 pools (36,838 at 64) | S9; runs/slice_place_first.rst |
-| Top's own cells, routed | about 16,000 planned at synthesis | 25,585 at synthesis, 40,428 routed | T7 |
-| Placed cells, all levels (sign-off figure all_levels_cells) | about 120,000 | 153,471 | T7 |
-| Slice setup, 1.30 ns, SS, extracted | slack >= 0 | +127.4 ps | S9 |
-| Slice hold, FF, extracted | slack >= 0 | +9.9 ps | S9 |
-| Top setup, every mode, SS | slack >= 0 | +109.3 ps (func) | T7 |
-| Top hold, every mode, FF | slack >= 0 | +16.7 ps | T7 |
-| Flat setup across levels, SS | slack >= 0 | +109.7 ps (func) | flat timing, T7 |
-| Flat hold across levels, FF | slack >= 0 | +9.6 ps in every mode | flat timing, T7 |
-| Slice utilization (routed) | 53% | 53.1% (49.2% placed) | S9, floorplan check |
-| Channels between slices | at most 12 um | 11.448 um (11.424 under `u_slice3`) | doc/floorplan.rst |
-| SLVT share | at most 32% | slice 1.1%, top 0.6% | S9 flow; slvt_share on T7 |
-| Slice IR drop | at most 0.8% | VDD 0.67%, VSS 0.72% | S9 |
-| Top IR drop, bumps to slice pins | at most 2.2% | VDD 1.51%, VSS 1.66% | T7 |
-| Clock-pin slew, TT | at most 60 ps | slice 33.2 ps, top 33.4 ps | S9, T7 |
-| Port register skew | at most 65 ps | slice 19.4 ps, top 7.1 ps | S9, T7 |
-| DRC, routing, electrical | clean | pass at both levels (antenna: no rules in the kit) | S9, T7 |
-| LVS | clean | slice pass; top open on the well check (fault of the command), own well check pass | S9, T7 |
-| Scan shift, 36 chains | every bit | pass, 44,156 flops | `make checks-top` on T7 |
-| Pops and pushes per slice per cycle | at least 2.0 | 2.000 | S9 bench |
-| Pop stream with refills | at least 1.0 | 1.000 | S9 bench |
-| Push stream with spills | at least 1.0 | 1.000 | S9 bench |
-| Uncontended pop latency | at most 9 cycles | 8 | S9 bench |
-| Coverage, lines and branches | 90% | slice 100% and 99.5%, top 99.8% and 99.4% | S9, T7 |
-| Mutants | the locked bars | 93.3% and 85.0% at both levels | S9, T7 |
-| Revision B0, 1.25 ns | sign-off after ECO | slice signed off with no cell changed (+77.4 ps, +9.9 ps); top: no cell changed, +59.3 ps and +16.7 ps in its check groups, not yet run whole (open) | S10, T8 |
+Release 1.0 is commit 5965adc. Its layouts were built by `make
+signoff` from a clean checkout of commit ac602bf, whose flow and RTL the
+release commit keeps. The sign-off record was written from them by four
+record runs, and `make signoff SIGNOFF_FLAGS=--release` then ran the
+project's checks and a release run of each configuration in the same
+checkout, at the release commit (runs/release_1_0.rst).
+
+| Configuration | Release run | Verdict |
+|---|---|---|
+| `signoff/bpa_slice.toml` | S11 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_slice_b0.toml` | S12 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_top.toml` | T9 | running; before the release its slack, clocks, lvs, drc, routing and electrical groups passed on the same layout |
+| `signoff/bpa_top_b0.toml` | T10 | running; before the release its slack group passed on the same layout |
+
+Before the release, the top's groups were judged on the same layouts one at
+a time. Nothing stands in `signoff/pending`.
+
+The table gives the targets of both revisions against that run. Slack is
+the worst over the slow, typical and fast corners in ps, at the period of
+the row's revision. Flat timing is `make flat-timing` and `make
+flat-timing-b0` on the routed top with its four routed slices.
+
+| Target | Limit | Slice A0 | Top A0 | Slice B0 | Top B0 |
+|---|---|---|---|---|---|
+| Period of `clk` | 1.30 ns A0, 1.25 ns B0 | 1.30 | 1.30 | 1.25 | 1.25 |
+| Setup, func | slack >= 0 | +77.9 | +72.9 | +27.9 | +22.9 |
+| Hold, func | slack >= 0 | +10.7 | +12.7 | +10.7 | +13.0 |
+| Setup, shift and capture | slack >= 0 | +8,516.9 | +5,215.8 | +8,516.9 | +5,215.8 |
+| Hold, shift and capture | slack >= 0 | +10.7 | +17.5 | +10.7 | +17.5 |
+| Flat setup, func, across levels | slack >= 0 | | +56.0 | | +6.0 |
+| Flat hold, every mode, across levels | slack >= 0 | | +10.8 | | +10.8 |
+| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.69% / 0.75% | running | 0.72% / 0.78% | running |
+| SLVT share | at most 32% | 0.2% | 0.1% | 0.2% | 0.1% |
+| Instances changed by the ECO | at most 4% | | | 0 (0.000%) | 2 (0.004%) |
+| Cells, synthesis | plan 26,000 slice, 16,000 top; at most 1.5 times the locked count | 32,041 | 25,585 | 32,041 | 25,585 |
+| Cells, routed | | 40,752 | 42,807 | 40,752 | 42,809 |
+| Placed cells, all levels | about 120,000 | | running | | |
+| Slice utilization, routed | 53% | 53.3% | | 53.3% | |
+| Die area | slice at most 17,090 um², top box at most 133,820 um² | 17,087.3 | 133,810 | 17,087.3 | 133,810 |
+| Port register skew | at most 65 ps (62.5 at B0) | 17.1 | 11.5 | 17.1 | running |
+| Clock-pin slew, TT | at most 60 ps | 35.9 | 33.1 | | |
+| Workload power | | 85.1 mW | 19.3 mW, slices not counted | 87.0 mW | 19.8 mW |
+| DRC, LVS, routing, antenna, electrical | clean | pass | pass, group by group before the release | pass (antenna: no rules in the kit) | running |
+| Scan shift, 36 chains | every bit | 8 chains, 9,110 flops | 36 chains, 44,160 flops | | |
+| Pops and pushes per slice per cycle | at least 2.0 | 2.000 | | | |
+| Pop stream, push stream | at least 1.0 each | 1.000, 1.000 | | | |
+| Uncontended pop and push latency | pop at most 9 cycles | 7, 7 | | | |
+| Coverage, lines and branches | 90% | 100%, 99.5% | running | | |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 without extra benches | | |
+| Sign-off verdict | SIGNOFF PASS | PASS | running | PASS | running |
+
+`make handoff` builds the hand-off folders of both levels and revisions
+from that checkout, and `make eco-report` tables the B0 ECO rounds
+(runs/release_1_0.rst, section 5). doc/integration.rst is the datasheet
+for chip integration.
 
 ## Building and testing
 
@@ -106,16 +118,20 @@ versions in `tools/README.rst`, together with Verilator, OpenROAD, KLayout and
 Debian's `rumur` for the protocol models.
 
 The test command is `make -j3 ci`, which `.ci/run` calls. It runs the lock,
-design, bench, coverage and mutant checks of both levels side by side, each
-on half the machine's cores, takes the slice through placement with its
+design, bench, coverage and mutant checks of both levels side by side, at 10
+cores each, takes the slice through placement with its
 checks and the equivalence proof, holds the placed slice to the floorplan and
 scan targets, and runs the early sign-off check of each level. Other targets
 are listed below.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Both levels from synthesis to GDS with their hand-off views, the B0 ECO of each, the project's checks, flat timing and the sign-off command on each level and revision |
-| `make bench` | All twelve bench runs in Verilator |
+| `make signoff SIGNOFF_FLAGS=--release` | Both levels from synthesis to GDS with their hand-off views, the B0 ECO of each, the project's checks, flat timing and a release run of the sign-off command on each level and revision |
+| `make signoff-record` | The sign-off figures of every level and revision, written to `runs/signoff.csv`, which a release run compares with |
+| `make handoff` | One hand-off folder for each level and revision in `build/handoff/`, with a manifest of checksums, make targets and commit |
+| `make eco-report` | The B0 ECO rounds of both levels against the 4% limit, in `build/handoff/eco_report.rst` |
+| `make cell-kinds` | The cells of each routed level by kind, from synthesis to routing |
+| `make bench` | Every bench run in Verilator: the twelve sign-off runs and four more |
 | `make bench-four-state`, `make xcheck` | The bench and the reset check in four-state simulation |
 | `make model` | The message-level and pipeline protocol models |
 | `make synth place` | Synthesis and placement of both levels |
