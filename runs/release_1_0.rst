@@ -106,8 +106,8 @@ Run          Period  Setup    Hold     IR VDD / VSS   Power    Verdict
 ============ ======= ======== ======== ============== ======== ============
 S11 slice A0 1.30 ns +77.9 ps +10.7 ps 0.69% / 0.75%  85.1 mW  PASS
 S12 slice B0 1.25 ns +27.9 ps +10.7 ps 0.72% / 0.78%  87.0 mW  PASS
-T9 top A0    1.30 ns +72.9 ps +12.7 ps not yet        19.3 mW  running
-T10 top B0   1.25 ns +22.9 ps +13.0 ps not yet        19.8 mW  running
+T9 top A0    1.30 ns +72.9 ps +12.7 ps see below      359.6 mW FAIL      
+T10 top B0   1.25 ns +22.9 ps +13.0 ps see below      367.7 mW FAIL      
 ============ ======= ======== ======== ============== ======== ============
 
 At both slice runs, coverage is 100% of lines and 99.5% of branches, and
@@ -123,6 +123,13 @@ The slice's round changed no instance of 44,249, and the top's added two
 hold buffers to 44,619 instances (0.004%, against 4%). Both rounds were
 proved equal to their start netlists. The rebuilt A0 slice meets 1.25 ns
 with no change (setup +27.9 ps in S12).
+
+Both top release runs end SIGNOFF FAIL on the record check alone (29 and
+30 checks passed). The record runs were made before the slices' whole runs,
+so their top power counted the top's own cells only (19.291 and 19.812 mW),
+while the release runs, after the slices passed, count the slices as well
+(359.55 and 367.68 mW). The top's power must be recorded again after the
+slice runs, and the top's release runs repeated.
 
 6. Not run
 ==========

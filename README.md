@@ -23,8 +23,13 @@ Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the rou
 ## Status
 
 **The slice is signed off at A0 and B0 by release runs (SIGNOFF PASS). The
-top's release runs of both revisions were still running when this was
-written, so the design is not yet signed off.** Figures are from commit
+top's release runs of both revisions end SIGNOFF FAIL on the record check
+alone, so the design is not signed off.** Every other check of both top runs
+passed (29 and 30). The record's top power, 19.3 and 19.8 mW, was written by
+record runs made before the slices' own runs, so it counts the top's cells
+only; the release runs, after the slices passed, count the slices too
+(359.55 mW at A0, 367.68 mW at B0). The next step is to record the top's
+power after the slice runs and run the top's release again. Figures are from commit
 5965adc (flow and RTL of ac602bf, RTL change d1fe650) and its release runs,
 recorded in runs/release_1_0.rst.
 
@@ -65,8 +70,8 @@ checkout, at the release commit (runs/release_1_0.rst).
 |---|---|---|
 | `signoff/bpa_slice.toml` | S11 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
 | `signoff/bpa_slice_b0.toml` | S12 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_top.toml` | T9 | running; before the release its slack, clocks, lvs, drc, routing and electrical groups passed on the same layout |
-| `signoff/bpa_top_b0.toml` | T10 | running; before the release its slack group passed on the same layout |
+| `signoff/bpa_top.toml` | T9 | **SIGNOFF FAIL**: 29 passed; failed: record (power_mw 359.55, recorded as 19.291) |
+| `signoff/bpa_top_b0.toml` | T10 | **SIGNOFF FAIL**: 30 passed; failed: record (power_mw 367.68, recorded as 19.812) |
 
 Before the release, the top's groups were judged on the same layouts one at
 a time. Nothing stands in `signoff/pending`.
@@ -85,25 +90,25 @@ flat-timing-b0` on the routed top with its four routed slices.
 | Hold, shift and capture | slack >= 0 | +10.7 | +17.5 | +10.7 | +17.5 |
 | Flat setup, func, across levels | slack >= 0 | | +56.0 | | +6.0 |
 | Flat hold, every mode, across levels | slack >= 0 | | +10.8 | | +10.8 |
-| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.69% / 0.75% | running | 0.72% / 0.78% | running |
+| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.69% / 0.75% | see verdicts | 0.72% / 0.78% | see verdicts |
 | SLVT share | at most 32% | 0.2% | 0.1% | 0.2% | 0.1% |
 | Instances changed by the ECO | at most 4% | | | 0 (0.000%) | 2 (0.004%) |
 | Cells, synthesis | plan 26,000 slice, 16,000 top; at most 1.5 times the locked count | 32,041 | 25,585 | 32,041 | 25,585 |
 | Cells, routed | | 40,752 | 42,807 | 40,752 | 42,809 |
-| Placed cells, all levels | about 120,000 | | running | | |
+| Placed cells, all levels | about 120,000 | | see verdicts | | |
 | Slice utilization, routed | 53% | 53.3% | | 53.3% | |
 | Die area | slice at most 17,090 um², top box at most 133,820 um² | 17,087.3 | 133,810 | 17,087.3 | 133,810 |
-| Port register skew | at most 65 ps (62.5 at B0) | 17.1 | 11.5 | 17.1 | running |
+| Port register skew | at most 65 ps (62.5 at B0) | 17.1 | 11.5 | 17.1 | see verdicts |
 | Clock-pin slew, TT | at most 60 ps | 35.9 | 33.1 | | |
-| Workload power | | 85.1 mW | 19.3 mW, slices not counted | 87.0 mW | 19.8 mW |
-| DRC, LVS, routing, antenna, electrical | clean | pass | pass, group by group before the release | pass (antenna: no rules in the kit) | running |
+| Workload power | | 85.1 mW | 359.55 mW with slices (record: 19.3 mW, open) | 87.0 mW | 367.68 mW with slices (record: 19.8 mW, open) |
+| DRC, LVS, routing, antenna, electrical | clean | pass | pass, group by group before the release | pass (antenna: no rules in the kit) | see verdicts |
 | Scan shift, 36 chains | every bit | 8 chains, 9,110 flops | 36 chains, 44,160 flops | | |
 | Pops and pushes per slice per cycle | at least 2.0 | 2.000 | | | |
 | Pop stream, push stream | at least 1.0 each | 1.000, 1.000 | | | |
 | Uncontended pop and push latency | pop at most 9 cycles | 7, 7 | | | |
-| Coverage, lines and branches | 90% | 100%, 99.5% | running | | |
+| Coverage, lines and branches | 90% | 100%, 99.5% | see verdicts | | |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 without extra benches | | |
-| Sign-off verdict | SIGNOFF PASS | PASS | running | PASS | running |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (record only) | PASS | FAIL (record only) |
 
 `make handoff` builds the hand-off folders of both levels and revisions
 from that checkout, and `make eco-report` tables the B0 ECO rounds
