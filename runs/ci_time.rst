@@ -126,5 +126,5 @@ whole time before the change is not known. The whole of ``make -j3 ci``
 before the change was not run here, and its time is the 1,200 s of the
 last CI run. The run after the change was made once, on 8 processors
 shared with other jobs, and not on a quiet 15-core machine as CI has. The
-lock check was not applicable in the clone, which has no ``../shared``
-beside it, and it takes under a second where it applies.
+lock check was not applicable in that clone, which had no locked limits to
+compare with, and it takes under a second where it applies.
