@@ -43,7 +43,7 @@ bpa_top,exceptions,11
 bpa_top,hold_slack_ns,0.012681
 bpa_top,max_delays_ns,1.3
 bpa_top,period_ns,1.3
-bpa_top,power_mw,19.2909
+bpa_top,power_mw,359.554
 bpa_top,setup_slack_ns,0.072861
 bpa_top,synth_cells,25585
 bpa_top,timed_endpoints,52750
@@ -60,7 +60,7 @@ bpa_top_b0,exceptions,11
 bpa_top_b0,hold_slack_ns,0.013014
 bpa_top_b0,max_delays_ns,1.25
 bpa_top_b0,period_ns,1.25
-bpa_top_b0,power_mw,19.8119
+bpa_top_b0,power_mw,367.676
 bpa_top_b0,setup_slack_ns,0.022861
 bpa_top_b0,synth_cells,25585
 bpa_top_b0,timed_endpoints,52750
