@@ -1,6 +1,6 @@
 .. ======================================================================
 .. ci_time.rst
-.. CI run time before and after pinned core counts
+.. CI run time, core counts and bench build
 .. ======================================================================
 
 ===========================
@@ -117,7 +117,41 @@ run ahead of the slice floorplan. On the 15 cores of CI the early runs
 have more room, but ``CI_EARLY_CORES`` is the next count to settle, by a
 run on a quiet machine.
 
-4. Not measured
+4. Bench build
+==============
+
+The longest compile of every bench build was one C++ file of 6.1 MB,
+which held the bench's main process as one function of 80,196 lines. That
+process ran every test, and the simulator builds a process with all the
+tasks it calls in one function. The bench now starts each test in a
+process of its own once reset is done, and its largest function is 3,788
+lines. A build of the top's bench took 73 s at ``-j 4`` (191 s of
+processor time), against over 12 min of processor time for the old file
+alone. The latency, workload, config and random runs print the same lines
+as before the change, and the top's function run below gives the
+coverage and mutant figures of release run T9.
+
+Table 3 gives the CI run after this change, from a fresh clone of commit
+71482ef with ``env -i PATH=$PATH HOME= bash .ci/run``. The machine was
+not quiet. The release build of ``make signoff`` ran beside it for its
+whole length, on up to eight threads.
+
+=================== ========= =============================================
+Target              Time (s)  Note
+=================== ========= =============================================
+ci-function-slice   423       mutants 30 of 30, control 19 of 20
+ci-function-top     642       mutants 29 of 30, control 18 of 20
+ci-early-top        253       started at 111 s
+ci-flow             466       slice placement ended at 419 s, equivalence
+                              at 466 s
+ci-early-slice      378       started at 424 s, longest path of the run
+make -j3 ci         802       passed
+=================== ========= =============================================
+
+The run now ends on the slice's early run, after the slice's placement,
+and no longer on the function runs.
+
+5. Not measured
 ===============
 
 The top's function run before the change was not made. The slice's was

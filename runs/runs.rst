@@ -73,9 +73,11 @@ S12   bpa_slice  d1fe650     B0 release   +27.9     0         +10.7 (FF)  not re
                              PASS, no                                                      6,617 um2
                              cell changed
 T9    bpa_top    d1fe650     release      +72.9     0         +12.7 (FF)  not read   0     42,807        release_1_0.rst
-                             (running)
+                             FAIL (record
+                             power only)
 T10   bpa_top    d1fe650     B0 release   +22.9     0         +13.0 (FF)  not read   n/a   42,809        release_1_0.rst
-                             (running)
+                             FAIL (record
+                             power only)
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

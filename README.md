@@ -52,10 +52,11 @@ recorded in runs/release_1_0.rst.
   missed ends halved them but left 1.8 ps of hold at the top and was not
   taken (runs/hold_repair.rst). A tree that clocks those registers nearer
   that latency was not tried.
-- CI: `make -j3 ci` took 1,993 s in its last measured run, on a machine
-  loaded by other jobs, against the aim of about 1,200 s. The core counts of
-  its sign-off runs are now pinned, and a measurement on a quiet machine is
-  still open (runs/ci_time.rst).
+- CI: `make -j3 ci` passed in 802 s from a fresh clone of commit 71482ef,
+  against the aim of about 1,200 s, beside a release build on the same
+  machine. Each bench test now runs in a process of its own, which cut a
+  build of the top's bench from over 12 min to 73 s (runs/ci_time.rst,
+  section 4).
 
 ## Release 1.0
 
