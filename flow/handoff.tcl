@@ -49,8 +49,9 @@ foreach {corner spef} $::env(SPEF_FILES) {
 }
 
 # The port budgets count from the mean clock arrival at the registers of
-# this layout, so the mode is read on the extracted database and written
-# out resolved, without the helper that the constraints source.
+# this layout, which the sign-off command's at_mean_arrival gives. The mode
+# is read on the extracted database and written out resolved, so the
+# hand-off SDC needs no such procedure.
 set clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
