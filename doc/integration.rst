@@ -17,7 +17,7 @@ delivered in two revisions. A0 runs ``clk`` at 1.30 ns, and B0 runs it at
 specification", section 14).
 
 Figures come from the files and runs named beside them. The deciding runs
-are the release runs S11 (slice, A0), T9 (top, A0), S12 (slice, B0) and T10
+are the release runs S13 (slice, A0), T11 (top, A0), S14 (slice, B0) and T12
 (top, B0), recorded in ``runs/release_1_0.rst``.
 
 2. Deliverables
@@ -142,16 +142,17 @@ each share and the measured drop.
 Path                              Share  A0 VDD / VSS   B0 VDD / VSS
 ================================= ====== ============== ==============
 Slice, its pins to its cells      0.8%   0.69% / 0.75%  0.72% / 0.78%
-Top, bumps to the slice pins      2.2%   open           open
+Top, bumps to the slice pins      2.2%   1.51% / 1.67%  1.55% / 1.71%
 ================================= ====== ============== ==============
 
-The slice figures are from the release runs S11 and S12
-(``runs/release_1_0.rst``). The top's figures come from its release runs
-T9 and T10, which had not finished at this writing. Each SRAM macro is
-counted at 3 mW. The power check gives 85.1 mW for the slice at A0 and
-87.0 mW at B0 in the sustained workload, and 19.3 mW and 19.8 mW for the
-top's own cells, with the slices not counted (record runs of commit
-ac602bf).
+The figures are from the release runs S13, S14, T11 and T12
+(``runs/release_1_0.rst``). The top's worst drop in both rails lies at the
+supply pins of ``u_slice1``. The worst drops of both levels added give a
+bound of 2.21% (VDD) and 2.42% (VSS) at A0, and 2.27% and 2.49% at B0,
+against the 3% limit. Each SRAM macro is counted at 3 mW.
+The power check gives 85.1 mW for the slice at A0 and 87.0 mW at B0, and
+359.6 mW and 367.7 mW for the top with its four slices, in the sustained
+workload.
 
 6. Clocks
 =========
@@ -180,10 +181,10 @@ not from the ``clk`` pin (``constraints/bpa_top/interface.sdc``). The
 insertion delay below is that mean, and the port register skew is the
 largest distance of a port register's clock from it. Both come from the
 clocks check of the sign-off runs, in ``build/signoff/bpa_top/report.json``
-(T9) and ``build/signoff/bpa_slice/report.json`` (S11).
+(T11) and ``build/signoff/bpa_slice/report.json`` (S13).
 
 =============================== ========================= =========================
-Figure                          Top (T9)                  Slice (S11)
+Figure                          Top (T11)                 Slice (S13)
 =============================== ========================= =========================
 Insertion delay, ``clk``, SS    514.8 ps                  267.0 ps
 Insertion delay, ``clk``, TT    382.9 ps                  198.4 ps
@@ -199,7 +200,7 @@ Clock-pin slew, TT              33.1 ps                   35.9 ps
 
 The port register skew is held to 65 ps at A0 and 62.5 ps at B0. The B0
 ECO changed no cell of the slice and added two hold buffers off the clock
-tree at the top, so the B0 runs (S12 and T10, in
+tree at the top, so the B0 runs (S14 and T12, in
 ``build/signoff/bpa_slice_b0/report.json`` and
 ``build/signoff/bpa_top_b0/report.json``) give the same clock figures.
 
@@ -321,13 +322,10 @@ written from the pins of the Liberty files.
 11. Open items
 ==============
 
-The items below are open at this writing.
+The items below are open at release 1.0.
 
 - The chip's share of the supply drop ahead of the bumps is not set. The 3%
   of section 5 is spent from the bumps to the cells.
-- The top's release runs T9 and T10 had not finished at this writing
-  (``README.md``, Release 1.0). The slice is signed off at A0 (S11) and B0
-  (S12).
 - No mode times a change of ``scan_en`` (section 8).
 - Hold buffers take 22.5% of the top's cells, most of them at the CHI and
   crossbar port registers (``runs/hold_repair.rst``).

@@ -1051,6 +1051,12 @@ The inverted hit term in the clock gate enable of packed word 13
 caught by test refill_spill, which in every slice fills a line of 15 handles
 and one of 14 that packing moves down past a free word, and pops every handle.
 
+Release 1.0 is commit 3d56101. Both levels are signed off at A0 and B0 by
+its release runs (runs S13, S14, T11 and T12), made by one ``make signoff``
+from a fresh clone. Without the extra benches, the mutant check catches 28
+of 30 and 18 of 20 in the slice and 29 of 30 and 18 of 20 at the top. The
+B0 ECO changed no cell of the slice and added two hold buffers at the top.
+
 The first estimates of sections 7, 11, 12 and 13 are replaced by the runs in
 runs/, and figures that rest on the typical-only macro views are estimates.
 The models of section 15 have been run, and section 4 has been brought into

@@ -75,9 +75,19 @@ S12   bpa_slice  d1fe650     B0 release   +27.9     0         +10.7 (FF)  not re
 T9    bpa_top    d1fe650     release      +72.9     0         +12.7 (FF)  not read   0     42,807        release_1_0.rst
                              FAIL (record
                              power only)
-T10   bpa_top    d1fe650     B0 release   +22.9     0         +13.0 (FF)  not read   n/a   42,809        release_1_0.rst
+T10   bpa_top    d1fe650     B0 release   +22.9     0         +13.0 (FF)  not read   0     42,809        release_1_0.rst
                              FAIL (record
                              power only)
+S13   bpa_slice  d1fe650     release 1.0  +77.9     0         +10.7 (FF)  not read   0     40,752 /      release_1_0.rst
+                             PASS                                                          6,617 um2
+S14   bpa_slice  d1fe650     B0 release   +27.9     0         +10.7 (FF)  not read   0     40,752 /      release_1_0.rst
+                             1.0 PASS,                                                     6,617 um2
+                             no cell
+                             changed
+T11   bpa_top    d1fe650     release 1.0  +72.9     0         +12.7 (FF)  not read   0     42,807        release_1_0.rst
+                             PASS
+T12   bpa_top    d1fe650     B0 release   +22.9     0         +13.0 (FF)  not read   0     42,809        release_1_0.rst
+                             1.0 PASS
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

@@ -18,20 +18,17 @@ timing ECO on the routed A0 databases.
 
 ![Routed bpa_top with its four slices](doc/img/bpa_top.png)
 
-Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the routed top layout of commit 0101dc7.
+Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the routed top layout of commit 0101dc7, whose DEF is the same file as that of release 1.0 (commit 3d56101).
 
 ## Status
 
-**The slice is signed off at A0 and B0 by release runs (SIGNOFF PASS). The
-top's release runs of both revisions end SIGNOFF FAIL on the record check
-alone, so the design is not signed off.** Every other check of both top runs
-passed (29 and 30). The record's top power, 19.3 and 19.8 mW, was written by
-record runs made before the slices' own runs, so it counts the top's cells
-only; the release runs, after the slices passed, count the slices too
-(359.55 mW at A0, 367.68 mW at B0). The next step is to record the top's
-power after the slice runs and run the top's release again. Figures are from commit
-5965adc (flow and RTL of ac602bf, RTL change d1fe650) and its release runs,
-recorded in runs/release_1_0.rst.
+**Release 1.0, commit 3d56101, is signed off. Both levels pass at A0 and
+B0 (SIGNOFF PASS in all four release runs), and the project's checks
+pass.** One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
+that commit built both levels from synthesis and judged them in 8,298 s.
+Every figure below is from that run (runs S13, S14, T11 and T12 of
+runs/release_1_0.rst) unless a row names another run. Nothing stands in
+`signoff/pending`.
 
 - RTL: the RTL frozen at commit b44e211 changed once after the freeze, at
   commit d1fe650, for two findings that each failed a directed bench run
@@ -44,38 +41,42 @@ recorded in runs/release_1_0.rst.
   equivalent for all that the bench drives by a bench check that the header
   state never holds 6 or 7 (doc/spec.rst, section 16). Four of these tests
   are extra benches, which a release does not count. Without them the
-  release RTL still meets the bars, with 28 of 30 and 18 of 20 caught at the
-  slice and 29 of 30 and 17 of 20 at the top (runs/release_1_0.rst).
+  release runs still meet the bars, with 28 of 30 and 18 of 20 caught at the
+  slice and 29 of 30 and 18 of 20 at the top.
 - Hold buffers are 10% of the slice's cells and 22.5% of the top's. Most of
   the top's guard the CHI and crossbar port registers, whose clock arrives
   about 50 ps after the port budgets' reference latency. A repair limited to
   missed ends halved them but left 1.8 ps of hold at the top and was not
   taken (runs/hold_repair.rst). A tree that clocks those registers nearer
-  that latency was not tried.
+  that latency was not tried, so this kind stays larger than its function
+  needs and is open.
 - CI: `make -j3 ci` passed in 802 s from a fresh clone of commit 71482ef,
   against the aim of about 1,200 s, beside a release build on the same
   machine. Each bench test now runs in a process of its own, which cut a
   build of the top's bench from over 12 min to 73 s (runs/ci_time.rst,
   section 4).
+- Open besides the hold buffers: no mode times a change of `scan_en`, the
+  chip's share of the supply drop ahead of the bumps is not set, every
+  figure through an SRAM rests on the kit's typical-only macro views, and
+  the pipeline model does not yet hold all of its rules
+  (doc/integration.rst, section 11, and doc/spec.rst, sections 15 and 16).
 
 ## Release 1.0
 
-Release 1.0 is commit 5965adc. Its layouts were built by `make
-signoff` from a clean checkout of commit ac602bf, whose flow and RTL the
-release commit keeps. The sign-off record was written from them by four
-record runs, and `make signoff SIGNOFF_FLAGS=--release` then ran the
-project's checks and a release run of each configuration in the same
-checkout, at the release commit (runs/release_1_0.rst).
+Release 1.0 is commit 3d56101. `make signoff SIGNOFF_FLAGS=--release` ran
+once from a fresh clone of it with an empty build folder. It built both
+levels and revisions, ran the B0 ECO of each level, the project's checks
+and flat timing, and then a release run of each configuration
+(runs/release_1_0.rst, section 5). An earlier release run of the same
+layouts, at commit 5965adc, failed at the top on the recorded power alone,
+which had been recorded before the slices' runs (section 4).
 
 | Configuration | Release run | Verdict |
 |---|---|---|
-| `signoff/bpa_slice.toml` | S11 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_slice_b0.toml` | S12 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_top.toml` | T9 | **SIGNOFF FAIL**: 29 passed; failed: record (power_mw 359.55, recorded as 19.291) |
-| `signoff/bpa_top_b0.toml` | T10 | **SIGNOFF FAIL**: 30 passed; failed: record (power_mw 367.68, recorded as 19.812) |
-
-Before the release, the top's groups were judged on the same layouts one at
-a time. Nothing stands in `signoff/pending`.
+| `signoff/bpa_slice.toml` | S13 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_slice_b0.toml` | S14 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_top.toml` | T11 | **SIGNOFF PASS** (30 passed; frozen, antenna, rebuilt, faults not applicable) |
+| `signoff/bpa_top_b0.toml` | T12 | **SIGNOFF PASS** (31 passed; antenna, rebuilt, faults not applicable) |
 
 The table gives the targets of both revisions against that run. Slack is
 the worst over the slow, typical and fast corners in ps, at the period of
@@ -91,30 +92,32 @@ flat-timing-b0` on the routed top with its four routed slices.
 | Hold, shift and capture | slack >= 0 | +10.7 | +17.5 | +10.7 | +17.5 |
 | Flat setup, func, across levels | slack >= 0 | | +56.0 | | +6.0 |
 | Flat hold, every mode, across levels | slack >= 0 | | +10.8 | | +10.8 |
-| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.69% / 0.75% | see verdicts | 0.72% / 0.78% | see verdicts |
+| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.69% / 0.75% | 1.51% / 1.67% | 0.72% / 0.78% | 1.55% / 1.71% |
 | SLVT share | at most 32% | 0.2% | 0.1% | 0.2% | 0.1% |
 | Instances changed by the ECO | at most 4% | | | 0 (0.000%) | 2 (0.004%) |
 | Cells, synthesis | plan 26,000 slice, 16,000 top; at most 1.5 times the locked count | 32,041 | 25,585 | 32,041 | 25,585 |
 | Cells, routed | | 40,752 | 42,807 | 40,752 | 42,809 |
-| Placed cells, all levels | about 120,000 | | see verdicts | | |
+| Placed cells, all levels | about 120,000 | | 153,575 | | 153,575 |
 | Slice utilization, routed | 53% | 53.3% | | 53.3% | |
 | Die area | slice at most 17,090 um², top box at most 133,820 um² | 17,087.3 | 133,810 | 17,087.3 | 133,810 |
-| Port register skew | at most 65 ps (62.5 at B0) | 17.1 | 11.5 | 17.1 | see verdicts |
-| Clock-pin slew, TT | at most 60 ps | 35.9 | 33.1 | | |
-| Workload power | | 85.1 mW | 359.55 mW with slices (record: 19.3 mW, open) | 87.0 mW | 367.68 mW with slices (record: 19.8 mW, open) |
-| DRC, LVS, routing, antenna, electrical | clean | pass | pass, group by group before the release | pass (antenna: no rules in the kit) | see verdicts |
+| Port register skew | at most 65 ps (62.5 at B0) | 17.1 | 11.5 | 17.1 | 11.5 |
+| Clock-pin slew, TT | at most 60 ps | 35.9 | 33.1 | 35.9 | 33.1 |
+| Workload power | | 85.1 mW | 359.6 mW with slices | 87.0 mW | 367.7 mW with slices |
+| DRC, LVS, routing, electrical | clean (the kit has no antenna rules) | pass | pass | pass | pass |
 | Scan shift, 36 chains | every bit | 8 chains, 9,110 flops | 36 chains, 44,160 flops | | |
 | Pops and pushes per slice per cycle | at least 2.0 | 2.000 | | | |
 | Pop stream, push stream | at least 1.0 each | 1.000, 1.000 | | | |
 | Uncontended pop and push latency | pop at most 9 cycles | 7, 7 | | | |
-| Coverage, lines and branches | 90% | 100%, 99.5% | see verdicts | | |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 without extra benches | | |
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (record only) | PASS | FAIL (record only) |
+| Coverage, lines and branches | 90% | 100%, 99.5% | 99.7%, 99.3% | 100%, 99.5% | 99.7%, 99.3% |
+| Mutants, all and control, release bench | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
-`make handoff` builds the hand-off folders of both levels and revisions
-from that checkout, and `make eco-report` tables the B0 ECO rounds
-(runs/release_1_0.rst, section 5). doc/integration.rst is the datasheet
-for chip integration.
+SLVT share, utilization and scan shift come from the project's checks in
+the same run, and the B0 ECO swapped no cell's threshold voltage. `make
+handoff` built the four hand-off folders in that checkout at the clean
+release commit, and `make eco-report` tables the B0 ECO rounds
+(runs/release_1_0.rst, sections 6 and 7). doc/integration.rst is the
+datasheet for chip integration.
 
 ## Building and testing
 
