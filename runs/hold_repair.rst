@@ -1,6 +1,6 @@
 .. ======================================================================
 .. hold_repair.rst
-.. Hold buffers of both levels and a repair limited to missed ends
+.. Hold buffers of both levels, their cause and a limited repair
 .. ======================================================================
 
 ===================================
@@ -32,10 +32,10 @@ Other logic and port cells 1,542
 The registers of the CHI port and of the crossbar take most of them. On the
 worst CHI input the port budget launches the data with the clock's reference
 latency of 283 ps at the fast corner, and the input register is clocked at
-336 ps, so that 53 ps of skew, 8 ps of uncertainty and 7.6 ps of hold time
-must be made up by buffers on every bit. The test clock's hold uncertainty
-is the same 8 ps as ``clk``'s, so no buffer is there for the test clock
-alone.
+336 ps, so that 53 ps between the two arrivals, 8 ps of uncertainty and
+7.6 ps of hold time must be made up by buffers on every bit (section 4).
+The test clock's hold uncertainty is the same 8 ps as ``clk``'s, so no
+buffer is there for the test clock alone.
 
 2. Trial
 ========
@@ -70,3 +70,46 @@ port registers follow from the skew between the port budgets' reference
 latency and the port registers' clock. Cutting them needs a tree that clocks
 the CHI and crossbar registers nearer that latency, and this was not tried.
 The signoff timing of the trial was not run.
+
+4. Hold path of a port register
+===============================
+
+``scripts/hold_paths.tcl`` reports, on the routed top of release 1.0
+(commit 3d56101), the hold path into a CHI input register and the hold
+paths between registers of ``u_chi_rn``, in the final stage's constraints at
+the fast corner. The layout tool ran it from the project's root, with
+``BUILD_DIR`` set to ``build/bpa_top`` and four threads.
+
+The table gives the two kinds of path.
+
+================================ ================= ======================
+Figure (ps)                      CHI input         Register pair
+                                 rxsnp_flit[31]    g_slot[1].data_q[40]
+                                                   to fill_data_q[40]
+================================ ================= ======================
+Launch clock arrival, early      283.2
+Capture clock arrival, late      335.8
+Reconvergence credit             0.0               41.3 and 48.3
+Data delay to the register       77.1
+Hold slack                       +8.8              +19.3
+================================ ================= ======================
+
+The port budgets launch an input at the clock arrival of a reference
+register of the block (``u_cfg_decoder.slice_rsp_data_q[61]`` here), and
+capture it at the port register. Both clocks run the same tree from the
+``clk`` pin, but the launch takes its early delays and the capture its late
+ones. Between two registers the timer gives back that difference on their
+common path as reconvergence pessimism, 41 to 48 ps on the pairs above. A
+delay set against a reference pin gets no such credit, so every input bit
+makes up the whole 52.7 ps between the two arrivals, with the 8 ps
+uncertainty and 7.6 ps hold time, by delay of its own. The locked budgets
+allow no minimum input delay above 0 ns.
+
+The gap between the two arrivals is thus the difference between the early
+and late delays of the whole tree, whose insertion delay is 308 ps at the
+fast corner and 515 ps at the slow one, plus the skew between the two
+registers. The credit that register pairs get, 41 to 48 ps, shows the size
+of the first part. Moving the port registers nearer the mean arrival would
+remove only the skew part, while a shallower tree at the top would shrink
+the first part in proportion. Neither was tried, and the kind stays larger
+than its function needs.

@@ -44,12 +44,15 @@ runs/release_1_0.rst) unless a row names another run. Nothing stands in
   release runs still meet the bars, with 28 of 30 and 18 of 20 caught at the
   slice and 29 of 30 and 18 of 20 at the top.
 - Hold buffers are 10% of the slice's cells and 22.5% of the top's. Most of
-  the top's guard the CHI and crossbar port registers, whose clock arrives
-  about 50 ps after the port budgets' reference latency. A repair limited to
-  missed ends halved them but left 1.8 ps of hold at the top and was not
-  taken (runs/hold_repair.rst). A tree that clocks those registers nearer
-  that latency was not tried, so this kind stays larger than its function
-  needs and is open.
+  the top's guard the CHI and crossbar port registers. The port budgets
+  launch an input at a reference register's early clock arrival and the
+  port register captures it at its late one, and the timer gives a delay
+  set against a reference pin none of the reconvergence credit (41 to 48 ps)
+  that register pairs get, so each input bit makes up about 53 ps
+  (runs/hold_repair.rst, section 4). A repair limited to missed ends halved
+  the buffers but left 1.8 ps of hold at the top and was not taken. A
+  shallower top tree, which would shrink that gap, was not tried, so this
+  kind stays larger than its function needs and is open.
 - CI: `make -j3 ci` passed in 802 s from a fresh clone of commit 71482ef,
   against the aim of about 1,200 s, beside a release build on the same
   machine. Each bench test now runs in a process of its own, which cut a
