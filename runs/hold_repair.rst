@@ -111,10 +111,11 @@ fast corner and 515 ps at the slow one, plus the skew between the two
 registers. The credit that register pairs get, 41 to 48 ps, shows the size
 of the first part. Moving the port registers nearer the mean arrival would
 remove only the skew part, while a shallower tree at the top would shrink
-the first part in proportion. The tree's depth is set by its balance with
-the slices. The tree stage's latency report (``4_cts_latency.rpt``) reaches
+the first part in proportion. The slices are balanced against the top's
+registers. The tree stage's latency report (``4_cts_latency.rpt``) reaches
 the slices' clock pins at 258 ps at the slow corner, and their registers
 lie another 267 ps inside, where the top's registers end at 515 to 565 ps.
-A shallower tree therefore needs the slices' pins reached earlier as well.
+A shallower tree must therefore reach the slices' pins earlier as well, and
+the slices' own 267 ps bounds how far the top's registers can come in.
 Neither change was tried, and the kind stays larger than its function
 needs.
