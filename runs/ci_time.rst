@@ -151,6 +151,11 @@ make -j3 ci         802       passed
 The run now ends on the slice's early run, after the slice's placement,
 and no longer on the function runs.
 
+A second run, from a fresh clone of commit af3ee7f in the same way, passed
+in 912 s, with a timing session of four threads beside it for part of its
+length. The function runs took 419 s and 658 s, and the slice's early run
+again ended the run.
+
 5. Not measured
 ===============
 

@@ -54,8 +54,8 @@ runs/release_1_0.rst) unless a row names another run. Nothing stands in
   shallower top tree, which would shrink that gap, was not tried, so this
   kind stays larger than its function needs and is open.
 - CI: `make -j3 ci` passed in 802 s from a fresh clone of commit 71482ef,
-  against the aim of about 1,200 s, beside a release build on the same
-  machine. Each bench test now runs in a process of its own, which cut a
+  beside a release build on the same machine, and in 912 s from one of
+  commit af3ee7f, against the aim of about 1,200 s. Each bench test now runs in a process of its own, which cut a
   build of the top's bench from over 12 min to 73 s (runs/ci_time.rst,
   section 4).
 - Open besides the hold buffers: no mode times a change of `scan_en`, the
