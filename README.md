@@ -28,7 +28,9 @@ pass.** One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
 that commit built both levels from synthesis and judged them in 8,298 s.
 Every figure below is from that run (runs S13, S14, T11 and T12 of
 runs/release_1_0.rst) unless a row names another run. Nothing stands in
-`signoff/pending`.
+`signoff/pending`. The commits after 3d56101 change documents and a
+comment of `flow/handoff.tcl`, and add the timing script
+`scripts/hold_paths.tcl`, so no layout or sign-off figure differs.
 
 - RTL: the RTL frozen at commit b44e211 changed once after the freeze, at
   commit d1fe650, for two findings that each failed a directed bench run
@@ -55,9 +57,9 @@ runs/release_1_0.rst) unless a row names another run. Nothing stands in
   kind stays larger than its function needs and is open.
 - CI: `make -j3 ci` passed in 802 s from a fresh clone of commit 71482ef,
   beside a release build on the same machine, and in 912 s from one of
-  commit af3ee7f, against the aim of about 1,200 s. Each bench test now runs in a process of its own, which cut a
-  build of the top's bench from over 12 min to 73 s (runs/ci_time.rst,
-  section 4).
+  commit af3ee7f, against the aim of about 1,200 s. Each bench test now
+  runs in a process of its own, which cut a build of the top's bench from
+  over 12 min to 73 s (runs/ci_time.rst, section 4).
 - Open besides the hold buffers: no mode times a change of `scan_en`, the
   chip's share of the supply drop ahead of the bumps is not set, every
   figure through an SRAM rests on the kit's typical-only macro views, and
