@@ -149,10 +149,9 @@ The figures are from the release runs S13, S14, T11 and T12
 (``runs/release_1_0.rst``). The top's worst drop in both rails lies at the
 supply pins of ``u_slice1``. The worst drops of both levels added give a
 bound of 2.21% (VDD) and 2.42% (VSS) at A0, and 2.27% and 2.49% at B0,
-against the 3% limit. Each SRAM macro is counted at 3 mW.
-The power check gives 85.1 mW for the slice at A0 and 87.0 mW at B0, and
-359.6 mW and 367.7 mW for the top with its four slices, in the sustained
-workload.
+against the 3% limit. Each SRAM macro is counted at 3 mW. The power check
+gives 85.1 mW for the slice at A0 and 87.0 mW at B0, and 359.6 mW and
+367.7 mW for the top with its four slices, in the sustained workload.
 
 6. Clocks
 =========
@@ -328,4 +327,5 @@ The items below are open at release 1.0.
   of section 5 is spent from the bumps to the cells.
 - No mode times a change of ``scan_en`` (section 8).
 - Hold buffers take 22.5% of the top's cells, most of them at the CHI and
-  crossbar port registers (``runs/hold_repair.rst``).
+  crossbar port registers, where the port budgets' reference-pin launch
+  gets no reconvergence credit (``runs/hold_repair.rst``, section 4).

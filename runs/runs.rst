@@ -10,10 +10,10 @@ Paulownia-BPA runs
 1. Conditions
 =============
 
-Every run below is at revision A0 (1.30 ns on ``clk``). Setup is timed at the
-slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with 5% OCV
-derates on cells and nets, 10% on the SRAMs, 39 ps setup and 8 ps hold
-uncertainty. Until the clock tree is built, clocks are ideal and parasitics are
+Every run below is at revision A0 (1.30 ns on ``clk``), except those whose
+stage names B0 (1.25 ns). Setup is timed at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast corner (FF), with 5% OCV derates on cells and
+nets, 10% on the SRAMs, 39 ps setup and 8 ps hold uncertainty. Until the clock tree is built, clocks are ideal and parasitics are
 placement estimates. The SRAM views are typical only, so every figure that
 passes through an SRAM is an estimate. Hold before the clock tree is before
 any hold repair.

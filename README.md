@@ -29,8 +29,9 @@ that commit built both levels from synthesis and judged them in 8,298 s.
 Every figure below is from that run (runs S13, S14, T11 and T12 of
 runs/release_1_0.rst) unless a row names another run. Nothing stands in
 `signoff/pending`. The commits after 3d56101 change documents and a
-comment of `flow/handoff.tcl`, and add the timing script
-`scripts/hold_paths.tcl`, so no layout or sign-off figure differs.
+comment of `flow/handoff.tcl`, add the timing script
+`scripts/hold_paths.tcl` and name each bench test once in the run
+selection of `tb/bpa_tb.sv`, so no layout or sign-off figure differs.
 
 - RTL: the RTL frozen at commit b44e211 changed once after the freeze, at
   commit d1fe650, for two findings that each failed a directed bench run
@@ -102,6 +103,7 @@ flat-timing-b0` on the routed top with its four routed slices.
 | Instances changed by the ECO | at most 4% | | | 0 (0.000%) | 2 (0.004%) |
 | Cells, synthesis | plan 26,000 slice, 16,000 top; at most 1.5 times the locked count | 32,041 | 25,585 | 32,041 | 25,585 |
 | Cells, routed | | 40,752 | 42,807 | 40,752 | 42,809 |
+| Hold buffers, routed (open: more than their function needs) | | 4,073 | 9,640 | 4,073 | 9,642 |
 | Placed cells, all levels | about 120,000 | | 153,575 | | 153,575 |
 | Slice utilization, routed | 53% | 53.3% | | 53.3% | |
 | Die area | slice at most 17,090 um², top box at most 133,820 um² | 17,087.3 | 133,810 | 17,087.3 | 133,810 |
@@ -118,7 +120,10 @@ flat-timing-b0` on the routed top with its four routed slices.
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 SLVT share, utilization and scan shift come from the project's checks in
-the same run, and the B0 ECO swapped no cell's threshold voltage. `make
+the same run, and the B0 ECO swapped no cell's threshold voltage. The hold
+buffers are counted by `make cell-kinds` on the A0 databases of commit
+732683f, whose routed DEFs are the release's files, and B0 adds the ECO's
+two at the top. Every row but the hold buffers is closed. `make
 handoff` built the four hand-off folders in that checkout at the clean
 release commit, and `make eco-report` tables the B0 ECO rounds
 (runs/release_1_0.rst, sections 6 and 7). doc/integration.rst is the
