@@ -58,6 +58,11 @@ proc repair_setup_in_place {margin args} {
         -skip_remap -skip_cell_moves -skip_placing_again
 }
 
+# Only the ends that miss the margin, with cells free to move
+proc repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Only the ends that miss the margin
 proc repair_hold_misses {margin args} {
     repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args \
