@@ -45,7 +45,7 @@ global_route -start_incremental
 # as the netlist function and the clock tree are frozen. No pin is
 # swapped, no logic written anew, no buffer taken out, no tree buffer
 # changed and no cell moved for shorter wires. Setup is repaired to zero
-# at the slow corner, and hold to the A0 route's margin for the top's flat
+# at the slow corner, and hold to the margin for the top's flat
 # timing at both corners. The hold repair would otherwise pad ends that
 # already meet that margin, which put 503 buffers into a trial
 # that needed none.
@@ -53,7 +53,7 @@ keep_logic_in_repair
 set eco_setup_margin 0
 repair_setup_in_place $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_last_gasp
 unset_dont_use $hold_delay_cells
-repair_hold_misses $route_hold_margin
+repair_hold_misses $flat_hold_gap
 set_dont_use $hold_delay_cells
 
 set locked [eco_lock $start]

@@ -54,11 +54,13 @@ global_route -start_incremental
 
 # Only sizes, threshold swaps, buffers and copies of gates are allowed,
 # as in the slice's ECO. Setup is repaired to zero at the slow corner and
-# hold to the A0 top's margin, only at ends that miss it.
+# hold to the margin for flat timing, only at ends that miss it.
 keep_logic_in_repair
 set eco_setup_margin 0
 repair_setup_in_place $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_last_gasp
-repair_hold_misses $hold_margin
+unset_dont_use $hold_delay_cells
+repair_hold_misses $flat_hold_gap
+set_dont_use $hold_delay_cells
 
 set locked [eco_lock $start]
 detailed_placement

@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 # such as a delay cell that drives a long wire.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
-    repair_round $setup_margin $route_hold_margin $hold_delay_cells
+    repair_round $setup_margin $hold_margin $hold_delay_cells
     detailed_placement
     file delete -force $congestion_report
     global_route -end_incremental -congestion_report_file $congestion_report

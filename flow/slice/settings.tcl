@@ -112,8 +112,15 @@ set cts_max_slew         50
 set cts_sram_buffer      BUFx4_ASAP7_75t_L
 set cts_sram_advance     {fakeregfile_64x64 2 fakeram_256x64 0}
 
-# Timing repair after the tree, at both corners
-set hold_margin          10
+# Timing repair after the tree, at both corners. Hold is repaired only at
+# the ends under its margin. The routed slice must keep the most that the
+# top's flat timing read its hold worse than the slice timed alone (4 to
+# 6 ps in release 1.0), and hold at the worst ends fell a further 2.6 ps
+# from the global routes to the routed slice. The ECO on the routed slice
+# keeps the first part alone.
+set flat_hold_gap        6
+set route_hold_drift     3
+set hold_margin          [expr {$flat_hold_gap + $route_hold_drift}]
 set hold_delay_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------
@@ -130,11 +137,6 @@ set route_bottom_layer   M2
 set route_top_layer      M6
 set route_slack_limit    20
 set route_repair_rounds  2
-
-# On global routes hold keeps the 4 to 6 ps that the top's flat timing
-# loses inside a block; the larger margin of the tree stage is not padded
-# again at every end that drifts under it.
-set route_hold_margin    6
 
 # The congestion report counts gcell edges over the reserve above; a few
 # such edges, each with free tracks left, are left to the detailed router.

@@ -134,7 +134,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_delay_cells
+repair_hold_missed $hold_margin
+set_dont_use $hold_delay_cells
+
+# Delay cells on paths that hold and setup share cost setup, and the route
+# stage would otherwise win it back by buffering far more widely.
+repair_timing -setup -setup_margin $setup_margin
 
 # In the test modes the tester drives rst_n against scan_clk, and its release
 # reached the synchronizer's reset pins 89 ps inside their removal window,

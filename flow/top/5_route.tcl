@@ -26,7 +26,9 @@ global_route -congestion_iterations $route_congestion_iterations \
 # its 18,335 buffers overflowed the band and the channels.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_delay_cells
+repair_hold_missed $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $report_dir/5_route_congestion.rpt

@@ -53,7 +53,18 @@ set band_density            15
 set band_cap_reach          30.0
 set channel_density         20
 set setup_margin            20
-set hold_margin             10
+
+# Hold is repaired only at the ends under its margin. The routed top must
+# keep the most that flat timing read hold worse than a level timed alone
+# with its neighbours' views (4 to 6 ps in release 1.0), and hold at the
+# CHI input registers fell a further 7.9 ps from the global routes to the
+# routed top. The ECO on the routed top keeps the first part alone. The
+# delay cells are freed for hold repair alone, in every stage that
+# repairs hold.
+set flat_hold_gap           6
+set route_hold_drift        8
+set hold_margin             [expr {$flat_hold_gap + $route_hold_drift}]
+set hold_delay_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set reset_delay_cell        HB4xp67_ASAP7_75t_R
 set reset_delay_stages      3
 
