@@ -45,6 +45,59 @@ clock_tree_synthesis \
     {*}[clock_tree_limits $cts_max_skew $cts_max_slew]
 
 # ----------------------------------------------------------------------
+# Clock pins straight to the mux
+# ----------------------------------------------------------------------
+
+# The tree builder gives each clock pin a tree of its own down to the clock
+# mux, two buffers deep, and every register then waits for them as well.
+# The mux is placed beside both pins, so its inputs are joined to the pins'
+# nets and those buffers are removed. Any other sink on these trees is an
+# error, as it would lose its buffering.
+set clock_mux ""
+set pin_trees {}
+foreach port {clk scan_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set queue [list $port_net]
+    set buffers {}
+    set sinks {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in [concat $cts_root_buffer $cts_buffers]} {
+                lappend buffers $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {$clock_mux eq ""} {
+            set clock_mux $inst
+        } elseif {$inst ne $clock_mux} {
+            error "clock pins: $port reaches [$inst getName] besides the clock mux [$clock_mux getName]"
+        }
+    }
+    lappend pin_trees $port_net $buffers $sinks
+}
+foreach {port_net buffers sinks} $pin_trees {
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    foreach inst $buffers {
+        set output_net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+    }
+    puts "clock pins: [$port_net getName] drives [llength $sinks] pins of [$clock_mux getName], [llength $buffers] tree buffers removed"
+}
+
+# ----------------------------------------------------------------------
 # SRAMs onto the register tree
 # ----------------------------------------------------------------------
 
