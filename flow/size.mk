@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # size.mk
-# Cell kinds of each routed level
+# Cell kinds and clock latency of each routed level
 # ----------------------------------------------------------------------
 
 CELL_KIND_LEVELS  := bpa_slice bpa_top
@@ -18,3 +18,27 @@ $(CELL_KIND_REPORTS): $(BUILD)/%/reports/cell_kinds.rpt: scripts/cell_kinds.tcl 
 
 .PHONY: cell-kinds
 cell-kinds: $(CELL_KIND_REPORTS)
+
+# ----------------------------------------------------------------------
+# Clock latency
+# ----------------------------------------------------------------------
+
+# Register clock arrivals of each routed level with its own parasitics,
+# late at the slow corner and early at the fast one. Like the cell kinds,
+# the reports read the databases as they stand.
+latency_spef = $(if $(filter bpa_top,$(1)),$(BUILD)/bpa_top/6_final.spef,$(BUILD)/$(1)/6_final_$(2).spef)
+
+define clock_latency
+$(BUILD)/$(1)/reports/clock_latency_$(2).rpt: scripts/clock_latency.tcl FORCE
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	@echo "clock latency of $(1), $(2) corner"
+	@CORNER=$(2) SPEF=$(call latency_spef,$(1),$(2)) SLICE_VIEW_DIR=$(BUILD)/bpa_slice LATENCY_REPORT=$$@ \
+	 $$(call layout_script,$(1),scripts/clock_latency.tcl,$(BUILD)/$(1)/6_final.odb,$(BUILD)/$(1)/logs/clock_latency_$(2).log) \
+	 || { tail -25 $(BUILD)/$(1)/logs/clock_latency_$(2).log; exit 1; }
+	@cat $$@
+endef
+LATENCY_REPORTS := $(foreach level,$(CELL_KIND_LEVELS),$(foreach corner,slow fast,$(BUILD)/$(level)/reports/clock_latency_$(corner).rpt))
+$(foreach level,$(CELL_KIND_LEVELS),$(foreach corner,slow fast,$(eval $(call clock_latency,$(level),$(corner)))))
+
+.PHONY: clock-latency
+clock-latency: $(LATENCY_REPORTS)
