@@ -84,8 +84,8 @@ ci-early-top: synth-top
 # SIGNOFF_FLAGS=--release makes the four runs release runs, which compare
 # their main figures with runs/signoff.csv. A release can't write that
 # record, so make signoff-record writes it beforehand, on the same build.
-SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-flat signoff-flat-b0 signoff-xcheck \
-    signoff-runs-slice signoff-runs-top
+SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-checks-slice-b0 signoff-checks-top-b0 \
+    signoff-flat signoff-flat-b0 signoff-xcheck signoff-runs-slice signoff-runs-top
 
 # The two revisions of a level are judged side by side, each on half the
 # cores. Most of a run's time goes to timing audits of one thread each, so
@@ -114,15 +114,17 @@ signoff-build:
 	$(MAKE) --no-print-directory views-slice-b0
 	$(MAKE) --no-print-directory views-top-b0
 
-signoff-checks-slice: ; $(MAKE) --no-print-directory checks-slice
-signoff-checks-top:   ; $(MAKE) --no-print-directory checks-top
-signoff-flat:         ; $(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final
-signoff-xcheck:       ; $(MAKE) --no-print-directory xcheck
-signoff-run-slice:    ; signoff run signoff/bpa_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-signoff-run-top:      ; signoff run signoff/bpa_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-signoff-flat-b0:      ; $(MAKE) --no-print-directory flat-timing-b0
-signoff-run-slice-b0: ; signoff run signoff/bpa_slice_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-signoff-run-top-b0:   ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-checks-slice:    ; $(MAKE) --no-print-directory checks-slice
+signoff-checks-top:      ; $(MAKE) --no-print-directory checks-top
+signoff-checks-slice-b0: ; $(MAKE) --no-print-directory checks-slice-b0
+signoff-checks-top-b0:   ; $(MAKE) --no-print-directory checks-top-b0
+signoff-flat:            ; $(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final
+signoff-xcheck:          ; $(MAKE) --no-print-directory xcheck
+signoff-run-slice:       ; signoff run signoff/bpa_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-run-top:         ; signoff run signoff/bpa_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-flat-b0:         ; $(MAKE) --no-print-directory flat-timing-b0
+signoff-run-slice-b0:    ; signoff run signoff/bpa_slice_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-run-top-b0:      ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The checks that give the main figures, renewed in runs/signoff.csv one
 # configuration after another. The top's power counts each slice with the

@@ -178,3 +178,22 @@ $(FLAT_B0_DIR)/%.tsv: $(TOP_B0_DIR)/6_final.v $(TOP_B0_DIR)/6_final.spef $(SLICE
 .PHONY: flat-timing-b0
 flat-timing-b0: $(FLAT_B0_TABLES)
 	$(PYTHON) scripts/flat_timing.py $(FLAT_B0_DIR) --setup-limit 0 --hold
+
+# ----------------------------------------------------------------------
+# Project checks of the B0 databases
+# ----------------------------------------------------------------------
+
+# As the A0 checks of the routed levels. The ECO may swap thresholds,
+# resize cells and add buffers, so the SLVT share and the scan shift are
+# measured again on each B0 layout and netlist.
+$(eval $(call scan_shift,bpa_slice_b0,$(SLICE_B0_DIR)/6_final.v))
+$(eval $(call scan_shift,bpa_top_b0,$(TOP_B0_DIR)/6_final.v,$(SLICE_B0_DIR)/6_final.v))
+
+$(BUILD)/%_b0/reports/slvt_share.ok: $(BUILD)/%_b0/6_final.def scripts/slvt_share
+	@rm -f $@
+	@$(PYTHON) scripts/slvt_share --def $< | tee $(@D)/slvt_share.txt
+	@grep -q "^PASS" $(@D)/slvt_share.txt && touch $@
+
+.PHONY: checks-slice-b0 checks-top-b0
+checks-slice-b0: $(SLICE_B0_DIR)/scan_shift/pass $(SLICE_B0_DIR)/reports/slvt_share.ok
+checks-top-b0:   $(TOP_B0_DIR)/scan_shift/pass $(TOP_B0_DIR)/reports/slvt_share.ok

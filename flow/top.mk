@@ -87,8 +87,16 @@ SLICE_ROUTED       := $(wildcard $(SLICE_DIR)/6_final.v)
 FLAT_SLICE_NETLIST ?= $(if $(SLICE_ROUTED),$(SLICE_DIR)/6_final.v,$(EARLY_VIEW_DIR)/bpa_slice.v)
 FLAT_SLICE_SPEF    ?= $(if $(SLICE_ROUTED),$(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_fast.spef,$(EARLY_VIEW_DIR)/bpa_slice.spef)
 FLAT_PROPAGATED    ?= $(if $(filter 3_place,$(FLAT_STAGE)),0,1)
-FLAT_SETUP_LIMIT   ?= -65
 FLAT_TABLES        := $(foreach view,flat top slice,$(foreach mode,func shift capture,$(FLAT_DIR)/$(view)_$(mode).tsv))
+
+# Later stages are judged as B0 is, at zero and with hold. The placed
+# stage has ideal clocks, placement parasitics and no hold repair, so its
+# setup may miss by 65 ps (5% of the period) and its hold is not judged.
+# On the routed A0 layouts of release 1.0 the tree and the repair after it
+# raised flat hold from -6.1 to +10.8 ps, while flat setup fell from +71.0
+# to +56.0 ps.
+FLAT_SETUP_LIMIT   ?= $(if $(filter 3_place,$(FLAT_STAGE)),-65,0)
+FLAT_HOLD          ?= $(if $(filter 3_place,$(FLAT_STAGE)),,--hold)
 
 $(FLAT_DIR)/%.tsv: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
                    $(SLICE_VIEWS) scripts/flat_timing.tcl $(wildcard constraints/*/*.sdc)
@@ -103,7 +111,7 @@ $(FLAT_DIR)/%.tsv: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(
 
 .PHONY: flat-timing
 flat-timing: $(FLAT_TABLES)
-	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --setup-limit $(FLAT_SETUP_LIMIT) $(FLAT_ARGS)
+	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --setup-limit $(FLAT_SETUP_LIMIT) $(FLAT_HOLD) $(FLAT_ARGS)
 
 # ----------------------------------------------------------------------
 # Scan shift

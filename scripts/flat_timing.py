@@ -8,7 +8,7 @@ print flat slack beside each level's own, and fail if the flat or top
 slow-corner setup slack is below the limit, or with --hold if any flat
 hold slack is negative (before the clock trees, hold is not judged).
 
-    scripts/flat_timing.py DIR [--setup-limit -65] [--hold]
+    scripts/flat_timing.py DIR [--setup-limit 0] [--hold]
 """
 
 import argparse
@@ -49,7 +49,7 @@ def least(numbers):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder")
-    parser.add_argument("--setup-limit", type=float, default=-65.0,
+    parser.add_argument("--setup-limit", type=float, default=0.0,
                         help="least flat and top setup slack at the slow corner (ps)")
     parser.add_argument("--hold", action="store_true", help="fail on negative flat hold slack")
     args = parser.parse_args()
