@@ -66,11 +66,15 @@ abstract when no floorplan exists, so the top's frame always equals the real
 slice. Only before the slice has a floorplan is the frame sized from the
 area, by the same rule.
 
-The routed slice of run S9 is shown below, drawn from its final layout
-without the supply straps.
+The picture below shows the routed slice of the build at commit 45ce79e,
+drawn from its final DEF without the routing. Logic cells are green and the
+SRAMs yellow, each with its short name (``u_line[3]`` stands for
+``u_line.g_column[3].u_ram.u_macro``). The bars outside the north and east
+edges mark the stretch of each pin group, and ``rst_n`` and ``scan_en`` lie
+among the north interface pins.
 
 .. image:: img/bpa_slice.png
-   :alt: Routed bpa_slice layout
+   :alt: Placed cells and the twelve SRAMs of the routed bpa_slice, with its pin groups
 
 2.2 Equations
 -------------

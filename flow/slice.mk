@@ -127,7 +127,7 @@ $(eval $(call layout_check,bpa_slice,check_place,flow/slice/check.tcl,$(SLICE_DI
 # The picture is drawn from the DEF, which any viewer reads.
 $(SLICE_DIR)/bpa_slice.png: $(SLICE_DIR)/6_final.def flow/slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
-	    openroad -exit flow/slice/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
+	    openroad -no_init -exit flow/slice/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
 
 .PHONY: check-slice picture-slice ci-slice
 check-slice:   $(SLICE_DIR)/reports/check_place.ok
