@@ -11,7 +11,7 @@ THREADS      ?= 8
 all: help
 
 help:
-	@echo "Targets: bench model synth place signoff handoff eco-report clean"
+	@echo "Targets: bench model synth place signoff handoff eco-report cell-kinds clock-latency hold-groups clean"
 
 include tools/tools.mk
 -include tb/bench.mk

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # size.mk
-# Cell kinds and clock latency of each routed level
+# Cell kinds, clock latency and hold buffers of each routed level
 # ----------------------------------------------------------------------
 
 CELL_KIND_LEVELS  := bpa_slice bpa_top
@@ -42,3 +42,20 @@ $(foreach level,$(CELL_KIND_LEVELS),$(foreach corner,slow fast,$(eval $(call clo
 
 .PHONY: clock-latency
 clock-latency: $(LATENCY_REPORTS)
+
+# ----------------------------------------------------------------------
+# Hold buffers by what they feed
+# ----------------------------------------------------------------------
+
+HOLD_GROUP_REPORTS := $(foreach level,$(CELL_KIND_LEVELS),$(BUILD)/$(level)/reports/hold_groups.rpt)
+
+$(HOLD_GROUP_REPORTS): $(BUILD)/%/reports/hold_groups.rpt: scripts/hold_groups.tcl FORCE
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	@echo "hold buffers of $* by what they feed"
+	@HOLD_GROUPS_REPORT=$@ \
+	 $(call layout_script,$*,scripts/hold_groups.tcl,$(BUILD)/$*/6_final.odb,$(BUILD)/$*/logs/hold_groups.log) \
+	 || { tail -25 $(BUILD)/$*/logs/hold_groups.log; exit 1; }
+	@cat $@
+
+.PHONY: hold-groups
+hold-groups: $(HOLD_GROUP_REPORTS)
