@@ -660,6 +660,11 @@ shift     1             1           ``scan_clk``             10
 capture   1             0           ``scan_clk``             10
 ========= ============= =========== ======================== ==============
 
+The tester lowers ``scan_en`` after the last shift edge and raises it after
+the capture edge, within its port budget. The capture constraints therefore
+take ``scan_en`` from the tester rather than holding it at 0, so that both
+changes are timed into every scan flop and clock gate.
+
 9. Resets
 =========
 
