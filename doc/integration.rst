@@ -253,12 +253,68 @@ Chains                              Flops      Inverting
 In the shift and capture modes the tester drives and samples every port a
 fifth of the ``scan_clk`` period, 2.0 ns, outside the block, with 300 ps of
 setup uncertainty (``constraints/bpa_top/test_interface.sdc``). The release
-layout leaves +5.22 ns of setup and +17.5 ps of hold in those modes. The layout
-timed ``scan_en`` as a free input on ``clk``, with a fifth of the period
-outside, 260 ps at A0 and 250 ps at B0 (``constraints/bpa_top/flow.sdc``).
-The sign-off modes hold ``scan_en`` constant, 0 in ``func`` and ``capture``
-and 1 in ``shift``, so no mode times its change between shift and capture.
-It reaches the slices and the top's flops without a register.
+layout leaves +5.22 ns of setup and +17.5 ps of hold in those modes.
+
+8.1 Scan enable timing
+----------------------
+
+``scan_en`` reaches the SE pins of the scan flops and clock gates of both
+levels without a register. The tester holds it at 1 while shifting and at 0
+for the capture edge, and changes it after a ``scan_clk`` edge within the
+budget of the other test ports. The ``func`` and ``shift`` modes hold it at
+0 and 1. The ``capture`` mode takes it from the tester instead, 2.0 ns
+outside the block at the top and 650 ps at A0 or 625 ps at B0 outside the
+slice (``constraints/bpa_slice/interface.sdc``), so that its fall before the
+capture edge and its rise after it are each timed in one ``scan_clk``
+period. The slice keeps its functional split in the test modes, and the
+top and flat timing hold the tester's 2.0 ns against the whole path from
+the block's port. The layout timed ``scan_en`` as a free input on ``clk``
+with a fifth of the period outside, 260 ps at A0 and 250 ps at B0
+(``constraints/bpa_top/flow.sdc``), and repaired its hold with buffers on
+its tree. These serve ``scan_clk`` as well, because both clocks reach the
+registers through the same tree behind the test clock mux.
+
+The table gives the worst slack of ``scan_en`` at the SE pins of the scan
+flops in capture mode, by the edge at the pin, on the routed layouts of
+release 1.1. The figures are from ``scripts/scan_enable_timing.tcl`` in the
+layout tool, on the routed databases of the slice and the top and on the
+routed netlists and parasitics that flat timing reads. The parasitics are
+read before the constraints, so that the port budgets take their reference
+register from the routed clock arrivals. The top's rows cover its own
+7,720 scan flops, and the flat rows all 44,160 from the block's port.
+
+================ ======= ========== ========== ========== ==========
+Level            Corner  Setup,     Setup,     Hold,      Hold,
+                         rise (ps)  fall (ps)  rise (ps)  fall (ps)
+================ ======= ========== ========== ========== ==========
+Slice, A0        SS      +8,573.5   +8,573.4   +67.5      +39.7
+Slice, A0        TT      +8,726.8   +8,721.7   +45.6      +31.8
+Slice, A0        FF      +8,789.5   +8,785.1   +30.8      +20.4
+Slice, B0        SS      +8,598.5   +8,598.4   +67.5      +39.7
+Slice, B0        TT      +8,751.8   +8,746.7   +45.6      +31.8
+Slice, B0        FF      +8,814.5   +8,810.1   +30.8      +20.4
+Top, A0 and B0   SS      +6,920.0   +6,925.8   +82.1      +62.0
+Top, A0 and B0   TT      +7,181.6   +7,163.4   +50.9      +41.5
+Top, A0 and B0   FF      +7,313.7   +7,293.5   +30.3      +23.9
+Flat, A0 and B0  SS      +6,863.7   +6,836.4   +56.1      +36.1
+Flat, A0 and B0  FF      +7,236.7   +7,217.9   +19.7      +13.2
+================ ======= ========== ========== ========== ==========
+
+Every row is met, and hold is the margin that counts. The fall, which
+starts the capture cycle, is the worse edge in hold at every corner. Its
+worst pins are ``u_egress.pop_credits[3]`` in the slice at FF and the
+crossbar's queues at the top and flat. The top and flat figures are the
+same at both revisions, which share the test clock and its budgets, and
+the slice gains in setup at B0 the 25 ps that its budget outside gives up.
+The clock gates' test enables keep at least +95.0 ps of hold in the slice
+and +178.9 ps at the top, and the slices' ``scan_en`` pins, which the top
+times through the slices' timing views, +141.7 ps.
+
+On the layouts of release 1.0 the sign-off runs (``signoff run ...
+--only slack``) timed the same pins within 2.3 ps in hold and 8 ps in setup
+of this script. Their capture figures stay those of shift, because no path
+of ``scan_en`` is the worst of the mode, and the timer times the scan paths
+in every mode whatever the value of ``scan_en``.
 
 9. Port budgets
 ===============
@@ -325,7 +381,6 @@ The items below are open at release 1.0.
 
 - The chip's share of the supply drop ahead of the bumps is not set. The 3%
   of section 5 is spent from the bumps to the cells.
-- No mode times a change of ``scan_en`` (section 8).
 - Hold buffers take 22.5% of the top's cells, most of them at the CHI and
   crossbar port registers, where the port budgets' reference-pin launch
   gets no reconvergence credit (``runs/hold_repair.rst``, section 4).
