@@ -88,6 +88,28 @@ T11   bpa_top    d1fe650     release 1.0  +72.9     0         +12.7 (FF)  not re
                              PASS
 T12   bpa_top    d1fe650     B0 release   +22.9     0         +13.0 (FF)  not read   0     42,809        release_1_0.rst
                              1.0 PASS
+S15   bpa_slice  d1fe650     hold to 6 ps +98.4     0         +3.5 (flow) 1 edge     n/a   37,995 /      release_1_1.rst
+                 (flow not   at missed                                                     6,444 um2
+                 committed)  ends, GDS
+T13   bpa_top    d1fe650     same, 5_route n/a      n/a       n/a         143% near  n/a   n/a           release_1_1.rst
+                             stopped                                      (161.9,
+                                                                          104.9)
+T14   bpa_top    d1fe650     setup after  +91.0     0         -2.3 (flow) 0          n/a   35,091        release_1_1.rst
+                             hold, clock
+                             pins, GDS
+S16   bpa_slice  d1fe650     derived      +104.9    0         +4.4 (flow) 0 edges    n/a   38,540 /      release_1_1.rst
+                             margin 9 ps,                                                  6,481 um2
+                             GDS
+T15   bpa_top    d1fe650     derived      +99.8     0         +10.1       0          n/a   36,408        release_1_1.rst
+                             margin       (flow)
+                             14 ps, GDS
+S17   bpa_slice  d1fe650     4_cts, 32    +80.6     0         +9.0        n/a        n/a   n/a           release_1_1.rst
+                             sinks a leaf
+S18   bpa_slice  d1fe650     4_cts, x8 to +67.3     0         +8.9        n/a        n/a   n/a           release_1_1.rst
+                             x16f buffers
+T16   bpa_top    d1fe650     clock pins   +77.5     0         +4.8 (flow) 0          n/a   36,222        release_1_1.rst
+                             at the east
+                             end, GDS
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

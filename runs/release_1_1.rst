@@ -1,0 +1,150 @@
+.. ======================================================================
+.. release_1_1.rst
+.. Hold repair, clock structure and release 1.1 runs
+.. ======================================================================
+
+=========================
+Release 1.1 runs
+=========================
+
+Release 1.0 (commit 3d56101) spent 9,640 hold buffers in the routed top and
+4,073 in the slice. The runs below cut them, measure the clock trees of
+both levels and judge the result. Each build ran from synthesis with the
+RTL of release 1.0. Slack is the flow's own final report, setup at SS and
+hold at FF. Cells and hold buffers are from ``make cell-kinds``.
+
+1. Hold repair
+==============
+
+Three builds changed the hold repair of both levels. Each pads only the
+ends under the margin, frees the HB delay cells at the top as the slice
+already did, and keeps the port budgets as locked, with minimum input and
+output delays of 0.
+
+Builds S15/T13 and S15/T14 ran flow states that were not committed as
+such; the committed flow is that of S16/T15. Both used the same slice.
+Build S15/T13 repaired hold to 6 ps at every stage. The slice routed with
++98.4 ps of setup and +3.5 ps of hold. The top stopped at global routing.
+Its tree stage ended at +9.2 ps of setup, because delay cells on paths that
+setup shares had cost setup and the stage repaired setup only ahead of
+hold. The route stage then won the setup back by buffering widely.
+
+::
+
+    final | 15 | 8846 | 10419 | 0 | 13 | +1.3% | 28.964 | 0.0 | 0 | u_xbar.g_slice_rsp\[3\]...
+    [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill,
+    up to 143% near (161.9, 104.9) um.
+
+Build S15/T14 added a setup repair after hold to the top's tree stage, and
+the clock-pin change of section 2. The top routed with +91.0 ps of setup
+but -2.3 ps of hold at the CHI input registers. At the global routes the
+same ends had +5.6 ps, so 7.9 ps were lost to the detailed wires. The
+slice lost 2.6 ps the same way (+6.1 to +3.5 ps).
+
+Build S16/T15 derives the margin in each level's settings from two
+measured parts. The first is the 6 ps that flat timing reads hold worse
+than a level timed alone. The second is the loss from the global to the
+detailed routes, 3 ps in the slice and 8 ps in the top. The B0 ECOs work on
+routed wires and keep the first part alone. This build is the one taken.
+
+The table below compares the routed A0 levels.
+
+=================== =========== =========== =========== =========== =========== ===========
+Figure              Slice 1.0   Slice S15   Slice S16   Top 1.0     Top T14     Top T15
+=================== =========== =========== =========== =========== =========== ===========
+Hold margin (ps)    10 and 6    6           9           10          6           14
+Cells               40,752      37,995      38,540      42,807      35,091      36,408
+Cell area (um2)     6,617.0     6,444.2     6,480.9     5,980.5     5,354.1     5,425.2
+Hold buffers        4,073       1,245       1,791       9,640       1,730       2,974
+Setup WNS (ps)      +67.4       +98.4       +104.9      +52.7       +91.0       +99.8
+Hold WNS (ps)       +10.8       +3.5        +4.4        +8.8        -2.3        +10.1
+=================== =========== =========== =========== =========== =========== ===========
+
+Flat timing of build S16/T15 (``make flat-timing FLAT_STAGE=6_final`` and
+``make flat-timing-b0``) gives setup +101.0 ps at A0 and +51.0 ps at B0,
+with hold +4.4 ps and +6.2 ps. Release 1.0 had +56.0 ps, +6.0 ps and
++10.8 ps. The worst flat hold lies inside a slice, equal to the slice's
+own. The B0 ECOs changed 2 of 42,037 slice instances and none of the
+top's 38,220.
+
+The hold buffers by the cell that they feed (``make hold-groups``) are
+given below for the top.
+
+========================== =========== ===========
+First cell after the chain Top 1.0     Top T15
+========================== =========== ===========
+Registers of u_chi_rn      3,480       1,308
+Registers of u_xbar        2,808       846
+Registers of u_stage_buf   1,118       225
+Registers of u_cfg_decoder 335         60
+Registers of u_desc_table  115         32
+Registers of u_dma_refill  57          8
+SRAM pins                  234         296
+Other logic                1,493       199
+All                        9,640       2,974
+========================== =========== ===========
+
+The same for the slice is given below.
+
+============================= =========== ===========
+First cell after the chain    Slice 1.0   Slice S16
+============================= =========== ===========
+Registers of u_hdr            1,390       470
+Registers of u_backing        828         338
+SRAM pins                     700         387
+Registers of u_ingress        432         289
+Registers of u_acquire        273         115
+Registers of u_egress         110         56
+Registers of u_replay         93          41
+Registers of u_cas            85          39
+Registers of u_snoop          51          16
+Other logic and the level     111         40
+All                           4,073       1,791
+============================= =========== ===========
+
+The table of runs/hold_repair.rst section 1 listed 234 buffers under slice
+input pins. The script shows that these end at the top's two SRAMs, and
+no hold buffer of either build feeds a slice pin.
+
+2. Clock pins and the mux
+=========================
+
+The tree builder gave ``clk`` and ``scan_clk`` a tree of their own down to
+the clock mux, two buffers deep, which every register waited for. The top's
+tree stage now drives the mux straight from the pins (commit 138a6cf). The
+arrival at the slices' clock pins fell from 260.6 to 216.6 ps at SS and
+from 117.7 to 105.7 ps at FF, and at the top's flops from 561.2 to
+529.5 ps and from 267.5 to 263.0 ps (``make clock-latency``).
+
+The early-to-late gap at the CHI input registers did not change. On the
+hold path into ``u_chi_rn.rxsnp_addr_q[18]`` (``scripts/hold_paths.tcl``)
+the budget launches at 283.2 ps and the register captures at 335.8 ps in
+release 1.0 (52.6 ps), and at 266.5 and 319.5 ps in T15 (53.0 ps). The
+gap follows the tree's depth at FF, which moved by 4.5 ps.
+
+3. Clock tree trials
+====================
+
+Two trials of the slice's tree stage started from the placement of S16
+and were judged after the tree, with placement parasitics. Larger leaf
+clusters made the tree slower, and larger buffers made it faster but cost
+setup and hold buffers. Neither is taken.
+
+==================================== =========== =========== ===========
+Figure at the tree stage             S16         S17         S18
+==================================== =========== =========== ===========
+Leaf clusters (sinks, diameter)      24, 40 um   32, 50 um   24, 40 um
+Tree buffers                         x4, x8,     x4, x8,     x8, x12f,
+                                     x12f        x12f        x16f
+Mean flop arrival, SS / FF (ps)      289.3 /     306.3 /     270.2 /
+                                     145.7       148.5       135.1
+Setup WNS (ps)                       +79.6       +80.6       +67.3
+Hold buffers of the stage            1,672       1,497       1,930
+==================================== =========== =========== ===========
+
+Trial T16 moved ``clk`` and ``scan_clk`` to the east end of the north
+stretch, where the trunk to the farthest slice pin is shortest (293 um
+against 353 um). It was built to GDS from the floorplan. The slice pins
+were reached at 218.6 ps at SS, against 216.6 ps in T15, since the
+trunk kept three stages. Setup fell to +77.5 ps and hold to +4.8 ps,
+with 2,983 hold buffers, so the pins stay where they were.
