@@ -130,12 +130,15 @@ signoff-run-top-b0:      ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORE
 # configuration after another. The top's power counts each slice with the
 # power of that slice's own whole run under build/signoff, so the slices'
 # whole runs come first; without them the top records its own logic alone.
+# Those runs fail on the record check whenever the figures have moved,
+# which is when a record is needed, so their verdict does not stop the
+# record. make signoff judges them.
 SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,slack,power,constrained,exceptions
 SIGNOFF_LEVELS        := bpa_slice bpa_slice_b0 bpa_top bpa_top_b0
 
 .PHONY: signoff-record
 signoff-record: signoff-build
-	$(MAKE) --no-print-directory signoff-runs-slice SIGNOFF_FLAGS=
+	-$(MAKE) --no-print-directory signoff-runs-slice SIGNOFF_FLAGS=
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml --record --only $(SIGNOFF_RECORD_CHECKS) -j $(SIGNOFF_CORES) \
 	        --out $(SIGNOFF_OUT)/record_$$level || exit 1; \
