@@ -18,7 +18,7 @@ timing ECO on the routed A0 databases.
 
 ![Routed bpa_top with its four slices](doc/img/bpa_top.png)
 
-Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the routed top layout of commit 0101dc7, whose DEF is the same file as that of release 1.0 (commit 3d56101).
+Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the routed top layout of the build at commit 4465b15, with the hold repair and clock pins of release 1.1.
 
 ## Status
 
