@@ -45,14 +45,14 @@ clock_tree_synthesis \
     {*}[clock_tree_limits $cts_max_skew $cts_max_slew]
 
 # ----------------------------------------------------------------------
-# Clock pins straight to the mux
+# One port buffer from each clock pin to the mux
 # ----------------------------------------------------------------------
 
 # The tree builder gives each clock pin a tree of its own down to the clock
 # mux, two buffers deep, and every register then waits for them as well.
-# The mux is placed beside both pins, so its inputs are joined to the pins'
-# nets and those buffers are removed. Any other sink on these trees is an
-# error, as it would lose its buffering.
+# The mux is placed beside both pins, so those buffers are replaced by one
+# port buffer at each pin, which no port may lack. Any other sink on these
+# trees is an error, as it would lose its buffering.
 set clock_mux ""
 set pin_trees {}
 foreach port {clk scan_clk} {
@@ -84,17 +84,27 @@ foreach port {clk scan_clk} {
     }
     lappend pin_trees $port_net $buffers $sinks
 }
+set port_buffer_master [[ord::get_db] findMaster $clock_port_buffer]
 foreach {port_net buffers sinks} $pin_trees {
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $port_net
-    }
     foreach inst $buffers {
         set output_net [[$inst findITerm Y] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output_net
     }
-    puts "clock pins: [$port_net getName] drives [llength $sinks] pins of [$clock_mux getName], [llength $buffers] tree buffers removed"
+    set name [$port_net getName]
+    set buffer [odb::dbInst_create $block $port_buffer_master clkbuf_port_$name]
+    set buffered_net [odb::dbNet_create $block clknet_port_$name]
+    $buffered_net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    lassign [$clock_mux getLocation] mux_x mux_y
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    puts "clock pins: $name drives [llength $sinks] pins of [$clock_mux getName] through [$buffer getName], [llength $buffers] tree buffers removed"
 }
 
 # ----------------------------------------------------------------------

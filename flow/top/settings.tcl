@@ -75,6 +75,8 @@ set cts_cluster_size        24
 set cts_cluster_diameter    40
 set cts_max_skew            30
 set cts_max_slew            50
+# Port buffer from each clock pin to the clock mux
+set clock_port_buffer       BUFx12f_ASAP7_75t_L
 # Leaf buffer of each SRAM's clock pin, beside the pin
 set cts_sram_buffer         BUFx8_ASAP7_75t_L
 
