@@ -286,10 +286,10 @@ inputs need 50 ps of hold and their read data has time to spare, so an early
 clock there saves hold buffers.
 
 The top's tree starts at the output of ``bpa_clock_mux``, which is placed
-beside the ``clk`` and ``scan_clk`` pins and driven straight from them, and
-is routed on M4 to M7. The tree builder gives each clock pin a tree of its
-own down to the mux, two buffers deep, so the tree stage removes those
-buffers after the tree is built. Its sinks are the top's flops and the four
+beside the ``clk`` and ``scan_clk`` pins, and is routed on M4 to M7. The
+tree builder gives each clock pin a tree of its own down to the mux, two
+buffers deep, so the tree stage replaces those by one BUFx12f port buffer
+at each pin after the tree is built. Its sinks are the top's flops and the four
 slices' ``clk`` pins, whose insertion delay the tree builder takes from the
 slices' timing views, so the slices' flops are balanced against the top's.
 The top's two SRAMs are treated as in the slice, each with a BUFx8 beside
@@ -308,6 +308,7 @@ leaves. The stage delays below are read from the routed trees at SS.
 Stage at SS                                       Delay (ps)
 ================================================= ===========
 Clock port and wire to the first cell             9 to 20
+Clock port buffer (BUFx12f) at the top            about 20
 Clock mux (OA222x2), slow input                   50
 BUFx16f driving about 120 um of trunk             45 to 55
 Branch buffer (BUFx8, BUFx12f), up to 40 um       20 to 35
@@ -324,12 +325,12 @@ drive most of the registers. The least insertion is thus about
 
 At the top, the mux stands 353 um from the farthest slice pin
 (``u_slice2``), which takes three trunk stages, so the slice pins can be
-reached at about 20 + 50 + 3 x 45 = 205 ps. The top's own 7,722 flops
-would need 322 leaves and five branch levels, about 305 ps from the pin.
+reached at about 20 + 20 + 50 + 3 x 45 = 225 ps. The top's own 7,722 flops
+would need 322 leaves and five branch levels, about 325 ps from the pin.
 Paths run between the slices' flops and the top's in both directions, so
 the top's flops are balanced against the slices' and wait for them. The
 least insertion of the top's flops is then the slice pins' arrival plus
-the slice's own tree, about 205 + 280 = 485 ps. No placement of the clock
+the slice's own tree, about 225 + 280 = 505 ps. No placement of the clock
 pins within the north stretch shortens the longest trunk by a stage: at
 its east end the farthest slice pin is still 293 um away.
 
@@ -341,16 +342,17 @@ from ``make clock-latency`` on the routed A0 levels of release 1.0 (commit
 Mean arrival (ps)               1.0, SS       1.1, SS       1.0, FF       1.1, FF
 =============================== ============= ============= ============= =============
 Slice flops, from the slice pin 291.1         289.4         146.9         145.7
-Top: slice clock pins           260.6         216.6         117.7         105.7
-Top: top flops                  561.2         529.5         267.5         263.0
-Top: flop arrival spread        17.0          13.5          17.9          17.1
+Top: slice clock pins           260.6         236.9         117.7         117.6
+Top: top flops                  561.2         550.2         267.5         275.2
+Top: flop arrival spread        17.0          14.2          17.9          16.6
 =============================== ============= ============= ============= =============
 
-Removing the buffers ahead of the mux brought the slice pins 44 ps earlier
-at SS. The slice's tree lies within about 10 ps of its least insertion,
-and the top's flops lie 24 ps after the slices' flops (216.6 + 289.4 =
-506 ps), where the tree builder balanced them. A top below 400 ps at SS
-would need a slice tree under 200 ps, which the slice's outline and pin
+One port buffer in place of the two tree buffers ahead of the mux brought
+the slice pins 24 ps and the top's flops 11 ps earlier at SS, while at FF
+the top's flops came 7.7 ps later. The slice's tree lies within about 10
+ps of its least insertion, and the top's flops lie 24 ps after the slices'
+flops (236.9 + 289.4 = 526 ps), where the tree builder balanced them. A top below 400 ps at SS
+would need a slice tree under 165 ps, which the slice's outline and pin
 do not allow with these buffers.
 
 8. Status

@@ -377,10 +377,18 @@ written from the pins of the Liberty files.
 11. Open items
 ==============
 
-The items below are open at release 1.0.
+The items below are open at release 1.1, and each stands in
+``signoff/pending``.
 
 - The chip's share of the supply drop ahead of the bumps is not set. The 3%
   of section 5 is spent from the bumps to the cells.
-- Hold buffers take 22.5% of the top's cells, most of them at the CHI and
-  crossbar port registers, where the port budgets' reference-pin launch
-  gets no reconvergence credit (``runs/hold_repair.rst``, section 4).
+- The top's flops are clocked 550.2 ps after the ``clk`` pin at SS, above
+  the aim of 400 ps, since they are balanced against the slices' flops
+  ("Paulownia-BPA floorplan", section 7.1). The trunk from the clock mux to
+  the slices is the tree builder's.
+- The hold buffers at the CHI input registers still make up a gap of 51 ps
+  at FF between the port budgets' early launch and the registers' late
+  capture, where the reference-pin launch gets no reconvergence credit
+  (``runs/hold_repair.rst``, section 4). The top holds 2,940 hold buffers,
+  8.1% of its cell area.
+- Every figure through an SRAM rests on the typical-only views (section 10).

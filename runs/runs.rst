@@ -110,6 +110,20 @@ S18   bpa_slice  d1fe650     4_cts, x8 to +67.3     0         +8.9        n/a   
 T16   bpa_top    d1fe650     clock pins   +77.5     0         +4.8 (flow) 0          n/a   36,222        release_1_1.rst
                              at the east
                              end, GDS
+S19   bpa_slice  d1fe650     release 1.1  +121.3    0         +1.4 (FF)   not read   0     38,540 /      release_1_1.rst
+                             (first) PASS                                                  6,481 um2
+S20   bpa_slice  d1fe650     B0 release   +71.3     0         +6.0 (FF)   not read   0     38,542 /      release_1_1.rst
+                             1.1 (first)                                                   6,481 um2
+                             PASS
+T17   bpa_top    d1fe650     release 1.1  +116.9    0         +9.2 (FF)   not read   0     36,408        release_1_1.rst
+                             (first) FAIL
+                             (clock port
+                             buffers)
+T18   bpa_top    d1fe650     B0 release   +66.9     0         +9.2 (FF)   not read   0     36,408        release_1_1.rst
+                             1.1 (first)
+                             FAIL (same)
+T19   bpa_top    d1fe650     clock port   +92.8     0         +10.9       0          n/a   36,378        release_1_1.rst
+                             buffers, GDS                     (flow)
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

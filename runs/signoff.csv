@@ -35,33 +35,33 @@ bpa_top,bench_pop_latency_cycles,7
 bpa_top,bench_slice_ops_per_cycle,2
 bpa_top,bench_slice_pops_per_cycle,1
 bpa_top,bench_slice_pushes_per_cycle,1
-bpa_top,cell_area_um2,5425.16
+bpa_top,cell_area_um2,5436.11
 bpa_top,core_area_um2,79615.5
 bpa_top,die_area_um2,133810
 bpa_top,excepted_endpoints,74
 bpa_top,exceptions,10
-bpa_top,hold_slack_ns,0.009231
+bpa_top,hold_slack_ns,0.010295
 bpa_top,max_delays_ns,1.3
 bpa_top,period_ns,1.3
-bpa_top,power_mw,359.215
-bpa_top,setup_slack_ns,0.11685
+bpa_top,power_mw,359.232
+bpa_top,setup_slack_ns,0.113362
 bpa_top,synth_cells,25585
 bpa_top,timed_endpoints,60488
-bpa_top,wire_length_um,662740
+bpa_top,wire_length_um,662651
 bpa_top_b0,bench_pop_latency_cycles,7
 bpa_top_b0,bench_slice_ops_per_cycle,2
 bpa_top_b0,bench_slice_pops_per_cycle,1
 bpa_top_b0,bench_slice_pushes_per_cycle,1
-bpa_top_b0,cell_area_um2,5425.16
+bpa_top_b0,cell_area_um2,5436.11
 bpa_top_b0,core_area_um2,79615.5
 bpa_top_b0,die_area_um2,133810
 bpa_top_b0,excepted_endpoints,74
 bpa_top_b0,exceptions,10
-bpa_top_b0,hold_slack_ns,0.009231
+bpa_top_b0,hold_slack_ns,0.010295
 bpa_top_b0,max_delays_ns,1.25
 bpa_top_b0,period_ns,1.25
-bpa_top_b0,power_mw,367.323
-bpa_top_b0,setup_slack_ns,0.06685
+bpa_top_b0,power_mw,367.341
+bpa_top_b0,setup_slack_ns,0.063362
 bpa_top_b0,synth_cells,25585
 bpa_top_b0,timed_endpoints,60488
-bpa_top_b0,wire_length_um,662740
+bpa_top_b0,wire_length_um,662651
