@@ -45,7 +45,8 @@ Build S16/T15 derives the margin in each level's settings from two
 measured parts. The first is the 6 ps that flat timing reads hold worse
 than a level timed alone. The second is the loss from the global to the
 detailed routes, 3 ps in the slice and 8 ps in the top. The B0 ECOs work on
-routed wires and keep the first part alone. This build is the one taken.
+routed wires and keep the first part alone. This build is the one taken,
+with the clock-pin buffers of section 6 at the top.
 
 The table below compares the routed A0 levels.
 
@@ -116,6 +117,9 @@ arrival at the slices' clock pins fell from 260.6 to 216.6 ps at SS and
 from 117.7 to 105.7 ps at FF, and at the top's flops from 561.2 to
 529.5 ps and from 267.5 to 263.0 ps (``make clock-latency``).
 
+The release run then found the clock ports without a port buffer, and
+section 6 puts one buffer back at each pin.
+
 The early-to-late gap at the CHI input registers did not change. On the
 hold path into ``u_chi_rn.rxsnp_addr_q[18]`` (``scripts/hold_paths.tcl``)
 the budget launches at 283.2 ps and the register captures at 335.8 ps in
@@ -148,3 +152,72 @@ against 353 um). It was built to GDS from the floorplan. The slice pins
 were reached at 218.6 ps at SS, against 216.6 ps in T15, since the
 trunk kept three stages. Setup fell to +77.5 ps and hold to +4.8 ps,
 with 2,983 hold buffers, so the pins stay where they were.
+
+4. Record
+=========
+
+``make signoff-record`` rebuilt both levels on the new constraints, whose
+layouts kept the checksums of build S16/T15, and ran the slices' whole
+runs. Those failed on the record check alone, since the figures had moved,
+and make stopped before recording anything.
+
+.. code-block:: text
+
+   fail cell_area_um2: 6480.9, recorded as 6617 (within 132)
+   fail exceptions: 2, recorded as 3 (within 0.02)
+   fail setup_slack_ns: 0.1213, recorded as 0.07794 (within 0.026)
+   fail timed_endpoints: 70299, recorded as 60771 (within 1.22e+03)
+
+The four record runs of the target were then run as its loop gives them,
+on the same build and slice runs, and the target now goes on past the
+slices' verdict (commit a300341). The timed ends rose by 9,528 in the
+slice and 7,738 in the top, the SE pins that the capture mode now times,
+and each level's exceptions check counts one exception fewer, for a cause
+that was not traced.
+
+5. First release run
+====================
+
+The first ``make signoff SIGNOFF_FLAGS=--release``, from a fresh clone of
+commit d7dd1d9 with an empty build folder, failed at the top in 4,302 s.
+Both slice runs passed (S19 and S20), and both top runs (T17 and T18)
+failed the electrical check alone, because the clock pins drove the clock
+mux with no buffer between.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: clk, scan_clk
+   SIGNOFF FAIL bpa_top_b0 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL bpa_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+6. Port buffers at the clock pins
+=================================
+
+Build T19 replaces the two tree buffers ahead of the mux by one BUFx12f
+port buffer at each clock pin (commit 06613c4), and leaves the slice
+of S16 as it was. The table compares it with T15 and release 1.0.
+
+================================== =========== =========== ===========
+Figure                             Top 1.0     Top T15     Top T19
+================================== =========== =========== ===========
+Slice clock pins, SS / FF (ps)     260.6 /     216.6 /     236.9 /
+                                   117.7       105.7       117.6
+Top flops, SS / FF (ps)            561.2 /     529.5 /     550.2 /
+                                   267.5       263.0       275.2
+CHI input hold gap, FF (ps)        52.6        53.0        51.2
+Cells                              42,807      36,408      36,378
+Hold buffers                       9,640       2,974       2,940
+Setup / hold WNS, flow (ps)        +52.7 /     +99.8 /     +92.8 /
+                                   +8.8        +10.1       +10.9
+Flat setup A0 / B0 (ps)            +56.0 /     +101.0 /    +104.9 /
+                                   +6.0        +51.0       +54.9
+Flat hold A0 / B0 (ps)             +10.8 /     +4.4 /      +4.4 /
+                                   +10.8       +6.2        +6.8
+================================== =========== =========== ===========
+
+The port buffer gives back 20 of the 44 ps that T15 had won at the slice
+pins at SS, and at FF the top's flops are now clocked 7.7 ps later than in
+release 1.0. The electrical check of the top passed on T19, 19 of 19 items.
+The B0 ECO changed no instance of the top.

@@ -22,50 +22,91 @@ Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the rou
 
 ## Status
 
-**Release 1.0, commit 3d56101, is signed off. Both levels pass at A0 and
-B0 (SIGNOFF PASS in all four release runs), and the project's checks
-pass.** One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
-that commit built both levels from synthesis and judged them in 8,298 s.
-Every figure below is from that run (runs S13, S14, T11 and T12 of
-runs/release_1_0.rst) unless a row names another run. Nothing stands in
-`signoff/pending`. The commits after 3d56101 change documents and a
-comment of `flow/handoff.tcl`, add the timing script
-`scripts/hold_paths.tcl` and name each bench test once in the run
-selection of `tb/bpa_tb.sv`, so no layout or sign-off figure differs.
+**Release 1.0, commit 3d56101, is signed off (section Release 1.0).
+Release 1.1 is built at commit 1d48d09, and its release run had not
+finished when this was written.** The first release run of release 1.1,
+at commit d7dd1d9, passed both slice configurations and failed the top's
+electrical check on both revisions, since the clock pins met the clock mux
+without a port buffer. Commit 06613c4 put one buffer at each clock pin
+(runs/release_1_1.rst, sections 5 and 6). The figures below are from the
+builds named in runs/release_1_1.rst and from the first release run's
+slice runs S19 and S20, whose slice layouts commit 06613c4 does not change.
+Release 1.1 keeps the RTL, outline, macro places, pins and power grid of
+release 1.0, and the testbench as locked.
 
-- RTL: the RTL frozen at commit b44e211 changed once after the freeze, at
-  commit d1fe650, for two findings that each failed a directed bench run
-  (doc/design_review.rst, RF-1 and RF-2). The refill and spill marks moved
-  from 4 and 12 to 3 and 13, so that a pool at rest no longer moves a row
-  out and back, and a line repacked by its fill is held dirty. The outline
-  stayed as frozen. The other two findings after the freeze (RF-3, RF-4)
-  changed the specification, and each of the four has its directed test.
-- Mutants: each survivor of the earlier draws now fails a test, or is shown
-  equivalent for all that the bench drives by a bench check that the header
-  state never holds 6 or 7 (doc/spec.rst, section 16). Four of these tests
-  are extra benches, which a release does not count. Without them the
-  release runs still meet the bars, with 28 of 30 and 18 of 20 caught at the
-  slice and 29 of 30 and 18 of 20 at the top.
-- Hold buffers are 10% of the slice's cells and 22.5% of the top's. Most of
-  the top's guard the CHI and crossbar port registers. The port budgets
-  launch an input at a reference register's early clock arrival and the
-  port register captures it at its late one, and the timer gives a delay
-  set against a reference pin none of the reconvergence credit (41 to 48 ps)
-  that register pairs get, so each input bit makes up about 53 ps
-  (runs/hold_repair.rst, section 4). A repair limited to missed ends halved
-  the buffers but left 1.8 ps of hold at the top and was not taken. A
-  shallower top tree, which would shrink that gap, was not tried, so this
-  kind stays larger than its function needs and is open.
-- CI: `make -j3 ci` passed in 802 s from a fresh clone of commit 71482ef,
-  beside a release build on the same machine, and in 912 s from one of
-  commit af3ee7f, against the aim of about 1,200 s. Each bench test now
-  runs in a process of its own, which cut a build of the top's bench from
-  over 12 min to 73 s (runs/ci_time.rst, section 4).
-- Open besides the hold buffers: no mode times a change of `scan_en`, the
-  chip's share of the supply drop ahead of the bumps is not set, every
-  figure through an SRAM rests on the kit's typical-only macro views, and
-  the pipeline model does not yet hold all of its rules
-  (doc/integration.rst, section 11, and doc/spec.rst, sections 15 and 16).
+- Hold buffers: the repair pads only the ends under a margin derived in
+  each level's settings, and the top uses the delay cells as the slice
+  does. The routed top holds 2,940 hold buffers (9,640 in release 1.0) and
+  the slice 1,791 (4,073), and both levels' setup slack grew.
+- Clock: one port buffer at each clock pin drives the clock mux, in place
+  of the tree builder's two buffers, which brings the slices' clock pins
+  24 ps and the top's flops 11 ps earlier at SS. doc/floorplan.rst section 7.1 derives the insertion delay of each
+  level. The top's flops stay at 550.2 ps at SS, above the aim of 400 ps,
+  because they wait for the slices' flops, and no trunk of the project's
+  own replaces the tree builder's.
+- Scan enable: the capture mode takes `scan_en` from the tester, so its
+  change is timed into every scan flop and clock gate (doc/integration.rst
+  section 8.1). The worst is +13.2 ps of hold at FF in flat timing.
+- Checks: the routed A0 flat timing is judged at 0 ps with hold, as B0 is,
+  and the SLVT share and scan shift are measured on the B0 databases too.
+- Open items stand in `signoff/pending` under keys of the project's own,
+  which the sign-off command reports and does not judge: the top's clock
+  latency aim, the planned trunk, the unchanged hold gap at the CHI input
+  registers (51.2 ps), the chip's share of the supply drop ahead of the
+  bumps, the typical-only SRAM views and the pipeline model's differences
+  from the RTL (doc/models.rst, section 3).
+
+## Release 1.1
+
+Release 1.1 is to be commit 1d48d09, once its release run passes. The
+first release run, of commit d7dd1d9, gave the verdicts below.
+
+| Configuration | Release run | Verdict |
+|---|---|---|
+| `signoff/bpa_slice.toml` | S19 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_slice_b0.toml` | S20 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_top.toml` | T17 | SIGNOFF FAIL (electrical: no port buffer on `clk`, `scan_clk`) |
+| `signoff/bpa_top_b0.toml` | T18 | SIGNOFF FAIL (the same) |
+
+The release's own targets are given below against release 1.0. Hold
+buffers are counted by `make cell-kinds` on the routed A0 databases, and
+flat timing is `make flat-timing FLAT_STAGE=6_final` and `make
+flat-timing-b0` on the routed top with its four routed slices, in that run.
+
+| Figure | Release 1.0 | Target | Release 1.1 |
+|---|---|---|---|
+| Hold buffers, routed top A0 | 9,640 | at most 3,200 | 2,940 |
+| Hold buffers, routed slice A0 | 4,073 | at most 2,036 | 1,791 |
+| Sign-off, release runs of the four configurations | PASS | PASS | slices PASS; top FAIL at d7dd1d9, run of 1d48d09 pending |
+| Flat setup, A0 / B0 | +56.0 / +6.0 ps | slack >= 0 | +104.9 / +54.9 ps |
+| Flat hold, every mode, A0 / B0 | +10.8 / +10.8 ps | slack >= 0 | +4.4 / +6.8 ps |
+| B0 ECO, instances changed, slice / top | 0 / 2 | at most 4%, proven equal | 2 (0.005%) / 0, proven equal |
+| Workload power with slices, A0 / B0 | 359.6 / 367.7 mW | at most 1.0's | 359.2 / 367.3 mW |
+| Slice workload power, A0 / B0 | 85.1 / 87.0 mW | at most 1.0's | 85.0 / 86.9 mW |
+| Routed cells, slice / top | 40,752 / 42,807 | | 38,540 / 36,378 |
+| Cell area, slice / top | 6,617.0 / 5,980.5 um² | | 6,480.9 / 5,436.1 um² |
+| Clock tree buffers, slice / top | 1,396 / 453 | | 1,396 / 473 |
+| Clock power, A0, slice / top's own tree | 2.33 / 2.20 mW | | 2.33 / 2.27 mW |
+| Mean flop clock arrival at SS, slice / top | 291.1 / 561.2 ps | top below 400 ps (aim) | 289.4 / 550.2 ps (open) |
+| Early-to-late gap at the CHI input registers, FF | 52.6 ps | | 51.2 ps |
+
+Clock power is the power check's own clock share, in the sustained
+workload: 2.7% of the slice's power in both releases, and 0.6% of the
+top's with its slices. Release 1.0's figures come from a power run of
+the same check on the release 1.0 layouts. Clock arrivals are `make
+clock-latency`, and the hold gap `scripts/hold_paths.tcl`
+(runs/release_1_1.rst, section 2).
+
+doc/integration.rst is the datasheet for chip integration.
+
+Release 1.1 changed the hold repair, the clock pins' tree, the capture
+constraints, the project's checks and the record target; the runs that
+decided each change are in runs/release_1_1.rst. Release 1.0 is rebuilt
+from its own commit, as a fresh clone with an empty build folder:
+
+    git clone REPOSITORY paulownia-1.0 && cd paulownia-1.0
+    git checkout 3d56101
+    make signoff SIGNOFF_FLAGS=--release
 
 ## Release 1.0
 
@@ -150,12 +191,15 @@ are listed below.
 | `make handoff` | One hand-off folder for each level and revision in `build/handoff/`, with a manifest of checksums, make targets and commit |
 | `make eco-report` | The B0 ECO rounds of both levels against the 4% limit, in `build/handoff/eco_report.rst` |
 | `make cell-kinds` | The cells of each routed level by kind, from synthesis to routing |
+| `make clock-latency` | The clock arrivals at each routed level's flops, clock gates, SRAMs and slice pins, at SS and FF |
+| `make hold-groups` | The hold buffers of each routed level by the cell that they feed |
 | `make bench` | Every bench run in Verilator: the twelve sign-off runs and four more |
 | `make bench-four-state`, `make xcheck` | The bench and the reset check in four-state simulation |
 | `make model` | The message-level and pipeline protocol models |
 | `make synth place` | Synthesis and placement of both levels |
 | `make views-slice checks-slice` | The slice to GDS, its hand-off views and own checks |
 | `make views-top checks-top` | The top to GDS, its hand-off views, scan shift and own checks |
+| `make checks-slice-b0 checks-top-b0` | Scan shift and SLVT share of the B0 databases |
 | `make flat-timing FLAT_STAGE=6_final` | Flat timing of the routed top with its four routed slices |
 
 `build/` holds every result and is never committed. The specification is
