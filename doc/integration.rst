@@ -17,8 +17,8 @@ delivered in two revisions. A0 runs ``clk`` at 1.30 ns, and B0 runs it at
 specification", section 14).
 
 Figures come from the files and runs named beside them. The deciding runs
-are the release runs S13 (slice, A0), T11 (top, A0), S14 (slice, B0) and T12
-(top, B0), recorded in ``runs/release_1_0.rst``.
+are the release runs of release 1.1, S21 (slice, A0), T20 (top, A0), S22
+(slice, B0) and T21 (top, B0), recorded in ``runs/release_1_1.rst``.
 
 2. Deliverables
 ===============
@@ -142,16 +142,16 @@ each share and the measured drop.
 Path                              Share  A0 VDD / VSS   B0 VDD / VSS
 ================================= ====== ============== ==============
 Slice, its pins to its cells      0.8%   0.69% / 0.75%  0.72% / 0.78%
-Top, bumps to the slice pins      2.2%   1.51% / 1.67%  1.55% / 1.71%
+Top, bumps to the slice pins      2.2%   1.51% / 1.67%  1.55% / 1.70%
 ================================= ====== ============== ==============
 
-The figures are from the release runs S13, S14, T11 and T12
-(``runs/release_1_0.rst``). The top's worst drop in both rails lies at the
+The figures are from the release runs S21, S22, T20 and T21
+(``runs/release_1_1.rst``). The top's worst drop in both rails lies at the
 supply pins of ``u_slice1``. The worst drops of both levels added give a
 bound of 2.21% (VDD) and 2.42% (VSS) at A0, and 2.27% and 2.49% at B0,
 against the 3% limit. Each SRAM macro is counted at 3 mW. The power check
-gives 85.1 mW for the slice at A0 and 87.0 mW at B0, and 359.6 mW and
-367.7 mW for the top with its four slices, in the sustained workload.
+gives 85.0 mW for the slice at A0 and 86.9 mW at B0, and 359.2 mW and
+367.3 mW for the top with its four slices, in the sustained workload.
 
 6. Clocks
 =========
@@ -180,26 +180,26 @@ not from the ``clk`` pin (``constraints/bpa_top/interface.sdc``). The
 insertion delay below is that mean, and the port register skew is the
 largest distance of a port register's clock from it. Both come from the
 clocks check of the sign-off runs, in ``build/signoff/bpa_top/report.json``
-(T11) and ``build/signoff/bpa_slice/report.json`` (S13).
+(T20) and ``build/signoff/bpa_slice/report.json`` (S21).
 
 =============================== ========================= =========================
-Figure                          Top (T11)                 Slice (S13)
+Figure                          Top (T20)                 Slice (S21)
 =============================== ========================= =========================
-Insertion delay, ``clk``, SS    514.8 ps                  267.0 ps
-Insertion delay, ``clk``, TT    382.9 ps                  198.4 ps
-Insertion delay, ``clk``, FF    308.5 ps                  160.2 ps
-Insertion delay, ``scan_clk``   490.7, 364.9, 294.1 ps    267.0, 198.4, 160.2 ps
-Port register skew, SS          8.4 ps                    17.1 ps
-Port register skew, TT          10.0 ps                   14.9 ps
-Port register skew, FF          11.5 ps                   12.6 ps
+Insertion delay, ``clk``, SS    511.7 ps                  266.0 ps
+Insertion delay, ``clk``, TT    380.3 ps                  197.6 ps
+Insertion delay, ``clk``, FF    306.5 ps                  159.5 ps
+Insertion delay, ``scan_clk``   511.8, 379.9, 305.8 ps    266.0, 197.6, 159.5 ps
+Port register skew, SS          7.8 ps                    19.3 ps
+Port register skew, TT          6.9 ps                    16.4 ps
+Port register skew, FF          6.6 ps                    13.8 ps
 Port registers, func            1,868                     1,001
-Skew at the registers           20.3 ps                   34.1 ps
-Clock-pin slew, TT              33.1 ps                   35.9 ps
+Skew at the registers           20.3 ps                   30.4 ps
+Clock-pin slew, TT              33.7 ps                   36.1 ps
 =============================== ========================= =========================
 
 The port register skew is held to 65 ps at A0 and 62.5 ps at B0. The B0
-ECO changed no cell of the slice and added two hold buffers off the clock
-tree at the top, so the B0 runs (S14 and T12, in
+ECO added two hold buffers off the clock tree in the slice and changed no
+cell of the top, so the B0 runs (S22 and T21, in
 ``build/signoff/bpa_slice_b0/report.json`` and
 ``build/signoff/bpa_top_b0/report.json``) give the same clock figures.
 
@@ -253,7 +253,7 @@ Chains                              Flops      Inverting
 In the shift and capture modes the tester drives and samples every port a
 fifth of the ``scan_clk`` period, 2.0 ns, outside the block, with 300 ps of
 setup uncertainty (``constraints/bpa_top/test_interface.sdc``). The release
-layout leaves +5.22 ns of setup and +17.5 ps of hold in those modes.
+layout leaves +5.27 ns of setup and +10.3 ps of hold in those modes.
 
 8.1 Scan enable timing
 ----------------------

@@ -1062,6 +1062,13 @@ from a fresh clone. Without the extra benches, the mutant check catches 28
 of 30 and 18 of 20 in the slice and 29 of 30 and 18 of 20 at the top. The
 B0 ECO changed no cell of the slice and added two hold buffers at the top.
 
+Release 1.1 is commit 1d48d09, signed off by its release runs S21, S22,
+T20 and T21 with the RTL of release 1.0. It repairs hold only where a
+derived margin is missed, drives the clock mux through one port buffer
+at each clock pin and times ``scan_en`` in the capture mode (section 8).
+The routed hold buffers fell from 9,640 to 2,940 at the top and from 4,073
+to 1,791 in the slice.
+
 The first estimates of sections 7, 11, 12 and 13 are replaced by the runs in
 runs/, and figures that rest on the typical-only macro views are estimates.
 The models of section 15 have been run, and section 4 has been brought into

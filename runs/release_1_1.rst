@@ -221,3 +221,64 @@ The port buffer gives back 20 of the 44 ps that T15 had won at the slice
 pins at SS, and at FF the top's flops are now clocked 7.7 ps later than in
 release 1.0. The electrical check of the top passed on T19, 19 of 19 items.
 The B0 ECO changed no instance of the top.
+
+7. Release run
+==============
+
+Release 1.1 is commit 1d48d09. ``make signoff SIGNOFF_FLAGS=--release``
+ran once, from a fresh clone of that commit with an empty build folder,
+and built both levels from synthesis. It passed in 4,085 s. Its routed
+DEFs of both levels have the checksums of builds S16 and T19.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bpa_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+   sign-off: every level and check passed
+
+The table gives the main figures of the release runs.
+
+============ ======= ======== ======== ============== ======== ============
+Run          Period  Setup    Hold     IR VDD / VSS   Power    Verdict
+============ ======= ======== ======== ============== ======== ============
+S21 slice A0 1.30 ns +121.3   +1.4 ps  0.69% / 0.75%  85.0 mW  PASS
+                     ps
+S22 slice B0 1.25 ns +71.3 ps +6.0 ps  0.72% / 0.78%  86.9 mW  PASS
+T20 top A0   1.30 ns +113.4   +10.3 ps 1.51% / 1.67%  359.2 mW PASS
+                     ps
+T21 top B0   1.25 ns +63.4 ps +10.3 ps 1.55% / 1.70%  367.3 mW PASS
+============ ======= ======== ======== ============== ======== ============
+
+At both slice runs, coverage is 100% of lines and 99.5% of branches, and
+the mutant check catches 28 of 30 and 18 of 20. At both top runs,
+coverage is 99.7% of lines and 99.3% of branches, and the mutant check
+catches 29 of 30 and 18 of 20. The project's checks of ``make signoff``
+passed: 10 of 10 slice and 43 of 43 top floorplan and scan checks, the
+scan shift of 8 chains (9,110 flops) in the slice and of 36 chains (44,160
+flops) in the top on the A0 and B0 netlists, the SLVT share of all four
+databases (0.2% in the slice, 0.5% in the top), the four-state reset check
+and both flat timing runs (A0 setup +104.9 ps and hold +4.4 ps, B0 setup
++54.9 ps and hold +6.8 ps).
+
+The slice's A0 hold at FF is +1.4 ps at sign-off, where the flow's final
+report read +4.4 ps. The derived margin covered flat timing and the loss to
+the detailed wires, but not the 3 ps by which sign-off's extraction reads
+this slice's worst hold end below the flow's. The B0 ECO repairs to 6 ps on
+the routed wires, and the B0 slice has +6.0 ps.
+
+8. Hand-off
+===========
+
+``make handoff`` and ``make eco-report`` ran in the release checkout at
+commit 1d48d09 after the release run. Each of the four
+hand-off folders holds its manifest with that commit (15, 19, 13 and 17
+files for the slice, slice B0, top and top B0). The ECO report gives the
+B0 rounds below.
+
+.. code-block:: text
+
+   Level        Round   Start Added      Changed         Limit Netlist proof     Sign-off
+   bpa_slice_b0 6_final 42037 2 (0.005%) 2 (0.005%) PASS 4%    pass (equivalent) PASS, setup +71.3 ps, hold +6.0 ps
+   bpa_top_b0   6_final 38190 0 (0.000%) 0 (0.000%) PASS 4%    pass (equivalent) PASS, setup +63.4 ps, hold +10.3 ps

@@ -124,6 +124,15 @@ T18   bpa_top    d1fe650     B0 release   +66.9     0         +9.2 (FF)   not re
                              FAIL (same)
 T19   bpa_top    d1fe650     clock port   +92.8     0         +10.9       0          n/a   36,378        release_1_1.rst
                              buffers, GDS                     (flow)
+S21   bpa_slice  d1fe650     release 1.1  +121.3    0         +1.4 (FF)   not read   0     38,540 /      release_1_1.rst
+                             PASS                                                          6,481 um2
+S22   bpa_slice  d1fe650     B0 release   +71.3     0         +6.0 (FF)   not read   0     38,542 /      release_1_1.rst
+                             1.1 PASS                                                      6,481 um2
+T20   bpa_top    d1fe650     release 1.1  +113.4    0         +10.3 (FF)  not read   0     36,378        release_1_1.rst
+                             PASS
+T21   bpa_top    d1fe650     B0 release   +63.4     0         +10.3 (FF)  not read   0     36,378        release_1_1.rst
+                             1.1 PASS, no
+                             cell changed
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

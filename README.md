@@ -22,15 +22,15 @@ Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the rou
 
 ## Status
 
-**Release 1.0, commit 3d56101, is signed off (section Release 1.0).
-Release 1.1 is built at commit 1d48d09, and its release run had not
-finished when this was written.** The first release run of release 1.1,
-at commit d7dd1d9, passed both slice configurations and failed the top's
-electrical check on both revisions, since the clock pins met the clock mux
-without a port buffer. Commit 06613c4 put one buffer at each clock pin
-(runs/release_1_1.rst, sections 5 and 6). The figures below are from the
-builds named in runs/release_1_1.rst and from the first release run's
-slice runs S19 and S20, whose slice layouts commit 06613c4 does not change.
+**Release 1.1, commit 1d48d09, is signed off. Both levels pass at A0 and
+B0 (SIGNOFF PASS in all four release runs), and the project's checks
+pass.** One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
+that commit, with an empty build folder, built both levels from synthesis
+and judged them in 4,085 s. Every figure below is from that run (runs S21,
+S22, T20 and T21 of runs/release_1_1.rst) unless a row names another run.
+An earlier release run, of commit d7dd1d9, failed the top's electrical
+check on the unbuffered clock pins, which commit 06613c4 mended
+(runs/release_1_1.rst, sections 5 and 6).
 Release 1.1 keeps the RTL, outline, macro places, pins and power grid of
 release 1.0, and the testbench as locked.
 
@@ -49,6 +49,10 @@ release 1.0, and the testbench as locked.
   section 8.1). The worst is +13.2 ps of hold at FF in flat timing.
 - Checks: the routed A0 flat timing is judged at 0 ps with hold, as B0 is,
   and the SLVT share and scan shift are measured on the B0 databases too.
+- CI: `make -j3 ci` passed in 560 s from a fresh clone of commit d7dd1d9
+  with an empty HOME, at the lowest priority beside a release build. The
+  commits after it change the top's tree stage and documents only, which
+  CI does not run.
 - Open items stand in `signoff/pending` under keys of the project's own,
   which the sign-off command reports and does not judge: the top's clock
   latency aim, the planned trunk, the unchanged hold gap at the CHI input
@@ -58,26 +62,28 @@ release 1.0, and the testbench as locked.
 
 ## Release 1.1
 
-Release 1.1 is to be commit 1d48d09, once its release run passes. The
-first release run, of commit d7dd1d9, gave the verdicts below.
+Release 1.1 is commit 1d48d09. The table gives the verdict of each release
+run.
 
 | Configuration | Release run | Verdict |
 |---|---|---|
-| `signoff/bpa_slice.toml` | S19 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_slice_b0.toml` | S20 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_top.toml` | T17 | SIGNOFF FAIL (electrical: no port buffer on `clk`, `scan_clk`) |
-| `signoff/bpa_top_b0.toml` | T18 | SIGNOFF FAIL (the same) |
+| `signoff/bpa_slice.toml` | S21 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_slice_b0.toml` | S22 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_top.toml` | T20 | **SIGNOFF PASS** (30 passed; frozen, antenna, rebuilt, faults not applicable) |
+| `signoff/bpa_top_b0.toml` | T21 | **SIGNOFF PASS** (31 passed; antenna, rebuilt, faults not applicable) |
 
 The release's own targets are given below against release 1.0. Hold
-buffers are counted by `make cell-kinds` on the routed A0 databases, and
-flat timing is `make flat-timing FLAT_STAGE=6_final` and `make
-flat-timing-b0` on the routed top with its four routed slices, in that run.
+buffers, cells, cell area and clock arrivals come from `make cell-kinds`
+and `make clock-latency` on the routed A0 databases of builds S16 and T19,
+whose DEFs have the release run's checksums. Flat timing is `make
+flat-timing FLAT_STAGE=6_final` and `make flat-timing-b0` in the release
+run.
 
 | Figure | Release 1.0 | Target | Release 1.1 |
 |---|---|---|---|
 | Hold buffers, routed top A0 | 9,640 | at most 3,200 | 2,940 |
 | Hold buffers, routed slice A0 | 4,073 | at most 2,036 | 1,791 |
-| Sign-off, release runs of the four configurations | PASS | PASS | slices PASS; top FAIL at d7dd1d9, run of 1d48d09 pending |
+| Sign-off, release runs of the four configurations | PASS | PASS | PASS |
 | Flat setup, A0 / B0 | +56.0 / +6.0 ps | slack >= 0 | +104.9 / +54.9 ps |
 | Flat hold, every mode, A0 / B0 | +10.8 / +10.8 ps | slack >= 0 | +4.4 / +6.8 ps |
 | B0 ECO, instances changed, slice / top | 0 / 2 | at most 4%, proven equal | 2 (0.005%) / 0, proven equal |
@@ -97,6 +103,42 @@ the same check on the release 1.0 layouts. Clock arrivals are `make
 clock-latency`, and the hold gap `scripts/hold_paths.tcl`
 (runs/release_1_1.rst, section 2).
 
+The table gives the targets of both revisions against the release run.
+Slack is the worst over the slow, typical and fast corners in ps, at the
+period of the row's revision.
+
+| Target | Limit | Slice A0 | Top A0 | Slice B0 | Top B0 |
+|---|---|---|---|---|---|
+| Period of `clk` | 1.30 ns A0, 1.25 ns B0 | 1.30 | 1.30 | 1.25 | 1.25 |
+| Setup, func | slack >= 0 | +121.3 | +113.4 | +71.3 | +63.4 |
+| Hold, func | slack >= 0 | +1.4 | +10.3 | +6.0 | +10.3 |
+| Setup, shift and capture | slack >= 0 | +8,556.2 | +5,267.3 | +8,560.3 | +5,267.3 |
+| Hold, shift and capture | slack >= 0 | +1.4 | +10.3 | +6.0 | +10.3 |
+| Flat setup, func, across levels | slack >= 0 | | +104.9 | | +54.9 |
+| Flat hold, every mode, across levels | slack >= 0 | | +4.4 | | +6.8 |
+| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.69% / 0.75% | 1.51% / 1.67% | 0.72% / 0.78% | 1.55% / 1.70% |
+| SLVT share | at most 32% | 0.2% | 0.5% | 0.2% | 0.5% |
+| Instances changed by the ECO | at most 4% | | | 2 (0.005%) | 0 (0.000%) |
+| Cells, synthesis | plan 26,000 slice, 16,000 top; at most 1.5 times the locked count | 32,041 | 25,585 | 32,041 | 25,585 |
+| Cells, routed | | 38,540 | 36,378 | 38,542 | 36,378 |
+| Die area | slice at most 17,090 um², top box at most 133,820 um² | 17,087.3 | 133,810 | 17,087.3 | 133,810 |
+| Port register skew | at most 65 ps (62.5 at B0) | 19.3 | 11.8 | 19.3 | 11.8 |
+| Clock-pin slew, TT | at most 60 ps | 36.1 | 33.7 | 36.1 | 33.7 |
+| Workload power | | 85.0 mW | 359.2 mW with slices | 86.9 mW | 367.3 mW with slices |
+| DRC, LVS, routing, electrical | clean (the kit has no antenna rules) | pass | pass | pass | pass |
+| Scan shift | every bit | 8 chains, 9,110 flops | 36 chains, 44,160 flops | 8 chains, 9,110 flops | 36 chains, 44,160 flops |
+| Pops and pushes per slice per cycle | at least 2.0 | 2.000 | | | |
+| Uncontended pop and push latency | pop at most 9 cycles | 7, 7 | | | |
+| Coverage, lines and branches | 90% | 100%, 99.5% | 99.7%, 99.3% | 100%, 99.5% | 99.7%, 99.3% |
+| Mutants, all and control, release bench | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+
+SLVT share and scan shift come from the project's checks in the same run,
+on the A0 and B0 databases. The slice's A0 hold of +1.4 ps at FF is thin:
+sign-off reads its worst end 3 ps below the flow's final report, which the
+derived margin does not cover (runs/release_1_1.rst, section 7). `make
+handoff` built the four hand-off folders at the release commit, and `make
+eco-report` tables the B0 ECO rounds (runs/release_1_1.rst, section 8).
 doc/integration.rst is the datasheet for chip integration.
 
 Release 1.1 changed the hold repair, the clock pins' tree, the capture
