@@ -293,11 +293,11 @@ Slice, A0        FF      +8,789.5   +8,785.1   +30.8      +20.4
 Slice, B0        SS      +8,598.5   +8,598.4   +67.5      +39.7
 Slice, B0        TT      +8,751.8   +8,746.7   +45.6      +31.8
 Slice, B0        FF      +8,814.5   +8,810.1   +30.8      +20.4
-Top, A0 and B0   SS      +6,920.0   +6,925.8   +82.1      +62.0
-Top, A0 and B0   TT      +7,181.6   +7,163.4   +50.9      +41.5
-Top, A0 and B0   FF      +7,313.7   +7,293.5   +30.3      +23.9
-Flat, A0 and B0  SS      +6,863.7   +6,836.4   +56.1      +36.1
-Flat, A0 and B0  FF      +7,236.7   +7,217.9   +19.7      +13.2
+Top, A0 and B0   SS      +6,967.2   +6,972.8   +84.3      +68.1
+Top, A0 and B0   TT      +7,203.2   +7,193.6   +50.2      +43.8
+Top, A0 and B0   FF      +7,335.0   +7,320.9   +29.5      +22.9
+Flat, A0 and B0  SS      +6,889.4   +6,864.5   +58.1      +41.8
+Flat, A0 and B0  FF      +7,253.8   +7,241.8   +18.6      +12.1
 ================ ======= ========== ========== ========== ==========
 
 Every row is met, and hold is the margin that counts. The fall, which
@@ -307,8 +307,8 @@ crossbar's queues at the top and flat. The top and flat figures are the
 same at both revisions, which share the test clock and its budgets, and
 the slice gains in setup at B0 the 25 ps that its budget outside gives up.
 The clock gates' test enables keep at least +95.0 ps of hold in the slice
-and +178.9 ps at the top, and the slices' ``scan_en`` pins, which the top
-times through the slices' timing views, +141.7 ps.
+and +160.5 ps at the top, and the slices' ``scan_en`` pins, which the top
+times through the slices' timing views, +145.4 ps.
 
 On the layouts of release 1.0 the sign-off runs (``signoff run ...
 --only slack``) timed the same pins within 2.3 ps in hold and 8 ps in setup

@@ -40,13 +40,13 @@ release 1.0, and the testbench as locked.
   the slice 1,791 (4,073), and both levels' setup slack grew.
 - Clock: one port buffer at each clock pin drives the clock mux, in place
   of the tree builder's two buffers, which brings the slices' clock pins
-  24 ps and the top's flops 11 ps earlier at SS. doc/floorplan.rst section 7.1 derives the insertion delay of each
-  level. The top's flops stay at 550.2 ps at SS, above the aim of 400 ps,
+  24 ps and the top's flops 11 ps earlier at SS. doc/floorplan.rst
+  section 7.1 derives the insertion delay of each level. The top's flops stay at 550.2 ps at SS, above the aim of 400 ps,
   because they wait for the slices' flops, and no trunk of the project's
   own replaces the tree builder's.
 - Scan enable: the capture mode takes `scan_en` from the tester, so its
   change is timed into every scan flop and clock gate (doc/integration.rst
-  section 8.1). The worst is +13.2 ps of hold at FF in flat timing.
+  section 8.1). The worst is +12.1 ps of hold at FF in flat timing.
 - Checks: the routed A0 flat timing is judged at 0 ps with hold, as B0 is,
   and the SLVT share and scan shift are measured on the B0 databases too.
 - CI: `make -j3 ci` passed in 560 s from a fresh clone of commit d7dd1d9
