@@ -66,8 +66,9 @@ abstract when no floorplan exists, so the top's frame always equals the real
 slice. Only before the slice has a floorplan is the frame sized from the
 area, by the same rule.
 
-The picture below shows the routed slice of the build at commit 45ce79e,
-drawn from its final DEF without the routing. Logic cells are green and the
+The picture below, drawn at commit 45ce79e, shows the routed slice of
+build S16, whose DEF has the checksum of the release 1.1 run's (commit
+1d48d09). It is drawn from the final DEF without the routing. Logic cells are green and the
 SRAMs yellow, each with its short name (``u_line[3]`` stands for
 ``u_line.g_column[3].u_ram.u_macro``). The bars outside the north and east
 edges mark the stretch of each pin group, and ``rst_n`` and ``scan_en`` lie

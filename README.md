@@ -18,7 +18,7 @@ timing ECO on the routed A0 databases.
 
 ![Routed bpa_top with its four slices](doc/img/bpa_top.png)
 
-Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the routed top layout of the build at commit 4465b15, with the hold repair and clock pins of release 1.1.
+Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the routed top layout of build T19 (flow of commit 06613c4), whose DEF has the checksum of the release 1.1 run's (commit 1d48d09).
 
 ## Status
 
