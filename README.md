@@ -79,33 +79,38 @@ whose DEFs have the release run's checksums. Flat timing is `make
 flat-timing FLAT_STAGE=6_final` and `make flat-timing-b0` in the release
 run.
 
-| Figure | Release 1.0 | Target | Release 1.1 |
-|---|---|---|---|
-| Hold buffers, routed top A0 | 9,640 | at most 3,200 | 2,940 |
-| Hold buffers, routed slice A0 | 4,073 | at most 2,036 | 1,791 |
-| Sign-off, release runs of the four configurations | PASS | PASS | PASS |
-| Flat setup, A0 / B0 | +56.0 / +6.0 ps | slack >= 0 | +104.9 / +54.9 ps |
-| Flat hold, every mode, A0 / B0 | +10.8 / +10.8 ps | slack >= 0 | +4.4 / +6.8 ps |
-| B0 ECO, instances changed, slice / top | 0 / 2 | at most 4%, proven equal | 2 (0.005%) / 0, proven equal |
-| Workload power with slices, A0 / B0 | 359.6 / 367.7 mW | at most 1.0's | 359.2 / 367.3 mW |
-| Slice workload power, A0 / B0 | 85.1 / 87.0 mW | at most 1.0's | 85.0 / 86.9 mW |
-| Routed cells, slice / top | 40,752 / 42,807 | | 38,540 / 36,378 |
-| Cell area, slice / top | 6,617.0 / 5,980.5 um² | | 6,480.9 / 5,436.1 um² |
-| Clock tree buffers, slice / top | 1,396 / 453 | | 1,396 / 473 |
-| Clock power, A0, slice / top's own tree | 2.33 / 2.20 mW | | 2.33 / 2.27 mW |
-| Mean flop clock arrival at SS, slice / top | 291.1 / 561.2 ps | top below 400 ps (aim) | 289.4 / 550.2 ps (open) |
-| Early-to-late gap at the CHI input registers, FF | 52.6 ps | | 51.2 ps |
+| Figure | Release 1.0 | Target | Release 1.1 | Release 1.1 run (commit) | Status |
+|---|---|---|---|---|---|
+| Hold buffers, routed top A0 | 9,640 | at most 3,200 | 2,940 | T19, `make cell-kinds` (06613c4) | closed |
+| Hold buffers, routed slice A0 | 4,073 | at most 2,036 | 1,791 | S16, `make cell-kinds` (45ce79e) | closed |
+| Sign-off, release runs of the four configurations | PASS | PASS | PASS | S21, S22, T20, T21 (1d48d09) | closed |
+| Flat setup, A0 / B0 | +56.0 / +6.0 ps | slack >= 0 | +104.9 / +54.9 ps | release run (1d48d09) | closed |
+| Flat hold, every mode, A0 / B0 | +10.8 / +10.8 ps | slack >= 0 | +4.4 / +6.8 ps | release run (1d48d09) | closed |
+| B0 ECO, instances changed, slice / top | 0 / 2 | at most 4%, proven equal | 2 (0.005%) / 0, proven equal | S22, T21, `make eco-report` (1d48d09) | closed |
+| Workload power with slices, A0 / B0 | 359.6 / 367.7 mW | at most 1.0's | 359.2 / 367.3 mW | T20, T21 (1d48d09) | closed |
+| Slice workload power, A0 / B0 | 85.1 / 87.0 mW | at most 1.0's | 85.0 / 86.9 mW | S21, S22 (1d48d09) | closed |
+| Routed cells, slice / top | 40,752 / 42,807 | | 38,540 / 36,378 | S21, T20 (1d48d09) | reported |
+| Cell area, slice / top | 6,617.0 / 5,980.5 um² | | 6,480.9 / 5,436.1 um² | S21, T20 (1d48d09) | reported |
+| Clock tree buffers, slice / top | 1,396 / 453 | | 1,396 / 473 | S16, T19, `make cell-kinds` | reported |
+| Clock power, A0, slice / top's own tree | 2.33 / 2.20 mW | | 2.33 / 2.27 mW | S21, T20 (1d48d09) | reported |
+| Mean flop clock arrival at SS, slice / top | 291.1 / 561.2 ps | top below 400 ps (aim) | 289.4 / 550.2 ps | S16, T19, `make clock-latency` | open, in `signoff/pending` |
+| Early-to-late gap at the CHI input registers, FF | 52.6 ps | | 51.2 ps | T19, `scripts/hold_paths.tcl` | open, in `signoff/pending` |
+
+Release 1.0's column comes from its release runs S13, S14, T11 and T12
+(commit 3d56101), except the hold buffers, clock arrivals, clock power and
+CHI gap, which were measured on a rebuild of the release 1.0 layouts at
+commit 6db59b6, whose routed DEFs equal the release's.
 
 Clock power is the power check's own clock share, in the sustained
 workload: 2.7% of the slice's power in both releases, and 0.6% of the
-top's with its slices. Release 1.0's figures come from a power run of
-the same check on the release 1.0 layouts. Clock arrivals are `make
+top's with its slices. Clock arrivals are `make
 clock-latency`, and the hold gap `scripts/hold_paths.tcl`
 (runs/release_1_1.rst, section 2).
 
-The table gives the targets of both revisions against the release run.
-Slack is the worst over the slow, typical and fast corners in ps, at the
-period of the row's revision.
+The table gives the targets of both revisions against the release run of
+commit 1d48d09 (S21, T20, S22, T21), and every row of it is closed. Slack
+is the worst over the slow, typical and fast corners in ps, at the period
+of the row's revision.
 
 | Target | Limit | Slice A0 | Top A0 | Slice B0 | Top B0 |
 |---|---|---|---|---|---|
