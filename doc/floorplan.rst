@@ -146,6 +146,8 @@ carries the fill data and refill requests, the north edge the rest. The top
 has 746 ``chi_``, 38 ``dma_`` and 134 ``cfg_`` port bits. The CHI pins span
 150 um in the middle of ``u_slice1``'s width, half of them east of the inner
 corner.
+The routed slice has 362 north and 152 east pins by its floorplan check,
+two more on the north edge than this count, which the table below keeps.
 
 3.2 Result
 ----------
