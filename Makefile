@@ -15,6 +15,7 @@ help:
 
 include tools/tools.mk
 -include tb/bench.mk
+-include eco/b1.mk
 -include formal/model.mk
 -include flow/flow.mk
 -include flow/handoff.mk

@@ -7,6 +7,7 @@ BENCH_RTL     ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in js
 BENCH_MODELS  ?= $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v
 BENCH_SOURCES := model/bpa_ref.sv tb/bpa_tb_pkg.sv tb/bpa_tb_home.sv tb/bpa_tb.sv tb/bpa_tb_states.sv
 BENCH_HEADERS := tb/bpa_tb_node.svh tb/bpa_tb_tests.svh tb/bpa_tb_cycles.svh
+BENCH_INCLUDE ?= tb
 BENCH_DIR     ?= $(BUILD)/bench
 BENCH_PERIOD  ?= 1.30
 BENCH_THREADS ?= 4
@@ -19,6 +20,7 @@ VERILATOR     ?= verilator
 SLICE_BENCH_RTL  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/bpa_slice.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 SLICE_BENCH_DIR  ?= $(BUILD)/bench_slice
 SLICE_BENCH_RUNS ?= reset_ports snoop_fill_order
+SLICE_BENCH_TB   ?= tb/bpa_slice_tb.sv
 
 .PHONY: bench bench-four-state xcheck bench-build bench-slice
 
@@ -37,7 +39,7 @@ $(BENCH_DIR)/files.f: FORCE
 
 $(BENCH_DIR)/verilator/Vbpa_tb: $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_HEADERS)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-	    --top-module bpa_tb -Itb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator -o Vbpa_tb \
+	    --top-module bpa_tb -I$(BENCH_INCLUDE) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator -o Vbpa_tb \
 	    -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
 
 bench-build: $(BENCH_DIR)/verilator/Vbpa_tb
@@ -53,10 +55,10 @@ bench: $(BENCH_DIR)/verilator/Vbpa_tb
 $(SLICE_BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' sim/macros/fakeregfile_64x64.v sim/macros/fakeram_256x64.v sim/cells/ICGx1_ASAP7_75t_R.v \
-	    $(SLICE_BENCH_RTL) tb/bpa_slice_tb.sv > $@.new
+	    $(SLICE_BENCH_RTL) $(SLICE_BENCH_TB) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(SLICE_BENCH_DIR)/verilator/Vbpa_slice_tb: $(SLICE_BENCH_DIR)/files.f $(SLICE_BENCH_RTL) tb/bpa_slice_tb.sv
+$(SLICE_BENCH_DIR)/verilator/Vbpa_slice_tb: $(SLICE_BENCH_DIR)/files.f $(SLICE_BENCH_RTL) $(SLICE_BENCH_TB)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
 	    --top-module bpa_slice_tb -j $(BENCH_THREADS) --Mdir $(SLICE_BENCH_DIR)/verilator -o Vbpa_slice_tb \
 	    -f $(SLICE_BENCH_DIR)/files.f > $(SLICE_BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(SLICE_BENCH_DIR)/verilator.log; exit 1; }
