@@ -37,7 +37,7 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/layout_procs.tcl
 $(BUILD)/%/rtl.f: FORCE
 	@mkdir -p $(@D)
 	@if [ -f "$($*_DESIGN_JSON)" ]; then \
-	    $(PYTHON) -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $($*_DESIGN_JSON); \
+	    $(PYTHON) -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if "/rtl/" in "/" + f))' $($*_DESIGN_JSON); \
 	else \
 	    ls -1 $($*_RTL); \
 	fi > $@.new
