@@ -212,21 +212,23 @@ four_state_sim  = $(POPPY) sim -f $(1) -Itb --top $(2) --seed $(3) --threads 1
 # Scan shift
 # ----------------------------------------------------------------------
 
-# $(call scan_shift,LEVEL,NETLIST,BLOCKS) shifts a pattern through every
-# chain of NETLIST in Poppy, from its four-state start, with the cell
-# models and file list that scripts/scan_shift_models writes. BLOCKS are
-# the netlists of the hardened blocks that NETLIST instantiates. The
-# inputs' stamp reruns the check when NETLIST names another stage. The
-# bench ends with SCAN SHIFT PASS or stops with an error.
+# $(call scan_shift,LEVEL,NETLIST,BLOCKS,SPARES) shifts a pattern through
+# every chain of NETLIST in Poppy, from its four-state start, with the
+# cell models and file list that scripts/scan_shift_models writes. BLOCKS
+# are the netlists of the hardened blocks that NETLIST instantiates, and
+# SPARES the lists of spare cells that the layout added, whose flops stay
+# off the chains. The inputs' stamp reruns the check when NETLIST names
+# another stage. The bench ends with SCAN SHIFT PASS or stops with an
+# error.
 define scan_shift
-$(BUILD)/$(1)/scan_shift/inputs.sum: $(2) $(3) FORCE
-	@$$(call stamp,$(2) $(3) scripts/scan_shift_models scripts/scan_shift_tb.sv,$(1))
+$(BUILD)/$(1)/scan_shift/inputs.sum: $(2) $(3) $(4) FORCE
+	@$$(call stamp,$(2) $(3) $(4) scripts/scan_shift_models scripts/scan_shift_tb.sv,$(1))
 
 $(BUILD)/$(1)/scan_shift/pass: $(BUILD)/$(1)/scan_shift/inputs.sum
 	@echo "scan shift of $(1)"
 	@rm -f $$@
 	@$(PYTHON) scripts/scan_shift_models --level $(1) --netlist $(2) $(foreach block,$(3),--block $(block)) \
-	    --out $(BUILD)/$(1)/scan_shift
+	    $(foreach list,$(4),--spares $(list)) --out $(BUILD)/$(1)/scan_shift
 	@cd $(BUILD)/$(1)/scan_shift && $(POPPY) sim -f sim.f --top scan_shift_tb --seed 1 \
 	    --threads $$(THREADS) --build-threads $$(THREADS) > sim.log 2>&1 \
 	 || { grep -v "flops, .*inverting$$$$" sim.log | tail -20; exit 1; }
