@@ -358,7 +358,161 @@ flops (236.9 + 289.4 = 526 ps), where the tree builder balanced them. A top belo
 would need a slice tree under 165 ps, which the slice's outline and pin
 do not allow with these buffers.
 
-8. Status
+8. Spare cells
+==============
+
+From revision B0 on, both levels carry groups of spare cells, so that a
+later metal-only revision can change logic with new wiring alone. The B0
+ECO round places them on free sites of the routed A0 layout, where no
+macro, placement blockage or cell stands, and only the new cells move in
+legalization. Every input of a spare cell is tied low and every output is
+left open.
+
+8.1 Group
+---------
+
+A group holds the cells below, all LVT and named ``spare_gNNN_KIND``. A
+metal-only revision cannot change a threshold, so the spares take the
+fastest flavour that lies outside the SLVT share. The kit has no
+two-input mux, so the AOI22 serves for selection, with the group's
+inverter on the select. Fractional sizes are kept out of the design, and
+each cell is the smallest whole size of its kind, the weakest drive that
+the layout uses.
+
+========= ======================= ========== =====================================
+Kind      Master                  Width (um) Use
+========= ======================= ========== =====================================
+flop      SDFHx1_ASAP7_75t_L      1.350      Register, off the scan chains
+aoi       AOI22x1_ASAP7_75t_L     0.540      Selection, a mux with the inverter
+nand      NAND2x1_ASAP7_75t_L     0.324      Logic
+nor       NOR2x1_ASAP7_75t_L      0.324      Logic
+buf       BUFx2_ASAP7_75t_L       0.270      Repeater, delay
+inv       INVx1_ASAP7_75t_L       0.162      Logic, select of the mux
+tie       TIELOx1_ASAP7_75t_L     0.162      Holds every input of the group low
+Group     7 cells                 3.132      0.846 um\ :sup:`2` on one row height
+========= ======================= ========== =====================================
+
+The flop's CLK, D, SI and SE are tied like the gates' inputs, so it never
+clocks, and the clock tree and the scan chains stay those of A0. The
+spare cells are dont_touch. The scan shift check names each spare flop as
+off the chains, and sign-off's frozen check excepts ``spare_*_flop``
+from the logic and the clock tree, which would otherwise count them as
+new registers.
+
+8.2 Reach
+---------
+
+A B1 connection takes a signal from the logic at a register to a spare
+gate and brings the gate's output back to the register. It adds one spare
+gate and two wires of up to the reach d, and costs
+t(d) = g(d) + (g(d) - g(0)), where g(d) is the delay from a spare gate's
+input to a flop's D pin through d um of wire. The second term is the wire
+to the spare, taken as driven by an x1 gate as well.
+
+The delay g(d) was measured with the timer on a test net in the routed A0
+slice at SS. A spare cell beside a register drove an estimated wire into
+the D pin of an SDFHx1 at a distance d, with the kit's signal RC of
+32.3 ohm/um and 0.173 fF/um. The table gives g(d) in ps and the slew at
+the D pin for 30 um.
+
+========= ===== ===== ===== ===== ===== ===== ==============
+Kind      0 um  10 um 20 um 30 um 40 um 60 um Slew at 30 um
+========= ===== ===== ===== ===== ===== ===== ==============
+INVx1     15.8  35.7  51.3  66.6  81.7  109.4 108 ps
+NAND2x1   24.6  43.1  58.7  74.4  89.1  116.7 115 ps
+NOR2x1    21.6  41.7  57.7  73.1  87.6  114.4 111 ps
+AOI22x1   35.6  53.7  69.4  84.9  100.2 126.1 123 ps
+BUFx2     30.3  38.4  46.2  54.6  62.8  78.4  56 ps
+========= ===== ===== ===== ===== ===== ===== ==============
+
+The time that a connection can take is the setup slack of the registers'
+data inputs at SS at 1.25 ns, read on the routed A0 layouts with their own
+parasitics and the B0 constraints. The table gives it in ps.
+
+========= =========== ====== =============== ======
+Level     Data inputs Worst  5th percentile  Median
+========= =========== ====== =============== ======
+Slice     9,110       +54.9  +148.0          +387.5
+Top       7,712       +43.1  +125.0          +241.5
+========= =========== ====== =============== ======
+
+The reach is the distance at which the slowest kind, the AOI22x1, takes
+the slack that 95% of the top's registers have:
+t(27) = 80.3 + 44.7 = 125 ps, so d = 27 um at both levels. In the slice
+98% of the registers afford the same connection. A patch on one of the
+remaining registers takes the nearest group, which lies at most 19.1 um
+away (section 8.3), or moves logic off the late path.
+
+8.3 Pitch and count
+-------------------
+
+Each level's core is cut into square cells at its pitch from the core's
+lower left corner. A group goes on the free sites nearest the centre of
+each cell that holds rows, logic cells and room for the group. A point
+lies at most one pitch from the centre of its cell (Manhattan), and the
+rest of the reach must hold the group's offset from the centre and its
+own extent, whose box measured up to 8.3 um in width and height together.
+The pitch is therefore at most about 18 um, and it is a whole number of
+rows.
+
+The slice takes 12.96 um (48 rows), at which a point inside the slice has
+at least eight groups within the reach (section 8.4). The top takes
+17.28 um (64 rows), the finest pitch that keeps its spare cells within 2%
+of its cells: at 15.12 um it would need 136 groups, 2.55% of its cells.
+The top's groups lie in its band, strip and top region, since the grid
+cells over the slices, the SRAMs, the plain channels and the notch have no
+rows.
+
+The B0 round measures the distance from each register, at its A0 place,
+to the far corner of the box around its nearest group, and fails if it
+exceeds the reach. It also fails if the spare cells take more than 2% of
+the level's cells or of its standard-cell area. The table gives the
+figures of the B0 layouts.
+
+============================== ================== ==================
+Figure                         Slice              Top
+============================== ================== ==================
+Pitch                          12.96 um           17.28 um
+Grid cells with a group        80 of 104          96 of 450
+Spare cells                    560                672
+Share of the level's cells     1.432% of 39,102   1.814% of 37,050
+Spare cell area                67.65 um\ :sup:`2` 81.18 um\ :sup:`2`
+Share of standard-cell area    1.033%             1.471%
+Farthest register from a group 18.09 um           19.06 um
+============================== ================== ==================
+
+8.4 Patches
+-----------
+
+A group offers five gates and a flop, so a patch of about 30 gates near one
+spot needs five or six groups. On an unbounded grid a point has the groups
+below within the reach, and within 35 um, at which the slowest connection
+costs 149 ps. The figures are the fewest and the median over all points.
+
+============ ========== ============= =============
+Level        Pitch      Within 27 um  Within 35 um
+============ ========== ============= =============
+Slice        12.96 um   8, median 8   12, median 15
+Top          17.28 um   4, median 5   8, median 8
+============ ========== ============= =============
+
+Such a patch is served within the reach at any point of the slice away
+from its edges and SRAMs. At the top it takes four or five groups within
+the reach and the rest within 35 um, a connection that 84% of the top's
+registers afford. Along a level's edges and beside its macros fewer
+groups lie within the reach. The table gives the registers by the groups
+within the reach of each, as the B0 round measured them. Five groups or
+more lie within the reach of 86% of the slice's registers and of 29% of
+the top's, and four or more of 97% and 84%.
+
+=============== ===== ===== ===== ===== ===== ===== ====== ======
+Groups in reach 2     3     4     5     6     7     8      9 to 10
+=============== ===== ===== ===== ===== ===== ===== ====== ======
+Slice           47    256   1,002 755   1,534 2,084 3,070  362
+Top             429   830   4,184 2,126 147   6     0      0
+=============== ===== ===== ===== ===== ===== ===== ====== ======
+
+9. Status
 =========
 
 The outline rests on the slice at 48 pools and is frozen with the RTL of

@@ -16,12 +16,13 @@ $(SLICE_B0_DIR)/%: THREADS = $(ECO_THREADS)
 # The level bpa_slice_b0 takes its constraints from constraints/bpa_slice_b0,
 # which sources the unchanged A0 files, and starts from the routed A0
 # database with its parasitics. Nothing of A0 is written.
-SLICE_B0_INPUTS := flow/eco/changes.tcl flow/slice/settings.tcl $(wildcard constraints/bpa_slice/*.sdc) \
+SLICE_B0_INPUTS := flow/eco/changes.tcl flow/eco/spares.tcl flow/slice/settings.tcl $(wildcard constraints/bpa_slice/*.sdc) \
     $(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_fast.spef
 
 $(eval $(call layout_stage,bpa_slice_b0,6_final,flow/eco/slice_b0.tcl,$(SLICE_DIR)/6_final.odb,$(SLICE_B0_INPUTS)))
 
-$(SLICE_B0_DIR)/6_final.v $(SLICE_B0_DIR)/6_final.sdc $(SLICE_B0_DIR)/reports/6_final.changes.rpt: $(SLICE_B0_DIR)/6_final.odb ;
+$(SLICE_B0_DIR)/6_final.v $(SLICE_B0_DIR)/6_final.sdc $(SLICE_B0_DIR)/reports/6_final.changes.rpt \
+    $(SLICE_B0_DIR)/6_final_spares.txt: $(SLICE_B0_DIR)/6_final.odb ;
 $(SLICE_B0_DIR)/6_final_slow.spef $(SLICE_B0_DIR)/6_final_typical.spef $(SLICE_B0_DIR)/6_final_fast.spef: $(SLICE_B0_DIR)/6_final.odb ;
 
 # An ECO may add or move at most 4% of the instances, and its change
@@ -98,14 +99,15 @@ $(TOP_B0_DIR)/bpa_slice_top.lef: $(SLICE_B0_DIR)/bpa_slice.lef scripts/clip_abst
 # The level bpa_top_b0 takes its constraints from constraints/bpa_top_b0
 # and the slice's B0 timing views, and starts from the routed A0 top with
 # its parasitics.
-TOP_B0_INPUTS := flow/eco/changes.tcl $(TOP_SETTINGS) $(wildcard constraints/bpa_top/*.sdc) \
+TOP_B0_INPUTS := flow/eco/changes.tcl flow/eco/spares.tcl $(TOP_SETTINGS) $(wildcard constraints/bpa_top/*.sdc) \
     $(TOP_DIR)/6_final.spef $(SLICE_B0_LIBS) $(TOP_B0_DIR)/bpa_slice_top.lef
 
 $(eval $(call layout_stage,bpa_top_b0,6_final,flow/eco/top_b0.tcl,$(TOP_DIR)/6_final.odb,$(TOP_B0_INPUTS)))
 $(TOP_B0_DIR)/6_final.sum: $(SLICE_B0_LIBS) $(TOP_B0_DIR)/bpa_slice_top.lef
 
 $(TOP_B0_DIR)/6_final.v $(TOP_B0_DIR)/6_final.sdc $(TOP_B0_DIR)/6_final.spef: $(TOP_B0_DIR)/6_final.odb ;
-$(TOP_B0_DIR)/6_start_logic.v $(TOP_B0_DIR)/6_final_logic.v $(TOP_B0_DIR)/reports/6_final.changes.rpt: $(TOP_B0_DIR)/6_final.odb ;
+$(TOP_B0_DIR)/6_start_logic.v $(TOP_B0_DIR)/6_final_logic.v $(TOP_B0_DIR)/reports/6_final.changes.rpt \
+    $(TOP_B0_DIR)/6_final_spares.txt: $(TOP_B0_DIR)/6_final.odb ;
 
 # The routed netlist against the A0 one as the ECO read it, both without
 # taps and fill, with the slices as boxes and both clocks
@@ -185,9 +187,18 @@ flat-timing-b0: $(FLAT_B0_TABLES)
 
 # As the A0 checks of the routed levels. The ECO may swap thresholds,
 # resize cells and add buffers, so the SLVT share and the scan shift are
-# measured again on each B0 layout and netlist.
-$(eval $(call scan_shift,bpa_slice_b0,$(SLICE_B0_DIR)/6_final.v))
-$(eval $(call scan_shift,bpa_top_b0,$(TOP_B0_DIR)/6_final.v,$(SLICE_B0_DIR)/6_final.v))
+# measured again on each B0 layout and netlist. The spare flops that the
+# ECO lists stay off the chains.
+$(eval $(call scan_shift,bpa_slice_b0,$(SLICE_B0_DIR)/6_final.v,,$(SLICE_B0_DIR)/6_final_spares.txt))
+$(eval $(call scan_shift,bpa_top_b0,$(TOP_B0_DIR)/6_final.v,$(SLICE_B0_DIR)/6_final.v, \
+    $(TOP_B0_DIR)/6_final_spares.txt $(SLICE_B0_DIR)/6_final_spares.txt))
+
+# The A0 layouts that the ECOs start from must be those of release 1.1.
+A0_RELEASE_SUMS := flow/eco/a0_release.md5
+
+.PHONY: a0-release-check
+a0-release-check:
+	@cd $(BUILD) && md5sum --check --strict $(abspath $(A0_RELEASE_SUMS))
 
 $(BUILD)/%_b0/reports/slvt_share.ok: $(BUILD)/%_b0/6_final.def scripts/slvt_share
 	@rm -f $@
@@ -195,5 +206,5 @@ $(BUILD)/%_b0/reports/slvt_share.ok: $(BUILD)/%_b0/6_final.def scripts/slvt_shar
 	@grep -q "^PASS" $(@D)/slvt_share.txt && touch $@
 
 .PHONY: checks-slice-b0 checks-top-b0
-checks-slice-b0: $(SLICE_B0_DIR)/scan_shift/pass $(SLICE_B0_DIR)/reports/slvt_share.ok
-checks-top-b0:   $(TOP_B0_DIR)/scan_shift/pass $(TOP_B0_DIR)/reports/slvt_share.ok
+checks-slice-b0: a0-release-check $(SLICE_B0_DIR)/scan_shift/pass $(SLICE_B0_DIR)/reports/slvt_share.ok
+checks-top-b0:   a0-release-check $(TOP_B0_DIR)/scan_shift/pass $(TOP_B0_DIR)/reports/slvt_share.ok

@@ -142,9 +142,9 @@ $(eval $(call handoff_manifest,bpa_top_a0))
 # ECO rounds of each level, in order, by the stage that each runs, and
 # the scripts of the last round
 SLICE_B0_ROUNDS  := 6_final
-SLICE_B0_SCRIPTS := flow/eco/slice_b0.tcl flow/eco/changes.tcl
+SLICE_B0_SCRIPTS := flow/eco/slice_b0.tcl flow/eco/changes.tcl flow/eco/spares.tcl
 TOP_B0_ROUNDS    := 6_final
-TOP_B0_SCRIPTS   := flow/eco/top_b0.tcl flow/eco/changes.tcl
+TOP_B0_SCRIPTS   := flow/eco/top_b0.tcl flow/eco/changes.tcl flow/eco/spares.tcl
 
 $(eval $(call handoff_copy,bpa_slice_b0,bpa_slice.odb,$(SLICE_B0_DIR)/6_final.odb,final-slice-b0))
 $(eval $(call handoff_copy,bpa_slice_b0,bpa_slice.def,$(SLICE_B0_DIR)/6_final.def,final-slice-b0))

@@ -33,6 +33,7 @@ LISTS = ("added", "removed", "resized", "moved")
 COUNT_LINE = re.compile(r"^(%s)\s+(\d+)$" % "|".join(re.escape(label) for label in COUNTS))
 SHARE_LINE = re.compile(r"^share changed\s+(\d+\.\d+)%$")
 SHAPE_LINE = re.compile(r"^(supply|pin|outline) shapes\s+(\d+) lost, (\d+) new$")
+SPARE_LINE = re.compile(r"^spare cells(?: (\w+))?\s+(\d+)$")
 NAME_LINE = re.compile(r"^(%s) (\S+)$" % "|".join(LISTS))
 VERDICT_LINE = re.compile(
     r"^(PASS|FAIL): (\d+) of (\d+) instances changed \((\d+\.\d+)%, at most (\d+(?:\.\d+)?)%\), "
@@ -55,6 +56,7 @@ def read_changes(path):
 
     found = {}
     names = {kind: [] for kind in LISTS}
+    spares = {}
     verdict = None
     for number, line in enumerate(lines, 1):
         where = "%s:%d" % (path, number)
@@ -74,6 +76,13 @@ def read_changes(path):
         match = SHAPE_LINE.match(line)
         if match:
             found["shapes_" + match.group(1)] = int(match.group(2)) + int(match.group(3))
+            continue
+        match = SPARE_LINE.match(line)
+        if match:
+            kind = match.group(1) or ""
+            if kind in spares:
+                raise ReportError("%s: spare cells %s given twice" % (where, kind or "in all"))
+            spares[kind] = int(match.group(2))
             continue
         match = NAME_LINE.match(line)
         if match:
@@ -98,6 +107,15 @@ def read_changes(path):
             raise ReportError("%s: %d instances %s, but %d named" % (path, found[kind], kind, len(names[kind])))
     if int(verdict.group(3)) != found["start"] or int(verdict.group(2)) != found["changed"]:
         raise ReportError("%s: the verdict line disagrees with the counts" % path)
+
+    # Spare cells are added instances, counted by kind as well
+    if "" not in spares:
+        raise ReportError("%s: no line for spare cells" % path)
+    found["spares"] = spares.pop("")
+    found["spare_kinds"] = spares
+    if sum(spares.values()) != found["spares"] or found["spares"] > found["added"]:
+        raise ReportError("%s: %d spare cells, %d by kind, %d instances added"
+                          % (path, found["spares"], sum(spares.values()), found["added"]))
 
     found["verdict"] = verdict.group(1)
     found["limit"] = float(verdict.group(5))
@@ -182,11 +200,19 @@ def level_rows(level):
             share(changes["added"], total), share(changes["removed"], total),
             share(changes["resized"], total), share(changes["swaps"], total),
             share(changes["moved"], total),
+            share(changes["spares"], total),
             "%s %s" % (share(changes["changed"], total), changes["verdict"]),
             "%g%%" % changes["limit"],
             level["proof"] if last else "",
             level["signoff"] if last else "",
         ])
+
+    # Spare cells by kind, of the last round that added any
+    for name, changes in reversed(rounds):
+        if changes["spares"]:
+            kinds = ", ".join("%d %s" % (count, kind) for kind, count in sorted(changes["spare_kinds"].items()))
+            notes.append("%s, round %s: %d spare cells (%s)." % (level["name"], name, changes["spares"], kinds))
+            break
 
     # Over all rounds, added and moved instances against the first start
     if len(rounds) > 1:
@@ -207,7 +233,7 @@ def level_rows(level):
 
 
 def report(levels):
-    header = ["Level", "Round", "Start", "Added", "Removed", "Resized", "Vt swaps", "Moved",
+    header = ["Level", "Round", "Start", "Added", "Removed", "Resized", "Vt swaps", "Moved", "Spares",
               "Changed", "Limit", "Netlist proof", "Sign-off"]
     rows = []
     notes = []
@@ -218,9 +244,10 @@ def report(levels):
 
     lines = ["=============", "B0 ECO report", "=============", "",
              "The table below gives each ECO round of each level against the instances at",
-             "its start. Vt swaps are counted among the resized instances, and Changed",
-             "counts every instance changed in any way, against the limit. The netlist",
-             "proof and the whole sign-off run belong to the level's last round.", ""]
+             "its start. Vt swaps are counted among the resized instances and spare cells",
+             "among the added ones, and Changed counts every instance changed in any way,",
+             "against the limit. The netlist proof and the whole sign-off run belong to",
+             "the level's last round.", ""]
     lines += table(header, rows)
     if notes:
         lines.append("")

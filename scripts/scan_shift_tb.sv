@@ -14,8 +14,10 @@ module scan_shift_tb;
 `endif
     localparam int PERIOD_NS = 10;
 
-    // Scan flops under the level, slices included, from +flops=N
+    // Scan flops on the chains under the level, slices included, from
+    // +flops=N, and the spare flops left off them, from +spares=N
     int flops;
+    int spares;
 
     logic              clk     = 1'b0;
     logic              rst_n   = 1'b0;
@@ -69,6 +71,9 @@ module scan_shift_tb;
     initial begin
         if (!$value$plusargs("flops=%d", flops) || flops < CHAINS) begin
             $fatal(1, "SCAN SHIFT FAIL: give the level's scan flop count as +flops=N");
+        end
+        if (!$value$plusargs("spares=%d", spares) || spares < 0) begin
+            $fatal(1, "SCAN SHIFT FAIL: give the count of spare flops off the chains as +spares=N");
         end
 
         // Flush: zeros through the longest possible chain. Each flop has only
@@ -128,12 +133,14 @@ module scan_shift_tb;
             total += length[i];
         end
         if (total != flops) begin
-            $display("chains hold %0d flops, the netlist has %0d scan flops", total, flops);
+            $display("chains hold %0d flops, the netlist has %0d scan flops besides %0d spares",
+                     total, flops, spares);
             errors++;
         end
 
         if (errors) $fatal(1, "SCAN SHIFT FAIL: %0d errors", errors);
-        $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d bits compared", CHAINS, total, compared);
+        $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d spare flops off the chains, %0d bits compared",
+                 CHAINS, total, spares, compared);
         $finish;
     end
 

@@ -19,16 +19,19 @@ name      = "clk"
 modes     = ["func"]
 period_ns = 1.25
 
-# What the ECO may not change. The B0 ECO left the A0 layout as it was,
-# and sign-off refuses to compare a layout with itself, so the start is
-# the A0 netlist. The ECO's change report holds the instances, macro
-# places, supply grid, pins and outline, and make fails on any change to
-# the last four. An ECO that changes the layout takes the A0 DEF as the
-# start and adds pins and outline to keep.
+# What the ECO may not change. The B0 round adds spare cell groups on
+# free sites of the routed A0 slice, so it always changes the layout, and
+# the start is the released A0 DEF. Only the new cells move. Pins and
+# outline are kept with the ports, the netlist function and the clock
+# tree. The spare flops are new registers on a tied clock, which the logic
+# and clock tree items would count, so they are excepted. The ECO's change
+# report also holds the instances, macro places and supply grid, and make
+# fails on any change to the last three.
 [frozen]
-start  = "build/bpa_slice/6_final.v"
-keep   = ["ports", "logic", "clock_tree"]
-reason = "B0 is a timing ECO on the routed A0 slice. Only sizes, threshold swaps, buffers and copies of gates may change, and the ports, the netlist function and the clock tree stay."
+start  = "build/bpa_slice/6_final.def"
+keep   = ["ports", "logic", "clock_tree", "pins", "outline"]
+except = ["spare_*_flop"]
+reason = "B0 is a timing ECO on the routed A0 slice that also adds spare cell groups for metal-only revisions. Only sizes, threshold swaps, buffers, copies of gates and spare cells with tied inputs and open outputs may be added or changed, and the ports, the netlist function, the clock tree, the pins and the outline stay. The spare flops are new registers with their clock, data and scan inputs tied low and QN open, so they join neither the logic nor the clock tree."
 
 # Slice port budgets at 1.25 ns, split as at A0
 # (constraints/bpa_slice_b0/interface.sdc); rst_n comes from a top register

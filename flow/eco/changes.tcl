@@ -184,10 +184,11 @@ proc eco_missing {items others} {
 }
 
 # The change report gives the counts and the share of the start's
-# instances that changed in any way. It also compares the macros, supply
-# shapes, pins and outline, which must not change, and ends with a line
-# PASS or FAIL against the limit in percent, which is returned too.
-proc eco_report {file start changes limit_pct} {
+# instances that changed in any way, spare cells ({instance kind ...})
+# among them. It also compares the macros, supply shapes, pins and
+# outline, which must not change, and ends with a line PASS or FAIL
+# against the limit in percent, which is returned too.
+proc eco_report {file start changes limit_pct {spares {}}} {
     set block   [ord::get_db_block]
     set was_all [dict get $start instances]
     set total   [dict size $was_all]
@@ -236,6 +237,17 @@ proc eco_report {file start changes limit_pct} {
     puts $out [format "%-22s %d" "instances changed" $changed]
     puts $out [format "%-22s %.3f%%" "share changed" $share]
     puts $out [format "%-22s %d" "macros moved" [llength $macros]]
+    set kinds [dict create]
+    dict for {name kind} $spares {
+        if {$name ni [dict get $changes added]} {
+            error "eco report: spare cell $name is not among the added instances"
+        }
+        dict incr kinds $kind
+    }
+    puts $out [format "%-22s %d" "spare cells" [dict size $spares]]
+    foreach kind [lsort [dict keys $kinds]] {
+        puts $out [format "%-22s %d" "spare cells $kind" [dict get $kinds $kind]]
+    }
     foreach line $shape_lines {
         puts $out $line
     }

@@ -8,6 +8,7 @@ source flow/common/open.tcl
 source flow/slice/settings.tcl
 source flow/common/reports.tcl
 source flow/eco/changes.tcl
+source flow/eco/spares.tcl
 
 set build_dir $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
@@ -56,10 +57,23 @@ unset_dont_use $hold_delay_cells
 repair_hold_misses $flat_hold_gap
 set_dont_use $hold_delay_cells
 
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The groups take free sites of the routed layout, and the legalizer then
+# moves only the new cells, the spares among them. The spare flops' clock
+# pins are tied, so the clock tree and the scan chains stay as they are.
+# Groups at 12.96 um (48 rows) put at least eight within the reach of a
+# point inside the slice, as a patch of 30 gates needs.
+set spare_pitch 12.96
+set spares [add_spare_groups $spare_pitch]
+
 set locked [eco_lock $start]
 detailed_placement
 eco_unlock $locked
 check_placement
+check_spare_groups $spares $spare_pitch $report_dir/6_final.spares.rpt $build_dir/6_final_spares.txt
 
 # ----------------------------------------------------------------------
 # Incremental route
@@ -122,7 +136,8 @@ report_placed_timing $report_dir/6_final
 report_clock_skew -scenes slow -digits 1 >  $report_dir/6_final.skew.rpt
 report_clock_skew -scenes fast -digits 1 >> $report_dir/6_final.skew.rpt
 
-# At most 4% of the instances may be added or moved.
+# At most 4% of the instances may be added or moved, spare cells
+# included.
 set change_limit_pct 4.0
 set changes [eco_changes $start]
-puts "eco: [eco_report $report_dir/6_final.changes.rpt $start $changes $change_limit_pct]"
+puts "eco: [eco_report $report_dir/6_final.changes.rpt $start $changes $change_limit_pct $spares]"

@@ -5,6 +5,7 @@
 
 source flow/top/load.tcl
 source flow/eco/changes.tcl
+source flow/eco/spares.tcl
 
 # The B0 slice's views stand beside the A0 slice's
 set slice_view_dir [file join [file dirname $build] bpa_slice_b0]
@@ -62,10 +63,24 @@ unset_dont_use $hold_delay_cells
 repair_hold_misses $flat_hold_gap
 set_dont_use $hold_delay_cells
 
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The groups take free sites of the routed layout, and the legalizer then
+# moves only the new cells, the spares among them. The spare flops' clock
+# pins are tied, so the clock tree and the scan chains stay as they are.
+# Groups at 17.28 um (64 rows), the finest pitch that keeps the top's
+# spare cells within 2% of its cells, put four or five within the reach
+# of a point.
+set spare_pitch 17.28
+set spares [add_spare_groups $spare_pitch]
+
 set locked [eco_lock $start]
 detailed_placement
 eco_unlock $locked
 check_placement
+check_spare_groups $spares $spare_pitch $report_dir/6_final.spares.rpt $build/6_final_spares.txt
 
 # ----------------------------------------------------------------------
 # Incremental route
@@ -120,7 +135,8 @@ report_checks -path_delay min -corner fast -through $slice_pins -group_path_coun
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/6_final_electrical.rpt
 
-# At most 4% of the instances may be added or moved.
+# At most 4% of the instances may be added or moved, spare cells
+# included.
 set change_limit_pct 4.0
 set changes [eco_changes $start]
-puts "eco: [eco_report $report_dir/6_final.changes.rpt $start $changes $change_limit_pct]"
+puts "eco: [eco_report $report_dir/6_final.changes.rpt $start $changes $change_limit_pct $spares]"

@@ -246,7 +246,7 @@ are listed below.
 | `make synth place` | Synthesis and placement of both levels |
 | `make views-slice checks-slice` | The slice to GDS, its hand-off views and own checks |
 | `make views-top checks-top` | The top to GDS, its hand-off views, scan shift and own checks |
-| `make checks-slice-b0 checks-top-b0` | Scan shift and SLVT share of the B0 databases |
+| `make checks-slice-b0 checks-top-b0` | The A0 DEFs against the release 1.1 checksums, and scan shift and SLVT share of the B0 databases |
 | `make flat-timing FLAT_STAGE=6_final` | Flat timing of the routed top with its four routed slices |
 
 `build/` holds every result and is never committed. The specification is
