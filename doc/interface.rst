@@ -274,6 +274,38 @@ afterwards, a new request follows. At most one request per pool is outstanding.
 ``rcy_last`` for a pool with no outstanding request is answered OK and changes
 nothing else.
 
+Revisions A0 and B0 take the line's count from the pool's header in every
+state. Revision B1 takes it as 15, the most that a line holds, while the
+pool's line is not held in UC or UD (``POOLSTAT.state`` other than 2 or 3)
+and while a row of its backing chain is on its way to the line. A B1 request
+is therefore raised only when the pool is below its mark, whatever the host
+cores have freed into the line while the node did not hold it. A pool whose
+line is not held is requested for only while 8 x depth + 15 is below its
+mark. Every backing chain is empty after reset, so a pool enabled with a
+refill mark of 16 or more is refilled before any traffic. A pool with a lower
+mark raises its first request only after a pop or push on it has acquired its
+line, and its first pops can be answered EMPTY. The ports are the same in all
+revisions.
+
+The outcome of B1 requests that meet on one pool is given below.
+
+================================================= =============================================================
+Case                                              Outcome in B1
+================================================= =============================================================
+``rcy_last`` transfer and a new request           The transfer ends the outstanding request. A new one follows
+                                                  only if the total, with the count taken as above, is below
+                                                  the mark
+Host free while the node does not hold the line   Counted when the line is next acquired. Until then the free
+                                                  raises no request
+Waiting refill handles and an ``rcy_last``        The ``rcy_last`` transfer can end the request while handles
+                                                  of the refill still wait, for instance one with handle 0,
+                                                  which is answered OK at once. The next request can be one
+                                                  more than the pool needs, and at most one such request is
+                                                  outstanding
+Row from the backing chain on its way to the line The count is taken as 15 until the row has reached the line,
+                                                  so the row in flight causes no request
+================================================= =============================================================
+
 6. Configuration
 ================
 
@@ -344,6 +376,16 @@ Bits   Field           Meaning
 48:37  refill_count    Sent on ``dma_req_count``
 63:49  reserved        Written as 0
 ====== =============== ========================================================
+
+In revisions A0 and B0 a ``DESC`` write ignores bits 63:49, which read as 0,
+and is answered with status 0. In revision B1 a ``DESC`` write with any of bits
+63:49 set is a malformed packet. It is answered with the header alone, which
+repeats the operation, tag and address and gives status 2, and writes neither
+the descriptor nor the pool's settings, which keep their values. This holds
+for every ``DESC`` address. The decoder takes one packet at a time, so the
+refused write meets no other configuration packet, and traffic to the pool
+goes on with the settings that it had. ``DESC`` reads and writes with bits 63:49
+clear are the same in all revisions.
 
 The pool status read from the slice holds these fields.
 

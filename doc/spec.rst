@@ -578,6 +578,9 @@ raises no request. A request that is outstanding when its pool is disabled
 stays outstanding until its ``rcy_last`` transfer, and its handles are answered
 DISABLED.
 
+In B1 the count of a line that is not held in UC or UD, or that waits for a
+row from the backing stack, is taken as 15 (section 15.1).
+
 6. Configuration
 ================
 
@@ -603,6 +606,9 @@ below it and moves no row.
 The descriptor table is not reset. After a reset each pool is disabled in its
 header whatever its descriptor holds, and a descriptor must be written again to
 enable its pool.
+
+In B1 a ``DESC`` write with any of bits 63:49 set is answered with status 2
+and writes neither the descriptor table nor the slice (section 15.2).
 
 7. Memories
 ===========
@@ -803,7 +809,7 @@ Slice utilization         53.1% routed          49.2% placed
 
 The first estimate of the cell counts was low at both levels. The measured
 counts of the release RTL are given below, where a cell is any standard cell
-other than a tap or fill cell. The RTL changes after the freeze (section 16)
+other than a tap or fill cell. The RTL changes after the freeze (section 17)
 added 46 cells to the synthesized slice.
 
 ========================= ============ ============ ============
@@ -974,7 +980,120 @@ A0 leaves room for these rounds. Its repair aims at a setup margin of about
 50 ps, and its SLVT share is 0.2% in the slice and 0.1% at the top, under the
 limit of 32% that holds at each level in both revisions.
 
-15. Models
+15. Revision B1
+===============
+
+B1 is made by a metal-only ECO on the B0 layouts of both levels. It changes
+two functions, the DMA refill evaluation of the slice (section 15.1) and the
+answer to a ``DESC`` write with reserved bits set (section 15.2). The ports of
+``bpa_top`` and ``bpa_slice`` are unchanged. Sections 5 and 6 describe A0 and
+B0, and this section gives what B1 does differently.
+
+15.1 Refill evaluation
+----------------------
+
+The slice looks at one pool for a DMA refill in each cycle in which the slow
+port of its header is free, which is every cycle without a line read in the
+memory stage, a configuration read or a raised request waiting for the top.
+The pools are taken in turn by local index. The fields of the pool are read
+as the header stands at the start of that cycle (the read cycle) and compared
+with the mark in the next. A request is raised at the edge that ends the
+compare, and ``refill_pending`` is set when the top takes it.
+
+In B1 the read cycle also samples the line state of the pool and whether the
+refill register carries a row of the pool. The count that enters the total is
+chosen as the table below gives.
+
+========================================================== ============
+Pool in the read cycle                                     Count used
+========================================================== ============
+UC or UD (codes 2 and 3), with no refill of it in flight   Header count
+I, ACQ, SNP or WB (codes 0, 1, 4 and 5)                    15
+Refill of the pool in flight (D+1 and D+2, section 4.4)    15
+========================================================== ============
+
+The total is the count used plus eight times the depth, and a request is
+raised when it is below the mark, with the other conditions of section 5 as
+they are. Because 15 is the most that a line holds, the total is then never
+below the handles that the line and the chain hold, and a request is raised
+only when the pool is below its mark. The header count of a line that is not
+held is the one at which the slice last held it, and host frees made since
+are missing from it (section 3.2). SNP counts as not held here, although
+section 3.5 lists its line as held, because the line is then on its way to
+the home node. A refill lowers the depth at the edge that
+ends D+1 and raises the count at the edge that ends D+2, so the header total
+read in D+2 lacks the row. A read in D+1 would be correct as it stands, but
+takes 15 as well. A spill changes the count and the depth at the same edge
+and needs no correction.
+
+A pool whose line is not held is therefore requested for only while
+8 x depth + 15 is below its mark. Every chain is empty after reset, so a pool
+enabled with a mark of 16 or more is still stocked before any traffic. A pool
+with a lower mark raises its first request only after a pop or push on it has
+acquired its line, so its first pops can be answered EMPTY.
+
+An ``rcy_last`` transfer clears ``refill_pending`` in the header cycle in
+which it is answered, as in A0, and B1 does not delay it. Handles of a refill that wait in a replay queue, for instance
+behind a snoop of their line, are in neither the count nor the depth. The
+``rcy_last`` transfer can overtake them, with handle 0 because it is answered
+without the line (section 4.3, rule 1), and with a handle because entries
+replay lowest-numbered first (section 4.6). The evaluation that follows can
+then raise one request more than the pool needs, and no more than one,
+because a pool has at most one request outstanding. The overtaken handles are
+counted once they have replayed into the held line.
+
+The change adds one register bit beside the other fields of the evaluation, a
+compare of the refill register's pool with the pool being read, and a
+selection of 15 on the count.
+
+15.2 Descriptor reserved bits
+-----------------------------
+
+In B1 a ``DESC`` write whose data word has any of bits 63:49 set is refused as
+a malformed packet. The decoder checks the bits as it takes the data word, and
+when that word carries ``cfg_in_last`` it goes from the data word straight to
+the response. Neither the descriptor table nor the slice is written, so the
+descriptor word and the enable, refill mark and quota of the pool keep their
+values. The response is the header word alone, with ``cfg_out_last`` high. It
+repeats the operation (1), the tag and the address of the write, gives status
+2 in bits 49:48 and holds 0 in all other bits (interface section 6.1). It does
+not wait for the table or the slice, and leaves the decoder earlier than the
+answer to an accepted ``DESC`` write.
+
+A data word without ``cfg_in_last`` makes the packet malformed in every
+revision, whatever its reserved bits. The check covers every ``DESC``
+address, those of local indices 48 to 63 included. ``DESC`` reads, writes with
+bits 63:49 clear and the other registers behave as in section 6. A driver that
+sets a reserved bit therefore sees status 2 rather than a descriptor that it
+did not mean, and writes the descriptor again with the bits clear.
+
+15.3 Where requests meet
+------------------------
+
+The outcome of requests that meet in B1 is given below.
+
+=================================================== ==============================================================
+Case                                                Outcome
+=================================================== ==============================================================
+Read cycle in the header cycle of ``rcy_last``      The read sees ``refill_pending`` still set and raises nothing.
+                                                    The next read of the pool follows section 15.1
+Read cycle in the cycle of the fill write           The read sees ACQ and uses 15. The next read sees UC or UD
+                                                    and the packed count
+Read cycle in D+1 or D+2 of a refill                The read uses 15, in D+2 with the depth already lowered, so
+                                                    the total is not below the handles of the pool
+Refill in flight and a host free                    They do not meet. A snoop waits for the refill (section 4.6),
+                                                    so a host frees into the line only after the row is counted
+Host free while the line is not held                Missing from the header count, which is taken as 15 until the
+                                                    next fill counts the free (section 3.3)
+Parked refill handles and their ``rcy_last``        The ``rcy_last`` can clear ``refill_pending`` before the
+                                                    handles are stored. At most one request more than needed follows
+Refused ``DESC`` write and another packet           They do not meet. The decoder takes one packet at a time and
+                                                    takes the next after the response
+Refused ``DESC`` write and traffic to its pool      Unaffected. Traffic and refill evaluations see the settings
+                                                    that the pool had before the write
+=================================================== ==============================================================
+
+16. Models
 ==========
 
 Two models are checked by ``make model`` before the RTL. The message-level
@@ -987,7 +1106,7 @@ in which the pipeline model still differs from it are listed in
 "Paulownia-BPA models", section 6. Both models check ownership, data, order
 and deadlock, and each counterexample becomes a testbench run.
 
-16. Status
+17. Status
 ==========
 
 The RTL and the outline of revision A0 were frozen at commit b44e211 of the
@@ -1071,6 +1190,6 @@ to 1,791 in the slice.
 
 The first estimates of sections 7, 11, 12 and 13 are replaced by the runs in
 runs/, and figures that rest on the typical-only macro views are estimates.
-The models of section 15 have been run, and section 4 has been brought into
+The models of section 16 have been run, and section 4 has been brought into
 line with the RTL. The pipeline model does not yet hold all of its rules
-(section 15).
+(section 16).
