@@ -11,7 +11,8 @@ PATCHED = ("rtl/", "tb/", "model/")
 
 
 def moved(path, prefix):
-    return f"{prefix}/{path}" if path.startswith(PATCHED) else path
+    patched = path.startswith(PATCHED) or path + "/" in PATCHED
+    return f"{prefix}/{path}" if patched else path
 
 
 def main():

@@ -6,6 +6,7 @@
 include flow/slice.mk
 -include flow/top.mk
 include flow/eco.mk
+include flow/b1.mk
 
 # ----------------------------------------------------------------------
 # Top synthesis

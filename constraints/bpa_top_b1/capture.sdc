@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# capture.sdc
+# Top scan capture mode, revision B1
+# ----------------------------------------------------------------------
+
+# B1 changes metal only and no port, so it keeps the B0 constraints.
+source constraints/bpa_top_b0/capture.sdc
