@@ -235,3 +235,37 @@ $(BUILD)/$(1)/scan_shift/pass: $(BUILD)/$(1)/scan_shift/inputs.sum
 	@grep "SCAN SHIFT PASS" $(BUILD)/$(1)/scan_shift/sim.log
 	@touch $$@
 endef
+
+# $(call patched_equivalence,FOLDER,REFERENCE,NETLIST,TOP[,BLOCK_LIBS[,CLOCKS]])
+# Proves the routed NETLIST of a functional ECO equal to REFERENCE, the
+# synthesis of the patched RTL, register by register. The layout added
+# the scan chains, so both are compared in functional mode: scan_en is
+# held at 0 and the scan outputs leave both copies. The chains join
+# registers of different clock gates, which the reference lacks, so the
+# rule against new pulses at such crossings is off: the pass then says
+# nothing of glitches there. Otherwise as netlist_equivalence; only exit
+# 0 passes.
+define patched_equivalence
+$(1)/pass: $(2) $(3) $(5) tools/drop_ports.py
+	@echo "equivalence of $(3) with $(2)"
+	@rm -rf $(1) && mkdir -p $(1)/in $(1)/lib
+	@$(PYTHON) tools/drop_ports.py $(2) $(1)/in/golden.v scan_out
+	@$(PYTHON) tools/drop_ports.py $(3) $(1)/in/candidate.v scan_out
+	@for lib in $(EQCHECK_LIBS) $(MACRO_LIBS) $(5); do zcat -f $$$$lib > $(1)/lib/$$$$(basename $$$$lib .gz); done
+	@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	   echo "verilog_design1_top: '$(4)'"; \
+	   echo "verilog_design2_top: '$(4)'"; \
+	   echo "liberty_files: [$$$$(cd $(1) && ls lib/*.lib | paste -sd, | sed 's/,/, /g')]"; \
+	   echo "registers: paired"; \
+	   echo "clock: [$$$$(echo $(or $(6),clk) | sed 's/ /, /g')]"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "control_rule: off"; \
+	   echo "threads: $$(THREADS)"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "report_json: report.json"; \
+	 } > $(1)/job.yaml
+	@cd $$$$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	 || { tail -30 eqcheck.log; exit 1; }
+	@tail -1 $(1)/eqcheck.log
+	@touch $$@
+endef
