@@ -206,7 +206,7 @@ endef
 # $(call four_state_sim,FILELIST,TOP,SEED) is the command of one bench run;
 # the run's plusargs follow it.
 POPPY          ?= poppy
-four_state_sim  = $(POPPY) sim -f $(1) -Itb --top $(2) --seed $(3) --threads 1
+four_state_sim  = $(POPPY) sim -f $(1) -I$(or $(BENCH_INCLUDE),tb) --top $(2) --seed $(3) --threads 1
 
 # ----------------------------------------------------------------------
 # Scan shift
