@@ -10,9 +10,12 @@ Paulownia-BPA design review
 Two reviews of the plan before design work found the failing cases below,
 DR-1 to DR-14 in the first and SR-1 to SR-5 in the second. RF-1 to RF-4 were
 found after RTL freeze, by the models and by the slice's own testbench, and
-each is settled by the directed test named with it. Each fix names its
-section of "Paulownia-BPA specification". The runs named in the last column
-are recorded in runs/.
+each is settled by the directed test named with it. LR-1 to LR-5 were found
+in the review of the plan of revision B1. Each fix names its section of
+"Paulownia-BPA specification", or of "Paulownia-BPA floorplan" where the
+floorplan is named. The runs named in the last column are recorded in
+runs/. The B1 cases of test=dma_refill are those of "Revision B1 function on
+the bench", section 2, and its section 5 lists what they leave unchecked.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +239,69 @@ are recorded in runs/.
        held by a resting pool's refills and spills (RF-1), and with the new
        marks every uncontended pop takes 7 (4.1).
      - test=latency
+   * - LR-1
+     - With the refill request masked while the line was away from the
+       slice, a newly enabled pool, whose line is in I, raised no request
+       and stayed empty until traffic acquired its line.
+     - serious
+     - The evaluation takes the count as 15 while the line is not held, so
+       a request is raised whenever 8 x depth + 15 is below the mark, and a
+       pool enabled with a mark of 16 or more is stocked before any traffic
+       (15.1).
+     - test=dma_refill: pools enabled with marks 24 and 16 raise a request
+       with no traffic, and a pool whose line was taken by host frees raises
+       none after its last transfer or after a pop brings the line back.
+       The first case passes on A0 as well, so it rules out the masking but
+       does not tell A0 from B1.
+   * - LR-2
+     - Placing and routing the base again to make room for spare cells
+       would have changed the released A0 layouts and the clock tree that
+       B0 keeps frozen.
+     - serious
+     - A0 stays as released. The B0 ECO round adds the spare groups on free
+       sites of the routed A0 layouts within its 4% of added or moved
+       instances, and the spare flops' clocks are tied, so B0's clock tree
+       is unchanged (14, floorplan 8).
+     - The frozen check of the B0 sign-off runs, which excepts only the
+       spare flops, the ECO report with the spare cells counted
+       (make eco-report), and make a0-release-check, which holds the A0
+       DEFs to the checksums of release 1.1 (flow/eco/a0_release.md5). No
+       run of the B0 layouts with spare groups is recorded yet, and the
+       release 1.1 runs S22 and T21 predate them.
+   * - LR-3
+     - Spare flops off the scan chains failed the scan shift check, which
+       expects every scan flop of a level on a chain.
+     - serious
+     - The scan shift check names each spare flop as off the chains, with
+       the reason (CLK, D, SI and SE tied, QN open), and leaves it out of
+       the count. The spare flop that B1 uses joins a chain by metal
+       (floorplan 8.1).
+     - Scan shift simulation of the B0 netlists (make checks-slice-b0
+       checks-top-b0) and of the B1 netlists, and the check seen to fail on
+       an off-chain flop that its list does not name. The B1 layouts have no
+       scan shift target yet, and no run record holds the B0 simulation or
+       the failing case.
+   * - LR-4
+     - A held line could still give a total below the handles of the pool.
+       A refill lowers the depth one cycle before it raises the count, and
+       an ``rcy_last`` transfer can overtake refill handles parked in a
+       replay queue.
+     - lesser
+     - The count is taken as 15 while a row of the pool is in flight (D+1
+       and D+2). Parked handles stay uncounted, which costs at most one
+       request more than the pool needs (15.1, 15.3).
+     - test=dma_refill: four pools moved 100 times between totals of 19 and
+       21 against mark 16 raise no request, and raise exactly one each once
+       popped to 15 handles. The case meets cycle D+2 through random gaps,
+       so a seed can miss it, although each of 30 seeds failed A0. The
+       parked case allows one request and passes on A0 as well, so it holds
+       the bound but does not tell A0 from B1.
+   * - LR-5
+     - The spare group named a two-input multiplexer, which the kit does not
+       have.
+     - lesser
+     - Selection uses the AOI22x1 with the group's inverter on the select
+       (floorplan 8.1).
+     - The spare placement of the B0 round, which looks up each master by
+       name and stops on a missing one (flow/eco/spares.tcl). No run
+       records it stopping.

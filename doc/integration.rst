@@ -12,9 +12,10 @@ Paulownia-BPA integration notes
 
 These notes are for the engineer who places ``bpa_top`` in the chip. The
 block holds four copies of the hardened slice ``bpa_slice``, and both are
-delivered in two revisions. A0 runs ``clk`` at 1.30 ns, and B0 runs it at
-1.25 ns after timing ECO rounds on the routed A0 databases ("Paulownia-BPA
-specification", section 14).
+delivered in revisions A0 and B0. A0 runs ``clk`` at 1.30 ns, and B0 runs it
+at 1.25 ns after timing ECO rounds on the routed A0 databases ("Paulownia-BPA
+specification", section 14). Revision B1, a metal-only functional change of
+the B0 layouts at the same clock, is given in section 11.
 
 Figures come from the files and runs named beside them. The deciding runs
 are the release runs of release 1.1, S21 (slice, A0), T20 (top, A0), S22
@@ -374,7 +375,101 @@ The SRAMs have no layout in the kit, and they stand as empty cells in the
 GDS. Their simulation models in ``sim/macros`` are the project's own,
 written from the pins of the Liberty files.
 
-11. Open items
+11. Revision B1
+===============
+
+B1 is made by a metal-only ECO on the routed B0 layouts of both levels. Every
+cell of B0 keeps its master and place, and only metal and vias change. The
+ports, pins, outline and clock tree stay, except that a spare flop put to use
+joins the tree as a new sink (section 11.2). The new logic is wired from the
+spare cells that B0 carries ("Paulownia-BPA floorplan", section 8). B1 runs
+``clk`` at 1.25 ns with the B0 constraints, and the B0 budgets of section 9
+hold for it. The figures of sections 5 to 9 are those of B0, since no B1
+layout has been signed off yet.
+
+11.1 Changes at the ports
+-------------------------
+
+The ports of ``bpa_top`` and ``bpa_slice`` are the same as in A0 and B0, with
+the pins and stretches of section 3. Two functions change, as the table below
+gives ("Paulownia-BPA interface", sections 5 and 6.2, and the specification,
+section 15).
+
+================================== ================================== ==========================================
+Port and event                     A0 and B0                          B1
+================================== ================================== ==========================================
+``dma_req_*``, line count in the   Header count in every line state   15 while the line is not held in UC or UD,
+refill total                                                          and while a backing row is on its way to
+                                                                      the line, else the header count
+``cfg_out_*``, answer to a         Status 0. Bits 63:49 are ignored   Status 2 when any of bits 63:49 is set,
+``DESC`` write                     and read as 0                      with the header alone. Neither the
+                                                                      descriptor nor the pool's settings change
+================================== ================================== ==========================================
+
+A pool whose line is not held is requested for only while 8 x depth + 15 is
+below its mark. Every backing chain is empty after reset, so a pool enabled
+with a refill mark of 16 or more is refilled before any traffic. A pool with
+a lower mark raises its first request only after a pop or push has acquired
+its line, and its first pops can be answered EMPTY. Host frees made while the
+node does not hold the line raise no request until the line is acquired
+again. When an ``rcy_last`` transfer overtakes refill handles that wait in a
+replay queue, the DMA engine can see one request more than the pool needs.
+A pool still has at most one request outstanding.
+
+A driver that sets a reserved bit of a ``DESC`` write sees status 2, and it
+writes the descriptor again with the bits clear. The refused write leaves the
+pool's enable, refill mark and quota as they were, and traffic to the pool
+goes on with them. ``DESC`` reads and writes with bits 63:49 clear behave as
+in B0.
+
+11.2 Views
+----------
+
+B1 is handed off with the files of section 2, written from the routed B1
+databases, and they replace the B0 files. The top of B1 is built and timed
+with the slice's B1 abstract and timing views, so the B1 files of the two
+levels go together, and none of them is used beside a B0 file.
+
+The spare flop that the slice's B1 patch uses is clocked from a nearby leaf
+net of the clock tree and joins a scan chain by metal. One chain of each
+slice is then one flop longer than section 8 gives, and the scan shift check
+of the B1 netlists gives its length. Every other spare flop stays off the
+chains with its inputs tied.
+
+11.3 Spare cells
+----------------
+
+The spare cells that B1 does not use stay in place for later metal-only
+fixes. Each slice holds 80 groups of seven cells and the top holds 96, so the
+block holds 320 spare cells of each kind in its four slices and 96 in the
+top. The table below gives the cells of each level as the B0 round placed
+them ("Paulownia-BPA floorplan", sections 8.1 and 8.3). The slice's counts
+are those of one copy, and a slice patch uses the same cells in every copy.
+The two columns for B1 are to be filled from the ECO report of the B1
+layouts.
+
+====== ========= ======================= ====== ==================== ====================
+Level  Kind      Master                  Placed Used by B1           Left
+====== ========= ======================= ====== ==================== ====================
+Slice  flop      SDFHx1_ASAP7_75t_L      80     see the ECO report   see the ECO report
+Slice  aoi       AOI22x1_ASAP7_75t_L     80     see the ECO report   see the ECO report
+Slice  nand      NAND2x1_ASAP7_75t_L     80     see the ECO report   see the ECO report
+Slice  nor       NOR2x1_ASAP7_75t_L      80     see the ECO report   see the ECO report
+Slice  buf       BUFx2_ASAP7_75t_L       80     see the ECO report   see the ECO report
+Slice  inv       INVx1_ASAP7_75t_L       80     see the ECO report   see the ECO report
+Slice  tie       TIELOx1_ASAP7_75t_L     80     see the ECO report   see the ECO report
+Slice  all                               560    see the ECO report   see the ECO report
+Top    flop      SDFHx1_ASAP7_75t_L      96     see the ECO report   see the ECO report
+Top    aoi       AOI22x1_ASAP7_75t_L     96     see the ECO report   see the ECO report
+Top    nand      NAND2x1_ASAP7_75t_L     96     see the ECO report   see the ECO report
+Top    nor       NOR2x1_ASAP7_75t_L      96     see the ECO report   see the ECO report
+Top    buf       BUFx2_ASAP7_75t_L       96     see the ECO report   see the ECO report
+Top    inv       INVx1_ASAP7_75t_L       96     see the ECO report   see the ECO report
+Top    tie       TIELOx1_ASAP7_75t_L     96     see the ECO report   see the ECO report
+Top    all                               672    see the ECO report   see the ECO report
+====== ========= ======================= ====== ==================== ====================
+
+12. Open items
 ==============
 
 The items below are open at release 1.1, and each stands in
