@@ -79,20 +79,22 @@ ci-early-top: synth-top
 # ----------------------------------------------------------------------
 
 # Both levels from synthesis to GDS and their hand-off views, the B0 timing
-# ECO of each level on those databases, then the project's own checks and
-# the sign-off command on each level and revision. A failing
+# ECO of each level on those databases with its spare cells, the B1 metal
+# ECO on the B0 databases, then the project's own checks and the sign-off
+# command on each level and revision. A failing
 # check does not stop the others, and make fails at the end if any did.
-# SIGNOFF_FLAGS=--release makes the four runs release runs, which compare
+# SIGNOFF_FLAGS=--release makes the six runs release runs, which compare
 # their main figures with runs/signoff.csv. A release can't write that
 # record, so make signoff-record writes it beforehand, on the same build.
 SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-checks-slice-b0 signoff-checks-top-b0 \
-    signoff-flat signoff-flat-b0 signoff-xcheck signoff-runs-slice signoff-runs-top
+    signoff-checks-slice-b1 signoff-checks-top-b1 signoff-flat signoff-flat-b0 signoff-flat-b1 \
+    signoff-xcheck signoff-xcheck-b1 signoff-runs-slice signoff-runs-top
 
-# The two revisions of a level are judged side by side, each on half the
-# cores. Most of a run's time goes to timing audits of one thread each, so
-# one run alone leaves most cores idle. The slices come first, because the
-# top's run checks that its slice has passed.
-SIGNOFF_PAIR_CORES ?= 7
+# The three revisions of a level are judged side by side, each on a third
+# of the cores. Most of a run's time goes to timing audits of one thread
+# each, so one run alone leaves most cores idle. The slices come first,
+# because the top's run checks that its slice has passed.
+SIGNOFF_PAIR_CORES ?= 5
 
 .PHONY: signoff signoff-build signoff-runs-slice signoff-runs-top $(SIGNOFF_JOBS)
 signoff: signoff-build
@@ -104,28 +106,38 @@ signoff: signoff-build
 	echo "sign-off: every level and check passed"
 
 signoff-runs-slice:
-	$(MAKE) --no-print-directory -j2 -O -k signoff-run-slice signoff-run-slice-b0 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES)
+	$(MAKE) --no-print-directory -j3 -O -k signoff-run-slice signoff-run-slice-b0 signoff-run-slice-b1 \
+	    SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES)
 
 signoff-runs-top:
-	$(MAKE) --no-print-directory -j2 -O -k signoff-run-top signoff-run-top-b0 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES)
+	$(MAKE) --no-print-directory -j3 -O -k signoff-run-top signoff-run-top-b0 signoff-run-top-b1 \
+	    SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES)
 
 signoff-build:
 	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory views-top
 	$(MAKE) --no-print-directory views-slice-b0
 	$(MAKE) --no-print-directory views-top-b0
+	$(MAKE) --no-print-directory views-slice-b1
+	$(MAKE) --no-print-directory views-top-b1
 
 signoff-checks-slice:    ; $(MAKE) --no-print-directory checks-slice
 signoff-checks-top:      ; $(MAKE) --no-print-directory checks-top
 signoff-checks-slice-b0: ; $(MAKE) --no-print-directory checks-slice-b0
 signoff-checks-top-b0:   ; $(MAKE) --no-print-directory checks-top-b0
+signoff-checks-slice-b1: ; $(MAKE) --no-print-directory checks-slice-b1
+signoff-checks-top-b1:   ; $(MAKE) --no-print-directory checks-top-b1
 signoff-flat:            ; $(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final
 signoff-xcheck:          ; $(MAKE) --no-print-directory xcheck
+signoff-xcheck-b1:       ; $(MAKE) --no-print-directory xcheck-b1
+signoff-flat-b1:         ; $(MAKE) --no-print-directory flat-timing-b1
 signoff-run-slice:       ; signoff run signoff/bpa_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-run-top:         ; signoff run signoff/bpa_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-flat-b0:         ; $(MAKE) --no-print-directory flat-timing-b0
 signoff-run-slice-b0:    ; signoff run signoff/bpa_slice_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-run-top-b0:      ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-run-slice-b1:    ; signoff run signoff/bpa_slice_b1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-run-top-b1:      ; signoff run signoff/bpa_top_b1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The checks that give the main figures, renewed in runs/signoff.csv one
 # configuration after another. The top's power counts each slice with the
@@ -135,7 +147,7 @@ signoff-run-top-b0:      ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORE
 # which is when a record is needed, so their verdict does not stop the
 # record. make signoff judges them.
 SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,slack,power,constrained,exceptions
-SIGNOFF_LEVELS        := bpa_slice bpa_slice_b0 bpa_top bpa_top_b0
+SIGNOFF_LEVELS        := bpa_slice bpa_slice_b0 bpa_slice_b1 bpa_top bpa_top_b0 bpa_top_b1
 
 .PHONY: signoff-record
 signoff-record: signoff-build

@@ -49,3 +49,8 @@ bench-b1: b1-sources
 
 bench-slice-b1: b1-sources
 	$(MAKE) --no-print-directory bench-slice $(B1_BENCH_ARGS)
+
+# The four-state reset check on the B1 copies
+.PHONY: xcheck-b1
+xcheck-b1: b1-sources
+	$(MAKE) --no-print-directory xcheck $(B1_BENCH_ARGS)

@@ -291,5 +291,20 @@ $(ECO_REPORT): $(ECO_REPORT_INPUTS) scripts/eco_report.py FORCE
 	    --equiv $(TOP_B0_DIR)/equiv --signoff $(SIGNOFF_OUT)/bpa_top_b0/report.json --def $(TOP_B0_DIR)/6_final.def \
 	    --out $@
 
+# The B1 metal ECO of each level: spares used and left, instances
+# reconnected, nets routed anew and the layers whose shapes differ from B0
+ECO_REPORT_B1 := $(HANDOFF_DIR)/eco_report_b1.rst
+
+$(ECO_REPORT_B1): $(SLICE_B1_DIR)/reports/changes.ok $(TOP_B1_DIR)/reports/changes.ok scripts/metal_report.py FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/metal_report.py \
+	    --level bpa_slice_b1 --patch $(SLICE_B1_DIR)/reports/6_final.patch.rpt \
+	    --changes $(SLICE_B1_DIR)/reports/6_final.changes.rpt \
+	    --start $(SLICE_B0_DIR)/6_final.def --final $(SLICE_B1_DIR)/6_final.def \
+	    --level bpa_top_b1 --patch $(TOP_B1_DIR)/reports/6_final.patch.rpt \
+	    --changes $(TOP_B1_DIR)/reports/6_final.changes.rpt \
+	    --start $(TOP_B0_DIR)/6_final.def --final $(TOP_B1_DIR)/6_final.def \
+	    --out $@
+
 .PHONY: eco-report
-eco-report: $(ECO_REPORT)
+eco-report: $(ECO_REPORT) $(ECO_REPORT_B1)

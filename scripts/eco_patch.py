@@ -1026,7 +1026,11 @@ def assign(gates, made, spares, places, start, new_registers):
 
     alternatives = {"NAND2": ["nand2", "aoi22"], "NOR2": ["nor2"], "INV": ["inv", "nand2", "nor2", "aoi22"],
                     "AOI22": ["aoi22"]}
-    order = sorted(range(len(gates)), key=lambda i: (gates[i][0] != "NOR2", gates[i][0] == "INV"))
+    # Gates that drive a register or moved loads take the spares nearest
+    # them first, as they sit on paths that the start already times; the
+    # scarce NOR2s come next
+    order = sorted(range(len(gates)), key=lambda i: (gates[i][2] not in anchors, gates[i][0] != "NOR2",
+                                                     gates[i][0] == "INV"))
     result = [None] * len(gates)
     for index in order:
         kind, inputs, output = gates[index]

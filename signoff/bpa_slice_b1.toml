@@ -21,13 +21,15 @@ period_ns = 1.25
 
 # What the metal-only ECO may not change: every cell of B0 with its
 # master and place, fill included, and the ports, pins, outline and
-# clock tree. The spare flop that B1 uses takes its clock from a leaf net
-# of the tree, which the clock tree item counts as a new sink.
+# clock tree. The spare flop that B1 uses (spare_g049_flop, chosen by
+# eco/b1/slice.eco's patch as the one nearest its logic) takes its clock
+# from a leaf net of the tree, which the clock tree item counts as a new
+# sink.
 [frozen]
 start  = "build/bpa_slice_b0/6_final.def"
 keep   = ["ports", "base_layers", "pins", "outline", "clock_tree"]
-except = ["SPARE_FLOP_CLOCK_PIN"]
-reason = "B1 is a metal-only ECO on the routed B0 slice: only metal and via shapes change. The one spare flop that B1 wires up is clocked from a nearby leaf net of the tree and so joins it as a sink, which is the only change to the clock tree."
+except = ["spare_g049_flop/CLK"]
+reason = "B1 is a metal-only ECO on the routed B0 slice: only metal and via shapes change. The spare flop spare_g049_flop, which holds the evaluation's new bit, is clocked from the nearby leaf net clknet_leaf_107_clk and so joins the tree as a sink, which is the only change to the clock tree."
 
 # No cell is added, removed, resized or moved
 [[goal]]
