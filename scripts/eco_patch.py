@@ -804,10 +804,12 @@ def main():
 
     mapper = Mapper(builder.patch, complement_of)
     for name, signal in builder.new_registers:
-        # the spare is chosen once the gates are placed; its output is a net
-        # named after the register
+        # the spare is chosen once the gates are placed
         renamed[name] = None
-    net_names = {name: re.sub(r"\$.*$", "", name) for name in renamed}
+    # The spare flop's QN carries the complement of the new register, as
+    # every register's QN does here, and its net is named for that, so
+    # that no check takes the net for the register itself.
+    net_names = {name: re.sub(r"\$.*$", "", name) + "_n" for name in renamed}
     output_nets = net_names
     for names, register in builder.load_moves:
         other = ~Signal(builder, builder.patch.leaf(output_nets[register]), values.get("reg:" + register)) \

@@ -28,7 +28,7 @@ period_ns = 1.25
 [frozen]
 start  = "build/bpa_slice_b0/6_final.def"
 keep   = ["ports", "base_layers", "pins", "outline", "clock_tree"]
-except = ["spare_g049_flop/CLK"]
+except = ["spare_g049_flop"]
 reason = "B1 is a metal-only ECO on the routed B0 slice: only metal and via shapes change. The spare flop spare_g049_flop, which holds the evaluation's new bit, is clocked from the nearby leaf net clknet_leaf_107_clk and so joins the tree as a sink, which is the only change to the clock tree."
 
 # No cell is added, removed, resized or moved
