@@ -1,0 +1,144 @@
+.. ======================================================================
+.. b1_metal.rst
+.. Spare cells in B0 and the B1 metal-only ECO
+.. ======================================================================
+
+==========================================
+Spare cells in B0 and the B1 metal-only ECO
+==========================================
+
+1. Spare cell round of B0
+=========================
+
+The B0 round now places spare cell groups on free sites of the routed A0
+layouts after its timing repair, as the floorplan's section on spare cells
+derives them: one SDFHx1, AOI22x1, NAND2x1, NOR2x1, BUFx2 and INVx1 on a
+TIELOx1, at a pitch of 12.96 um in the slice and 17.28 um at the top. The
+legalizer moves only the new cells. The table below gives the figures of
+the round as run with flow/eco/spares.tcl.
+
+============================== ================== ==================
+Figure                         bpa_slice_b0       bpa_top_b0
+============================== ================== ==================
+Groups                         80                 96
+Spare cells                    560                672
+Share of the level's cells     1.432% of 39,102   1.814% of 37,050
+Share of standard-cell area    1.033% (67.65 um2) 1.471% (81.18 um2)
+Farthest register from a group 18.09 um           19.06 um
+Instances changed (limit 4%)   562 (1.337%)       672 (1.760%)
+Flow setup / hold, B0 start    +54.9 / +4.4 ps    +42.8 / +10.9 ps
+Flow setup / hold, B0 end      +55.0 / +6.8 ps    +42.8 / +10.9 ps
+============================== ================== ==================
+
+The A0 DEFs still carry the checksums of release 1.1 (make
+a0-release-check). The first sign-off of the B0 frozen table failed on the
+spare flops, which the logic and clock tree items count as new registers:
+
+.. code-block:: text
+
+   fail logic: 48 changes: spare_g000_flop (added) ...
+
+That was an earlier layout of 48 groups. The B0 configurations list
+``spare_*_flop`` under except with the reason, and frozen then passed 6 of
+6 items. The scan check was seen to fail on a netlist copy with one flop
+taken off its chain (``chains hold 9109 flops, the netlist has 9110 scan
+flops besides 80 spares``).
+
+2. Deriving the patch
+=====================
+
+The patch comes from scripts/eco_patch.py, which simulates the B0 netlist
+and the synthesis of the patched RTL from the same random register, port
+and macro values. The registers whose next state differs are the changed
+ones: ``u_egress.eval_full`` (new), ``u_egress.refill_pool`` and
+``u_egress.refill_valid`` in the slice, ``u_cfg_decoder.state[2:1]`` and
+``u_cfg_decoder.status`` at the top. Three ways of building the patch were
+tried.
+
+- The fan-in cone of each changed register in the synthesized netlist, cut
+  wherever a B0 net has the same simulated function, gave 247 gates for
+  the slice's new bit. The pool state that the bit reads is a 64-way
+  reduction, and under random select registers its partial terms are
+  nearly constant, so no cut was found above the state flops themselves.
+- A description of the patch over the B0 registers (eco/b1/slice.eco and
+  top.eco), whose terms reuse B0 nets of equal simulated function, gave 25
+  gates in the slice. At the top it gave 9 gates, because the 15-bit OR of
+  the reserved bits is almost always 1 under random values, so an AND with
+  it matched a B0 net without it. The reuse now requires that both inputs
+  of a term matter and that the result takes both values at least 64
+  times in 8,192, and the top's patch became 59 gates.
+- The data inputs of the changed registers are patched where the
+  reference differs and the register outputs whose loads read the new
+  count are moved to an OR with the new bit. The slice's count of 15 is
+  such a move, since the synthesis merged it into the comparator.
+
+After mapping, the patched B0 netlist is simulated again with fresh values
+against the reference. The proof is the equivalence check, below.
+
+3. Layout
+=========
+
+flow/eco/slice_b1.tcl and top_b1.tcl connect the spare cells, move the
+loads and data inputs, and route only the nets whose connections changed,
+on the B0 databases with their fill. The slice's new bit sits on
+spare_g049_flop, clocked from the leaf net clknet_leaf_107_clk of its
+neighbour u_hdr.g_entry[29].g_used.state[2] and inserted ahead of that
+flop in its scan chain.
+
+The first route of the top missed setup by 48.5 ps at
+``u_cfg_decoder.state[1]``: its data input had to go through a NOR2 spare
+80 um away, since the gates of the reserved-bit OR had taken the near
+ones. The gates that drive a register or moved loads now take the nearest
+spares first, and the state bit that the patch sets alone waits for the
+end of reset. The table below gives the figures of the final patch.
+
+============================== ================== ==================
+Figure                         bpa_slice_b1       bpa_top_b1
+============================== ================== ==================
+Patch gates                    25 (AOI22 6, INV   58 (AOI22 10, INV
+                               5, NAND2 10, NOR2  3, NAND2 18, NOR2
+                               4) and 1 flop      27)
+Distance to the gate's place   median 11.9, max   median 42.7, max
+                               18.9 um            90.8 um
+Instances changed              0 of 42,599        0 of 38,862
+Instances reconnected          31                 62
+Nets with new connections      74                 143
+Flow setup / hold, B0          +55.0 / +6.8 ps    +42.8 / +10.9 ps
+Flow setup / hold, B1          +42.4 / +6.9 ps    +42.8 / +10.9 ps
+============================== ================== ==================
+
+The slice loses 12.6 ps of setup on the path from
+``u_backing.refill_pool[5]``, whose output now also reaches the patch's
+compare. The leaf net of the new flop took one sink more; its arrival rose
+by 3.5 ps at the slow corner and the spread among its sinks from 0.5 to
+0.7 ps:
+
+.. code-block:: text
+
+   B0     leaf clknet_leaf_107_clk: 13 sinks, arrival 280.2 to 280.8 ps, spread 0.5 ps
+   B1     leaf clknet_leaf_107_clk: 14 sinks, arrival 283.7 to 284.3 ps, spread 0.7 ps
+
+4. Proof and sign-off
+=====================
+
+The first equivalence run compared the routed netlist with the synthesis
+as a B0 round does, and failed on the scan outputs, which the synthesis
+lacks. With the scan outputs removed and scan_en held at 0 it stopped on a
+control hazard, a scan connection across two clock gates that the
+synthesis lacks. The check for B1 turns that rule off and then passed,
+strict and register by register, at both levels.
+
+The first sign-off of the slice's B1 (build/signoff_slice_b1_first.log)
+failed rtl, frozen and record:
+
+.. code-block:: text
+
+   fail clock_tree: 1 changes: spare_g049_flop (was on spare_g049_tie.L, is on clkbuf_leaf_107_clk.Y)
+   fail listed: 1 frozen.except names that match no change: spare_g049_flop/CLK
+   fail registers: 8 of 9111 registers' next states differ from the RTL: u_egress.refill_pool[0], ...
+
+The except entry names the flop as the check prints it. The rtl check had
+paired the RTL's ``u_egress.eval_full`` with the spare flop's output net,
+which carried that name and the register's complement. Named
+``u_egress.eval_full_n``, the net no longer pairs by name, and rtl, frozen
+and equiv passed. Record failed because B1 had no recorded figures yet.
