@@ -44,7 +44,7 @@ File                               Content
 ``bpa_slice_<corner>.spef``        Slice parasitics of the slow, typical and fast corner
 ``bpa_top.spef``                   Top parasitics, one file for both timed corners
 ``sdc/<mode>.sdc``                 Constraints of each mode, resolved on the routed database
-``eco/``                           In B0 only, the ECO scripts, each round's change report, the netlist proof
+``eco/``                           In B0 and B1, the ECO scripts, each round's change report, the netlist proof
 ``manifest.csv``                   Hash, size, make target, source and commit of every file
 ================================== =====================================================================
 
@@ -233,14 +233,18 @@ sections 9.3 and 9.4).
 =======
 
 All flops except the two of the reset synchronizer are scan flops, in 36
-chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Slice ``u_slice<k>``
+chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. From B0 on, the spare
+flops of the spare cell groups (80 in each slice, 96 in the top) are scan
+flops with every input tied and stay off the chains, and in B1 the spare
+flop that the slice's patch uses joins a chain of each slice (section 11). Slice ``u_slice<k>``
 carries chains 8k to 8k+7, and the top carries chains 32 to 35. Shift runs on
 ``scan_clk`` with ``scan_en`` at 1, and ``scan_en`` is also the test enable
 of every clock gate, which opens them all during shift.
 
 The chain lengths below are from the scan shift bench of ``make
-checks-top`` on the release netlist (``build/bpa_top/scan_shift/sim.log``),
-which shifted a pattern through all 36 chains, 44,160 flops in all. An
+checks-top`` on the A0 release netlist (``build/bpa_top/scan_shift/sim.log``),
+which shifted a pattern through all 36 chains, 44,160 flops in all. The B1
+netlist's bench shifts 44,164. An
 inverting chain returns the complement of what it was given.
 
 =================================== ========== ==========
@@ -445,28 +449,29 @@ block holds 320 spare cells of each kind in its four slices and 96 in the
 top. The table below gives the cells of each level as the B0 round placed
 them ("Paulownia-BPA floorplan", sections 8.1 and 8.3). The slice's counts
 are those of one copy, and a slice patch uses the same cells in every copy.
-The two columns for B1 are to be filled from the ECO report of the B1
-layouts.
+The two columns for B1 come from the change reports of the B1 layouts
+(``make eco-report``). A tie cell is used while any cell of its group is
+left.
 
 ====== ========= ======================= ====== ==================== ====================
 Level  Kind      Master                  Placed Used by B1           Left
 ====== ========= ======================= ====== ==================== ====================
-Slice  flop      SDFHx1_ASAP7_75t_L      80     see the ECO report   see the ECO report
-Slice  aoi       AOI22x1_ASAP7_75t_L     80     see the ECO report   see the ECO report
-Slice  nand      NAND2x1_ASAP7_75t_L     80     see the ECO report   see the ECO report
-Slice  nor       NOR2x1_ASAP7_75t_L      80     see the ECO report   see the ECO report
-Slice  buf       BUFx2_ASAP7_75t_L       80     see the ECO report   see the ECO report
-Slice  inv       INVx1_ASAP7_75t_L       80     see the ECO report   see the ECO report
-Slice  tie       TIELOx1_ASAP7_75t_L     80     see the ECO report   see the ECO report
-Slice  all                               560    see the ECO report   see the ECO report
-Top    flop      SDFHx1_ASAP7_75t_L      96     see the ECO report   see the ECO report
-Top    aoi       AOI22x1_ASAP7_75t_L     96     see the ECO report   see the ECO report
-Top    nand      NAND2x1_ASAP7_75t_L     96     see the ECO report   see the ECO report
-Top    nor       NOR2x1_ASAP7_75t_L      96     see the ECO report   see the ECO report
-Top    buf       BUFx2_ASAP7_75t_L       96     see the ECO report   see the ECO report
-Top    inv       INVx1_ASAP7_75t_L       96     see the ECO report   see the ECO report
-Top    tie       TIELOx1_ASAP7_75t_L     96     see the ECO report   see the ECO report
-Top    all                               672    see the ECO report   see the ECO report
+Slice  flop      SDFHx1_ASAP7_75t_L      80     1                    79
+Slice  aoi       AOI22x1_ASAP7_75t_L     80     6                    74
+Slice  nand      NAND2x1_ASAP7_75t_L     80     10                   70
+Slice  nor       NOR2x1_ASAP7_75t_L      80     4                    76
+Slice  buf       BUFx2_ASAP7_75t_L       80     0                    80
+Slice  inv       INVx1_ASAP7_75t_L       80     5                    75
+Slice  tie       TIELOx1_ASAP7_75t_L     80     0                    80
+Slice  all                               560    26                   534
+Top    flop      SDFHx1_ASAP7_75t_L      96     0                    96
+Top    aoi       AOI22x1_ASAP7_75t_L     96     10                   86
+Top    nand      NAND2x1_ASAP7_75t_L     96     18                   78
+Top    nor       NOR2x1_ASAP7_75t_L      96     27                   69
+Top    buf       BUFx2_ASAP7_75t_L       96     0                    96
+Top    inv       INVx1_ASAP7_75t_L       96     3                    93
+Top    tie       TIELOx1_ASAP7_75t_L     96     0                    96
+Top    all                               672    58                   614
 ====== ========= ======================= ====== ==================== ====================
 
 12. Open items
