@@ -976,6 +976,13 @@ equivalent to the A0 netlist and signed off again with
 [frozen] table and a 1.25 ns clock entry. The top's rounds time against the
 abstract of the B0 slice.
 
+The B0 round also places groups of spare cells on free sites of each level,
+for the metal-only fixes of later revisions. A group holds an inverter, a
+two-input NAND and NOR, an AOI22 for selection, a buffer and a scan flop on
+one tie cell, with every input tied and every output open, so the netlist
+function, the clock tree and the scan chains stay those of A0. The groups,
+their pitch and their count are derived in the floorplan, section 8.
+
 A0 leaves room for these rounds. Its repair aims at a setup margin of about
 50 ps, and its SLVT share is 0.2% in the slice and 0.1% at the top, under the
 limit of 32% that holds at each level in both revisions.
