@@ -33,11 +33,13 @@ CI_TOP_CORES   := 10
 CI_EARLY_CORES := 4
 
 .PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early ci-early-slice ci-early-top check-syntax
+.PHONY: ci-function-b1 ci-function-slice-b1 ci-function-top-b1
 
 # Under make -j3 the two function runs take two job slots from the start,
 # and the third slot runs the syntax check, the flow and the early runs in
-# the order given here.
-ci: check-syntax ci-function ci-flow ci-early
+# the order given here. The B1 function runs come last, so each takes the
+# slot of an A0 function run as it ends.
+ci: check-syntax ci-function ci-flow ci-early ci-function-b1
 	@echo "CI: syntax, function, flow and early sign-off checks passed"
 
 # Commands and options of the layout scripts and constraints that OpenROAD
@@ -58,6 +60,16 @@ ci-function-slice:
 
 ci-function-top:
 	signoff run signoff/bpa_top.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out $(SIGNOFF_OUT)/ci_bpa_top
+
+# The same checks on the patched B1 copies, at the same core counts. The
+# top comes first, since it is the longer run.
+ci-function-b1: ci-function-top-b1 ci-function-slice-b1
+
+ci-function-slice-b1: b1-sources
+	signoff run signoff/bpa_slice_b1.toml --only lock,design,bench,coverage,mutants -j $(CI_SLICE_CORES) --out $(SIGNOFF_OUT)/ci_bpa_slice_b1
+
+ci-function-top-b1: b1-sources
+	signoff run signoff/bpa_top_b1.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out $(SIGNOFF_OUT)/ci_bpa_top_b1
 
 # The slice through placement with its checks and equivalence, then the
 # floorplan and scan targets

@@ -70,7 +70,7 @@ diff -ruN a/tb/bpa_tb.sv b/tb/bpa_tb.sv
 diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
 --- a/tb/bpa_tb_tests.svh
 +++ b/tb/bpa_tb_tests.svh
-@@ -1686,6 +1686,211 @@
+@@ -1686,6 +1686,246 @@
  // DMA refills
  // ======================================================================
  
@@ -279,10 +279,45 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
 +    drain_later(pools);
 +endtask
 +
++// A pool whose requests end at once with a last transfer of handle 0 asks
++// the table for its descriptor again and again. Reads of another pool's
++// descriptor at random gaps meet those lookups, so that both ask the table
++// in one cycle. Every read must return the other pool's descriptor, and
++// every request must carry its own pool's source and count.
++task automatic case_refill_lookup_race();
++    int pool;
++    int other;
++    int pools[$];
++    int seen;
++    bit [63:0] value;
++    pool = pool_id(0, 35);
++    other = pool_id(1, 35);
++    dma_hold = 0;
++    dma_zero_pct = 100;
++    dma_ready_pct = 100;
++    set_pool(other, 1, 0, 2);
++    set_pool(pool, 1, 24, 2);
++    seen = dma_requests_seen[pool];
++    for (int i = 0; i < 200; i++) begin
++        cfg_read(REG_DESC + other, value);
++        wait_cycles(random_below(8));
++    end
++    if (dma_requests_seen[pool] < seen + 20)
++        fail($sformatf("pool %0d raised %0d refill requests while another descriptor was read 200 times, expected 20 or more",
++                       pool, dma_requests_seen[pool] - seen));
++
++    set_pool(pool, 1, 0, 2);
++    wait_cycles(100);
++    wait_quiet(2000, "requests of the lookup race ended");
++    pools.push_back(pool);
++    pools.push_back(other);
++    drain_later(pools);
++endtask
++
  task automatic test_dma_refill();
      int pools[$];
      int refused;
-@@ -1698,6 +1903,17 @@
+@@ -1698,6 +1938,17 @@
      dma_max_handles = 10;
      dma_zero_pct = 25;
      bring_up();
@@ -300,7 +335,17 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
      for (int s = 0; s < SLICES; s++) begin
          pools.push_back(pool_id(s, 46 + s % 2));
          cfg_write(REG_DESC + pools[s], bpa_ref::make_desc(1, 20 + 4 * s, 6, 16'(16'h1000 + s), 12'(12 + s)));
-@@ -1813,6 +2029,9 @@
+@@ -1796,6 +2047,9 @@
+         if (value[17])
+             fail($sformatf("pool %0d still shows a refill pending", pools[s]));
+     end
++
++    // Descriptor reads that meet the refill lookups at the table
++    case_refill_lookup_race();
+     pools.push_back(plain);
+     drain_later(pools);
+ endtask
+@@ -1813,6 +2067,9 @@
      int absent[$];
      int pool;
      int refused[3];
@@ -310,7 +355,7 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
      string err;
      cfg_ready_pct = 60;
      cfg_gap_pct = 20;
-@@ -1995,6 +2214,52 @@
+@@ -1995,6 +2252,52 @@
      wait_quiet(2000, "traffic after the link came back");
      drain_later(pools);
      drain_later(absent);

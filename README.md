@@ -228,8 +228,10 @@ The test command is `make -j3 ci`, which `.ci/run` calls. It runs the lock,
 design, bench, coverage and mutant checks of both levels side by side, at 10
 cores each, takes the slice through placement with its
 checks and the equivalence proof, holds the placed slice to the floorplan and
-scan targets, and runs the early sign-off check of each level. Other targets
-are listed below.
+scan targets, and runs the early sign-off check of each level. The same
+function checks then run on the revision B1 sources of both levels, which
+`make b1-sources` copies from `rtl/`, `tb/` and `model/` and patches from
+`eco/b1/`. Other targets are listed below.
 
 | Target | What it does |
 |---|---|
