@@ -11,7 +11,7 @@ Paulownia-BPA runs
 =============
 
 Every run below is at revision A0 (1.30 ns on ``clk``), except those whose
-stage names B0 (1.25 ns). Setup is timed at the slow corner (SS, 0.63 V,
+stage names B0 or B1 (1.25 ns). Setup is timed at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast corner (FF), with 5% OCV derates on cells and
 nets, 10% on the SRAMs, 39 ps setup and 8 ps hold uncertainty. Until the clock tree is built, clocks are ideal and parasitics are
 placement estimates. The SRAM views are typical only, so every figure that
@@ -133,6 +133,24 @@ T20   bpa_top    d1fe650     release 1.1  +113.4    0         +10.3 (FF)  not re
 T21   bpa_top    d1fe650     B0 release   +63.4     0         +10.3 (FF)  not read   0     36,378        release_1_1.rst
                              1.1 PASS, no
                              cell changed
+S23   bpa_slice  4d9310d     B0 with      +71.3     0         +6.0 (FF)   not read   0     39,102 /      b1_metal.rst
+                             spares, PASS                                                  6,549 um2
+S24   bpa_slice  5e94237     B1 first     +68.5     0         +6.0 (FF)   not read   0     39,102 /      b1_metal.rst
+                             FAIL (rtl,                                                    6,549 um2
+                             frozen,
+                             record)
+S25   bpa_slice  867a4cc     B1 rtl,      n/a       n/a       n/a         n/a        n/a   39,102        b1_metal.rst
+                             frozen,
+                             equiv PASS
+T22   bpa_top    38ee83f     B1 flow,     -48.5     -48.5     +10.9       0          0     n/a           b1_metal.rst
+                             first patch                      (flow)
+                             place
+T23   bpa_top    5e94237     B1 flow      +42.8     0         +10.9       0          0     n/a           b1_metal.rst
+                                                              (flow)
+T24   bpa_top    867a4cc     B1 first     +63.8     0         +10.3 (FF)  not read   0     37,050 /      b1_metal.rst
+                             FAIL                                                          5,517 um2
+                             (levels,
+                             record)
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2
