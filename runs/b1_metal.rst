@@ -142,3 +142,19 @@ paired the RTL's ``u_egress.eval_full`` with the spare flop's output net,
 which carried that name and the register's complement. Named
 ``u_egress.eval_full_n``, the net no longer pairs by name, and rtl, frozen
 and equiv passed. Record failed because B1 had no recorded figures yet.
+
+The whole run of the B0 slice with its spare cells (S23) passed, its record
+within tolerance of release 1.1's figures. The whole run of the top's B1
+(T24) passed every check but two:
+
+.. code-block:: text
+
+   fail bpa_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL bpa_top_b1 (not signed off): 29 passed; failed: levels, record
+
+The slice's B1 GDS had been written again after the renamed net, so its last
+whole run (S24) judged an older file; make signoff runs the slices first.
+Record failed because B1 had no recorded figures, which ``signoff run
+--record`` then wrote for both B1 configurations. Its setup was +63.8 ps
+and hold +10.3 ps at FF, and the top's own power 19.7 mW without its
+slices.
