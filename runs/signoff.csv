@@ -31,6 +31,22 @@ bpa_slice_b0,setup_slack_ns,0.071295
 bpa_slice_b0,synth_cells,32041
 bpa_slice_b0,timed_endpoints,70299
 bpa_slice_b0,wire_length_um,416702
+bpa_slice_b1,bench_pop_latency_cycles,7
+bpa_slice_b1,bench_slice_ops_per_cycle,2
+bpa_slice_b1,bench_slice_pops_per_cycle,1
+bpa_slice_b1,bench_slice_pushes_per_cycle,1
+bpa_slice_b1,cell_area_um2,6548.69
+bpa_slice_b1,core_area_um2,17087.3
+bpa_slice_b1,die_area_um2,17087.3
+bpa_slice_b1,excepted_endpoints,0
+bpa_slice_b1,exceptions,2
+bpa_slice_b1,hold_slack_ns,0.00604
+bpa_slice_b1,period_ns,1.25
+bpa_slice_b1,power_mw,86.9329
+bpa_slice_b1,setup_slack_ns,0.068527
+bpa_slice_b1,synth_cells,31840
+bpa_slice_b1,timed_endpoints,70306
+bpa_slice_b1,wire_length_um,418215
 bpa_top,bench_pop_latency_cycles,7
 bpa_top,bench_slice_ops_per_cycle,2
 bpa_top,bench_slice_pops_per_cycle,1
@@ -52,16 +68,33 @@ bpa_top_b0,bench_pop_latency_cycles,7
 bpa_top_b0,bench_slice_ops_per_cycle,2
 bpa_top_b0,bench_slice_pops_per_cycle,1
 bpa_top_b0,bench_slice_pushes_per_cycle,1
-bpa_top_b0,cell_area_um2,5436.11
+bpa_top_b0,cell_area_um2,5517.29
 bpa_top_b0,core_area_um2,79615.5
 bpa_top_b0,die_area_um2,133810
 bpa_top_b0,excepted_endpoints,74
 bpa_top_b0,exceptions,10
-bpa_top_b0,hold_slack_ns,0.010295
+bpa_top_b0,hold_slack_ns,0.010293
 bpa_top_b0,max_delays_ns,1.25
 bpa_top_b0,period_ns,1.25
-bpa_top_b0,power_mw,367.341
-bpa_top_b0,setup_slack_ns,0.063362
+bpa_top_b0,power_mw,367.346
+bpa_top_b0,setup_slack_ns,0.063004
 bpa_top_b0,synth_cells,25585
 bpa_top_b0,timed_endpoints,60488
-bpa_top_b0,wire_length_um,662651
+bpa_top_b0,wire_length_um,663026
+bpa_top_b1,bench_pop_latency_cycles,7
+bpa_top_b1,bench_slice_ops_per_cycle,2
+bpa_top_b1,bench_slice_pops_per_cycle,1
+bpa_top_b1,bench_slice_pushes_per_cycle,1
+bpa_top_b1,cell_area_um2,5517.29
+bpa_top_b1,core_area_um2,79615.5
+bpa_top_b1,die_area_um2,133810
+bpa_top_b1,excepted_endpoints,74
+bpa_top_b1,exceptions,10
+bpa_top_b1,hold_slack_ns,0.010312
+bpa_top_b1,max_delays_ns,1.25
+bpa_top_b1,period_ns,1.25
+bpa_top_b1,power_mw,19.663
+bpa_top_b1,setup_slack_ns,0.063798
+bpa_top_b1,synth_cells,25475
+bpa_top_b1,timed_endpoints,60488
+bpa_top_b1,wire_length_um,667936
