@@ -255,3 +255,15 @@ checks-slice-b0: $(SLICE_B0_DIR)/reports/floorplan_final.ok
 checks-slice-b1: $(SLICE_B1_DIR)/scan_shift/pass $(SLICE_B1_DIR)/reports/slvt_share.ok \
     $(SLICE_B1_DIR)/reports/floorplan_final.ok
 checks-top-b1:   $(TOP_B1_DIR)/scan_shift/pass $(TOP_B1_DIR)/reports/slvt_share.ok
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+# The B1 slice with its spare cells, those that B1 connects apart
+$(SLICE_B1_DIR)/bpa_slice.png: $(SLICE_B1_DIR)/6_final.def flow/slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_SPARES=1 \
+	    openroad -no_init -exit flow/slice/picture.tcl > $(SLICE_B1_DIR)/logs/picture.log 2>&1
+
+.PHONY: picture-slice-b1
+picture-slice-b1: $(SLICE_B1_DIR)/bpa_slice.png

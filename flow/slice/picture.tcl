@@ -18,15 +18,32 @@ set dbu   [$block getDbUnitsPerMicron]
 # Instances by kind
 # ----------------------------------------------------------------------
 
+# With PICTURE_SPARES set, spare cells stand apart from the logic, and
+# those whose output drives a net (used by a metal fix) apart from the rest.
+set show_spares [info exists ::env(PICTURE_SPARES)]
 set lines   {}
 set backing {}
 set cells   {}
+set spares  {}
+set used    {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "fakeregfile_64x64"} {
         lappend lines $inst
     } elseif {$master eq "fakeram_256x64"} {
         lappend backing $inst
+    } elseif {$show_spares && [string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+        set driven 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set driven 1
+            }
+        }
+        if {$driven} {
+            lappend used $inst
+        } else {
+            lappend spares $inst
+        }
     } elseif {[$inst getSourceType] ne "DIST"} {
         lappend cells $inst
     }
@@ -103,11 +120,28 @@ set view {
     gui::set_display_controls "Misc/Regions" visible true
     gui::set_display_controls "Misc/Labels" visible true
 
-    foreach inst $cells {
-        gui::highlight_inst [$inst getName] 0
+    # With the spares shown the logic stays unhighlighted, so that they
+    # stand out.
+    if {!$show_spares} {
+        foreach inst $cells {
+            gui::highlight_inst [$inst getName] 0
+        }
     }
     foreach inst [concat $lines $backing] {
         gui::highlight_inst [$inst getName] 1
+    }
+    foreach inst $spares {
+        gui::highlight_inst [$inst getName] 2
+    }
+    # The used spares are too small to see at this scale, so each is
+    # drawn as a region, a square of 4 um around it.
+    foreach inst $used {
+        gui::highlight_inst [$inst getName] 3
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set region [odb::dbRegion_create $block "used [$inst getName]"]
+        odb::dbBox_create $region {*}[lmap value [list [expr {$x0 - 2}] [expr {$y0 - 2}] [expr {$x1 + 2}] [expr {$y1 + 2}]] {
+            ord::microns_to_dbu $value
+        }]
     }
 
     # Short names in two lines (u_line and [3] for
