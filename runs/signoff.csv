@@ -93,7 +93,7 @@ bpa_top_b1,exceptions,10
 bpa_top_b1,hold_slack_ns,0.010312
 bpa_top_b1,max_delays_ns,1.25
 bpa_top_b1,period_ns,1.25
-bpa_top_b1,power_mw,19.663
+bpa_top_b1,power_mw,367.395
 bpa_top_b1,setup_slack_ns,0.063798
 bpa_top_b1,synth_cells,25475
 bpa_top_b1,timed_endpoints,60488
