@@ -265,9 +265,9 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
      - The frozen check of the B0 sign-off runs, which excepts only the
        spare flops, the ECO report with the spare cells counted
        (make eco-report), and make a0-release-check, which holds the A0
-       DEFs to the checksums of release 1.1 (flow/eco/a0_release.md5). No
-       run of the B0 layouts with spare groups is recorded yet, and the
-       release 1.1 runs S22 and T21 predate them.
+       DEFs to the checksums of release 1.1 (flow/eco/a0_release.md5). The
+       release 1.2 runs S27 and T26 passed frozen on the B0 layouts with
+       their spare groups.
    * - LR-3
      - Spare flops off the scan chains failed the scan shift check, which
        expects every scan flop of a level on a chain.
@@ -277,10 +277,11 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
        the count. The spare flop that B1 uses joins a chain by metal
        (floorplan 8.1).
      - Scan shift simulation of the B0 netlists (make checks-slice-b0
-       checks-top-b0) and of the B1 netlists, and the check seen to fail on
-       an off-chain flop that its list does not name. The B1 layouts have no
-       scan shift target yet, and no run record holds the B0 simulation or
-       the failing case.
+       checks-top-b0) and of the B1 netlists (make checks-slice-b1
+       checks-top-b1, 9,111 and 44,164 flops on the chains in the release
+       1.2 run), and the check seen to fail on an off-chain flop that its
+       list does not name (Spare cells in B0 and the B1 metal-only ECO,
+       section 1).
    * - LR-4
      - A held line could still give a total below the handles of the pool.
        A refill lowers the depth one cycle before it raises the count, and

@@ -388,8 +388,9 @@ ports, pins, outline and clock tree stay, except that a spare flop put to use
 joins the tree as a new sink (section 11.2). The new logic is wired from the
 spare cells that B0 carries ("Paulownia-BPA floorplan", section 8). B1 runs
 ``clk`` at 1.25 ns with the B0 constraints, and the B0 budgets of section 9
-hold for it. The figures of sections 5 to 9 are those of B0, since no B1
-layout has been signed off yet.
+hold for it. The figures of sections 5 to 9 are those of B0; B1's, from
+the release 1.2 sign-off, differ from them by less than 4 ps of slack at
+each level, with 42.4 ps of flat setup slack where B0 has 55.0.
 
 11.1 Changes at the ports
 -------------------------

@@ -151,6 +151,18 @@ T24   bpa_top    867a4cc     B1 first     +63.8     0         +10.3 (FF)  not re
                              FAIL                                                          5,517 um2
                              (levels,
                              record)
+S26   bpa_slice  b3d8a03     release 1.2  +121.3    0         +1.4 (FF)   not read   0     38,540 /      release_1_2.rst
+                             PASS                                                          6,481 um2
+S27   bpa_slice  b3d8a03     B0 release   +71.3     0         +6.0 (FF)   not read   0     39,102 /      release_1_2.rst
+                             1.2 PASS                                                      6,549 um2
+S28   bpa_slice  b3d8a03     B1 release   +68.5     0         +6.0 (FF)   not read   0     39,102 /      release_1_2.rst
+                             1.2 PASS                                                      6,549 um2
+T25   bpa_top    b3d8a03     release 1.2  +113.4    0         +10.3 (FF)  not read   0     36,378        release_1_2.rst
+                             PASS
+T26   bpa_top    b3d8a03     B0 release   +63.0     0         +10.3 (FF)  not read   0     37,050        release_1_2.rst
+                             1.2 PASS
+T27   bpa_top    b3d8a03     B1 release   +63.8     0         +10.3 (FF)  not read   0     37,050        release_1_2.rst
+                             1.2 PASS
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2

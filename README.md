@@ -14,7 +14,9 @@ per cycle. The design is built in ASAP7 as two levels: `bpa_slice`, hardened
 once and placed four times, and `bpa_top`, which holds the crossbar, the CHI
 node, the staging and descriptor SRAMs, the configuration decoder and the DMA
 refill port. Revision A0 runs at 1.30 ns; revision B0 (1.25 ns) follows by
-timing ECO on the routed A0 databases.
+timing ECO on the routed A0 databases, which also places spare cells, and
+revision B1 (1.25 ns) makes two functional fixes in metal alone on the B0
+databases.
 
 ![Routed bpa_top with its four slices](doc/img/bpa_top.png)
 
@@ -22,43 +24,139 @@ Slices in cyan, SRAMs in yellow and top logic cells in green, drawn from the rou
 
 ## Status
 
-**Release 1.1, commit 1d48d09, is signed off. Both levels pass at A0 and
-B0 (SIGNOFF PASS in all four release runs), and the project's checks
+**Release 1.2, commit b3d8a03, is signed off. Both levels pass at A0, B0
+and B1 (SIGNOFF PASS in all six release runs), and the project's checks
 pass.** One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
-that commit, with an empty build folder, built both levels from synthesis
-and judged them in 4,085 s. Every figure below is from that run (runs S21,
-S22, T20 and T21 of runs/release_1_1.rst) unless a row names another run.
-An earlier release run, of commit d7dd1d9, failed the top's electrical
-check on the unbuffered clock pins, which commit 06613c4 mended
-(runs/release_1_1.rst, sections 5 and 6).
-Release 1.1 keeps the RTL, outline, macro places, pins and power grid of
-release 1.0, and the testbench as locked.
+that commit, with an empty build folder, built A0, B0 and B1 of both levels
+and judged them in 5,840 s. Every figure below is from that run (runs S26
+to S28 and T25 to T27 of runs/release_1_2.rst) unless a row names another
+run. A0 is release 1.1's layout, unchanged: its routed DEFs carry the
+release 1.1 checksums.
 
-- Hold buffers: the repair pads only the ends under a margin derived in
-  each level's settings, and the top uses the delay cells as the slice
-  does. The routed top holds 2,940 hold buffers (9,640 in release 1.0) and
-  the slice 1,791 (4,073), and both levels' setup slack grew.
-- Clock: one port buffer at each clock pin drives the clock mux, in place
-  of the tree builder's two buffers, which brings the slices' clock pins
-  24 ps and the top's flops 11 ps earlier at SS. doc/floorplan.rst
-  section 7.1 derives the insertion delay of each level. The top's flops stay at 550.2 ps at SS, above the aim of 400 ps,
-  because they wait for the slices' flops, and no trunk of the project's
-  own replaces the tree builder's.
-- Scan enable: the capture mode takes `scan_en` from the tester, so its
-  change is timed into every scan flop and clock gate (doc/integration.rst
-  section 8.1). The worst is +12.1 ps of hold at FF in flat timing.
-- Checks: the routed A0 flat timing is judged at 0 ps with hold, as B0 is,
-  and the SLVT share and scan shift are measured on the B0 databases too.
-- CI: `make -j3 ci` passed in 560 s from a fresh clone of commit d7dd1d9
-  with an empty HOME, at the lowest priority beside a release build. The
-  commits after it change the top's tree stage and documents only, which
-  CI does not run.
+- B1 adds two functional fixes, made in metal alone on the routed B0
+  databases: the slice's refill evaluation counts a line as 15 while the
+  line is not held or a backing row is in flight, and the top refuses a
+  `DESC` write with a reserved bit set (status 2).
+- The B0 round now places spare cell groups, 560 cells in the slice and
+  672 at the top, which B1 draws on: 26 in the slice (25 gates and a scan
+  flop) and 58 at the top. No cell of B0 is added, removed, resized or
+  moved by B1, and each B1 netlist is proven equal to the synthesis of the
+  patched RTL.
+- CI: `make -j3 ci` passed in 987 s from a fresh clone of commit b3d8a03
+  with an empty HOME, at the lowest priority beside the release build; it
+  now also runs lock, design, bench, coverage and mutants of both B1
+  configurations.
 - Open items stand in `signoff/pending` under keys of the project's own,
-  which the sign-off command reports and does not judge: the top's clock
-  latency aim, the planned trunk, the unchanged hold gap at the CHI input
-  registers (51.2 ps), the chip's share of the supply drop ahead of the
-  bumps, the typical-only SRAM views and the pipeline model's differences
-  from the RTL (doc/models.rst, section 3).
+  which the sign-off command reports and does not judge: the B1 patch's
+  gates come from a description of each RTL change and not from the
+  synthesized cones alone, the B1 router rerouted neighbours of the
+  changed nets, and release 1.1's items (the top's clock latency aim and
+  planned trunk, the CHI input hold gap, the supply-drop share, the
+  typical-only SRAM views and the pipeline model's differences).
+
+![Routed B1 slice with its spare cells](doc/img/bpa_slice_b1.png)
+
+The B1 slice drawn from its DEF (build at commit 867a4cc, whose B1 flow
+equals the release's): logic grey, SRAMs yellow, spare cells cyan, and the
+spares that B1 connects magenta in grey squares, west of the middle.
+
+## Release 1.2
+
+Release 1.2 is commit b3d8a03. It adds revision B1 at both levels, a
+metal-only functional ECO on B0's routed databases, so that B1 reuses B0's
+base layers, and has the B0 round place the spare cells that B1 uses. A0
+stays as released. The table gives the verdict of each release run.
+
+| Configuration | Release run | Verdict |
+|---|---|---|
+| `signoff/bpa_slice.toml` | S26 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_slice_b0.toml` | S27 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_slice_b1.toml` | S28 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_top.toml` | T25 | **SIGNOFF PASS** (30 passed; frozen, antenna, rebuilt, faults not applicable) |
+| `signoff/bpa_top_b0.toml` | T26 | **SIGNOFF PASS** (31 passed; antenna, rebuilt, faults not applicable) |
+| `signoff/bpa_top_b1.toml` | T27 | **SIGNOFF PASS** (31 passed; antenna, rebuilt, faults not applicable) |
+
+Release 1.2 changed the following from release 1.1.
+
+- B1 function (specification section 15, interface sections 5 and 6). The
+  RTL, bench and model changes are the patches of `eco/b1/`, which `make
+  b1-sources` applies to copies, so `rtl/`, `tb/` and `model/` keep A0's
+  function and `signoff lock` passes. The checks of both changes are in
+  the `dma_refill` and `config` runs; both runs fail on the unpatched RTL
+  and every run passes on the patched one (runs/b1_function.rst). The
+  review's findings LR-1 to LR-5 stand in doc/design_review.rst with the
+  run or check that covers each.
+- Spare cells (floorplan section 8). A group holds an SDFHx1, AOI22x1,
+  NAND2x1, NOR2x1, BUFx2 and INVx1 on a TIELOx1, every input tied and every
+  output open, the flop's clock, data and scan inputs too, so B0's tree and
+  chains are unchanged. The B0 round places 80 groups in the slice (12.96
+  um pitch) and 96 at the top (17.28 um), which puts every register within
+  the 27 um reach of a group. The scan check lists each spare flop by name
+  as off the chains and fails on any other unchained flop.
+- B1 metal ECO (runs/b1_metal.rst). `scripts/eco_patch.py` finds the
+  registers whose next state differs between B0 and the synthesis of the
+  patched RTL, builds the patch of `eco/b1/*.eco` over the B0 registers and
+  maps it onto the nearest spares. flow/eco/slice_b1.tcl and top_b1.tcl
+  connect them on the B0 databases, fill included, and route only the nets
+  whose connections changed. The slice's new evaluation bit sits on
+  spare_g049_flop, clocked from the leaf net `clknet_leaf_107_clk` (whose
+  arrival rose 3.5 ps and spread from 0.5 to 0.7 ps at SS) and inserted
+  into a scan chain. The B1 slice's views and GDS replace B0's in the top's
+  B1.
+- `make signoff`, `make handoff` and `make eco-report` cover all six
+  configurations, and CI runs the B1 function checks.
+
+The table gives the targets of all three revisions against the release run
+of commit b3d8a03. Slack is the worst over the slow, typical and fast
+corners in ps, at the period of the row's revision. Flat timing is `make
+flat-timing FLAT_STAGE=6_final`, `make flat-timing-b0` and `make
+flat-timing-b1`, and utilization, SLVT share and scan shift are the
+project's checks, all in the same run.
+
+| Target | Limit | Slice A0 | Top A0 | Slice B0 | Top B0 | Slice B1 | Top B1 |
+|---|---|---|---|---|---|---|---|
+| Period of `clk` | 1.30 ns A0, 1.25 ns B0 and B1 | 1.30 | 1.30 | 1.25 | 1.25 | 1.25 | 1.25 |
+| Setup, func | slack >= 0 | +121.3 | +113.4 | +71.3 | +63.0 | +68.5 | +63.8 |
+| Hold, func | slack >= 0 | +1.4 | +10.3 | +6.0 | +10.3 | +6.0 | +10.3 |
+| Setup, shift and capture | slack >= 0 | +8,556.2 | +5,267.3 | +8,560.3 | +5,267.3 | +8,557.5 | +5,267.3 |
+| Hold, shift and capture | slack >= 0 | +1.4 | +10.3 | +6.0 | +10.3 | +6.0 | +10.3 |
+| Flat setup, func, across levels | slack >= 0 | | +104.9 | | +55.0 | | +42.4 |
+| Flat hold, every mode, across levels | slack >= 0 | | +4.4 | | +6.8 | | +6.9 |
+| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.69% / 0.75% | 1.51% / 1.67% | 0.72% / 0.78% | 1.55% / 1.70% | 0.72% / 0.78% | 1.55% / 1.70% |
+| Slice utilization, routed, spare cells included | 53% +/- 2 | 52.2% | | 52.8% | | 52.8% | |
+| Spare cells, share of cells and cell area | at most 2% each | | | 1.43%, 1.03% | 1.81%, 1.47% | 1.43%, 1.03% | 1.81%, 1.47% |
+| Instances added or changed by the ECO | B0 at most 4%; B1 0 | | | 562 (1.34%) | 672 (1.76%) | 0 | 0 |
+| Cells added, removed, resized, moved (frozen) | B1 goals 0 | | | 562, 0, 0, 0 | 672, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Spare cells used by B1, left | | | | | | 26, 534 | 58, 614 |
+| Nets rerouted against the start | | | | 224 | 211 | 91 | 298 |
+| SLVT share | at most 32% | 0.2% | 0.5% | 0.2% | 0.5% | 0.2% | 0.5% |
+| Cells, routed | | 38,540 | 36,378 | 39,102 | 37,050 | 39,102 | 37,050 |
+| Cell area | | 6,480.9 um² | 5,436.1 um² | 6,548.7 um² | 5,517.3 um² | 6,548.7 um² | 5,517.3 um² |
+| Die area | slice at most 17,090 um², top box at most 133,820 um² | 17,087.3 | 133,810 | 17,087.3 | 133,810 | 17,087.3 | 133,810 |
+| Workload power | | 85.0 mW | 359.2 mW with slices | 86.9 mW | 367.3 mW with slices | 86.9 mW | 367.4 mW with slices |
+| Clock power | | 2.33 mW | 2.27 mW | 2.43 mW | 2.36 mW | 2.43 mW | 2.36 mW |
+| DRC, LVS, routing, electrical | clean (the kit has no antenna rules) | pass | pass | pass | pass | pass | pass |
+| Equivalence and rtl | against the design's RTL | pass | pass | pass | pass | pass, patched RTL | pass, patched RTL |
+| Scan shift | every bit | 8 chains, 9,110 flops | 36 chains, 44,160 flops | 9,110 flops, 80 spares off | 44,160 flops, 416 spares off | 9,111 flops, 79 spares off | 44,164 flops, 412 spares off |
+| Four-state reset check | pass | pass | | | | pass (B1 copies) | |
+| Coverage, lines and branches | 90% | 100%, 99.5% | 99.7%, 99.3% | 100%, 99.5% | 99.7%, 99.3% | 100%, 99.5% | 99.7%, 99.4% |
+| Mutants, all and control | 85%, 70% | 93.3%, 90.0% | 96.7%, 90.0% | 93.3%, 90.0% | 96.7%, 90.0% | 93.3%, 90.0% | 96.7%, 90.0% |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+
+The spare shares, used counts and rerouted nets come from the B0 and B1
+change reports and `make eco-report` of the release build; the slice's
+spares are counted once, as in one copy. B1's utilization equals B0's, as
+it places no cell. The B1 metal report names the layers whose shapes
+differ from B0: M1 to M6 and their vias in the slice, M1 to M7 and their
+vias at the top; no supply net changed. `make handoff` built the six
+hand-off folders in the release checkout (runs/release_1_2.rst).
+
+Release 1.1 is rebuilt from its own commit, as a fresh clone with an empty
+build folder:
+
+    git clone REPOSITORY paulownia-1.1 && cd paulownia-1.1
+    git checkout 1d48d09
+    make signoff SIGNOFF_FLAGS=--release
 
 ## Release 1.1
 
@@ -235,10 +333,10 @@ function checks then run on the revision B1 sources of both levels, which
 
 | Target | What it does |
 |---|---|
-| `make signoff SIGNOFF_FLAGS=--release` | Both levels from synthesis to GDS with their hand-off views, the B0 ECO of each, the project's checks, flat timing and a release run of the sign-off command on each level and revision |
+| `make signoff SIGNOFF_FLAGS=--release` | Both levels from synthesis to GDS with their hand-off views, the B0 ECO of each with its spare cells, the B1 metal ECO on B0, the project's checks, flat timing and a release run of the sign-off command on each level and revision |
 | `make signoff-record` | The sign-off figures of every level and revision, written to `runs/signoff.csv`, which a release run compares with |
 | `make handoff` | One hand-off folder for each level and revision in `build/handoff/`, with a manifest of checksums, make targets and commit |
-| `make eco-report` | The B0 ECO rounds of both levels against the 4% limit, in `build/handoff/eco_report.rst` |
+| `make eco-report` | The B0 ECO rounds of both levels against the 4% limit, in `build/handoff/eco_report.rst`, and the B1 metal ECO (spares used and left, instances reconnected, nets rerouted, layers changed) in `eco_report_b1.rst` |
 | `make cell-kinds` | The cells of each routed level by kind, from synthesis to routing |
 | `make clock-latency` | The clock arrivals at each routed level's flops, clock gates, SRAMs and slice pins, at SS and FF |
 | `make hold-groups` | The hold buffers of each routed level by the cell that they feed |
@@ -248,7 +346,10 @@ function checks then run on the revision B1 sources of both levels, which
 | `make synth place` | Synthesis and placement of both levels |
 | `make views-slice checks-slice` | The slice to GDS, its hand-off views and own checks |
 | `make views-top checks-top` | The top to GDS, its hand-off views, scan shift and own checks |
-| `make checks-slice-b0 checks-top-b0` | The A0 DEFs against the release 1.1 checksums, and scan shift and SLVT share of the B0 databases |
+| `make checks-slice-b0 checks-top-b0` | The A0 DEFs against the release 1.1 checksums, and scan shift, SLVT share and (slice) floorplan targets of the B0 databases |
+| `make b1-sources`, `make bench-b1 bench-slice-b1 xcheck-b1` | The B1 copies of the RTL, bench and model with the patches of `eco/b1/`, and the benches and reset check on them |
+| `make views-slice-b1 views-top-b1 checks-slice-b1 checks-top-b1` | The B1 patch, metal ECO, proof, views and own checks of each level |
+| `make flat-timing-b0 flat-timing-b1` | Flat timing of the B0 and B1 tops with their slices |
 | `make flat-timing FLAT_STAGE=6_final` | Flat timing of the routed top with its four routed slices |
 
 `build/` holds every result and is never committed. The specification is
