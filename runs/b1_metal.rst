@@ -3,9 +3,9 @@
 .. Spare cells in B0 and the B1 metal-only ECO
 .. ======================================================================
 
-==========================================
+===========================================
 Spare cells in B0 and the B1 metal-only ECO
-==========================================
+===========================================
 
 1. Spare cell round of B0
 =========================

@@ -91,7 +91,7 @@ T12   bpa_top    d1fe650     B0 release   +22.9     0         +13.0 (FF)  not re
 S15   bpa_slice  d1fe650     hold to 6 ps +98.4     0         +3.5 (flow) 1 edge     n/a   37,995 /      release_1_1.rst
                  (flow not   at missed                                                     6,444 um2
                  committed)  ends, GDS
-T13   bpa_top    d1fe650     same, 5_route n/a      n/a       n/a         143% near  n/a   n/a           release_1_1.rst
+T13   bpa_top    d1fe650     5_route      n/a       n/a       n/a         143% near  n/a   n/a           release_1_1.rst
                              stopped                                      (161.9,
                                                                           104.9)
 T14   bpa_top    d1fe650     setup after  +91.0     0         -2.3 (flow) 0          n/a   35,091        release_1_1.rst
