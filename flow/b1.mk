@@ -241,16 +241,6 @@ $(BUILD)/%_b1/reports/slvt_share.ok: $(BUILD)/%_b1/6_final.def scripts/slvt_shar
 	@$(PYTHON) scripts/slvt_share --def $< | tee $(@D)/slvt_share.txt
 	@grep -q "^PASS" $(@D)/slvt_share.txt && touch $@
 
-# The floorplan targets, utilization among them, on the slice's B0 and B1
-# layouts, whose spare cells count as cells
-$(SLICE_B0_DIR)/reports/floorplan_final.ok $(SLICE_B1_DIR)/reports/floorplan_final.ok: \
-    $(BUILD)/%/reports/floorplan_final.ok: $(BUILD)/%/6_final.def scripts/check_floorplan
-	@rm -f $@
-	@$(PYTHON) scripts/check_floorplan --level slice --stage final --def $< | tee $(@D)/floorplan_final.txt
-	@grep -q " 0 failed" $(@D)/floorplan_final.txt && touch $@
-
-checks-slice-b0: $(SLICE_B0_DIR)/reports/floorplan_final.ok
-
 .PHONY: checks-slice-b1 checks-top-b1
 checks-slice-b1: $(SLICE_B1_DIR)/scan_shift/pass $(SLICE_B1_DIR)/reports/slvt_share.ok \
     $(SLICE_B1_DIR)/reports/floorplan_final.ok

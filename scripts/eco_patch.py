@@ -810,10 +810,9 @@ def main():
     # every register's QN does here, and its net is named for that, so
     # that no check takes the net for the register itself.
     net_names = {name: re.sub(r"\$.*$", "", name) + "_n" for name in renamed}
-    output_nets = net_names
     for names, register in builder.load_moves:
-        other = ~Signal(builder, builder.patch.leaf(output_nets[register]), values.get("reg:" + register)) \
-            if register in output_nets else builder.reg(register)
+        other = ~Signal(builder, builder.patch.leaf(net_names[register]), values.get("reg:" + register)) \
+            if register in net_names else builder.reg(register)
         for name in names:
             net = builder.output_net(name)
             # the loads read the complement: ~(value | other)
