@@ -113,39 +113,42 @@ flat-timing FLAT_STAGE=6_final`, `make flat-timing-b0` and `make
 flat-timing-b1`, and utilization, SLVT share and scan shift are the
 project's checks, all in the same run.
 
-| Target | Limit | Slice A0 | Top A0 | Slice B0 | Top B0 | Slice B1 | Top B1 |
-|---|---|---|---|---|---|---|---|
-| Period of `clk` | 1.30 ns A0, 1.25 ns B0 and B1 | 1.30 | 1.30 | 1.25 | 1.25 | 1.25 | 1.25 |
-| Setup, func | slack >= 0 | +121.3 | +113.4 | +71.3 | +63.0 | +68.5 | +63.8 |
-| Hold, func | slack >= 0 | +1.4 | +10.3 | +6.0 | +10.3 | +6.0 | +10.3 |
-| Setup, shift and capture | slack >= 0 | +8,556.2 | +5,267.3 | +8,560.3 | +5,267.3 | +8,557.5 | +5,267.3 |
-| Hold, shift and capture | slack >= 0 | +1.4 | +10.3 | +6.0 | +10.3 | +6.0 | +10.3 |
-| Flat setup, func, across levels | slack >= 0 | | +104.9 | | +55.0 | | +42.4 |
-| Flat hold, every mode, across levels | slack >= 0 | | +4.4 | | +6.8 | | +6.9 |
-| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.69% / 0.75% | 1.51% / 1.67% | 0.72% / 0.78% | 1.55% / 1.70% | 0.72% / 0.78% | 1.55% / 1.70% |
-| Slice utilization, routed, spare cells included | 53% +/- 2 | 52.2% | | 52.8% | | 52.8% | |
-| Spare cells, share of cells and cell area | at most 2% each | | | 1.43%, 1.03% | 1.81%, 1.47% | 1.43%, 1.03% | 1.81%, 1.47% |
-| Instances added or changed by the ECO | B0 at most 4%; B1 0 | | | 562 (1.34%) | 672 (1.76%) | 0 | 0 |
-| Cells added, removed, resized, moved (frozen) | B1 goals 0 | | | 562, 0, 0, 0 | 672, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Spare cells used by B1, left | | | | | | 26, 534 | 58, 614 |
-| Nets rerouted against the start | | | | 224 | 211 | 91 | 298 |
-| SLVT share | at most 32% | 0.2% | 0.5% | 0.2% | 0.5% | 0.2% | 0.5% |
-| Cells, routed | | 38,540 | 36,378 | 39,102 | 37,050 | 39,102 | 37,050 |
-| Cell area | | 6,480.9 um² | 5,436.1 um² | 6,548.7 um² | 5,517.3 um² | 6,548.7 um² | 5,517.3 um² |
-| Die area | slice at most 17,090 um², top box at most 133,820 um² | 17,087.3 | 133,810 | 17,087.3 | 133,810 | 17,087.3 | 133,810 |
-| Workload power | | 85.0 mW | 359.2 mW with slices | 86.9 mW | 367.3 mW with slices | 86.9 mW | 367.4 mW with slices |
-| Clock power | | 2.33 mW | 2.27 mW | 2.43 mW | 2.36 mW | 2.43 mW | 2.36 mW |
-| DRC, LVS, routing, electrical | clean (the kit has no antenna rules) | pass | pass | pass | pass | pass | pass |
-| Equivalence and rtl | against the design's RTL | pass | pass | pass | pass | pass, patched RTL | pass, patched RTL |
-| Scan shift | every bit | 8 chains, 9,110 flops | 36 chains, 44,160 flops | 9,110 flops, 80 spares off | 44,160 flops, 416 spares off | 9,111 flops, 79 spares off | 44,164 flops, 412 spares off |
-| Four-state reset check | pass | pass | | | | pass (B1 copies) | |
-| Coverage, lines and branches | 90% | 100%, 99.5% | 99.7%, 99.3% | 100%, 99.5% | 99.7%, 99.3% | 100%, 99.5% | 99.7%, 99.4% |
-| Mutants, all and control | 85%, 70% | 93.3%, 90.0% | 96.7%, 90.0% | 93.3%, 90.0% | 96.7%, 90.0% | 93.3%, 90.0% | 96.7%, 90.0% |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| Target | Limit | Slice A0 | Top A0 | Slice B0 | Top B0 | Slice B1 | Top B1 | Status |
+|---|---|---|---|---|---|---|---|---|
+| Period of `clk` | 1.30 ns A0, 1.25 ns B0 and B1 | 1.30 | 1.30 | 1.25 | 1.25 | 1.25 | 1.25 | closed |
+| Setup, func | slack >= 0 | +121.3 | +113.4 | +71.3 | +63.0 | +68.5 | +63.8 | closed |
+| Hold, func | slack >= 0 | +1.4 | +10.3 | +6.0 | +10.3 | +6.0 | +10.3 | closed |
+| Setup, shift and capture | slack >= 0 | +8,556.2 | +5,267.3 | +8,560.3 | +5,267.3 | +8,557.5 | +5,267.3 | closed |
+| Hold, shift and capture | slack >= 0 | +1.4 | +10.3 | +6.0 | +10.3 | +6.0 | +10.3 | closed |
+| Flat setup, func, across levels | slack >= 0 | | +104.9 | | +55.0 | | +42.4 | closed |
+| Flat hold, every mode, across levels | slack >= 0 | | +4.4 | | +6.8 | | +6.9 | closed |
+| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.69% / 0.75% | 1.51% / 1.67% | 0.72% / 0.78% | 1.55% / 1.70% | 0.72% / 0.78% | 1.55% / 1.70% | closed |
+| Slice utilization, routed, spare cells included | 53% +/- 2 | 52.2% | | 52.8% | | 52.8% | | closed |
+| Spare cells, share of cells and cell area | at most 2% each | | | 1.43%, 1.03% | 1.81%, 1.47% | 1.43%, 1.03% | 1.81%, 1.47% | closed |
+| Instances added or changed by the ECO | B0 at most 4%; B1 0 | | | 562 (1.34%) | 672 (1.76%) | 0 | 0 | closed |
+| Cells added, removed, resized, moved (frozen) | B1 goals 0 | | | 562, 0, 0, 0 | 672, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | closed |
+| Spare cells used by B1, left | | | | | | 26, 534 | 58, 614 | reported |
+| Nets rerouted against the start | | | | 224 | 211 | 91 | 298 | reported |
+| SLVT share | at most 32% | 0.2% | 0.5% | 0.2% | 0.5% | 0.2% | 0.5% | closed |
+| Cells, routed | | 38,540 | 36,378 | 39,102 | 37,050 | 39,102 | 37,050 | reported |
+| Cell area | | 6,480.9 um² | 5,436.1 um² | 6,548.7 um² | 5,517.3 um² | 6,548.7 um² | 5,517.3 um² | reported |
+| Die area | slice at most 17,090 um², top box at most 133,820 um² | 17,087.3 | 133,810 | 17,087.3 | 133,810 | 17,087.3 | 133,810 | closed |
+| Workload power | | 85.0 mW | 359.2 mW with slices | 86.9 mW | 367.3 mW with slices | 86.9 mW | 367.4 mW with slices | reported |
+| Clock power | | 2.33 mW | 2.27 mW | 2.43 mW | 2.36 mW | 2.43 mW | 2.36 mW | reported |
+| DRC, LVS, routing, electrical | clean (the kit has no antenna rules) | pass | pass | pass | pass | pass | pass | closed |
+| Equivalence and rtl | against the design's RTL | pass | pass | pass | pass | pass, patched RTL | pass, patched RTL | closed |
+| Scan shift | every bit | 8 chains, 9,110 flops | 36 chains, 44,160 flops | 9,110 flops, 80 spares off | 44,160 flops, 416 spares off | 9,111 flops, 79 spares off | 44,164 flops, 412 spares off | closed |
+| Four-state reset check, whole bench | pass | | pass | | | | pass (B1 copies) | closed |
+| Coverage, lines and branches | 90% | 100%, 99.5% | 99.7%, 99.3% | 100%, 99.5% | 99.7%, 99.3% | 100%, 99.5% | 99.7%, 99.4% | closed |
+| Mutants, all and control | 85%, 70% | 93.3%, 90.0% | 96.7%, 90.0% | 93.3%, 90.0% | 96.7%, 90.0% | 93.3%, 90.0% | 96.7%, 90.0% | closed |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | closed |
 
-The spare shares, used counts and rerouted nets come from the B0 and B1
-change reports and `make eco-report` of the release build; the slice's
-spares are counted once, as in one copy. B1's utilization equals B0's, as
+Every figure of the table comes from the release run of commit b3d8a03
+(S26 to S28 and T25 to T27), its project checks, and `make eco-report` in
+the same checkout: the spare shares, used counts and rerouted nets from the
+B0 and B1 change reports, the slice's spares counted once, as in one copy.
+Every target row is closed; rows marked reported have no target. The open
+items of the release are the rows of `signoff/pending` named under Status. B1's utilization equals B0's, as
 it places no cell. The B1 metal report names the layers whose shapes
 differ from B0: M1 to M6 and their vias in the slice, M1 to M7 and their
 vias at the top; no supply net changed. `make handoff` built the six
