@@ -126,7 +126,8 @@ MACRO_MODELS = $(wildcard sim/macros/*.v)
 # Proves NETLIST equal to the level's RTL. REMOVED_PORTS (the scan
 # outputs) leave the reference and a copy of the netlist, and CONSTANTS
 # ({scan_en: 0}) hold inputs. The SRAMs are boxes, compared at their
-# pins, with the ports of their simulation models. eqcheck takes no path
+# pins, with the ports of their simulation models. A revision's level
+# names its module in LEVEL_TOP (bpa_slice_c0_TOP). eqcheck takes no path
 # through a link and no input in its own folder, so it runs in the real build folder with its
 # inputs one folder below, and reads the libraries unpacked. Only exit 0
 # passes.
@@ -136,7 +137,7 @@ define equivalence
 $(BUILD)/$(1)/eqcheck/pass: $(2) $(BUILD)/$(1)/synth.v tools/drop_ports.py
 	@echo "equivalence of $(1)"
 	@rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
-	@$(GATESYN) ref --top $(1) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) $(foreach name,$(MACRO_NAMES),--blackbox $(name)) \
+	@$(GATESYN) ref --top $(or $($(1)_TOP),$(1)) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) $(foreach name,$(MACRO_NAMES),--blackbox $(name)) \
 	    $(foreach port,$(3),--remove-port $(port)) --findings $(BUILD)/$(1)/eqcheck/in/findings.txt \
 	    -o $(BUILD)/$(1)/eqcheck/in/ref.v $$$$(cat $(BUILD)/$(1)/rtl.f) $(MACRO_MODELS) > $(BUILD)/$(1)/eqcheck/ref.log 2>&1 \
 	 || { tail -20 $(BUILD)/$(1)/eqcheck/ref.log; exit 1; }
@@ -146,8 +147,8 @@ $(BUILD)/$(1)/eqcheck/pass: $(2) $(BUILD)/$(1)/synth.v tools/drop_ports.py
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	   echo "verilog_design1_top: '$(1)'"; \
-	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "verilog_design1_top: '$(or $($(1)_TOP),$(1))'"; \
+	   echo "verilog_design2_top: '$(or $($(1)_TOP),$(1))'"; \
 	   echo "liberty_files: [$$$$(cd $(BUILD)/$(1)/eqcheck && ls lib/*.lib | paste -sd, | sed 's/,/, /g')]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
