@@ -53,6 +53,7 @@ set kinds {
     hold    "hold buffers"
     clock   "clock tree"
     tie     "tie cells"
+    spare   "spare cells"
     tap     "tap cells"
     fill    "fill and decap"
     other   "other flow cells"
@@ -71,6 +72,9 @@ proc cell_kind {name master is_block} {
     }
     if {[dict exists $::synthesized $name]} {
         return logic
+    }
+    if {[regexp {^spare_g\d+_(flop|aoi|nand|nor|buf|inv|tie)$} $name]} {
+        return spare
     }
     if {[regexp {^TIE(HI|LO)} $master]} {
         return tie
@@ -140,7 +144,7 @@ foreach name [dict keys $synthesized] {
 # Cells are what the stage summaries count: all but taps, fill and macros.
 set cells 0
 set cell_area 0.0
-foreach kind {logic remap port repair hold clock tie other} {
+foreach kind {logic remap port repair hold clock tie spare other} {
     incr cells [dict get $count $kind]
     set cell_area [expr {$cell_area + [dict get $area $kind]}]
 }

@@ -3,7 +3,7 @@
 # Register clock latency and skew of a level at one corner
 # ----------------------------------------------------------------------
 
-# LEVEL (bpa_slice or bpa_top), STAGE_INPUT (a .odb from the tree stage
+# LEVEL (a bpa_slice or bpa_top level), STAGE_INPUT (a .odb from the tree stage
 # on), CORNER (slow or fast) and LATENCY_REPORT are required; SPEF names
 # the stage's parasitics for that corner, else placement estimates are
 # used. The slow corner reads late arrivals and the fast one early ones,
@@ -18,14 +18,14 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-if {$level eq "bpa_top"} {
+if {[string match bpa_top* $level]} {
     read_lef $::env(BUILD_DIR)/bpa_slice_top.lef
 }
 define_corners $corner
 foreach library [concat [cell_libraries $corner] $macro_libs] {
     read_liberty -corner $corner $library
 }
-if {$level eq "bpa_top"} {
+if {[string match bpa_top* $level]} {
     read_liberty -corner $corner $::env(SLICE_VIEW_DIR)/bpa_slice_$corner.lib
 }
 read_db $::env(STAGE_INPUT)
@@ -50,8 +50,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # Flops and clock gates of the level itself, the SRAMs, and at the top the
 # slices' clock pins, whose own tree lies inside their timing view
 set groups [dict create]
+# Spare flops have their clock pins tied and are left out.
 foreach pin [get_pins -hierarchical {*/CLK */clk */wclk}] {
-    set cell [get_property [get_property $pin instance] ref_name]
+    set instance [get_property $pin instance]
+    if {[string match spare_* [get_full_name $instance]]} continue
+    set cell [get_property $instance ref_name]
     if {[string match SDFH* $cell] || [string match DFF* $cell]} {
         dict lappend groups registers $pin
     } elseif {[string match ICG* $cell]} {

@@ -7,6 +7,12 @@ source flow/common/platform.tcl
 source tools/layout_procs.tcl
 
 set level $::env(LEVEL)
+
+# A revision's level (bpa_slice_c0) builds the module of its level
+set design_top $level
+if {[info exists ::env(DESIGN_TOP)]} {
+    set design_top $::env(DESIGN_TOP)
+}
 set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------
@@ -39,7 +45,7 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
     read_db $::env(STAGE_INPUT)
 } else {
     read_verilog $::env(STAGE_INPUT)
-    link_design $level
+    link_design $design_top
 }
 
 source flow/common/rc.tcl

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common/open.tcl
+source flow/eco/spares.tcl
 source flow/slice/settings.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/reports.tcl
@@ -37,6 +38,20 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# A revision that keeps room for later metal fixes sets spare_pitch. Its
+# groups take free sites of the legal placement, ahead of the clock tree,
+# and their tie nets are left alone by the repairs that follow.
+if {[info exists spare_pitch]} {
+    set spares [add_spare_groups $spare_pitch]
+    set_dont_touch [get_nets spare_*_tielo]
+    check_placement
+    check_spare_groups $spares $spare_pitch $::env(REPORT_DIR)/3_place.spares.rpt $::env(BUILD_DIR)/spares.txt
+}
 
 # ----------------------------------------------------------------------
 # Reports

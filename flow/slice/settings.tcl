@@ -154,3 +154,13 @@ set fill_cells           {}
 foreach vt $vt_flavours {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ----------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------
+
+# A revision built from synthesis (C0) runs these stages with settings of
+# its own, which override the ones above.
+if {[info exists ::env(REVISION_SETTINGS)]} {
+    source $::env(REVISION_SETTINGS)
+}

@@ -3,15 +3,13 @@
 # Global placement and repair of the top logic
 # ----------------------------------------------------------------------
 
+source [file join [file dirname [info script]] .. eco spares.tcl]
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/../common/scan_stitch.tcl
 
 read_db $::env(STAGE_INPUT)
 read_slow_corner
-set sdc [file join $flow_dir .. .. constraints bpa_top flow.sdc]
-if {[info exists ::env(TOP_SDC)]} {
-    set sdc $::env(TOP_SDC)
-}
+set sdc $top_sdc
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -112,6 +110,16 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+
+# A revision that keeps room for later metal fixes sets spare_pitch. Its
+# groups take free sites of the legal placement, ahead of the clock tree,
+# and their tie nets are left alone by the repairs that follow.
+if {[info exists spare_pitch]} {
+    set spares [add_spare_groups $spare_pitch]
+    set_dont_touch [get_nets spare_*_tielo]
+    check_placement
+    check_spare_groups $spares $spare_pitch $::env(REPORT_DIR)/3_place.spares.rpt $build/spares.txt
+}
 
 # ----------------------------------------------------------------------
 # Reports

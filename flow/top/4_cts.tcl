@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(STAGE_INPUT)
 read_corners
-set sdc [file join $flow_dir .. .. constraints bpa_top flow.sdc]
+set sdc $top_sdc
 read_sdc $sdc
 source $flow_dir/../common/rc.tcl
 set_dont_use $dont_use_cells

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $::env(STAGE_INPUT)
 read_corners
 set ::clock_tree_built 1
-read_sdc [file join $flow_dir .. .. constraints bpa_top flow.sdc]
+read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 source $flow_dir/../common/rc.tcl
 set report_dir $::env(REPORT_DIR)

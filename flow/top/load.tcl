@@ -11,6 +11,16 @@ source $flow_dir/outline.tcl
 
 set build     $::env(BUILD_DIR)
 set slice_dir [file join [file dirname $build] bpa_slice]
+if {[info exists ::env(SLICE_BUILD_DIR)]} {
+    set slice_dir $::env(SLICE_BUILD_DIR)
+}
+
+# The top's constraints for synthesis and layout, a revision's own where
+# make names them
+set top_sdc [file join $flow_dir .. .. constraints bpa_top flow.sdc]
+if {[info exists ::env(TOP_SDC)]} {
+    set top_sdc $::env(TOP_SDC)
+}
 set_thread_count $::env(THREADS)
 
 # The routed slice's own views, or the early views of the placed slice

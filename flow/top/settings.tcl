@@ -91,3 +91,9 @@ set early_tree_max_skew     30
 set route_setup_margin      10
 set route_congestion_iterations 100
 set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# A revision built from synthesis (C0) runs these stages with settings of
+# its own, which override the ones above.
+if {[info exists ::env(REVISION_SETTINGS)]} {
+    source $::env(REVISION_SETTINGS)
+}

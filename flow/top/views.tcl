@@ -56,7 +56,11 @@ foreach library [concat [cell_libraries $view] $macro_libs [list $slice_view_dir
     read_liberty -corner $view $library
 }
 read_db $::env(STAGE_INPUT)
-read_sdc constraints/bpa_top/views.sdc
+set views_sdc constraints/bpa_top/views.sdc
+if {[info exists ::env(VIEWS_SDC)]} {
+    set views_sdc $::env(VIEWS_SDC)
+}
+read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 source $flow_dir/../common/rc.tcl
 read_spef -corner $view $build/6_final.spef
