@@ -33,13 +33,13 @@ CI_TOP_CORES   := 10
 CI_EARLY_CORES := 4
 
 .PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early ci-early-slice ci-early-top check-syntax
-.PHONY: ci-function-b1 ci-function-slice-b1 ci-function-top-b1
+.PHONY: ci-function-b1 ci-function-slice-b1 ci-function-top-b1 ci-c0 ci-flow-c0 ci-early-c0 ci-early-slice-c0 ci-early-top-c0
 
 # Under make -j3 the two function runs take two job slots from the start,
 # and the third slot runs the syntax check, the flow and the early runs in
 # the order given here. The B1 function runs come last, so each takes the
 # slot of an A0 function run as it ends.
-ci: check-syntax ci-function ci-flow ci-early ci-function-b1
+ci: check-syntax ci-function ci-flow ci-early ci-function-b1 ci-c0
 	@echo "CI: syntax, function, flow and early sign-off checks passed"
 
 # Commands and options of the layout scripts and constraints that OpenROAD
@@ -86,27 +86,46 @@ ci-early-slice: place-slice
 ci-early-top: synth-top
 	signoff run signoff/bpa_top.toml --early $(BUILD)/bpa_top/synth.v -j $(CI_EARLY_CORES) --out $(SIGNOFF_OUT)/early_bpa_top
 
+# Revision C0: the slice through placement with its checks, utilization and
+# equivalence, and the early runs of both levels. C0's function is B1's,
+# which the B1 function runs check.
+ci-c0: ci-flow-c0 ci-early-c0
+
+ci-flow-c0: check-slice-c0 equiv-slice-c0 $(BUILD)/bpa_slice_c0/reports/floorplan_place.ok
+
+ci-early-c0: ci-early-slice-c0 ci-early-top-c0
+
+ci-early-slice-c0: place-slice-c0
+	signoff run signoff/bpa_slice_c0.toml --early $(BUILD)/bpa_slice_c0/3_place.def -j $(CI_EARLY_CORES) \
+	    --out $(SIGNOFF_OUT)/early_bpa_slice_c0
+
+ci-early-top-c0: synth-top-c0
+	signoff run signoff/bpa_top_c0.toml --early $(BUILD)/bpa_top_c0/synth.v -j $(CI_EARLY_CORES) \
+	    --out $(SIGNOFF_OUT)/early_bpa_top_c0
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
 # Both levels from synthesis to GDS and their hand-off views, the B0 timing
 # ECO of each level on those databases with its spare cells, the B1 metal
-# ECO on the B0 databases, then the project's own checks and the sign-off
-# command on each level and revision. A failing
+# ECO on the B0 databases, C0 from its own synthesis to GDS, then the
+# project's own checks and the sign-off command on each level and
+# revision. A failing
 # check does not stop the others, and make fails at the end if any did.
-# SIGNOFF_FLAGS=--release makes the six runs release runs, which compare
+# SIGNOFF_FLAGS=--release makes the eight runs release runs, which compare
 # their main figures with runs/signoff.csv. A release can't write that
 # record, so make signoff-record writes it beforehand, on the same build.
 SIGNOFF_JOBS := signoff-checks-slice signoff-checks-top signoff-checks-slice-b0 signoff-checks-top-b0 \
-    signoff-checks-slice-b1 signoff-checks-top-b1 signoff-flat signoff-flat-b0 signoff-flat-b1 \
-    signoff-xcheck signoff-xcheck-b1 signoff-runs-slice signoff-runs-top
+    signoff-checks-slice-b1 signoff-checks-top-b1 signoff-checks-slice-c0 signoff-checks-top-c0 \
+    signoff-flat signoff-flat-b0 signoff-flat-b1 signoff-flat-c0 \
+    signoff-xcheck signoff-xcheck-b1 signoff-xcheck-c0 signoff-runs-slice signoff-runs-top
 
-# The three revisions of a level are judged side by side, each on a third
+# The four revisions of a level are judged side by side, each on a quarter
 # of the cores. Most of a run's time goes to timing audits of one thread
 # each, so one run alone leaves most cores idle. The slices come first,
 # because the top's run checks that its slice has passed.
-SIGNOFF_PAIR_CORES ?= 5
+SIGNOFF_PAIR_CORES ?= 4
 
 .PHONY: signoff signoff-build signoff-runs-slice signoff-runs-top $(SIGNOFF_JOBS)
 signoff: signoff-build
@@ -118,11 +137,11 @@ signoff: signoff-build
 	echo "sign-off: every level and check passed"
 
 signoff-runs-slice:
-	$(MAKE) --no-print-directory -j3 -O -k signoff-run-slice signoff-run-slice-b0 signoff-run-slice-b1 \
+	$(MAKE) --no-print-directory -j4 -O -k signoff-run-slice signoff-run-slice-b0 signoff-run-slice-b1 signoff-run-slice-c0 \
 	    SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES)
 
 signoff-runs-top:
-	$(MAKE) --no-print-directory -j3 -O -k signoff-run-top signoff-run-top-b0 signoff-run-top-b1 \
+	$(MAKE) --no-print-directory -j4 -O -k signoff-run-top signoff-run-top-b0 signoff-run-top-b1 signoff-run-top-c0 \
 	    SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES)
 
 signoff-build:
@@ -132,6 +151,8 @@ signoff-build:
 	$(MAKE) --no-print-directory views-top-b0
 	$(MAKE) --no-print-directory views-slice-b1
 	$(MAKE) --no-print-directory views-top-b1
+	$(MAKE) --no-print-directory views-slice-c0
+	$(MAKE) --no-print-directory views-top-c0
 
 signoff-checks-slice:    ; $(MAKE) --no-print-directory checks-slice
 signoff-checks-top:      ; $(MAKE) --no-print-directory checks-top
@@ -150,6 +171,12 @@ signoff-run-slice-b0:    ; signoff run signoff/bpa_slice_b0.toml -j $(SIGNOFF_CO
 signoff-run-top-b0:      ; signoff run signoff/bpa_top_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-run-slice-b1:    ; signoff run signoff/bpa_slice_b1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-run-top-b1:      ; signoff run signoff/bpa_top_b1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-checks-slice-c0: ; $(MAKE) --no-print-directory checks-slice-c0
+signoff-checks-top-c0:   ; $(MAKE) --no-print-directory checks-top-c0
+signoff-flat-c0:         ; $(MAKE) --no-print-directory flat-timing-c0
+signoff-xcheck-c0:       ; $(MAKE) --no-print-directory xcheck-c0
+signoff-run-slice-c0:    ; signoff run signoff/bpa_slice_c0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-run-top-c0:      ; signoff run signoff/bpa_top_c0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The checks that give the main figures, renewed in runs/signoff.csv one
 # configuration after another. The top's power counts each slice with the
@@ -159,7 +186,7 @@ signoff-run-top-b1:      ; signoff run signoff/bpa_top_b1.toml -j $(SIGNOFF_CORE
 # which is when a record is needed, so their verdict does not stop the
 # record. make signoff judges them.
 SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,slack,power,constrained,exceptions
-SIGNOFF_LEVELS        := bpa_slice bpa_slice_b0 bpa_slice_b1 bpa_top bpa_top_b0 bpa_top_b1
+SIGNOFF_LEVELS        := bpa_slice bpa_slice_b0 bpa_slice_b1 bpa_slice_c0 bpa_top bpa_top_b0 bpa_top_b1 bpa_top_c0
 
 .PHONY: signoff-record
 signoff-record: signoff-build

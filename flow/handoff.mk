@@ -263,12 +263,53 @@ $(TOP_B1_DIR)/equiv/report.json: $(TOP_B1_DIR)/equiv/pass ;
 $(eval $(call handoff_manifest,bpa_top_b1))
 
 # ----------------------------------------------------------------------
+# Slice, C0
+# ----------------------------------------------------------------------
+
+# C0 is built from synthesis like A0, so its folders hold A0's files. The
+# placement stage's list of spare groups goes with the slice.
+$(eval $(call handoff_copy,bpa_slice_c0,bpa_slice.odb,$(SLICE_C0_DIR)/6_final.odb,final-slice-c0))
+$(eval $(call handoff_copy,bpa_slice_c0,bpa_slice.def,$(SLICE_C0_DIR)/6_final.def,final-slice-c0))
+$(eval $(call handoff_copy,bpa_slice_c0,bpa_slice.v,$(SLICE_C0_DIR)/6_final.v,final-slice-c0))
+$(eval $(call handoff_copy,bpa_slice_c0,bpa_slice.gds,$(SLICE_C0_DIR)/6_final.gds,gds-slice-c0))
+$(foreach corner,slow typical fast, \
+    $(eval $(call handoff_copy,bpa_slice_c0,bpa_slice_$(corner).spef,$(SLICE_C0_DIR)/6_final_$(corner).spef,final-slice-c0)) \
+    $(eval $(call handoff_copy,bpa_slice_c0,bpa_slice_$(corner).lib,$(SLICE_C0_DIR)/bpa_slice_$(corner).lib,views-slice-c0)))
+$(eval $(call handoff_abstract,bpa_slice_c0,$(SLICE_C0_DIR)/bpa_slice.lef,views-slice-c0,$(TOP_C0_SLICE_LEF)))
+$(eval $(call handoff_copy,bpa_slice_c0,spares.txt,$(SLICE_C0_DIR)/spares.txt,place-slice-c0))
+
+$(eval $(call handoff_netlists,bpa_slice_c0,bpa_slice,$(SLICE_C0_DIR)/6_final.odb))
+$(foreach mode,$(HANDOFF_MODES), \
+    $(eval $(call handoff_mode,bpa_slice_c0,$(mode),$(SLICE_C0_DIR)/6_final.odb,constraints/bpa_slice_c0, \
+        slow $(SLICE_C0_DIR)/6_final_slow.spef fast $(SLICE_C0_DIR)/6_final_fast.spef,)))
+$(eval $(call handoff_manifest,bpa_slice_c0))
+
+# ----------------------------------------------------------------------
+# Top, C0
+# ----------------------------------------------------------------------
+
+$(eval $(call handoff_copy,bpa_top_c0,bpa_top.odb,$(TOP_C0_DIR)/6_final.odb,final-top-c0))
+$(eval $(call handoff_copy,bpa_top_c0,bpa_top.def,$(TOP_C0_DIR)/6_final.def,final-top-c0))
+$(eval $(call handoff_copy,bpa_top_c0,bpa_top.spef,$(TOP_C0_DIR)/6_final.spef,final-top-c0))
+$(eval $(call handoff_copy,bpa_top_c0,bpa_top.gds,$(TOP_C0_DIR)/6_final.gds,gds-top-c0))
+$(eval $(call handoff_copy,bpa_top_c0,bpa_top.lef,$(TOP_C0_DIR)/bpa_top.lef,views-top-c0))
+$(foreach corner,slow typical fast, \
+    $(eval $(call handoff_copy,bpa_top_c0,bpa_top_$(corner).lib,$(TOP_C0_DIR)/bpa_top_$(corner).lib,views-top-c0)))
+$(eval $(call handoff_copy,bpa_top_c0,spares.txt,$(TOP_C0_DIR)/spares.txt,place-top-c0))
+
+$(eval $(call handoff_netlists,bpa_top_c0,bpa_top,$(TOP_C0_DIR)/6_final.odb,logic))
+$(foreach mode,$(HANDOFF_MODES), \
+    $(eval $(call handoff_mode,bpa_top_c0,$(mode),$(TOP_C0_DIR)/6_final.odb,constraints/bpa_top_c0, \
+        slow $(TOP_C0_DIR)/6_final.spef fast $(TOP_C0_DIR)/6_final.spef,$(SLICE_C0_LIBS))))
+$(eval $(call handoff_manifest,bpa_top_c0))
+
+# ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
 .PHONY: handoff
-handoff: handoff-bpa_slice_a0 handoff-bpa_slice_b0 handoff-bpa_slice_b1 handoff-bpa_top_a0 handoff-bpa_top_b0 \
-    handoff-bpa_top_b1
+handoff: handoff-bpa_slice_a0 handoff-bpa_slice_b0 handoff-bpa_slice_b1 handoff-bpa_slice_c0 handoff-bpa_top_a0 \
+    handoff-bpa_top_b0 handoff-bpa_top_b1 handoff-bpa_top_c0
 
 # ----------------------------------------------------------------------
 # ECO report

@@ -3,7 +3,7 @@
 # Cell kinds, clock latency and hold buffers of each routed level
 # ----------------------------------------------------------------------
 
-CELL_KIND_LEVELS  := bpa_slice bpa_top
+CELL_KIND_LEVELS  := bpa_slice bpa_top bpa_slice_c0 bpa_top_c0
 CELL_KIND_REPORTS := $(foreach level,$(CELL_KIND_LEVELS),$(BUILD)/$(level)/reports/cell_kinds.rpt)
 
 # The report reads each level's routed database and synthesized netlist as
@@ -26,13 +26,13 @@ cell-kinds: $(CELL_KIND_REPORTS)
 # Register clock arrivals of each routed level with its own parasitics,
 # late at the slow corner and early at the fast one. Like the cell kinds,
 # the reports read the databases as they stand.
-latency_spef = $(if $(filter bpa_top,$(1)),$(BUILD)/bpa_top/6_final.spef,$(BUILD)/$(1)/6_final_$(2).spef)
+latency_spef = $(if $(filter bpa_top%,$(1)),$(BUILD)/$(1)/6_final.spef,$(BUILD)/$(1)/6_final_$(2).spef)
 
 define clock_latency
 $(BUILD)/$(1)/reports/clock_latency_$(2).rpt: scripts/clock_latency.tcl FORCE
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
 	@echo "clock latency of $(1), $(2) corner"
-	@CORNER=$(2) SPEF=$(call latency_spef,$(1),$(2)) SLICE_VIEW_DIR=$(BUILD)/bpa_slice LATENCY_REPORT=$$@ \
+	@CORNER=$(2) SPEF=$(call latency_spef,$(1),$(2)) SLICE_VIEW_DIR=$(BUILD)/$(subst top,slice,$(1)) LATENCY_REPORT=$$@ \
 	 $$(call layout_script,$(1),scripts/clock_latency.tcl,$(BUILD)/$(1)/6_final.odb,$(BUILD)/$(1)/logs/clock_latency_$(2).log) \
 	 || { tail -25 $(BUILD)/$(1)/logs/clock_latency_$(2).log; exit 1; }
 	@cat $$@

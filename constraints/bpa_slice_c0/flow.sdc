@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------
+# flow.sdc
+# Slice constraints for revision C0
+# ----------------------------------------------------------------------
+
+# scan_en stays free here, so that the layout buffers it and repairs hold
+# on the shift paths against the functional clock.
+source constraints/bpa_slice_c0/func_clock.sdc
+source constraints/bpa_slice/derates.sdc
+source constraints/bpa_slice/drive.sdc
+source constraints/bpa_slice_c0/interface.sdc

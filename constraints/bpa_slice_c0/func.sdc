@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# func.sdc
+# Slice functional mode, C0 clock
+# ----------------------------------------------------------------------
+
+source constraints/bpa_slice_c0/func_clock.sdc
+
+# Scan is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/bpa_slice/derates.sdc
+source constraints/bpa_slice/drive.sdc
+source constraints/bpa_slice_c0/interface.sdc

@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# shift.sdc
+# Slice scan shift mode, C0 port budgets
+# ----------------------------------------------------------------------
+
+source constraints/bpa_slice/test_clock.sdc
+
+# Every scan flop takes its scan input while shifting.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/bpa_slice/derates.sdc
+source constraints/bpa_slice/drive.sdc
+source constraints/bpa_slice_c0/interface.sdc

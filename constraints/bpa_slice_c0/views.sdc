@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------
+# views.sdc
+# Slice constraints for the C0 timing views
+# ----------------------------------------------------------------------
+
+# As flow.sdc, without the drive of the inputs: the timing model would
+# count the top's buffer into every arc from an input, the clock too.
+source constraints/bpa_slice_c0/func_clock.sdc
+source constraints/bpa_slice/derates.sdc
+source constraints/bpa_slice_c0/interface.sdc

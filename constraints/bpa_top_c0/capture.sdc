@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# capture.sdc
+# Top scan capture mode, revision C0
+# ----------------------------------------------------------------------
+
+# The test modes run on scan_clk alone, whose period and budgets C0 keeps.
+source constraints/bpa_top/capture.sdc

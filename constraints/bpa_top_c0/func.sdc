@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------
+# func.sdc
+# Top functional mode, C0 clock
+# ----------------------------------------------------------------------
+
+source constraints/bpa_top_c0/func_clock.sdc
+
+# Functional mode: the mux passes clk, the synchronizer drives the reset,
+# and scan is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The tester holds scan_clk low in functional mode.
+set_case_analysis 0 [get_ports scan_clk]
+
+source constraints/bpa_top/derates.sdc
+source constraints/bpa_top/drive.sdc
+source constraints/bpa_top_c0/interface.sdc
+source constraints/bpa_top/reset.sdc
