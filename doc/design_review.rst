@@ -293,10 +293,13 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
        request more than the pool needs (15.1, 15.3).
      - test=dma_refill: four pools moved 100 times between totals of 19 and
        21 against mark 16 raise no request, and raise exactly one each once
-       popped to 15 handles. The case meets cycle D+2 through random gaps,
-       so a seed can miss it, although each of 30 seeds failed A0. The
-       parked case allows one request and passes on A0 as well, so it holds
-       the bound but does not tell A0 from B1.
+       popped to 15 handles. A directed case then sweeps the start of a
+       refill over the 48 cycles of the slice's pool scan, so that exactly
+       one round reads the pool in cycle D+2, and fails on any request. It
+       fails on the A0 function in every seed tried (1 to 3, both
+       simulators) and passes on B1. The parked case allows one request
+       and passes on A0 as well, so it holds the bound but does not tell A0
+       from B1.
    * - LR-5
      - The spare group named a two-input multiplexer, which the kit does not
        have.

@@ -158,7 +158,40 @@ The surviving mutant is equivalent. With ``slow_state[2]`` at 0 the held
 term reads ``~slow_state[1]``, which differs from the original only in
 states 6 and 7, and no pool reaches them.
 
-5. Not checked
+5. Directed D+2 case
+====================
+
+The in-flight case of section 2 meets cycle D+2 through random gaps. A
+directed case was added to test=dma_refill in the bench patch, with checks
+alone. An idle slice reads its 48 pools in turn, one a cycle. A second pool
+of slice 0 keeps a refill request that the DMA engine holds, and the moment
+the engine takes that request marks where the scan stands. The two pops
+that start a refill of pool 37 then follow that mark after 0 to 47 cycles,
+and pushes spill the row back, so the pool's total stays at 19 to 21
+handles against its mark of 16. One offset puts the pool's read in cycle
+D+2. No round may raise a request. Each round also checks that its pops
+were taken at the same delay after the probe request, and that the pool
+status reads count 11 and depth 1 after each refill and count 5 and depth
+2 after each spill, and reports "case not reached" otherwise.
+
+The case was run on the A0 RTL with the B1 bench and on the B1 sources,
+seeds 1 to 3, in both simulators. On A0 it fails in every seed at the same
+offset of 31 cycles, and both simulators print the same line:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 12131: pool 37 raised a refill request at cycle
+   12106, its pops taken 31 cycles after the probe request: its read in
+   cycle D+2 of the refill took depth 1 and count 3, 11 handles against
+   mark 16
+
+On B1 test=dma_refill passes for the three seeds in both simulators, and
+all 16 default runs of the B1 bench pass. The run of test=dma_refill grew
+from about 16 us to 26 us of simulated time, against a watchdog of 60,000
+cycles. The "pops taken at the same delay" check was seen to fail with
+random gaps of 50% added to the pop lane.
+
+6. Not checked
 ==============
 
 The parked case cannot tell A0 from B1. Both raise exactly one request when
@@ -171,3 +204,12 @@ The B1 sources were not run in the four-state simulator, for which the B1
 make include has no target. The in-flight case relies on random gaps, so a
 seed can in principle miss every D+2 cycle on A0, although none of the 30
 seeds tried did.
+
+The directed case of section 5 sees only the ports. That its failing round
+reads the pool in D+2 was shown by a monitor inside the slice in runs that
+are not kept (on A0 and on B1, one read in D+2 with depth 1 and count 3),
+and the bench infers the cycle from fixed latencies of the scan and the
+pops. Other traffic in slice 0 would spoil those latencies, and the case
+keeps the slice quiet. On A0 the earlier B1 cases also fail, and a run
+stops after 20 errors, so a seed with more early failures could stop
+before the directed case.

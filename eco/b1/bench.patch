@@ -70,7 +70,7 @@ diff -ruN a/tb/bpa_tb.sv b/tb/bpa_tb.sv
 diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
 --- a/tb/bpa_tb_tests.svh
 +++ b/tb/bpa_tb_tests.svh
-@@ -1686,6 +1686,246 @@
+@@ -1686,6 +1686,324 @@
  // DMA refills
  // ======================================================================
  
@@ -279,6 +279,84 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
 +    drain_later(pools);
 +endtask
 +
++// A read in cycle D+2 of a refill sees the depth lowered and the count not
++// yet raised. An idle slice reads its 48 pools in turn, one a cycle, so a
++// request of a second pool of the slice, ended by the DMA engine before each
++// round and raised again, marks where the reads stand when it is taken. The
++// pops that start a refill of the pool under test follow it after 0 to 47
++// cycles, and one of these offsets puts the read of the pool in D+2. The
++// pool holds 19 to 21 handles against a mark of 16, so no offset may raise
++// a request.
++task automatic case_refill_depth_first();
++    int pool;
++    int probe;
++    int pools[$];
++    int seen;
++    int requests;
++    int lag;
++    int first_lag;
++    longint marked;
++    pool = pool_id(0, 37);
++    probe = pool_id(0, 38);
++    dma_hold = 1;
++    dma_ready_pct = 100;
++    set_pool(pool, 1, 0, 3);
++    push_burst(0, pool, 21);
++    wait_quiet(2000, "pushes to count 5 at depth 2");
++    expect_poolstat(pool, 3, 5, 2, "before the offset refills");
++    set_pool(pool, 1, 16, 3);
++    set_pool(probe, 1, 24, 2);
++    wait_cycles(100);
++    require(dma_requests_seen[probe] == 1 && dma_requests_seen[pool] == 0 && dma_held.size() == 1,
++            $sformatf("refill request of pool %0d held alone", probe));
++
++    first_lag = -1;
++    for (int offset = 0; offset < POOLS_PER_SLICE; offset++) begin
++        // Probe request taken
++        seen = dma_requests_seen[probe];
++        requests = dma_requests_seen[pool];
++        end_held_refills();
++        set_deadline(400, "refill request of the probe pool");
++        while (dma_requests_seen[probe] == seen)
++            @(negedge clk);
++        deadline = 0;
++        marked = cycle;
++
++        // Pops to count 3 start a refill
++        wait_cycles(offset);
++        pop_burst(0, pool, 2);
++        set_deadline(100, "first pop taken");
++        while (tags_open[0][LANE_POP] == 0)
++            @(negedge clk);
++        deadline = 0;
++        lag = int'(cycle - marked) - offset;
++        if (first_lag < 0)
++            first_lag = lag;
++        require(lag == first_lag, $sformatf("pops of pool %0d taken %0d cycles after the probe request, expected %0d",
++                                            pool, lag + offset, first_lag + offset));
++        wait_quiet(1000, "pops that start a refill");
++        wait_cycles(30);
++        if (dma_requests_seen[pool] != requests)
++            fail($sformatf("pool %0d raised a refill request at cycle %0d, its pops taken %0d cycles after the probe request: its read in cycle D+2 of the refill took depth 1 and count 3, 11 handles against mark 16",
++                           pool, dma_shown_since, lag + offset));
++        expect_poolstat(pool, 3, 11, 1, $sformatf("after the refill at offset %0d", offset));
++
++        // Pushes to count 13 spill the row again
++        push_burst(0, pool, 2);
++        wait_quiet(1000, "pushes that start a spill");
++        wait_cycles(10);
++        expect_poolstat(pool, 3, 5, 2, $sformatf("after the spill at offset %0d", offset));
++    end
++
++    set_pool(probe, 1, 0, 2);
++    set_pool(pool, 1, 0, 3);
++    end_held_refills();
++    wait_quiet(1000, "requests of the offset refills ended");
++    pools.push_back(pool);
++    pools.push_back(probe);
++    drain_later(pools);
++endtask
++
 +// A pool whose requests end at once with a last transfer of handle 0 asks
 +// the table for its descriptor again and again. Reads of another pool's
 +// descriptor at random gaps meet those lookups, so that both ask the table
@@ -317,7 +395,7 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
  task automatic test_dma_refill();
      int pools[$];
      int refused;
-@@ -1698,6 +1938,17 @@
+@@ -1698,6 +2016,18 @@
      dma_max_handles = 10;
      dma_zero_pct = 25;
      bring_up();
@@ -328,6 +406,7 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
 +    case_refill_line_away();
 +    case_refill_parked();
 +    case_refill_in_flight();
++    case_refill_depth_first();
 +    dma_hold = 0;
 +    dma_ready_pct = 40;
 +    dma_zero_pct = 25;
@@ -335,7 +414,7 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
      for (int s = 0; s < SLICES; s++) begin
          pools.push_back(pool_id(s, 46 + s % 2));
          cfg_write(REG_DESC + pools[s], bpa_ref::make_desc(1, 20 + 4 * s, 6, 16'(16'h1000 + s), 12'(12 + s)));
-@@ -1796,6 +2047,9 @@
+@@ -1796,6 +2126,9 @@
          if (value[17])
              fail($sformatf("pool %0d still shows a refill pending", pools[s]));
      end
@@ -345,7 +424,7 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
      pools.push_back(plain);
      drain_later(pools);
  endtask
-@@ -1813,6 +2067,9 @@
+@@ -1813,6 +2146,9 @@
      int absent[$];
      int pool;
      int refused[3];
@@ -355,7 +434,7 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
      string err;
      cfg_ready_pct = 60;
      cfg_gap_pct = 20;
-@@ -1995,6 +2252,52 @@
+@@ -1995,6 +2331,52 @@
      wait_quiet(2000, "traffic after the link came back");
      drain_later(pools);
      drain_later(absent);
