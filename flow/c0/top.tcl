@@ -12,8 +12,3 @@
 set spare_pitch            17.28
 set spare_reach            19.6
 
-
-# Planned trunk from the clock mux to the split (floorplan section 9.3)
-set trunk_stage_length     150.0
-set trunk_search_step      2.16
-set trunk_macro_clearance  2.0

@@ -35,12 +35,6 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------
 
-# A revision that plans its own trunk sets trunk_stage_length. The tree
-# builder traces the clock through the trunk and builds below its split.
-if {[info exists trunk_stage_length]} {
-    source [file join $flow_dir trunk.tcl]
-}
-
 # The slices' clock pins are sinks whose insertion delay comes from their
 # timing views, so the tree reaches them that much ahead of the top's flops.
 clock_tree_synthesis \
