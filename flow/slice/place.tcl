@@ -48,6 +48,7 @@ check_placement
 # and their tie nets are left alone by the repairs that follow.
 if {[info exists spare_pitch]} {
     set spares [add_spare_groups $spare_pitch]
+    global_connect
     set_dont_touch [get_nets spare_*_tielo]
     check_placement
     check_spare_groups $spares $spare_pitch $::env(REPORT_DIR)/3_place.spares.rpt $::env(BUILD_DIR)/spares.txt

@@ -116,6 +116,7 @@ check_placement -verbose
 # and their tie nets are left alone by the repairs that follow.
 if {[info exists spare_pitch]} {
     set spares [add_spare_groups $spare_pitch]
+    global_connect
     set_dont_touch [get_nets spare_*_tielo]
     check_placement
     check_spare_groups $spares $spare_pitch $::env(REPORT_DIR)/3_place.spares.rpt $build/spares.txt
