@@ -85,7 +85,7 @@ proc cell_kind {name master is_block} {
     if {[regexp {^(input|output)\d+$} $name]} {
         return port
     }
-    if {[regexp {^hold\d+$} $name]} {
+    if {[regexp {^(hold\d+|eco_hold_\d+)$} $name]} {
         return hold
     }
     if {[regexp {^(rebuffer|split|gain|load_slew|max_cap|max_length|fanout|wire)\d+$} $name]} {

@@ -3,7 +3,8 @@
 # Setup slack at every register data input of a level
 # ----------------------------------------------------------------------
 
-# LEVEL (slice or top), LEVEL_DIR, SDC and OUT are required. The top
+# LEVEL (slice or top), LEVEL_DIR, SDC and OUT are required, and
+# FINAL_STAGE names the routed database if it is not 6_final. The top
 # reads its slices by the timing views in SLICE_VIEW_DIR. The spare
 # groups' reach is set against these figures (floorplan, section 9.2).
 
@@ -22,9 +23,13 @@ if {$level eq "top"} {
     read_liberty -corner slow $::env(SLICE_VIEW_DIR)/bpa_slice_slow.lib
 }
 
+set stage 6_final
+if {[info exists ::env(FINAL_STAGE)]} {
+    set stage $::env(FINAL_STAGE)
+}
 set ::clock_tree_built 1
-read_db $level_dir/6_final.odb
-set spef $level_dir/6_final.spef
+read_db $level_dir/$stage.odb
+set spef $level_dir/$stage.spef
 if {$level eq "slice"} {
     set spef $level_dir/6_final_slow.spef
 }

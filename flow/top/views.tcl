@@ -63,5 +63,5 @@ if {[info exists ::env(VIEWS_SDC)]} {
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 source $flow_dir/../common/rc.tcl
-read_spef -corner $view $build/6_final.spef
+read_spef -corner $view [file rootname $::env(STAGE_INPUT)].spef
 write_corner_timing_model $view bpa_top_$view $build/bpa_top_$view.lib
