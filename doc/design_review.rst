@@ -11,7 +11,8 @@ Two reviews of the plan before design work found the failing cases below,
 DR-1 to DR-14 in the first and SR-1 to SR-5 in the second. RF-1 to RF-4 were
 found after RTL freeze, by the models and by the slice's own testbench, and
 each is settled by the directed test named with it. LR-1 to LR-5 were found
-in the review of the plan of revision B1. Each fix names its section of
+in the review of the plan of revision B1, and CR-1 to CR-4 in the review of
+the plan of revision C0. Each fix names its section of
 "Paulownia-BPA specification", or of "Paulownia-BPA floorplan" where the
 floorplan is named. The runs named in the last column are recorded in
 runs/. The B1 cases of test=dma_refill are those of "Revision B1 function on
@@ -309,3 +310,52 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
      - The spare placement of the B0 round, which looks up each master by
        name and stops on a missing one (flow/eco/spares.tcl). No run
        records it stopping.
+   * - CR-1
+     - A client's pop-lane register launches into the ingress of every
+       slice, so it cannot be clocked from the branch of one slice, and for
+       three of the four slices its common clock point stays at the trunk's
+       split. The plan counted a cut in clock pessimism on these boundary
+       paths, and the worst flat paths of C0 are expected to cross the
+       boundary, because B1's flat slack scaled to 1.111 ns (-97 ps) is
+       worse than either level's own.
+     - serious
+     - The top's trunk is one common run from the mux to a late split,
+       where the top's own tree leaves it too. Only registers that serve one
+       slice are clocked from its branch, and no pessimism gain is counted
+       until the trunk's derivation shows one (16.6, floorplan 9.3).
+     - The clock pessimism of the 20 worst flat paths of C0 against those of
+       B1 (make clock-pessimism-c0, recorded in runs/c0_clock.rst), and
+       flat timing of C0 (make flat-timing-c0).
+   * - CR-2
+     - Spare groups derived again for the shorter reach at 1.111 ns break
+       the limit of 2% at the top. The top holds 672 spare cells in 37,050
+       (1.81%), the group count grows as the inverse square of the reach,
+       and even the kindest wire model gives 759 spare cells (2.05%).
+     - serious
+     - Each level's group count is set by the limit of 2% of its cells and
+       cell area, and the reach that this count gives at 1.111 ns is
+       derived (16.7, floorplan 9.2).
+     - The share check of the spare placement at each C0 level
+       (reports/3_place.spares.rpt, written by check_spare_groups of
+       flow/eco/spares.tcl), and the reach figure of floorplan 9.2.
+   * - CR-3
+     - The slice has little area for repair. Its outline is fixed and its
+       cells fill 52.8% of the area outside the SRAMs, and the extra hold
+       buffers and spare cells take part of the 270 um² left below 55%,
+       while the plan named sizing as a first source of setup.
+     - lesser
+     - An area budget for the slice, setup repaired by threshold-voltage
+       swap before any sizing or buffering, and utilization reported after
+       placement, clock tree and routing (16.4).
+     - The floorplan check of the C0 slice (scripts/check_floorplan) at
+       placement, clock tree and routing.
+   * - CR-4
+     - The top's port budgets left out clock OCV. They count from the mean
+       clock arrival, while the port register's own clock path is derated
+       by 5%, about 27.5 ps at the top's insertion of 550 ps.
+     - lesser
+     - The budgets inside the top are restated as 0.365 ns for CHI,
+       0.545 ns for the rxq, rcy and dma ports and 0.420 ns for
+       configuration (16.2).
+     - The port paths in the sign-off slack of the C0 top and in flat
+       timing of C0 (make flat-timing-c0).

@@ -512,8 +512,184 @@ Slice           47    256   1,002 755   1,534 2,084 3,070  362
 Top             429   830   4,184 2,126 147   6     0      0
 =============== ===== ===== ===== ===== ===== ===== ====== ======
 
-9. Status
-=========
+9. Revision C0
+==============
+
+Revision C0 runs ``clk`` at 1.111 ns and is built again from synthesis at
+both levels. It keeps the outline of section 1, the pin edges of section 5
+and the macro places of section 4, since no C0 report called for a change.
+The flow scripts are those of A0, with the few settings of ``flow/c0`` over
+them. This section gives what C0 adds: the clock trunk, the slice grid, the
+spare groups placed during placement and the slice's area budget.
+
+9.1 Area budget
+---------------
+
+The slice's outline is fixed, and at B1 its cells fill 52.8% of the area
+outside the SRAMs (6,549 of 12,405 um\ :sup:`2`). The specification's 53%
+allows at most 55%, which leaves about 270 um\ :sup:`2` for setup repair,
+the extra hold buffers and the spare groups together. Setup is repaired by
+threshold swap first, which costs no area, and only then by sizing and
+buffering. The table gives the C0 slice's utilization after each stage, from
+``scripts/check_floorplan`` on the stage DEFs. Placement is held to 53%
+scaled by the growth to routing, and every later stage to 53% itself, each
+within 2 points.
+
+============== ==================== =========== =============================
+Stage          Cells (um\ :sup:`2`) Utilization Check
+============== ==================== =========== =============================
+Placement      6,176                49.8%       48.9% +/- 2 wanted, passed
+Clock tree     6,543                52.7%       53.0% +/- 2 wanted, passed
+Routing        6,560                52.9%       53.0% +/- 2 wanted, passed
+Final          6,560                52.9%       53.0% +/- 2 wanted, passed
+============== ==================== =========== =============================
+
+The routed slice holds 11 um\ :sup:`2` more than B1, within the budget,
+and 1,593 hold buffers against the 2,036 allowed. Its spare groups take
+80.3 um\ :sup:`2` of that, and 8.1% of the slice's 39,264 cells are SLVT.
+
+9.2 Spare groups
+----------------
+
+C0 places its spare groups during placement, after the last legalization
+and ahead of the clock tree, with the same query script and group as B0
+(section 8). The spare flops are left off the scan chains, and the scan
+shift check lists them. The repairs that follow leave the groups' tie nets
+alone.
+
+A shorter period shortens the reach that a connection can afford, and
+keeping every register within a shorter reach takes more groups. The count
+of each level is therefore set by the 2% limit on its cells and cell area,
+at the finest pitch in whole row pairs that meets it. The table gives both
+pitches tried at each level, from the placement stage's share check.
+
+======== ========== ====== ============ ================ ============== ========
+Level    Pitch (um) Groups Spare cells  Share of cells   Share of area  Result
+======== ========== ====== ============ ================ ============== ========
+Slice    11.34      105    735          2.029% of 36,223 1.437%         failed
+Slice    11.88      95     665          1.841% of 36,128 1.301%         taken
+Top      16.74      110    770          2.078% of 37,055 1.659%         failed
+Top      17.28      100    700          1.871% of 37,417 1.507%         taken
+======== ========== ====== ============ ================ ============== ========
+
+The finer pitches were tried on the first C0 layouts, whose slice had A0's
+M5 grid (section 9.4), and the taken ones are those of the routed C0
+levels.
+
+The reach follows from the cost t(d) of a connection in section 8.2, set
+against the setup slack of the registers' data inputs at SS at 1.111 ns.
+The slack was read on the routed C0 levels with their own parasitics by
+``scripts/register_slack.tcl``. The table gives it in ps.
+
+======== =========== ====== =============== ======
+Level    Data inputs Worst  5th percentile  Median
+======== =========== ====== =============== ======
+Slice    9,111       +82.2  +180.1          +321.2
+Top      7,712       +31.2  +100.1          +222.6
+======== =========== ====== =============== ======
+
+At the top, the AOI22x1 connection takes the slack of 95% of the registers,
+100.1 ps, at d = 19.0 um, so the top's reach falls from 27 um at B0 to
+19 um at C0. Its groups at 17.28 um leave no register farther than
+19.01 um from a group, the reach itself. The placement stage holds the
+top's registers to 19.6 um, the reach from the slack of the first C0 top
+(+102.0 ps at the 5th percentile). In the slice the 5th percentile of
+180.1 ps would allow about 46 um, and the slice keeps the 27 um of B0,
+within which its farthest register lies at 13.66 um. The placement stage
+fails if a register lies beyond its level's reach or the spare cells pass
+2%. Ten of the top's data inputs have no timed path and are left out of
+the table.
+
+9.3 Clock trunk
+---------------
+
+The plan for C0 was a trunk of the project's own: one common run from the
+clock mux to a split as late as the four slice clock pins allow, with the
+top's own tree leaving at the split, so that every path between the top
+and a slice would share the clock down to the split. A script found the
+mux, the slice pins and the free row sites by query, took the site at which
+the longest way to a slice pin is shortest and, of those, the one farthest
+from the mux, and placed root buffers from the mux to that point. The tree
+builder then built the tree below it. The table gives the trunk that it
+found on the placed C0 top.
+
+============================== ======================================
+Item                           C0 top
+============================== ======================================
+Clock mux                      (166.59, 256.23) um
+Split                          (213.41, 114.08) um, 189.0 um from the mux
+Slice clock pins from split    67.7, 38.9, 158.2 and 162.0 um
+Trunk buffers                  3 BUFx16f, at the mux, halfway, at the split
+============================== ======================================
+
+With the tree built only below the split, the builder gave the 14 clock
+gates' branches trees of their own, unbalanced against the rest, and the
+top's registers reached 783 ps at SS with 266 ps of negative hold slack
+after the tree stage. Traced from the clock port through the planned
+trunk, the builder kept it and built below it. Both trials were made on
+the first C0 layouts, with A0's slice grid, and the routed top gave the
+figures below, against the first C0 top with the builder's own tree. Clock arrivals are means at
+SS from ``make clock-latency``, the credit is that of the worst
+slice-to-top setup path from ``make clock-pessimism-c0``, and the slacks
+are those of flat timing.
+
+=================================== ================= =================
+Figure                              Builder's tree    Planned trunk
+=================================== ================= =================
+Slice clock pins, mean (spread)     224.1 (12.3) ps   269.8 (3.3) ps
+Top registers, mean                 531.7 ps          574.1 ps
+Common pin, slice-to-top paths      clkbuf_2_0__f     clkbuf_trunk_2
+Credit, worst slice-to-top path     28.3 ps           34.2 ps
+Flat setup, func, worst             +9.0 ps           +15.6 ps
+Flat setup, boundary                +73.1 ps          +58.0 ps
+Flat hold, shift and capture        +0.6 ps           -6.8 ps
+Top alone, setup                    +33.8 ps          +19.3 ps
+=================================== ================= =================
+
+The trunk moved the common point of the boundary paths to the split and
+gained 5.9 ps of credit on them, but it added 46 ps to the slice pins and
+42 ps to the top's registers, so the boundary paths lost 15 ps of slack.
+The builder's own tree already shares its first two levels, down to
+``clkbuf_2_0__f``, between all four slice pins and the top's registers.
+The flat hold miss lies on ``rst_n`` into ``core_rst_n`` in the test
+modes, where the flat view takes the port budget from a mean arrival that
+holds the slices' earlier registers. C0 is therefore built with the
+builder's tree, and no gain in clock pessimism is counted. The trunk stays
+an open item (``top_planned_trunk``).
+
+9.4 Slice power grid
+--------------------
+
+The slice draws about 93 mW at 1.111 ns, against 86.9 mW at B1, and its
+VSS drop of 0.78% at B1 was expected to pass the limit of 0.8%. The first
+C0 slice, with A0's grid, dropped 0.85% on VSS. Its worst nodes were the
+ends of rows that stop at an SRAM's west edge, where the rails run up to
+4.9 um from the last M5 strap pair to the SRAM's clock buffer. Across the
+slice the drop grew with the distance from the nearest strap, and the
+M1 and M2 rails between the straps, 18 nm wide, carry most of it.
+
+C0 therefore sets the M5 straps at half of A0's pitch, 2.7 um, with the
+same width and offset, so that no rail runs more than 2.7 um from a strap.
+The M6 straps and the feed points under the top's M7 straps stay, and the
+top's grid is unchanged. The table gives the drop from the sign-off
+command's IR check of each grid, at the C0 workload's power.
+
+============== ============= ============= ======================================
+M5 pitch       VDD drop      VSS drop      Worst VSS node
+============== ============= ============= ======================================
+5.4 um (A0)    0.781%        0.845%        clkbuf_sram_2 at (150.363, 69.12)
+2.7 um (C0)    0.387%        0.440%        an SRAM's pin at (156.298, 57.12)
+============== ============= ============= ======================================
+
+The cost is in M5 tracks. A strap pair is 0.312 um wide and, with its
+spacing, takes about 8 of the 48 nm M5 tracks. Across the slice's
+164.808 um, 3,433 tracks, the 31 pairs of A0 take about 7% of them and the
+61 pairs of C0 about 14%. The north pins keep off the tracks beside each
+pair, as at A0, and the routed C0 slice has no global-route overflow or
+routing violation.
+
+10. Status
+==========
 
 The outline rests on the slice at 48 pools and is frozen with the RTL of
 revision A0. The top is built

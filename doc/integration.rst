@@ -15,7 +15,8 @@ block holds four copies of the hardened slice ``bpa_slice``, and both are
 delivered in revisions A0 and B0. A0 runs ``clk`` at 1.30 ns, and B0 runs it
 at 1.25 ns after timing ECO rounds on the routed A0 databases ("Paulownia-BPA
 specification", section 14). Revision B1, a metal-only functional change of
-the B0 layouts at the same clock, is given in section 11.
+the B0 layouts at the same clock, is given in section 11, and revision C0,
+the 900 MHz grade built again from synthesis, in section 12.
 
 Figures come from the files and runs named beside them. The deciding runs
 are the release runs of release 1.1, S21 (slice, A0), T20 (top, A0), S22
@@ -475,7 +476,95 @@ Top    tie       TIELOx1_ASAP7_75t_L     96     0                    96
 Top    all                               672    58                   614
 ====== ========= ======================= ====== ==================== ====================
 
-12. Open items
+12. Revision C0
+===============
+
+C0 is the 900 MHz grade. It runs ``clk`` at 1.111 ns and is built again
+from synthesis at both levels with B1's function, so its ports, functions
+and test modes are those of B1 (section 11.1). The outline, the pin edges
+and stretches of section 3 and the layers and blockages of section 4 stay.
+The places of the slice's pins along their stretches are set again by the
+C0 slice's own pin placement, so the C0 top is built and timed with the C0
+slice's abstract and timing views, and the C0 files of the two levels go
+together. ``make handoff`` writes them to ``build/handoff/bpa_slice_c0``
+and ``bpa_top_c0`` with the files of section 2, and the top's files come
+from its hold ECO stage (``7_eco``, section 12.3).
+
+12.1 Port timing at 900 MHz
+---------------------------
+
+The times outside the top's ports stay those of A0, and the top keeps the
+1.111 ns period less them and the 39 ps setup uncertainty. The table gives
+the top's budgets from ``constraints/bpa_top_c0/interface.sdc``, which
+counts from the mean clock arrival at the top's registers as in section 9.
+
+============================================= ============== ==============
+Ports                                         Outside, C0    Inside, C0
+============================================= ============== ==============
+``chi_*``                                     680 ps         392 ps
+``rxq_*``, ``rcy_*``, ``dma_*``               500 ps         572 ps
+``cfg_*``                                     625 ps         447 ps
+``scan_in``, ``scan_en``, ``scan_out``, func  222 ps         850 ps
+Every port, shift and capture                 2,000 ps       7,700 ps
+``rst_n`` to the synchronizer, func           none           1,111 ps
+============================================= ============== ==============
+
+The inside times of the functional ports include the 5% derate of the port
+register's own clock path, about 27.5 ps at the top's insertion, so a CHI
+path has about 365 ps for its clock-to-output, wire and setup inside the
+top ("Paulownia-BPA specification", section 16.2). The slice's ports take
+555 ps outside and 517 ps inside, and ``rst_n`` 250 ps outside with 267 ps
+to the slice's outputs (``constraints/bpa_slice_c0/interface.sdc``).
+
+12.2 Clock pin arrival
+----------------------
+
+The table gives the mean clock arrival at the registers of each C0 level
+from its clock pin, late at SS and early at FF, from ``make clock-latency``
+on the routed C0 levels. The top's registers wait for the slices' as at A0
+("Paulownia-BPA floorplan", section 7.1), and its tree is the tree
+builder's own (floorplan, section 9.3).
+
+=============================== ============== ==============
+Mean arrival                    SS (ps)        FF (ps)
+=============================== ============== ==============
+Top registers                   561.2          278.7
+Top: slice clock pins           262.9          131.6
+Slice registers, from its pin   285.6          145.4
+=============================== ============== ==============
+
+12.3 Hold ECO of the top
+------------------------
+
+Flat timing of the routed C0 top with its four slices takes the top's port
+budgets from the mean arrival of every register, the slices' ones among
+them, and one CHI input register missed hold there at SS
+(``u_chi_rn.rxrsp_head_q[0]``, -6.7 ps in the test modes and -5.5 ps in
+func) while the top's own timing passed. The ECO stage
+``flow/eco/top_c0.tcl`` puts a delay cell ahead of each top end that flat
+timing lists under 3 ps of hold, on the routed database, and routes the
+changed nets again. It added one HB1xp67 and changed 1 of 39,240
+instances. Its netlist is proven equal to the routed one that it read
+(``make equiv-eco-top-c0``).
+
+12.4 Spare cells
+----------------
+
+C0 places its spare groups during placement, with the cells of section
+11.3. None is used yet. Each slice holds 95 groups and the top 100, and
+``spares.txt`` in each hand-off folder lists every spare cell with its
+master.
+The table gives the cells of each level ("Paulownia-BPA floorplan",
+section 9.2).
+
+====== ============ ====== ==================
+Level  Pitch        Groups Spare cells, left
+====== ============ ====== ==================
+Slice  11.88 um     95     665
+Top    17.28 um     100    700
+====== ============ ====== ==================
+
+13. Open items
 ==============
 
 The items below are open at release 1.1, and each stands in

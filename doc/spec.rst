@@ -642,8 +642,8 @@ budgets add 10% to them for the missing slow view.
 8. Clocks and modes
 ===================
 
-The functional clock ``clk`` has a period of 1.30 ns in A0 and 1.25 ns in B0,
-and the test clock ``scan_clk`` has a period of 10 ns. A ``bpa_clock_mux`` at
+The functional clock ``clk`` has a period of 1.30 ns in A0, 1.25 ns in B0
+and B1, and 1.111 ns in C0 (section 16), and the test clock ``scan_clk`` has a period of 10 ns. A ``bpa_clock_mux`` at
 the top selects ``scan_clk`` when ``test_mode`` is 1. Its output clocks all
 registers of the top and the single clock port ``clk`` of each slice.
 ``test_mode`` is static in each mode. The mux does not switch while registers
@@ -661,7 +661,7 @@ limits use their names, which must not change.
 ========= ============= =========== ======================== ==============
 Mode      ``test_mode`` ``scan_en`` Clock at the registers   Period (ns)
 ========= ============= =========== ======================== ==============
-func      0             0           ``clk``                  1.30, then 1.25
+func      0             0           ``clk``                  1.30, 1.25, 1.111
 shift     1             1           ``scan_clk``             10
 capture   1             0           ``scan_clk``             10
 ========= ============= =========== ======================== ==============
@@ -809,7 +809,7 @@ Slice utilization         53.1% routed          49.2% placed
 
 The first estimate of the cell counts was low at both levels. The measured
 counts of the release RTL are given below, where a cell is any standard cell
-other than a tap or fill cell. The RTL changes after the freeze (section 17)
+other than a tap or fill cell. The RTL changes after the freeze (section 18)
 added 46 cells to the synthesized slice.
 
 ========================= ============ ============ ============
@@ -1100,7 +1100,216 @@ Refused ``DESC`` write and traffic to its pool      Unaffected. Traffic and refi
                                                     that the pool had before the write
 =================================================== ==============================================================
 
-16. Models
+16. Revision C0, the 900 MHz grade
+==================================
+
+C0 runs ``clk`` at 1.111 ns (900 MHz) in the func mode. Shift and capture
+keep ``scan_clk`` at 10 ns. Scaled to 1.111 ns, the slack of B1 in release
+1.2 would be about -70 ps in the slice, -75 ps at the top and -97 ps flat,
+which is more than a timing ECO can recover. C0 is therefore a new revision
+of every layer at both levels, built from synthesis. A0, B0 and B1 stay buildable
+and as released.
+
+16.1 What C0 keeps
+------------------
+
+The function of C0 is that of B1, which is A0's with the changes of
+sections 15.1 and 15.2. The items below are kept from B1 without change.
+
+- The outline of both levels, with the frozen sizes of section 11.2.
+- The pin edges and stretches of section 11.4, and the port prefixes. The
+  places of the slice's pins along their stretches are set again by the
+  C0 slice's own pin placement, and the C0 top is built against them.
+- The clock names ``clk`` and ``scan_clk``, and the modes func, shift and
+  capture (section 8).
+- The 48 pools of a slice and the SRAMs of both levels (section 7).
+- The scan architecture of section 10, with eight chains in each slice and
+  four at the top.
+- A pop latency of at most 9 cycles.
+
+A path that synthesis and layout cannot close may be restructured in its
+logic, as long as every register is kept. Such a restructuring is a patch in
+eco/c0/, filed with the report that calls for it, and it is proven
+equivalent to B1's RTL with the registers paired. No such patch has been
+made. A change that adds, removes or moves a register changes the function
+and is outside C0.
+
+16.2 Timing budget
+------------------
+
+Corners, parasitics and derates are those of section 13.1. The setup
+uncertainty stays at the locked 39 ps, which is 3.5% of 1.111 ns and more
+than the 33.3 ps that 3% of the period would ask. The hold uncertainty
+stays at 8 ps.
+
+The times outside the top's ports are set by where the neighbours stand,
+and they are kept from A0. They count from the mean clock arrival at the
+port registers, while each register's own clock path is derated by 5%.
+At the top's insertion of 550 ps this costs 27.5 ps, so a CHI port path
+keeps 1.111 - 0.680 - 0.039 - 0.0275 = 0.3645 ns, taken as 0.365 ns, for
+its clock-to-output, wire and setup inside the top. The table below gives
+the budgets of all ports at C0.
+
+============================ ============= ============== ==============
+Ports                        External (ns) Clock OCV (ns) Inside C0 (ns)
+============================ ============= ============== ==============
+``chi_``                     0.680         0.0275         0.365
+``rxq_``, ``rcy_``, ``dma_`` 0.500         0.0275         0.545
+``cfg_``                     0.625         0.0275         0.420
+============================ ============= ============== ==============
+
+Hold is repaired at FF, with the margins of A0's flow. The margin is 9 ps
+in the slice and 14 ps at the top. It covers the 6 ps by which flat timing
+reads hold worse than a level timed alone, and the hold lost between the
+global routes, where the flow repairs, and the routed level that sign-off
+times, which was 3 ps in the slice and 8 ps at the top at A0. The hold
+buffers of the routed levels stay within release 1.1's ceilings, 3,200 at
+the top and 2,036 in the slice. Flat timing takes the top's port budgets
+from the mean arrival of every register, the slices' among them, which the
+top's own timing does not see. A top end that misses hold only there is
+given a delay cell by an ECO stage on the routed top database, which
+lifts it to 3 ps.
+
+16.3 Slice port budgets
+-----------------------
+
+The top registers every slice input and output once on its own side, so
+each path between a slice and the top joins one top register and one slice
+register. The period less the setup uncertainty is split between the two
+sides. The table below gives the split of B1 and of C0.
+
+===================================== ============ ============
+Budget                                B1 (ps)      C0 (ps)
+===================================== ============ ============
+Period less setup uncertainty         1,211        1,072
+Outside every slice port              625          555
+Inside the slice                      586          517
+``rst_n`` outside the slice           250          250
+``rst_n`` to a slice output           336          267
+===================================== ============ ============
+
+``rst_n`` is the exception to the split. It reaches eleven ready and valid
+outputs of the slice with no register between, and comes from the top's
+reset register of that slice at the slice's pin corner. Its outside time is
+that register's clock-to-output and about 50 um of wire, taken as 250 ps at
+any period, which leaves 1,111 - 39 - 250 - 555 = 267 ps for the gates
+between ``rst_n`` and an output.
+
+C0 keeps half the period outside every slice port, as B1 did, so each side
+keeps its share of B1 and every budget shrinks by the same 11.5% (1,072 of
+1,211 ps). The flat paths of B1 show how each side uses its share. The
+table below gives the worst setup path of B1's flat timing at SS through
+each group of slice ports, with the way its 1,211 ps divide. The top's side
+runs from the top's launching clock to the first cell inside the slice, or
+from the slice's last cell to the top's capturing register, and holds the
+wire across the boundary. The slice's side holds the rest of the data path
+with the clock-to-output or the setup time of its register. The clock
+column is the launch clock's late arrival less the capture clock's early
+arrival, less the common-path pessimism that is removed. The last column
+is the slack that the same delays would leave at 1.111 ns.
+
+=========================== ========= ============= ========== ========== ========== ===========
+Slice ports                 Direction Top (ps)      Slice (ps) Clock (ps) Slack (ps) At 1.111 ns
+=========================== ========= ============= ========== ========== ========== ===========
+Pop and push lanes          In        457.8         445.0      77.0       +231.1     +92.1
+Response credits            In        517.1         181.1      84.6       +428.2     +289.2
+Fills, snoops, acq_ready    In        464.8         447.1      84.6       +214.6     +75.6
+``refill_ready``            In        376.2         367.9      79.8       +387.0     +248.0
+Configuration               In        487.5         442.5      84.8       +196.2     +57.2
+``rst_n`` to a response     Through   180.8 + 628.9 165.0      27.2       +209.1     +70.1
+Lane readies                Out       606.9         400.3      15.5       +188.3     +49.3
+Responses                   Out       704.5         382.2      16.7       +107.6     -31.4
+Line requests and snoops    Out       762.4         184.7      26.4       +237.4     +98.4
+Refill requests             Out       453.0         406.3      14.5       +337.2     +198.2
+Configuration answers       Out       415.2         391.2      15.6       +389.0     +250.0
+=========================== ========= ============= ========== ========== ========== ===========
+
+The slice's side of every B1 path lies within C0's 517 ps, the most being
+447.1 ps on the line inputs, so it fits its C0 share with about 70 ps to
+spare. On ``rst_n`` the top's side up to the slice pin (180.8 ps) lies
+within 250 ps and the slice's side (165.0 ps) within 267 ps. The top's side
+of the paths into a slice lies within 555 ps, the most being 517.1 ps on
+the credit returns. These paths pay 77 to 85 ps of clock,
+because the top's registers are clocked after the slice's ("Paulownia-BPA
+floorplan", section 7.1). On the paths out of a slice the top takes more
+than its share, up to 762.4 ps on the snoop data, because the top is timed
+against the slice's views, which give the slice's outputs earlier than its
+budget does. With B1's delays only the responses fall short at 1.111 ns, by
+31.4 ps, so C0 must shorten their top side, which runs from the slice pin
+through the crossbar's repeaters and return multiplexer.
+
+16.4 Area
+---------
+
+The slice's outline is fixed. In B1 its cells fill 52.8% of the area that
+the SRAMs leave (6,549 of 12,405 um²). The routed slice must fill 53% of
+that area within 2 points (section 11.2), so it may reach 55%, and about
+270 um² remain for setup repair, the extra hold buffers and the spare cells
+together. Setup is therefore repaired by threshold-voltage swap, which
+costs no area, before any cell is sized up or a buffer added. SLVT cells
+stay within 32% of each level's cells, against 0.2% in the slice and 0.5%
+at the top in B1. Utilization is reported after placement, clock tree and
+routing.
+
+16.5 Power and IR drop
+----------------------
+
+The SRAMs are counted at 3 mW each at any clock, and the rest of the power
+rises with the clock. The slice's 86.9 mW of B1 at 1.25 ns becomes about
+36 + 50.9 x 1.125 = 93 mW at 1.111 ns, before any upsizing or SLVT
+leakage. Its VSS drop of 0.78% in B1 would then reach about 0.84%, above
+the slice's 0.8% of section 12, so the slice grid is derived again for C0
+(strap pitch and width on M5 and M6, and the feed points under the top's
+M7 straps) in "Paulownia-BPA floorplan", section 9.4. The top's drop rises
+from 1.70% to about 1.82% of its 2.2%.
+
+16.6 Clock tree
+---------------
+
+On a path between a slice and the top, the tree from the clock mux to the
+two registers is common only down to the trunk branch that serves both, and
+5% OCV is charged on the rest. Several top registers serve all four slices.
+A client's pop-lane register launches into the ingress of every slice, and
+its response register takes the egress of every slice, so neither can be
+clocked from the branch of one slice.
+
+The plan was therefore a trunk of one common run from the mux to a split as
+late as the four slice pins allow, with the top's own tree leaving the
+trunk at that same point, and only the registers that serve one slice (its
+reset register, credit counters and refill request registers) clocked from
+that slice's branch. No gain in clock pessimism is counted in the budget.
+The trunk was built and timed, and it is not taken ("Paulownia-BPA
+floorplan", section 9.3). It gained 5.9 ps of credit on the boundary paths
+but made the clock 42 to 46 ps later, because the tree builder's own tree
+already shares its first two levels between the slices and the top's
+registers. C0 is built with the builder's tree, so synthesis and repair at
+1.111 ns, SLVT cells on the critical cones and placement find the whole
+97 ps of the flat paths.
+
+16.7 Spare cells
+----------------
+
+C0 places its spare groups during placement at each level, so that later
+metal-only fixes remain possible. The groups are those of "Paulownia-BPA
+floorplan", section 8.1, and the spare flops stay off the scan chains. A
+shorter period shortens the wire that a connection can afford, and a group
+count derived from that reach would take more than 2% of the top's cells.
+Each level's group count is therefore set by the limit of 2% of its cells
+and of its cell area, and the reach that this count gives at 1.111 ns is
+derived in "Paulownia-BPA floorplan", section 9.2.
+
+16.8 Sign-off
+-------------
+
+C0 is signed off with ``signoff/bpa_slice_c0.toml`` and
+``signoff/bpa_top_c0.toml``. They include the locked limits, carry a clock
+entry of 1.111 ns and have no [frozen] table, since every layer is new. The
+top's C0 takes the C0 slice's views and GDS. Flat timing of the C0 top with
+its four C0 slices must be at least 0 for setup and hold in every mode. The
+project's checks of utilization, SLVT share, scan shift, four-state reset
+and floorplan targets run on C0 as on the other revisions.
+
+17. Models
 ==========
 
 Two models are checked by ``make model`` before the RTL. The message-level
@@ -1113,7 +1322,7 @@ in which the pipeline model still differs from it are listed in
 "Paulownia-BPA models", section 6. Both models check ownership, data, order
 and deadlock, and each counterexample becomes a testbench run.
 
-17. Status
+18. Status
 ==========
 
 The RTL and the outline of revision A0 were frozen at commit b44e211 of the
@@ -1197,6 +1406,6 @@ to 1,791 in the slice.
 
 The first estimates of sections 7, 11, 12 and 13 are replaced by the runs in
 runs/, and figures that rest on the typical-only macro views are estimates.
-The models of section 16 have been run, and section 4 has been brought into
+The models of section 17 have been run, and section 4 has been brought into
 line with the RTL. The pipeline model does not yet hold all of its rules
-(section 16).
+(section 17).

@@ -78,7 +78,7 @@ bpa_top   29 of 30 (97%)  17 of 20 (85%)   slice.v:754, replay_queue.v:127,
 The bars are 85% of 30 and 70% of 20. Every slice survivor is caught by an
 extra bench of the slice (replay_timing, backing_links and the slice
 bench), which counts outside a release. At the top, hdr_file.v:212 is
-equivalent for all that the bench drives (doc/spec.rst, section 16), and
+equivalent for all that the bench drives (doc/spec.rst, section 18), and
 acquire.v:177 led to the full-line fill of test refill_spill (commit
 288ccfc), which fails on it.
 
