@@ -685,8 +685,10 @@ The cost is in M5 tracks. A strap pair is 0.312 um wide and, with its
 spacing, takes about 8 of the 48 nm M5 tracks. Across the slice's
 164.808 um, 3,433 tracks, the 31 pairs of A0 take about 7% of them and the
 61 pairs of C0 about 14%. The north pins keep off the tracks beside each
-pair, as at A0, and the routed C0 slice has no global-route overflow or
-routing violation.
+pair, as at A0. Global routing of the C0 slice left one gcell edge, at
+the north edge among the pins, one track over its capacity of 30, where
+the first C0 slice with A0's grid had two edges at their capacity, and
+detailed routing left no violation.
 
 10. Status
 ==========

@@ -11,7 +11,7 @@ Paulownia-BPA runs
 =============
 
 Every run below is at revision A0 (1.30 ns on ``clk``), except those whose
-stage names B0 or B1 (1.25 ns). Setup is timed at the slow corner (SS, 0.63 V,
+stage names B0 or B1 (1.25 ns) or C0 (1.111 ns). Setup is timed at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast corner (FF), with 5% OCV derates on cells and
 nets, 10% on the SRAMs, 39 ps setup and 8 ps hold uncertainty. Until the clock tree is built, clocks are ideal and parasitics are
 placement estimates. The SRAM views are typical only, so every figure that
@@ -166,6 +166,25 @@ T27   bpa_top    b3d8a03     B1 release   +63.8     0         +10.3 (FF)  not re
 T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a        n/a   n/a           top_outline.rst
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2
+S29   bpa_slice  50b3f42 and C0 sign-off  +67.6     0         +5.1        0          0     39,366 /      c0_build.rst
+                 the C0 tree FAIL (ir)    (flow)              (flow)                       6,600 um2
+S30   bpa_slice  same        C0 place,    +67.2     0         n/a         not run    n/a   36,223        c0_build.rst
+                             11.34 um     (flow)
+                             spares FAIL
+T28   bpa_top    same        C0 flow      +22.2     0         +4.6        0          0     37,422 /      c0_build.rst
+                                          (flow)              (flow)                           5,520 um2
+T29   bpa_top    same        C0 place,    n/a       n/a       n/a         not run    n/a   37,055        c0_build.rst
+                             16.74 um
+                             spares FAIL
+T30   bpa_top    same        C0 trunk,    +0.1      0         -7.4 (FF)   not run    n/a   n/a           c0_build.rst
+                             4_cts, gated (flow)              TNS -266
+                             nets apart
+T31   bpa_top    152db89     C0 trunk,    +15.6     0         -6.8 (SS,   0          0     n/a           c0_build.rst
+                             flat         (flat)              flat test)
+S31   bpa_slice  9b6e19f     C0 M5 2.7    +50.9     0         +6.6        1 track    0     39,264 /      c0_build.rst
+                             um, ir PASS  (flow)              (flow)      on 1 edge        6,560 um2
+T32   bpa_top    5711acc     C0 hold ECO, +20.0     0         +3.7 (flat) 0          0     37,429 /      c0_build.rst
+                             flat PASS    (flat)                                           5,499 um2
 ===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
 
 Cell counts are placed standard cells without taps. Overflow is global-route
