@@ -16,9 +16,12 @@ the 5% cell and net derate of both levels as in the flat timing. ``make
 clock-pessimism-c0`` runs ``scripts/clock_pessimism.tcl`` in the layout
 tool once per revision, on four threads and in about 30 s each, and prints
 the comparison with ``scripts/clock_pessimism.py``. The inputs were the
-6_final netlists and parasitics of bpa_top_b1, bpa_slice_b1, bpa_top_c0
-and bpa_slice_c0, built from the working tree on top of 50b3f42, with the
-B1 constraints (1.25 ns) and the C0 constraints (1.111 ns).
+routed netlists and parasitics of bpa_top_b1 and bpa_slice_b1 (6_final)
+and of bpa_top_c0 (7_eco, after its hold ECO) and bpa_slice_c0 (6_final,
+with its M5 straps at 2.7 um), built from commit 8a352e0, with the B1
+constraints (1.25 ns) and the C0 constraints (1.111 ns). The first C0
+layouts, with A0's slice grid and no ECO, gave credits within 4 ps of
+these.
 
 Three sets of 20 paths, one per endpoint, are kept for setup at the slow
 corner and for hold at the fast one: the worst register paths of the whole
@@ -46,43 +49,22 @@ as its range. All figures are in ps.
 ================= ======== =========== =========== ======== =========== ===========
 Set               B1 slack B1 credit   B1 derate   C0 slack C0 credit   C0 derate
 ================= ======== =========== =========== ======== =========== ===========
-Setup, worst      +42.4    45.6 / 45.9 18.6 - 19.2 +67.6    45.8 / 59.1 9.9 - 32.5
-Setup, slice-top  +107.6   29.1 / 29.1 32.9 - 33.4 +73.1    28.3 / 28.3 31.9 - 32.6
-Setup, top-slice  +196.2   29.1 / 29.1 32.7 - 33.8 +143.6   28.3 / 28.3 32.0 - 33.5
-Hold, worst       +6.9     28.6 / 38.5 5.4 - 11.5  +5.1     27.1 / 28.4 10.8 - 11.6
-Hold, slice-top   +10.7    17.1 / 17.1 19.3 - 19.5 +28.2    16.4 / 16.4 18.5 - 18.8
-Hold, top-slice   +69.5    17.1 / 17.1 20.4 - 20.9 +68.8    16.4 / 16.4 18.9 - 19.6
+Setup, worst      +42.4    45.6 / 45.9 18.6 - 19.2 +49.8    62.6 / 62.6 9.0 - 12.0
+Setup, slice-top  +107.6   29.1 / 29.1 32.9 - 33.4 +87.9    31.6 / 31.6 31.9 - 32.8
+Setup, top-slice  +196.2   29.1 / 29.1 32.7 - 33.8 +160.8   31.6 / 31.6 31.6 - 32.7
+Hold, worst       +6.9     28.6 / 38.5 5.4 - 11.5  +6.6     31.5 / 38.3 6.0 - 10.6
+Hold, slice-top   +10.7    17.1 / 17.1 19.3 - 19.5 +21.4    18.9 / 18.9 18.6 - 18.8
+Hold, top-slice   +69.5    17.1 / 17.1 20.4 - 20.9 +56.0    18.9 / 18.9 19.8 - 20.6
 ================= ======== =========== =========== ======== =========== ===========
 
-The 20 worst setup paths of each revision are listed below by rank. All 20
-of B1 lie inside one slice copy, the same four paths in each copy. C0 has
-19 inside a slice and one from a slice to the top at rank 9 (+73.1 ps),
-whose credit of 28.3 ps is 17 ps below that of the slice paths around it.
-
-==== ======== ====== ============================ ======== ====== ============================
-Rank B1 slack Credit B1 common pin                C0 slack Credit C0 common pin
-==== ======== ====== ============================ ======== ====== ============================
-1    +42.4    44.4   u_slice1/clkbuf_1_0_0_clk/Y  +67.6    45.3   u_slice1/clkbuf_1_0__f_clk/Y
-2    +42.4    45.9   u_slice2/clkbuf_1_0_0_clk/Y  +67.6    45.5   u_slice0/clkbuf_1_0__f_clk/Y
-3    +42.4    45.4   u_slice0/clkbuf_1_0_0_clk/Y  +67.6    46.1   u_slice2/clkbuf_1_0__f_clk/Y
-4    +42.4    45.8   u_slice3/clkbuf_1_0_0_clk/Y  +67.6    44.5   u_slice3/clkbuf_1_0__f_clk/Y
-5    +46.1    44.4   u_slice1/clkbuf_1_0_0_clk/Y  +67.8    45.3   u_slice1/clkbuf_1_0__f_clk/Y
-6    +46.1    45.9   u_slice2/clkbuf_1_0_0_clk/Y  +67.8    45.5   u_slice0/clkbuf_1_0__f_clk/Y
-7    +46.1    45.4   u_slice0/clkbuf_1_0_0_clk/Y  +67.8    46.1   u_slice2/clkbuf_1_0__f_clk/Y
-8    +46.1    45.8   u_slice3/clkbuf_1_0_0_clk/Y  +67.8    44.5   u_slice3/clkbuf_1_0__f_clk/Y
-9    +47.4    45.8   u_slice3/clkbuf_1_0_0_clk/Y  +73.1    28.3   clkbuf_2_0__f__09048_/Y
-10   +47.4    45.4   u_slice0/clkbuf_1_0_0_clk/Y  +73.5    58.3   u_slice1/clkbuf_leaf_13_clk/Y
-11   +47.4    45.9   u_slice2/clkbuf_1_0_0_clk/Y  +73.5    57.5   u_slice3/clkbuf_leaf_13_clk/Y
-12   +47.4    44.4   u_slice1/clkbuf_1_0_0_clk/Y  +73.5    59.1   u_slice2/clkbuf_leaf_13_clk/Y
-13   +49.0    45.8   u_slice3/clkbuf_1_0_0_clk/Y  +73.5    58.5   u_slice0/clkbuf_leaf_13_clk/Y
-14   +49.0    45.4   u_slice0/clkbuf_1_0_0_clk/Y  +75.0    46.1   u_slice2/clkbuf_1_0__f_clk/Y
-15   +49.0    45.9   u_slice2/clkbuf_1_0_0_clk/Y  +75.0    45.3   u_slice1/clkbuf_1_0__f_clk/Y
-16   +49.0    44.4   u_slice1/clkbuf_1_0_0_clk/Y  +75.0    44.5   u_slice3/clkbuf_1_0__f_clk/Y
-17   +49.7    44.4   u_slice1/clkbuf_1_0_0_clk/Y  +75.0    45.5   u_slice0/clkbuf_1_0__f_clk/Y
-18   +49.7    45.9   u_slice2/clkbuf_1_0_0_clk/Y  +75.4    52.3   u_slice2/clkbuf_leaf_0_clk/Y
-19   +49.7    45.4   u_slice0/clkbuf_1_0_0_clk/Y  +75.4    50.7   u_slice3/clkbuf_leaf_0_clk/Y
-20   +49.7    45.8   u_slice3/clkbuf_1_0_0_clk/Y  +75.4    51.8   u_slice0/clkbuf_leaf_0_clk/Y
-==== ======== ====== ============================ ======== ====== ============================
+All 20 worst setup paths of B1 lie inside one slice copy, the same four
+paths in each copy, with their common pin at the slice tree's first-level
+buffer (``u_slice<k>/clkbuf_1_0_0_clk``) and 44 to 46 ps of credit. Of
+C0's 20, 16 lie inside the top, from ``u_chi_rn``'s transaction pool to its
+snoop state and neighbours (+49.8 to +86.5 ps), with their common pin deep
+in the top's tree and 57.8 to 62.6 ps of credit, and four inside a slice
+(+82.2 ps, 60 to 62 ps of credit). No path between a slice and the top is
+among them in either revision.
 
 3. Common point of paths between slice and top
 ==============================================
@@ -91,34 +73,33 @@ Every path between a slice and the top, in either direction, setup and
 hold, in both revisions, has its common pin at the output of the top
 tree's second-level buffer ``clkbuf_2_0__f`` (of net ``_09046_`` in B1 and
 ``_09048_`` in C0). The four slices' clock pins hang from leaf buffers
-driven by that buffer (in C0, ``u_slice0`` and ``u_slice1`` share one),
-and the top's registers from its deeper levels. The C0 report of the worst
-path from a slice to the top shows where the two clock paths part:
+driven by that buffer, and the top's registers from its deeper levels. The
+C0 report of the worst path from a slice to the top shows where the two
+clock paths part:
 
 .. code-block:: text
 
-     72.22  170.85 ^ clkbuf_2_0__f__09048_/Y (BUFx8_ASAP7_75t_L)
-     36.88  257.44 ^ u_slice2/clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
-      0.62  505.35 ^ u_slice2/u_egress.push_rd[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
-     64.19 1253.56 ^ clkbuf_2_0__f__09048_/Y (BUFx8_ASAP7_75t_L)
-      0.78 1566.89 ^ u_xbar.g_slice_rsp[1].u_push_queue.fill[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-    -39.00 1527.89   clock uncertainty
-     28.29 1556.17   clock reconvergence pessimism
-             73.11   slack (MET)
+     69.08  204.20 ^ clkbuf_2_0__f__09048_/Y (BUFx16f_ASAP7_75t_L)
+     37.70  300.85 ^ u_slice3/clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
+      0.80  548.61 ^ u_slice3/u_egress.push_rd[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+     61.01 1283.63 ^ clkbuf_2_0__f__09048_/Y (BUFx16f_ASAP7_75t_L)
+      0.93 1591.84 ^ u_xbar.g_slice_rsp[0].u_push_queue.fill[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    -39.00 1552.84   clock uncertainty
+     31.56 1584.41   clock reconvergence pessimism
+             87.94   slack (MET)
 
-The common part ends at 170.8 ps of the launch's 505.4 ps, so about two
-thirds of each clock path are derated without credit: the slice's feed
+The common part ends at 204.2 ps of the launch's 548.6 ps, so about three
+fifths of each clock path are derated without credit: the slice's feed
 leaf, the slice's own tree of some 250 ps and the top's levels below the
-branch. This is 32 to 34 ps of setup derate past the common pin on these
-paths, against 18 to 19 ps on the slice paths whose common pin is the
-slice tree's first-level buffer at about 300 ps, and 10 to 14 ps where it
-lies deeper. The credit of the common part is the same on all paths
-between slice and top: 29.1 ps in B1 and 28.3 ps in C0 for setup, 17.1 and
-16.4 ps for hold. The C0 top reaches the branch 7 ps earlier (170.8
-against 178.2 ps late).
+branch. This is 32 to 33 ps of setup derate past the common pin on these
+paths. The credit of the common part is the same on all paths between
+slice and top: 29.1 ps in B1 and 31.6 ps in C0 for setup, 17.1 and 18.9 ps
+for hold. The C0 top reaches the branch later than B1's (204.2 against
+178.2 ps late), which gives the 2.5 ps more credit, and its boundary paths
+keep +87.9 ps of setup at 1.111 ns.
 
-Of the setup credit, 12.7 ps in B1 and 12.6 ps in C0 remain in the second
-timing, without derates. ``clk`` enters the test clock mux (``_26941_`` in
+Of the setup credit, 12.7 ps in B1 and 12.6 ps in the first C0 layouts
+remained in the second timing, without derates. ``clk`` enters the test clock mux (``_26941_`` in
 B1, ``_27164_`` in C0) on two pins, and the launch takes the late arc from
 C2 while the capture takes the early one from B2. The two paths meet again
 at the mux output, and the difference of the two arcs is credited with the
