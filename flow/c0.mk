@@ -240,7 +240,13 @@ TOP_C0_VIEWS := $(TOP_C0_DIR)/bpa_top.lef $(foreach corner,slow typical fast,$(T
     $(TOP_C0_DIR)/7_eco.gds $(TOP_C0_DIR)/7_eco.def $(TOP_C0_DIR)/7_eco.v $(TOP_C0_DIR)/7_eco.spef \
     $(TOP_C0_DIR)/7_eco.sdc
 
-.PHONY: gds-top-c0 views-top-c0 views-c0
+# Picture of the routed C0 top, as doc/img/bpa_top_c0.png holds it
+$(TOP_C0_DIR)/bpa_top.png: $(TOP_C0_DIR)/7_eco.def flow/top/picture.tcl $(TOP_C0_SLICE_LEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SLICE_LEF=$(TOP_C0_SLICE_LEF) \
+	  openroad -no_init -exit flow/top/picture.tcl > $(TOP_C0_DIR)/logs/picture.log 2>&1
+
+.PHONY: gds-top-c0 views-top-c0 views-c0 picture-top-c0
+picture-top-c0: $(TOP_C0_DIR)/bpa_top.png
 gds-top-c0:   $(TOP_C0_DIR)/7_eco.gds
 views-top-c0: $(TOP_C0_VIEWS)
 views-c0:     views-slice-c0 views-top-c0

@@ -167,7 +167,7 @@ T1    bpa_top    (outline)   outline      n/a       n/a       n/a         n/a   
 T2    bpa_top    7d0db7f     3_place      +58.9     0         not run     not run    n/a   28,701 /      top_place_first.rst
                                                                                            4,186 um2
 S29   bpa_slice  50b3f42 and C0 sign-off  +67.6     0         +5.1        0          0     39,366 /      c0_build.rst
-                 the C0 tree FAIL (ir)    (flow)              (flow)                       6,600 um2
+                 C0 files    FAIL (ir)    (flow)              (flow)                       6,600 um2
 S30   bpa_slice  same        C0 place,    +67.2     0         n/a         not run    n/a   36,223        c0_build.rst
                              11.34 um     (flow)
                              spares FAIL
