@@ -47,6 +47,22 @@ bpa_slice_b1,setup_slack_ns,0.068527
 bpa_slice_b1,synth_cells,31840
 bpa_slice_b1,timed_endpoints,70306
 bpa_slice_b1,wire_length_um,418215
+bpa_slice_c0,bench_pop_latency_cycles,7
+bpa_slice_c0,bench_slice_ops_per_cycle,2
+bpa_slice_c0,bench_slice_pops_per_cycle,1
+bpa_slice_c0,bench_slice_pushes_per_cycle,1
+bpa_slice_c0,cell_area_um2,6559.57
+bpa_slice_c0,core_area_um2,17087.3
+bpa_slice_c0,die_area_um2,17087.3
+bpa_slice_c0,excepted_endpoints,0
+bpa_slice_c0,exceptions,2
+bpa_slice_c0,hold_slack_ns,0.005647
+bpa_slice_c0,period_ns,1.111
+bpa_slice_c0,power_mw,92.9499
+bpa_slice_c0,setup_slack_ns,0.096214
+bpa_slice_c0,synth_cells,31879
+bpa_slice_c0,timed_endpoints,70306
+bpa_slice_c0,wire_length_um,414702
 bpa_top,bench_pop_latency_cycles,7
 bpa_top,bench_slice_ops_per_cycle,2
 bpa_top,bench_slice_pops_per_cycle,1
@@ -98,3 +114,20 @@ bpa_top_b1,setup_slack_ns,0.063798
 bpa_top_b1,synth_cells,25475
 bpa_top_b1,timed_endpoints,60488
 bpa_top_b1,wire_length_um,667936
+bpa_top_c0,bench_pop_latency_cycles,7
+bpa_top_c0,bench_slice_ops_per_cycle,2
+bpa_top_c0,bench_slice_pops_per_cycle,1
+bpa_top_c0,bench_slice_pushes_per_cycle,1
+bpa_top_c0,cell_area_um2,5499.31
+bpa_top_c0,core_area_um2,79615.5
+bpa_top_c0,die_area_um2,133810
+bpa_top_c0,excepted_endpoints,74
+bpa_top_c0,exceptions,10
+bpa_top_c0,hold_slack_ns,0.008974
+bpa_top_c0,max_delays_ns,1.111
+bpa_top_c0,period_ns,1.111
+bpa_top_c0,power_mw,392.963
+bpa_top_c0,setup_slack_ns,0.030911
+bpa_top_c0,synth_cells,25806
+bpa_top_c0,timed_endpoints,60488
+bpa_top_c0,wire_length_um,657183
