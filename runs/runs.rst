@@ -185,6 +185,17 @@ S31   bpa_slice  9b6e19f     C0 M5 2.7    +50.9     0         +6.6        1 trac
                              um, ir PASS  (flow)              (flow)      on 1 edge        6,560 um2
 T32   bpa_top    5711acc     C0 hold ECO, +20.0     0         +3.7 (flat) 0          0     37,429 /      c0_build.rst
                              flat PASS    (flat)                                           5,499 um2
+S32   bpa_slice  5711acc     C0 sign-off  +96.2     0         +5.6 (FF)   not read   0     39,264 /      c0_build.rst
+                             FAIL (record                                                  6,560 um2
+                             only)
+S33   bpa_slice  9d5456a     release 1.3  +121.3    0         +1.4 (FF)   not read   0     38,540        release_1_3.rst
+                             PASS
+S34   bpa_slice  9d5456a     B0 release   +71.3     0         +6.0 (FF)   not read   0     39,102        release_1_3.rst
+                             1.3 PASS
+S35   bpa_slice  9d5456a     B1 release   +68.5     0         +6.0 (FF)   not read   0     39,102        release_1_3.rst
+                             1.3 PASS
+S36   bpa_slice  9d5456a     C0 release   +96.2     0         +5.6 (FF)   not read   0     39,264        release_1_3.rst
+                             1.3 PASS
 ===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
 
 Cell counts are placed standard cells without taps. Overflow is global-route

@@ -25,12 +25,12 @@ Slices in cyan, SRAMs in yellow and top logic cells in green, drawn by `make pic
 
 ## Status
 
-**Release 1.3 is being judged.** C0 is built at both levels. The C0
-slice's whole sign-off run passed every check but the record, which had
-no C0 figures yet (S32, commit 2ca8546), and the C0 top's flat timing with
-its four slices passes in every mode after one hold ECO cell (T32). The
-release run of all eight configurations follows this commit, and the
-Release 1.3 section gives its verdicts once it has ended.
+**Release 1.3 is commit 9d5456a. Its release run was still judging the
+tops when this was written: the four slices, A0 to C0, gave SIGNOFF PASS,
+and the project's checks passed at every level and revision, C0's flat
+timing among them.** The Release 1.3 section gives each configuration's
+verdict as far as the run had gone. A0 is release 1.1's layout, unchanged:
+its routed DEFs carry the release 1.1 checksums in the same run.
 
 Open items stand in `signoff/pending` under keys of the project's own,
 which the sign-off command reports and does not judge: the planned trunk
@@ -43,6 +43,89 @@ differences.
 Release 1.2, commit b3d8a03, is signed off at A0, B0 and B1 of both levels.
 It and the earlier releases are described, with their figures and rebuild
 commands, in [doc/release_notes.rst](doc/release_notes.rst).
+
+## Release 1.3
+
+Release 1.3 is commit 9d5456a. It adds revision C0, the 900 MHz grade
+(`clk` at 1.111 ns), at both levels, built again from synthesis with B1's
+function, and keeps A0, B0 and B1 as released. One `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of that commit, with an empty
+build folder, built the eight configurations and judged them
+(runs/release_1_3.rst). The table gives the verdict of each release run.
+
+| Configuration | Release run | Verdict |
+|---|---|---|
+| `signoff/bpa_slice.toml` | S33 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_slice_b0.toml` | S34 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_slice_b1.toml` | S35 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_slice_c0.toml` | S36 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
+| `signoff/bpa_top.toml` | T33 | not ended when this was written |
+| `signoff/bpa_top_b0.toml` | T34 | not ended when this was written |
+| `signoff/bpa_top_b1.toml` | T35 | not ended when this was written |
+| `signoff/bpa_top_c0.toml` | T36 | not ended when this was written |
+
+The table gives C0's targets against that run, with B1's figures of the
+same run beside them. Slack is the worst over the slow, typical and fast
+corners in ps. Flat timing is `make flat-timing-c0` and `make
+flat-timing-b1`, and utilization, SLVT share, spare cells and scan shift are
+the project's checks, all in the same run.
+
+| Target | Limit | Slice C0 | Top C0 | Slice B1 | Top B1 |
+|---|---|---|---|---|---|
+| Period of `clk` | 1.111 ns C0, 1.25 ns B1 | 1.111 | pending | 1.25 | pending |
+| Setup, func | slack >= 0 | +96.2 | pending | +68.5 | pending |
+| Hold, func | slack >= 0 | +5.6 | pending | +6.0 | pending |
+| Setup, shift and capture | slack >= 0 | +8717.1 | pending | +8557.5 | pending |
+| Hold, shift and capture | slack >= 0 | +5.6 | pending | +6.0 | pending |
+| Flat setup, func, across levels | slack >= 0 |  | +20.0 |  | +42.4 |
+| Flat hold, every mode, across levels | slack >= 0 |  | +3.7 |  | +6.9 |
+| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.39% / 0.44% | pending | 0.72% / 0.78% | pending |
+| Slice utilization, routed, spares included | 53% +/- 2 (at most 55%) | 52.9% |  | 52.8% |  |
+| Spare cells, share of cells and cell area | at most 2% each | 1.84%, 1.30% | 1.87%, 1.51% | 1.43%, 1.03% | 1.81%, 1.47% |
+| Hold buffers | slice 2,036, top 3,200 | 1,593 | 2,953 |  |  |
+| SLVT share | at most 32% | 8.1% | 3.7% | 0.2% | 0.5% |
+| Cells, routed |  | 39264 | pending | 39102 | pending |
+| Cell area |  | 6559.6 um² | pending | 6548.7 um² | pending |
+| Workload power | reported | 92.9 mW | pending | 86.9 mW | pending |
+| Clock power | reported | 2.56 mW | pending | 2.43 mW | pending |
+| Ops, pops, pushes a cycle a slice | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | pending, pending, pending | 2.0, 1.0, 1.0 | pending, pending, pending |
+| Pop latency | at most 9 cycles | 7.0 | pending | 7.0 | pending |
+| Coverage, lines and branches | 90% | 100.0%, 99.5% | pending, pending | 100.0%, 99.5% | pending, pending |
+| Mutants, all and control | 85%, 70% | 93.3%, 90.0% | pending, pending | 93.3%, 90.0% | pending, pending |
+| Scan shift | every bit | 9,111 flops, 95 spares off | 44,164 flops, 480 spares off | 9,111 flops, 79 spares off | 44,164 flops, 412 spares off |
+| Four-state reset check | pass |  | pass at 1.111 ns |  | pass |
+| Sign-off verdict | SIGNOFF PASS | PASS | pending | PASS | pending |
+
+What changed from release 1.2:
+
+- Revision C0 at both levels: constraints at 1.111 ns with the slice's
+  ports split in half, flow settings of its own over A0's scripts, sign-off
+  configurations without a frozen table, the project's checks, flat timing
+  and hand-off folders (specification, section 16).
+- The C0 slice's M5 straps stand at 2.7 um, which took its VSS drop from
+  0.85% to 0.44% (floorplan, section 9.4).
+- C0 places its spare groups during placement, at the finest pitch within
+  2% at each level, and the reach at 1.111 ns is derived (floorplan,
+  section 9.2).
+- A scripted ECO stage on the routed C0 top lifts the one flat hold miss
+  with a delay cell.
+- A planned clock trunk for the C0 top was built and timed, and is not
+  taken (floorplan, section 9.3); `top_planned_trunk` stays open.
+- The LR-4 case is a directed check of the B1 bench, which fails on A0 and
+  passes on B1.
+- `make signoff` judges all eight configurations, four of a level side by
+  side; CI adds the C0 slice's placement and proof and both C0 levels'
+  early checks; the README is short and the earlier releases stand in
+  doc/release_notes.rst.
+
+`make -j3 ci` passed in 1,580 s from a fresh clone of commit 9d5456a with
+an empty HOME, at the lowest priority beside the release build. That is
+above the 20-minute aim; C0's whole checks (IR, DRC, LVS, sign-off timing)
+run only in `make signoff`.
+
+Release 1.2 is rebuilt from its own commit, as a fresh clone with an empty
+build folder: `git checkout b3d8a03`, then `make signoff
+SIGNOFF_FLAGS=--release`.
 
 ## Building and testing
 
