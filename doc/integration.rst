@@ -20,7 +20,9 @@ the 900 MHz grade built again from synthesis, in section 12.
 
 Figures come from the files and runs named beside them. The deciding runs
 are the release runs of release 1.1, S21 (slice, A0), T20 (top, A0), S22
-(slice, B0) and T21 (top, B0), recorded in ``runs/release_1_1.rst``.
+(slice, B0) and T21 (top, B0), recorded in ``runs/release_1_1.rst``. The
+C0 figures of section 12 come from the C0 builds of ``runs/c0_build.rst``
+(S31 and T32), whose layouts the release 1.3 run rebuilt (S36 and T36).
 
 2. Deliverables
 ===============
