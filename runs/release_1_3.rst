@@ -44,8 +44,12 @@ The sign-off runs of the slices gave:
 The runs are S33 (slice A0), S34 (slice B0), S35 (slice B1), S36 (slice
 C0), T33 (top A0), T34 (top B0), T35 (top B1) and T36 (top C0).
 
-The four top runs were still going when this record was written, and the
-README's Release 1.3 section gives their verdicts as far as they had come.
+The four top runs were still in their DRC check, some 60 windows into it,
+at 22:30, when this record was written, so their verdicts are not given
+here. Before the release, the C0 top's record run on the same layout passed
+its bench, size, placement, routing, slack, power, constrained and
+exceptions checks (+30.9 ps of setup, +9.0 ps of hold, 393.0 mW with its
+slices).
 
 2. Record and CI
 ================
