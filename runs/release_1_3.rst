@@ -12,7 +12,7 @@ Release 1.3 run of both levels
 
 Release 1.3 is commit 9d5456a. ``make signoff SIGNOFF_FLAGS=--release``
 ran once from a fresh clone of it with an empty build folder, started at
-19:07. It built A0, B0 and B1 of both levels as in release 1.2 and C0 from
+19:07, and the slices' runs ended at 21:22. It built A0, B0 and B1 of both levels as in release 1.2 and C0 from
 its own synthesis, ran the project's checks and flat timing of each
 revision and the four-state reset check of A0, B1 and C0, and judged the
 four revisions of each level side by side, the slices first.
@@ -44,9 +44,8 @@ The sign-off runs of the slices gave:
 The runs are S33 (slice A0), S34 (slice B0), S35 (slice B1), S36 (slice
 C0), T33 (top A0), T34 (top B0), T35 (top B1) and T36 (top C0).
 
-The four top runs were still in their DRC check, some 60 windows into it,
-at 22:30, when this record was written, so their verdicts are not given
-here. Before the release, the C0 top's record run on the same layout passed
+The four top runs were stopped in their DRC check, some 80 to 90 windows
+into it, when the session closed, so the release gave no top verdict. Before the release, the C0 top's record run on the same layout passed
 its bench, size, placement, routing, slack, power, constrained and
 exceptions checks (+30.9 ps of setup, +9.0 ps of hold, 393.0 mW with its
 slices).

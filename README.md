@@ -28,12 +28,12 @@ Slices in cyan, SRAMs in yellow and top logic cells in green, drawn by `make pic
 **Release 1.3 is commit 9d5456a, and C0 is not yet signed off at the
 top.** Its release run from a fresh clone gave SIGNOFF PASS for the four
 slices, A0 to C0, and the project's checks passed at every level and
-revision, C0's flat timing among them. The four top runs were still in
-their DRC check, some 60 windows into it, when this was written at 22:30,
-so no top verdict of the release is known here. Before the release, the
-C0 top's record run passed its bench, size, placement, routing, slack,
-power, constrained and exceptions checks (T36 is the release run; that
-record run is in runs/release_1_3.rst). A0 is release 1.1's layout,
+revision, C0's flat timing among them. The four top runs were stopped in
+their DRC check, some 80 to 90 windows into it, when the session closed,
+so no top verdict of the release is known. Before the release, the
+C0 top's record run on the same layout passed its bench, size,
+placement, routing, slack, power, constrained and exceptions checks
+(runs/release_1_3.rst). A0 is release 1.1's layout,
 unchanged: its routed DEFs carry the release 1.1 checksums in the same
 run.
 
@@ -64,13 +64,13 @@ build folder, built the eight configurations and judged them
 | `signoff/bpa_slice_b0.toml` | S34 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
 | `signoff/bpa_slice_b1.toml` | S35 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
 | `signoff/bpa_slice_c0.toml` | S36 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_top.toml` | T33 | not ended when this was written (in DRC) |
-| `signoff/bpa_top_b0.toml` | T34 | not ended when this was written (in DRC) |
-| `signoff/bpa_top_b1.toml` | T35 | not ended when this was written (in DRC) |
-| `signoff/bpa_top_c0.toml` | T36 | not ended when this was written (in DRC) |
+| `signoff/bpa_top.toml` | T33 | stopped in DRC, no verdict |
+| `signoff/bpa_top_b0.toml` | T34 | stopped in DRC, no verdict |
+| `signoff/bpa_top_b1.toml` | T35 | stopped in DRC, no verdict |
+| `signoff/bpa_top_c0.toml` | T36 | stopped in DRC, no verdict |
 
 The table gives C0's targets against that run, with B1's figures of the
-same run beside them. Where the top runs had not ended, the C0 top's
+same run beside them. Where the top runs gave no verdict, the C0 top's
 figures come from its record run before the release on the same layout
 (marked), and B1's top figures from release 1.2's run T27, whose layout
 this run rebuilt. Slack is the worst over the slow, typical and fast
@@ -78,32 +78,41 @@ corners in ps. Flat timing is `make flat-timing-c0` and `make
 flat-timing-b1`, and utilization, SLVT share, spare cells and scan shift are
 the project's checks, all in the same run.
 
-| Target | Limit | Slice C0 | Top C0 | Slice B1 | Top B1 |
-|---|---|---|---|---|---|
-| Period of `clk` | 1.111 ns C0, 1.25 ns B1 | 1.111 | 1.111 | 1.25 | 1.25 |
-| Setup, func | slack >= 0 | +96.2 | +30.9 (record run) | +68.5 | +63.8 |
-| Hold, func | slack >= 0 | +5.6 | +9.0 (record run) | +6.0 | +10.3 |
-| Setup, shift and capture | slack >= 0 | +8717.1 | +5,281.3 (record run) | +8557.5 | +5,267.3 |
-| Hold, shift and capture | slack >= 0 | +5.6 | +9.0 (record run) | +6.0 | +10.3 |
-| Flat setup, func, across levels | slack >= 0 |  | +20.0 |  | +42.4 |
-| Flat hold, every mode, across levels | slack >= 0 |  | +3.7 |  | +6.9 |
-| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.39% / 0.44% | not ended | 0.72% / 0.78% | 1.55% / 1.70% |
-| Slice utilization, routed, spares included | 53% +/- 2 (at most 55%) | 52.9% |  | 52.8% |  |
-| Spare cells, share of cells and cell area | at most 2% each | 1.84%, 1.30% | 1.87%, 1.51% | 1.43%, 1.03% | 1.81%, 1.47% |
-| Hold buffers | slice 2,036, top 3,200 | 1,593 | 2,953 |  |  |
-| SLVT share | at most 32% | 8.1% | 3.7% | 0.2% | 0.5% |
-| Cells, routed |  | 39,264 | 37,429 | 39,102 | 37,050 |
-| Cell area | | 6559.6 um² | 5,499.3 um² | 6548.7 um² | 5,517.3 um² |
-| Workload power | reported | 92.9 mW | 393.0 mW with slices (record run) | 86.9 mW | 367.4 mW with slices |
-| Clock power | reported | 2.56 mW | 2.50 mW (record run) | 2.43 mW | 2.36 mW |
-| Ops, pops, pushes a cycle a slice | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 (record run) | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 |
-| Pop latency | at most 9 cycles | 7.0 | 7 (record run) | 7.0 | 7 |
-| Coverage, lines and branches | 90% | 100.0%, 99.5% | not ended | 100.0%, 99.5% | 99.7%, 99.4% |
-| Mutants, all and control | 85%, 70% | 93.3%, 90.0% | not ended | 93.3%, 90.0% | 96.7%, 90.0% |
-| Scan shift | every bit | 9,111 flops, 95 spares off | 44,164 flops, 480 spares off | 9,111 flops, 79 spares off | 44,164 flops, 412 spares off |
-| Four-state reset check | pass |  | pass at 1.111 ns |  | pass |
-| Sign-off verdict | SIGNOFF PASS | PASS | not ended | PASS | PASS (release 1.2) |
+| Target | Limit | Slice C0 | Top C0 | Slice B1 | Top B1 | Status |
+|---|---|---|---|---|---|---|
+| Period of `clk` | 1.111 ns C0, 1.25 ns B1 | 1.111 | 1.111 | 1.25 | 1.25 | closed |
+| Setup, func | slack >= 0 | +96.2 | +30.9 (record run) | +68.5 | +63.8 | open: top C0 release run stopped |
+| Hold, func | slack >= 0 | +5.6 | +9.0 (record run) | +6.0 | +10.3 | open: top C0 release run stopped |
+| Setup, shift and capture | slack >= 0 | +8717.1 | +5,281.3 (record run) | +8557.5 | +5,267.3 | open: top C0 release run stopped |
+| Hold, shift and capture | slack >= 0 | +5.6 | +9.0 (record run) | +6.0 | +10.3 | open: top C0 release run stopped |
+| Flat setup, func, across levels | slack >= 0 |  | +20.0 |  | +42.4 | closed |
+| Flat hold, every mode, across levels | slack >= 0 |  | +3.7 |  | +6.9 | closed |
+| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.39% / 0.44% | no verdict, run stopped | 0.72% / 0.78% | 1.55% / 1.70% | open: top C0 release run stopped |
+| Slice utilization, routed, spares included | 53% +/- 2 (at most 55%) | 52.9% |  | 52.8% |  | closed |
+| Spare cells, share of cells and cell area | at most 2% each | 1.84%, 1.30% | 1.87%, 1.51% | 1.43%, 1.03% | 1.81%, 1.47% | closed |
+| Hold buffers | slice 2,036, top 3,200 | 1,593 | 2,953 |  |  | closed |
+| SLVT share | at most 32% | 8.1% | 3.7% | 0.2% | 0.5% | closed |
+| Cells, routed |  | 39,264 | 37,429 | 39,102 | 37,050 | reported |
+| Cell area | | 6559.6 um² | 5,499.3 um² | 6548.7 um² | 5,517.3 um² | reported |
+| Workload power | reported | 92.9 mW | 393.0 mW with slices (record run) | 86.9 mW | 367.4 mW with slices | open: top C0 release run stopped |
+| Clock power | reported | 2.56 mW | 2.50 mW (record run) | 2.43 mW | 2.36 mW | open: top C0 release run stopped |
+| Ops, pops, pushes a cycle a slice | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 (record run) | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | open: top C0 release run stopped |
+| Pop latency | at most 9 cycles | 7.0 | 7 (record run) | 7.0 | 7 | open: top C0 release run stopped |
+| Coverage, lines and branches | 90% | 100.0%, 99.5% | no verdict, run stopped | 100.0%, 99.5% | 99.7%, 99.4% | open: top C0 release run stopped |
+| Mutants, all and control | 85%, 70% | 93.3%, 90.0% | no verdict, run stopped | 93.3%, 90.0% | 96.7%, 90.0% | open: top C0 release run stopped |
+| Scan shift | every bit | 9,111 flops, 95 spares off | 44,164 flops, 480 spares off | 9,111 flops, 79 spares off | 44,164 flops, 412 spares off | closed |
+| Four-state reset check | pass |  | pass at 1.111 ns |  | pass | closed |
+| Sign-off verdict | SIGNOFF PASS | PASS | no verdict, run stopped | PASS | PASS (release 1.2) | open: top C0 release run stopped |
 
+Sources: the slice columns are the release runs S36 (C0) and S35 (B1)
+of commit 9d5456a. Flat timing, utilization, spare shares, SLVT share,
+scan shift and the reset check are the project's checks in the same
+release run. The C0 top's figures marked "record run" come from its
+record run before the release, on the same layout (identical DEF), built
+from commit 5711acc. The hold buffer counts come from `make cell-kinds`
+on that build. B1's top column is release 1.2's run T27 (commit b3d8a03),
+whose layout this run rebuilt. Rows marked open wait for the C0 top's
+release verdict.
 
 What changed from release 1.2:
 
