@@ -271,8 +271,9 @@ The DMA engine returns handles on the recycle port and ends the request with a
 transfer that has ``rcy_last`` high, even when it has no handle to return. That
 transfer clears the outstanding state. If the total is still below the mark
 afterwards, a new request follows. At most one request per pool is outstanding.
-``rcy_last`` for a pool with no outstanding request is answered OK and changes
-nothing else.
+An ``rcy_last`` transfer with handle 0 for a pool with no outstanding request
+is answered OK and changes nothing else. A handle that an ``rcy_last`` transfer
+carries is pushed like any other.
 
 Revisions A0 and B0 take the line's count from the pool's header in every
 state. Revision B1 takes it as 15, the most that a line holds, while the
@@ -326,17 +327,19 @@ Data (write)  63:0          Value to write
 ============= ============= ============================================================
 
 A write packet is a header and one data word, with ``cfg_in_last`` on the data
-word. A read packet is a header alone, with ``cfg_in_last`` on it. The
-response header repeats the operation, tag and address and gives a status in
-bits 49:48. A write is answered with the header alone, and a read with the
-header and one data word. Words of a malformed packet are consumed up to its
-last word and answered with a header of status 2.
+word. A read packet is a header alone, with ``cfg_in_last`` on it. A packet is
+malformed when its operation is neither 1 nor 2, when bits 51:16 of its header
+are not all 0, or when its words do not match its operation. The response
+header repeats the operation, tag and address, gives a status in bits 49:48 and
+holds 0 in its other bits. A write is answered with the header alone, and a
+read with the header and one data word. Words of a malformed packet are
+consumed up to its last word and answered with a header of status 2.
 
 ====== ===================================================
 Status Meaning
 ====== ===================================================
 0      Done
-1      No register at the address; a read returns 0
+1      No register at the address, or a write of a read-only register; a read returns 0
 2      Malformed packet
 ====== ===================================================
 
@@ -356,8 +359,10 @@ Address        Name      Access Fields
 0x0200-0x02FF  POOLSTAT  RO     Header of pool (address - 0x0200)
 ============== ========= ====== ================================================
 
+A write of a read-only register writes nothing and is answered with status 1.
 ``STATUS.idle`` is 1 when no CHI transaction is outstanding, no staging line
-is in use and no pool owns its line.
+is in use and no pool owns its line. A snoop that the node has taken and not yet
+answered counts as an outstanding transaction.
 
 The descriptor holds these fields. It is kept in an SRAM and is not reset, so
 it must be written before its pool is enabled. The table has a word for each
@@ -382,9 +387,11 @@ and is answered with status 0. In revision B1 a ``DESC`` write with any of bits
 63:49 set is a malformed packet. It is answered with the header alone, which
 repeats the operation, tag and address and gives status 2, and writes neither
 the descriptor nor the pool's settings, which keep their values. This holds
-for every ``DESC`` address. The decoder takes one packet at a time, so the
-refused write meets no other configuration packet, and traffic to the pool
-goes on with the settings that it had. ``DESC`` reads and writes with bits 63:49
+for every ``DESC`` address. The decoder executes one command packet at a time
+and answers it before it executes the next, although its input register can
+take up to two words of the following packets meanwhile. The refused write
+therefore meets no other packet in execution, and traffic to the pool goes on
+with the settings that it had. ``DESC`` reads and writes with bits 63:49
 clear are the same in all revisions.
 
 The pool status read from the slice holds these fields.
@@ -457,7 +464,8 @@ reset has ended, the node raises ``chi_txlinkactivereq`` and answers
 ``chi_rxlinkactivereq`` with ``chi_rxlinkactiveack``. A flit is sent only in
 RUN and only on a credit. In RUN the node grants 4 credits on each receive
 channel (RSP, DAT, SNP), one per cycle, and grants one more for each flit it
-takes. When ``CTRL.link_enable`` is 0 and no transaction is outstanding, the
+takes. The home node sends no snoop while the node's transmit link is not in
+RUN. When ``CTRL.link_enable`` is 0 and no transaction is outstanding, the
 node lowers ``chi_txlinkactivereq``, and it lowers ``chi_rxlinkactiveack`` when
 the home node lowers ``chi_rxlinkactivereq``. Both ends forget the credits of a
 direction that leaves RUN. ``chi_txsactive`` is high while any transaction of
@@ -479,7 +487,12 @@ pool in bits [13:6]. The node issues two requests.
   meantime (section 7.5).
 
 The node uses TxnID values 0 to 15 and never has two requests outstanding for
-one line. The home node sends no RetryAck.
+one line. At most three ReadUniques are outstanding at once. The home node
+sends no RetryAck.
+
+A ReadUnique of a line can reach the home node before the data of the node's
+answer to an earlier snoop of that line. The home node completes the snoop
+first.
 
 7.4 Snoops
 ----------

@@ -560,15 +560,18 @@ Figure                         Traffic                                        Go
 5. DMA refill
 =============
 
-The total of a pool is its count plus eight times its depth, where a row on
-its way from the backing stack to the line is counted in the depth. The total
-of a pool whose line is not held uses the count at which the line was last
-held. After each header cycle of an enabled pool with a refill mark above 0
-and no request outstanding, a total below the mark raises a DMA refill request
-and sets ``refill_pending``. The slice sends raised requests to the top one at
-a time, round-robin over its pools. The top adds the descriptor's
-``refill_source`` and ``refill_count`` and drives them on ``dma_req``,
-round-robin over the slices.
+The total of a pool is its count plus eight times its depth. An evaluation that
+reads the pool in cycle D+2 of a refill (section 4.4) sees the depth already
+lowered and the count not yet raised, so the row on its way from the backing
+stack to the line is missing from its total. A0 and B0 can therefore raise one
+request for a pool that is not below its mark. Only B1 counts the row (section
+15.1). The total of a pool whose line is not held uses the count at which the
+line was last held. After each header cycle of an enabled pool with a refill
+mark above 0 and no request outstanding, a total below the mark raises a DMA
+refill request and sets ``refill_pending``. The slice sends raised requests to
+the top one at a time, round-robin over its pools. The top adds the
+descriptor's ``refill_source`` and ``refill_count`` and drives them on
+``dma_req``, round-robin over the slices.
 
 The DMA engine returns handles on the recycle port and ends each request with a
 transfer that has ``rcy_last`` high, which may carry handle 0. That transfer
@@ -584,13 +587,14 @@ row from the backing stack, is taken as 15 (section 15.1).
 6. Configuration
 ================
 
-The decoder takes one command packet at a time and answers it before it takes
-the next (interface section 6). ``ID``, ``CTRL``, ``STATUS`` and ``WINDOW`` are
-registers of the top. A ``DESC`` write is written into the descriptor table and
-sent to the slice of the pool as a configuration write of enable, refill mark
-and quota, and it is answered after the slice has answered. A ``DESC`` read
-comes from the descriptor table, and a ``POOLSTAT`` read is a configuration
-read of the header entry.
+The decoder executes one command packet at a time and answers it before it
+executes the next (interface section 6). Its input register can take up to two
+words of the following packets meanwhile. ``ID``, ``CTRL``, ``STATUS`` and
+``WINDOW`` are registers of the top. A ``DESC`` write is written into the
+descriptor table and sent to the slice of the pool as a configuration write of
+enable, refill mark and quota, and it is answered after the slice has answered.
+A ``DESC`` read comes from the descriptor table, and a ``POOLSTAT`` read is a
+configuration read of the header entry.
 
 A configuration write sets the enable, refill mark and quota of the header
 entry at one edge, and a read takes the entry through the header's status
@@ -696,12 +700,15 @@ interface section 4.
 9.2 End of reset
 ----------------
 
-The top's logic leaves reset after the second ``clk`` edge following the rise
-of ``rst_n``, and the slices one edge later. A request presented in the first
-cycle after the top's reset ends is accepted at the first edge at which its
-ready is high. It reaches slice ingress two cycles later (section 4.1), when
-the slice is out of reset, and is served like any other request. The CHI link
-stays in STOP until software sets ``CTRL.link_enable``.
+The synchronizer releases after the second ``clk`` edge following the rise of
+``rst_n``, and the top's reset register adds one more edge. The top's logic
+therefore leaves reset after the third edge, and the slices, which register
+their reset once more, after the fourth. The first transfer at any port is at
+the fifth edge, within the limit of interface section 4. A request presented in
+the first cycle after the top's reset ends is accepted at the first edge at
+which its ready is high. It reaches slice ingress two cycles later (section
+4.1), when the slice is out of reset, and is served like any other request. The
+CHI link stays in STOP until software sets ``CTRL.link_enable``.
 
 9.3 Quiesced reset
 ------------------
@@ -1094,8 +1101,9 @@ Host free while the line is not held                Missing from the header coun
                                                     next fill counts the free (section 3.3)
 Parked refill handles and their ``rcy_last``        The ``rcy_last`` can clear ``refill_pending`` before the
                                                     handles are stored. At most one request more than needed follows
-Refused ``DESC`` write and another packet           They do not meet. The decoder takes one packet at a time and
-                                                    takes the next after the response
+Refused ``DESC`` write and another packet           They do not meet. The decoder executes the next packet only
+                                                    after the response, although its input register can take up
+                                                    to two words of the following packets meanwhile
 Refused ``DESC`` write and traffic to its pool      Unaffected. Traffic and refill evaluations see the settings
                                                     that the pool had before the write
 =================================================== ==============================================================
