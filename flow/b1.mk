@@ -56,7 +56,7 @@ endef
 $(eval $(call b1_patch,bpa_slice_b1,$(SLICE_B0_DIR),eco/b1/slice.eco))
 
 SLICE_B1_INPUTS := $(SLICE_B1_DIR)/patch.tcl flow/eco/metal_patch.tcl flow/eco/changes.tcl flow/slice/settings.tcl \
-    $(wildcard constraints/bpa_slice_b0/*.sdc) $(SLICE_B0_DIR)/6_final_slow.spef $(SLICE_B0_DIR)/6_final_fast.spef \
+    $(wildcard constraints/bpa_slice_b0/*.sdc) constraints/sram/bpa_slice.sdc $(SLICE_B0_DIR)/6_final_slow.spef $(SLICE_B0_DIR)/6_final_fast.spef \
     $(SLICE_B0_DIR)/6_final_spares.txt
 
 $(SLICE_B1_DIR)/6_final.odb: export PATCH_TCL  = $(SLICE_B1_DIR)/patch.tcl
@@ -97,7 +97,8 @@ $(SLICE_B1_DIR)/6_final.gds: $(SLICE_B1_DIR)/6_final.def $(SLICE_B1_DIR)/reports
 	    > $(SLICE_B1_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_B1_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
 SLICE_B1_VIEW_INPUTS := $(SLICE_B1_DIR)/6_final.odb $(SLICE_B1_DIR)/reports/changes.ok flow/slice/views.tcl $(FLOW_COMMON) \
-    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_slice/*.sdc constraints/bpa_slice_b0/*.sdc constraints/bpa_slice_b1/*.sdc))
+    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_slice/*.sdc constraints/bpa_slice_b0/*.sdc constraints/bpa_slice_b1/*.sdc)) \
+    constraints/sram/bpa_slice.sdc
 
 $(SLICE_B1_DIR)/bpa_slice_bloated.lef: $(SLICE_B1_VIEW_INPUTS)
 	@echo "abstract of bpa_slice_b1"
@@ -144,7 +145,7 @@ $(TOP_B1_DIR)/bpa_slice_top.lef: $(SLICE_B1_DIR)/bpa_slice.lef scripts/clip_abst
 	@mv -f $@.new $@
 
 TOP_B1_INPUTS := $(TOP_B1_DIR)/patch.tcl flow/eco/metal_patch.tcl flow/eco/changes.tcl $(TOP_SETTINGS) \
-    $(wildcard constraints/bpa_top_b0/*.sdc) $(TOP_B0_DIR)/6_final.spef $(TOP_B0_DIR)/6_final_spares.txt \
+    $(wildcard constraints/bpa_top_b0/*.sdc) constraints/sram/bpa_top.sdc $(TOP_B0_DIR)/6_final.spef $(TOP_B0_DIR)/6_final_spares.txt \
     $(SLICE_B1_LIBS) $(TOP_B1_DIR)/bpa_slice_top.lef
 
 $(TOP_B1_DIR)/6_final.odb: export PATCH_TCL  = $(TOP_B1_DIR)/patch.tcl
@@ -177,7 +178,7 @@ $(TOP_B1_DIR)/6_final.gds: $(TOP_B1_DIR)/6_final.def $(TOP_B1_DIR)/reports/chang
 
 TOP_B1_VIEW_INPUTS := $(TOP_B1_DIR)/6_final.odb $(TOP_B1_DIR)/reports/changes.ok flow/eco/top_b0_views.tcl \
     $(TOP_SETTINGS) $(FLOW_COMMON) $(SLICE_B1_LIBS) \
-    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_top/*.sdc constraints/bpa_top_b0/*.sdc))
+    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_top/*.sdc constraints/bpa_top_b0/*.sdc)) constraints/sram/bpa_top.sdc
 
 $(TOP_B1_DIR)/bpa_top_bloated.lef: $(TOP_B1_VIEW_INPUTS)
 	@echo "abstract of bpa_top_b1"

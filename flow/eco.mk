@@ -17,6 +17,7 @@ $(SLICE_B0_DIR)/%: THREADS = $(ECO_THREADS)
 # which sources the unchanged A0 files, and starts from the routed A0
 # database with its parasitics. Nothing of A0 is written.
 SLICE_B0_INPUTS := flow/eco/changes.tcl flow/eco/spares.tcl flow/slice/settings.tcl $(wildcard constraints/bpa_slice/*.sdc) \
+    constraints/sram/bpa_slice.sdc \
     $(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_fast.spef
 
 $(eval $(call layout_stage,bpa_slice_b0,6_final,flow/eco/slice_b0.tcl,$(SLICE_DIR)/6_final.odb,$(SLICE_B0_INPUTS)))
@@ -51,7 +52,7 @@ $(SLICE_B0_DIR)/6_final.gds: $(SLICE_B0_DIR)/6_final.def $(SLICE_B0_DIR)/reports
 
 # As the A0 views, by the same script, from the B0 database and clock
 SLICE_B0_VIEW_INPUTS := $(SLICE_B0_DIR)/6_final.odb $(SLICE_B0_DIR)/reports/changes.ok flow/slice/views.tcl $(FLOW_COMMON) \
-    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_slice/*.sdc constraints/bpa_slice_b0/*.sdc))
+    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_slice/*.sdc constraints/bpa_slice_b0/*.sdc)) constraints/sram/bpa_slice.sdc
 
 $(SLICE_B0_DIR)/bpa_slice_bloated.lef: $(SLICE_B0_VIEW_INPUTS)
 	@echo "abstract of bpa_slice_b0"
@@ -100,6 +101,7 @@ $(TOP_B0_DIR)/bpa_slice_top.lef: $(SLICE_B0_DIR)/bpa_slice.lef scripts/clip_abst
 # and the slice's B0 timing views, and starts from the routed A0 top with
 # its parasitics.
 TOP_B0_INPUTS := flow/eco/changes.tcl flow/eco/spares.tcl $(TOP_SETTINGS) $(wildcard constraints/bpa_top/*.sdc) \
+    constraints/sram/bpa_top.sdc \
     $(TOP_DIR)/6_final.spef $(SLICE_B0_LIBS) $(TOP_B0_DIR)/bpa_slice_top.lef
 
 $(eval $(call layout_stage,bpa_top_b0,6_final,flow/eco/top_b0.tcl,$(TOP_DIR)/6_final.odb,$(TOP_B0_INPUTS)))
@@ -130,7 +132,7 @@ $(TOP_B0_DIR)/6_final.gds: $(TOP_B0_DIR)/6_final.def $(TOP_B0_DIR)/reports/chang
 
 TOP_B0_VIEW_INPUTS := $(TOP_B0_DIR)/6_final.odb $(TOP_B0_DIR)/reports/changes.ok flow/eco/top_b0_views.tcl \
     $(TOP_SETTINGS) $(FLOW_COMMON) $(SLICE_B0_LIBS) \
-    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_top/*.sdc constraints/bpa_top_b0/*.sdc))
+    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_top/*.sdc constraints/bpa_top_b0/*.sdc)) constraints/sram/bpa_top.sdc
 
 $(TOP_B0_DIR)/bpa_top_bloated.lef: $(TOP_B0_VIEW_INPUTS)
 	@echo "abstract of bpa_top_b0"

@@ -51,8 +51,10 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(SLICE_NETLIST)
 link_design bpa_top
 read_sdc $::env(TOP_CONSTRAINTS)/$mode.sdc
+source constraints/sram/bpa_top.sdc
 # The slices' line SRAMs need their own 10% flat, as in flat timing
 source constraints/bpa_slice/derates.sdc
+source constraints/sram/bpa_slice.sdc
 foreach corner $corners {
     read_spef -corner $corner [spef_for $::env(TOP_SPEF) $corner]
     foreach instance $slices {

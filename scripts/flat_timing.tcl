@@ -67,6 +67,7 @@ if {$view eq "slice"} {
     read_verilog $::env(SLICE_NETLIST)
     link_design bpa_slice
     read_sdc $slice_constraints/$mode.sdc
+    source constraints/sram/bpa_slice.sdc
     foreach corner $corners {
         read_spef -corner $corner [spef_for $::env(SLICE_SPEF) $corner]
     }
@@ -77,11 +78,15 @@ if {$view eq "slice"} {
     }
     link_design bpa_top
     read_sdc $top_constraints/$mode.sdc
+    source constraints/sram/bpa_top.sdc
     # The top's constraints derate only the SRAMs that it holds itself.
     # Flat, the slices' line SRAMs need their own 10%, which the slice's
-    # derates give, together with the same 5% on everything else.
+    # derates give, together with the same 5% on everything else. A0's
+    # constraints leave the SRAMs' checks out, so every revision reads
+    # their derates here.
     if {$view eq "flat"} {
         source constraints/bpa_slice/derates.sdc
+        source constraints/sram/bpa_slice.sdc
     }
     foreach corner $corners {
         read_spef -corner $corner [spef_for $::env(TOP_SPEF) $corner]

@@ -74,8 +74,14 @@ if {![info exists ::env(SDC_FIRST)] || !$::env(SDC_FIRST)} {
     read_parasitics
 }
 read_sdc $sdc
+if {$view eq "slice"} {
+    source constraints/sram/bpa_slice.sdc
+} else {
+    source constraints/sram/bpa_top.sdc
+}
 if {$view eq "flat"} {
     source constraints/bpa_slice/derates.sdc
+    source constraints/sram/bpa_slice.sdc
 }
 set_propagated_clock [all_clocks]
 read_parasitics

@@ -237,18 +237,19 @@ sources.VSS = [
     ["M6", 133.864, 103.113], ["M6", 139.264, 103.113], ["M6", 144.664, 103.113], ["M6", 150.064, 103.113], ["M6", 155.464, 103.113], ["M6", 160.864, 103.113],
 ]
 
-# Modes
+# Modes. The A0 constraints stay as they were frozen with the database,
+# and the SRAMs' timing check derates are read beside them.
 [[mode]]
 name = "func"
-sdc  = ["constraints/bpa_slice/func.sdc"]
+sdc  = ["constraints/bpa_slice/func.sdc", "constraints/sram/bpa_slice.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/bpa_slice/shift.sdc"]
+sdc  = ["constraints/bpa_slice/shift.sdc", "constraints/sram/bpa_slice.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/bpa_slice/capture.sdc"]
+sdc  = ["constraints/bpa_slice/capture.sdc", "constraints/sram/bpa_slice.sdc"]
 
 # Kit SRAMs with the project's models
 [[macro]]

@@ -5,3 +5,4 @@
 
 # The test modes run on scan_clk alone, whose period and budgets C0 keeps.
 source constraints/bpa_top/capture.sdc
+source constraints/sram/bpa_top.sdc
