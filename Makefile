@@ -33,7 +33,7 @@ CI_TOP_CORES   := 10
 CI_EARLY_CORES := 4
 
 .PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early ci-early-slice ci-early-top check-syntax
-.PHONY: ci-function-b1 ci-function-slice-b1 ci-function-top-b1 ci-c0 ci-flow-c0 ci-early-c0 ci-early-slice-c0 ci-early-top-c0
+.PHONY: ci-function-b1 ci-function-slice-b1 ci-function-top-b1 ci-c0 ci-function-c0 ci-function-slice-c0 ci-function-top-c0 ci-flow-c0 ci-early-c0 ci-early-slice-c0 ci-early-top-c0
 
 # Under make -j3 the two function runs take two job slots from the start,
 # and the third slot runs the syntax check, the flow and the early runs in
@@ -86,10 +86,18 @@ ci-early-slice: place-slice
 ci-early-top: synth-top
 	signoff run signoff/bpa_top.toml --early $(BUILD)/bpa_top/synth.v -j $(CI_EARLY_CORES) --out $(SIGNOFF_OUT)/early_bpa_top
 
-# Revision C0: the slice through placement with its checks, utilization and
-# equivalence, and the early runs of both levels. C0's function is B1's,
-# which the B1 function runs check.
-ci-c0: ci-flow-c0 ci-early-c0
+# Revision C0: the function checks on the C0 copies, the slice through
+# placement with its checks, utilization and equivalence, and the early
+# runs of both levels
+ci-c0: ci-function-c0 ci-flow-c0 ci-early-c0
+
+ci-function-c0: ci-function-top-c0 ci-function-slice-c0
+
+ci-function-slice-c0: c0-sources
+	signoff run signoff/bpa_slice_c0.toml --only lock,design,bench,coverage,mutants -j $(CI_SLICE_CORES) --out $(SIGNOFF_OUT)/ci_bpa_slice_c0
+
+ci-function-top-c0: c0-sources
+	signoff run signoff/bpa_top_c0.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out $(SIGNOFF_OUT)/ci_bpa_top_c0
 
 ci-flow-c0: check-slice-c0 equiv-slice-c0 $(BUILD)/bpa_slice_c0/reports/floorplan_place.ok
 

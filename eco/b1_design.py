@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # b1_design.py
-# Design description of a level on the B1 copies
+# Design description of a level on patched copies
 # ----------------------------------------------------------------------
 
 import argparse

@@ -3,32 +3,78 @@
 # Revision C0, the 900 MHz grade: both levels from synthesis to GDS
 # ----------------------------------------------------------------------
 
-# C0 takes B1's function (the sources of make b1-sources), the 1.111 ns
-# clock of constraints/bpa_*_c0, and runs the project's flow scripts with
-# the settings of flow/c0 over each level's own. A0's folders are left
-# alone: every C0 file lies under bpa_slice_c0 and bpa_top_c0.
+# C0 takes B1's function with the mends of eco/c0 (the sources of make
+# c0-sources), the 1.111 ns clock of constraints/bpa_*_c0, and runs the
+# project's flow scripts with the settings of flow/c0 over each level's
+# own. A0's folders are left alone: every C0 file lies under c0,
+# bpa_slice_c0 and bpa_top_c0.
 
 SLICE_C0_DIR := $(BUILD)/bpa_slice_c0
 TOP_C0_DIR   := $(BUILD)/bpa_top_c0
 
-C0_SLICE_SETTINGS := flow/slice/settings.tcl flow/c0/slice.tcl flow/eco/spares.tcl
+C0_SLICE_SETTINGS := flow/slice/settings.tcl flow/c0/slice.tcl flow/eco/spares.tcl constraints/sram/bpa_slice.sdc
 C0_TOP_SETTINGS   := $(TOP_SETTINGS) flow/c0/top.tcl flow/eco/spares.tcl
+
+# ----------------------------------------------------------------------
+# C0 sources
+# ----------------------------------------------------------------------
+
+# The B1 copies of make b1-sources, with the patches of eco/c0 applied in
+# name order over them
+C0_DIR     := $(BUILD)/c0
+C0_SRC     := $(C0_DIR)/src
+C0_PATCHES := $(sort $(wildcard eco/c0/*.patch))
+
+$(C0_DIR)/src.sum: FORCE
+	@$(call stamp,$(C0_PATCHES) $(B1_PATCHES) $(B1_ORIGINS) eco/b1_design.py,c0)
+
+$(C0_SRC)/applied: $(C0_DIR)/src.sum $(B1_SRC)/applied
+	@echo "C0 sources"
+	@rm -rf $(C0_SRC) && mkdir -p $(C0_SRC)
+	@cp -r $(B1_SRC)/rtl $(B1_SRC)/tb $(B1_SRC)/model $(C0_SRC)/
+	@for patch in $(C0_PATCHES); do \
+	    patch -p1 --batch --no-backup-if-mismatch -d $(C0_SRC) < $$patch > $(C0_DIR)/patch.log 2>&1 \
+	    || { cat $(C0_DIR)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	done
+	@if find $(C0_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "a C0 patch left rejects"; exit 1; fi
+	@$(PYTHON) eco/b1_design.py --source designs/bpa_slice.json --prefix $(C0_SRC) --out $(C0_DIR)/bpa_slice.json
+	@$(PYTHON) eco/b1_design.py --source design.json --prefix $(C0_SRC) --out $(C0_DIR)/bpa_top.json
+	@touch $@
+
+.PHONY: c0-sources
+c0-sources: $(C0_SRC)/applied
+
+# The design bench, the slice bench and the reset check on the C0 copies
+# at C0's clock
+C0_BENCH_ARGS = BENCH_DIR=$(BUILD)/bench_c0 SLICE_BENCH_DIR=$(BUILD)/bench_slice_c0 BENCH_PERIOD=1.111 \
+    BENCH_RTL="$(addprefix $(C0_SRC)/,$(BENCH_RTL))" \
+    SLICE_BENCH_RTL="$(addprefix $(C0_SRC)/,$(SLICE_BENCH_RTL))" \
+    BENCH_SOURCES="$(addprefix $(C0_SRC)/,$(BENCH_SOURCES))" \
+    BENCH_HEADERS="$(addprefix $(C0_SRC)/,$(BENCH_HEADERS))" \
+    BENCH_INCLUDE=$(C0_SRC)/tb SLICE_BENCH_TB=$(C0_SRC)/tb/bpa_slice_tb.sv
+
+.PHONY: bench-c0 bench-slice-c0
+bench-c0: c0-sources
+	$(MAKE) --no-print-directory bench $(C0_BENCH_ARGS)
+
+bench-slice-c0: c0-sources
+	$(MAKE) --no-print-directory bench-slice $(C0_BENCH_ARGS)
 
 # ----------------------------------------------------------------------
 # Synthesis at 1.111 ns
 # ----------------------------------------------------------------------
 
 bpa_slice_c0_TOP         = bpa_slice
-bpa_slice_c0_DESIGN_JSON = $(B1_DIR)/bpa_slice.json
+bpa_slice_c0_DESIGN_JSON = $(C0_DIR)/bpa_slice.json
 bpa_slice_c0_SDC         = constraints/bpa_slice_c0/flow.sdc
 bpa_slice_c0_BLACKBOXES  =
 
 bpa_top_c0_TOP           = bpa_top
-bpa_top_c0_DESIGN_JSON   = $(B1_DIR)/bpa_top.json
+bpa_top_c0_DESIGN_JSON   = $(C0_DIR)/bpa_top.json
 bpa_top_c0_SDC           = constraints/bpa_top_c0/flow.sdc
 bpa_top_c0_BLACKBOXES    = bpa_slice
 
-$(SLICE_C0_DIR)/rtl.f $(TOP_C0_DIR)/rtl.f: $(B1_SRC)/applied
+$(SLICE_C0_DIR)/rtl.f $(TOP_C0_DIR)/rtl.f: $(C0_SRC)/applied
 
 # ----------------------------------------------------------------------
 # Slice stages
@@ -67,7 +113,7 @@ $(SLICE_C0_DIR)/6_final.gds: $(SLICE_C0_DIR)/6_final.def flow/common/merge_gds.p
 	    > $(SLICE_C0_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_C0_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
 SLICE_C0_VIEW_INPUTS := $(SLICE_C0_DIR)/6_final.odb flow/slice/views.tcl $(FLOW_COMMON) \
-    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_slice/*.sdc constraints/bpa_slice_c0/*.sdc))
+    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_slice/*.sdc constraints/bpa_slice_c0/*.sdc)) constraints/sram/bpa_slice.sdc
 
 $(SLICE_C0_DIR)/bpa_slice_bloated.lef: $(SLICE_C0_VIEW_INPUTS)
 	@echo "abstract of bpa_slice_c0"
@@ -146,7 +192,7 @@ $(TOP_C0_SLICE_LEF): $(SLICE_C0_DIR)/bpa_slice.lef scripts/clip_abstract.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/clip_abstract.py $< $@
 
-TOP_C0_INPUTS := $(C0_TOP_SETTINGS) $(wildcard constraints/bpa_top/*.sdc)
+TOP_C0_INPUTS := $(C0_TOP_SETTINGS) $(wildcard constraints/bpa_top/*.sdc) constraints/sram/bpa_top.sdc
 
 $(eval $(call layout_stage,bpa_top_c0,1_floorplan,flow/top/1_floorplan.tcl,$(TOP_C0_DIR)/synth.v,$(TOP_C0_INPUTS) $(TOP_C0_SLICE_LEF)))
 $(TOP_C0_DIR)/1_floorplan.sum: $(TOP_C0_SLICE_LEF)
@@ -221,7 +267,7 @@ $(TOP_C0_DIR)/7_eco.gds: $(TOP_C0_DIR)/7_eco.def $(SLICE_C0_DIR)/6_final.gds $(T
 
 TOP_C0_VIEW_INPUTS := $(TOP_C0_DIR)/7_eco.odb $(TOP_C0_DIR)/7_eco.spef flow/top/views.tcl $(C0_TOP_SETTINGS) \
     $(FLOW_COMMON) $(SLICE_C0_LIBS) \
-    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_top/*.sdc constraints/bpa_top_c0/*.sdc))
+    $(filter-out %/drive.sdc,$(wildcard constraints/bpa_top/*.sdc constraints/bpa_top_c0/*.sdc)) constraints/sram/bpa_top.sdc
 
 $(TOP_C0_DIR)/bpa_top_bloated.lef: $(TOP_C0_VIEW_INPUTS)
 	@echo "abstract of bpa_top_c0"
@@ -305,10 +351,10 @@ checks-top-c0: $(TOP_C0_DIR)/scan_shift/pass $(TOP_C0_DIR)/reports/slvt_share.ok
 # Four-state reset check
 # ----------------------------------------------------------------------
 
-# C0's function is B1's, so the check runs the B1 copies at C0's clock
+# The C0 copies at C0's clock
 .PHONY: xcheck-c0
-xcheck-c0: b1-sources
-	$(MAKE) --no-print-directory xcheck $(B1_BENCH_ARGS) BENCH_DIR=$(BUILD)/bench_c0 BENCH_PERIOD=1.111
+xcheck-c0: c0-sources
+	$(MAKE) --no-print-directory xcheck $(C0_BENCH_ARGS)
 
 # ----------------------------------------------------------------------
 # Clock pessimism against B1

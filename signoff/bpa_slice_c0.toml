@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------------
 
 include = "signoff/bpa_slice.limits.toml"
-design  = "build/b1/bpa_slice.json"
+design  = "build/c0/bpa_slice.json"
 
-# The routed C0 layout against the synthesis of B1's RTL at 1.111 ns
+# The routed C0 layout against the synthesis of C0's RTL at 1.111 ns
 [files]
 synth = "build/bpa_slice_c0/synth.v"
 def   = "build/bpa_slice_c0/6_final.def"
@@ -282,7 +282,7 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 # slice later than that, so both are seen only here.
 [[extra_bench]]
 top      = "bpa_slice_tb"
-files    = ["build/b1/src/tb/bpa_slice_tb.sv"]
+files    = ["build/c0/src/tb/bpa_slice_tb.sv"]
 plusargs = ["+test=reset_ports", "+test=snoop_fill_order"]
 
 # The top's bench runs beyond the design's twelve, on the answer cycles of
@@ -290,10 +290,10 @@ plusargs = ["+test=reset_ports", "+test=snoop_fill_order"]
 # back, both of which judge the slice's own logic
 [[extra_bench]]
 top      = "bpa_tb"
-files    = ["build/b1/src/rtl/top/bpa_cfg_decoder.v", "build/b1/src/rtl/top/bpa_chi_rn.v", "build/b1/src/rtl/top/bpa_desc_table.v",
-            "build/b1/src/rtl/top/bpa_dma_refill.v", "build/b1/src/rtl/top/bpa_req_xbar.v", "build/b1/src/rtl/top/bpa_rr_arbiter.v",
-            "build/b1/src/rtl/top/bpa_rsp_fifo.v", "build/b1/src/rtl/top/bpa_skid.v", "build/b1/src/rtl/top/bpa_stage_buf.v", "build/b1/src/rtl/top/bpa_top.v",
+files    = ["build/c0/src/rtl/top/bpa_cfg_decoder.v", "build/c0/src/rtl/top/bpa_chi_rn.v", "build/c0/src/rtl/top/bpa_desc_table.v",
+            "build/c0/src/rtl/top/bpa_dma_refill.v", "build/c0/src/rtl/top/bpa_req_xbar.v", "build/c0/src/rtl/top/bpa_rr_arbiter.v",
+            "build/c0/src/rtl/top/bpa_rsp_fifo.v", "build/c0/src/rtl/top/bpa_skid.v", "build/c0/src/rtl/top/bpa_stage_buf.v", "build/c0/src/rtl/top/bpa_top.v",
             "sim/macros/fakeram7_64x256.v", "sim/macros/fakeram_256x64.v", "sim/macros/fakeregfile_64x64.v",
-            "build/b1/src/model/bpa_ref.sv", "build/b1/src/tb/bpa_tb_pkg.sv", "build/b1/src/tb/bpa_tb_home.sv", "build/b1/src/tb/bpa_tb.sv"]
-inc      = ["build/b1/src/tb"]
+            "build/c0/src/model/bpa_ref.sv", "build/c0/src/tb/bpa_tb_pkg.sv", "build/c0/src/tb/bpa_tb_home.sv", "build/c0/src/tb/bpa_tb.sv"]
+inc      = ["build/c0/src/tb"]
 plusargs = ["+test=replay_timing", "+test=backing_links"]

@@ -1,0 +1,637 @@
+diff --git a/model/bpa_ref.sv b/model/bpa_ref.sv
+--- a/model/bpa_ref.sv
++++ b/model/bpa_ref.sv
+@@ -19,6 +19,15 @@ package bpa_ref_pkg;
+     localparam int ROW_HANDLES     = 8;
+     localparam int SLICE_ROWS      = 256;
+ 
++    // Longest wait of a raised acquire for the top's request slot
++    localparam int ACQUIRE_WINDOW  = 300;
++
++    // Longest wait of a raised refill request before it shows at dma_req:
++    // two requests of its slice ahead of it in the top's input register,
++    // and three of the other slices before each, every lookup taking four
++    // cycles and up to two more behind configuration access to the table
++    localparam int REFILL_WINDOW   = 3 * 4 * 6;
++
+     localparam bit [1:0] ST_OK       = 2'd0;
+     localparam bit [1:0] ST_EMPTY    = 2'd1;
+     localparam bit [1:0] ST_DISABLED = 2'd2;
+@@ -124,6 +133,7 @@ package bpa_ref_pkg;
+         bpa_op       ops[int];
+         bpa_op_list  pool_pops[POOLS];
+         bpa_op_list  pool_pushes[POOLS];
++        longint      last_op_cycle[POOLS];
+         int          next_id;
+         longint      cycle;
+ 
+@@ -189,6 +199,7 @@ package bpa_ref_pkg;
+                 pending[p] = 0;
+                 pool_pops[p].clear();
+                 pool_pushes[p].clear();
++                last_op_cycle[p] = -ACQUIRE_WINDOW - 1;
+                 enabled[p] = 0;
+                 enable_epoch[p] = 0;
+                 enable_writes_open[p] = 0;
+@@ -221,6 +232,7 @@ package bpa_ref_pkg;
+                 pending[p] = 0;
+                 pool_pops[p].clear();
+                 pool_pushes[p].clear();
++                last_op_cycle[p] = cycle - ACQUIRE_WINDOW - 1;
+                 enabled[p] = 0;
+                 enable_epoch[p]++;
+                 enable_writes_open[p] = 0;
+@@ -352,6 +364,18 @@ package bpa_ref_pkg;
+                 writeback_allowed[pool] = 0;
+         endfunction
+ 
++        // A line is acquired only for an operation parked on its pool. The
++        // acquire can still go out after that operation was answered, for
++        // instance DISABLED, so an answer within the window also counts.
++        function string read_unique_requested(int pool);
++            if (pool_pops[pool].size() != 0 || pool_pushes[pool].size() != 0)
++                return "";
++            if (cycle - last_op_cycle[pool] <= ACQUIRE_WINDOW)
++                return "";
++            return $sformatf("ReadUnique of line %0d with no operation on its pool for %0d cycles",
++                             pool, cycle - last_op_cycle[pool]);
++        endfunction
++
+         function string writeback_requested(int pool);
+             if (writeback_allowed[pool] == 0)
+                 return $sformatf("WriteBackFull of line %0d, whose pool was not disabled since the line was granted", pool);
+@@ -507,6 +531,7 @@ package bpa_ref_pkg;
+         endfunction
+ 
+         function void drop_op(bpa_op op);
++            last_op_cycle[op.pool] = cycle;
+             if (op.is_pop)
+                 pool_pops[op.pool].remove(op);
+             else
+@@ -661,7 +686,7 @@ package bpa_ref_pkg;
+             string err;
+             bit settled;
+             err = "";
+-            settled = pool_stable(pool) && desc_changed[pool] + 16 < shown_since;
++            settled = pool_stable(pool) && desc_changed[pool] + REFILL_WINDOW < shown_since;
+             if (!implemented(pool))
+                 err = $sformatf("refill request of pool %0d, whose local index is not implemented", pool);
+             else if (refill_open[pool])
+diff --git a/tb/bpa_tb_home.sv b/tb/bpa_tb_home.sv
+--- a/tb/bpa_tb_home.sv
++++ b/tb/bpa_tb_home.sv
+@@ -61,6 +61,7 @@ module bpa_tb_home (
+         home_node.rxrsp_flitv     = rxrsp_flitv;
+         home_node.rxdat_flitv     = rxdat_flitv;
+         home_node.rxsnp_flitv     = rxsnp_flitv;
++        home_node.rxsnp_flit      = rxsnp_flit;
+         home_node.txlinkactiveack = txlinkactiveack;
+         home_node.rxlinkactivereq = rxlinkactivereq;
+         if (!rst_n)
+diff --git a/tb/bpa_tb_node.svh b/tb/bpa_tb_node.svh
+--- a/tb/bpa_tb_node.svh
++++ b/tb/bpa_tb_node.svh
+@@ -26,6 +26,7 @@
+         bit          rxrsp_flitv;
+         bit          rxdat_flitv;
+         bit          rxsnp_flitv;
++        bit [54:0]   rxsnp_flit;
+         bit          txlinkactiveack;
+         bit          rxlinkactivereq;
+ 
+@@ -110,6 +111,7 @@
+         int          copies[POOLS];
+         bit [2:0]    copy_resp_last[POOLS];
+         bit [31:0]   copy_image[POOLS][16];
++        int          read_uniques[POOLS];
+ 
+         // Node transactions by TxnID
+         int          txn_kind[16];
+@@ -132,6 +134,8 @@
+         bit [1:0]    snp_beats[256];
+         bit [2:0]    snp_resp[256];
+         longint      snp_sent[256];
++        bit          snp_in_run[256];
++        longint      snp_taken[256];
+ 
+         // Copy-back beats collected by DBID
+         bit [31:0]   copy_words[256][16];
+@@ -350,6 +354,7 @@
+             for (int d = 0; d < 256; d++) begin
+                 dbid_txn[d] = -1;
+                 snp_busy[d] = 0;
++                snp_in_run[d] = 0;
+                 copy_beats[d] = 0;
+             end
+             out_rsp.delete();
+@@ -405,7 +410,9 @@
+                 txn_kind[txn] = TXN_RU;
+                 txn_stage[txn] = 0;
+                 line_ru_txn[line] = txn;
++                read_uniques[line]++;
+                 hn_read_uniques++;
++                check(model.read_unique_requested(line));
+             end else if (opcode == OP_WRITE_BACK) begin
+                 if (owner[line] != OWN_NODE && !snooped_since_grant[line])
+                     fail($sformatf("WriteBackFull of line %0d that the node does not hold", line));
+@@ -731,6 +738,7 @@
+             snp_beats[id] = 0;
+             snp_wb_pending[id] = 0;
+             snp_expect_data[id] = 0;
++            snp_in_run[id] = 0;
+             if (line >= 0) begin
+                 snoop_open[line] = 1;
+                 snp_expect_data[id] = owner[line] == OWN_NODE;
+@@ -884,6 +892,16 @@
+             tx_run_now = txlinkactivereq && txlinkactiveack;
+             rx_run_now = rxlinkactivereq && rxlinkactiveack;
+ 
++            // A snoop taken while the transmit link runs is owed an answer
++            // before the link may stop. One that crosses after the request
++            // has fallen cannot be seen in time and is not counted.
++            if (rxsnp_flitv && rx_run_now) begin
++                snp_in_run[rxsnp_flit[7:0]] = tx_run_now;
++                snp_taken[rxsnp_flit[7:0]] = cycle;
++            end
++            if (prev_tx_req && !txlinkactivereq)
++                check_flits_owed();
++
+             // Flits from the node, each on a credit and in RUN. Responses go
+             // first, because a CompAck and a WriteBackFull of one line may
+             // cross at one edge.
+@@ -918,6 +936,11 @@
+                 end
+             end
+ 
++            // A writeback is outstanding until its last data beat has crossed
++            if (!txsactive && txdat_flitv && txdat_flit[19:16] == OP_COPY_BACK_DATA)
++                fail($sformatf("txsactive low at the edge that carries CopyBackWrData DataID %0d with TxnID %0d",
++                               txdat_flit[24:23], txdat_flit[7:0]));
++
+             // Credits granted at this edge
+             if (tx_run_now) begin
+                 if (txreq_lcrdv) tx_credits_out[0]++;
+@@ -969,6 +992,19 @@
+             prev_rx_ack = rxlinkactiveack;
+         endtask
+ 
++        // Transmit request lowered: every transaction and every snoop taken
++        // in RUN must have had all of its flits sent
++        function void check_flits_owed();
++            for (int t = 0; t < 16; t++)
++                if (txn_kind[t] != TXN_NONE)
++                    fail($sformatf("transmit link request lowered with %s TxnID %0d of line %0d still open",
++                                   txn_kind[t] == TXN_RU ? "ReadUnique" : "WriteBackFull", t, txn_line[t]));
++            for (int i = 0; i < 256; i++)
++                if (snp_busy[i] && snp_in_run[i])
++                    fail($sformatf("transmit link request lowered with snoop TxnID %0d of line %0d taken in RUN and not answered",
++                                   i, snp_line[i]));
++        endfunction
++
+         // Link activation: follow the node's transmit request with the
+         // acknowledge, and mirror it on the receive direction
+         task drive_link();
+@@ -1036,6 +1072,7 @@
+                 fill_image[l] = memory[l];
+                 answers[l] = 0;
+                 copies[l] = 0;
++                read_uniques[l] = 0;
+             end
+             for (int c = 0; c < CORES; c++) begin
+                 core_word[c] = 0;
+diff --git a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
+--- a/tb/bpa_tb_tests.svh
++++ b/tb/bpa_tb_tests.svh
+@@ -816,6 +816,7 @@ task automatic test_reset_quiesced();
+     sources = '{0, 1, 2, 3};
+     mixed_traffic(sources, pools, 80, 55, 20);
+     wait_quiet(3000, "traffic before quiesce");
++    case_link_writeback(pool_id(0, 30));
+ 
+     // Lines held, so not idle
+     cfg_read_unchecked(REG_STATUS, value);
+@@ -845,6 +846,7 @@ task automatic test_reset_quiesced();
+     mixed_traffic(sources, pools, 60, 60, 0);
+     wait_quiet(3000, "traffic after reset");
+     drain_later(pools);
++    drain_pools.push_back(pool_id(0, 30));
+ endtask
+ 
+ // Every implemented pool in turn, a local index in all four slices at once.
+@@ -1478,6 +1480,150 @@ endtask
+ // Disables and snoops together
+ // ======================================================================
+ 
++// Waits until the CompData beats of the line's ReadUnique have crossed
++task automatic wait_comp_data(int pool);
++    set_deadline(500, $sformatf("CompData of line %0d", pool));
++    while (home_node.line_ru_txn[pool] < 0 || home_node.txn_stage[home_node.line_ru_txn[pool]] != 1 ||
++           home_node.out_dat.size() != 0)
++        @(negedge clk);
++    deadline = 0;
++endtask
++
++// A pool holds two rows in its chain and its line is snooped home, where
++// the line is then left with three handles, so that its next fill leaves
++// count 3 and makes a refill due. A push parks, the home node holds the
++// CompData, and the pool is disabled, which answers the push. The CompData
++// is then sent, and the pool is enabled again a few cycles after the beats,
++// so that the refill of the enabled pool meets the writeback read of the
++// disable. Whichever goes first, the line and the chain together must still
++// hold every handle of the pool. Each gap uses a pool of its own.
++task automatic case_enable_around_fill(int first_local);
++    int pools[$];
++    int answered;
++    int handles;
++    bit [63:0] value;
++    for (int gap = 0; gap < 12; gap++) begin
++        int pool;
++        pool = pool_id(2, first_local + gap);
++        pools.push_back(pool);
++        set_pool(pool, 1, 0, 8);
++        push_burst(2, pool, 24);
++        wait_quiet(2000, "pushes to two rows");
++        read_poolstat(pool, value);
++        require(value[15:7] == 9'd2, $sformatf("two rows in the chain of pool %0d", pool));
++        answered = home_node.answers[pool];
++        void'(home_node.snoop_line(pool));
++        wait_answer(pool, answered, "snoop of a pool with two rows");
++        wait_quiet(1000, "snoop of a pool with two rows");
++
++        // Line at home cut to three handles
++        for (int w = 0; w < LINE_HANDLES; w++)
++            if (home_node.memory[pool][w] != 0) begin
++                model.lose_handle(home_node.memory[pool][w]);
++                home_node.memory[pool][w] = 32'd0;
++            end
++        for (int w = 0; w < 3; w++)
++            free_at(pool, w);
++        home_node.memory[pool][15][3:0] = 4'd3;
++
++        // Push parked on the held ReadUnique, then the disable
++        home_node.ru_held[pool] = 1;
++        queue_push(2, pool, fresh_handle());
++        set_deadline(300, "ReadUnique of the pool to be disabled");
++        while (home_node.line_ru_txn[pool] < 0)
++            @(negedge clk);
++        deadline = 0;
++        set_pool(pool, 0, 0, 8);
++
++        // CompData, and the enable some cycles after its beats
++        home_node.ru_held[pool] = 0;
++        wait_comp_data(pool);
++        wait_cycles(gap);
++        set_pool(pool, 1, 0, 8);
++        wait_quiet(2000, "fill, refill and writeback around the enable");
++        wait_cycles(20);
++
++        read_poolstat(pool, value);
++        if (value[2:0] == 3'd2 || value[2:0] == 3'd3)
++            handles = int'(value[6:3]);
++        else
++            handles = home_node.count_handles(home_node.memory[pool]);
++        handles += ROW_HANDLES * int'(value[15:7]);
++        if (handles != model.confirmed[pool])
++            fail($sformatf("pool %0d enabled %0d cycles after its fill holds %0d handles in its line and %0d rows, %0d handles in all, but %0d were stored: a refill and the writeback read lost a row",
++                           pool, gap, handles - ROW_HANDLES * int'(value[15:7]), value[15:7], handles, model.confirmed[pool]));
++    end
++
++    // Lines home again, so that the cases that follow find no other line held
++    for (int i = 0; i < pools.size(); i++)
++        set_pool(pools[i], 0, 0, 8);
++    wait_quiet(2000, "writebacks after the enables around a fill");
++    drain_later(pools);
++    $display("CASE enable around fill done");
++endtask
++
++// A pop parked on a pool that is then disabled is answered DISABLED, and
++// the pool may acquire its line again only for an operation parked after it
++// is enabled. Each round parks the pop on a line in WB, whose writeback the
++// home node holds, or on a line being snooped, at a range of offsets, and
++// disables the pool. The pool is enabled again long after, with no
++// operation sent, and no ReadUnique of its line may follow.
++task automatic case_enable_no_acquire(int pool);
++    int rounds_parked;
++    int seen;
++    int answered;
++    int copies_seen;
++    int disabled;
++    cfg_packet packet;
++    rounds_parked = 0;
++    set_pool(pool, 1, 0, 4);
++    for (int round = 0; round < 13; round++) begin
++        queue_push(slice_of(pool), pool, fresh_handle());
++        wait_quiet(1000, "push that holds the line");
++        disabled = model.status_count[0][ST_DISABLED];
++
++        if (round == 0) begin
++            // Pop parked on the writeback
++            home_node.wb_held[pool] = 1;
++            copies_seen = home_node.copies[pool];
++            set_pool(pool, 0, 0, 4);
++            wait_writeback_request(pool);
++            set_pool(pool, 1, 0, 4);
++            queue_pop(slice_of(pool), pool);
++            wait_cycles(30);
++            require(model.pool_pops[pool].size() == 1, $sformatf("pop of pool %0d parked on its writeback", pool));
++            set_pool(pool, 0, 0, 4);
++            home_node.wb_held[pool] = 0;
++            wait_copy(pool, copies_seen, "writeback with a pop parked");
++        end else begin
++            // Pop and disable as the snoop is answered
++            answered = home_node.answers[pool];
++            void'(home_node.snoop_line(pool));
++            wait_cycles(round - 1);
++            queue_pop(slice_of(pool), pool);
++            wait_cycles(2);
++            packet = cfg_write_later(REG_DESC + pool, bpa_ref::make_desc(0, 0, 4, 16'h0, 12'd0));
++            wait_packet(packet);
++        end
++        wait_quiet(1000, "pop answered on the disable");
++
++        // No acquire of the disabled pool, and none when it is enabled
++        seen = home_node.read_uniques[pool];
++        wait_cycles(bpa_ref_pkg::ACQUIRE_WINDOW + 100);
++        if (model.status_count[0][ST_DISABLED] == disabled + 1 && home_node.line_at_home(pool))
++            rounds_parked++;
++        set_pool(pool, 1, 0, 4);
++        wait_cycles(100);
++        if (home_node.read_uniques[pool] != seen)
++            fail($sformatf("pool %0d enabled with no operation sent acquired its line, %0d ReadUnique after its pop was answered DISABLED in round %0d",
++                           pool, home_node.read_uniques[pool] - seen, round));
++        wait_quiet(1000, "enable with nothing parked");
++    end
++    require(rounds_parked >= 4, $sformatf("pops of pool %0d answered DISABLED with the line at home", pool));
++    $display("CASE enable without acquire done, %0d rounds", rounds_parked);
++endtask
++
++
+ task automatic test_disable_snoop();
+     int pools[$];
+     int sources[$];
+@@ -1498,6 +1644,10 @@ task automatic test_disable_snoop();
+     case_m5(pool_id(0, 21));
+     case_repack(pool_id(0, 22), pool_id(0, 23), pool_id(1, 22));
+     case_p1(pool_id(1, 21));
++    case_enable_around_fill(30);
++    case_enable_no_acquire(pool_id(3, 30));
++    list = '{pool_id(3, 30)};
++    drain_later(list);
+     list = '{pool_id(0, 20), pool_id(1, 20), pool_id(2, 20), pool_id(3, 20), pool_id(3, 21), pool_id(0, 21),
+              pool_id(1, 21), pool_id(0, 22), pool_id(0, 23), pool_id(1, 22)};
+     drain_later(list);
+@@ -2004,6 +2154,108 @@ task automatic case_refill_lookup_race();
+     drain_later(pools);
+ endtask
+ 
++// Three pools of each slice at neighbouring local indices, the wrap from 47
++// to 0 in two of the slices, are below a mark of 4095 with empty chains.
++// Every request is taken at once and ended a few cycles later by a last
++// transfer of handle 0, so each pool is below its mark whenever the slice
++// looks at it. The slice takes its pools in turn, so over 4,000 cycles no
++// pool of a group may get fewer than half the requests of its busiest
++// neighbour.
++task automatic case_refill_neighbours();
++    int groups[SLICES][3];
++    int earlier[SLICES][3];
++    int got[SLICES][3];
++    int most;
++    int first;
++    dma_hold = 0;
++    dma_ready_pct = 100;
++    dma_zero_pct = 100;
++    dma_delay_max = 4;
++    for (int s = 0; s < SLICES; s++) begin
++        first = s % 2 == 0 ? 12 : POOLS_PER_SLICE - 2;
++        for (int i = 0; i < 3; i++) begin
++            groups[s][i] = pool_id(s, (first + i) % POOLS_PER_SLICE);
++            set_pool(groups[s][i], 1, 4095, 2);
++        end
++    end
++    wait_cycles(200);
++    for (int s = 0; s < SLICES; s++)
++        for (int i = 0; i < 3; i++)
++            earlier[s][i] = dma_requests_seen[groups[s][i]];
++    wait_cycles(4000);
++
++    for (int s = 0; s < SLICES; s++) begin
++        most = 0;
++        for (int i = 0; i < 3; i++) begin
++            got[s][i] = dma_requests_seen[groups[s][i]] - earlier[s][i];
++            if (got[s][i] > most)
++                most = got[s][i];
++        end
++        require(most >= 20, $sformatf("refill requests of the pools at %0d to %0d", groups[s][0], groups[s][2]));
++        for (int i = 0; i < 3; i++)
++            if (2 * got[s][i] < most)
++                fail($sformatf("pool %0d got %0d refill requests in 4000 cycles, its neighbours %0d and %0d got %0d and %0d: each pool below its mark must be requested for in turn",
++                               groups[s][i], got[s][i], groups[s][(i + 2) % 3], groups[s][(i + 1) % 3],
++                               got[s][(i + 2) % 3], got[s][(i + 1) % 3]));
++    end
++
++    for (int s = 0; s < SLICES; s++)
++        for (int i = 0; i < 3; i++)
++            set_pool(groups[s][i], 1, 0, 2);
++    wait_cycles(100);
++    wait_quiet(1000, "requests of the neighbour pools ended");
++    for (int s = 0; s < SLICES; s++)
++        for (int i = 0; i < 3; i++)
++            if (model.confirmed[groups[s][i]] != 0)
++                fail($sformatf("pool %0d holds %0d handles after refills that brought none",
++                               groups[s][i], model.confirmed[groups[s][i]]));
++    dma_zero_pct = 25;
++    dma_delay_max = 20;
++endtask
++
++// A request waits at dma_req while the DMA engine is not ready, and a last
++// transfer for its pool, such as one left over from before a quiesced reset,
++// is answered meanwhile, once with handle 0 and once with a handle. The
++// transfer changes nothing but its own answer and its handle, so when the
++// engine takes the request the pool has exactly one request outstanding and
++// may raise no second one.
++task automatic case_refill_stray_last();
++    int pools[$];
++    int seen;
++    string kind;
++    pools = '{pool_id(0, 40), pool_id(1, 40)};
++    dma_hold = 1;
++    for (int i = 0; i < pools.size(); i++) begin
++        kind = i == 0 ? "of handle 0" : "with a handle";
++        dma_ready_pct = 0;
++        wait_cycles(2);
++        seen = dma_requests_seen[pools[i]];
++        set_pool(pools[i], 1, 100, 2);
++        set_deadline(300, "refill request waiting at dma_req");
++        while (dma_req_valid !== 1'b1 || int'(dma_req_pool) != pools[i])
++            @(negedge clk);
++        deadline = 0;
++        wait_cycles(10);
++
++        recycle_push(pools[i], i == 0 ? 32'd0 : fresh_handle(), 1, 0);
++        wait_quiet(1000, "last transfer while the request waits");
++        require(dma_req_valid === 1'b1 && int'(dma_req_pool) == pools[i] && dma_requests_seen[pools[i]] == seen,
++                $sformatf("request of pool %0d still waiting after the last transfer", pools[i]));
++
++        dma_ready_pct = 100;
++        wait_cycles(200);
++        if (dma_requests_seen[pools[i]] != seen + 1)
++            fail($sformatf("pool %0d raised %0d refill requests after a last transfer %s answered while its request waited, expected 1",
++                           pools[i], dma_requests_seen[pools[i]] - seen, kind));
++
++        set_pool(pools[i], 1, 0, 2);
++        end_held_refills();
++        wait_quiet(1000, "requests of the stray last transfer ended");
++    end
++    dma_hold = 0;
++    drain_later(pools);
++endtask
++
+ task automatic test_dma_refill();
+     int pools[$];
+     int refused;
+@@ -2024,6 +2276,8 @@ task automatic test_dma_refill();
+     case_refill_parked();
+     case_refill_in_flight();
+     case_refill_depth_first();
++    case_refill_stray_last();
++    case_refill_neighbours();
+     dma_hold = 0;
+     dma_ready_pct = 40;
+     dma_zero_pct = 25;
+@@ -2377,6 +2631,136 @@ task automatic test_config();
+     if (value[15:7] != 9'd2)
+         fail($sformatf("pool %0d has depth %0d after its quota was raised to 2", pool, value[15:7]));
+     drain_pools.push_back(pool);
++
++    // Link stops with flits still owed
++    case_link_snoop_taken(pool_id(2, POOLS_PER_SLICE + 2));
++    case_link_snoop_data(pool_id(2, 40));
++    drain_pools.push_back(pool_id(2, 40));
++endtask
++
++// ======================================================================
++// Link stop with flits owed
++// ======================================================================
++
++// Both link directions from STOP to RUN again
++task automatic link_restart();
++    wait_status(64'd3, 64'd0, 100, "both link directions stopped");
++    cfg_write(REG_CTRL, 64'd1);
++    wait_status(64'd3, 64'd3, 100, "both link directions running again");
++endtask
++
++// Snoop data of a held line, with link_enable written 0 as soon as the
++// snoop has crossed. The transmit link request must stay high until both
++// SnpRespData beats have crossed in RUN.
++task automatic case_link_snoop_data(int pool);
++    int answered;
++    int id;
++    bit overlap;
++    cfg_packet packet;
++    set_pool(pool, 1, 0, 2);
++    push_burst(slice_of(pool), pool, 3);
++    wait_quiet(1000, "pushes that bring in the line");
++    answered = home_node.answers[pool];
++    void'(home_node.snoop_line(pool));
++    id = int'(home_node.out_snp[home_node.out_snp.size() - 1][7:0]);
++    set_deadline(100, "snoop of a held line taken in RUN");
++    while (!home_node.snp_in_run[id])
++        @(negedge clk);
++    deadline = 0;
++    packet = cfg_write_later(REG_CTRL, 64'd0);
++
++    overlap = 0;
++    set_deadline(1000, "snoop data as the link stops");
++    while (home_node.answers[pool] == answered) begin
++        overlap |= packet.done;
++        @(negedge clk);
++    end
++    deadline = 0;
++    require(overlap, "link_enable written 0 while snoop data was owed");
++    if (!home_node.answer_data[pool])
++        fail($sformatf("snoop of held pool %0d answered without data as the link stopped", pool));
++    wait_packet(packet);
++    link_restart();
++    $display("CASE link stop with snoop data done");
++endtask
++
++// Writeback of a disabled pool whose CompDBIDResp the home node holds while
++// link_enable is written 0. The link request must stay high until the
++// second CopyBackWrData beat has crossed in RUN, and txsactive with it.
++task automatic case_link_writeback(int pool);
++    int copies_seen;
++    set_pool(pool, 1, 0, 2);
++    push_burst(slice_of(pool), pool, 3);
++    wait_quiet(1000, "pushes that bring in the line");
++    home_node.wb_held[pool] = 1;
++    copies_seen = home_node.copies[pool];
++    set_pool(pool, 0, 0, 2);
++    wait_writeback_request(pool);
++    cfg_write(REG_CTRL, 64'd0);
++    wait_cycles(20);
++    home_node.wb_held[pool] = 0;
++    wait_copy(pool, copies_seen, "writeback data as the link stops");
++    link_restart();
++    $display("CASE link stop with writeback data done");
++endtask
++
++function automatic bit cfg_words_taken(cfg_packet packet);
++    return packet.done || (cfg_current != packet && cfg_wait.size() != 0 && cfg_wait[0] == packet);
++endfunction
++
++// Snoops of a pool that is not implemented cross while link_enable falls,
++// each round a cycle later. A snoop that crosses while the link request and
++// acknowledge are both high must be answered before the request falls. One
++// that crosses later is answered once the link runs again.
++task automatic case_link_snoop_taken(int pool);
++    int answered;
++    int near;
++    int id;
++    longint taken;
++    cfg_packet packet;
++    near = 0;
++    for (int offset = 0; offset < 16; offset++) begin
++        answered = home_node.answers[pool];
++        packet = cfg_write_later(REG_CTRL, 64'd0);
++        taken = 0;
++        for (int i = 0; i < offset; i++) begin
++            @(negedge clk);
++            if (taken == 0 && cfg_words_taken(packet))
++                taken = cycle;
++        end
++
++        // Past the stop the home node has no link to snoop on
++        if (!home_node.snoop_line(pool)) begin
++            wait_packet(packet);
++            link_restart();
++            continue;
++        end
++        id = int'(home_node.out_snp[home_node.out_snp.size() - 1][7:0]);
++        set_deadline(500, "snoop as the link stops");
++        while (home_node.answers[pool] == answered && (chi_txlinkactivereq || chi_txlinkactiveack)) begin
++            @(negedge clk);
++            if (taken == 0 && cfg_words_taken(packet))
++                taken = cycle;
++        end
++        deadline = 0;
++        if (home_node.snp_busy[id] && home_node.snp_in_run[id])
++            fail($sformatf("snoop TxnID %0d of pool %0d, taken in RUN %0d cycles after the write of link_enable 0 was taken, left unanswered when the link stopped",
++                           id, pool, home_node.snp_taken[id] - taken));
++        if (home_node.answers[pool] != answered && taken != 0 && home_node.snp_taken[id] >= taken)
++            near++;
++
++        // The home node keeps its own direction up while a snoop is open
++        wait_packet(packet);
++        if (home_node.answers[pool] != answered)
++            wait_status(64'd3, 64'd0, 100, "both link directions stopped");
++        else
++            wait_status(64'd1, 64'd0, 100, "transmit link stopped");
++        cfg_write(REG_CTRL, 64'd1);
++        wait_answer(pool, answered, "snoop answered once the link runs again");
++        wait_status(64'd3, 64'd3, 100, "both link directions running again");
++    end
++    require(near > 0, "snoop taken in RUN after link_enable was written 0 and answered before the link stopped");
++    $display("CASE link stop with a snoop taken done, %0d rounds near the stop", near);
+ endtask
+ 
+ // ======================================================================
