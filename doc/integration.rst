@@ -368,13 +368,17 @@ slice's pin corner.
 
 The kit gives its SRAM macros a timing view at the typical corner only, and
 every corner reads it with 10% more delay late and 10% less early
-(``constraints/bpa_top/derates.sdc``, ``constraints/bpa_slice/derates.sdc``).
-The following rest on those views and are estimates.
+(``constraints/bpa_top/derates.sdc``, ``constraints/bpa_slice/derates.sdc``),
+and with 10% more setup and hold time at the macros' inputs
+(``constraints/sram``). A0's constraints leave out the second part, and its
+sign-off configurations read those files beside them. The following rest on
+those views and are estimates.
 
 - Every path into or out of the 48 line and backing SRAMs of the slices and
   the staging and descriptor SRAMs of the top, at every corner. The line
   read takes 218 ps at typical and 240 ps with the derate.
-- The hold at the inputs of the line SRAMs, which need 50 ps.
+- The hold at the inputs of the SRAMs, which need 50 ps in the views and
+  55 ps with the derate.
 - The workload power, 85.1 mW of the slice at A0 and 87.0 mW at B0, most
   of it in the macros, and the IR drop, which counts each macro at 3 mW.
 

@@ -13,7 +13,10 @@ Paulownia-BPA interface
 Paulownia-BPA is the receive buffer pool allocator of a SmartNIC. It holds 192
 pools of 32-bit buffer handles, 48 in each of its four slices. This document
 gives what is seen at the ports of ``bpa_top`` and of the hardened slice
-``bpa_slice``, fully enough to verify the block from its ports.
+``bpa_slice``, fully enough to verify the block from its ports. It holds for
+revisions A0, B0, B1 and C0 alike except where a revision is named. What is
+given for B1 holds for C0 as well, and the differences of C0 are given with
+the rules that they concern.
 
 Every port is sampled and driven on the rising edge of ``clk``. A valid/ready
 channel transfers one item at an edge where both ``valid`` and ``ready`` are
@@ -269,11 +272,21 @@ the slice raises a refill request. The top sends it on ``dma_req`` with the
 descriptor's source and count, and the request is outstanding from then on.
 The DMA engine returns handles on the recycle port and ends the request with a
 transfer that has ``rcy_last`` high, even when it has no handle to return. That
-transfer clears the outstanding state. If the total is still below the mark
-afterwards, a new request follows. At most one request per pool is outstanding.
+transfer clears the outstanding state, unless it is taken at the same edge as
+the request on ``dma_req``. If the total is still below the mark afterwards, a
+new request follows. At most one request per pool is outstanding.
 An ``rcy_last`` transfer with handle 0 for a pool with no outstanding request
 is answered OK and changes nothing else. A handle that an ``rcy_last`` transfer
-carries is pushed like any other.
+carries is pushed like any other. The pools of a slice that are below their
+marks are requested for in turn by local index.
+
+Revisions A0, B0 and B1 differ from this in two cases, which revision C0
+mends. An ``rcy_last`` transfer taken while the pool's request still waits in
+the top for ``dma_req_ready`` ends that request, so the pool raises a second
+request that follows the first with no ``rcy_last`` between them. In
+the evaluation that follows one that has raised a request, A0, B0 and B1 skip
+the next pool by local index (0 after 47) for that turn, so a pool can go
+without requests while the pool below it keeps asking.
 
 Revisions A0 and B0 take the line's count from the pool's header in every
 state. Revision B1 takes it as 15, the most that a line holds, while the
@@ -394,6 +407,16 @@ therefore meets no other packet in execution, and traffic to the pool goes on
 with the settings that it had. ``DESC`` reads and writes with bits 63:49
 clear are the same in all revisions.
 
+Disabling a pool answers its parked operations DISABLED. A pool that is
+enabled again sends no ReadUnique until an operation parks on it, and a pool
+enabled again before its line is read for the writeback keeps its line.
+Revisions A0, B0 and B1 differ in both cases, which revision C0 mends. A pool
+whose parked operation was answered DISABLED acquires its line with a
+ReadUnique as soon as it is enabled again, with no operation waiting. A pool
+enabled at one of the two edges before its writeback read still writes its
+line back, and a refill of the pool in those cycles writes its row of 8
+handles into a line that has already been copied, so the row is lost.
+
 The pool status read from the slice holds these fields.
 
 ====== =============== ========================================================
@@ -469,7 +492,17 @@ RUN. When ``CTRL.link_enable`` is 0 and no transaction is outstanding, the
 node lowers ``chi_txlinkactivereq``, and it lowers ``chi_rxlinkactiveack`` when
 the home node lowers ``chi_rxlinkactivereq``. Both ends forget the credits of a
 direction that leaves RUN. ``chi_txsactive`` is high while any transaction of
-the node is outstanding.
+the node is outstanding. A transaction and a snoop are outstanding until their
+last flit has been sent, and a snoop that arrives while the transmit link is
+in RUN is answered before the node lowers ``chi_txlinkactivereq``.
+
+Revisions A0, B0 and B1 count a transaction or snoop as ended two cycles
+before its last data beat is sent, and do not count a snoop until it has left
+the node's input register. They can therefore lower ``chi_txlinkactivereq``
+and ``chi_txsactive`` with the second beat of a SnpRespData or CopyBackWrData
+still to send, which then leaves in DEACTIVATE. A snoop that arrives in the
+cycle in which they decide to lower the request is answered only after
+``CTRL.link_enable`` is written 1 again. Revision C0 mends both.
 
 7.3 Transactions
 ----------------

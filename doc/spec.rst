@@ -604,7 +604,9 @@ which include all requests accepted after its response. Enabling a pool
 leaves its line state unchanged. Disabling a pool answers later and parked
 operations DISABLED, and a pool that holds its line offers its writeback
 (section 3.7). A pool disabled while it waits for its fill offers the writeback
-after the fill. A quota below the depth stops spills until the depth falls
+after the fill. A pool enabled again before its line is read for the writeback
+keeps the line. A0, B0 and B1 still write back the line of a pool enabled at
+one of the two edges before that read (section 16.9). A quota below the depth stops spills until the depth falls
 below it and moves no row.
 
 The descriptor table is not reset. After a reset each pool is disabled in its
@@ -641,7 +643,8 @@ a word written at the same edge.
 
 The kit gives the macros timing views at the typical corner only. Figures that
 depend on them, such as the line read of 218 ps, are estimates, and the timing
-budgets add 10% to them for the missing slow view.
+budgets add 10% to them for the missing slow view. The same 10% is added to
+the setup and hold times at the macros' inputs, 50 ps in the views.
 
 8. Clocks and modes
 ===================
@@ -1122,7 +1125,8 @@ and as released.
 ------------------
 
 The function of C0 is that of B1, which is A0's with the changes of
-sections 15.1 and 15.2. The items below are kept from B1 without change.
+sections 15.1 and 15.2, with the five mends of section 16.9. The items below
+are kept from B1 without change.
 
 - The outline of both levels, with the frozen sizes of section 11.2.
 - The pin edges and stretches of section 11.4, and the port prefixes. The
@@ -1135,12 +1139,11 @@ sections 15.1 and 15.2. The items below are kept from B1 without change.
   four at the top.
 - A pop latency of at most 9 cycles.
 
-A path that synthesis and layout cannot close may be restructured in its
-logic, as long as every register is kept. Such a restructuring is a patch in
-eco/c0/, filed with the report that calls for it, and it is proven
-equivalent to B1's RTL with the registers paired. No such patch has been
-made. A change that adds, removes or moves a register changes the function
-and is outside C0.
+The mends are patches in eco/c0/ over B1's RTL and bench, which make
+applies to copies. A path that synthesis and layout cannot close may be
+restructured in its logic, as long as every register is kept, as a further
+patch that is proven equivalent to the mended RTL with the registers paired.
+No such patch has been made.
 
 16.2 Timing budget
 ------------------
@@ -1316,6 +1319,42 @@ top's C0 takes the C0 slice's views and GDS. Flat timing of the C0 top with
 its four C0 slices must be at least 0 for setup and hold in every mode. The
 project's checks of utilization, SLVT share, scan shift, four-state reset
 and floorplan targets run on C0 as on the other revisions.
+
+16.9 Function mends
+-------------------
+
+C0 mends five defects of the function of A0, B0 and B1. The interface states
+each at the ports (sections 5, 6.2 and 7.2). The table gives the cause in the
+earlier revisions and the mend in C0, and each mend has a directed case in the
+C0 bench that fails on B1's RTL.
+
+===================================== ========================================= ========================================== =========================
+Defect                                Cause in A0, B0 and B1                    Mend in C0                                 Bench case
+===================================== ========================================= ========================================== =========================
+The link request falls with flits     ``node_busy`` leaves out the SNP input    ``node_busy`` counts those registers, and  ``case_link_snoop_data``,
+owed                                  register and the DAT beat registers, and  the request also stays up for a snoop on   ``case_link_writeback``,
+                                      a snoop on the port in the cycle of the   the port                                   ``case_link_snoop_taken``
+                                      decision
+Writeback read of a pool just         The writeback candidate is registered     A configuration write to a pool of the     ``case_enable_around_fill``
+enabled                               one cycle late and not checked again, so  candidate vector drops the candidate for
+                                      a refill decided for the pool writes its  one cycle
+                                      row into a line already copied
+Pool after a raised one skipped       The scan pointer advances in the cycle    The pointer stays on the next pool in the  ``case_refill_neighbours``
+                                      of a compare hit, and the next pool's     cycle of a hit, which reads it again
+                                      hit is dropped while the request waits    after the request
+Stray ``rcy_last`` doubles a request  ``refill_pending`` is set when the top    The top keeps a bit per pool of requests   ``case_refill_stray_last``
+                                      takes the request and cleared by any      that ``dma_req`` has taken (192
+                                      ``rcy_last`` of the pool                  registers). A transfer of a pool whose
+                                                                                bit is clear loses its last flag, or with
+                                                                                handle 0 goes to unimplemented local
+                                                                                index 63, which answers OK
+Acquire for an answered operation     The header entry's ``need`` flag is       A configuration write with enable 0        ``case_enable_no_acquire``
+                                      cleared only by an acquire or a fill      clears it
+===================================== ========================================= ========================================== =========================
+
+A0 and B0 keep the defects, since their function is frozen. B1 keeps them as
+well. Its function changes only in metal on B0's spare cells, and the top's
+96 spare flops cannot hold the 192 registers of the fourth mend.
 
 17. Models
 ==========
