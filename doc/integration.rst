@@ -486,15 +486,16 @@ Top    all                               672    58                   614
 ===============
 
 C0 is the 900 MHz grade. It runs ``clk`` at 1.111 ns and is built again
-from synthesis at both levels with B1's function, so its ports, functions
-and test modes are those of B1 (section 11.1). The outline, the pin edges
+from synthesis at both levels with B1's function and five mends
+("Paulownia-BPA specification", section 16.9), so its ports and test modes
+are those of B1 (section 11.1). The outline, the pin edges
 and stretches of section 3 and the layers and blockages of section 4 stay.
 The places of the slice's pins along their stretches are set again by the
 C0 slice's own pin placement, so the C0 top is built and timed with the C0
 slice's abstract and timing views, and the C0 files of the two levels go
 together. ``make handoff`` writes them to ``build/handoff/bpa_slice_c0``
 and ``bpa_top_c0`` with the files of section 2, and the top's files come
-from its hold ECO stage (``7_eco``, section 12.3).
+from its routed stage (``6_final``, section 12.3).
 
 12.1 Port timing at 900 MHz
 ---------------------------
@@ -544,14 +545,14 @@ Slice registers, from its pin   285.6          145.4
 
 Flat timing of the routed C0 top with its four slices takes the top's port
 budgets from the mean arrival of every register, the slices' ones among
-them, and one CHI input register missed hold there at SS
-(``u_chi_rn.rxrsp_head_q[0]``, -6.7 ps in the test modes and -5.5 ps in
-func) while the top's own timing passed. The ECO stage
-``flow/eco/top_c0.tcl`` puts a delay cell ahead of each top end that flat
-timing lists under 3 ps of hold, on the routed database, and routes the
-changed nets again. It added one HB1xp67 and changed 1 of 39,240
-instances. Its netlist is proven equal to the routed one that it read
-(``make equiv-eco-top-c0``).
+them, so an end of the top can miss hold there while the top's own timing
+passes. The ECO stage ``flow/eco/top_c0.tcl`` puts a delay cell ahead of
+each top end that flat timing lists under 3 ps of hold, on the routed
+database, routes the changed nets again, and its netlist is proven equal
+to the routed one that it read (``make equiv-eco-top-c0``). The present
+layout has no such end, and the stage changes none of its 40,010
+instances, so it stands outside the build (``make eco-top-c0``) and the
+top's files come from ``6_final``.
 
 12.4 Spare cells
 ----------------

@@ -213,7 +213,7 @@ floorplan-top-c0: $(TOP_C0_DIR)/1_floorplan.odb
 place-top-c0:     $(TOP_C0_DIR)/3_place.odb
 cts-top-c0:       $(TOP_C0_DIR)/4_cts.odb
 route-top-c0:     $(TOP_C0_DIR)/5_route.odb
-final-top-c0:     $(TOP_C0_DIR)/7_eco.odb
+final-top-c0:     $(TOP_C0_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------
 # Top hold ECO for flat timing
@@ -221,8 +221,9 @@ final-top-c0:     $(TOP_C0_DIR)/7_eco.odb
 
 # Flat timing of the routed top with its four slices lists the top's ends
 # under 3 ps of hold in each mode, and the ECO stage puts a delay cell
-# ahead of each on the routed database. Every later view of the top comes
-# from that stage.
+# ahead of each on the routed database. The present layout has no such
+# end and the stage changes nothing, so it stands outside the build (make
+# eco-top-c0), and the views come from 6_final.
 FLAT_C0_START := $(TOP_C0_DIR)/flat_start
 C0_HOLD_MISSES := $(foreach mode,func shift capture,$(FLAT_C0_START)/flat_$(mode).misses)
 
@@ -259,41 +260,41 @@ equiv-eco-top-c0: $(TOP_C0_DIR)/equiv_eco/pass
 # Top GDS and views
 # ----------------------------------------------------------------------
 
-$(TOP_C0_DIR)/7_eco.gds: $(TOP_C0_DIR)/7_eco.def $(SLICE_C0_DIR)/6_final.gds $(TOP_C0_SLICE_LEF) flow/common/merge_gds.py
+$(TOP_C0_DIR)/6_final.gds: $(TOP_C0_DIR)/6_final.def $(SLICE_C0_DIR)/6_final.gds $(TOP_C0_SLICE_LEF) flow/common/merge_gds.py
 	@echo "GDS of bpa_top_c0"
 	@$(PYTHON) flow/common/merge_gds.py --def $< --out $@ --allow-empty 'fake.*' $(GDS_VIEWS) \
 	    --lef $(TOP_C0_SLICE_LEF) --gds $(SLICE_C0_DIR)/6_final.gds \
 	    > $(TOP_C0_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_C0_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
-TOP_C0_VIEW_INPUTS := $(TOP_C0_DIR)/7_eco.odb $(TOP_C0_DIR)/7_eco.spef flow/top/views.tcl $(C0_TOP_SETTINGS) \
+TOP_C0_VIEW_INPUTS := $(TOP_C0_DIR)/6_final.odb $(TOP_C0_DIR)/6_final.spef flow/top/views.tcl $(C0_TOP_SETTINGS) \
     $(FLOW_COMMON) $(SLICE_C0_LIBS) \
     $(filter-out %/drive.sdc,$(wildcard constraints/bpa_top/*.sdc constraints/bpa_top_c0/*.sdc)) constraints/sram/bpa_top.sdc
 
 $(TOP_C0_DIR)/bpa_top_bloated.lef: $(TOP_C0_VIEW_INPUTS)
 	@echo "abstract of bpa_top_c0"
-	@VIEW=abstract $(call layout_script,bpa_top_c0,flow/top/views.tcl,$(TOP_C0_DIR)/7_eco.odb,$(TOP_C0_DIR)/logs/view_abstract.log) \
+	@VIEW=abstract $(call layout_script,bpa_top_c0,flow/top/views.tcl,$(TOP_C0_DIR)/6_final.odb,$(TOP_C0_DIR)/logs/view_abstract.log) \
 	 || { tail -20 $(TOP_C0_DIR)/logs/view_abstract.log; rm -f $@; exit 1; }
 
-$(TOP_C0_DIR)/bpa_top.lef: $(TOP_C0_DIR)/bpa_top_bloated.lef $(TOP_C0_DIR)/7_eco.def scripts/clip_abstract.py
-	$(PYTHON) scripts/clip_abstract.py $< $@ $(TOP_C0_DIR)/7_eco.def
+$(TOP_C0_DIR)/bpa_top.lef: $(TOP_C0_DIR)/bpa_top_bloated.lef $(TOP_C0_DIR)/6_final.def scripts/clip_abstract.py
+	$(PYTHON) scripts/clip_abstract.py $< $@ $(TOP_C0_DIR)/6_final.def
 
 $(TOP_C0_DIR)/bpa_top_%.lib: $(TOP_C0_VIEW_INPUTS)
 	@echo "$* timing view of bpa_top_c0"
-	@VIEW=$* $(call layout_script,bpa_top_c0,flow/top/views.tcl,$(TOP_C0_DIR)/7_eco.odb,$(TOP_C0_DIR)/logs/view_$*.log) \
+	@VIEW=$* $(call layout_script,bpa_top_c0,flow/top/views.tcl,$(TOP_C0_DIR)/6_final.odb,$(TOP_C0_DIR)/logs/view_$*.log) \
 	 || { tail -20 $(TOP_C0_DIR)/logs/view_$*.log; rm -f $@; exit 1; }
 
 TOP_C0_VIEWS := $(TOP_C0_DIR)/bpa_top.lef $(foreach corner,slow typical fast,$(TOP_C0_DIR)/bpa_top_$(corner).lib) \
-    $(TOP_C0_DIR)/7_eco.gds $(TOP_C0_DIR)/7_eco.def $(TOP_C0_DIR)/7_eco.v $(TOP_C0_DIR)/7_eco.spef \
-    $(TOP_C0_DIR)/7_eco.sdc
+    $(TOP_C0_DIR)/6_final.gds $(TOP_C0_DIR)/6_final.def $(TOP_C0_DIR)/6_final.v $(TOP_C0_DIR)/6_final.spef \
+    $(TOP_C0_DIR)/6_final.sdc
 
 # Picture of the routed C0 top, as doc/img/bpa_top_c0.png holds it
-$(TOP_C0_DIR)/bpa_top.png: $(TOP_C0_DIR)/7_eco.def flow/top/picture.tcl $(TOP_C0_SLICE_LEF)
+$(TOP_C0_DIR)/bpa_top.png: $(TOP_C0_DIR)/6_final.def flow/top/picture.tcl $(TOP_C0_SLICE_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SLICE_LEF=$(TOP_C0_SLICE_LEF) \
 	  openroad -no_init -exit flow/top/picture.tcl > $(TOP_C0_DIR)/logs/picture.log 2>&1
 
 .PHONY: gds-top-c0 views-top-c0 views-c0 picture-top-c0
 picture-top-c0: $(TOP_C0_DIR)/bpa_top.png
-gds-top-c0:   $(TOP_C0_DIR)/7_eco.gds
+gds-top-c0:   $(TOP_C0_DIR)/6_final.gds
 views-top-c0: $(TOP_C0_VIEWS)
 views-c0:     views-slice-c0 views-top-c0
 
@@ -307,13 +308,13 @@ views-c0:     views-slice-c0 views-top-c0
 FLAT_C0_DIR    := $(TOP_C0_DIR)/flat_timing
 FLAT_C0_TABLES := $(foreach view,flat top slice,$(foreach mode,func shift capture,$(FLAT_C0_DIR)/$(view)_$(mode).tsv))
 
-$(FLAT_C0_DIR)/%.tsv: $(TOP_C0_DIR)/7_eco.v $(TOP_C0_DIR)/7_eco.spef $(SLICE_C0_DIR)/6_final.v \
+$(FLAT_C0_DIR)/%.tsv: $(TOP_C0_DIR)/6_final.v $(TOP_C0_DIR)/6_final.spef $(SLICE_C0_DIR)/6_final.v \
     $(SLICE_C0_DIR)/6_final_slow.spef $(SLICE_C0_DIR)/6_final_fast.spef $(SLICE_C0_LIBS) \
     scripts/flat_timing.tcl $(wildcard constraints/*/*.sdc)
 	@mkdir -p $(FLAT_C0_DIR)
 	@echo "flat timing $* of C0"
 	@VIEW=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) OUT_DIR=$(FLAT_C0_DIR) \
-	 TOP_NETLIST=$(TOP_C0_DIR)/7_eco.v TOP_SPEF=$(TOP_C0_DIR)/7_eco.spef \
+	 TOP_NETLIST=$(TOP_C0_DIR)/6_final.v TOP_SPEF=$(TOP_C0_DIR)/6_final.spef \
 	 SLICE_NETLIST=$(SLICE_C0_DIR)/6_final.v \
 	 SLICE_SPEF='$(SLICE_C0_DIR)/6_final_slow.spef $(SLICE_C0_DIR)/6_final_fast.spef' \
 	 SLICE_VIEW_DIR=$(SLICE_C0_DIR) TOP_CONSTRAINTS=constraints/bpa_top_c0 \
@@ -330,15 +331,15 @@ flat-timing-c0: $(FLAT_C0_TABLES)
 # ----------------------------------------------------------------------
 
 $(TOP_C0_DIR)/spares.txt: $(TOP_C0_DIR)/3_place.odb ;
-$(eval $(call scan_shift,bpa_top_c0,$(TOP_C0_DIR)/7_eco.v,$(SLICE_C0_DIR)/6_final.v, \
+$(eval $(call scan_shift,bpa_top_c0,$(TOP_C0_DIR)/6_final.v,$(SLICE_C0_DIR)/6_final.v, \
     $(TOP_C0_DIR)/spares.txt $(SLICE_C0_DIR)/spares.txt))
 
-$(TOP_C0_DIR)/reports/slvt_share.ok: $(TOP_C0_DIR)/7_eco.def scripts/slvt_share
+$(TOP_C0_DIR)/reports/slvt_share.ok: $(TOP_C0_DIR)/6_final.def scripts/slvt_share
 	@rm -f $@
 	@$(PYTHON) scripts/slvt_share --def $< | tee $(@D)/slvt_share.txt
 	@grep -q "^PASS" $(@D)/slvt_share.txt && touch $@
 
-$(TOP_C0_DIR)/reports/floorplan_final.ok: $(TOP_C0_DIR)/7_eco.def $(TOP_C0_SLICE_LEF) scripts/check_floorplan
+$(TOP_C0_DIR)/reports/floorplan_final.ok: $(TOP_C0_DIR)/6_final.def $(TOP_C0_SLICE_LEF) scripts/check_floorplan
 	@rm -f $@
 	@$(PYTHON) scripts/check_floorplan --level top --def $< --slice-lef $(TOP_C0_SLICE_LEF) \
 	    | tee $(@D)/floorplan_final.txt
@@ -378,7 +379,7 @@ $(CLOCK_PESSIMISM_DIR)/$(1).tsv: $(2)/$(5).v $(2)/$(5).spef $(3)/6_final.v \
 endef
 
 $(eval $(call clock_pessimism_table,b1,$(TOP_B1_DIR),$(SLICE_B1_DIR),constraints/bpa_top_b1,6_final))
-$(eval $(call clock_pessimism_table,c0,$(TOP_C0_DIR),$(SLICE_C0_DIR),constraints/bpa_top_c0,7_eco))
+$(eval $(call clock_pessimism_table,c0,$(TOP_C0_DIR),$(SLICE_C0_DIR),constraints/bpa_top_c0,6_final))
 
 .PHONY: clock-pessimism-c0
 clock-pessimism-c0: $(CLOCK_PESSIMISM_DIR)/b1.tsv $(CLOCK_PESSIMISM_DIR)/c0.tsv scripts/clock_pessimism.py

@@ -288,19 +288,19 @@ $(eval $(call handoff_manifest,bpa_slice_c0))
 # Top, C0
 # ----------------------------------------------------------------------
 
-$(eval $(call handoff_copy,bpa_top_c0,bpa_top.odb,$(TOP_C0_DIR)/7_eco.odb,final-top-c0))
-$(eval $(call handoff_copy,bpa_top_c0,bpa_top.def,$(TOP_C0_DIR)/7_eco.def,final-top-c0))
-$(eval $(call handoff_copy,bpa_top_c0,bpa_top.spef,$(TOP_C0_DIR)/7_eco.spef,final-top-c0))
-$(eval $(call handoff_copy,bpa_top_c0,bpa_top.gds,$(TOP_C0_DIR)/7_eco.gds,gds-top-c0))
+$(eval $(call handoff_copy,bpa_top_c0,bpa_top.odb,$(TOP_C0_DIR)/6_final.odb,final-top-c0))
+$(eval $(call handoff_copy,bpa_top_c0,bpa_top.def,$(TOP_C0_DIR)/6_final.def,final-top-c0))
+$(eval $(call handoff_copy,bpa_top_c0,bpa_top.spef,$(TOP_C0_DIR)/6_final.spef,final-top-c0))
+$(eval $(call handoff_copy,bpa_top_c0,bpa_top.gds,$(TOP_C0_DIR)/6_final.gds,gds-top-c0))
 $(eval $(call handoff_copy,bpa_top_c0,bpa_top.lef,$(TOP_C0_DIR)/bpa_top.lef,views-top-c0))
 $(foreach corner,slow typical fast, \
     $(eval $(call handoff_copy,bpa_top_c0,bpa_top_$(corner).lib,$(TOP_C0_DIR)/bpa_top_$(corner).lib,views-top-c0)))
 $(eval $(call handoff_copy,bpa_top_c0,spares.txt,$(TOP_C0_DIR)/spares.txt,place-top-c0))
 
-$(eval $(call handoff_netlists,bpa_top_c0,bpa_top,$(TOP_C0_DIR)/7_eco.odb,logic))
+$(eval $(call handoff_netlists,bpa_top_c0,bpa_top,$(TOP_C0_DIR)/6_final.odb,logic))
 $(foreach mode,$(HANDOFF_MODES), \
-    $(eval $(call handoff_mode,bpa_top_c0,$(mode),$(TOP_C0_DIR)/7_eco.odb,constraints/bpa_top_c0, \
-        slow $(TOP_C0_DIR)/7_eco.spef fast $(TOP_C0_DIR)/7_eco.spef,$(SLICE_C0_LIBS))))
+    $(eval $(call handoff_mode,bpa_top_c0,$(mode),$(TOP_C0_DIR)/6_final.odb,constraints/bpa_top_c0, \
+        slow $(TOP_C0_DIR)/6_final.spef fast $(TOP_C0_DIR)/6_final.spef,$(SLICE_C0_LIBS))))
 $(eval $(call handoff_manifest,bpa_top_c0))
 
 # ----------------------------------------------------------------------

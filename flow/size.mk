@@ -6,9 +6,8 @@
 CELL_KIND_LEVELS  := bpa_slice bpa_top bpa_slice_c0 bpa_top_c0
 CELL_KIND_REPORTS := $(foreach level,$(CELL_KIND_LEVELS),$(BUILD)/$(level)/reports/cell_kinds.rpt)
 
-# The routed database of each level, after the C0 top's hold ECO for that
-# level
-final_stage = $(if $(filter bpa_top_c0,$(1)),7_eco,6_final)
+# The routed database of each level
+final_stage = 6_final
 
 # The report reads each level's routed database and synthesized netlist as
 # they stand, and runs every time. Neither is a prerequisite, so that a
