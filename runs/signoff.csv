@@ -51,18 +51,18 @@ bpa_slice_c0,bench_pop_latency_cycles,7
 bpa_slice_c0,bench_slice_ops_per_cycle,2
 bpa_slice_c0,bench_slice_pops_per_cycle,1
 bpa_slice_c0,bench_slice_pushes_per_cycle,1
-bpa_slice_c0,cell_area_um2,6559.57
+bpa_slice_c0,cell_area_um2,6615.38
 bpa_slice_c0,core_area_um2,17087.3
 bpa_slice_c0,die_area_um2,17087.3
 bpa_slice_c0,excepted_endpoints,0
 bpa_slice_c0,exceptions,2
-bpa_slice_c0,hold_slack_ns,0.005647
+bpa_slice_c0,hold_slack_ns,0.005544
 bpa_slice_c0,period_ns,1.111
-bpa_slice_c0,power_mw,92.9499
-bpa_slice_c0,setup_slack_ns,0.096214
-bpa_slice_c0,synth_cells,31879
+bpa_slice_c0,power_mw,92.9342
+bpa_slice_c0,setup_slack_ns,0.07366
+bpa_slice_c0,synth_cells,31799
 bpa_slice_c0,timed_endpoints,70306
-bpa_slice_c0,wire_length_um,414702
+bpa_slice_c0,wire_length_um,420294
 bpa_top,bench_pop_latency_cycles,7
 bpa_top,bench_slice_ops_per_cycle,2
 bpa_top,bench_slice_pops_per_cycle,1
