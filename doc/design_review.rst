@@ -324,12 +324,12 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
        slice are clocked from its branch, and no pessimism gain is counted
        until the trunk's derivation shows one (16.6, floorplan 9.3).
      - The clock pessimism of the 20 worst flat paths of C0 against those of
-       B1 (make clock-pessimism-c0, recorded in runs/c0_clock.rst: the
-       boundary paths take 31.6 ps of setup credit against 29.1 ps, with
+       B1 (make clock-pessimism-c0, recorded in runs/c0_mends.rst: the
+       boundary paths take 33.5 ps of setup credit against 29.1 ps, with
        their common point at the top tree's second level), the planned
        trunk's trial (runs/c0_build.rst, section 3, not taken), and flat
-       timing of C0 (make flat-timing-c0, +20.0 ps setup and +3.7 ps hold
-       after the top's hold ECO).
+       timing of C0 (make flat-timing-c0, +15.3 ps setup and +5.9 ps
+       hold).
    * - CR-2
      - Spare groups derived again for the shorter reach at 1.111 ns break
        the limit of 2% at the top. The top holds 672 spare cells in 37,050
@@ -341,9 +341,10 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
        derived (16.7, floorplan 9.2).
      - The share check of the spare placement at each C0 level
        (reports/3_place.spares.rpt, written by check_spare_groups of
-       flow/eco/spares.tcl: 1.841% in the slice, 1.871% at the top, and
+       flow/eco/spares.tcl: 1.842% in the slice, 1.829% at the top, and
        seen to fail at the next finer pitch of each level), and the reach
-       figure of floorplan 9.2 (19.0 um at the top).
+       figure of floorplan 9.2 (15.1 um at the top, short of the 18.85 um
+       at which its farthest register lies, listed as pending).
    * - CR-3
      - The slice has little area for repair. Its outline is fixed and its
        cells fill 52.8% of the area outside the SRAMs, and the extra hold
@@ -355,7 +356,7 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
        placement, clock tree and routing (16.4).
      - The floorplan check of the C0 slice (scripts/check_floorplan) at
        placement, clock tree and routing (make checks-slice-c0: 49.8%,
-       52.7% and 52.9%).
+       52.9% and 53.3%).
    * - CR-4
      - The top's port budgets left out clock OCV. They count from the mean
        clock arrival, while the port register's own clock path is derated

@@ -538,15 +538,18 @@ within 2 points.
 ============== ==================== =========== =============================
 Stage          Cells (um\ :sup:`2`) Utilization Check
 ============== ==================== =========== =============================
-Placement      6,176                49.8%       48.9% +/- 2 wanted, passed
-Clock tree     6,543                52.7%       53.0% +/- 2 wanted, passed
-Routing        6,560                52.9%       53.0% +/- 2 wanted, passed
-Final          6,560                52.9%       53.0% +/- 2 wanted, passed
+Placement      6,175                49.8%       48.9% +/- 2 wanted, passed
+Clock tree     6,565                52.9%       53.0% +/- 2 wanted, passed
+Routing        6,615                53.3%       53.0% +/- 2 wanted, passed
+Final          6,615                53.3%       53.0% +/- 2 wanted, passed
 ============== ==================== =========== =============================
 
-The routed slice holds 11 um\ :sup:`2` more than B1, within the budget,
-and 1,593 hold buffers against the 2,036 allowed. Its spare groups take
-80.3 um\ :sup:`2` of that, and 8.1% of the slice's 39,264 cells are SLVT.
+The routed slice holds 66 um\ :sup:`2` more than B1, within the budget,
+and 1,616 hold buffers against the 2,036 allowed. Its spare groups take
+80.3 um\ :sup:`2` of that, and 3.3% of the slice's 39,269 cells are SLVT.
+The flow repairs hold at the SRAMs' inputs against 7 ps more uncertainty
+than elsewhere (``constraints/bpa_slice_c0/flow.sdc``), since their routes
+lose about that much hold from the global routes to the routed slice.
 
 9.2 Spare groups
 ----------------
@@ -567,9 +570,9 @@ pitches tried at each level, from the placement stage's share check.
 Level    Pitch (um) Groups Spare cells  Share of cells   Share of area  Result
 ======== ========== ====== ============ ================ ============== ========
 Slice    11.34      105    735          2.029% of 36,223 1.437%         failed
-Slice    11.88      95     665          1.841% of 36,128 1.301%         taken
+Slice    11.88      95     665          1.842% of 36,098 1.301%         taken
 Top      16.74      110    770          2.078% of 37,055 1.659%         failed
-Top      17.28      100    700          1.871% of 37,417 1.507%         taken
+Top      17.28      98     686          1.829% of 37,508 1.452%         taken
 ======== ========== ====== ============ ================ ============== ========
 
 The finer pitches were tried on the first C0 layouts, whose slice had A0's
@@ -584,18 +587,21 @@ The slack was read on the routed C0 levels with their own parasitics by
 ======== =========== ====== =============== ======
 Level    Data inputs Worst  5th percentile  Median
 ======== =========== ====== =============== ======
-Slice    9,111       +82.2  +180.1          +321.2
-Top      7,712       +31.2  +100.1          +222.6
+Slice    9,111       +65.4  +145.8          +312.3
+Top      7,904       +16.7  +87.7           +191.5
 ======== =========== ====== =============== ======
 
 At the top, the AOI22x1 connection takes the slack of 95% of the registers,
-100.1 ps, at d = 19.0 um, so the top's reach falls from 27 um at B0 to
-19 um at C0. Its groups at 17.28 um leave no register farther than
-19.01 um from a group, the reach itself. The placement stage holds the
-top's registers to 19.6 um, the reach from the slack of the first C0 top
-(+102.0 ps at the 5th percentile). In the slice the 5th percentile of
-180.1 ps would allow about 46 um, and the slice keeps the 27 um of B0,
-within which its farthest register lies at 13.66 um. The placement stage
+87.7 ps, at d = 15.1 um, so the top's reach falls from 27 um at B0 to
+15.1 um at C0. Its groups at 17.28 um, the finest pitch within 2%, leave
+registers up to 18.85 um from a group, beyond that reach, and this stands
+in ``signoff/pending`` as ``c0_top_spare_reach``. The placement stage holds
+the top's registers to 19.6 um, the reach from the slack of the first C0
+top (+102.0 ps at the 5th percentile). The 192 registers of the fourth
+function mend (specification, section 16.9) and their logic came after that
+top. In the slice the 5th percentile of 145.8 ps would allow about 34 um,
+and the slice keeps the 27 um of B0, within which its farthest register
+lies at 15.71 um. The placement stage
 fails if a register lies beyond its level's reach or the spare cells pass
 2%. Ten of the top's data inputs have no timed path and are left out of
 the table.

@@ -1001,8 +1001,9 @@ limit of 32% that holds at each level in both revisions.
 ===============
 
 B1 is made by a metal-only ECO on the B0 layouts of both levels. It changes
-two functions, the DMA refill evaluation of the slice (section 15.1) and the
-answer to a ``DESC`` write with reserved bits set (section 15.2). The ports of
+three functions, the DMA refill evaluation of the slice (section 15.1), the
+answer to a ``DESC`` write with reserved bits set (section 15.2) and the
+deactivation of the CHI link (section 15.4). The ports of
 ``bpa_top`` and ``bpa_slice`` are unchanged. Sections 5 and 6 describe A0 and
 B0, and this section gives what B1 does differently.
 
@@ -1110,6 +1111,20 @@ Refused ``DESC`` write and another packet           They do not meet. The decode
 Refused ``DESC`` write and traffic to its pool      Unaffected. Traffic and refill evaluations see the settings
                                                     that the pool had before the write
 =================================================== ==============================================================
+
+15.4 Link deactivation
+----------------------
+
+In B1 the node counts as busy while it still owes a flit outside its
+transaction table and snoop state. Such a flit is a snoop in the SNP input
+register, or a DAT beat that has been read from the staging buffer and not
+yet sent. A busy node keeps ``chi_txlinkactivereq`` at 1, holds
+``chi_txsactive`` high and reads 0 in ``STATUS.idle``. A snoop on the SNP
+port in the cycle in which the request would fall also keeps it up. The last
+beat of a SnpRespData or CopyBackWrData therefore leaves in RUN, and a snoop
+that crosses while both link signals are 1 is answered before the link stops
+(interface, section 7.2). A snoop that crosses after the request has fallen
+is answered once the link runs again, as in A0.
 
 16. Revision C0, the 900 MHz grade
 ==================================

@@ -158,3 +158,91 @@ Record failed because B1 had no recorded figures, which ``signoff run
 --record`` then wrote for both B1 configurations. Its setup was +63.8 ps
 and hold +10.3 ps at FF, and the top's own power 19.7 mW without its
 slices.
+
+5. Link request mend
+====================
+
+The link request of the node fell while flits were still owed (interface,
+section 7.2): ``node_busy`` left out the snoop in the SNP input register and
+the DAT beat between its staging read and ``txdat_flitv_q``, and a snoop on
+the port in the cycle of the decision was not seen at all. B1 takes C0's
+mend of ``bpa_chi_rn`` unchanged (eco/b1/rtl_mends.patch), with its three
+directed cases and the home node's checks (eco/b1/bench_mends.patch).
+
+The synthesis had merged ``node_busy`` into one net, the input B of the AND2
+at the data input of ``txsactive_q``, which also reaches the link request
+and the idle bit of ``STATUS``. The description moves its loads to an OR
+with the three flit registers (``move_loads``, new in scripts/eco_patch.py)
+and adds the snoop port to the link request's data input. A first version
+patched the idle bit's data input with the full decode of a ``STATUS`` read,
+22 gates more, whose loads on the address complements slowed the B1 check
+of the reserved bits to -69.7 ps at ``u_cfg_decoder.state[2]``. The
+simulation of the patch cannot tell these registers apart, since
+``node_busy`` is almost always 1 under random values, so the equivalence
+check alone judges them.
+
+The table below gives the figures of the top's patch, of which 58 gates are
+B1's own (section 3), from the same build as its B0 start.
+
+============================== ==========================================
+Figure                         bpa_top_b1
+============================== ==========================================
+Spare cells used               66 (AOI22 10, INV 6, NAND2 22, NOR2 28)
+Distance to the gate's place   median 37.5, max 90.8 um
+Instances changed              0 of 38,862
+Instances reconnected          73
+Nets with new connections      163
+Flow setup / hold, B0 start    +42.8 / +6.5 ps
+Flow setup / hold, B1          +42.7 / +6.5 ps
+============================== ==========================================
+
+Without the RTL mend the directed cases fail as the defect describes:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 326: transmit link request lowered with WriteBackFull TxnID 0 of line 30 still open
+   BENCH FAIL at cycle 326: txsactive low at the edge that carries CopyBackWrData DataID 2 with TxnID 43
+   BENCH FAIL at cycle 6831: data flit sent outside RUN
+
+6. Slice mends left to C0
+=========================
+
+C0's mends of the writeback candidate (``bpa_snoop_responder``), the refill
+scan (``bpa_slice_egress``) and the need flag (``bpa_hdr_file``) were tried
+on the B0 slice and are not in B1. They pass the simulation of the patch,
+and the first of the layouts below passed the equivalence check, but none
+meets the slice's clock. The spare groups lie at a pitch of 12.96 um, so
+only 11 of the 80 lie within 30 um of the 48 header entries, while the need
+flag alone takes 2 to 3 gates for each pool. The refill scan's hold starts
+from ``eval_hit``, which arrives at 1,265.6 ps against 1,438.4 ps required at
+``scan_sel[30]``, and the scan logic that B0 has behind the scan read takes
+381 ps of the path.
+
+The table below gives the slice's setup at the slow corner for each trial.
+
+========================================== ======= ========== ===================================
+Trial                                      Gates   Setup (ps) Worst endpoints
+========================================== ======= ========== ===================================
+All three, one disable net to 48 pools     200     -738.6     wb_cand_valid, 48 need flags, 2.23
+                                                              ns slew on the disable net
+All three, per pool gate enables           250     -1,151.9   wb_cand_valid, need, enable
+Writeback and refill scan                  101     -328.9     wb_cand_valid, 48 scan_sel
+Writeback, pools paired by place           101     -374.8     wb_cand_valid
+Writeback alone, by gate enables           97      -291.1     wb_cand_valid
+========================================== ======= ========== ===================================
+
+Gates include B1's own 25. In the last trial the worst path starts at
+``logic_rst_n`` and reaches the gate enable through the reset tree at 907
+ps. The candidate is 0 in every cycle in which that reset term changes, so
+the path is false, but no constraint of B1 says so. Without it the worst
+paths to ``u_snoop.wb_cand_valid`` are these:
+
+.. code-block:: text
+
+   u_egress.cfg_write_act$_DFFE_PP_/CLK             -38.6 ps
+   u_egress.cfg_act$_SDFFE_PP0P_/CLK                 -7.8 ps
+   u_hdr.g_entry[2].g_used.enable$_SDFF_PP0_/CLK   +118.3 ps
+
+The writeback mend would thus need a false path from the reset through the
+gate enables and about 40 ps more. The descriptions and the script's
+primitives of these trials are kept on the branch b1-slice-mend-trials.
