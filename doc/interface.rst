@@ -496,13 +496,13 @@ the node is outstanding. A transaction and a snoop are outstanding until their
 last flit has been sent, and a snoop that arrives while the transmit link is
 in RUN is answered before the node lowers ``chi_txlinkactivereq``.
 
-Revisions A0, B0 and B1 count a transaction or snoop as ended two cycles
-before its last data beat is sent, and do not count a snoop until it has left
-the node's input register. They can therefore lower ``chi_txlinkactivereq``
-and ``chi_txsactive`` with the second beat of a SnpRespData or CopyBackWrData
+Revisions A0 and B0 count a transaction or snoop as ended two cycles before
+its last data beat is sent, and do not count a snoop until it has left the
+node's input register. They can therefore lower ``chi_txlinkactivereq`` and
+``chi_txsactive`` with the second beat of a SnpRespData or CopyBackWrData
 still to send, which then leaves in DEACTIVATE. A snoop that arrives in the
 cycle in which they decide to lower the request is answered only after
-``CTRL.link_enable`` is written 1 again. Revision C0 mends both.
+``CTRL.link_enable`` is written 1 again. Revisions B1 and C0 mend both.
 
 7.3 Transactions
 ----------------

@@ -1140,8 +1140,8 @@ and as released.
 ------------------
 
 The function of C0 is that of B1, which is A0's with the changes of
-sections 15.1 and 15.2, with the five mends of section 16.9. The items below
-are kept from B1 without change.
+sections 15.1, 15.2 and 15.4, with the further mends of section 16.9. The
+items below are kept from B1 without change.
 
 - The outline of both levels, with the frozen sizes of section 11.2.
 - The pin edges and stretches of section 11.4, and the port prefixes. The
@@ -1338,16 +1338,17 @@ and floorplan targets run on C0 as on the other revisions.
 16.9 Function mends
 -------------------
 
-C0 mends five defects of the function of A0, B0 and B1. The interface states
-each at the ports (sections 5, 6.2 and 7.2). The table gives the cause in the
-earlier revisions and the mend in C0, and each mend has a directed case in the
-C0 bench that fails on B1's RTL.
+C0 mends five defects of the function of A0 and B0, and B1 the first of
+them (section 15.4). The interface states each at the ports (sections 5,
+6.2 and 7.2). The table gives the cause in the earlier revisions and the
+mend, and each mend has a directed case in the bench of the revision that
+first carries it, which fails on the RTL of the revision before.
 
 ===================================== ========================================= ========================================== =========================
 Defect                                Cause in A0, B0 and B1                    Mend in C0                                 Bench case
 ===================================== ========================================= ========================================== =========================
 The link request falls with flits     ``node_busy`` leaves out the SNP input    ``node_busy`` counts those registers, and  ``case_link_snoop_data``,
-owed                                  register and the DAT beat registers, and  the request also stays up for a snoop on   ``case_link_writeback``,
+owed (B1 and C0)                      register and the DAT beat registers, and  the request also stays up for a snoop on   ``case_link_writeback``,
                                       a snoop on the port in the cycle of the   the port                                   ``case_link_snoop_taken``
                                       decision
 Writeback read of a pool just         The writeback candidate is registered     A configuration write to a pool of the     ``case_enable_around_fill``
@@ -1367,9 +1368,12 @@ Acquire for an answered operation     The header entry's ``need`` flag is       
                                       cleared only by an acquire or a fill      clears it
 ===================================== ========================================= ========================================== =========================
 
-A0 and B0 keep the defects, since their function is frozen. B1 keeps them as
-well. Its function changes only in metal on B0's spare cells, and the top's
-96 spare flops cannot hold the 192 registers of the fourth mend.
+B1 has the first mend and keeps the other four. Its function changes only in
+metal on B0's spare cells. The slice's three mends were tried there and
+none met the 1.25 ns clock, since few spare groups lie near the header
+entries ("Spare cells in B0 and the B1 metal-only ECO", section 6), and the top's
+96 spare flops cannot hold the 192 registers of the fourth. A0 and B0 keep
+all five, since their function is frozen.
 
 17. Models
 ==========

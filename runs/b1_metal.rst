@@ -213,7 +213,7 @@ on the B0 slice and are not in B1. They pass the simulation of the patch,
 and the first of the layouts below passed the equivalence check, but none
 meets the slice's clock. The spare groups lie at a pitch of 12.96 um, so
 only 11 of the 80 lie within 30 um of the 48 header entries, while the need
-flag alone takes 2 to 3 gates for each pool. The refill scan's hold starts
+flag alone takes 2 to 3 gates for each pool. The refill scan's path starts
 from ``eval_hit``, which arrives at 1,265.6 ps against 1,438.4 ps required at
 ``scan_sel[30]``, and the scan logic that B0 has behind the scan read takes
 381 ps of the path.
@@ -244,5 +244,5 @@ paths to ``u_snoop.wb_cand_valid`` are these:
    u_hdr.g_entry[2].g_used.enable$_SDFF_PP0_/CLK   +118.3 ps
 
 The writeback mend would thus need a false path from the reset through the
-gate enables and about 40 ps more. The descriptions and the script's
-primitives of these trials are kept on the branch b1-slice-mend-trials.
+gate enables and about 40 ps more. The descriptions of these trials, and
+the primitives that they added to the script, were not kept.

@@ -14,9 +14,10 @@ The patch of a changed register is the reference's fan-in cone of its data
 input, cut wherever a net of the start has the same signature or its
 complement. Loads of a start register can be moved to a new net given as
 an OR with another register (--or-with), where the reference merged such a
-term into wider logic. The patched start is simulated again with fresh
-values, and every register, output and macro input must match the
-reference, or the script fails. The equivalence check proves it later.
+term into wider logic, and the loads of any start net to a new function
+of it. The patched start is simulated again with fresh values, and every
+register, output and macro input must match the reference, or the script
+fails. The equivalence check proves it later.
 """
 
 import argparse
@@ -646,7 +647,13 @@ class Builder:
         self.new_registers = []
         self.data_patches = []
         self.load_moves = []
+        self.net_moves = []
         self.reused = 0
+
+    def scope(self):
+        return {"reg": self.reg, "term": self.term, "all_of": self.all_of, "any_of": self.any_of,
+                "new_register": self.new_register, "data": self.data, "or_loads": self.or_loads,
+                "move_loads": self.move_loads}
 
     def net(self, net):
         literal = self.patch.leaf(net)
@@ -718,6 +725,14 @@ class Builder:
             raise RuntimeError(f"{pattern} matches no register")
         self.load_moves.append((names, register))
 
+    def move_loads(self, old, new):
+        """The loads of a start net, the patch's own gates aside, move to NEW"""
+        node, negative = old.literal
+        entry = self.patch.nodes[node]
+        if entry.kind != "leaf" or negative:
+            raise RuntimeError("move_loads takes a net of the start, as term gives it")
+        self.net_moves.append((entry.net, new))
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -761,16 +776,16 @@ def main():
     new_names = [name for kind, name in differs if kind == "new"]
     spare_nets = {net for spare in spares for net in spare.get("pins", {}).values()}
 
-    # Nets behind the outputs whose loads the patch moves change function,
-    # so the patch may not read them
+    # Nets behind those whose loads the patch moves change function, so the
+    # patch may not read them. A first pass over the description finds them.
     spec_text = open(args.spec).read()
-    moved_outputs = set()
-    for pattern in re.findall(r"or_loads\(\s*\"([^\"]+)\"", spec_text):
-        regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
-        for name in start.registers():
-            if regex.match(name):
-                cell, connections = start.instances[name]
-                moved_outputs.update(connections[p] for p in connections if p in cells[cell]["outputs"])
+    probe = Builder(start, start_sim, {})
+    exec(compile(spec_text, args.spec, "exec"), probe.scope())
+    moved_outputs = {net for net, _ in probe.net_moves}
+    for names, _ in probe.load_moves:
+        for name in names:
+            cell, connections = start.instances[name]
+            moved_outputs.update(connections[p] for p in connections if p in cells[cell]["outputs"])
     tainted = set()
     frontier = list(moved_outputs)
     while frontier:
@@ -784,13 +799,11 @@ def main():
                 if out and out not in tainted:
                     tainted.add(out)
                     frontier.append(out)
-    print(f"{len(moved_outputs)} register outputs move their loads; {len(tainted)} nets behind them are not reused")
+    print(f"{len(moved_outputs)} nets move their loads; {len(tainted)} nets behind them are not reused")
     index = signature_index(start, start_sim, spare_nets | tainted)
     builder = Builder(start, start_sim, index)
     renamed = {}
-    scope = {"reg": builder.reg, "term": builder.term, "all_of": builder.all_of, "any_of": builder.any_of,
-             "new_register": builder.new_register, "data": builder.data, "or_loads": builder.or_loads}
-    exec(compile(spec_text, args.spec, "exec"), scope)
+    exec(compile(spec_text, args.spec, "exec"), builder.scope())
 
     described = [name for name, _ in builder.new_registers]
     if sorted(described) != sorted(new_names):
@@ -818,6 +831,8 @@ def main():
             # the loads read the complement: ~(value | other)
             moved = builder.net(net) & ~other
             made.append(("move", net, mapper.net_of(moved.literal)))
+    for net, signal in builder.net_moves:
+        made.append(("move", net, mapper.net_of(signal.literal)))
     for name, signal in builder.new_registers:
         made.append(("data", name, mapper.net_of(signal.literal)))
     for name, signal in builder.data_patches:

@@ -22,3 +22,19 @@ data("u_cfg_decoder.state[2]$_DFFE_PP_", lambda next_state: next_state | (refuse
 data("u_cfg_decoder.state[1]$_DFFE_PP_", lambda next_state: next_state & ~refused)
 data("u_cfg_decoder.status[1]$_DFFE_PP_", lambda next_state: next_state | refused)
 data("u_cfg_decoder.status[0]$_DFFE_PP_", lambda next_state: next_state & ~refused)
+
+# Flits that the node owes outside its transaction table and snoop state:
+# a snoop in the input register, a data beat read from staging and not
+# yet sent. The node's busy term is the input B of the AND2 at the data
+# input of txsactive_q. It also reaches the link request and the idle bit
+# of STATUS, so all three see the owed flits.
+node = lambda name: reg("u_chi_rn.%s*" % name)
+owed = any_of([node("rxsnp_flitv_q"), node("dat_header_valid"), node("txdat_flitv_q")])
+busy = term("u_chi_rn.txsactive_q$_DFF_P_", "B")
+move_loads(busy, busy | owed)
+
+# The link request also stays up for a snoop on the port at the decision.
+# The snoop input register takes the port out of reset at its data input.
+snooped = term("u_chi_rn.rxsnp_flitv_q$_DFF_P_", "A", "B")
+data("u_chi_rn.txlinkactivereq_q$_DFFE_PP_",
+     lambda next_request: next_request | (node("txlinkactivereq_q") & snooped))

@@ -1,7 +1,7 @@
-diff --git a/rtl/slice/bpa_hdr_file.v b/rtl/slice/bpa_hdr_file.v
+diff -ruN a/rtl/slice/bpa_hdr_file.v b/rtl/slice/bpa_hdr_file.v
 --- a/rtl/slice/bpa_hdr_file.v
 +++ b/rtl/slice/bpa_hdr_file.v
-@@ -192,6 +192,11 @@ module bpa_hdr_file #(
+@@ -192,6 +192,11 @@
                          state <= {state[2:1], 1'b1};
                  end
  
@@ -13,7 +13,7 @@ diff --git a/rtl/slice/bpa_hdr_file.v b/rtl/slice/bpa_hdr_file.v
                  // Flags
                  always @(posedge clk) begin
                      if (!rst_n) begin
-@@ -202,7 +207,7 @@ module bpa_hdr_file #(
+@@ -202,7 +207,7 @@
                              pending <= 1'b1;
                          else if (pending_clear[e])
                              pending <= 1'b0;
@@ -22,10 +22,10 @@ diff --git a/rtl/slice/bpa_hdr_file.v b/rtl/slice/bpa_hdr_file.v
                              need <= 1'b0;
                          else if (need_set[e])
                              need <= 1'b1;
-diff --git a/rtl/slice/bpa_slice.v b/rtl/slice/bpa_slice.v
+diff -ruN a/rtl/slice/bpa_slice.v b/rtl/slice/bpa_slice.v
 --- a/rtl/slice/bpa_slice.v
 +++ b/rtl/slice/bpa_slice.v
-@@ -634,6 +634,7 @@ module bpa_slice #(
+@@ -634,6 +634,7 @@
          .snoop_clear       (snoop_clear),
          .owned_vec         (owned_vec),
          .writeback_vec     (writeback_vec),
@@ -33,10 +33,10 @@ diff --git a/rtl/slice/bpa_slice.v b/rtl/slice/bpa_slice.v
          .pack_busy         (pack_busy),
          .pack_pool         (pack_pool),
          .side_fill_active  (side_fill_active),
-diff --git a/rtl/slice/bpa_slice_egress.v b/rtl/slice/bpa_slice_egress.v
+diff -ruN a/rtl/slice/bpa_slice_egress.v b/rtl/slice/bpa_slice_egress.v
 --- a/rtl/slice/bpa_slice_egress.v
 +++ b/rtl/slice/bpa_slice_egress.v
-@@ -217,12 +217,15 @@ module bpa_slice_egress #(
+@@ -217,12 +217,15 @@
      reg         eval_pending;
      reg         eval_full;
  
@@ -52,7 +52,7 @@ diff --git a/rtl/slice/bpa_slice_egress.v b/rtl/slice/bpa_slice_egress.v
      always @(posedge clk) begin
          if (!rst_n) begin
              scan_ptr   <= 6'd0;
-@@ -230,7 +233,7 @@ module bpa_slice_egress #(
+@@ -230,7 +233,7 @@
              eval_valid <= 1'b0;
          end else begin
              eval_valid <= scan_read;
@@ -61,7 +61,7 @@ diff --git a/rtl/slice/bpa_slice_egress.v b/rtl/slice/bpa_slice_egress.v
                  scan_ptr <= scan_next;
                  scan_sel <= 64'd1 << scan_next;
              end
-@@ -251,8 +254,8 @@ module bpa_slice_egress #(
+@@ -251,8 +254,8 @@
      // full, since its header count can be below the pool's own.
      wire [3:0]  eval_line  = eval_full ? 4'd15 : eval_count;
      wire [12:0] eval_total = {1'b0, eval_depth, 3'b000} + {9'd0, eval_line};
@@ -72,10 +72,10 @@ diff --git a/rtl/slice/bpa_slice_egress.v b/rtl/slice/bpa_slice_egress.v
      wire refill_handshake = refill_valid & refill_ready;
  
      always @(posedge clk) begin
-diff --git a/rtl/slice/bpa_snoop_responder.v b/rtl/slice/bpa_snoop_responder.v
+diff -ruN a/rtl/slice/bpa_snoop_responder.v b/rtl/slice/bpa_snoop_responder.v
 --- a/rtl/slice/bpa_snoop_responder.v
 +++ b/rtl/slice/bpa_snoop_responder.v
-@@ -16,6 +16,7 @@ module bpa_snoop_responder (
+@@ -16,6 +16,7 @@
      // Pool conditions
      input  wire [63:0]   owned_vec,
      input  wire [63:0]   writeback_vec,
@@ -83,7 +83,7 @@ diff --git a/rtl/slice/bpa_snoop_responder.v b/rtl/slice/bpa_snoop_responder.v
      input  wire          pack_busy,
      input  wire [5:0]    pack_pool,
      input  wire          side_fill_active,
-@@ -126,7 +127,12 @@ module bpa_snoop_responder (
+@@ -126,7 +127,12 @@
          end
      endfunction
  
@@ -97,7 +97,7 @@ diff --git a/rtl/slice/bpa_snoop_responder.v b/rtl/slice/bpa_snoop_responder.v
      reg        wb_cand_valid;
      reg  [5:0] wb_cand_pool;
  
-@@ -134,7 +140,7 @@ module bpa_snoop_responder (
+@@ -134,7 +140,7 @@
          if (!rst_n)
              wb_cand_valid <= 1'b0;
          else
@@ -106,7 +106,7 @@ diff --git a/rtl/slice/bpa_snoop_responder.v b/rtl/slice/bpa_snoop_responder.v
          wb_cand_pool <= encode(first_set(writeback_vec));
      end
  
-@@ -142,7 +148,8 @@ module bpa_snoop_responder (
+@@ -142,7 +148,8 @@
                                 ~(refill_busy & (refill_pool == wb_cand_pool));
      assign writeback_pool    = wb_cand_pool;
  
@@ -116,37 +116,10 @@ diff --git a/rtl/slice/bpa_snoop_responder.v b/rtl/slice/bpa_snoop_responder.v
      assign line_hold_sel = snoop_valid ? (64'd1 << snoop_pool) : 64'd0;
  
      // ==================================================================
-diff --git a/rtl/top/bpa_chi_rn.v b/rtl/top/bpa_chi_rn.v
---- a/rtl/top/bpa_chi_rn.v
-+++ b/rtl/top/bpa_chi_rn.v
-@@ -198,8 +198,9 @@ module bpa_chi_rn (
-             txlinkactivereq_q <= 1'b0;
-             rxlinkactiveack_q <= 1'b0;
-         end else begin
-+            // A snoop arriving now is owed an answer, so the request stays up
-             if (txlinkactivereq_q) begin
--                if (tx_run & ~link_enable & ~node_busy)
-+                if (tx_run & ~link_enable & ~node_busy & ~chi_rxsnp_flitv)
-                     txlinkactivereq_q <= 1'b0;
-             end else if (~txlinkactiveack_q & link_enable) begin
-                 txlinkactivereq_q <= 1'b1;
-@@ -994,7 +995,11 @@ module bpa_chi_rn (
-         end
-     end
- 
--    assign node_busy = (|txn_valid) | (snoop_state != SNP_IDLE) | (snoop_count != 3'd0);
-+    // Flits owed outside the snoop queue and the transaction table: a snoop
-+    // in its input register, and a data beat read from staging but not sent
-+    wire flits_owed = rxsnp_flitv_q | dat_header_valid | txdat_flitv_q;
-+
-+    assign node_busy = (|txn_valid) | (snoop_state != SNP_IDLE) | (snoop_count != 3'd0) | flits_owed;
-     assign idle      = ~node_busy & ~token_busy & (held_count == 9'd0);
- 
-     // ==================================================================
-diff --git a/rtl/top/bpa_dma_refill.v b/rtl/top/bpa_dma_refill.v
+diff -ruN a/rtl/top/bpa_dma_refill.v b/rtl/top/bpa_dma_refill.v
 --- a/rtl/top/bpa_dma_refill.v
 +++ b/rtl/top/bpa_dma_refill.v
-@@ -24,7 +24,13 @@ module bpa_dma_refill (
+@@ -24,7 +24,13 @@
      input  wire         dma_req_ready,
      output wire [7:0]   dma_req_pool,
      output wire [15:0]  dma_req_source,
@@ -161,7 +134,7 @@ diff --git a/rtl/top/bpa_dma_refill.v b/rtl/top/bpa_dma_refill.v
  );
  
      localparam [1:0] ST_PICK   = 2'd0;
-@@ -123,4 +129,34 @@ module bpa_dma_refill (
+@@ -123,4 +129,34 @@
          .out_data  ({dma_req_count, dma_req_source, dma_req_pool})
      );
  
@@ -196,10 +169,10 @@ diff --git a/rtl/top/bpa_dma_refill.v b/rtl/top/bpa_dma_refill.v
 +    assign rcy_pool_open = outstanding_all[rcy_pool];
 +
  endmodule
-diff --git a/rtl/top/bpa_top.v b/rtl/top/bpa_top.v
+diff -ruN a/rtl/top/bpa_top.v b/rtl/top/bpa_top.v
 --- a/rtl/top/bpa_top.v
 +++ b/rtl/top/bpa_top.v
-@@ -182,6 +182,20 @@ module bpa_top (
+@@ -182,6 +182,20 @@
      // Request crossbar
      // ==================================================================
  
@@ -220,7 +193,7 @@ diff --git a/rtl/top/bpa_top.v b/rtl/top/bpa_top.v
      wire [3:0] xbar_pop_ready;
      wire [3:0] xbar_push_ready;
      wire [3:0] xbar_poprsp_valid;
-@@ -212,10 +226,10 @@ module bpa_top (
+@@ -212,10 +226,10 @@
          .rxq_pushrsp_status (rxq_pushrsp_status),
          .rcy_valid          (rcy_valid),
          .rcy_ready          (xbar_rcy_ready),
@@ -233,7 +206,7 @@ diff --git a/rtl/top/bpa_top.v b/rtl/top/bpa_top.v
          .rcy_rsp_valid      (xbar_rcy_rsp_valid),
          .rcy_rsp_ready      (rcy_rsp_ready),
          .rcy_rsp_tag        (rcy_rsp_tag),
-@@ -340,7 +354,11 @@ module bpa_top (
+@@ -340,7 +354,11 @@
          .dma_req_ready  (dma_req_ready),
          .dma_req_pool   (dma_req_pool),
          .dma_req_source (dma_req_source),
