@@ -206,13 +206,15 @@ diff -ruN a/rtl/top/bpa_top.v b/rtl/top/bpa_top.v
          .rcy_rsp_valid      (xbar_rcy_rsp_valid),
          .rcy_rsp_ready      (rcy_rsp_ready),
          .rcy_rsp_tag        (rcy_rsp_tag),
-@@ -340,7 +354,11 @@
+@@ -340,7 +354,13 @@
          .dma_req_ready  (dma_req_ready),
          .dma_req_pool   (dma_req_pool),
          .dma_req_source (dma_req_source),
 -        .dma_req_count  (dma_req_count)
 +        .dma_req_count  (dma_req_count),
-+        .rcy_take       (rcy_valid & rcy_ready),
++        // The crossbar's own ready: the port's is gated by the reset
++        // synchronizer, which rst_n clears asynchronously
++        .rcy_take       (rcy_valid & xbar_rcy_ready),
 +        .rcy_pool       (rcy_pool),
 +        .rcy_last       (rcy_last),
 +        .rcy_pool_open  (rcy_pool_open)
