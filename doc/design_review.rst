@@ -325,10 +325,10 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
        until the trunk's derivation shows one (16.6, floorplan 9.3).
      - The clock pessimism of the 20 worst flat paths of C0 against those of
        B1 (make clock-pessimism-c0, recorded in runs/c0_mends.rst: the
-       boundary paths take 33.5 ps of setup credit against 29.1 ps, with
+       boundary paths take 28.2 ps of setup credit against 29.1 ps, with
        their common point at the top tree's second level), the planned
        trunk's trial (runs/c0_build.rst, section 3, not taken), and flat
-       timing of C0 (make flat-timing-c0, +15.3 ps setup and +5.9 ps
+       timing of C0 (make flat-timing-c0, +21.4 ps setup and +5.9 ps
        hold).
    * - CR-2
      - Spare groups derived again for the shorter reach at 1.111 ns break
@@ -341,10 +341,10 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
        derived (16.7, floorplan 9.2).
      - The share check of the spare placement at each C0 level
        (reports/3_place.spares.rpt, written by check_spare_groups of
-       flow/eco/spares.tcl: 1.842% in the slice, 1.829% at the top, and
+       flow/eco/spares.tcl: 1.842% in the slice, 1.819% at the top, and
        seen to fail at the next finer pitch of each level), and the reach
-       figure of floorplan 9.2 (15.1 um at the top, short of the 18.85 um
-       at which its farthest register lies, listed as pending).
+       figure of floorplan 9.2 (19.0 um at the top, where the farthest
+       register lies at 18.85 um).
    * - CR-3
      - The slice has little area for repair. Its outline is fixed and its
        cells fill 52.8% of the area outside the SRAMs, and the extra hold

@@ -572,7 +572,7 @@ Level    Pitch (um) Groups Spare cells  Share of cells   Share of area  Result
 Slice    11.34      105    735          2.029% of 36,223 1.437%         failed
 Slice    11.88      95     665          1.842% of 36,098 1.301%         taken
 Top      16.74      110    770          2.078% of 37,055 1.659%         failed
-Top      17.28      98     686          1.829% of 37,508 1.452%         taken
+Top      17.28      99     693          1.819% of 38,108 1.457%         taken
 ======== ========== ====== ============ ================ ============== ========
 
 The finer pitches were tried on the first C0 layouts, whose slice had A0's
@@ -588,18 +588,15 @@ The slack was read on the routed C0 levels with their own parasitics by
 Level    Data inputs Worst  5th percentile  Median
 ======== =========== ====== =============== ======
 Slice    9,111       +65.4  +145.8          +312.3
-Top      7,904       +16.7  +87.7           +191.5
+Top      7,904       +32.6  +100.1          +209.5
 ======== =========== ====== =============== ======
 
 At the top, the AOI22x1 connection takes the slack of 95% of the registers,
-87.7 ps, at d = 15.1 um, so the top's reach falls from 27 um at B0 to
-15.1 um at C0. Its groups at 17.28 um, the finest pitch within 2%, leave
-registers up to 18.85 um from a group, beyond that reach, and this stands
-in ``signoff/pending`` as ``c0_top_spare_reach``. The placement stage holds
-the top's registers to 19.6 um, the reach from the slack of the first C0
-top (+102.0 ps at the 5th percentile). The 192 registers of the fourth
-function mend (specification, section 16.9) and their logic came after that
-top. In the slice the 5th percentile of 145.8 ps would allow about 34 um,
+100.1 ps, at d = 19.0 um, so the top's reach falls from 27 um at B0 to
+19 um at C0. Its groups at 17.28 um leave no register farther than
+18.85 um from a group, within that reach. The placement stage holds the
+top's registers to 19.6 um, the reach from the slack of the first C0 top
+(+102.0 ps at the 5th percentile). In the slice the 5th percentile of 145.8 ps would allow about 34 um,
 and the slice keeps the 27 um of B0, within which its farthest register
 lies at 15.71 um. The placement stage
 fails if a register lies beyond its level's reach or the spare cells pass

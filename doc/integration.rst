@@ -535,8 +535,8 @@ builder's own (floorplan, section 9.3).
 =============================== ============== ==============
 Mean arrival                    SS (ps)        FF (ps)
 =============================== ============== ==============
-Top registers                   581.2          284.0
-Top: slice clock pins           271.2          130.8
+Top registers                   538.8          264.3
+Top: slice clock pins           229.8          112.8
 Slice registers, from its pin   292.7          148.6
 =============================== ============== ==============
 
@@ -558,7 +558,7 @@ top's files come from ``6_final``.
 ----------------
 
 C0 places its spare groups during placement, with the cells of section
-11.3. None is used yet. Each slice holds 95 groups and the top 98, and
+11.3. None is used yet. Each slice holds 95 groups and the top 99, and
 ``spares.txt`` in each hand-off folder lists every spare cell with its
 master.
 The table gives the cells of each level ("Paulownia-BPA floorplan",
@@ -568,7 +568,7 @@ section 9.2).
 Level  Pitch        Groups Spare cells, left
 ====== ============ ====== ==================
 Slice  11.88 um     95     665
-Top    17.28 um     98     686
+Top    17.28 um     99     693
 ====== ============ ====== ==================
 
 13. Open items
