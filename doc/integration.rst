@@ -550,7 +550,7 @@ passes. The ECO stage ``flow/eco/top_c0.tcl`` puts a delay cell ahead of
 each top end that flat timing lists under 3 ps of hold, on the routed
 database, routes the changed nets again, and its netlist is proven equal
 to the routed one that it read (``make equiv-eco-top-c0``). The present
-layout has no such end, and the stage changes none of its 40,010
+layout has no such end, and the stage changes none of its 40,197
 instances, so it stands outside the build (``make eco-top-c0``) and the
 top's files come from ``6_final``.
 

@@ -13,10 +13,72 @@ revision of the block and judges each sign-off configuration. The releases
 are given newest first, and each is rebuilt from its own commit by the
 commands at the end of its section.
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Release run
+---------------
+
+Release 1.3 is commit 9d5456a. It adds revision C0, the 900 MHz grade
+(``clk`` at 1.111 ns), at both levels, built again from synthesis with B1's
+function, and keeps A0, B0 and B1 as released. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of that commit, with an empty
+build folder, built the eight configurations and judged the four slices.
+The four top runs were stopped in their DRC check, some 80 to 90 windows
+into it, when the session that ran them closed, so the release has no top
+verdict and C0 is not signed off at the top in it (``runs/release_1_3.rst``).
+A0's routed DEFs carried the release 1.1 checksums in the same run.
+
+The table gives the verdict of each release run.
+
+============================= =========== =====================================================================================
+Configuration                 Release run Verdict
+============================= =========== =====================================================================================
+``signoff/bpa_slice.toml``    S33         **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable)
+``signoff/bpa_slice_b0.toml`` S34         **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable)
+``signoff/bpa_slice_b1.toml`` S35         **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable)
+``signoff/bpa_slice_c0.toml`` S36         **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable)
+``signoff/bpa_top.toml``      T33         stopped in DRC, no verdict
+``signoff/bpa_top_b0.toml``   T34         stopped in DRC, no verdict
+``signoff/bpa_top_b1.toml``   T35         stopped in DRC, no verdict
+``signoff/bpa_top_c0.toml``   T36         stopped in DRC, no verdict
+============================= =========== =====================================================================================
+
+Before the release, the C0 top's record run on the same layout passed its
+bench, size, placement, routing, slack, power, constrained and exceptions
+checks: setup +30.9 ps, hold +9.0 ps, 393.0 mW with its slices. The slice
+C0 release run gave setup +96.2 ps, hold +5.6 ps and 92.9 mW, and flat
+timing of C0 +20.0 ps of setup and +3.7 ps of hold after the top's hold ECO.
+
+1.2 Changes
+-----------
+
+- Revision C0 at both levels: constraints at 1.111 ns with the slice's
+  ports split in half, flow settings of its own over A0's scripts, sign-off
+  configurations without a frozen table, the project's checks, flat timing
+  and hand-off folders.
+- The C0 slice's M5 straps at 2.7 um, which took its VSS drop from 0.85% to
+  0.44%.
+- Spare groups placed during placement at each C0 level, at the finest
+  pitch within 2%, and the reach at 1.111 ns derived.
+- A scripted hold ECO stage on the routed C0 top, which put one delay cell
+  ahead of ``u_chi_rn.rxrsp_head_q[0]``.
+- A planned clock trunk for the C0 top, built, timed and not taken.
+- The LR-4 case as a directed check of the B1 bench.
+- ``make signoff`` judging all eight configurations, four of a level side by
+  side.
+
+1.3 Rebuild
+-----------
+
+The release is rebuilt from its own commit, as a fresh clone with an empty
+build folder: ``git checkout 9d5456a``, then ``make signoff
+SIGNOFF_FLAGS=--release``.
+
+2. Release 1.2
+==============
+
+2.1 Release run
 ---------------
 
 Release 1.2 is commit b3d8a03. It adds revision B1 at both levels, a
@@ -43,7 +105,7 @@ Configuration                 Release run Verdict
 ``signoff/bpa_top_b1.toml``   T27         **SIGNOFF PASS** (31 passed; antenna, rebuilt, faults not applicable)
 ============================= =========== =====================================================================================
 
-1.2 Changes
+2.2 Changes
 -----------
 
 B1 adds two functional fixes, made in metal alone on the routed B0
@@ -93,7 +155,7 @@ west of the middle.
 .. image:: img/bpa_slice_b1.png
    :alt: Routed B1 slice with its spare cells
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The table gives the targets of all three revisions against the release run
@@ -141,13 +203,13 @@ the same checkout: the spare shares, used counts and rerouted nets from the
 B0 and B1 change reports, the slice's spares counted once, as in one copy.
 Every target row is closed; rows marked reported have no target. The open
 items of the release are the rows of ``signoff/pending`` named in section
-1.4. B1's utilization equals B0's, as it places no cell. The B1 metal report
+2.4. B1's utilization equals B0's, as it places no cell. The B1 metal report
 names the layers whose shapes differ from B0: M1 to M6 and their vias in the
 slice, M1 to M7 and their vias at the top; no supply net changed. ``make
 handoff`` built the six hand-off folders in the release checkout
 (``runs/release_1_2.rst``).
 
-1.4 CI and open items
+2.4 CI and open items
 ---------------------
 
 ``make -j3 ci`` passed in 987 s from a fresh clone of commit b3d8a03 with an
@@ -162,7 +224,7 @@ release 1.1's items (the top's clock latency aim and planned trunk, the CHI
 input hold gap, the supply-drop share, the typical-only SRAM views and the
 pipeline model's differences).
 
-1.5 Rebuild
+2.5 Rebuild
 -----------
 
 Release 1.2 is rebuilt from its own commit, as a fresh clone with an empty
@@ -174,10 +236,10 @@ build folder:
    git checkout b3d8a03
    make signoff SIGNOFF_FLAGS=--release
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release run
+3.1 Release run
 ---------------
 
 Release 1.1 is commit 1d48d09. The table gives the verdict of each release
@@ -192,7 +254,7 @@ Configuration                 Release run Verdict
 ``signoff/bpa_top_b0.toml``   T21         **SIGNOFF PASS** (31 passed; antenna, rebuilt, faults not applicable)
 ============================= =========== =====================================================================================
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 1.1 changed the hold repair, the clock pins' tree, the capture
@@ -235,7 +297,7 @@ workload: 2.7% of the slice's power in both releases, and 0.6% of the
 top's with its slices. Clock arrivals are ``make clock-latency``, and the
 hold gap ``scripts/hold_paths.tcl`` (``runs/release_1_1.rst``, section 2).
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The table gives the targets of both revisions against the release run of
@@ -279,7 +341,7 @@ handoff`` built the four hand-off folders at the release commit, and ``make
 eco-report`` tables the B0 ECO rounds (``runs/release_1_1.rst``, section 8).
 "Paulownia-BPA integration notes" is the datasheet for chip integration.
 
-2.4 Rebuild
+3.4 Rebuild
 -----------
 
 Release 1.1 is rebuilt from its own commit, as a fresh clone with an empty
@@ -291,10 +353,10 @@ build folder:
    git checkout 1d48d09
    make signoff SIGNOFF_FLAGS=--release
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release run
+4.1 Release run
 ---------------
 
 Release 1.0 is commit 3d56101. ``make signoff SIGNOFF_FLAGS=--release`` ran
@@ -315,7 +377,7 @@ Configuration                 Release run Verdict
 ``signoff/bpa_top_b0.toml``   T12         **SIGNOFF PASS** (31 passed; antenna, rebuilt, faults not applicable)
 ============================= =========== =====================================================================================
 
-3.2 Targets
+4.2 Targets
 -----------
 
 The table gives the targets of both revisions against that run. Slack is
@@ -365,7 +427,7 @@ commit, and ``make eco-report`` tables the B0 ECO rounds
 (``runs/release_1_0.rst``, sections 6 and 7). "Paulownia-BPA integration
 notes" is the datasheet for chip integration.
 
-3.3 Rebuild
+4.3 Rebuild
 -----------
 
 Release 1.0 is rebuilt from its own commit, as a fresh clone with an empty
