@@ -109,7 +109,7 @@ diff -ruN a/tb/bpa_tb_node.svh b/tb/bpa_tb_node.svh
 diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
 --- a/tb/bpa_tb_tests.svh
 +++ b/tb/bpa_tb_tests.svh
-@@ -1480,6 +1480,150 @@
+@@ -1480,6 +1480,261 @@
  // Disables and snoops together
  // ======================================================================
  
@@ -257,10 +257,128 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
 +endtask
 +
 +
++// A DESC write that keeps a pool enabled must not drop the acquire of an
++// operation parked on it. Three ReadUniques held by the home node fill the
++// node's read slots, and a push parked in every slice holds the slice's
++// acquire port, so the pops then parked on three more pools of each slice
++// wait with their acquires raised. Their descriptors are written again with
++// enable 1 and another quota, and once the reads are answered each of those
++// pools must send its ReadUnique and its pop must be answered. The batches
++// step through every local index of every slice, and each ends with all its
++// lines written back empty.
++task automatic case_desc_write_while_parked();
++    for (int batch = 0; batch < POOLS_PER_SLICE / 3; batch++) begin
++        int reads[$];
++        int blockers[$];
++        int parked[$];
++        int seen[$];
++        int all_pools[$];
++        int missing;
++        cfg_packet packets[$];
++
++        for (int s = 0; s < SLICES; s++) begin
++            for (int k = 0; k < 3; k++)
++                parked.push_back(pool_id(s, 3 * batch + k));
++            blockers.push_back(pool_id(s, (3 * batch + 3) % POOLS_PER_SLICE));
++            if (s != 0)
++                reads.push_back(pool_id(s, (3 * batch + 4) % POOLS_PER_SLICE));
++        end
++        all_pools = {reads, blockers, parked};
++        foreach (all_pools[i])
++            packets.push_back(cfg_write_later(REG_DESC + all_pools[i], bpa_ref::make_desc(1, 0, 4, 16'h0, 12'd0)));
++        foreach (packets[i])
++            wait_packet(packets[i]);
++        packets.delete();
++
++        // Read slots full
++        foreach (reads[i]) begin
++            home_node.ru_held[reads[i]] = 1;
++            queue_push(slice_of(reads[i]), reads[i], fresh_handle());
++        end
++        set_deadline(300, "ReadUniques held by the home node");
++        while (home_node.line_ru_txn[reads[0]] < 0 || home_node.line_ru_txn[reads[1]] < 0 ||
++               home_node.line_ru_txn[reads[2]] < 0)
++            @(negedge clk);
++        deadline = 0;
++
++        // Acquire ports held, then the pops parked behind them
++        foreach (blockers[i])
++            queue_push(slice_of(blockers[i]), blockers[i], fresh_handle());
++        wait_cycles(20);
++        foreach (parked[i]) begin
++            seen.push_back(home_node.read_uniques[parked[i]]);
++            queue_pop(slice_of(parked[i]), parked[i]);
++        end
++        wait_cycles(20);
++        foreach (parked[i])
++            require(model.pool_pops[parked[i]].size() == 1, $sformatf("pop of pool %0d parked for its line", parked[i]));
++
++        // Descriptors written again with the pools left enabled
++        foreach (parked[i])
++            packets.push_back(cfg_write_later(REG_DESC + parked[i], bpa_ref::make_desc(1, 0, 6, 16'h0, 12'd0)));
++        foreach (packets[i])
++            wait_packet(packets[i]);
++        packets.delete();
++        wait_cycles(4);
++        foreach (blockers[i])
++            require(home_node.line_ru_txn[blockers[i]] < 0 && home_node.line_at_home(blockers[i]),
++                    $sformatf("acquire of pool %0d waiting for a read slot across the DESC writes", blockers[i]));
++        foreach (parked[i])
++            require(home_node.read_uniques[parked[i]] == seen[i] && model.pool_pops[parked[i]].size() == 1,
++                    $sformatf("pop of pool %0d still parked after the DESC write", parked[i]));
++
++        // Reads answered: every parked pool must acquire its line
++        foreach (reads[i])
++            home_node.ru_held[reads[i]] = 0;
++        missing = parked.size();
++        for (int waited = 0; waited < 1000 && missing != 0; waited++) begin
++            @(negedge clk);
++            missing = 0;
++            foreach (parked[i])
++                if (home_node.read_uniques[parked[i]] == seen[i])
++                    missing++;
++        end
++        foreach (parked[i])
++            if (home_node.read_uniques[parked[i]] == seen[i])
++                fail($sformatf("pool %0d sent no ReadUnique after a DESC write with enable 1 reached it, so its parked pop is never answered",
++                               parked[i]));
++        wait_quiet(1000, $sformatf("pops parked across DESC writes in batch %0d", batch));
++
++        // Pushed handles taken back and every line written back
++        foreach (reads[i])
++            queue_pop(slice_of(reads[i]), reads[i]);
++        foreach (blockers[i])
++            queue_pop(slice_of(blockers[i]), blockers[i]);
++        wait_quiet(1000, "pops of the pushed handles");
++        foreach (all_pools[i])
++            packets.push_back(cfg_write_later(REG_DESC + all_pools[i], bpa_ref::make_desc(0, 0, 4, 16'h0, 12'd0)));
++        foreach (packets[i])
++            wait_packet(packets[i]);
++        foreach (all_pools[i]) begin
++            set_deadline(2000, $sformatf("writeback of pool %0d after the DESC writes", all_pools[i]));
++            while (!home_node.line_at_home(all_pools[i]))
++                @(negedge clk);
++        end
++        deadline = 0;
++        wait_quiet(1000, "writebacks after the DESC writes");
++        foreach (all_pools[i])
++            if (model.confirmed[all_pools[i]] != 0 || home_node.count_handles(home_node.memory[all_pools[i]]) != 0)
++                fail($sformatf("pool %0d holds handles after DESC write batch %0d", all_pools[i], batch));
++    end
++    $display("CASE DESC write while parked done");
++endtask
++
  task automatic test_disable_snoop();
      int pools[$];
      int sources[$];
-@@ -1500,6 +1644,10 @@
+@@ -1494,12 +1749,17 @@
+ 
+     // Directed cases first, while no other pool of their slices holds a line
+     directed_home();
++    case_desc_write_while_parked();
+     case_m1(pool_id(0, 20), pool_id(1, 20));
+     case_m2_m3(pool_id(2, 20));
+     case_m4(pool_id(3, 20), pool_id(3, 21));
      case_m5(pool_id(0, 21));
      case_repack(pool_id(0, 22), pool_id(0, 23), pool_id(1, 22));
      case_p1(pool_id(1, 21));
@@ -271,7 +389,7 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
      list = '{pool_id(0, 20), pool_id(1, 20), pool_id(2, 20), pool_id(3, 20), pool_id(3, 21), pool_id(0, 21),
               pool_id(1, 21), pool_id(0, 22), pool_id(0, 23), pool_id(1, 22)};
      drain_later(list);
-@@ -2006,6 +2154,108 @@
+@@ -2006,6 +2266,108 @@
      drain_later(pools);
  endtask
  
@@ -380,7 +498,7 @@ diff -ruN a/tb/bpa_tb_tests.svh b/tb/bpa_tb_tests.svh
  task automatic test_dma_refill();
      int pools[$];
      int refused;
-@@ -2026,6 +2276,8 @@
+@@ -2026,6 +2388,8 @@
      case_refill_parked();
      case_refill_in_flight();
      case_refill_depth_first();
