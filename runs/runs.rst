@@ -196,6 +196,31 @@ S35   bpa_slice  9d5456a     B1 release   +68.5     0         +6.0 (FF)   not re
                              1.3 PASS
 S36   bpa_slice  9d5456a     C0 release   +96.2     0         +5.6 (FF)   not read   0     39,264        release_1_3.rst
                              1.3 PASS
+S37   bpa_slice  0bf0c9c     SRAM check   +121.3    0         -3.6 (FF)   not read   0     38,540        sram_check_derate.rst
+                             derate, A0
+                             FAIL (slack)
+T37   bpa_top    0bf0c9c     SRAM check   +113.4    0         +10.3 (FF)  not read   n/a   n/a           sram_check_derate.rst
+                             derate, A0
+                             slack only
+S38   bpa_slice  0bf0c9c     B0 ECO with  +71.3     0         +4.9 (FF)   not read   0     39,114        sram_check_derate.rst
+                             derate, PASS
+S39   bpa_slice  302e655     C0 mends,    not read  0         +1.9        not read   0     n/a           c0_mends.rst
+                             A0 hold                          (flow)
+                             margin
+S40   bpa_slice  302e655     C0, 10 ps    not read  0         +10.3       not read   0     3,929 hold    c0_mends.rst
+                             drift every                      (flow)                       buffers
+                             end, not
+                             taken
+S41   bpa_slice  da2ed3f     C0, SRAM     +73.7     0         +5.5 (FF)   not read   0     39,269 /      c0_mends.rst
+                             hold margin,                                                  6,615 um2
+                             PASS
+T38   bpa_top    b51c673     C0 mends,    +15.3     0         +5.9 (flat) 0          n/a   n/a           c0_mends.rst
+                             FAIL         (flat)
+                             (crossings)
+S42   bpa_slice  5a8c04b     B1 with      +69.3     0         +4.9 (FF)   not read   0     39,114        c0_mends.rst
+                             derate, PASS
+T41   bpa_top    0bf0c9c     B0 ECO with  +63.0     0         +10.3 (FF)  not read   0     37,050 /      sram_check_derate.rst
+                             derate, PASS                                                  5,517 um2
 ===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
 
 Cell counts are placed standard cells without taps. Overflow is global-route

@@ -55,6 +55,8 @@ Level and run                         Hold before     Hold after      Setup afte
 A0 slice, ``--only slack``            +1.4 ps         -3.6 ps         +121.3 ps
 A0 top, ``--only slack``              +10.3 ps        +10.3 ps        +113.4 ps
 B0 slice, whole run (SIGNOFF PASS)    +6.0 ps         +4.9 ps         +71.3 ps
+B0 top, whole run (SIGNOFF PASS)      +10.3 ps        +10.3 ps        +63.0 ps
+B1 slice, whole run (SIGNOFF PASS)    +6.0 ps         +4.9 ps         +69.3 ps
 A0 flat, in the slices                                -0.6 ps         +104.9 ps
 B0 flat, in the slices                                +6.2 ps
 B1 flat, in the slices                                +6.2 ps
