@@ -118,16 +118,16 @@ bpa_top_c0,bench_pop_latency_cycles,7
 bpa_top_c0,bench_slice_ops_per_cycle,2
 bpa_top_c0,bench_slice_pops_per_cycle,1
 bpa_top_c0,bench_slice_pushes_per_cycle,1
-bpa_top_c0,cell_area_um2,5499.31
+bpa_top_c0,cell_area_um2,5662.39
 bpa_top_c0,core_area_um2,79615.5
 bpa_top_c0,die_area_um2,133810
 bpa_top_c0,excepted_endpoints,74
 bpa_top_c0,exceptions,10
-bpa_top_c0,hold_slack_ns,0.008974
+bpa_top_c0,hold_slack_ns,0.009218
 bpa_top_c0,max_delays_ns,1.111
 bpa_top_c0,period_ns,1.111
-bpa_top_c0,power_mw,392.963
-bpa_top_c0,setup_slack_ns,0.030911
-bpa_top_c0,synth_cells,25806
-bpa_top_c0,timed_endpoints,60488
-bpa_top_c0,wire_length_um,657183
+bpa_top_c0,power_mw,393.428
+bpa_top_c0,setup_slack_ns,0.033706
+bpa_top_c0,synth_cells,26840
+bpa_top_c0,timed_endpoints,61832
+bpa_top_c0,wire_length_um,662459
