@@ -106,14 +106,14 @@ bpa_top_b1,core_area_um2,79615.5
 bpa_top_b1,die_area_um2,133810
 bpa_top_b1,excepted_endpoints,74
 bpa_top_b1,exceptions,10
-bpa_top_b1,hold_slack_ns,0.010312
+bpa_top_b1,hold_slack_ns,0.010304
 bpa_top_b1,max_delays_ns,1.25
 bpa_top_b1,period_ns,1.25
-bpa_top_b1,power_mw,367.395
-bpa_top_b1,setup_slack_ns,0.063798
-bpa_top_b1,synth_cells,25475
+bpa_top_b1,power_mw,367.398
+bpa_top_b1,setup_slack_ns,0.062532
+bpa_top_b1,synth_cells,25402
 bpa_top_b1,timed_endpoints,60488
-bpa_top_b1,wire_length_um,667936
+bpa_top_b1,wire_length_um,668175
 bpa_top_c0,bench_pop_latency_cycles,7
 bpa_top_c0,bench_slice_ops_per_cycle,2
 bpa_top_c0,bench_slice_pops_per_cycle,1
