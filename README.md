@@ -15,135 +15,118 @@ once and placed four times, and `bpa_top`, which holds the crossbar, the CHI
 node, the staging and descriptor SRAMs, the configuration decoder and the DMA
 refill port. Revision A0 runs at 1.30 ns; revision B0 (1.25 ns) follows by
 timing ECO on the routed A0 databases, which also places spare cells, and
-revision B1 (1.25 ns) makes two functional fixes in metal alone on the B0
+revision B1 (1.25 ns) makes three functional fixes in metal alone on the B0
 databases. Revision C0, the 900 MHz grade (1.111 ns), is built again from
-synthesis at both levels with B1's function.
+synthesis at both levels with B1's function and four further mends.
 
 ![Routed C0 top with its four slices](doc/img/bpa_top_c0.png)
 
-Slices in cyan, SRAMs in yellow and top logic cells in green, drawn by `make picture-top-c0` from the routed C0 top after its hold ECO (commit 457104f).
+Slices in cyan, SRAMs in yellow and top logic cells in green, drawn by `make picture-top-c0` from the routed C0 top built from commit 96f7edd.
 
 ## Status
 
-**Release 1.3 is commit 9d5456a, and C0 is not yet signed off at the
-top.** Its release run from a fresh clone gave SIGNOFF PASS for the four
-slices, A0 to C0, and the project's checks passed at every level and
-revision, C0's flat timing among them. The four top runs were stopped in
-their DRC check, some 80 to 90 windows into it, when the session closed,
-so no top verdict of the release is known. Before the release, the
-C0 top's record run on the same layout passed its bench, size,
-placement, routing, slack, power, constrained and exceptions checks
-(runs/release_1_3.rst). A0 is release 1.1's layout,
-unchanged: its routed DEFs carry the release 1.1 checksums in the same
-run.
+**C0 carries the five function mends and is signed off at both levels; A0 misses
+hold once the SRAMs' timing checks are derated, and its database is
+frozen.** This state is not a release. Every level and revision was built
+again in one build folder, empty at the start, from the commits named
+below, and each configuration but the A0 top was judged by one whole run
+of the sign-off command (runs S37 to S42 and T37 to T41 of `runs/runs.rst`, recorded in
+`runs/sram_check_derate.rst` and `runs/c0_mends.rst`). No release run from
+a fresh clone was made of this state.
+
+| Configuration | Run | Verdict | Still lacking |
+|---|---|---|---|
+| `signoff/bpa_slice.toml` (A0) | S37 | **SIGNOFF FAIL**, slack only (28 passed): hold -3.6 ps at FF at two write-data pins of a backing SRAM | Frozen database, so the miss stands (`a0_sram_check_hold`); the five function defects |
+| `signoff/bpa_top.toml` (A0) | T37 | Slack check alone: passed (+113.4 ps setup, +10.3 ps hold) | No whole run; its slice has not passed; the five function defects |
+| `signoff/bpa_slice_b0.toml` | S38 | **SIGNOFF PASS** (30 passed) | The five function defects (function frozen) |
+| `signoff/bpa_top_b0.toml` | T41 | **SIGNOFF PASS** (31 passed) | The five function defects (function frozen) |
+| `signoff/bpa_slice_b1.toml` | S42 | **SIGNOFF PASS** (30 passed) | Function defects 2 to 5 |
+| `signoff/bpa_top_b1.toml` | T40 | Whole run still in its DRC check at this commit; its record run passed bench, size, placement, routing, slack, power, constrained and exceptions, and the whole run had passed every other check but mutants by then | Function defects 2 to 5 |
+| `signoff/bpa_slice_c0.toml` | S41 | **SIGNOFF PASS** (29 passed) | |
+| `signoff/bpa_top_c0.toml` | T39 | **SIGNOFF PASS** (30 passed) | |
+
+The five function defects are stated at the ports in the interface
+(sections 5, 6.2 and 7.2) and in the specification, section 16.9: the CHI
+link request lowered while flits are owed, a refill row lost by a pool
+enabled just before its writeback read, the refill scan that skips the pool
+after a raised one, a stray `rcy_last` that doubles a waiting request, and a
+line acquired for an operation already answered DISABLED. A0 and B0 keep
+all five, since their function is frozen. B1 takes the first in metal
+alone; the slice's three mends missed 1.25 ns on B0's spare cells and the
+fourth needs 192 registers against the top's 96 spare flops
+(`runs/b1_metal.rst`, sections 5 and 6). C0 has all five (`eco/c0/`), and
+each has a directed case that fails on the revision before.
+
+The SRAMs' setup and hold checks now take the 10% derate of their
+typical-only views (`constraints/sram`). B0, B1 and C0 read it in their
+flows and meet it; A0's constraints stay as frozen and its sign-off reads
+the derate beside them.
 
 Open items stand in `signoff/pending` under keys of the project's own,
-which the sign-off command reports and does not judge: the planned trunk
-(tried for C0 and not taken, `runs/c0_build.rst`), the B1 patch's gates
-from a description of each RTL change, the B1 router's rerouted
-neighbours, the top's clock latency aim, the CHI input hold gap, the
-supply-drop share, the typical-only SRAM views and the pipeline model's
-differences.
+which the sign-off command reports and does not judge: A0's hold at the
+SRAMs, the planned trunk (tried for C0 and not taken, `runs/c0_build.rst`),
+the B1 patch's gates from a description of each RTL change, the B1
+router's rerouted neighbours, the top's clock latency aim, the CHI input
+hold gap, the supply-drop share, the typical-only SRAM views and the
+pipeline model's differences.
 
-Release 1.2, commit b3d8a03, is signed off at A0, B0 and B1 of both levels.
-It and the earlier releases are described, with their figures and rebuild
-commands, in [doc/release_notes.rst](doc/release_notes.rst).
+Release 1.3 (commit 9d5456a) has slice verdicts only, and release 1.2
+(commit b3d8a03) is signed off at A0, B0 and B1 of both levels; both were
+timed without the SRAM check derate. They and the earlier releases are
+described, with their figures and rebuild commands, in
+[doc/release_notes.rst](doc/release_notes.rst).
 
-## Release 1.3
+## Targets
 
-Release 1.3 is commit 9d5456a. It adds revision C0, the 900 MHz grade
-(`clk` at 1.111 ns), at both levels, built again from synthesis with B1's
-function, and keeps A0, B0 and B1 as released. One `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of that commit, with an empty
-build folder, built the eight configurations and judged them
-(runs/release_1_3.rst). The table gives the verdict of each release run.
-
-| Configuration | Release run | Verdict |
-|---|---|---|
-| `signoff/bpa_slice.toml` | S33 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_slice_b0.toml` | S34 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_slice_b1.toml` | S35 | **SIGNOFF PASS** (30 passed; antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_slice_c0.toml` | S36 | **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels, faults not applicable) |
-| `signoff/bpa_top.toml` | T33 | stopped in DRC, no verdict |
-| `signoff/bpa_top_b0.toml` | T34 | stopped in DRC, no verdict |
-| `signoff/bpa_top_b1.toml` | T35 | stopped in DRC, no verdict |
-| `signoff/bpa_top_c0.toml` | T36 | stopped in DRC, no verdict |
-
-The table gives C0's targets against that run, with B1's figures of the
-same run beside them. Where the top runs gave no verdict, the C0 top's
-figures come from its record run before the release on the same layout
-(marked), and B1's top figures from release 1.2's run T27, whose layout
-this run rebuilt. Slack is the worst over the slow, typical and fast
-corners in ps. Flat timing is `make flat-timing-c0` and `make
-flat-timing-b1`, and utilization, SLVT share, spare cells and scan shift are
-the project's checks, all in the same run.
+The table gives C0's targets against the runs above, with B1's beside
+them. Slack is the worst over the slow, typical and fast corners in ps.
+Flat timing is `make flat-timing-c0` and `make flat-timing-b1`, and
+utilization, spare cells, SLVT share, hold buffers and scan shift are the
+project's checks, on the same builds.
 
 | Target | Limit | Slice C0 | Top C0 | Slice B1 | Top B1 | Status |
 |---|---|---|---|---|---|---|
 | Period of `clk` | 1.111 ns C0, 1.25 ns B1 | 1.111 | 1.111 | 1.25 | 1.25 | closed |
-| Setup, func | slack >= 0 | +96.2 | +30.9 (record run) | +68.5 | +63.8 | open: top C0 release run stopped |
-| Hold, func | slack >= 0 | +5.6 | +9.0 (record run) | +6.0 | +10.3 | open: top C0 release run stopped |
-| Setup, shift and capture | slack >= 0 | +8717.1 | +5,281.3 (record run) | +8557.5 | +5,267.3 | open: top C0 release run stopped |
-| Hold, shift and capture | slack >= 0 | +5.6 | +9.0 (record run) | +6.0 | +10.3 | open: top C0 release run stopped |
-| Flat setup, func, across levels | slack >= 0 |  | +20.0 |  | +42.4 | closed |
-| Flat hold, every mode, across levels | slack >= 0 |  | +3.7 |  | +6.9 | closed |
-| IR drop, VDD / VSS | slice 0.8%, top 2.2% | 0.39% / 0.44% | no verdict, run stopped | 0.72% / 0.78% | 1.55% / 1.70% | open: top C0 release run stopped |
-| Slice utilization, routed, spares included | 53% +/- 2 (at most 55%) | 52.9% |  | 52.8% |  | closed |
-| Spare cells, share of cells and cell area | at most 2% each | 1.84%, 1.30% | 1.87%, 1.51% | 1.43%, 1.03% | 1.81%, 1.47% | closed |
-| Hold buffers | slice 2,036, top 3,200 | 1,593 | 2,953 |  |  | closed |
-| SLVT share | at most 32% | 8.1% | 3.7% | 0.2% | 0.5% | closed |
-| Cells, routed |  | 39,264 | 37,429 | 39,102 | 37,050 | reported |
-| Cell area | | 6559.6 um² | 5,499.3 um² | 6548.7 um² | 5,517.3 um² | reported |
-| Workload power | reported | 92.9 mW | 393.0 mW with slices (record run) | 86.9 mW | 367.4 mW with slices | open: top C0 release run stopped |
-| Clock power | reported | 2.56 mW | 2.50 mW (record run) | 2.43 mW | 2.36 mW | open: top C0 release run stopped |
-| Ops, pops, pushes a cycle a slice | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 (record run) | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | open: top C0 release run stopped |
-| Pop latency | at most 9 cycles | 7.0 | 7 (record run) | 7.0 | 7 | open: top C0 release run stopped |
-| Coverage, lines and branches | 90% | 100.0%, 99.5% | no verdict, run stopped | 100.0%, 99.5% | 99.7%, 99.4% | open: top C0 release run stopped |
-| Mutants, all and control | 85%, 70% | 93.3%, 90.0% | no verdict, run stopped | 93.3%, 90.0% | 96.7%, 90.0% | open: top C0 release run stopped |
-| Scan shift | every bit | 9,111 flops, 95 spares off | 44,164 flops, 480 spares off | 9,111 flops, 79 spares off | 44,164 flops, 412 spares off | closed |
+| Setup, func | slack >= 0 | +73.7 | +33.7 | +69.3 | +62.5 | closed |
+| Hold, func | slack >= 0 | +5.5 | +9.2 | +4.9 | +10.3 | closed |
+| Setup, shift and capture | slack >= 0 | +8,701.7 | +5,308.5 | +8,558.3 | +5,267.3 | closed |
+| Hold, shift and capture | slack >= 0 | +5.5 | +9.2 | +4.9 | +10.3 | closed |
+| Flat setup, func, across levels | slack >= 0 |  | +21.4 |  | +42.9 | closed |
+| Flat hold, every mode, across levels | slack >= 0 |  | +5.9 |  | +6.2 | closed |
+| IR drop, worst rail | slice 0.8%, top 2.2% | 0.44% | 1.82% | 0.78% | passed (T40) | closed |
+| Slice utilization, routed, spares included | 53% +/- 2 (at most 55%) | 53.3% |  | 52.8% |  | closed |
+| Spare cells, share of cells | at most 2% | 1.84% | 1.82% | 1.43% | 1.81% | closed |
+| Hold buffers | slice 2,036, top 3,200 | 1,616 | 2,863 |  |  | closed |
+| SLVT share | at most 32% | 3.3% | 4.3% | 0.2% | 0.5% | closed |
+| Cells, routed |  | 39,269 | 38,385 | 39,114 | 37,050 | reported |
+| Cell area (um²) |  | 6,615.4 | 5,662.4 | 6,549.4 | 5,517.3 | reported |
+| Workload power (mW) | reported | 92.9 | 393.4 with slices | 86.9 | 367.4 with slices | reported |
+| Clock power (mW) | reported | 2.58 | 2.79 | 2.43 | 2.36 | reported |
+| Ops, pops, pushes a cycle a slice | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | closed |
+| Pop latency (cycles) | at most 9 | 7 | 7 | 7 | 7 | closed |
+| Coverage, lines and branches | 90% | 100.0%, 99.5% | 99.7%, 99.4% | 100.0%, 99.5% | 99.7%, 99.4% | closed |
+| Mutants, all and control | 85%, 70% | 96.7%, 95.0% | 93.3%, 90.0% | 100.0%, 95.0% | run in progress | open: B1 top |
+| Scan shift | every bit | 9,111 flops, 95 spares off | 44,356 flops, 479 spares off | 9,111 flops, 79 spares off | 44,164 flops, 412 spares off | closed |
 | Four-state reset check | pass |  | pass at 1.111 ns |  | pass | closed |
-| Sign-off verdict | SIGNOFF PASS | PASS | no verdict, run stopped | PASS | PASS (release 1.2) | open: top C0 release run stopped |
+| Sign-off verdict | SIGNOFF PASS | PASS (S41) | PASS (T39) | PASS (S42) | run in progress (T40) | open: B1 top |
 
-Sources: the slice columns are the release runs S36 (C0) and S35 (B1)
-of commit 9d5456a. Flat timing, utilization, spare shares, SLVT share,
-scan shift and the reset check are the project's checks in the same
-release run. The C0 top's figures marked "record run" come from its
-record run before the release, on the same layout (identical DEF), built
-from commit 5711acc. The hold buffer counts come from `make cell-kinds`
-on that build. B1's top column is release 1.2's run T27 (commit b3d8a03),
-whose layout this run rebuilt. Rows marked open wait for the C0 top's
-release verdict.
+Sources: the slice columns are the whole sign-off runs S41 (C0) and S42
+(B1). The top columns' slack, power, cells and area come from each top's
+record run on the same layout, with its four slices counted by their whole
+runs, and IR drop, coverage and mutants from the tops' whole runs T39 (C0)
+and T40 (B1). Flat timing, utilization, spare shares, hold buffers (`make
+cell-kinds`), SLVT share, scan shift and the reset check are the
+project's checks on the same builds; B1's spare shares are B0's spare
+cells (560 and 672) over the routed cells. The C0 layouts are built from
+commit 96f7edd, the B1 layouts from commit 5a8c04b.
 
-What changed from release 1.2:
-
-- Revision C0 at both levels: constraints at 1.111 ns with the slice's
-  ports split in half, flow settings of its own over A0's scripts, sign-off
-  configurations without a frozen table, the project's checks, flat timing
-  and hand-off folders (specification, section 16).
-- The C0 slice's M5 straps stand at 2.7 um, which took its VSS drop from
-  0.85% to 0.44% (floorplan, section 9.4).
-- C0 places its spare groups during placement, at the finest pitch within
-  2% at each level, and the reach at 1.111 ns is derived (floorplan,
-  section 9.2).
-- A scripted ECO stage on the routed C0 top lifts the one flat hold miss
-  with a delay cell.
-- A planned clock trunk for the C0 top was built and timed, and is not
-  taken (floorplan, section 9.3); `top_planned_trunk` stays open.
-- The LR-4 case is a directed check of the B1 bench, which fails on A0 and
-  passes on B1.
-- `make signoff` judges all eight configurations, four of a level side by
-  side; CI adds the C0 slice's placement and proof and both C0 levels'
-  early checks; the README is short and the earlier releases stand in
-  doc/release_notes.rst.
-
-`make -j3 ci` passed in 1,580 s from a fresh clone of commit 9d5456a with
-an empty HOME, at the lowest priority beside the release build. That is
-above the 20-minute aim; C0's whole checks (IR, DRC, LVS, sign-off timing)
-run only in `make signoff`.
-
-Release 1.2 is rebuilt from its own commit, as a fresh clone with an empty
-build folder: `git checkout b3d8a03`, then `make signoff
-SIGNOFF_FLAGS=--release`.
+`make -j3 ci` passed from a fresh clone of commit ed9de78 with an empty
+HOME in 5,982 s, at low priority beside three sign-off runs of the tops,
+so that figure does not show its time alone; the last CI time measured
+alone was 1,337 s. The C0 function checks in it ran the bench with the case
+that the C0 sign-off runs S41 and T39 did not yet have (a DESC write that
+keeps a pool enabled), and passed with 96.7% of the top's mutants caught
+against 93.3% in T39.
 
 ## Building and testing
 
@@ -159,9 +142,11 @@ checks and the equivalence proof, holds the placed slice to the floorplan and
 scan targets, and runs the early sign-off check of each level. The same
 function checks then run on the revision B1 sources of both levels, which
 `make b1-sources` copies from `rtl/`, `tb/` and `model/` and patches from
-`eco/b1/`. Last, the C0 slice goes through placement with its checks,
-utilization and equivalence proof, and both C0 levels get their early
-sign-off check; C0's function is B1's, which the B1 runs check. Other targets are listed below.
+`eco/b1/`. Last, the same function checks run on the C0 sources, which
+`make c0-sources` patches from the B1 copies with `eco/c0/`, the C0 slice
+goes through placement with its checks, utilization and equivalence proof,
+and both C0 levels get their early sign-off check. Other targets are
+listed below.
 
 | Target | What it does |
 |---|---|
@@ -183,7 +168,8 @@ sign-off check; C0's function is B1's, which the B1 runs check. Other targets ar
 | `make views-slice-b1 views-top-b1 checks-slice-b1 checks-top-b1` | The B1 patch, metal ECO, proof, views and own checks of each level |
 | `make flat-timing-b0 flat-timing-b1` | Flat timing of the B0 and B1 tops with their slices |
 | `make flat-timing FLAT_STAGE=6_final` | Flat timing of the routed top with its four routed slices |
-| `make views-c0 checks-slice-c0 checks-top-c0` | C0 of both levels from synthesis at 1.111 ns to GDS, with the top's hold ECO (`make eco-top-c0`), views and own checks |
+| `make c0-sources`, `make bench-c0 bench-slice-c0 xcheck-c0` | The C0 copies, B1's with the patches of `eco/c0/`, and the benches and reset check on them |
+| `make views-c0 checks-slice-c0 checks-top-c0` | C0 of both levels from synthesis at 1.111 ns to GDS, with views and own checks; `make eco-top-c0` runs the top's hold ECO, which the present layout does not need |
 | `make flat-timing-c0 clock-pessimism-c0 xcheck-c0` | Flat timing of the C0 top with its slices, the reconvergence credit of the worst flat paths against B1, and the reset check at 1.111 ns |
 
 `build/` holds every result and is never committed. The specification is
