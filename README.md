@@ -169,7 +169,7 @@ listed below.
 | `make flat-timing-b0 flat-timing-b1` | Flat timing of the B0 and B1 tops with their slices |
 | `make flat-timing FLAT_STAGE=6_final` | Flat timing of the routed top with its four routed slices |
 | `make c0-sources`, `make bench-c0 bench-slice-c0 xcheck-c0` | The C0 copies, B1's with the patches of `eco/c0/`, and the benches and reset check on them |
-| `make views-c0 checks-slice-c0 checks-top-c0` | C0 of both levels from synthesis at 1.111 ns to GDS, with views and own checks; `make eco-top-c0` runs the top's hold ECO, which the present layout does not need |
+| `make views-c0 checks-slice-c0 checks-top-c0` | C0 of both levels from synthesis at 1.111 ns to GDS, with views and own checks; `make eco-top-c0` runs the top's hold ECO, which the present layout does not need and which was part of the build at commit 9d5456a (release 1.3) |
 | `make flat-timing-c0 clock-pessimism-c0 xcheck-c0` | Flat timing of the C0 top with its slices, the reconvergence credit of the worst flat paths against B1, and the reset check at 1.111 ns |
 
 `build/` holds every result and is never committed. The specification is
