@@ -116,3 +116,21 @@ Spare groups, share of cells        98, 1.829%      99, 1.819%
 The hold ECO of the top, run on both layouts, found no top end under 3 ps
 in flat timing and changed none of their 40,010 and 40,197 instances, so it
 stands outside the build.
+
+5. Sign-off
+===========
+
+The whole sign-off runs of the C0 layouts of commit 96f7edd:
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_slice_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpa_top_c0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice gave setup +73.7 ps and hold +5.5 ps, 0.44% of IR drop and 92.9
+mW, the top +33.7 ps and +9.2 ps, 1.82% and 393.4 mW with its slices.
+Both ran the C0 bench before the case of a DESC write that keeps a pool
+enabled, which came after a survivor of the slice's mutant draw in the
+need flag's mend. With that case the CI's C0 function runs caught 96.7% of
+the top's mutants, against 93.3% in the top's sign-off run.
+

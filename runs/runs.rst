@@ -221,6 +221,8 @@ S42   bpa_slice  5a8c04b     B1 with      +69.3     0         +4.9 (FF)   not re
                              derate, PASS
 T41   bpa_top    0bf0c9c     B0 ECO with  +63.0     0         +10.3 (FF)  not read   0     37,050 /      sram_check_derate.rst
                              derate, PASS                                                  5,517 um2
+T39   bpa_top    96f7edd     C0 crossing  +33.7     0         +9.2 (FF)   not read   0     38,385 /      c0_mends.rst
+                             mend, PASS                                                    5,662 um2
 ===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
 
 Cell counts are placed standard cells without taps. Overflow is global-route
