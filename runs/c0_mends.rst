@@ -134,3 +134,14 @@ enabled, which came after a survivor of the slice's mutant draw in the
 need flag's mend. With that case the CI's C0 function runs caught 96.7% of
 the top's mutants, against 93.3% in the top's sign-off run.
 
+B1's layouts with the link mend, of commit 5a8c04b, pass their whole runs
+as well:
+
+.. code-block:: text
+
+   SIGNOFF PASS bpa_slice_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpa_top_b1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The B1 top gave setup +62.5 ps, hold +10.3 ps, 1.70% of IR drop and
+367.4 mW with its slices.
+

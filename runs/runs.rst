@@ -223,6 +223,8 @@ T41   bpa_top    0bf0c9c     B0 ECO with  +63.0     0         +10.3 (FF)  not re
                              derate, PASS                                                  5,517 um2
 T39   bpa_top    96f7edd     C0 crossing  +33.7     0         +9.2 (FF)   not read   0     38,385 /      c0_mends.rst
                              mend, PASS                                                    5,662 um2
+T40   bpa_top    5a8c04b     B1 link      +62.5     0         +10.3 (FF)  not read   0     37,050 /      c0_mends.rst
+                             mend, PASS                                                    5,517 um2
 ===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
 
 Cell counts are placed standard cells without taps. Overflow is global-route

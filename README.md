@@ -41,7 +41,7 @@ a fresh clone was made of this state.
 | `signoff/bpa_slice_b0.toml` | S38 | **SIGNOFF PASS** (30 passed) | The five function defects (function frozen) |
 | `signoff/bpa_top_b0.toml` | T41 | **SIGNOFF PASS** (31 passed) | The five function defects (function frozen) |
 | `signoff/bpa_slice_b1.toml` | S42 | **SIGNOFF PASS** (30 passed) | Function defects 2 to 5 |
-| `signoff/bpa_top_b1.toml` | T40 | Whole run still in its DRC check at this commit; its record run passed bench, size, placement, routing, slack, power, constrained and exceptions, and the whole run had passed every other check but mutants by then | Function defects 2 to 5 |
+| `signoff/bpa_top_b1.toml` | T40 | **SIGNOFF PASS** (31 passed) | Function defects 2 to 5 |
 | `signoff/bpa_slice_c0.toml` | S41 | **SIGNOFF PASS** (29 passed) | |
 | `signoff/bpa_top_c0.toml` | T39 | **SIGNOFF PASS** (30 passed) | |
 
@@ -93,7 +93,7 @@ project's checks, on the same builds.
 | Hold, shift and capture | slack >= 0 | +5.5 | +9.2 | +4.9 | +10.3 | closed |
 | Flat setup, func, across levels | slack >= 0 |  | +21.4 |  | +42.9 | closed |
 | Flat hold, every mode, across levels | slack >= 0 |  | +5.9 |  | +6.2 | closed |
-| IR drop, worst rail | slice 0.8%, top 2.2% | 0.44% | 1.82% | 0.78% | passed (T40) | closed |
+| IR drop, worst rail | slice 0.8%, top 2.2% | 0.44% | 1.82% | 0.78% | 1.70% | closed |
 | Slice utilization, routed, spares included | 53% +/- 2 (at most 55%) | 53.3% |  | 52.8% |  | closed |
 | Spare cells, share of cells | at most 2% | 1.84% | 1.82% | 1.43% | 1.81% | closed |
 | Hold buffers | slice 2,036, top 3,200 | 1,616 | 2,863 |  |  | closed |
@@ -105,10 +105,10 @@ project's checks, on the same builds.
 | Ops, pops, pushes a cycle a slice | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | closed |
 | Pop latency (cycles) | at most 9 | 7 | 7 | 7 | 7 | closed |
 | Coverage, lines and branches | 90% | 100.0%, 99.5% | 99.7%, 99.4% | 100.0%, 99.5% | 99.7%, 99.4% | closed |
-| Mutants, all and control | 85%, 70% | 96.7%, 95.0% | 93.3%, 90.0% | 100.0%, 95.0% | run in progress | open: B1 top |
+| Mutants, all and control | 85%, 70% | 96.7%, 95.0% | 93.3%, 90.0% | 100.0%, 95.0% | 96.7%, 90.0% | closed |
 | Scan shift | every bit | 9,111 flops, 95 spares off | 44,356 flops, 479 spares off | 9,111 flops, 79 spares off | 44,164 flops, 412 spares off | closed |
 | Four-state reset check | pass |  | pass at 1.111 ns |  | pass | closed |
-| Sign-off verdict | SIGNOFF PASS | PASS (S41) | PASS (T39) | PASS (S42) | run in progress (T40) | open: B1 top |
+| Sign-off verdict | SIGNOFF PASS | PASS (S41) | PASS (T39) | PASS (S42) | PASS (T40) | closed |
 
 Sources: the slice columns are the whole sign-off runs S41 (C0) and S42
 (B1). The top columns' slack, power, cells and area come from each top's
