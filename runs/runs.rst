@@ -225,6 +225,9 @@ T39   bpa_top    96f7edd     C0 crossing  +33.7     0         +9.2 (FF)   not re
                              mend, PASS                                                    5,662 um2
 T40   bpa_top    5a8c04b     B1 link      +62.5     0         +10.3 (FF)  not read   0     37,050 /      c0_mends.rst
                              mend, PASS                                                    5,517 um2
+T42   bpa_top    0bf0c9c     A0 with      +113.4    0         +10.3 (FF)  not read   0     36,378 /      sram_check_derate.rst
+                             derate, FAIL                                                  5,436 um2
+                             (levels)
 ===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
 
 Cell counts are placed standard cells without taps. Overflow is global-route

@@ -54,6 +54,7 @@ Level and run                         Hold before     Hold after      Setup afte
 ===================================== =============== =============== ==========================
 A0 slice, ``--only slack``            +1.4 ps         -3.6 ps         +121.3 ps
 A0 top, ``--only slack``              +10.3 ps        +10.3 ps        +113.4 ps
+A0 top, whole run (FAIL, levels)      +10.3 ps        +10.3 ps        +113.4 ps
 B0 slice, whole run (SIGNOFF PASS)    +6.0 ps         +4.9 ps         +71.3 ps
 B0 top, whole run (SIGNOFF PASS)      +10.3 ps        +10.3 ps        +63.0 ps
 B1 slice, whole run (SIGNOFF PASS)    +6.0 ps         +4.9 ps         +69.3 ps
@@ -70,9 +71,13 @@ three modes::
       by 0.005016 ns in all
 
 A0's database is frozen, so the miss stands in ``signoff/pending`` as
-``a0_sram_check_hold``. The B0 timing ECO reads the new constraints and
-mends it. Its start read -0.6 ps at 1.25 ns, and it added 14 hold buffers
-(574 of 42,037 instances changed with its spare groups, 1.365%). The B0
+``a0_sram_check_hold``. The A0 top's whole run passes 29 checks and fails
+only its levels check, since its slice has not passed::
+
+    fail bpa_slice: build/signoff/s_a0/report.json says FAIL
+
+The B0 timing ECO reads the new constraints and mends it. Its start read
+-0.6 ps at 1.25 ns, and it added 14 hold buffers (574 of 42,037 instances changed with its spare groups, 1.365%). The B0
 top's ECO found no hold miss and changed 672 of 38,190 instances (1.760%),
 its spare groups.
 

@@ -29,15 +29,15 @@ Slices in cyan, SRAMs in yellow and top logic cells in green, drawn by `make pic
 hold once the SRAMs' timing checks are derated, and its database is
 frozen.** This state is not a release. Every level and revision was built
 again in one build folder, empty at the start, from the commits named
-below, and each configuration but the A0 top was judged by one whole run
-of the sign-off command (runs S37 to S42 and T37 to T41 of `runs/runs.rst`, recorded in
+below, and each configuration was judged by one whole run of the sign-off
+command (runs S37 to S42 and T37 to T42 of `runs/runs.rst`, recorded in
 `runs/sram_check_derate.rst` and `runs/c0_mends.rst`). No release run from
 a fresh clone was made of this state.
 
 | Configuration | Run | Verdict | Still lacking |
 |---|---|---|---|
 | `signoff/bpa_slice.toml` (A0) | S37 | **SIGNOFF FAIL**, slack only (28 passed): hold -3.6 ps at FF at two write-data pins of a backing SRAM | Frozen database, so the miss stands (`a0_sram_check_hold`); the five function defects |
-| `signoff/bpa_top.toml` (A0) | T37 | Slack check alone: passed (+113.4 ps setup, +10.3 ps hold) | No whole run; its slice has not passed; the five function defects |
+| `signoff/bpa_top.toml` (A0) | T42 | **SIGNOFF FAIL**, levels only (29 passed): its slice has not passed | The A0 slice's sign-off; the five function defects |
 | `signoff/bpa_slice_b0.toml` | S38 | **SIGNOFF PASS** (30 passed) | The five function defects (function frozen) |
 | `signoff/bpa_top_b0.toml` | T41 | **SIGNOFF PASS** (31 passed) | The five function defects (function frozen) |
 | `signoff/bpa_slice_b1.toml` | S42 | **SIGNOFF PASS** (30 passed) | Function defects 2 to 5 |
