@@ -219,12 +219,12 @@ T38   bpa_top    b51c673     C0 mends,    +15.3     0         +5.9 (flat) 0     
                              (crossings)
 S42   bpa_slice  5a8c04b     B1 with      +69.3     0         +4.9 (FF)   not read   0     39,114        c0_mends.rst
                              derate, PASS
-T41   bpa_top    0bf0c9c     B0 ECO with  +63.0     0         +10.3 (FF)  not read   0     37,050 /      sram_check_derate.rst
-                             derate, PASS                                                  5,517 um2
 T39   bpa_top    96f7edd     C0 crossing  +33.7     0         +9.2 (FF)   not read   0     38,385 /      c0_mends.rst
                              mend, PASS                                                    5,662 um2
 T40   bpa_top    5a8c04b     B1 link      +62.5     0         +10.3 (FF)  not read   0     37,050 /      c0_mends.rst
                              mend, PASS                                                    5,517 um2
+T41   bpa_top    0bf0c9c     B0 ECO with  +63.0     0         +10.3 (FF)  not read   0     37,050 /      sram_check_derate.rst
+                             derate, PASS                                                  5,517 um2
 T42   bpa_top    0bf0c9c     A0 with      +113.4    0         +10.3 (FF)  not read   0     36,378 /      sram_check_derate.rst
                              derate, FAIL                                                  5,436 um2
                              (levels)

@@ -77,9 +77,9 @@ only its levels check, since its slice has not passed::
     fail bpa_slice: build/signoff/s_a0/report.json says FAIL
 
 The B0 timing ECO reads the new constraints and mends it. Its start read
--0.6 ps at 1.25 ns, and it added 14 hold buffers (574 of 42,037 instances changed with its spare groups, 1.365%). The B0
-top's ECO found no hold miss and changed 672 of 38,190 instances (1.760%),
-its spare groups.
+-0.6 ps at 1.25 ns, and it added 14 hold buffers (574 of 42,037 instances
+changed with its spare groups, 1.365%). The B0 top's ECO found no hold miss
+and changed 672 of 38,190 instances (1.760%), its spare groups.
 
 The C0 slice, built with the derate in its flow, is recorded in
 ``runs/c0_mends.rst``.
