@@ -3,8 +3,8 @@
 # Revision C0, the 900 MHz grade: both levels from synthesis to GDS
 # ----------------------------------------------------------------------
 
-# C0 takes B1's function with the mends of eco/c0 (the sources of make
-# c0-sources), the 1.111 ns clock of constraints/bpa_*_c0, and runs the
+# C0 takes A0's function with the descriptor check of eco/c0 (the sources
+# of make c0-sources), the 1.111 ns clock of constraints/bpa_*_c0, and runs the
 # project's flow scripts with the settings of flow/c0 over each level's
 # own. A0's folders are left alone: every C0 file lies under c0,
 # bpa_slice_c0 and bpa_top_c0.
@@ -19,26 +19,28 @@ C0_TOP_SETTINGS   := $(TOP_SETTINGS) flow/c0/top.tcl flow/eco/spares.tcl
 # C0 sources
 # ----------------------------------------------------------------------
 
-# The B1 copies of make b1-sources, with the patches of eco/c0 applied in
-# name order over them
+# Copies of rtl/, tb/ and model/ with the cases of tb/mends.patch and the
+# patches of eco/c0 applied in name order. C0 was signed off before the
+# tests of tb/mend_tests.patch, so its bench keeps the cases without them.
 C0_DIR     := $(BUILD)/c0
 C0_SRC     := $(C0_DIR)/src
-C0_PATCHES := $(sort $(wildcard eco/c0/*.patch))
+C0_PATCHES := tb/mends.patch $(sort $(wildcard eco/c0/*.patch))
+C0_ORIGINS := $(sort $(wildcard rtl/*/*.v tb/*.sv tb/*.svh model/*))
 
 $(C0_DIR)/src.sum: FORCE
-	@$(call stamp,$(C0_PATCHES) $(B1_PATCHES) $(B1_ORIGINS) eco/b1_design.py,c0)
+	@$(call stamp,$(C0_PATCHES) $(C0_ORIGINS) scripts/patched_design.py,c0)
 
-$(C0_SRC)/applied: $(C0_DIR)/src.sum $(B1_SRC)/applied
+$(C0_SRC)/applied: $(C0_DIR)/src.sum
 	@echo "C0 sources"
-	@rm -rf $(C0_SRC) && mkdir -p $(C0_SRC)
-	@cp -r $(B1_SRC)/rtl $(B1_SRC)/tb $(B1_SRC)/model $(C0_SRC)/
+	@rm -rf $(C0_SRC) && mkdir -p $(C0_SRC)/tb
+	@cp -r rtl model $(C0_SRC)/ && cp tb/*.sv tb/*.svh $(C0_SRC)/tb/
 	@for patch in $(C0_PATCHES); do \
 	    patch -p1 --batch --no-backup-if-mismatch -d $(C0_SRC) < $$patch > $(C0_DIR)/patch.log 2>&1 \
 	    || { cat $(C0_DIR)/patch.log; echo "$$patch does not apply"; exit 1; }; \
 	done
 	@if find $(C0_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "a C0 patch left rejects"; exit 1; fi
-	@$(PYTHON) eco/b1_design.py --source designs/bpa_slice.json --prefix $(C0_SRC) --out $(C0_DIR)/bpa_slice.json
-	@$(PYTHON) eco/b1_design.py --source design.json --prefix $(C0_SRC) --out $(C0_DIR)/bpa_top.json
+	@$(PYTHON) scripts/patched_design.py --source designs/bpa_slice.json --prefix $(C0_SRC) --out $(C0_DIR)/bpa_slice.json
+	@$(PYTHON) scripts/patched_design.py --source design.json --prefix $(C0_SRC) --out $(C0_DIR)/bpa_top.json
 	@touch $@
 
 .PHONY: c0-sources
@@ -49,9 +51,7 @@ c0-sources: $(C0_SRC)/applied
 C0_BENCH_ARGS = BENCH_DIR=$(BUILD)/bench_c0 SLICE_BENCH_DIR=$(BUILD)/bench_slice_c0 BENCH_PERIOD=1.111 \
     BENCH_RTL="$(addprefix $(C0_SRC)/,$(BENCH_RTL))" \
     SLICE_BENCH_RTL="$(addprefix $(C0_SRC)/,$(SLICE_BENCH_RTL))" \
-    BENCH_SOURCES="$(addprefix $(C0_SRC)/,$(BENCH_SOURCES))" \
-    BENCH_HEADERS="$(addprefix $(C0_SRC)/,$(BENCH_HEADERS))" \
-    BENCH_INCLUDE=$(C0_SRC)/tb SLICE_BENCH_TB=$(C0_SRC)/tb/bpa_slice_tb.sv
+    BENCH_ROOT=$(C0_SRC)
 
 .PHONY: bench-c0 bench-slice-c0
 bench-c0: c0-sources
@@ -358,7 +358,7 @@ xcheck-c0: c0-sources
 	$(MAKE) --no-print-directory xcheck $(C0_BENCH_ARGS)
 
 # ----------------------------------------------------------------------
-# Clock pessimism against B1
+# Clock pessimism against B0
 # ----------------------------------------------------------------------
 
 # The reconvergence credit of the worst flat setup and hold paths in
@@ -378,9 +378,9 @@ $(CLOCK_PESSIMISM_DIR)/$(1).tsv: $(2)/$(5).v $(2)/$(5).spef $(3)/6_final.v \
 	 || { tail -20 $(CLOCK_PESSIMISM_DIR)/$(1).log; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call clock_pessimism_table,b1,$(TOP_B1_DIR),$(SLICE_B1_DIR),constraints/bpa_top_b1,6_final))
+$(eval $(call clock_pessimism_table,b0,$(TOP_B0_DIR),$(SLICE_B0_DIR),constraints/bpa_top_b0,6_final))
 $(eval $(call clock_pessimism_table,c0,$(TOP_C0_DIR),$(SLICE_C0_DIR),constraints/bpa_top_c0,6_final))
 
 .PHONY: clock-pessimism-c0
-clock-pessimism-c0: $(CLOCK_PESSIMISM_DIR)/b1.tsv $(CLOCK_PESSIMISM_DIR)/c0.tsv scripts/clock_pessimism.py
-	$(PYTHON) scripts/clock_pessimism.py $(CLOCK_PESSIMISM_DIR)/b1.tsv $(CLOCK_PESSIMISM_DIR)/c0.tsv
+clock-pessimism-c0: $(CLOCK_PESSIMISM_DIR)/b0.tsv $(CLOCK_PESSIMISM_DIR)/c0.tsv scripts/clock_pessimism.py
+	$(PYTHON) scripts/clock_pessimism.py $(CLOCK_PESSIMISM_DIR)/b0.tsv $(CLOCK_PESSIMISM_DIR)/c0.tsv

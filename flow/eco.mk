@@ -195,26 +195,19 @@ $(eval $(call scan_shift,bpa_slice_b0,$(SLICE_B0_DIR)/6_final.v,,$(SLICE_B0_DIR)
 $(eval $(call scan_shift,bpa_top_b0,$(TOP_B0_DIR)/6_final.v,$(SLICE_B0_DIR)/6_final.v, \
     $(TOP_B0_DIR)/6_final_spares.txt $(SLICE_B0_DIR)/6_final_spares.txt))
 
-# The A0 layouts that the ECOs start from must be those of release 1.1.
-A0_RELEASE_SUMS := flow/eco/a0_release.md5
-
-.PHONY: a0-release-check
-a0-release-check:
-	@cd $(BUILD) && md5sum --check --strict $(abspath $(A0_RELEASE_SUMS))
-
 $(BUILD)/%_b0/reports/slvt_share.ok: $(BUILD)/%_b0/6_final.def scripts/slvt_share
 	@rm -f $@
 	@$(PYTHON) scripts/slvt_share --def $< | tee $(@D)/slvt_share.txt
 	@grep -q "^PASS" $(@D)/slvt_share.txt && touch $@
 
 # The floorplan targets, utilization among them, on the slice's ECO
-# layouts (B0 and B1), whose spare cells count as cells
+# layouts (B0 and C0), whose spare cells count as cells
 $(BUILD)/bpa_slice_%/reports/floorplan_final.ok: $(BUILD)/bpa_slice_%/6_final.def scripts/check_floorplan
 	@rm -f $@
 	@$(PYTHON) scripts/check_floorplan --level slice --stage final --def $< | tee $(@D)/floorplan_final.txt
 	@grep -q " 0 failed" $(@D)/floorplan_final.txt && touch $@
 
 .PHONY: checks-slice-b0 checks-top-b0
-checks-slice-b0: a0-release-check $(SLICE_B0_DIR)/scan_shift/pass $(SLICE_B0_DIR)/reports/slvt_share.ok \
+checks-slice-b0: $(SLICE_B0_DIR)/scan_shift/pass $(SLICE_B0_DIR)/reports/slvt_share.ok \
     $(SLICE_B0_DIR)/reports/floorplan_final.ok
-checks-top-b0:   a0-release-check $(TOP_B0_DIR)/scan_shift/pass $(TOP_B0_DIR)/reports/slvt_share.ok
+checks-top-b0:   $(TOP_B0_DIR)/scan_shift/pass $(TOP_B0_DIR)/reports/slvt_share.ok

@@ -6,7 +6,6 @@
 include flow/slice.mk
 -include flow/top.mk
 include flow/eco.mk
-include flow/b1.mk
 include flow/c0.mk
 
 # ----------------------------------------------------------------------

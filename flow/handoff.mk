@@ -200,69 +200,6 @@ $(TOP_B0_DIR)/equiv/report.json: $(TOP_B0_DIR)/equiv/pass ;
 $(eval $(call handoff_manifest,bpa_top_b0))
 
 # ----------------------------------------------------------------------
-# Slice, B1
-# ----------------------------------------------------------------------
-
-# The metal ECO's scripts, its patch as mapped onto the spare cells and
-# its reports go with the layout.
-SLICE_B1_SCRIPTS := flow/eco/slice_b1.tcl flow/eco/metal_patch.tcl flow/eco/changes.tcl
-TOP_B1_SCRIPTS   := flow/eco/top_b1.tcl flow/eco/metal_patch.tcl flow/eco/changes.tcl
-
-$(eval $(call handoff_copy,bpa_slice_b1,bpa_slice.odb,$(SLICE_B1_DIR)/6_final.odb,final-slice-b1))
-$(eval $(call handoff_copy,bpa_slice_b1,bpa_slice.def,$(SLICE_B1_DIR)/6_final.def,final-slice-b1))
-$(eval $(call handoff_copy,bpa_slice_b1,bpa_slice.v,$(SLICE_B1_DIR)/6_final.v,final-slice-b1))
-$(eval $(call handoff_copy,bpa_slice_b1,bpa_slice.gds,$(SLICE_B1_DIR)/6_final.gds,gds-slice-b1))
-$(foreach corner,slow typical fast, \
-    $(eval $(call handoff_copy,bpa_slice_b1,bpa_slice_$(corner).spef,$(SLICE_B1_DIR)/6_final_$(corner).spef,final-slice-b1)) \
-    $(eval $(call handoff_copy,bpa_slice_b1,bpa_slice_$(corner).lib,$(SLICE_B1_DIR)/bpa_slice_$(corner).lib,views-slice-b1)))
-$(eval $(call handoff_abstract,bpa_slice_b1,$(SLICE_B1_DIR)/bpa_slice.lef,views-slice-b1,$(TOP_B1_DIR)/bpa_slice_top.lef))
-
-$(eval $(call handoff_netlists,bpa_slice_b1,bpa_slice,$(SLICE_B1_DIR)/6_final.odb))
-$(foreach mode,$(HANDOFF_MODES), \
-    $(eval $(call handoff_mode,bpa_slice_b1,$(mode),$(SLICE_B1_DIR)/6_final.odb,constraints/bpa_slice_b1, \
-        slow $(SLICE_B1_DIR)/6_final_slow.spef fast $(SLICE_B1_DIR)/6_final_fast.spef,)))
-
-$(foreach script,$(SLICE_B1_SCRIPTS), \
-    $(eval $(call handoff_script,bpa_slice_b1,$(script),$(SLICE_B1_DIR)/6_final)))
-$(eval $(call handoff_copy,bpa_slice_b1,eco/patch.tcl,$(SLICE_B1_DIR)/patch.tcl,patch-slice-b1))
-$(eval $(call handoff_copy,bpa_slice_b1,eco/6_final.changes.rpt,$(SLICE_B1_DIR)/reports/6_final.changes.rpt, \
-    final-slice-b1,$(SLICE_B1_DIR)/reports/changes.ok))
-$(eval $(call handoff_copy,bpa_slice_b1,eco/6_final.patch.rpt,$(SLICE_B1_DIR)/reports/6_final.patch.rpt,final-slice-b1))
-$(eval $(call handoff_copy,bpa_slice_b1,eco/equiv.json,$(SLICE_B1_DIR)/equiv/report.json,equiv-slice-b1, \
-    $(SLICE_B1_DIR)/equiv/pass))
-$(SLICE_B1_DIR)/equiv/report.json: $(SLICE_B1_DIR)/equiv/pass ;
-$(eval $(call handoff_manifest,bpa_slice_b1))
-
-# ----------------------------------------------------------------------
-# Top, B1
-# ----------------------------------------------------------------------
-
-$(eval $(call handoff_copy,bpa_top_b1,bpa_top.odb,$(TOP_B1_DIR)/6_final.odb,final-top-b1))
-$(eval $(call handoff_copy,bpa_top_b1,bpa_top.def,$(TOP_B1_DIR)/6_final.def,final-top-b1))
-$(eval $(call handoff_copy,bpa_top_b1,bpa_top.v,$(TOP_B1_DIR)/6_final_logic.v,final-top-b1))
-$(eval $(call handoff_copy,bpa_top_b1,bpa_top.spef,$(TOP_B1_DIR)/6_final.spef,final-top-b1))
-$(eval $(call handoff_copy,bpa_top_b1,bpa_top.gds,$(TOP_B1_DIR)/6_final.gds,gds-top-b1))
-$(eval $(call handoff_copy,bpa_top_b1,bpa_top.lef,$(TOP_B1_DIR)/bpa_top.lef,views-top-b1))
-$(foreach corner,slow typical fast, \
-    $(eval $(call handoff_copy,bpa_top_b1,bpa_top_$(corner).lib,$(TOP_B1_DIR)/bpa_top_$(corner).lib,views-top-b1)))
-
-$(eval $(call handoff_netlists,bpa_top_b1,bpa_top,$(TOP_B1_DIR)/6_final.odb))
-$(foreach mode,$(HANDOFF_MODES), \
-    $(eval $(call handoff_mode,bpa_top_b1,$(mode),$(TOP_B1_DIR)/6_final.odb,constraints/bpa_top_b1, \
-        slow $(TOP_B1_DIR)/6_final.spef fast $(TOP_B1_DIR)/6_final.spef,$(SLICE_B1_LIBS))))
-
-$(foreach script,$(TOP_B1_SCRIPTS), \
-    $(eval $(call handoff_script,bpa_top_b1,$(script),$(TOP_B1_DIR)/6_final)))
-$(eval $(call handoff_copy,bpa_top_b1,eco/patch.tcl,$(TOP_B1_DIR)/patch.tcl,patch-top-b1))
-$(eval $(call handoff_copy,bpa_top_b1,eco/6_final.changes.rpt,$(TOP_B1_DIR)/reports/6_final.changes.rpt, \
-    final-top-b1,$(TOP_B1_DIR)/reports/changes.ok))
-$(eval $(call handoff_copy,bpa_top_b1,eco/6_final.patch.rpt,$(TOP_B1_DIR)/reports/6_final.patch.rpt,final-top-b1))
-$(eval $(call handoff_copy,bpa_top_b1,eco/equiv.json,$(TOP_B1_DIR)/equiv/report.json,equiv-top-b1, \
-    $(TOP_B1_DIR)/equiv/pass))
-$(TOP_B1_DIR)/equiv/report.json: $(TOP_B1_DIR)/equiv/pass ;
-$(eval $(call handoff_manifest,bpa_top_b1))
-
-# ----------------------------------------------------------------------
 # Slice, C0
 # ----------------------------------------------------------------------
 
@@ -308,8 +245,8 @@ $(eval $(call handoff_manifest,bpa_top_c0))
 # ----------------------------------------------------------------------
 
 .PHONY: handoff
-handoff: handoff-bpa_slice_a0 handoff-bpa_slice_b0 handoff-bpa_slice_b1 handoff-bpa_slice_c0 handoff-bpa_top_a0 \
-    handoff-bpa_top_b0 handoff-bpa_top_b1 handoff-bpa_top_c0
+handoff: handoff-bpa_slice_a0 handoff-bpa_slice_b0 handoff-bpa_slice_c0 handoff-bpa_top_a0 \
+    handoff-bpa_top_b0 handoff-bpa_top_c0
 
 # ----------------------------------------------------------------------
 # ECO report
@@ -332,20 +269,5 @@ $(ECO_REPORT): $(ECO_REPORT_INPUTS) scripts/eco_report.py FORCE
 	    --equiv $(TOP_B0_DIR)/equiv --signoff $(SIGNOFF_OUT)/bpa_top_b0/report.json --def $(TOP_B0_DIR)/6_final.def \
 	    --out $@
 
-# The B1 metal ECO of each level: spares used and left, instances
-# reconnected, nets routed anew and the layers whose shapes differ from B0
-ECO_REPORT_B1 := $(HANDOFF_DIR)/eco_report_b1.rst
-
-$(ECO_REPORT_B1): $(SLICE_B1_DIR)/reports/changes.ok $(TOP_B1_DIR)/reports/changes.ok scripts/metal_report.py FORCE
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/metal_report.py \
-	    --level bpa_slice_b1 --patch $(SLICE_B1_DIR)/reports/6_final.patch.rpt \
-	    --changes $(SLICE_B1_DIR)/reports/6_final.changes.rpt \
-	    --start $(SLICE_B0_DIR)/6_final.def --final $(SLICE_B1_DIR)/6_final.def \
-	    --level bpa_top_b1 --patch $(TOP_B1_DIR)/reports/6_final.patch.rpt \
-	    --changes $(TOP_B1_DIR)/reports/6_final.changes.rpt \
-	    --start $(TOP_B0_DIR)/6_final.def --final $(TOP_B1_DIR)/6_final.def \
-	    --out $@
-
 .PHONY: eco-report
-eco-report: $(ECO_REPORT) $(ECO_REPORT_B1)
+eco-report: $(ECO_REPORT)

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 include = "signoff/bpa_slice.limits.toml"
-design  = "designs/bpa_slice.json"
+design  = "build/bench_src/bpa_slice.json"
 
 [files]
 synth = "build/bpa_slice/synth.v"
@@ -237,19 +237,18 @@ sources.VSS = [
     ["M6", 133.864, 103.113], ["M6", 139.264, 103.113], ["M6", 144.664, 103.113], ["M6", 150.064, 103.113], ["M6", 155.464, 103.113], ["M6", 160.864, 103.113],
 ]
 
-# Modes. The A0 constraints stay as they were frozen with the database,
-# and the SRAMs' timing check derates are read beside them.
+# Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/bpa_slice/func.sdc", "constraints/sram/bpa_slice.sdc"]
+sdc  = ["constraints/bpa_slice/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/bpa_slice/shift.sdc", "constraints/sram/bpa_slice.sdc"]
+sdc  = ["constraints/bpa_slice/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/bpa_slice/capture.sdc", "constraints/sram/bpa_slice.sdc"]
+sdc  = ["constraints/bpa_slice/capture.sdc"]
 
 # Kit SRAMs with the project's models
 [[macro]]
@@ -273,7 +272,7 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 # slice later than that, so both are seen only here.
 [[extra_bench]]
 top      = "bpa_slice_tb"
-files    = ["tb/bpa_slice_tb.sv"]
+files    = ["build/bench_src/tb/bpa_slice_tb.sv"]
 plusargs = ["+test=reset_ports", "+test=snoop_fill_order"]
 
 # The top's bench runs beyond the design's twelve, on the answer cycles of
@@ -285,6 +284,6 @@ files    = ["rtl/top/bpa_cfg_decoder.v", "rtl/top/bpa_chi_rn.v", "rtl/top/bpa_de
             "rtl/top/bpa_dma_refill.v", "rtl/top/bpa_req_xbar.v", "rtl/top/bpa_rr_arbiter.v",
             "rtl/top/bpa_rsp_fifo.v", "rtl/top/bpa_skid.v", "rtl/top/bpa_stage_buf.v", "rtl/top/bpa_top.v",
             "sim/macros/fakeram7_64x256.v", "sim/macros/fakeram_256x64.v", "sim/macros/fakeregfile_64x64.v",
-            "model/bpa_ref.sv", "tb/bpa_tb_pkg.sv", "tb/bpa_tb_home.sv", "tb/bpa_tb.sv"]
-inc      = ["tb"]
+            "build/bench_src/model/bpa_ref.sv", "build/bench_src/tb/bpa_tb_pkg.sv", "build/bench_src/tb/bpa_tb_home.sv", "build/bench_src/tb/bpa_tb.sv"]
+inc      = ["build/bench_src/tb"]
 plusargs = ["+test=replay_timing", "+test=backing_links"]

@@ -5,9 +5,10 @@
 
 BENCH_RTL     ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 BENCH_MODELS  ?= $(wildcard sim/macros/*.v) sim/cells/ICGx1_ASAP7_75t_R.v
-BENCH_SOURCES := model/bpa_ref.sv tb/bpa_tb_pkg.sv tb/bpa_tb_home.sv tb/bpa_tb.sv tb/bpa_tb_states.sv
-BENCH_HEADERS := tb/bpa_tb_node.svh tb/bpa_tb_tests.svh tb/bpa_tb_cycles.svh
-BENCH_INCLUDE ?= tb
+BENCH_ROOT    ?= $(BUILD)/bench_src
+BENCH_SOURCES := $(addprefix $(BENCH_ROOT)/,model/bpa_ref.sv tb/bpa_tb_pkg.sv tb/bpa_tb_home.sv tb/bpa_tb.sv tb/bpa_tb_states.sv)
+BENCH_HEADERS := $(addprefix $(BENCH_ROOT)/,tb/bpa_tb_node.svh tb/bpa_tb_tests.svh tb/bpa_tb_cycles.svh)
+BENCH_INCLUDE ?= $(BENCH_ROOT)/tb
 BENCH_DIR     ?= $(BUILD)/bench
 BENCH_PERIOD  ?= 1.30
 BENCH_THREADS ?= 4
@@ -20,9 +21,45 @@ VERILATOR     ?= verilator
 SLICE_BENCH_RTL  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/bpa_slice.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 SLICE_BENCH_DIR  ?= $(BUILD)/bench_slice
 SLICE_BENCH_RUNS ?= reset_ports snoop_fill_order
-SLICE_BENCH_TB   ?= tb/bpa_slice_tb.sv
+SLICE_BENCH_TB   ?= $(BENCH_ROOT)/tb/bpa_slice_tb.sv
 
 .PHONY: bench bench-four-state xcheck bench-build bench-slice
+
+# ----------------------------------------------------------------------
+# Bench copies
+# ----------------------------------------------------------------------
+
+# The bench and model in tb/ and model/ stay as they were locked. The cases
+# and model rules of the mended function are tb/mends.patch, and
+# tb/mend_tests.patch runs each directed case of a mend as a test of its
+# own. Both are applied to copies, and each level's design description
+# names those copies.
+BENCH_COPY    := $(BUILD)/bench_src
+BENCH_PATCHES := tb/mends.patch tb/mend_tests.patch
+BENCH_ORIGINS := $(sort $(wildcard tb/*.sv tb/*.svh model/*))
+
+$(BENCH_COPY)/src.sum: FORCE
+	@$(call stamp,$(BENCH_PATCHES) $(BENCH_ORIGINS) scripts/patched_design.py,bench)
+
+$(BENCH_COPY)/applied: $(BENCH_COPY)/src.sum
+	@echo "bench copies"
+	@rm -rf $(BENCH_COPY)/tb $(BENCH_COPY)/model && mkdir -p $(BENCH_COPY)/tb
+	@cp tb/*.sv tb/*.svh $(BENCH_COPY)/tb/ && cp -r model $(BENCH_COPY)/
+	@for patch in $(BENCH_PATCHES); do \
+	    patch -p1 --batch --no-backup-if-mismatch -d $(BENCH_COPY) < $$patch > $(BENCH_COPY)/patch.log 2>&1 \
+	    || { cat $(BENCH_COPY)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	done
+	@if find $(BENCH_COPY) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "a bench patch left rejects"; exit 1; fi
+	@$(PYTHON) scripts/patched_design.py --folders "tb model" --prefix $(BENCH_COPY) \
+	    --source designs/bpa_slice.json --out $(BENCH_COPY)/bpa_slice.json
+	@$(PYTHON) scripts/patched_design.py --folders "tb model" --prefix $(BENCH_COPY) \
+	    --source design.json --out $(BENCH_COPY)/bpa_top.json
+	@touch $@
+
+$(addprefix $(BENCH_COPY)/,$(patsubst %,tb/%,$(notdir $(wildcard tb/*.sv tb/*.svh))) model/bpa_ref.sv): $(BENCH_COPY)/applied ;
+
+.PHONY: bench-sources
+bench-sources: $(BENCH_COPY)/applied
 
 # ----------------------------------------------------------------------
 # Source list
@@ -71,13 +108,13 @@ bench-slice: $(SLICE_BENCH_DIR)/verilator/Vbpa_slice_tb
 # Four-state runs
 # ----------------------------------------------------------------------
 
-bench-four-state: $(BENCH_DIR)/files.f
+bench-four-state: $(BENCH_DIR)/files.f $(BENCH_SOURCES) $(BENCH_HEADERS)
 	@mkdir -p $(BENCH_DIR)/four_state
 	tb/run_bench.sh $(BENCH_DIR)/four_state \
 	    "$(call four_state_sim,$(BENCH_DIR)/files.f,bpa_tb,$(BENCH_SEED))" \
 	    "+period_ns=$(BENCH_PERIOD)" $(BENCH_RUNS)
 
-xcheck: $(BENCH_DIR)/files.f
+xcheck: $(BENCH_DIR)/files.f $(BENCH_SOURCES) $(BENCH_HEADERS)
 	@mkdir -p $(BENCH_DIR)/xcheck
 	tb/run_bench.sh $(BENCH_DIR)/xcheck \
 	    "$(call four_state_sim,$(BENCH_DIR)/files.f,bpa_tb,$(BENCH_SEED))" \

@@ -10,5 +10,6 @@ source constraints/bpa_slice/test_clock.sdc
 # its rise after it are timed into every scan flop and clock gate.
 
 source constraints/bpa_slice/derates.sdc
+source constraints/sram/bpa_slice.sdc
 source constraints/bpa_slice/drive.sdc
 source constraints/bpa_slice/interface.sdc

@@ -9,5 +9,6 @@ source constraints/bpa_slice/test_clock.sdc
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/bpa_slice/derates.sdc
+source constraints/sram/bpa_slice.sdc
 source constraints/bpa_slice/drive.sdc
 source constraints/bpa_slice/interface.sdc

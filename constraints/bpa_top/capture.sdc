@@ -15,4 +15,5 @@ set_case_analysis 1 [get_ports test_mode]
 # and clock gate of both levels.
 
 source constraints/bpa_top/derates.sdc
+source constraints/sram/bpa_top.sdc
 source constraints/bpa_top/test_interface.sdc

@@ -15,6 +15,7 @@ set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks
 set_false_path -from [get_ports test_mode]
 
 source constraints/bpa_top/derates.sdc
+source constraints/sram/bpa_top.sdc
 source constraints/bpa_top/drive.sdc
 source constraints/bpa_top/interface.sdc
 source constraints/bpa_top/reset.sdc

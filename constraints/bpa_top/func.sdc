@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 source constraints/bpa_top/derates.sdc
+source constraints/sram/bpa_top.sdc
 source constraints/bpa_top/drive.sdc
 source constraints/bpa_top/interface.sdc
 source constraints/bpa_top/reset.sdc

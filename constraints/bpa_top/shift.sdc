@@ -12,4 +12,5 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/bpa_top/derates.sdc
+source constraints/sram/bpa_top.sdc
 source constraints/bpa_top/test_interface.sdc

@@ -192,6 +192,11 @@ module bpa_hdr_file #(
                         state <= {state[2:1], 1'b1};
                 end
 
+                // A disable answers every parked operation, so it drops the
+                // need for the line. One parked at the same edge is answered
+                // DISABLED when it replays.
+                wire disable_write = cfg_sel[e] & ~cfg_value[0];
+
                 // Flags
                 always @(posedge clk) begin
                     if (!rst_n) begin
@@ -202,7 +207,7 @@ module bpa_hdr_file #(
                             pending <= 1'b1;
                         else if (pending_clear[e])
                             pending <= 1'b0;
-                        if (acquire_sel[e] | (side_sel[e] & side_fill))
+                        if (acquire_sel[e] | (side_sel[e] & side_fill) | disable_write)
                             need <= 1'b0;
                         else if (need_set[e])
                             need <= 1'b1;

@@ -634,6 +634,7 @@ module bpa_slice #(
         .snoop_clear       (snoop_clear),
         .owned_vec         (owned_vec),
         .writeback_vec     (writeback_vec),
+        .cfg_sel           (cfg_sel),
         .pack_busy         (pack_busy),
         .pack_pool         (pack_pool),
         .side_fill_active  (side_fill_active),
@@ -744,7 +745,9 @@ module bpa_slice #(
         .refill_valid    (refill_valid_raw),
         .refill_ready    (refill_ready),
         .refill_pool     (refill_pool),
-        .pending_set     (pending_set)
+        .pending_set     (pending_set),
+        .row_busy        (refill_busy),
+        .row_pool        (refill_backing_pool)
     );
 
     // ==================================================================

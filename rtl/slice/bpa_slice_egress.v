@@ -61,7 +61,11 @@ module bpa_slice_egress #(
     output reg           refill_valid,
     input  wire          refill_ready,
     output reg  [5:0]    refill_pool,
-    output wire [63:0]   pending_set
+    output wire [63:0]   pending_set,
+
+    // Backing row on its way to a line
+    input  wire          row_busy,
+    input  wire [5:0]    row_pool
 );
 
     // ==================================================================
@@ -211,13 +215,17 @@ module bpa_slice_egress #(
     reg  [11:0] eval_mark;
     reg         eval_enable;
     reg         eval_pending;
+    reg         eval_full;
 
+    wire eval_hit;
     wire scan_read = ~m_line_valid & ~(cfg_act & ~cfg_write_act) & ~refill_valid;
     localparam [5:0] LAST_POOL = POOLS[5:0] - 6'd1;
     wire [5:0] scan_next = (scan_ptr == LAST_POOL) ? 6'd0 : scan_ptr + 6'd1;
 
     assign slow_sel = m_line_valid ? m_line_sel : (cfg_read_now ? cfg_act_sel : scan_sel);
 
+    // The read in the cycle of a hit is lost behind the raised request, so
+    // the pointer stays on that pool and reads it again after the request.
     always @(posedge clk) begin
         if (!rst_n) begin
             scan_ptr   <= 6'd0;
@@ -225,7 +233,7 @@ module bpa_slice_egress #(
             eval_valid <= 1'b0;
         end else begin
             eval_valid <= scan_read;
-            if (scan_read) begin
+            if (scan_read & ~eval_hit) begin
                 scan_ptr <= scan_next;
                 scan_sel <= 64'd1 << scan_next;
             end
@@ -239,11 +247,15 @@ module bpa_slice_egress #(
         eval_mark    <= slow_mark;
         eval_enable  <= slow_enable;
         eval_pending <= slow_pending;
+        eval_full    <= ~(~slow_state[2] & slow_state[1]) | (row_busy & (row_pool == scan_ptr));
     end
 
-    wire [12:0] eval_total = {1'b0, eval_depth, 3'b000} + {9'd0, eval_count};
-    wire eval_hit = eval_valid & eval_enable & ~eval_pending & (eval_mark != 12'd0) &
-                    (eval_total < {1'b0, eval_mark});
+    // A line that is not held, or that waits for a backing row, counts as
+    // full, since its header count can be below the pool's own.
+    wire [3:0]  eval_line  = eval_full ? 4'd15 : eval_count;
+    wire [12:0] eval_total = {1'b0, eval_depth, 3'b000} + {9'd0, eval_line};
+    assign eval_hit = eval_valid & eval_enable & ~eval_pending & (eval_mark != 12'd0) &
+                      (eval_total < {1'b0, eval_mark});
     wire refill_handshake = refill_valid & refill_ready;
 
     always @(posedge clk) begin

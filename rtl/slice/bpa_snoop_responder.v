@@ -16,6 +16,7 @@ module bpa_snoop_responder (
     // Pool conditions
     input  wire [63:0]   owned_vec,
     input  wire [63:0]   writeback_vec,
+    input  wire [63:0]   cfg_sel,
     input  wire          pack_busy,
     input  wire [5:0]    pack_pool,
     input  wire          side_fill_active,
@@ -126,7 +127,12 @@ module bpa_snoop_responder (
         end
     endfunction
 
-    // Candidate registered for timing; the busy line unit covers its one-cycle lag
+    // Candidate registered for timing. A configuration write can enable the
+    // candidate's pool at the edge that registers it, and the pool could then
+    // decide a refill in the cycle of the request, so a write to any pool of
+    // the vector drops the candidate for one cycle. The busy line unit covers
+    // the lag of a snoop or writeback read.
+    wire       wb_vec_write = |(writeback_vec & cfg_sel);
     reg        wb_cand_valid;
     reg  [5:0] wb_cand_pool;
 
@@ -134,7 +140,7 @@ module bpa_snoop_responder (
         if (!rst_n)
             wb_cand_valid <= 1'b0;
         else
-            wb_cand_valid <= |writeback_vec;
+            wb_cand_valid <= (|writeback_vec) & ~wb_vec_write;
         wb_cand_pool <= encode(first_set(writeback_vec));
     end
 
@@ -142,7 +148,8 @@ module bpa_snoop_responder (
                                ~(refill_busy & (refill_pool == wb_cand_pool));
     assign writeback_pool    = wb_cand_pool;
 
-    // Disabled pools get no refills anyway, so only the snoop's pool is held
+    // The candidate is still disabled when requested and takes no refill, so
+    // only the snoop's pool is held
     assign line_hold_sel = snoop_valid ? (64'd1 << snoop_pool) : 64'd0;
 
     // ==================================================================

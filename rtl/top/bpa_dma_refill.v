@@ -24,7 +24,13 @@ module bpa_dma_refill (
     input  wire         dma_req_ready,
     output wire [7:0]   dma_req_pool,
     output wire [15:0]  dma_req_source,
-    output wire [11:0]  dma_req_count
+    output wire [11:0]  dma_req_count,
+
+    // Recycle transfers
+    input  wire         rcy_take,
+    input  wire [7:0]   rcy_pool,
+    input  wire         rcy_last,
+    output wire         rcy_pool_open
 );
 
     localparam [1:0] ST_PICK   = 2'd0;
@@ -122,5 +128,35 @@ module bpa_dma_refill (
         .out_ready (dma_req_ready),
         .out_data  ({dma_req_count, dma_req_source, dma_req_pool})
     );
+
+    // ==================================================================
+    // Requests outstanding at the DMA engine
+    // ==================================================================
+
+    // The slice sets refill_pending as it hands a request over, while the
+    // request can still wait here. One bit per pool is set when dma_req takes
+    // the request and cleared by the rcy_last transfer that ends it. A
+    // transfer meeting a clear bit, also at the edge of the take, ends nothing.
+    wire         dma_take = dma_req_valid & dma_req_ready;
+    wire [255:0] outstanding_all;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_outstanding
+            reg  [47:0] outstanding;
+            wire [47:0] set_bits   = (dma_take & (dma_req_pool[7:6] == s)) ? (48'd1 << dma_req_pool[5:0]) : 48'd0;
+            wire [47:0] clear_bits = (rcy_take & rcy_last & (rcy_pool[7:6] == s)) ? (48'd1 << rcy_pool[5:0]) : 48'd0;
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    outstanding <= 48'd0;
+                else
+                    outstanding <= (outstanding & ~clear_bits) | set_bits;
+            end
+
+            assign outstanding_all[64*s +: 64] = {16'd0, outstanding};
+        end
+    endgenerate
+
+    assign rcy_pool_open = outstanding_all[rcy_pool];
 
 endmodule

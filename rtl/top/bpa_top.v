@@ -182,6 +182,20 @@ module bpa_top (
     // Request crossbar
     // ==================================================================
 
+    // Stray rcy_last
+    // An rcy_last transfer of a pool whose request the DMA engine has not
+    // taken keeps its handle but loses the flag, so that it cannot end a
+    // request still waiting in the top. A handle 0 transfer would then be
+    // INVALID, so it keeps the flag and goes to an unimplemented local index
+    // of the slice, which answers it OK and clears nothing.
+    localparam [5:0] UNUSED_LOCAL = 6'd63;
+
+    wire       rcy_pool_open;
+    wire       rcy_handle_zero = ~|rcy_handle;
+    wire       rcy_last_stray  = rcy_last & ~rcy_pool_open;
+    wire [7:0] recycle_pool    = (rcy_last_stray & rcy_handle_zero) ? {rcy_pool[7:6], UNUSED_LOCAL} : rcy_pool;
+    wire       recycle_last    = rcy_last & ~(rcy_last_stray & ~rcy_handle_zero);
+
     wire [3:0] xbar_pop_ready;
     wire [3:0] xbar_push_ready;
     wire [3:0] xbar_poprsp_valid;
@@ -212,10 +226,10 @@ module bpa_top (
         .rxq_pushrsp_status (rxq_pushrsp_status),
         .rcy_valid          (rcy_valid),
         .rcy_ready          (xbar_rcy_ready),
-        .rcy_pool           (rcy_pool),
+        .rcy_pool           (recycle_pool),
         .rcy_handle         (rcy_handle),
         .rcy_tag            (rcy_tag),
-        .rcy_last           (rcy_last),
+        .rcy_last           (recycle_last),
         .rcy_rsp_valid      (xbar_rcy_rsp_valid),
         .rcy_rsp_ready      (rcy_rsp_ready),
         .rcy_rsp_tag        (rcy_rsp_tag),
@@ -340,7 +354,13 @@ module bpa_top (
         .dma_req_ready  (dma_req_ready),
         .dma_req_pool   (dma_req_pool),
         .dma_req_source (dma_req_source),
-        .dma_req_count  (dma_req_count)
+        .dma_req_count  (dma_req_count),
+        // The crossbar's own ready: the port's is gated by the reset
+        // synchronizer, which rst_n clears asynchronously
+        .rcy_take       (rcy_valid & xbar_rcy_ready),
+        .rcy_pool       (rcy_pool),
+        .rcy_last       (rcy_last),
+        .rcy_pool_open  (rcy_pool_open)
     );
 
     assign dma_req_valid = refill_req_valid & port_enable;
