@@ -40,9 +40,36 @@ $(eval $(call layout_stage,bpa_top,3_place,flow/top/3_place.tcl,$(TOP_DIR)/2_pdn
 $(TOP_DIR)/3_place.sum: $(SLICE_VIEWS)
 $(eval $(call layout_stage,bpa_top,4_cts,flow/top/4_cts.tcl,$(TOP_DIR)/3_place.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
 $(eval $(call layout_stage,bpa_top,5_route,flow/top/5_route.tcl,$(TOP_DIR)/4_cts.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
-$(eval $(call layout_stage,bpa_top,6_final,flow/top/6_final.tcl,$(TOP_DIR)/5_route.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
+$(eval $(call layout_stage,bpa_top,6_routed,flow/top/6_final.tcl,$(TOP_DIR)/5_route.odb,$(TOP_SETTINGS) $(SLICE_VIEWS)))
 $(TOP_DIR)/3_place.v $(TOP_DIR)/3_place.spef: $(TOP_DIR)/3_place.odb ;
 $(TOP_DIR)/4_cts.v $(TOP_DIR)/4_cts_slow.spef $(TOP_DIR)/4_cts_fast.spef: $(TOP_DIR)/4_cts.odb ;
+$(TOP_DIR)/6_routed.v $(TOP_DIR)/6_routed.spef $(TOP_DIR)/6_routed.sdc: $(TOP_DIR)/6_routed.odb ;
+
+# Flat timing of the routed top with its four routed slices lists the
+# top's ends under 3 ps of hold in each mode. The port budgets count from
+# the mean clock arrival of every register, the slices' ones among them,
+# so input registers that meet hold in the top's own timing can miss it
+# flat. The final stage puts a delay cell ahead of each listed end.
+FLAT_ROUTED_DIR := $(TOP_DIR)/flat_routed
+TOP_HOLD_MISSES := $(foreach mode,func shift capture,$(FLAT_ROUTED_DIR)/flat_$(mode).misses)
+
+$(FLAT_ROUTED_DIR)/flat_%.misses: $(TOP_DIR)/6_routed.v $(TOP_DIR)/6_routed.spef $(SLICE_DIR)/6_final.v \
+    $(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_fast.spef \
+    scripts/flat_timing.tcl scripts/flat_hold_misses.tcl $(wildcard constraints/*/*.sdc)
+	@mkdir -p $(FLAT_ROUTED_DIR)
+	@echo "flat hold misses $* of the routed top"
+	@VIEW=flat MODE=$* OUT_DIR=$(FLAT_ROUTED_DIR) HOLD_MARGIN=3 MISSES=$@ \
+	 TOP_NETLIST=$(TOP_DIR)/6_routed.v TOP_SPEF=$(TOP_DIR)/6_routed.spef \
+	 SLICE_NETLIST=$(SLICE_DIR)/6_final.v \
+	 SLICE_SPEF='$(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_fast.spef' \
+	 SLICE_VIEW_DIR=$(SLICE_DIR) PROPAGATED=1 THREADS=$(THREADS) \
+	 $(call layout_tcl,scripts/flat_hold_misses.tcl) > $(FLAT_ROUTED_DIR)/flat_$*.log 2>&1 \
+	 || { tail -20 $(FLAT_ROUTED_DIR)/flat_$*.log; rm -f $@; exit 1; }
+
+$(TOP_DIR)/6_final.%: export HOLD_MISSES = $(TOP_HOLD_MISSES)
+$(eval $(call layout_stage,bpa_top,6_final,flow/eco/top_hold.tcl,$(TOP_DIR)/6_routed.odb,$(TOP_SETTINGS) $(SLICE_VIEWS) \
+    flow/eco/changes.tcl $(TOP_DIR)/6_routed.spef $(TOP_HOLD_MISSES)))
+$(TOP_DIR)/6_final.sum: $(TOP_HOLD_MISSES) $(TOP_DIR)/6_routed.spef
 $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.sdc: $(TOP_DIR)/6_final.odb ;
 
 # ----------------------------------------------------------------------
