@@ -15,8 +15,9 @@ in the review of the plan of revision B1, and CR-1 to CR-4 in the review of
 the plan of revision C0. Each fix names its section of
 "Paulownia-BPA specification", or of "Paulownia-BPA floorplan" where the
 floorplan is named. The runs named in the last column are recorded in
-runs/. The B1 cases of test=dma_refill are those of "Revision B1 function on
-the bench", section 2, and its section 5 lists what they leave unchecked.
+runs/. The refill evaluation cases of test=dma_refill are those of
+"Revision B1 function on the bench", section 2, and its section 5 lists what
+they leave unchecked. Those cases now run on the A0, B0 and C0 function.
 
 .. list-table::
    :header-rows: 1
@@ -248,41 +249,36 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
      - The evaluation takes the count as 15 while the line is not held, so
        a request is raised whenever 8 x depth + 15 is below the mark, and a
        pool enabled with a mark of 16 or more is stocked before any traffic
-       (15.1).
+       (5.1).
      - test=dma_refill: pools enabled with marks 24 and 16 raise a request
        with no traffic, and a pool whose line was taken by host frees raises
        none after its last transfer or after a pop brings the line back.
-       The first case passes on A0 as well, so it rules out the masking but
-       does not tell A0 from B1.
+       The first case passes on the evaluation without the change as well,
+       so it rules out the masking but does not tell the two apart.
    * - LR-2
      - Placing and routing the base again to make room for spare cells
-       would have changed the released A0 layouts and the clock tree that
-       B0 keeps frozen.
+       would have changed the A0 layouts and the clock tree that B0 keeps
+       frozen.
      - serious
-     - A0 stays as released. The B0 ECO round adds the spare groups on free
-       sites of the routed A0 layouts within its 4% of added or moved
-       instances, and the spare flops' clocks are tied, so B0's clock tree
-       is unchanged (14, floorplan 8).
+     - The B0 ECO round adds the spare groups on free sites of the routed
+       A0 layouts within its 4% of added or moved instances, and the spare
+       flops' clocks are tied, so B0's clock tree is A0's (14, floorplan
+       8).
      - The frozen check of the B0 sign-off runs, which excepts only the
-       spare flops, the ECO report with the spare cells counted
-       (make eco-report), and make a0-release-check, which holds the A0
-       DEFs to the checksums of release 1.1 (flow/eco/a0_release.md5). The
-       release 1.2 runs S27 and T26 passed frozen on the B0 layouts with
-       their spare groups.
+       spare flops, and the ECO report with the spare cells counted
+       (make eco-report).
    * - LR-3
      - Spare flops off the scan chains failed the scan shift check, which
        expects every scan flop of a level on a chain.
      - serious
      - The scan shift check names each spare flop as off the chains, with
        the reason (CLK, D, SI and SE tied, QN open), and leaves it out of
-       the count. The spare flop that B1 uses joins a chain by metal
-       (floorplan 8.1).
+       the count. A spare flop that a metal-only revision uses joins a
+       chain by metal (floorplan 8.1).
      - Scan shift simulation of the B0 netlists (make checks-slice-b0
-       checks-top-b0) and of the B1 netlists (make checks-slice-b1
-       checks-top-b1, 9,111 and 44,164 flops on the chains in the release
-       1.2 run), and the check seen to fail on an off-chain flop that its
-       list does not name (Spare cells in B0 and the B1 metal-only ECO,
-       section 1).
+       checks-top-b0), and the check seen to fail on an off-chain flop
+       that its list does not name (Spare cells in B0 and the B1 metal-only
+       ECO, section 1).
    * - LR-4
      - A held line could still give a total below the handles of the pool.
        A refill lowers the depth one cycle before it raises the count, and
@@ -291,16 +287,16 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
      - lesser
      - The count is taken as 15 while a row of the pool is in flight (D+1
        and D+2). Parked handles stay uncounted, which costs at most one
-       request more than the pool needs (15.1, 15.3).
+       request more than the pool needs (5.1, 5.3).
      - test=dma_refill: four pools moved 100 times between totals of 19 and
        21 against mark 16 raise no request, and raise exactly one each once
        popped to 15 handles. A directed case then sweeps the start of a
        refill over the 48 cycles of the slice's pool scan, so that exactly
        one round reads the pool in cycle D+2, and fails on any request. It
-       fails on the A0 function in every seed tried (1 to 3, both
-       simulators) and passes on B1. The parked case allows one request
-       and passes on A0 as well, so it holds the bound but does not tell A0
-       from B1.
+       fails on the evaluation before the change in every seed tried (1 to 3, both
+       simulators) and passes with the change. The parked case allows one
+       request and passes without the change as well, so it holds the bound
+       but does not tell the two apart.
    * - LR-5
      - The spare group named a two-input multiplexer, which the kit does not
        have.
@@ -324,9 +320,10 @@ the bench", section 2, and its section 5 lists what they leave unchecked.
        slice are clocked from its branch, and no pessimism gain is counted
        until the trunk's derivation shows one (16.6, floorplan 9.3).
      - The clock pessimism of the 20 worst flat paths of C0 against those of
-       B1 (make clock-pessimism-c0, recorded in runs/c0_mends.rst: the
-       boundary paths take 28.2 ps of setup credit against 29.1 ps, with
-       their common point at the top tree's second level), the planned
+       B1, recorded in runs/c0_mends.rst (the boundary paths take 28.2 ps
+       of setup credit against 29.1 ps, with their common point at the top
+       tree's second level). make clock-pessimism-c0 now compares C0 with
+       B0, and that comparison has not been run, the planned
        trunk's trial (runs/c0_build.rst, section 3, not taken), and flat
        timing of C0 (make flat-timing-c0, +21.4 ps setup and +5.9 ps
        hold).

@@ -14,9 +14,8 @@ Paulownia-BPA is the receive buffer pool allocator of a SmartNIC. It holds 192
 pools of 32-bit buffer handles, 48 in each of its four slices. This document
 gives what is seen at the ports of ``bpa_top`` and of the hardened slice
 ``bpa_slice``, fully enough to verify the block from its ports. It holds for
-revisions A0, B0, B1 and C0 alike except where a revision is named. What is
-given for B1 holds for C0 as well, and the differences of C0 are given with
-the rules that they concern.
+revisions A0, B0 and C0 alike, except that only C0 refuses a descriptor with
+reserved bits set (section 6.2).
 
 Every port is sampled and driven on the rising edge of ``clk``. A valid/ready
 channel transfers one item at an edge where both ``valid`` and ``ready`` are
@@ -53,7 +52,7 @@ The ports below sit on the north edge above the top region.
 ============== ===== ====== ===============================================
 Port           Dir   Width  Function
 ============== ===== ====== ===============================================
-clk            in    1      Functional clock, 1.30 ns (A0) or 1.25 ns (B0)
+clk            in    1      Functional clock, 1.30 ns (A0), 1.25 ns (B0) or 1.111 ns (C0)
 scan_clk       in    1      Test clock, 10 ns
 rst_n          in    1      Reset, active low, asynchronous assertion
 test_mode      in    1      Selects ``scan_clk`` and bypasses the reset synchronizer
@@ -267,48 +266,43 @@ A recycle push is served like a client push and answered on ``rcy_rsp``.
 
 Each pool has a refill mark in its descriptor. When a pool is enabled, its
 refill mark is not 0, no refill request of the pool is outstanding, and the
-pool's total (handles in its line and its backing chain) falls below the mark,
-the slice raises a refill request. The top sends it on ``dma_req`` with the
-descriptor's source and count, and the request is outstanding from then on.
+pool's total falls below the mark, the slice raises a refill request. The
+total is the handles in the pool's backing chain plus the count of its line,
+where the count is taken as 15, the most that a line holds, while the node
+does not hold the line in UC or UD (``POOLSTAT.state`` other than 2 or 3) and
+while a row of the backing chain is on its way to the line. A request is
+therefore raised only when the pool is below its mark, whatever the host cores
+have freed into the line while the node did not hold it. The pools of a slice
+that are below their marks are requested for in turn by local index. The top
+sends a request on ``dma_req`` with the descriptor's source and count, and the
+request is outstanding from the edge at which ``dma_req`` takes it.
+
 The DMA engine returns handles on the recycle port and ends the request with a
 transfer that has ``rcy_last`` high, even when it has no handle to return. That
-transfer clears the outstanding state, unless it is taken at the same edge as
-the request on ``dma_req``. If the total is still below the mark afterwards, a
-new request follows. At most one request per pool is outstanding.
-An ``rcy_last`` transfer with handle 0 for a pool with no outstanding request
-is answered OK and changes nothing else. A handle that an ``rcy_last`` transfer
-carries is pushed like any other. The pools of a slice that are below their
-marks are requested for in turn by local index.
+transfer ends the outstanding request, and if the total is still below the
+mark afterwards, a new request follows. At most one request per pool is
+outstanding. A handle that an ``rcy_last`` transfer carries is pushed like any
+other. An ``rcy_last`` transfer for a pool with no outstanding request ends
+nothing, including one taken while the pool's request still waits for
+``dma_req_ready`` or at the edge at which ``dma_req`` takes it. With handle 0
+such a transfer is answered OK and changes nothing else.
 
-Revisions A0, B0 and B1 differ from this in two cases, which revision C0
-mends. An ``rcy_last`` transfer taken while the pool's request still waits in
-the top for ``dma_req_ready`` ends that request, so the pool raises a second
-request that follows the first with no ``rcy_last`` between them. In
-the evaluation that follows one that has raised a request, A0, B0 and B1 skip
-the next pool by local index (0 after 47) for that turn, so a pool can go
-without requests while the pool below it keeps asking.
+A pool whose line is not held is requested for only while 8 x depth + 15 is
+below its mark. Every backing chain is empty after reset, so a pool enabled
+with a refill mark of 16 or more is refilled before any traffic. A pool with a
+lower mark raises its first request only after a pop or push on it has
+acquired its line, and its first pops can be answered EMPTY.
 
-Revisions A0 and B0 take the line's count from the pool's header in every
-state. Revision B1 takes it as 15, the most that a line holds, while the
-pool's line is not held in UC or UD (``POOLSTAT.state`` other than 2 or 3)
-and while a row of its backing chain is on its way to the line. A B1 request
-is therefore raised only when the pool is below its mark, whatever the host
-cores have freed into the line while the node did not hold it. A pool whose
-line is not held is requested for only while 8 x depth + 15 is below its
-mark. Every backing chain is empty after reset, so a pool enabled with a
-refill mark of 16 or more is refilled before any traffic. A pool with a lower
-mark raises its first request only after a pop or push on it has acquired its
-line, and its first pops can be answered EMPTY. The ports are the same in all
-revisions.
-
-The outcome of B1 requests that meet on one pool is given below.
+The outcome of requests that meet on one pool is given below.
 
 ================================================= =============================================================
-Case                                              Outcome in B1
+Case                                              Outcome
 ================================================= =============================================================
 ``rcy_last`` transfer and a new request           The transfer ends the outstanding request. A new one follows
                                                   only if the total, with the count taken as above, is below
                                                   the mark
+``rcy_last`` before ``dma_req`` takes the request The transfer ends nothing, and the request is outstanding
+                                                  once ``dma_req`` takes it
 Host free while the node does not hold the line   Counted when the line is next acquired. Until then the free
                                                   raises no request
 Waiting refill handles and an ``rcy_last``        The ``rcy_last`` transfer can end the request while handles
@@ -342,11 +336,13 @@ Data (write)  63:0          Value to write
 A write packet is a header and one data word, with ``cfg_in_last`` on the data
 word. A read packet is a header alone, with ``cfg_in_last`` on it. A packet is
 malformed when its operation is neither 1 nor 2, when bits 51:16 of its header
-are not all 0, or when its words do not match its operation. The response
-header repeats the operation, tag and address, gives a status in bits 49:48 and
-holds 0 in its other bits. A write is answered with the header alone, and a
-read with the header and one data word. Words of a malformed packet are
-consumed up to its last word and answered with a header of status 2.
+are not all 0, or when its words do not match its operation. In revision C0
+a ``DESC`` write with any of bits 63:49 set is malformed as well (section
+6.2). The response header repeats the operation, tag and address, gives a
+status in bits 49:48 and holds 0 in its other bits. A write is answered with
+the header alone, and a read with the header and one data word. Words of a
+malformed packet are consumed up to its last word and answered with a header
+of status 2.
 
 ====== ===================================================
 Status Meaning
@@ -396,10 +392,10 @@ Bits   Field           Meaning
 ====== =============== ========================================================
 
 In revisions A0 and B0 a ``DESC`` write ignores bits 63:49, which read as 0,
-and is answered with status 0. In revision B1 a ``DESC`` write with any of bits
-63:49 set is a malformed packet. It is answered with the header alone, which
-repeats the operation, tag and address and gives status 2, and writes neither
-the descriptor nor the pool's settings, which keep their values. This holds
+and is answered with status 0. In revision C0 a ``DESC`` write with any of
+bits 63:49 set is a malformed packet. It is answered with the header alone,
+which repeats the operation, tag and address and gives status 2, and writes
+neither the descriptor nor the pool's settings, which keep their values. This holds
 for every ``DESC`` address. The decoder executes one command packet at a time
 and answers it before it executes the next, although its input register can
 take up to two words of the following packets meanwhile. The refused write
@@ -408,14 +404,10 @@ with the settings that it had. ``DESC`` reads and writes with bits 63:49
 clear are the same in all revisions.
 
 Disabling a pool answers its parked operations DISABLED. A pool that is
-enabled again sends no ReadUnique until an operation parks on it, and a pool
-enabled again before its line is read for the writeback keeps its line.
-Revisions A0, B0 and B1 differ in both cases, which revision C0 mends. A pool
-whose parked operation was answered DISABLED acquires its line with a
-ReadUnique as soon as it is enabled again, with no operation waiting. A pool
-enabled at one of the two edges before its writeback read still writes its
-line back, and a refill of the pool in those cycles writes its row of 8
-handles into a line that has already been copied, so the row is lost.
+enabled again sends no ReadUnique until an operation parks on it. A pool
+enabled again before the slice starts its writeback keeps its line, and
+otherwise its line is written back with every handle that the pool holds in
+it.
 
 The pool status read from the slice holds these fields.
 
@@ -426,7 +418,7 @@ Bits   Field           Meaning
 6:3    count           Handles in the line
 15:7   depth           Rows in the backing chain
 16     enable          Pool enabled
-17     refill_pending  A DMA refill request is outstanding
+17     refill_pending  A DMA refill request has been raised and not yet ended
 ====== =============== ========================================================
 
 7. CHI request node
@@ -488,21 +480,13 @@ reset has ended, the node raises ``chi_txlinkactivereq`` and answers
 RUN and only on a credit. In RUN the node grants 4 credits on each receive
 channel (RSP, DAT, SNP), one per cycle, and grants one more for each flit it
 takes. The home node sends no snoop while the node's transmit link is not in
-RUN. When ``CTRL.link_enable`` is 0 and no transaction is outstanding, the
-node lowers ``chi_txlinkactivereq``, and it lowers ``chi_rxlinkactiveack`` when
-the home node lowers ``chi_rxlinkactivereq``. Both ends forget the credits of a
+RUN. When ``CTRL.link_enable`` is 0 and no transaction or snoop is
+outstanding, the node lowers ``chi_txlinkactivereq``, and it lowers
+``chi_rxlinkactiveack`` when the home node lowers ``chi_rxlinkactivereq``. Both ends forget the credits of a
 direction that leaves RUN. ``chi_txsactive`` is high while any transaction of
 the node is outstanding. A transaction and a snoop are outstanding until their
 last flit has been sent, and a snoop that arrives while the transmit link is
 in RUN is answered before the node lowers ``chi_txlinkactivereq``.
-
-Revisions A0 and B0 count a transaction or snoop as ended two cycles before
-its last data beat is sent, and do not count a snoop until it has left the
-node's input register. They can therefore lower ``chi_txlinkactivereq`` and
-``chi_txsactive`` with the second beat of a SnpRespData or CopyBackWrData
-still to send, which then leaves in DEACTIVATE. A snoop that arrives in the
-cycle in which they decide to lower the request is answered only after
-``CTRL.link_enable`` is written 1 again. Revisions B1 and C0 mend both.
 
 7.3 Transactions
 ----------------
@@ -674,6 +658,11 @@ The slice and the top keep these rules between them.
   is in service.
 - A slice sends at most one snoop answer and at most one line at a time.
 - Fill beats of one line come in four consecutive cycles.
+- The top sets ``push_last`` only for an ``rcy_last`` transfer of a pool
+  whose refill request is outstanding (section 5). It sends any other
+  ``rcy_last`` transfer that carries a handle with ``push_last`` 0, and one
+  with handle 0 to local index 63 with ``push_last`` 1, which the slice
+  answers OK.
 - The top returns one ``pop_rsp_credit`` or ``push_rsp_credit`` for each
   response it takes into its client queues. Each slice starts with 8 credits
   for each lane after reset.

@@ -24,7 +24,8 @@ The block is built in ASAP7 as two levels. ``bpa_slice`` is hardened once and
 placed four times in ``bpa_top`` as ``u_slice0`` to ``u_slice3``, and the top
 adds its own logic and two SRAMs. Revision A0 runs at 1.30 ns. Revision B0
 runs at 1.25 ns and is made only by timing ECO on the routed A0 databases
-(section 14).
+(section 14). Revision C0 runs at 1.111 ns and is built from its own
+synthesis at both levels (section 16).
 
 The units are listed below. All are built at full size from the first
 synthesis.
@@ -47,7 +48,7 @@ top     bpa_chi_rn              CHI channels, credits, link activation, transact
 top     bpa_stage_buf           Staging buffer for snoop and writeback data in front of TXDAT
 top     bpa_desc_table          Descriptor table, one word per pool identifier
 top     bpa_cfg_decoder         Configuration packets in, responses out
-top     bpa_dma_refill          Refill requests from the slices to the DMA port
+top     bpa_dma_refill          Refill requests from the slices to the DMA port, record of the requests that the port has taken
 ======= ======================= ================================================
 
 Clock gates, the test clock mux, the reset synchronizer and all SRAMs sit
@@ -200,9 +201,16 @@ CompAck therefore finds the line held.
 ---------------------------------------------
 
 When a pool that holds its line is disabled, the slice reads the line as it
-would for a snoop (section 4.6), and the pool enters WB at that read. The slice
-then offers a writeback on its acquire port (``acq_wb`` 1) and sends the four
-beats with ``snp_dat_wb`` 1 right after the handshake. The top takes the offer
+would for a snoop (section 4.6), and the pool enters WB at that read. Every
+disabled pool that holds its line is a writeback candidate, and the one with
+the lowest local index is registered one cycle before its read is requested.
+A configuration write to any candidate drops the registered candidate for one
+cycle. The pool of a writeback read is therefore still disabled in the cycle
+in which the read is requested, and it decides no refill in that cycle or in
+the header cycle of the read (section 4.4), so no refill row is written into
+a line that has been copied. The slice then offers a writeback on its acquire
+port (``acq_wb`` 1) and sends the four beats with ``snp_dat_wb`` 1 right after
+the handshake. The top takes the offer
 only with a TxnID free, which brings the staging line of that TxnID. The top issues WriteBackFull once
 the line is in the staging buffer. The pool stays in WB until the top reports
 with ``fill_wbdone`` that CopyBackWrData has been sent.
@@ -224,6 +232,21 @@ classified again at the top, so one that met the writeback is answered from
 the staging buffer as above. Because every transaction has a
 staging line of its own and snoop data has line 16, a writeback waiting for
 its CompDBIDResp cannot hold back snoop data.
+
+3.8 Link deactivation
+---------------------
+
+The node raises ``chi_txlinkactivereq`` when ``CTRL.link_enable`` is 1 and
+the transmit link is in STOP (interface section 7.2). It lowers the request
+when ``CTRL.link_enable`` is 0, the transmit link is in RUN, no snoop is on
+the SNP port and the node is not busy. The node is busy while its
+transaction table holds a transaction, a snoop is queued or in service, a
+snoop waits in the SNP input register, or a DAT beat has been read from the
+staging buffer and not yet sent. A busy node keeps ``chi_txsactive`` high and
+reads 0 in ``STATUS.idle``. The last beat of a SnpRespData or CopyBackWrData
+therefore leaves in RUN, and a snoop that crosses while both link signals are
+1 is answered before the link stops. A snoop that crosses after the request
+has fallen is answered once the link runs again.
 
 4. Slice pipeline
 =================
@@ -336,9 +359,10 @@ meets the conditions below is a candidate, with or without an operation of
 its own, and the candidate with the lowest local index is taken first.
 
 A refill of a pool is decided when the pool is enabled and holds its line, its
-count is 3 or less, its chain holds a row, and no snoop of the pool is waiting
-or in the header stage. The slice has one refill register, so no refill is
-decided while another refill of the slice is in flight. No refill is decided
+count is 3 or less, its chain holds a row, no snoop of the pool is waiting,
+and no snoop or writeback read of the pool is in the header stage. The slice
+has one refill register, so no refill is decided while another refill of the
+slice is in flight. No refill is decided
 in the cycle of the third beat of a fill either, so that a refill write never
 meets a fill write. A spill of a pool is decided when the pool is enabled and
 holds its line, its count is 13 or more, its depth is below the quota, the
@@ -447,7 +471,7 @@ Side operation           Line port  Waits for
 Refill write             Write      Never, it is written two cycles after its decision
 Fill write               Write      Never, because no refill is decided where the two would meet
 Snoop read               Read       A cycle with neither of the above
-Writeback read           Read       A cycle with none of the above, no snoop held and no refill of the pool in flight
+Writeback read           Read       A cycle with none of the above, no snoop held, no refill of the pool in flight and no configuration write to a candidate at the edge that begins the cycle (section 3.7)
 Spill                    Read       A cycle with none of the above, else it is not decided
 ======================== ========== ==============================================
 
@@ -476,9 +500,13 @@ one word do not meet at an edge.
 
 Each lane has a replay queue of four entries. An operation whose line is not
 held is parked in the queue of its lane and marks its pool as needing the
-line, and a marked pool in I raises the acquire (section 3.6). A pop that
-waits for a refill and a push that waits for room at count 15 are parked in
-the same way, marked as waiting. A replayed operation that still cannot
+line, and a marked pool in I raises the acquire (section 3.6). The mark is
+cleared by the acquire, by the fill of the pool and by a configuration write
+that disables the pool, because disabling answers every parked operation
+DISABLED. An operation parked at the edge of that write is answered DISABLED
+when it replays. A pool enabled again therefore raises no acquire until an
+operation parks on it. A pop that waits for a refill and a push that waits for
+room at count 15 are parked in the same way, marked as waiting. A replayed operation that still cannot
 complete is parked again in its own entry. A lane takes a new operation from
 its ingress queue only while at least two entries of its replay queue are
 free, one for the operation in the header stage and one for the new one, which
@@ -560,29 +588,113 @@ Figure                         Traffic                                        Go
 5. DMA refill
 =============
 
-The total of a pool is its count plus eight times its depth. An evaluation that
-reads the pool in cycle D+2 of a refill (section 4.4) sees the depth already
-lowered and the count not yet raised, so the row on its way from the backing
-stack to the line is missing from its total. A0 and B0 can therefore raise one
-request for a pool that is not below its mark. Only B1 counts the row (section
-15.1). The total of a pool whose line is not held uses the count at which the
-line was last held. After each header cycle of an enabled pool with a refill
-mark above 0 and no request outstanding, a total below the mark raises a DMA
-refill request and sets ``refill_pending``. The slice sends raised requests to
-the top one at a time, round-robin over its pools. The top adds the
-descriptor's ``refill_source`` and ``refill_count`` and drives them on
-``dma_req``, round-robin over the slices.
+The total of a pool is the count of its line plus eight times its depth. An
+enabled pool with a refill mark above 0, no request outstanding and a total
+below its mark raises a DMA refill request. The slice looks at its pools in
+turn (section 5.1), sends raised requests to the top one at a time and sets
+``refill_pending`` in the header entry when the top takes a request. The top
+adds the descriptor's ``refill_source`` and ``refill_count`` and drives them
+on ``dma_req``, round-robin over the slices.
 
-The DMA engine returns handles on the recycle port and ends each request with a
-transfer that has ``rcy_last`` high, which may carry handle 0. That transfer
-clears ``refill_pending`` in its header cycle, whatever its status, and if the
-total is still below the mark a new request is raised at once. A disabled pool
-raises no request. A request that is outstanding when its pool is disabled
-stays outstanding until its ``rcy_last`` transfer, and its handles are answered
-DISABLED.
+5.1 Refill evaluation
+---------------------
 
-In B1 the count of a line that is not held in UC or UD, or that waits for a
-row from the backing stack, is taken as 15 (section 15.1).
+The slice looks at one pool for a DMA refill in each cycle in which the slow
+port of its header is free, which is every cycle without a line read in the
+memory stage, a configuration read or a raised request waiting for the top.
+The pools are taken in turn by local index, 0 after 47. The fields of the
+pool are read as the header stands at the start of that cycle (the read
+cycle) and compared with the mark in the next. A request is raised at the
+edge that ends the compare. The read made in the cycle of that compare is
+lost behind the raised request, so the scan pointer stays on its pool in that
+cycle and reads it again once the top has taken the request.
+
+The read cycle also samples the line state of the pool and whether the
+refill register carries a row of the pool. The count that enters the total is
+chosen as the table below gives.
+
+========================================================== ============
+Pool in the read cycle                                     Count used
+========================================================== ============
+UC or UD (codes 2 and 3), with no refill of it in flight   Header count
+I, ACQ, SNP or WB (codes 0, 1, 4 and 5)                    15
+Refill of the pool in flight (D+1 and D+2, section 4.4)    15
+========================================================== ============
+
+The total is the count used plus eight times the depth. Because 15 is the
+most that a line holds, the total is never below the handles that the line
+and the chain hold, and a request is raised only when the pool is below its
+mark. The header count of a line that is not held is the one at which the
+slice last held it, and host frees made since are missing from it (section
+3.2). SNP counts as not held here, although section 3.5 lists its line as
+held, because the line is then on its way to the home node. A refill lowers
+the depth at the edge that ends D+1 and raises the count at the edge that ends
+D+2, so the header total read in D+2 lacks the row. A read in D+1 would be
+correct as it stands, but takes 15 as well. A spill changes the count and the
+depth at the same edge and needs no correction.
+
+A pool whose line is not held is therefore requested for only while
+8 x depth + 15 is below its mark. Every chain is empty after reset, so a pool
+enabled with a mark of 16 or more is stocked before any traffic. A pool with
+a lower mark raises its first request only after a pop or push on it has
+acquired its line, so its first pops can be answered EMPTY.
+
+5.2 Outstanding requests
+------------------------
+
+The DMA engine returns handles on the recycle port and ends each request with
+a transfer that has ``rcy_last`` high, which may carry handle 0. A request
+can still wait in the top for ``dma_req_ready`` after ``refill_pending`` has
+been set, so the top keeps one bit for each pool, 192 registers in all, of
+the requests that ``dma_req`` has taken. The bit is set at the edge at which
+``dma_req`` takes the pool's request and cleared when the recycle port takes
+an ``rcy_last`` transfer of the pool.
+
+An ``rcy_last`` transfer of a pool whose bit is set goes to the slice as it
+is. It clears ``refill_pending`` in its header cycle, whatever its status, and
+if the total is still below the mark a new request is raised. A transfer of a
+pool whose bit is clear ends nothing, including one taken at the edge at which
+``dma_req`` takes the request. If it carries a handle, the top passes it on
+without its ``rcy_last`` and the handle is pushed like any other. If it
+carries handle 0, the top sends it to local index 63 of the pool's slice,
+which is not implemented and answers it OK (section 4.3, rule 1).
+
+A disabled pool raises no request. A request that is outstanding when its
+pool is disabled stays outstanding until its ``rcy_last`` transfer, and its
+handles are answered DISABLED.
+
+Handles of a refill that wait in a replay queue, for instance behind a snoop
+of their line, are in neither the count nor the depth. The ``rcy_last``
+transfer can overtake them, with handle 0 because it is answered without the
+line (section 4.3, rule 1), and with a handle because entries replay
+lowest-numbered first (section 4.6). The evaluation that follows can then
+raise one request more than the pool needs, and no more than one, because a
+pool has at most one request outstanding. The overtaken handles are counted
+once they have replayed into the held line.
+
+5.3 Where requests meet
+-----------------------
+
+The outcome of requests that meet is given below.
+
+=================================================== ==============================================================
+Case                                                Outcome
+=================================================== ==============================================================
+Read cycle in the header cycle of ``rcy_last``      The read sees ``refill_pending`` still set and raises nothing.
+                                                    The next read of the pool follows section 5.1
+Read cycle in the cycle of the fill write           The read sees ACQ and uses 15. The next read sees UC or UD
+                                                    and the packed count
+Read cycle in D+1 or D+2 of a refill                The read uses 15, in D+2 with the depth already lowered, so
+                                                    the total is not below the handles of the pool
+Refill in flight and a host free                    They do not meet. A snoop waits for the refill (section 4.6),
+                                                    so a host frees into the line only after the row is counted
+Host free while the line is not held                Missing from the header count, which is taken as 15 until the
+                                                    next fill counts the free (section 3.3)
+Parked refill handles and their ``rcy_last``        The ``rcy_last`` can clear ``refill_pending`` before the
+                                                    handles are stored. At most one request more than needed follows
+``rcy_last`` while the request waits at ``dma_req`` The transfer ends nothing (section 5.2), and the request is
+                                                    outstanding once ``dma_req`` takes it
+=================================================== ==============================================================
 
 6. Configuration
 ================
@@ -602,19 +714,19 @@ port in a cycle in which the snoop responder does not use it. Neither stalls
 the lanes. A write applies to all operations that reach the header after it,
 which include all requests accepted after its response. Enabling a pool
 leaves its line state unchanged. Disabling a pool answers later and parked
-operations DISABLED, and a pool that holds its line offers its writeback
-(section 3.7). A pool disabled while it waits for its fill offers the writeback
-after the fill. A pool enabled again before its line is read for the writeback
-keeps the line. A0, B0 and B1 still write back the line of a pool enabled at
-one of the two edges before that read (section 16.9). A quota below the depth stops spills until the depth falls
-below it and moves no row.
+operations DISABLED and clears its need for the line (section 4.6), and a pool
+that holds its line offers its writeback (section 3.7). A pool disabled while
+it waits for its fill offers the writeback after the fill. A pool enabled
+again before its writeback read is requested keeps the line (section 3.7). A quota below the
+depth stops spills until the depth falls below it and moves no row.
 
 The descriptor table is not reset. After a reset each pool is disabled in its
 header whatever its descriptor holds, and a descriptor must be written again to
 enable its pool.
 
-In B1 a ``DESC`` write with any of bits 63:49 set is answered with status 2
-and writes neither the descriptor table nor the slice (section 15.2).
+In A0 and B0 a ``DESC`` write ignores bits 63:49 of its data word, which
+read as 0, and is answered with status 0. C0 refuses a write with any of them
+set (section 16.9).
 
 7. Memories
 ===========
@@ -650,9 +762,10 @@ the setup and hold times at the macros' inputs, 50 ps in the views.
 ===================
 
 The functional clock ``clk`` has a period of 1.30 ns in A0, 1.25 ns in B0
-and B1, and 1.111 ns in C0 (section 16), and the test clock ``scan_clk`` has a period of 10 ns. A ``bpa_clock_mux`` at
-the top selects ``scan_clk`` when ``test_mode`` is 1. Its output clocks all
-registers of the top and the single clock port ``clk`` of each slice.
+and 1.111 ns in C0 (section 16), and the test clock ``scan_clk`` has a period
+of 10 ns. A ``bpa_clock_mux`` at the top selects ``scan_clk`` when
+``test_mode`` is 1. Its output clocks all registers of the top and the single
+clock port ``clk`` of each slice.
 ``test_mode`` is static in each mode. The mux does not switch while registers
 are clocked, and no path crosses between the two clocks. The only
 asynchronous input is ``rst_n`` (section 9).
@@ -1000,131 +1113,11 @@ limit of 32% that holds at each level in both revisions.
 15. Revision B1
 ===============
 
-B1 is made by a metal-only ECO on the B0 layouts of both levels. It changes
-three functions, the DMA refill evaluation of the slice (section 15.1), the
-answer to a ``DESC`` write with reserved bits set (section 15.2) and the
-deactivation of the CHI link (section 15.4). The ports of
-``bpa_top`` and ``bpa_slice`` are unchanged. Sections 5 and 6 describe A0 and
-B0, and this section gives what B1 does differently.
-
-15.1 Refill evaluation
-----------------------
-
-The slice looks at one pool for a DMA refill in each cycle in which the slow
-port of its header is free, which is every cycle without a line read in the
-memory stage, a configuration read or a raised request waiting for the top.
-The pools are taken in turn by local index. The fields of the pool are read
-as the header stands at the start of that cycle (the read cycle) and compared
-with the mark in the next. A request is raised at the edge that ends the
-compare, and ``refill_pending`` is set when the top takes it.
-
-In B1 the read cycle also samples the line state of the pool and whether the
-refill register carries a row of the pool. The count that enters the total is
-chosen as the table below gives.
-
-========================================================== ============
-Pool in the read cycle                                     Count used
-========================================================== ============
-UC or UD (codes 2 and 3), with no refill of it in flight   Header count
-I, ACQ, SNP or WB (codes 0, 1, 4 and 5)                    15
-Refill of the pool in flight (D+1 and D+2, section 4.4)    15
-========================================================== ============
-
-The total is the count used plus eight times the depth, and a request is
-raised when it is below the mark, with the other conditions of section 5 as
-they are. Because 15 is the most that a line holds, the total is then never
-below the handles that the line and the chain hold, and a request is raised
-only when the pool is below its mark. The header count of a line that is not
-held is the one at which the slice last held it, and host frees made since
-are missing from it (section 3.2). SNP counts as not held here, although
-section 3.5 lists its line as held, because the line is then on its way to
-the home node. A refill lowers the depth at the edge that
-ends D+1 and raises the count at the edge that ends D+2, so the header total
-read in D+2 lacks the row. A read in D+1 would be correct as it stands, but
-takes 15 as well. A spill changes the count and the depth at the same edge
-and needs no correction.
-
-A pool whose line is not held is therefore requested for only while
-8 x depth + 15 is below its mark. Every chain is empty after reset, so a pool
-enabled with a mark of 16 or more is still stocked before any traffic. A pool
-with a lower mark raises its first request only after a pop or push on it has
-acquired its line, so its first pops can be answered EMPTY.
-
-An ``rcy_last`` transfer clears ``refill_pending`` in the header cycle in
-which it is answered, as in A0, and B1 does not delay it. Handles of a refill that wait in a replay queue, for instance
-behind a snoop of their line, are in neither the count nor the depth. The
-``rcy_last`` transfer can overtake them, with handle 0 because it is answered
-without the line (section 4.3, rule 1), and with a handle because entries
-replay lowest-numbered first (section 4.6). The evaluation that follows can
-then raise one request more than the pool needs, and no more than one,
-because a pool has at most one request outstanding. The overtaken handles are
-counted once they have replayed into the held line.
-
-The change adds one register bit beside the other fields of the evaluation, a
-compare of the refill register's pool with the pool being read, and a
-selection of 15 on the count.
-
-15.2 Descriptor reserved bits
------------------------------
-
-In B1 a ``DESC`` write whose data word has any of bits 63:49 set is refused as
-a malformed packet. The decoder checks the bits as it takes the data word, and
-when that word carries ``cfg_in_last`` it goes from the data word straight to
-the response. Neither the descriptor table nor the slice is written, so the
-descriptor word and the enable, refill mark and quota of the pool keep their
-values. The response is the header word alone, with ``cfg_out_last`` high. It
-repeats the operation (1), the tag and the address of the write, gives status
-2 in bits 49:48 and holds 0 in all other bits (interface section 6.1). It does
-not wait for the table or the slice, and leaves the decoder earlier than the
-answer to an accepted ``DESC`` write.
-
-A data word without ``cfg_in_last`` makes the packet malformed in every
-revision, whatever its reserved bits. The check covers every ``DESC``
-address, those of local indices 48 to 63 included. ``DESC`` reads, writes with
-bits 63:49 clear and the other registers behave as in section 6. A driver that
-sets a reserved bit therefore sees status 2 rather than a descriptor that it
-did not mean, and writes the descriptor again with the bits clear.
-
-15.3 Where requests meet
-------------------------
-
-The outcome of requests that meet in B1 is given below.
-
-=================================================== ==============================================================
-Case                                                Outcome
-=================================================== ==============================================================
-Read cycle in the header cycle of ``rcy_last``      The read sees ``refill_pending`` still set and raises nothing.
-                                                    The next read of the pool follows section 15.1
-Read cycle in the cycle of the fill write           The read sees ACQ and uses 15. The next read sees UC or UD
-                                                    and the packed count
-Read cycle in D+1 or D+2 of a refill                The read uses 15, in D+2 with the depth already lowered, so
-                                                    the total is not below the handles of the pool
-Refill in flight and a host free                    They do not meet. A snoop waits for the refill (section 4.6),
-                                                    so a host frees into the line only after the row is counted
-Host free while the line is not held                Missing from the header count, which is taken as 15 until the
-                                                    next fill counts the free (section 3.3)
-Parked refill handles and their ``rcy_last``        The ``rcy_last`` can clear ``refill_pending`` before the
-                                                    handles are stored. At most one request more than needed follows
-Refused ``DESC`` write and another packet           They do not meet. The decoder executes the next packet only
-                                                    after the response, although its input register can take up
-                                                    to two words of the following packets meanwhile
-Refused ``DESC`` write and traffic to its pool      Unaffected. Traffic and refill evaluations see the settings
-                                                    that the pool had before the write
-=================================================== ==============================================================
-
-15.4 Link deactivation
-----------------------
-
-In B1 the node counts as busy while it still owes a flit outside its
-transaction table and snoop state. Such a flit is a snoop in the SNP input
-register, or a DAT beat that has been read from the staging buffer and not
-yet sent. A busy node keeps ``chi_txlinkactivereq`` at 1, holds
-``chi_txsactive`` high and reads 0 in ``STATUS.idle``. A snoop on the SNP
-port in the cycle in which the request would fall also keeps it up. The last
-beat of a SnpRespData or CopyBackWrData therefore leaves in RUN, and a snoop
-that crosses while both link signals are 1 is answered before the link stops
-(interface, section 7.2). A snoop that crosses after the request has fallen
-is answered once the link runs again, as in A0.
+B1, a metal-only ECO on the B0 layouts of both levels, is no longer
+delivered. Its scripts and patches (eco/b1/, eco/b1.mk and flow/b1.mk) stay
+in the tree outside the build, and they run at commit 4ea13e7. Section 16
+takes its timing, area and power figures of release 1.2 as the starting
+point of C0.
 
 16. Revision C0, the 900 MHz grade
 ==================================
@@ -1133,15 +1126,14 @@ C0 runs ``clk`` at 1.111 ns (900 MHz) in the func mode. Shift and capture
 keep ``scan_clk`` at 10 ns. Scaled to 1.111 ns, the slack of B1 in release
 1.2 would be about -70 ps in the slice, -75 ps at the top and -97 ps flat,
 which is more than a timing ECO can recover. C0 is therefore a new revision
-of every layer at both levels, built from synthesis. A0, B0 and B1 stay buildable
-and as released.
+of every layer at both levels, built from synthesis.
 
 16.1 What C0 keeps
 ------------------
 
-The function of C0 is that of B1, which is A0's with the changes of
-sections 15.1, 15.2 and 15.4, with the further mends of section 16.9. The
-items below are kept from B1 without change.
+The function of C0 is that of A0, with the refusal of descriptor reserved
+bits of section 16.9. The items below are kept from A0 and B0 without
+change.
 
 - The outline of both levels, with the frozen sizes of section 11.2.
 - The pin edges and stretches of section 11.4, and the port prefixes. The
@@ -1154,11 +1146,12 @@ items below are kept from B1 without change.
   four at the top.
 - A pop latency of at most 9 cycles.
 
-The mends are patches in eco/c0/ over B1's RTL and bench, which make
-applies to copies. A path that synthesis and layout cannot close may be
+The refusal is a patch in eco/c0/ over the RTL and the bench, which make
+c0-sources applies to copies. The copies are byte for byte the sources of the
+signed-off C0 layouts. A path that synthesis and layout cannot close may be
 restructured in its logic, as long as every register is kept, as a further
-patch that is proven equivalent to the mended RTL with the registers paired.
-No such patch has been made.
+patch that is proven equivalent to the C0 RTL with the registers paired. No
+such patch has been made.
 
 16.2 Timing budget
 ------------------
@@ -1335,45 +1328,33 @@ its four C0 slices must be at least 0 for setup and hold in every mode. The
 project's checks of utilization, SLVT share, scan shift, four-state reset
 and floorplan targets run on C0 as on the other revisions.
 
-16.9 Function mends
--------------------
+16.9 Descriptor reserved bits
+-----------------------------
 
-C0 mends five defects of the function of A0 and B0, and B1 the first of
-them (section 15.4). The interface states each at the ports (sections 5,
-6.2 and 7.2). The table gives the cause in the earlier revisions and the
-mend, and each mend has a directed case in the bench of the revision that
-first carries it, which fails on the RTL of the revision before.
+In C0 a ``DESC`` write whose data word has any of bits 63:49 set is refused
+as a malformed packet. The decoder checks the bits as it takes the data word,
+and when that word carries ``cfg_in_last`` it goes from the data word straight
+to the response. Neither the descriptor table nor the slice is written, so the
+descriptor word and the enable, refill mark and quota of the pool keep their
+values. The response is the header word alone, with ``cfg_out_last`` high. It
+repeats the operation (1), the tag and the address of the write, gives status
+2 in bits 49:48 and holds 0 in all other bits (interface section 6.1). It does
+not wait for the table or the slice, and leaves the decoder earlier than the
+answer to an accepted ``DESC`` write.
 
-===================================== ========================================= ========================================== =========================
-Defect                                Cause in A0, B0 and B1                    Mend in C0                                 Bench case
-===================================== ========================================= ========================================== =========================
-The link request falls with flits     ``node_busy`` leaves out the SNP input    ``node_busy`` counts those registers, and  ``case_link_snoop_data``,
-owed (B1 and C0)                      register and the DAT beat registers, and  the request also stays up for a snoop on   ``case_link_writeback``,
-                                      a snoop on the port in the cycle of the   the port                                   ``case_link_snoop_taken``
-                                      decision
-Writeback read of a pool just         The writeback candidate is registered     A configuration write to a pool of the     ``case_enable_around_fill``
-enabled                               one cycle late and not checked again, so  candidate vector drops the candidate for
-                                      a refill decided for the pool writes its  one cycle
-                                      row into a line already copied
-Pool after a raised one skipped       The scan pointer advances in the cycle    The pointer stays on the next pool in the  ``case_refill_neighbours``
-                                      of a compare hit, and the next pool's     cycle of a hit, which reads it again
-                                      hit is dropped while the request waits    after the request
-Stray ``rcy_last`` doubles a request  ``refill_pending`` is set when the top    The top keeps a bit per pool of requests   ``case_refill_stray_last``
-                                      takes the request and cleared by any      that ``dma_req`` has taken (192
-                                      ``rcy_last`` of the pool                  registers). A transfer of a pool whose
-                                                                                bit is clear loses its last flag, or with
-                                                                                handle 0 goes to unimplemented local
-                                                                                index 63, which answers OK
-Acquire for an answered operation     The header entry's ``need`` flag is       A configuration write with enable 0        ``case_enable_no_acquire``
-                                      cleared only by an acquire or a fill      clears it
-===================================== ========================================= ========================================== =========================
+A data word without ``cfg_in_last`` makes the packet malformed in every
+revision, whatever its reserved bits. The check covers every ``DESC``
+address, those of local indices 48 to 63 included. ``DESC`` reads, writes
+with bits 63:49 clear and the other registers behave as in section 6. A
+driver that sets a reserved bit therefore sees status 2 rather than a
+descriptor that it did not mean, and writes the descriptor again with the
+bits clear.
 
-B1 has the first mend and keeps the other four. Its function changes only in
-metal on B0's spare cells. The slice's three mends were tried there and
-none met the 1.25 ns clock, since few spare groups lie near the header
-entries ("Spare cells in B0 and the B1 metal-only ECO", section 6), and the top's
-96 spare flops cannot hold the 192 registers of the fourth. A0 and B0 keep
-all five, since their function is frozen.
+The refused write meets no other packet in execution, because the decoder
+executes the next packet only after the response, although its input
+register can take up to two words of the following packets meanwhile.
+Traffic to the pool and its refill evaluations go on with the settings that
+the pool had before the write.
 
 17. Models
 ==========
