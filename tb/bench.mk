@@ -85,6 +85,18 @@ bench: $(BENCH_DIR)/verilator/Vbpa_tb
 	tb/run_bench.sh $(BENCH_DIR)/verilator "$(BENCH_DIR)/verilator/Vbpa_tb" "+period_ns=$(BENCH_PERIOD)" \
 	    $(BENCH_RUNS)
 
+# Each directed case of a mend as a run of its own. BENCH_RTL may name
+# other RTL, such as that of a commit before the mends.
+MEND_RUNS := mend_link_snoop_data mend_link_writeback mend_link_snoop_taken mend_enable_around_fill \
+             mend_enable_no_acquire mend_desc_write_while_parked mend_refill_neighbours \
+             mend_refill_stray_last mend_refill_in_flight mend_refill_depth_first mend_refill_only_row
+
+.PHONY: bench-mends
+bench-mends:
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_MENDS_DIR) BENCH_RUNS="$(MEND_RUNS)"
+
+BENCH_MENDS_DIR ?= $(BUILD)/bench_mends
+
 # ----------------------------------------------------------------------
 # Slice bench
 # ----------------------------------------------------------------------
