@@ -22,10 +22,10 @@ of the north row, between ``u_slice3`` and the notch, and its southeast corner
 is the inner corner of the L. The band, the strip and the top region are top
 area, not channels between slices.
 
-The slice flow sizes the slice from its own synthesis (section 2), and the top
-takes the slice frame from the slice's floorplan and fits the die around it.
-The outline below is the one in force, around the slice at 48 pools, and it
-was frozen with the RTL of revision A0.
+The slice's frame is derived from its own synthesis (section 2), and the top
+takes the frame from the slice's floorplan and fits the die around it. The
+outline below is the one in force, around the slice at 48 pools. It was
+fixed with the first RTL of revision A0, and later changes of the RTL keep it.
 
 ========================= ================== =====================================
 Quantity                  Value (um)         Relation
@@ -55,20 +55,22 @@ the remaining 47%.
 The slice flow takes the cell area of the synthesized slice, multiplies it by
 a growth factor of 1.30 for scan flops, the scan enable tree, repair and hold
 buffers, the clock tree and sizing (measured from synthesis to routing in
-run S5), and sizes the slice for 53% of the remaining area. At 48 pools the
-slice has 5,127.8 um\ :sup:`2` of cells at synthesis, so the target is
-17,259 um\ :sup:`2`, and the frame on the grid below is
-164.808 x 103.680 um. The cells fill 41.3% of the free area at synthesis,
-49.2% placed and 53.1% routed (run S6).
+run S5), and sizes the slice for 53% of the remaining area. When the frame
+was fixed, the slice at 48 pools had 5,127.8 um\ :sup:`2` of cells at
+synthesis, so the target was 17,259 um\ :sup:`2`, and the frame on the grid
+below is 164.808 x 103.680 um. Its cells filled 41.3% of the free area at
+synthesis, 49.2% placed and 53.1% routed (run S6). The flow keeps that frame
+(``flow/slice/settings.tcl``) and reports the frame that the present netlist
+gives beside it.
 
 The top reads that frame from the slice's floorplan DEF, or from the slice's
 abstract when no floorplan exists, so the top's frame always equals the real
 slice. Only before the slice has a floorplan is the frame sized from the
 area, by the same rule.
 
-The picture below, drawn at commit 45ce79e, shows the routed slice of
-build S16, whose DEF has the checksum of the release 1.1 run's (commit
-1d48d09). It is drawn from the final DEF without the routing. Logic cells are green and the
+The picture below, drawn by ``make picture-slice``, shows the routed A0
+slice built from commit 383f064, with the mended RTL. It is drawn from the
+final DEF without the routing. Logic cells are green and the
 SRAMs yellow, each with its short name (``u_line[3]`` stands for
 ``u_line.g_column[3].u_ram.u_macro``). The bars outside the north and east
 edges mark the stretch of each pin group, and ``rst_n`` and ``scan_en`` lie
@@ -339,22 +341,24 @@ its east end the farthest slice pin is still 293 um away.
 
 The table below gives the measured arrivals at SS (late) and FF (early)
 from ``make clock-latency`` on the routed A0 levels of release 1.0 (commit
-3d56101) and release 1.1.
+3d56101), of release 1.1, and of the present A0, built again with the
+mended RTL (commit 6f74591).
 
-=============================== ============= ============= ============= =============
-Mean arrival (ps)               1.0, SS       1.1, SS       1.0, FF       1.1, FF
-=============================== ============= ============= ============= =============
-Slice flops, from the slice pin 291.1         289.4         146.9         145.7
-Top: slice clock pins           260.6         236.9         117.7         117.6
-Top: top flops                  561.2         550.2         267.5         275.2
-Top: flop arrival spread        17.0          14.2          17.9          16.6
-=============================== ============= ============= ============= =============
+=============================== ========= ========= ========= ========= ========= =========
+Mean arrival (ps)               1.0, SS   1.1, SS   A0, SS    1.0, FF   1.1, FF   A0, FF
+=============================== ========= ========= ========= ========= ========= =========
+Slice flops, from the slice pin 291.1     289.4     298.5     146.9     145.7     150.6
+Top: slice clock pins           260.6     236.9     266.6     117.7     117.6     132.6
+Top: top flops                  561.2     550.2     589.7     267.5     275.2     288.2
+Top: flop arrival spread        17.0      14.2      20.0      17.9      16.6      12.3
+=============================== ========= ========= ========= ========= ========= =========
 
 One port buffer in place of the two tree buffers ahead of the mux brought
 the slice pins 24 ps and the top's flops 11 ps earlier at SS, while at FF
 the top's flops came 7.7 ps later. The slice's tree lies within about 10
 ps of its least insertion, and the top's flops lie 24 ps after the slices'
-flops (236.9 + 289.4 = 526 ps), where the tree builder balanced them. A top below 400 ps at SS
+flops (236.9 + 289.4 = 526 ps in release 1.1, 266.6 + 298.5 = 565.1 ps in
+the present A0), where the tree builder balanced them. A top below 400 ps at SS
 would need a slice tree under 165 ps, which the slice's outline and pin
 do not allow with these buffers.
 
@@ -402,15 +406,15 @@ new registers.
 8.2 Reach
 ---------
 
-A B1 connection takes a signal from the logic at a register to a spare
-gate and brings the gate's output back to the register. It adds one spare
-gate and two wires of up to the reach d, and costs
+A connection of a metal-only fix takes a signal from the logic at a
+register to a spare gate and brings the gate's output back to the register.
+It adds one spare gate and two wires of up to the reach d, and costs
 t(d) = g(d) + (g(d) - g(0)), where g(d) is the delay from a spare gate's
 input to a flop's D pin through d um of wire. The second term is the wire
 to the spare, taken as driven by an x1 gate as well.
 
 The delay g(d) was measured with the timer on a test net in the routed A0
-slice at SS. A spare cell beside a register drove an estimated wire into
+slice of release 1.1 at SS. A spare cell beside a register drove an estimated wire into
 the D pin of an SDFHx1 at a distance d, with the kit's signal RC of
 32.3 ohm/um and 0.173 fF/um. The table gives g(d) in ps and the slew at
 the D pin for 30 um.
@@ -426,8 +430,8 @@ BUFx2     30.3  38.4  46.2  54.6  62.8  78.4  56 ps
 ========= ===== ===== ===== ===== ===== ===== ==============
 
 The time that a connection can take is the setup slack of the registers'
-data inputs at SS at 1.25 ns, read on the routed A0 layouts with their own
-parasitics and the B0 constraints. The table gives it in ps.
+data inputs at SS at 1.25 ns, read on the routed A0 layouts of release 1.1
+with their own parasitics and the B0 constraints. The table gives it in ps.
 
 ========= =========== ====== =============== ======
 Level     Data inputs Worst  5th percentile  Median
@@ -440,8 +444,9 @@ The reach is the distance at which the slowest kind, the AOI22x1, takes
 the slack that 95% of the top's registers have:
 t(27) = 80.3 + 44.7 = 125 ps, so d = 27 um at both levels. In the slice
 98% of the registers afford the same connection. A patch on one of the
-remaining registers takes the nearest group, which lies at most 19.1 um
-away (section 8.3), or moves logic off the late path.
+remaining registers takes the nearest group, which lies at most 23.4 um
+away in the slice and 19.1 um at the top (section 8.3), or moves logic off
+the late path.
 
 8.3 Pitch and count
 -------------------
@@ -467,18 +472,19 @@ The B0 round measures the distance from each register, at its A0 place,
 to the far corner of the box around its nearest group, and fails if it
 exceeds the reach. It also fails if the spare cells take more than 2% of
 the level's cells or of its standard-cell area. The table gives the
-figures of the B0 layouts.
+figures of the B0 layouts built from commit 6f74591
+(``reports/6_final.spares.rpt`` of each level).
 
 ============================== ================== ==================
 Figure                         Slice              Top
 ============================== ================== ==================
 Pitch                          12.96 um           17.28 um
-Grid cells with a group        80 of 104          96 of 450
-Spare cells                    560                672
-Share of the level's cells     1.432% of 39,102   1.814% of 37,050
-Spare cell area                67.65 um\ :sup:`2` 81.18 um\ :sup:`2`
-Share of standard-cell area    1.033%             1.471%
-Farthest register from a group 18.09 um           19.06 um
+Groups                         79                 97
+Spare cells                    553                679
+Share of the level's cells     1.419% of 38,976   1.757% of 38,642
+Spare cell area                66.81 um\ :sup:`2` 82.03 um\ :sup:`2`
+Share of standard-cell area    1.025%             1.444%
+Farthest register from a group 23.44 um           19.06 um
 ============================== ================== ==================
 
 8.4 Patches
@@ -501,16 +507,16 @@ from its edges and SRAMs. At the top it takes four or five groups within
 the reach and the rest within 35 um, a connection that 84% of the top's
 registers afford. Along a level's edges and beside its macros fewer
 groups lie within the reach. The table gives the registers by the groups
-within the reach of each, as the B0 round measured them. Five groups or
-more lie within the reach of 86% of the slice's registers and of 29% of
-the top's, and four or more of 97% and 84%.
+within the reach of each, as the B0 round measured them on the layouts of
+the table above. Five groups or more lie within the reach of 86% of the
+slice's registers and of 29% of the top's, and four or more of 96% and 82%.
 
-=============== ===== ===== ===== ===== ===== ===== ====== ======
-Groups in reach 2     3     4     5     6     7     8      9 to 10
-=============== ===== ===== ===== ===== ===== ===== ====== ======
-Slice           47    256   1,002 755   1,534 2,084 3,070  362
-Top             429   830   4,184 2,126 147   6     0      0
-=============== ===== ===== ===== ===== ===== ===== ====== ======
+=============== ===== ===== ===== ===== ===== ===== ===== ====== ========
+Groups in reach 1     2     3     4     5     6     7     8      9 to 11
+=============== ===== ===== ===== ===== ===== ===== ===== ====== ========
+Slice           15    64    252   989   780   1,568 2,115 2,962  366
+Top             0     497   935   4,163 2,164 144   11    0      0
+=============== ===== ===== ===== ===== ===== ===== ===== ====== ========
 
 9. Revision C0
 ==============
@@ -525,12 +531,12 @@ spare groups placed during placement and the slice's area budget.
 9.1 Area budget
 ---------------
 
-The slice's outline is fixed, and at B1 its cells fill 52.8% of the area
-outside the SRAMs (6,549 of 12,405 um\ :sup:`2`). The specification's 53%
-allows at most 55%, which leaves about 270 um\ :sup:`2` for setup repair,
-the extra hold buffers and the spare groups together. Setup is repaired by
-threshold swap first, which costs no area, and only then by sizing and
-buffering. The table gives the C0 slice's utilization after each stage, from
+The slice's outline is fixed, and in the B1 slice of release 1.2 the cells
+filled 52.8% of the area outside the SRAMs (6,549 of 12,405 um\ :sup:`2`).
+The specification's 53% allows at most 55%, which leaves about
+270 um\ :sup:`2` for setup repair, the extra hold buffers and the spare
+groups together. Setup is repaired by threshold swap first, which costs no
+area, and only then by sizing and buffering. The table gives the C0 slice's utilization after each stage, from
 ``scripts/check_floorplan`` on the stage DEFs. Placement is held to 53%
 scaled by the growth to routing, and every later stage to 53% itself, each
 within 2 points.
@@ -544,9 +550,9 @@ Routing        6,615                53.3%       53.0% +/- 2 wanted, passed
 Final          6,615                53.3%       53.0% +/- 2 wanted, passed
 ============== ==================== =========== =============================
 
-The routed slice holds 66 um\ :sup:`2` more than B1, within the budget,
-and 1,616 hold buffers against the 2,036 allowed. Its spare groups take
-80.3 um\ :sup:`2` of that, and 3.3% of the slice's 39,269 cells are SLVT.
+The routed slice holds 66 um\ :sup:`2` more than that B1 slice, within the
+budget, and 1,616 hold buffers against the 2,036 allowed. Its spare groups
+take 80.3 um\ :sup:`2` of that, and 3.3% of the slice's 39,269 cells are SLVT.
 The flow repairs hold at the SRAMs' inputs against 7 ps more uncertainty
 than elsewhere (``constraints/bpa_slice_c0/flow.sdc``), since their routes
 lose about that much hold from the global routes to the routed slice.
@@ -663,12 +669,12 @@ an open item (``top_planned_trunk``).
 9.4 Slice power grid
 --------------------
 
-The slice draws about 93 mW at 1.111 ns, against 86.9 mW at B1, and its
-VSS drop of 0.78% at B1 was expected to pass the limit of 0.8%. The first
-C0 slice, with A0's grid, dropped 0.85% on VSS. Its worst nodes were the
-ends of rows that stop at an SRAM's west edge, where the rails run up to
-4.9 um from the last M5 strap pair to the SRAM's clock buffer. Across the
-slice the drop grew with the distance from the nearest strap, and the
+The slice draws about 93 mW at 1.111 ns, against 86.9 mW of the B1 slice
+of release 1.2, whose VSS drop of 0.78% was expected to pass the limit of
+0.8% at C0. The first C0 slice, with A0's grid, dropped 0.85% on VSS. Its
+worst nodes were the ends of rows that stop at an SRAM's west edge, where
+the rails run up to 4.9 um from the last M5 strap pair to the SRAM's clock
+buffer. Across the slice the drop grew with the distance from the nearest strap, and the
 M1 and M2 rails between the straps, 18 nm wide, carry most of it.
 
 C0 therefore sets the M5 straps at half of A0's pitch, 2.7 um, with the
@@ -696,8 +702,7 @@ detailed routing left no violation.
 10. Status
 ==========
 
-The outline rests on the slice at 48 pools and is frozen with the RTL of
-revision A0. The top is built
-with the routed slice's own abstract and timing views. Before they exist,
-it makes its own from the placed slice, with an early clock tree, and the
-figures that depend on them are estimates.
+The outline rests on the slice at 48 pools and is kept through later changes
+of the RTL. The top is built with the routed slice's own abstract and timing
+views. Before they exist, it makes its own from the placed slice, with an
+early clock tree, and the figures that depend on them are estimates.

@@ -12,17 +12,17 @@ Paulownia-BPA integration notes
 
 These notes are for the engineer who places ``bpa_top`` in the chip. The
 block holds four copies of the hardened slice ``bpa_slice``, and both are
-delivered in revisions A0 and B0. A0 runs ``clk`` at 1.30 ns, and B0 runs it
-at 1.25 ns after timing ECO rounds on the routed A0 databases ("Paulownia-BPA
-specification", section 14). Revision B1, a metal-only functional change of
-the B0 layouts at the same clock, is given in section 11, and revision C0,
-the 900 MHz grade built again from synthesis, in section 12.
+delivered in revisions A0 and B0. A0 is laid out from synthesis at both
+levels and runs ``clk`` at 1.30 ns, and B0 runs it at 1.25 ns after timing
+ECO rounds on the routed A0 databases ("Paulownia-BPA specification",
+section 14). Revision C0, the 900 MHz grade built again from synthesis, is
+given in section 11.
 
-Figures come from the files and runs named beside them. The deciding runs
-are the release runs of release 1.1, S21 (slice, A0), T20 (top, A0), S22
-(slice, B0) and T21 (top, B0), recorded in ``runs/release_1_1.rst``. The
-C0 figures of section 12 come from the C0 builds of ``runs/c0_build.rst``
-(S31 and T32), whose layouts the release 1.3 run rebuilt (S36 and T36).
+Figures come from the files and runs named beside them. The A0 and B0
+figures are those of the sign-off runs S21 (slice, A0), T20 (top, A0), S22
+(slice, B0) and T21 (top, B0), recorded in ``runs/release_1_1.rst``. The C0
+figures of section 11 come from the C0 layouts of commit 96f7edd and their
+sign-off runs S41 and T39 (``runs/c0_mends.rst``).
 
 2. Deliverables
 ===============
@@ -47,7 +47,7 @@ File                               Content
 ``bpa_slice_<corner>.spef``        Slice parasitics of the slow, typical and fast corner
 ``bpa_top.spef``                   Top parasitics, one file for both timed corners
 ``sdc/<mode>.sdc``                 Constraints of each mode, resolved on the routed database
-``eco/``                           In B0 and B1, the ECO scripts, each round's change report, the netlist proof
+``eco/``                           In B0, the ECO scripts, each round's change report, the netlist proof
 ``manifest.csv``                   Hash, size, make target, source and commit of every file
 ================================== =====================================================================
 
@@ -55,6 +55,13 @@ The kit has one set of extraction rules, so the slice's three SPEF files are
 the same parasitics under three names. The top writes one SPEF, which serves
 the slow and the fast corner, and no typical one. The slice's abstract goes
 out only if it equals, byte for byte, the copy that the top read.
+
+The top's files of A0 come from its final stage, which follows the routed
+one. Flat timing of the routed top with its four slices lists every end of
+the top under 3 ps of hold in any mode, and the stage puts a delay cell
+ahead of each, routes the changed nets and extracts again
+(``flow/eco/top_hold.tcl``, 175 cells in the present layout). The B0 top is
+made from that database.
 
 The timing views carry the functional mode alone, without the drive of the
 inputs (``constraints/bpa_top/views.sdc``), so the chip times its own drivers
@@ -71,8 +78,9 @@ orientation N with the notch to the northeast, and its abstract names no
 symmetry.
 
 Each interface has its pins spread along one stretch of one edge. The table
-gives the stretches from ``build/bpa_top_b0/bpa_top.lef`` (the release layout);
-the pins on the notch edges stand 0.1 um inside them.
+gives the stretches from the B0 top's abstract
+(``build/bpa_top_b0/bpa_top.lef``). The pins on the notch edges stand 0.1 um
+inside them.
 
 ==================================== ============ ===== ==== ==========================================
 Ports                                Edge         Layer Pins Stretch (um)
@@ -236,32 +244,32 @@ sections 9.3 and 9.4).
 =======
 
 All flops except the two of the reset synchronizer are scan flops, in 36
-chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. From B0 on, the spare
-flops of the spare cell groups (80 in each slice, 96 in the top) are scan
-flops with every input tied and stay off the chains, and in B1 the spare
-flop that the slice's patch uses joins a chain of each slice (section 11). Slice ``u_slice<k>``
-carries chains 8k to 8k+7, and the top carries chains 32 to 35. Shift runs on
-``scan_clk`` with ``scan_en`` at 1, and ``scan_en`` is also the test enable
-of every clock gate, which opens them all during shift.
+chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. The spare flops of the
+spare cell groups, 79 in each slice and 97 in the top at B0 and those of
+section 11.4 at C0, are scan flops with every input tied and stay off the
+chains. Slice ``u_slice<k>`` carries chains 8k to 8k+7, and the top carries
+chains 32 to 35. Shift runs on ``scan_clk`` with ``scan_en`` at 1, and
+``scan_en`` is also the test enable of every clock gate, which opens them
+all during shift.
 
 The chain lengths below are from the scan shift bench of ``make
-checks-top`` on the A0 release netlist (``build/bpa_top/scan_shift/sim.log``),
-which shifted a pattern through all 36 chains, 44,160 flops in all. The B1
-netlist's bench shifts 44,164. An
-inverting chain returns the complement of what it was given.
+checks-top`` on the A0 netlist built from commit 6f74591
+(``build/bpa_top/scan_shift/sim.log``), which shifted a pattern through all
+36 chains, 44,356 flops in all. An inverting chain returns the complement of
+what it was given.
 
 =================================== ========== ==========
 Chains                              Flops      Inverting
 =================================== ========== ==========
-8k and 8k+4 in ``u_slice<k>``       1,138      no
-8k+1 to 8k+3 and 8k+5 to 8k+7       1,139      yes
-32 to 35 in the top                 1,930      no
+8k in ``u_slice<k>``                1,138      no
+8k+1 to 8k+7 in ``u_slice<k>``      1,139      yes
+32 to 35 in the top                 1,978      no
 =================================== ========== ==========
 
 In the shift and capture modes the tester drives and samples every port a
 fifth of the ``scan_clk`` period, 2.0 ns, outside the block, with 300 ps of
-setup uncertainty (``constraints/bpa_top/test_interface.sdc``). The release
-layout leaves +5.27 ns of setup and +10.3 ps of hold in those modes.
+setup uncertainty (``constraints/bpa_top/test_interface.sdc``). The A0 and
+B0 tops leave +5.27 ns of setup and +10.3 ps of hold in those modes.
 
 8.1 Scan enable timing
 ----------------------
@@ -283,40 +291,41 @@ its tree. These serve ``scan_clk`` as well, because both clocks reach the
 registers through the same tree behind the test clock mux.
 
 The table gives the worst slack of ``scan_en`` at the SE pins of the scan
-flops in capture mode, by the edge at the pin, on the routed layouts of
-release 1.1. The figures are from ``scripts/scan_enable_timing.tcl`` in the
-layout tool, on the routed databases of the slice and the top and on the
-routed netlists and parasitics that flat timing reads. The parasitics are
-read before the constraints, so that the port budgets take their reference
-register from the routed clock arrivals. The top's rows cover its own
-7,720 scan flops, and the flat rows all 44,160 from the block's port.
+flops in capture mode, by the edge at the pin, on the routed A0 and B0
+layouts built from commit 6f74591. The figures are from
+``scripts/scan_enable_timing.tcl`` in the layout tool, on the routed
+databases of the slice and the top and on the routed netlists and
+parasitics that flat timing reads. The parasitics are read before the
+constraints, so that the port budgets take their reference register from
+the routed clock arrivals. The top's rows cover its own 7,912 scan flops,
+and the flat rows all 44,356 from the block's port.
 
 ================ ======= ========== ========== ========== ==========
 Level            Corner  Setup,     Setup,     Hold,      Hold,
                          rise (ps)  fall (ps)  rise (ps)  fall (ps)
 ================ ======= ========== ========== ========== ==========
-Slice, A0        SS      +8,573.5   +8,573.4   +67.5      +39.7
-Slice, A0        TT      +8,726.8   +8,721.7   +45.6      +31.8
-Slice, A0        FF      +8,789.5   +8,785.1   +30.8      +20.4
-Slice, B0        SS      +8,598.5   +8,598.4   +67.5      +39.7
-Slice, B0        TT      +8,751.8   +8,746.7   +45.6      +31.8
-Slice, B0        FF      +8,814.5   +8,810.1   +30.8      +20.4
-Top, A0 and B0   SS      +6,967.2   +6,972.8   +84.3      +68.1
-Top, A0 and B0   TT      +7,203.2   +7,193.6   +50.2      +43.8
-Top, A0 and B0   FF      +7,335.0   +7,320.9   +29.5      +22.9
-Flat, A0 and B0  SS      +6,889.4   +6,864.5   +58.1      +41.8
-Flat, A0 and B0  FF      +7,253.8   +7,241.8   +18.6      +12.1
+Slice, A0        SS      +8,644.1   +8,636.5   +57.6      +31.1
+Slice, A0        TT      +8,758.0   +8,747.1   +36.7      +20.8
+Slice, A0        FF      +8,808.1   +8,796.6   +25.2      +13.1
+Slice, B0        SS      +8,669.0   +8,661.4   +57.6      +31.1
+Slice, B0        TT      +8,782.9   +8,772.0   +36.7      +20.8
+Slice, B0        FF      +8,833.0   +8,821.6   +25.2      +13.2
+Top, A0 and B0   SS      +6,936.9   +6,921.7   +83.6      +85.8
+Top, A0 and B0   TT      +7,175.4   +7,156.9   +50.5      +51.4
+Top, A0 and B0   FF      +7,310.2   +7,290.4   +34.9      +30.4
+Flat, A0 and B0  SS      +6,896.7   +6,860.5   +51.9      +54.1
+Flat, A0 and B0  FF      +7,240.8   +7,217.0   +28.6      +24.1
 ================ ======= ========== ========== ========== ==========
 
-Every row is met, and hold is the margin that counts. The fall, which
-starts the capture cycle, is the worse edge in hold at every corner. Its
-worst pins are ``u_egress.pop_credits[3]`` in the slice at FF and the
-crossbar's queues at the top and flat. The top and flat figures are the
-same at both revisions, which share the test clock and its budgets, and
-the slice gains in setup at B0 the 25 ps that its budget outside gives up.
-The clock gates' test enables keep at least +95.0 ps of hold in the slice
-and +160.5 ps at the top, and the slices' ``scan_en`` pins, which the top
-times through the slices' timing views, +145.4 ps.
+Every row is met, and hold is the margin that counts. In the slice the
+fall, which starts the capture cycle, is the worse edge in hold at every
+corner, at ``u_ingress.beat_data[121]``. At the top and flat the worst pin
+is an entry of a crossbar pop queue at every corner. The top and flat
+figures are the same at both revisions, which share the test clock and its
+budgets, and the slice gains in setup at B0 the 25 ps that its budget
+outside gives up. The clock gates' test enables keep at least +81.4 ps of
+hold in the slice and +148.1 ps at the top, and the slices' ``scan_en``
+pins, which the top times through the slices' timing views, +159.9 ps.
 
 On the layouts of release 1.0 the sign-off runs (``signoff run ...
 --only slack``) timed the same pins within 2.3 ps in hold and 8 ps in setup
@@ -370,9 +379,9 @@ The kit gives its SRAM macros a timing view at the typical corner only, and
 every corner reads it with 10% more delay late and 10% less early
 (``constraints/bpa_top/derates.sdc``, ``constraints/bpa_slice/derates.sdc``),
 and with 10% more setup and hold time at the macros' inputs
-(``constraints/sram``). A0's constraints leave out the second part, and its
-sign-off configurations read those files beside them. The following rest on
-those views and are estimates.
+(``constraints/sram``). The constraints of every revision read both parts
+in every mode, the layout's own included. The following rest on those views
+and are estimates.
 
 - Every path into or out of the 48 line and backing SRAMs of the slices and
   the staging and descriptor SRAMs of the top, at every corner. The line
@@ -386,118 +395,26 @@ The SRAMs have no layout in the kit, and they stand as empty cells in the
 GDS. Their simulation models in ``sim/macros`` are the project's own,
 written from the pins of the Liberty files.
 
-11. Revision B1
-===============
-
-B1 is made by a metal-only ECO on the routed B0 layouts of both levels. Every
-cell of B0 keeps its master and place, and only metal and vias change. The
-ports, pins, outline and clock tree stay, except that a spare flop put to use
-joins the tree as a new sink (section 11.2). The new logic is wired from the
-spare cells that B0 carries ("Paulownia-BPA floorplan", section 8). B1 runs
-``clk`` at 1.25 ns with the B0 constraints, and the B0 budgets of section 9
-hold for it. The figures of sections 5 to 9 are those of B0; B1's, from
-the release 1.2 sign-off, differ from them by less than 4 ps of slack at
-each level, with 42.4 ps of flat setup slack where B0 has 55.0.
-
-11.1 Changes at the ports
--------------------------
-
-The ports of ``bpa_top`` and ``bpa_slice`` are the same as in A0 and B0, with
-the pins and stretches of section 3. Two functions change, as the table below
-gives ("Paulownia-BPA interface", sections 5 and 6.2, and the specification,
-section 15).
-
-================================== ================================== ==========================================
-Port and event                     A0 and B0                          B1
-================================== ================================== ==========================================
-``dma_req_*``, line count in the   Header count in every line state   15 while the line is not held in UC or UD,
-refill total                                                          and while a backing row is on its way to
-                                                                      the line, else the header count
-``cfg_out_*``, answer to a         Status 0. Bits 63:49 are ignored   Status 2 when any of bits 63:49 is set,
-``DESC`` write                     and read as 0                      with the header alone. Neither the
-                                                                      descriptor nor the pool's settings change
-================================== ================================== ==========================================
-
-A pool whose line is not held is requested for only while 8 x depth + 15 is
-below its mark. Every backing chain is empty after reset, so a pool enabled
-with a refill mark of 16 or more is refilled before any traffic. A pool with
-a lower mark raises its first request only after a pop or push has acquired
-its line, and its first pops can be answered EMPTY. Host frees made while the
-node does not hold the line raise no request until the line is acquired
-again. When an ``rcy_last`` transfer overtakes refill handles that wait in a
-replay queue, the DMA engine can see one request more than the pool needs.
-A pool still has at most one request outstanding.
-
-A driver that sets a reserved bit of a ``DESC`` write sees status 2, and it
-writes the descriptor again with the bits clear. The refused write leaves the
-pool's enable, refill mark and quota as they were, and traffic to the pool
-goes on with them. ``DESC`` reads and writes with bits 63:49 clear behave as
-in B0.
-
-11.2 Views
-----------
-
-B1 is handed off with the files of section 2, written from the routed B1
-databases, and they replace the B0 files. The top of B1 is built and timed
-with the slice's B1 abstract and timing views, so the B1 files of the two
-levels go together, and none of them is used beside a B0 file.
-
-The spare flop that the slice's B1 patch uses is clocked from a nearby leaf
-net of the clock tree and joins a scan chain by metal. One chain of each
-slice is then one flop longer than section 8 gives, and the scan shift check
-of the B1 netlists gives its length. Every other spare flop stays off the
-chains with its inputs tied.
-
-11.3 Spare cells
-----------------
-
-The spare cells that B1 does not use stay in place for later metal-only
-fixes. Each slice holds 80 groups of seven cells and the top holds 96, so the
-block holds 320 spare cells of each kind in its four slices and 96 in the
-top. The table below gives the cells of each level as the B0 round placed
-them ("Paulownia-BPA floorplan", sections 8.1 and 8.3). The slice's counts
-are those of one copy, and a slice patch uses the same cells in every copy.
-The two columns for B1 come from the change reports of the B1 layouts
-(``make eco-report``). A tie cell is used while any cell of its group is
-left.
-
-====== ========= ======================= ====== ==================== ====================
-Level  Kind      Master                  Placed Used by B1           Left
-====== ========= ======================= ====== ==================== ====================
-Slice  flop      SDFHx1_ASAP7_75t_L      80     1                    79
-Slice  aoi       AOI22x1_ASAP7_75t_L     80     6                    74
-Slice  nand      NAND2x1_ASAP7_75t_L     80     10                   70
-Slice  nor       NOR2x1_ASAP7_75t_L      80     4                    76
-Slice  buf       BUFx2_ASAP7_75t_L       80     0                    80
-Slice  inv       INVx1_ASAP7_75t_L       80     5                    75
-Slice  tie       TIELOx1_ASAP7_75t_L     80     0                    80
-Slice  all                               560    26                   534
-Top    flop      SDFHx1_ASAP7_75t_L      96     0                    96
-Top    aoi       AOI22x1_ASAP7_75t_L     96     10                   86
-Top    nand      NAND2x1_ASAP7_75t_L     96     18                   78
-Top    nor       NOR2x1_ASAP7_75t_L      96     27                   69
-Top    buf       BUFx2_ASAP7_75t_L       96     0                    96
-Top    inv       INVx1_ASAP7_75t_L       96     3                    93
-Top    tie       TIELOx1_ASAP7_75t_L     96     0                    96
-Top    all                               672    58                   614
-====== ========= ======================= ====== ==================== ====================
-
-12. Revision C0
+11. Revision C0
 ===============
 
 C0 is the 900 MHz grade. It runs ``clk`` at 1.111 ns and is built again
-from synthesis at both levels with B1's function and five mends
-("Paulownia-BPA specification", section 16.9), so its ports and test modes
-are those of B1 (section 11.1). The outline, the pin edges
-and stretches of section 3 and the layers and blockages of section 4 stay.
-The places of the slice's pins along their stretches are set again by the
-C0 slice's own pin placement, so the C0 top is built and timed with the C0
-slice's abstract and timing views, and the C0 files of the two levels go
-together. ``make handoff`` writes them to ``build/handoff/bpa_slice_c0``
-and ``bpa_top_c0`` with the files of section 2, and the top's files come
-from its routed stage (``6_final``, section 12.3).
+from synthesis at both levels with A0's function and the descriptor
+reserved-bit check ("Paulownia-BPA specification", sections 16.1 and 16.9).
+Its ports and test modes are those of A0, except that a ``DESC`` write with
+any of bits 63:49 set is answered with status 2 and the header alone, and
+neither the descriptor nor the pool's settings change ("Paulownia-BPA
+interface", section 6.2). A driver that sees status 2 writes the descriptor
+again with the bits clear. The outline, the pin edges and stretches of
+section 3 and the layers and blockages of section 4 stay. The places of the
+slice's pins along their stretches are set again by the C0 slice's own pin
+placement, so the C0 top is built and timed with the C0 slice's abstract
+and timing views, and the C0 files of the two levels go together. ``make
+handoff`` writes them to ``build/handoff/bpa_slice_c0`` and ``bpa_top_c0``
+with the files of section 2, and the top's files come from its routed stage
+(``6_final``, section 11.3).
 
-12.1 Port timing at 900 MHz
+11.1 Port timing at 900 MHz
 ---------------------------
 
 The times outside the top's ports stay those of A0, and the top keeps the
@@ -523,7 +440,7 @@ top ("Paulownia-BPA specification", section 16.2). The slice's ports take
 555 ps outside and 517 ps inside, and ``rst_n`` 250 ps outside with 267 ps
 to the slice's outputs (``constraints/bpa_slice_c0/interface.sdc``).
 
-12.2 Clock pin arrival
+11.2 Clock pin arrival
 ----------------------
 
 The table gives the mean clock arrival at the registers of each C0 level
@@ -540,7 +457,7 @@ Top: slice clock pins           229.8          112.8
 Slice registers, from its pin   292.7          148.6
 =============================== ============== ==============
 
-12.3 Hold ECO of the top
+11.3 Hold ECO of the top
 ------------------------
 
 Flat timing of the routed C0 top with its four slices takes the top's port
@@ -554,15 +471,14 @@ layout has no such end, and the stage changes none of its 40,197
 instances, so it stands outside the build (``make eco-top-c0``) and the
 top's files come from ``6_final``.
 
-12.4 Spare cells
+11.4 Spare cells
 ----------------
 
-C0 places its spare groups during placement, with the cells of section
-11.3. None is used yet. Each slice holds 95 groups and the top 99, and
-``spares.txt`` in each hand-off folder lists every spare cell with its
-master.
-The table gives the cells of each level ("Paulownia-BPA floorplan",
-section 9.2).
+C0 places its spare groups during placement, with the seven cells of a B0
+group ("Paulownia-BPA floorplan", section 8.1). None is used yet. Each slice
+holds 95 groups and the top 99, and ``spares.txt`` in each hand-off folder
+lists every spare cell with its master. The table gives the cells of each
+level ("Paulownia-BPA floorplan", section 9.2).
 
 ====== ============ ====== ==================
 Level  Pitch        Groups Spare cells, left
@@ -571,11 +487,10 @@ Slice  11.88 um     95     665
 Top    17.28 um     99     693
 ====== ============ ====== ==================
 
-13. Open items
+12. Open items
 ==============
 
-The items below are open at release 1.1, and each stands in
-``signoff/pending``.
+The items below are open, and each stands in ``signoff/pending``.
 
 - The chip's share of the supply drop ahead of the bumps is not set. The 3%
   of section 5 is spent from the bumps to the cells.

@@ -15,7 +15,7 @@ CHI link request falling while flits were owed, the writeback read of a
 pool enabled just before it, the refill scan skipping the pool after a
 raised one, a stray ``rcy_last`` doubling a request that waits in the top,
 and a line acquired for an operation already answered DISABLED. The
-specification gives each cause and mend in section 16.9. Each has a
+specification of commit 96f7edd gives each cause and mend in section 16.9. Each has a
 directed case, written from the defect's description and the interface
 rather than from the mend, and three checks run in every bench run: no
 transmit link request lowered with a transaction open or a snoop taken in
