@@ -1107,7 +1107,7 @@ function, the clock tree and the scan chains stay those of A0. The groups,
 their pitch and their count are derived in the floorplan, section 8.
 
 A0 leaves room for these rounds. Its repair aims at a setup margin of about
-50 ps, and its SLVT share is 0.2% in the slice and 0.1% at the top, under the
+50 ps, and its SLVT share is 7.2% in the slice and 0.2% at the top, under the
 limit of 32% that holds at each level in both revisions.
 
 15. Revision B1
@@ -1384,6 +1384,13 @@ the message-level model's rule M5 puts it. The other two changed this
 specification to match the RTL. A snoop that reaches a slice during a fill is
 served before the operations parked for that fill (section 4.6), and an
 uncontended pop, like a push, is answered after 7 cycles (section 4.1).
+
+Six defects of the function, found after the freeze, changed the RTL at
+commit 383f064 with the outline unchanged: the link deactivation of
+section 3.8, the refill evaluation, scan and request record of sections
+5.1 and 5.2, the writeback candidate of section 3.7 and the need flag of
+section 4.6. Each has a directed test of its own (``make bench-mends``),
+which fails on the RTL before that commit.
 
 Five mutants of the sign-off draw survived the bench at the freeze, and each
 is listed here with what now settles it. The slice's port gating of
