@@ -19,8 +19,9 @@ section 14). Revision C0, the 900 MHz grade built again from synthesis, is
 given in section 11.
 
 Figures come from the files and runs named beside them. The A0 and B0
-figures are those of the sign-off runs S21 (slice, A0), T20 (top, A0), S22
-(slice, B0) and T21 (top, B0), recorded in ``runs/release_1_1.rst``. The C0
+figures are those of the sign-off runs S43 (slice, A0), T43 (top, A0), S44
+(slice, B0) and T44 (top, B0) on the layouts built from commit 6f74591,
+recorded in ``runs/a0_mends.rst``. The C0
 figures of section 11 come from the C0 layouts of commit 96f7edd and their
 sign-off runs S41 and T39 (``runs/c0_mends.rst``).
 
@@ -153,17 +154,17 @@ each share and the measured drop.
 ================================= ====== ============== ==============
 Path                              Share  A0 VDD / VSS   B0 VDD / VSS
 ================================= ====== ============== ==============
-Slice, its pins to its cells      0.8%   0.69% / 0.75%  0.72% / 0.78%
-Top, bumps to the slice pins      2.2%   1.51% / 1.67%  1.55% / 1.70%
+Slice, its pins to its cells      0.8%   0.67% / 0.72%  0.70% / 0.75%
+Top, bumps to the slice pins      2.2%   1.51% / 1.67%  1.55% / 1.71%
 ================================= ====== ============== ==============
 
-The figures are from the release runs S21, S22, T20 and T21
-(``runs/release_1_1.rst``). The top's worst drop in both rails lies at the
+The figures are from the sign-off runs S43, S44, T43 and T44
+(``runs/a0_mends.rst``). The top's worst drop in both rails lies at the
 supply pins of ``u_slice1``. The worst drops of both levels added give a
-bound of 2.21% (VDD) and 2.42% (VSS) at A0, and 2.27% and 2.49% at B0,
+bound of 2.18% (VDD) and 2.39% (VSS) at A0, and 2.24% and 2.46% at B0,
 against the 3% limit. Each SRAM macro is counted at 3 mW. The power check
-gives 85.0 mW for the slice at A0 and 86.9 mW at B0, and 359.2 mW and
-367.3 mW for the top with its four slices, in the sustained workload.
+gives 85.0 mW for the slice at A0 and 86.9 mW at B0, and 359.5 mW and
+367.6 mW for the top with its four slices, in the sustained workload.
 
 6. Clocks
 =========
@@ -192,26 +193,26 @@ not from the ``clk`` pin (``constraints/bpa_top/interface.sdc``). The
 insertion delay below is that mean, and the port register skew is the
 largest distance of a port register's clock from it. Both come from the
 clocks check of the sign-off runs, in ``build/signoff/bpa_top/report.json``
-(T20) and ``build/signoff/bpa_slice/report.json`` (S21).
+(T43) and ``build/signoff/bpa_slice/report.json`` (S43).
 
 =============================== ========================= =========================
-Figure                          Top (T20)                 Slice (S21)
+Figure                          Top (T43)                 Slice (S43)
 =============================== ========================= =========================
-Insertion delay, ``clk``, SS    511.7 ps                  266.0 ps
-Insertion delay, ``clk``, TT    380.3 ps                  197.6 ps
-Insertion delay, ``clk``, FF    306.5 ps                  159.5 ps
-Insertion delay, ``scan_clk``   511.8, 379.9, 305.8 ps    266.0, 197.6, 159.5 ps
-Port register skew, SS          7.8 ps                    19.3 ps
-Port register skew, TT          6.9 ps                    16.4 ps
-Port register skew, FF          6.6 ps                    13.8 ps
-Port registers, func            1,868                     1,001
-Skew at the registers           20.3 ps                   30.4 ps
-Clock-pin slew, TT              33.7 ps                   36.1 ps
+Insertion delay, ``clk``, SS    553.3 ps                  273.8 ps
+Insertion delay, ``clk``, TT    404.0 ps                  203.8 ps
+Insertion delay, ``clk``, FF    320.6 ps                  164.1 ps
+Insertion delay, ``scan_clk``   550.3, 401.6, 318.6 ps    273.8, 203.8, 164.1 ps
+Port register skew, SS          5.3 ps                    19.4 ps
+Port register skew, TT          7.9 ps                    19.8 ps
+Port register skew, FF          9.0 ps                    19.7 ps
+Port registers, func            2,061                     994
+Skew at the registers           15.7 ps                   28.7 ps
+Clock-pin slew, TT              34.5 ps                   35.8 ps
 =============================== ========================= =========================
 
 The port register skew is held to 65 ps at A0 and 62.5 ps at B0. The B0
-ECO added two hold buffers off the clock tree in the slice and changed no
-cell of the top, so the B0 runs (S22 and T21, in
+ECO added five hold buffers off the clock tree in the slice and resized two
+cells of the top, none of them in the tree, so the B0 runs (S44 and T44, in
 ``build/signoff/bpa_slice_b0/report.json`` and
 ``build/signoff/bpa_top_b0/report.json``) give the same clock figures.
 
@@ -269,7 +270,7 @@ Chains                              Flops      Inverting
 In the shift and capture modes the tester drives and samples every port a
 fifth of the ``scan_clk`` period, 2.0 ns, outside the block, with 300 ps of
 setup uncertainty (``constraints/bpa_top/test_interface.sdc``). The A0 and
-B0 tops leave +5.27 ns of setup and +10.3 ps of hold in those modes.
+B0 tops leave +5.12 ns of setup and +8.8 ps of hold in those modes.
 
 8.1 Scan enable timing
 ----------------------
@@ -388,7 +389,7 @@ and are estimates.
   read takes 218 ps at typical and 240 ps with the derate.
 - The hold at the inputs of the SRAMs, which need 50 ps in the views and
   55 ps with the derate.
-- The workload power, 85.1 mW of the slice at A0 and 87.0 mW at B0, most
+- The workload power, 85.0 mW of the slice at A0 and 86.9 mW at B0, most
   of it in the macros, and the IR drop, which counts each macro at 3 mW.
 
 The SRAMs have no layout in the kit, and they stand as empty cells in the
@@ -494,13 +495,14 @@ The items below are open, and each stands in ``signoff/pending``.
 
 - The chip's share of the supply drop ahead of the bumps is not set. The 3%
   of section 5 is spent from the bumps to the cells.
-- The top's flops are clocked 550.2 ps after the ``clk`` pin at SS, above
+- The top's flops are clocked 589.7 ps after the ``clk`` pin at SS, above
   the aim of 400 ps, since they are balanced against the slices' flops
   ("Paulownia-BPA floorplan", section 7.1). The trunk from the clock mux to
   the slices is the tree builder's.
 - The hold buffers at the CHI input registers still make up a gap of 51 ps
   at FF between the port budgets' early launch and the registers' late
   capture, where the reference-pin launch gets no reconvergence credit
-  (``runs/hold_repair.rst``, section 4). The top holds 2,940 hold buffers,
-  8.1% of its cell area.
+  (``runs/hold_repair.rst``, section 4, and 50.6 ps on the A0 top of
+  commit 6f74591). The A0 top holds 3,191 hold buffers, 8.4% of its cell
+  area (``make cell-kinds``).
 - Every figure through an SRAM rests on the typical-only views (section 10).

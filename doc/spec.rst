@@ -1394,12 +1394,12 @@ which fails on the RTL before that commit.
 
 Five mutants of the sign-off draw survived the bench at the freeze, and each
 is listed here with what now settles it. The slice's port gating of
-``acq_valid`` (slice.v line 754) cannot be seen at the top, because the
+``acq_valid`` (slice.v line 757) cannot be seen at the top, because the
 slice's reset is the top's own reset register. The slice bench in
 tb/bpa_slice_tb.sv catches it, with the other port gating mutant of the slice
 level.
 
-The code of entry 3's ``owned`` (hdr_file.v line 212) differs from the RTL
+The code of entry 3's ``owned`` (hdr_file.v line 217) differs from the RTL
 only for the state codes 6 and 7. The project's bench runs check in every
 cycle after reset that every header entry of every slice holds a code from 0
 to 5 (tb/bpa_tb_states.sv), so the mutant is equivalent for all that the

@@ -228,6 +228,16 @@ T41   bpa_top    0bf0c9c     B0 ECO with  +63.0     0         +10.3 (FF)  not re
 T42   bpa_top    0bf0c9c     A0 with      +113.4    0         +10.3 (FF)  not read   0     36,378 /      sram_check_derate.rst
                              derate, FAIL                                                  5,436 um2
                              (levels)
+S43   bpa_slice  6f74591     A0 with the  +176.7    0         +3.5 (FF)   not read   0     38,418 /      a0_mends.rst
+                             mends, PASS                                                   6,448 um2
+S44   bpa_slice  6f74591     B0 ECO on    +126.9    0         +4.9 (FF)   not read   0     38,976 /      a0_mends.rst
+                             S43, PASS                                                     6,515 um2
+T43   bpa_top    6f74591     A0 with the  +66.0     0         +8.8 (FF)   not read   0     37,963 /      a0_mends.rst
+                             mends and                                                     5,598 um2
+                             flat hold
+                             ECO, PASS
+T44   bpa_top    6f74591     B0 ECO on    +27.5     0         +8.8 (FF)   not read   0     38,642 /      a0_mends.rst
+                             T43, PASS                                                     5,680 um2
 ===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
 
 Cell counts are placed standard cells without taps. Overflow is global-route
