@@ -19,21 +19,20 @@ C0_TOP_SETTINGS   := $(TOP_SETTINGS) flow/c0/top.tcl flow/eco/spares.tcl
 # C0 sources
 # ----------------------------------------------------------------------
 
-# Copies of rtl/, tb/ and model/ with the cases of tb/mends.patch and the
-# patches of eco/c0 applied in name order. C0 was signed off before the
-# tests of tb/mend_tests.patch, so its bench keeps the cases without them.
+# Copies of rtl/ and of the bench copies, with the patches of eco/c0
+# applied in name order
 C0_DIR     := $(BUILD)/c0
 C0_SRC     := $(C0_DIR)/src
-C0_PATCHES := tb/mends.patch $(sort $(wildcard eco/c0/*.patch))
-C0_ORIGINS := $(sort $(wildcard rtl/*/*.v tb/*.sv tb/*.svh model/*))
+C0_PATCHES := $(sort $(wildcard eco/c0/*.patch))
+C0_ORIGINS := $(sort $(wildcard rtl/*/*.v))
 
 $(C0_DIR)/src.sum: FORCE
 	@$(call stamp,$(C0_PATCHES) $(C0_ORIGINS) scripts/patched_design.py,c0)
 
-$(C0_SRC)/applied: $(C0_DIR)/src.sum
+$(C0_SRC)/applied: $(C0_DIR)/src.sum $(BENCH_COPY)/applied
 	@echo "C0 sources"
-	@rm -rf $(C0_SRC) && mkdir -p $(C0_SRC)/tb
-	@cp -r rtl model $(C0_SRC)/ && cp tb/*.sv tb/*.svh $(C0_SRC)/tb/
+	@rm -rf $(C0_SRC) && mkdir -p $(C0_SRC)
+	@cp -r rtl $(BENCH_COPY)/tb $(BENCH_COPY)/model $(C0_SRC)/
 	@for patch in $(C0_PATCHES); do \
 	    patch -p1 --batch --no-backup-if-mismatch -d $(C0_SRC) < $$patch > $(C0_DIR)/patch.log 2>&1 \
 	    || { cat $(C0_DIR)/patch.log; echo "$$patch does not apply"; exit 1; }; \

@@ -145,7 +145,13 @@ The B0 round on the new A0 databases added the spare groups (553 cells in
 the slice, 679 at the top) and five repair buffers in the slice, and
 resized two cells of the top, one by a threshold swap, to take the top from
 -7.1 ps at 1.25 ns to +6.0 ps. It changed 1.331% of the slice's instances
-and 1.712% of the top's, against 4%.
+and 1.712% of the top's, against 4% (``make eco-report``):
+
+.. code-block:: text
+
+   Level        Round   Start Added        Resized    Vt swaps   Spares       Changed           Netlist proof
+   bpa_slice_b0 6_final 41915 558 (1.331%) 0 (0.000%) 0 (0.000%) 553 (1.319%) 558 (1.331%) PASS pass (equivalent)
+   bpa_top_b0   6_final 39775 679 (1.707%) 2 (0.005%) 1 (0.003%) 679 (1.707%) 681 (1.712%) PASS pass (equivalent)
 
 The slice's SLVT share rose from 0.2% in release 1.1 to 7.2%. The layout
 was not asked to keep it low, and it stays far under the 32% limit.
