@@ -23,7 +23,9 @@ figures are those of the sign-off runs S43 (slice, A0), T43 (top, A0), S44
 (slice, B0) and T44 (top, B0) on the layouts built from commit 6f74591,
 recorded in ``runs/a0_mends.rst``. The C0
 figures of section 11 come from the C0 layouts of commit 96f7edd and their
-sign-off runs S41 and T39 (``runs/c0_mends.rst``).
+sign-off runs S41 and T39 (``runs/c0_mends.rst``). Built again from
+commit 7e51bf9, C0 gives the same cells and timing, and its runs S45 and
+T45 passed (``runs/a0_mends.rst``).
 
 2. Deliverables
 ===============

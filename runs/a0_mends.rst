@@ -29,9 +29,9 @@ of A0 and B0 carried them.
 and the four mends of C0, and A0 is laid out again from synthesis at
 1.30 ns with it. B0 is made from the routed A0 databases by the timing ECO
 round, as before. The descriptor reserved-bit check stays C0's alone
-(``eco/c0/rtl.patch``), and C0's sources are byte-identical to those of
-its signed-off layouts of commit 96f7edd (checked with ``diff -r``
-against the copies that the patches of commit 4ea13e7 give).
+(``eco/c0/rtl.patch``), and C0's RTL copies are byte-identical to those
+of its layouts of commit 96f7edd (checked with ``diff -r`` against the
+copies that the patches of commit 4ea13e7 give).
 
 The bench and model in ``tb/`` and ``model/`` are locked, so the cases and
 model rules of the mended function are ``tb/mends.patch``, and
@@ -189,6 +189,19 @@ T44   bpa_top_b0       PASS, 31        +27.5     +8.8      1.71%   367.6    99.7
    PASS  drc          3 of 3 items passed, 1430 s
    PASS  levels       1 of 1 items passed, 0 s
 
+C0 was then built again from synthesis with the same bench copies and its
+descriptor check (commit 7e51bf9). Its RTL copies are byte-identical to
+those of commit 96f7edd, and it gave the same cells (39,269 and 38,385)
+and flat timing (+21.4 ps setup, +5.9 ps hold) as the layouts of that
+commit. Its record runs and whole runs followed in the same order.
+
+===== ================ =============== ========= ========= ======= ======== =============== =============
+Run   Configuration    Verdict         Setup     Hold      IR drop Power    Coverage        Mutants
+===== ================ =============== ========= ========= ======= ======== =============== =============
+S45   bpa_slice_c0     PASS, 29        +73.7     +5.5      0.44%   92.9     100.0%, 99.5%   100.0%, 95.0%
+T45   bpa_top_c0       PASS, 30        +33.7     +9.2      1.82%   393.4    99.7%, 99.3%    96.7%, 90.0%
+===== ================ =============== ========= ========= ======= ======== =============== =============
+
 The A0 slice's hold of +3.5 ps at FF lies at an SRAM input with the 10%
 check derate, where release 1.1's frozen A0 slice had missed by 3.6 ps.
 The mutants that survive the top's draw are the slice's port gating of
@@ -199,11 +212,6 @@ specification's section 18.
 6. Left out
 ===========
 
-- C0 was not built again. Its sources are those of its signed-off layouts,
-  and its bench keeps the cases of ``tb/mends.patch`` without the tests of
-  ``tb/mend_tests.patch``, so ``case_link_snoop_data`` in C0's bench still
-  draws a random snoop opcode. ``make bench-mends`` passed on the C0
-  sources, which no sign-off run has judged.
 - The fairness check of ``mend_refill_neighbours`` fails a pool only below
   half of its busiest neighbour's count. On the mended RTL the neighbours
   got 41 to 75 requests each in 4,000 cycles; why the spread is that wide

@@ -238,6 +238,10 @@ T43   bpa_top    6f74591     A0 with the  +66.0     0         +8.8 (FF)   not re
                              ECO, PASS
 T44   bpa_top    6f74591     B0 ECO on    +27.5     0         +8.8 (FF)   not read   0     38,642 /      a0_mends.rst
                              T43, PASS                                                     5,680 um2
+S45   bpa_slice  7e51bf9     C0 with the  +73.7     0         +5.5 (FF)   not read   0     39,269 /      a0_mends.rst
+                             bench, PASS                                                   6,615 um2
+T45   bpa_top    7e51bf9     C0 with the  +33.7     0         +9.2 (FF)   not read   0     38,385 /      a0_mends.rst
+                             bench, PASS                                                   5,662 um2
 ===== ========== =========== ============ ========= ========= =========== ========== ===== ============= ============================
 
 Cell counts are placed standard cells without taps. Overflow is global-route

@@ -25,14 +25,14 @@ Slices in cyan, SRAMs in yellow and top logic cells in green, drawn by `make pic
 
 ## Status
 
-**A0 and B0 carry the six function mends and are signed off at both
-levels; C0, which carried them first, stays signed off as built from
-commit 96f7edd.** This state is not a release. The A0 and B0 levels were
-built in one build folder, empty at the start, from commit 6f74591, whose
-design, constraint and flow files are those of this commit, and each configuration
-was judged by one whole run of the sign-off command (runs S43, S44, T43
-and T44 of `runs/runs.rst`, recorded in `runs/a0_mends.rst`). No release
-run from a fresh clone was made of this state.
+**A0, B0 and C0 carry the six function mends and are signed off at both
+levels.** This state is not a release. The levels were built in one build
+folder, empty at the start, A0 and B0 from commit 6f74591 and C0 from
+commit 7e51bf9, whose design, constraint and flow files are those of this
+commit, and each configuration was judged by one whole run of the sign-off
+command (runs S43 to S45 and T43 to T45 of `runs/runs.rst`, recorded in
+`runs/a0_mends.rst`). No release run from a fresh clone was made of this
+state.
 
 | Configuration | Run | Verdict | Still lacking |
 |---|---|---|---|
@@ -40,8 +40,8 @@ run from a fresh clone was made of this state.
 | `signoff/bpa_top.toml` (A0) | T43 | **SIGNOFF PASS** (30 passed) | |
 | `signoff/bpa_slice_b0.toml` | S44 | **SIGNOFF PASS** (30 passed) | |
 | `signoff/bpa_top_b0.toml` | T44 | **SIGNOFF PASS** (31 passed) | |
-| `signoff/bpa_slice_c0.toml` | S41 | **SIGNOFF PASS** (29 passed), on the layout of commit 96f7edd | The tests of `tb/mend_tests.patch` in its bench |
-| `signoff/bpa_top_c0.toml` | T39 | **SIGNOFF PASS** (30 passed), on the layout of commit 96f7edd | The tests of `tb/mend_tests.patch` in its bench |
+| `signoff/bpa_slice_c0.toml` | S45 | **SIGNOFF PASS** (29 passed) | |
+| `signoff/bpa_top_c0.toml` | T45 | **SIGNOFF PASS** (30 passed) | |
 
 The six mends are those of the CHI link request lowered while flits are
 owed, a refill row lost by a pool enabled again around its writeback read,
@@ -59,11 +59,10 @@ top has a scripted hold ECO for flat timing as its final stage, and B0 is
 the timing ECO round on those databases.
 
 C0 has A0's function with a check of the descriptors' reserved bits
-(`eco/c0/`). Its sources are byte-identical to those of its signed-off
-layouts, and it was not built again. Its bench keeps the cases of
-`tb/mends.patch` without the tests of `tb/mend_tests.patch`, which it was
-signed off before. `make bench-mends` passes on the C0 sources, outside
-any sign-off run.
+(`eco/c0/`), and its bench is the same copies with that check's cases.
+Its RTL copies are byte-identical to those of its layouts of commit
+96f7edd, and built again from synthesis it gives the same cells and flat
+timing.
 
 Revision B1, a metal-only ECO on B0 that carried two of the mends, is no
 longer delivered. Its configurations left the build, and its scripts and
@@ -114,18 +113,18 @@ same builds.
 | Clock power (mW) | reported | 2.32 | 2.33 | 2.41 | 2.42 | 2.58 | 2.79 | reported |
 | Ops, pops, pushes a cycle a slice | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | 2.0, 1.0, 1.0 | closed |
 | Pop latency (cycles) | at most 9 | 7 | 7 | 7 | 7 | 7 | 7 | closed |
-| Coverage, lines and branches | 90% | 100.0%, 99.5% | 99.7%, 99.3% | 100.0%, 99.5% | 99.7%, 99.3% | 100.0%, 99.5% | 99.7%, 99.4% | closed |
-| Mutants, all and control | 85%, 70% | 100.0%, 95.0% | 96.7%, 90.0% | 100.0%, 95.0% | 96.7%, 90.0% | 96.7%, 95.0% | 93.3%, 90.0% | closed |
+| Coverage, lines and branches | 90% | 100.0%, 99.5% | 99.7%, 99.3% | 100.0%, 99.5% | 99.7%, 99.3% | 100.0%, 99.5% | 99.7%, 99.3% | closed |
+| Mutants, all and control | 85%, 70% | 100.0%, 95.0% | 96.7%, 90.0% | 100.0%, 95.0% | 96.7%, 90.0% | 100.0%, 95.0% | 96.7%, 90.0% | closed |
 | Scan shift | every bit | 9,111 flops | 44,356 flops | 9,111 flops, 79 spares off | 44,356 flops, 413 spares off | 9,111 flops, 95 spares off | 44,356 flops, 479 spares off | closed |
 | Four-state reset check | pass |  | pass at 1.30 ns |  | pass at 1.25 ns |  | pass at 1.111 ns | closed |
-| Sign-off verdict | SIGNOFF PASS | PASS (S43) | PASS (T43) | PASS (S44) | PASS (T44) | PASS (S41) | PASS (T39) | closed |
+| Sign-off verdict | SIGNOFF PASS | PASS (S43) | PASS (T43) | PASS (S44) | PASS (T44) | PASS (S45) | PASS (T45) | closed |
 
 Sources: the A0 and B0 slice columns are the whole runs S43 and S44, and
 the top columns' slack, power, cells and area come from each top's record
 run on the same layout, with its four slices counted by their whole runs,
 and IR drop, coverage and mutants from the tops' whole runs T43 and T44.
-The C0 columns are those of runs S41 and T39 on the layouts of commit
-96f7edd. Flat timing, utilization, spare shares, hold buffers (`make
+The C0 columns are those of runs S45 and T45 in the same way. Flat
+timing, utilization, spare shares, hold buffers (`make
 cell-kinds`, with B0's five added in the slice's ECO round), SLVT share,
 scan shift and the reset check (`make xcheck`, at each revision's period)
 are the project's checks on the same builds.
