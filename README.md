@@ -129,10 +129,11 @@ cell-kinds`, with B0's five added in the slice's ECO round), SLVT share,
 scan shift and the reset check (`make xcheck`, at each revision's period)
 are the project's checks on the same builds.
 
-`make -j3 ci` passed from a fresh clone of commit a04169f with an empty
-HOME in 1,767 s, at low priority beside two sign-off runs, so that figure
-is above its time alone; the last CI time measured alone was 1,337 s,
-before the C0 checks joined it. The surviving mutants of the top's draw
+`make -j3 ci` passed from a fresh clone of commit 7e51bf9 with an empty
+HOME in 2,423 s, at low priority beside the C0 top's whole run. A clone
+of commit a04169f passed in 1,319 s beside the C0 build and a record run,
+so neither figure is CI's time alone, which is likely above the 20-minute
+aim since the C0 function checks joined it. The surviving mutants of the top's draw
 are those that the specification's section 18 lists with what settles
 each.
 
