@@ -220,7 +220,7 @@ specification's section 18.
   the fill), counted from the end of the CompData wait rather than from the
   beats.
 - ``make clock-pessimism-c0`` now compares C0 with B0 and was not run.
-- ``make -j3 ci`` passed from fresh clones of commits a04169f (1,319 s)
+- ``make -j3 ci`` passed from fresh clones of commits 79dff92 (1,319 s)
   and 7e51bf9 (2,423 s), each beside other runs, so its time alone was not
   measured.
 - No release run from a fresh clone was made.

@@ -131,7 +131,7 @@ are the project's checks on the same builds.
 
 `make -j3 ci` passed from a fresh clone of commit 7e51bf9 with an empty
 HOME in 2,423 s, at low priority beside the C0 top's whole run. A clone
-of commit a04169f passed in 1,319 s beside the C0 build and a record run,
+of commit 79dff92 passed in 1,319 s beside the C0 build and a record run,
 so neither figure is CI's time alone, which is likely above the 20-minute
 aim since the C0 function checks joined it. The surviving mutants of the top's draw
 are those that the specification's section 18 lists with what settles
