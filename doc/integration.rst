@@ -466,7 +466,7 @@ Slice registers, from its pin   292.7          148.6
 Flat timing of the routed C0 top with its four slices takes the top's port
 budgets from the mean arrival of every register, the slices' ones among
 them, so an end of the top can miss hold there while the top's own timing
-passes. The ECO stage ``flow/eco/top_c0.tcl`` puts a delay cell ahead of
+passes. The ECO stage ``flow/eco/top_hold.tcl`` puts a delay cell ahead of
 each top end that flat timing lists under 3 ps of hold, on the routed
 database, routes the changed nets again, and its netlist is proven equal
 to the routed one that it read (``make equiv-eco-top-c0``). The present

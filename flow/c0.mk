@@ -226,30 +226,19 @@ final-top-c0:     $(TOP_C0_DIR)/6_final.odb
 FLAT_C0_START := $(TOP_C0_DIR)/flat_start
 C0_HOLD_MISSES := $(foreach mode,func shift capture,$(FLAT_C0_START)/flat_$(mode).misses)
 
-$(FLAT_C0_START)/flat_%.misses: $(TOP_C0_DIR)/6_final.v $(TOP_C0_DIR)/6_final.spef $(SLICE_C0_DIR)/6_final.v \
-    $(SLICE_C0_DIR)/6_final_slow.spef $(SLICE_C0_DIR)/6_final_fast.spef $(SLICE_C0_LIBS) \
-    scripts/flat_timing.tcl scripts/flat_hold_misses.tcl $(wildcard constraints/*/*.sdc)
-	@mkdir -p $(FLAT_C0_START)
-	@echo "flat hold misses $* of the routed C0 top"
-	@VIEW=flat MODE=$* OUT_DIR=$(FLAT_C0_START) HOLD_MARGIN=3 MISSES=$@ \
-	 TOP_NETLIST=$(TOP_C0_DIR)/6_final.v TOP_SPEF=$(TOP_C0_DIR)/6_final.spef \
-	 SLICE_NETLIST=$(SLICE_C0_DIR)/6_final.v \
-	 SLICE_SPEF='$(SLICE_C0_DIR)/6_final_slow.spef $(SLICE_C0_DIR)/6_final_fast.spef' \
-	 SLICE_VIEW_DIR=$(SLICE_C0_DIR) TOP_CONSTRAINTS=constraints/bpa_top_c0 \
-	 SLICE_CONSTRAINTS=constraints/bpa_slice_c0 PROPAGATED=1 THREADS=$(THREADS) \
-	 $(call layout_tcl,scripts/flat_hold_misses.tcl) > $(FLAT_C0_START)/flat_$*.log 2>&1 \
-	 || { tail -20 $(FLAT_C0_START)/flat_$*.log; rm -f $@; exit 1; }
+$(eval $(call flat_hold_misses,$(FLAT_C0_START),$(TOP_C0_DIR)/6_final,$(SLICE_C0_DIR),$(SLICE_C0_LIBS), \
+    TOP_CONSTRAINTS=constraints/bpa_top_c0 SLICE_CONSTRAINTS=constraints/bpa_slice_c0))
 
 $(TOP_C0_DIR)/7_eco.%: export HOLD_MISSES = $(C0_HOLD_MISSES)
-$(eval $(call layout_stage,bpa_top_c0,7_eco,flow/eco/top_c0.tcl,$(TOP_C0_DIR)/6_final.odb,$(TOP_C0_INPUTS) \
+$(eval $(call layout_stage,bpa_top_c0,7_eco,flow/eco/top_hold.tcl,$(TOP_C0_DIR)/6_final.odb,$(TOP_C0_INPUTS) \
     flow/eco/changes.tcl $(SLICE_C0_LIBS) $(TOP_C0_DIR)/6_final.spef $(C0_HOLD_MISSES)))
 $(TOP_C0_DIR)/7_eco.sum: $(C0_HOLD_MISSES) $(TOP_C0_DIR)/6_final.spef
-$(TOP_C0_DIR)/7_eco.v $(TOP_C0_DIR)/7_eco.spef $(TOP_C0_DIR)/7_eco.sdc $(TOP_C0_DIR)/7_start_logic.v \
+$(TOP_C0_DIR)/7_eco.v $(TOP_C0_DIR)/7_eco.spef $(TOP_C0_DIR)/7_eco.sdc $(TOP_C0_DIR)/7_eco_start_logic.v \
     $(TOP_C0_DIR)/7_eco_logic.v: $(TOP_C0_DIR)/7_eco.odb ;
 
 # The ECO's netlist against the routed one as it read it, both without
 # taps and fill, with the slices as boxes and both clocks
-$(eval $(call netlist_equivalence,$(TOP_C0_DIR)/equiv_eco,$(TOP_C0_DIR)/7_start_logic.v,$(TOP_C0_DIR)/7_eco_logic.v,bpa_top,$(SLICE_C0_DIR)/bpa_slice_slow.lib,clk scan_clk))
+$(eval $(call netlist_equivalence,$(TOP_C0_DIR)/equiv_eco,$(TOP_C0_DIR)/7_eco_start_logic.v,$(TOP_C0_DIR)/7_eco_logic.v,bpa_top,$(SLICE_C0_DIR)/bpa_slice_slow.lib,clk scan_clk))
 
 .PHONY: eco-top-c0 equiv-eco-top-c0
 eco-top-c0:       $(TOP_C0_DIR)/7_eco.odb

@@ -53,18 +53,24 @@ $(TOP_DIR)/6_routed.v $(TOP_DIR)/6_routed.spef $(TOP_DIR)/6_routed.sdc: $(TOP_DI
 FLAT_ROUTED_DIR := $(TOP_DIR)/flat_routed
 TOP_HOLD_MISSES := $(foreach mode,func shift capture,$(FLAT_ROUTED_DIR)/flat_$(mode).misses)
 
-$(FLAT_ROUTED_DIR)/flat_%.misses: $(TOP_DIR)/6_routed.v $(TOP_DIR)/6_routed.spef $(SLICE_DIR)/6_final.v \
-    $(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_fast.spef \
-    scripts/flat_timing.tcl scripts/flat_hold_misses.tcl $(wildcard constraints/*/*.sdc)
-	@mkdir -p $(FLAT_ROUTED_DIR)
-	@echo "flat hold misses $* of the routed top"
-	@VIEW=flat MODE=$* OUT_DIR=$(FLAT_ROUTED_DIR) HOLD_MARGIN=3 MISSES=$@ \
-	 TOP_NETLIST=$(TOP_DIR)/6_routed.v TOP_SPEF=$(TOP_DIR)/6_routed.spef \
-	 SLICE_NETLIST=$(SLICE_DIR)/6_final.v \
-	 SLICE_SPEF='$(SLICE_DIR)/6_final_slow.spef $(SLICE_DIR)/6_final_fast.spef' \
-	 SLICE_VIEW_DIR=$(SLICE_DIR) PROPAGATED=1 THREADS=$(THREADS) \
-	 $(call layout_tcl,scripts/flat_hold_misses.tcl) > $(FLAT_ROUTED_DIR)/flat_$*.log 2>&1 \
-	 || { tail -20 $(FLAT_ROUTED_DIR)/flat_$*.log; rm -f $@; exit 1; }
+# $(call flat_hold_misses,OUT_DIR,TOP_ROOT,SLICE_DIR,INPUTS,SETTINGS) lists
+# in OUT_DIR/flat_MODE.misses the ends of the routed top TOP_ROOT (.v and
+# .spef) with its slices, under 3 ps of flat hold. SETTINGS are variables
+# of flat_timing.tcl, such as other mode constraints.
+define flat_hold_misses
+$(1)/flat_%.misses: $(2).v $(2).spef $(3)/6_final.v $(3)/6_final_slow.spef $(3)/6_final_fast.spef $(4) \
+    scripts/flat_timing.tcl scripts/flat_hold_misses.tcl $$(wildcard constraints/*/*.sdc)
+	@mkdir -p $(1)
+	@echo "flat hold misses $$* of $(2)"
+	@VIEW=flat MODE=$$* OUT_DIR=$(1) HOLD_MARGIN=3 MISSES=$$@ \
+	 TOP_NETLIST=$(2).v TOP_SPEF=$(2).spef SLICE_NETLIST=$(3)/6_final.v \
+	 SLICE_SPEF='$(3)/6_final_slow.spef $(3)/6_final_fast.spef' \
+	 SLICE_VIEW_DIR=$(3) $(5) PROPAGATED=1 THREADS=$$(THREADS) \
+	 $$(call layout_tcl,scripts/flat_hold_misses.tcl) > $(1)/flat_$$*.log 2>&1 \
+	 || { tail -20 $(1)/flat_$$*.log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call flat_hold_misses,$(FLAT_ROUTED_DIR),$(TOP_DIR)/6_routed,$(SLICE_DIR)))
 
 $(TOP_DIR)/6_final.%: export HOLD_MISSES = $(TOP_HOLD_MISSES)
 $(eval $(call layout_stage,bpa_top,6_final,flow/eco/top_hold.tcl,$(TOP_DIR)/6_routed.odb,$(TOP_SETTINGS) $(SLICE_VIEWS) \
