@@ -307,7 +307,8 @@ edge to 94.5 ps at the typical corner.
 
 The insertion delay that each level needs follows from the distance that
 its trunk must cover and from the number of levels that fan out to its
-leaves. The stage delays below are read from the routed trees at SS.
+leaves. The stage delays below are read from the routed trees of release
+1.1 at SS.
 
 ================================================= ===========
 Stage at SS                                       Delay (ps)
@@ -331,6 +332,7 @@ drive most of the registers. The least insertion is thus about
 At the top, the mux stands 353 um from the farthest slice pin
 (``u_slice2``), which takes three trunk stages, so the slice pins can be
 reached at about 20 + 20 + 50 + 3 x 45 = 225 ps. The top's own 7,722 flops
+of release 1.1 (7,914 with the request record of specification 5.2)
 would need 322 leaves and five branch levels, about 325 ps from the pin.
 Paths run between the slices' flops and the top's in both directions, so
 the top's flops are balanced against the slices' and wait for them. The
@@ -456,14 +458,16 @@ lower left corner. A group goes on the free sites nearest the centre of
 each cell that holds rows, logic cells and room for the group. A point
 lies at most one pitch from the centre of its cell (Manhattan), and the
 rest of the reach must hold the group's offset from the centre and its
-own extent, whose box measured up to 8.3 um in width and height together.
+own extent, whose box measured up to 8.3 um in width and height together
+in release 1.1.
 The pitch is therefore at most about 18 um, and it is a whole number of
 rows.
 
 The slice takes 12.96 um (48 rows), at which a point inside the slice has
 at least eight groups within the reach (section 8.4). The top takes
 17.28 um (64 rows), the finest pitch that keeps its spare cells within 2%
-of its cells: at 15.12 um it would need 136 groups, 2.55% of its cells.
+of its cells: at 15.12 um it would have needed 136 groups, 2.55% of its
+cells, in release 1.1.
 The top's groups lie in its band, strip and top region, since the grid
 cells over the slices, the SRAMs, the plain channels and the notch have no
 rows.

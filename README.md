@@ -117,25 +117,31 @@ same builds.
 | Mutants, all and control | 85%, 70% | 100.0%, 95.0% | 96.7%, 90.0% | 100.0%, 95.0% | 96.7%, 90.0% | 100.0%, 95.0% | 96.7%, 90.0% | closed |
 | Scan shift | every bit | 9,111 flops | 44,356 flops | 9,111 flops, 79 spares off | 44,356 flops, 413 spares off | 9,111 flops, 95 spares off | 44,356 flops, 479 spares off | closed |
 | Four-state reset check | pass |  | pass at 1.30 ns |  | pass at 1.25 ns |  | pass at 1.111 ns | closed |
+| Top flop clock arrival, SS mean | aim below 400 ps |  | 589.7 ps |  | 589.7 ps, A0's tree |  | 538.8 ps | open (`top_clock_latency_aim`) |
+| CI time, `make -j3 ci` | aim 20 min | 2,423 s from commit 7e51bf9, beside a sign-off run; not measured alone |  |  |  |  |  | open |
 | Sign-off verdict | SIGNOFF PASS | PASS (S43) | PASS (T43) | PASS (S44) | PASS (T44) | PASS (S45) | PASS (T45) | closed |
 
-Sources: the A0 and B0 slice columns are the whole runs S43 and S44, and
+Sources: the A0 and B0 columns are measured on the layouts built from
+commit 6f74591, and the C0 columns on those built from commit 7e51bf9. The
+A0 and B0 slice columns are the whole runs S43 and S44, and
 the top columns' slack, power, cells and area come from each top's record
 run on the same layout, with its four slices counted by their whole runs,
 and IR drop, coverage and mutants from the tops' whole runs T43 and T44.
 The C0 columns are those of runs S45 and T45 in the same way. Flat
 timing, utilization, spare shares, hold buffers (`make
 cell-kinds`, with B0's five added in the slice's ECO round), SLVT share,
-scan shift and the reset check (`make xcheck`, at each revision's period)
-are the project's checks on the same builds.
+scan shift, the reset check (`make xcheck`, at each revision's period)
+and the top's clock arrival (`make clock-latency`) are the project's
+checks on the same builds. The open rows stand in `signoff/pending` or
+below, and every other row is met.
 
 `make -j3 ci` passed from a fresh clone of commit 7e51bf9 with an empty
 HOME in 2,423 s, at low priority beside the C0 top's whole run. A clone
 of commit 79dff92 passed in 1,319 s beside the C0 build and a record run,
 so neither figure is CI's time alone, which is likely above the 20-minute
-aim since the C0 function checks joined it. The surviving mutants of the top's draw
-are those that the specification's section 18 lists with what settles
-each.
+aim since the C0 function checks joined it. The surviving mutants of the
+top's draw are those that the specification's section 18 lists with what
+settles each.
 
 ## Building and testing
 
